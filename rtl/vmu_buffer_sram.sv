@@ -1,0 +1,32 @@
+// Wrapper of one element buffer's 64x64 register file, one write and one read port on clk.
+module vmu_buffer_sram (
+  input  logic        clk,
+  input  logic        scan_mode,
+  input  logic        wen,
+  input  logic [5:0]  waddr,
+  input  logic [63:0] wdata,
+  input  logic        ren,
+  input  logic [5:0]  raddr,
+  output logic [63:0] rdata
+);
+
+  logic write_enable;
+  logic read_enable;
+
+  assign write_enable = wen & ~scan_mode;
+  assign read_enable = ren & ~scan_mode;
+
+  // Whole words only
+  fakeregfile_64x64 u_sram (
+    .wclk      (clk),
+    .wen_in    (write_enable),
+    .waddr_in  (waddr),
+    .wdata_in  (wdata),
+    .wmask_in  ({64{1'b1}}),
+    .rclk      (clk),
+    .ren_in    (read_enable),
+    .raddr_in  (raddr),
+    .rdata_out (rdata)
+  );
+
+endmodule
