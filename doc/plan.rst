@@ -1,0 +1,738 @@
+==================================
+orne-vmu specification and plan
+==================================
+
+orne-vmu is one strided vector memory slice of the vector node processor,
+which carries 32 of them, one beside each vector pipe. It holds 1,792 words of
+64 bits in seven single-port 256x64 SRAM banks and serves strided loads and
+stores of up to 64 elements at four elements a cycle, for any stride that is
+not a multiple of 7. Requests and store data enter on the west edge, load data
+leaves on the east edge, and a register port on its own clock sits on the
+south edge. Seven bank queues sit between an address generator at the west end
+and an element buffer of four 64x64 SRAMs at the east end, with credits for
+flow control across the macro field. The block is built flat in ASAP7 at
+900 MHz, about 50,000 standard cells and 11 SRAM macros, with its power grid
+fed from a bump array.
+
+What the ports and registers do, to the cycle where verification needs it, is
+given in orne-vmu ports and registers. This document gives the design behind
+it and the physical plan. Figures marked as estimates rest on planning guesses
+or on the SRAMs' typical-only models. Figures that a run measures are kept in
+the run table, not here.
+
+Function
+========
+
+Word a sits in bank a mod 7 at row a mod 256, that is a[7:0]. The mapping is
+one-to-one over the 1,792 words because 7 and 256 are coprime, so neither a
+divider nor a row adder is needed.
+
+The address generator decodes one request at a time, in acceptance order.
+
+- It computes base mod 7 and stride mod 7 once per request by summing octal
+  digits, since 8 is 1 mod 7. The stride's sign bit weighs -1,024, which is 5
+  mod 7, so for the 11-bit signed stride s the residue is
+  (s[2:0] + s[5:3] + s[8:6] + s[9] + 5 x s[10]) mod 7. A plain digit sum of
+  the 11-bit pattern is 4 off for every negative stride. The base is unsigned,
+  so its residue is (base[2:0] + base[5:3] + base[8:6] + base[10:9]) mod 7.
+- It checks the length and the range of the first and last address (18-bit
+  signed arithmetic, rules in orne-vmu ports and registers, section Errors).
+- It emits one group a cycle. A group holds up to four elements of one
+  request, element 4g+j in lane j. Each lane advances its address by
+  4 x stride and its bank residue by (4 x stride) mod 7 per group.
+- For a stride that is not a multiple of 7, the four elements of a group fall
+  in four different banks, because k x stride is not 0 mod 7 for k = 1, 2, 3
+  (7 is prime). For a multiple of 7, stride 0 included, every element falls in
+  one bank, and the generator emits one element a group.
+- A crossbar steers the lanes onto seven request buses, one per bank queue,
+  registered at the generator. Each bus carries 82 bits: valid 1, store 1,
+  row 8, slot 2, element index 6, data 64.
+- A store group waits for its beat, which the store skid supplies in
+  acceptance order. A load waits at decode for a free slot of the element
+  buffer.
+
+Each bank queue holds QUEUE_DEPTH entries (planned 12, accepted range 8 to
+16) as a circular buffer. It takes at most one write a cycle, since a bank
+receives at most one element a group, and issues its oldest entry, the head,
+to the SRAM in the same cycle as the pick. The pick and the SRAM address
+select stay in one cycle, because each pick feeds the next. A load issues only
+while the bank holds a credit for its receive FIFO. A store needs none, since
+it returns nothing.
+
+Each bank's read data goes into a send register and across the field on a
+return bus of 73 bits: valid 1, slot 2, element index 6, data 64. The valid
+bit keeps an idle bus from being taken for a repeated element. At the east end
+a receive FIFO of RECV_DEPTH = 7 entries per bank takes each return, and one
+round-robin arbiter per buffer SRAM writes one element a cycle into its
+buffer.
+
+The element buffer is four 1R1W 64x64 SRAMs. The slice allocates its four
+slots of 16 rows in ring order, one load each, whatever the requester's tag,
+and frees a slot when the beat with ld_last is taken. Element i of the load in
+slot s goes to buffer i mod 4 at row {s, i[5:2]}. A 64-bit completion mask per
+slot records which elements have been written. The drain walks the slots in
+ring order and the beats of each slot in order. It reads a beat in the cycle
+after its last element was written, so no row is read in the cycle it is
+written. An erroneous load takes a slot like any other and drains as beats of
+zeros without a read.
+
+The output buffer holds three beats: the output register plus two. ld_ready
+steers only this buffer. The drain issues a buffer read while the beats held
+plus the reads in flight number at most two, so with ld_ready high one beat
+leaves every cycle, and when ld_ready falls the read already in flight still
+has a place.
+
+Units
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 8 52
+
+   * - Unit
+     - Module
+     - Count
+     - Job
+   * - request port
+     - vmu_req_port
+     - 1
+     - Two-entry skids for requests and store beats, ready from a flop,
+       ENABLE synchronizer.
+   * - address generator
+     - vmu_addr_gen
+     - 1
+     - Decode, range and length check, four element addresses a cycle, mod-7
+       residues, lane crossbar, queue credits, slot allocation.
+   * - bank queue
+     - vmu_bank_queue
+     - 7
+     - QUEUE_DEPTH entries, one write and one oldest-first issue a cycle, SRAM
+       pin select, receive credits, send register.
+   * - bank SRAM
+     - vmu_bank_sram
+     - 7
+     - Wrapper of fakeram_256x64.
+   * - return path
+     - vmu_return
+     - 1
+     - A receive FIFO per bank, a round-robin arbiter per buffer SRAM.
+   * - element buffer
+     - vmu_elem_buffer
+     - 1
+     - Slot ring, completion masks, in-order drain, three-beat output buffer.
+   * - buffer SRAM
+     - vmu_buffer_sram
+     - 4
+     - Wrapper of fakeregfile_64x64, both clocks on clk, write mask tied on.
+   * - registers
+     - vmu_regs
+     - 1
+     - Register port, CTRL and STATUS, cfg side of the snapshot handshake
+       (cfg_clk).
+   * - counters
+     - vmu_counters
+     - 1
+     - Error capture, stall counters, clk side of the snapshot handshake.
+   * - wrappers
+     - vmu_sync, vmu_reset_sync, vmu_clock_gate
+     -
+     - Two-flop synchronizer, reset synchronizer, ICG cell.
+   * - package
+     - vmu_pkg
+     -
+     - QUEUE_DEPTH, RECV_DEPTH and the other sizes, register addresses, bus
+       types.
+
+QUEUE_DEPTH moves the area more than any other size. It is set within 8 to 16
+once the first synthesis gives the cell count, and the throughput is the same
+across that range (see Credit loops). The depth chosen and the counts at each
+depth tried are in the run table.
+
+Pipeline
+========
+
+Edges are counted from the edge that accepts a conflict-free load into an idle
+slice (edge 0).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Edge
+     - Stage
+   * - 1
+     - Decode register: residues, first and last address, errors, slot taken.
+   * - 2
+     - The generator's per-bank request registers, with the crossbar ahead of
+       them. The queue credit is taken here.
+   * - 3
+     - Across the field, written into the bank queue.
+   * - 4
+     - Oldest-first pick. The SRAM samples address and enables.
+   * - 5
+     - SRAM read data into the bank's send register.
+   * - 6
+     - Across the field, written into the receive FIFO.
+   * - 7
+     - Arbitration, buffer SRAM write, completion bit.
+   * - 8
+     - Drain decision. The buffer SRAM samples the read address.
+   * - 9
+     - Read data into the output register. ld_valid is high.
+   * - 10
+     - The consumer takes the first beat.
+
+This gives first_element_cycles = 10 against the limit of 12. Timing may add
+one stage at most, and only on a bus across the field: the request bus
+(between edges 2 and 3) or the return bus (between edges 5 and 6). Either
+makes the first beat 11 cycles and lengthens one credit loop by one cycle,
+which the spare entries below cover.
+
+Credit loops
+============
+
+Flow control across the macro field uses credits, so no handshake makes a
+round trip across the field within a cycle. A credit loop of period P (the
+edges from taking a credit to the first edge that can take it again) carries
+one transfer a cycle when it holds at least P credits.
+
+Queue credits
+-------------
+
+The generator keeps a free-entry count for each queue, reset to QUEUE_DEPTH.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Edge
+     - Stage
+   * - 2
+     - The generator registers a group on the request bus of bank b and
+       decrements that bank's count.
+   * - 3
+     - Queue b writes the entry.
+   * - 4
+     - Queue b picks the entry and registers a queue_credit pulse.
+   * - 5
+     - The pulse crosses the field and the generator's count for b is
+       incremented.
+   * - 6
+     - The credit can be taken again.
+
+The period is 4 cycles, and 5 with a receiving register on the credit wire or
+an extra stage on the request bus. A bank receives at most one element a
+cycle, so at most P credits are ever out. QUEUE_DEPTH 8 leaves three spare
+against P = 5, so every bank can issue every cycle for any depth from 8 to 16.
+A deeper queue only buffers more under back-pressure, and in this design no
+back-pressure reaches the queues (see Ordering), so the rate does not change
+across the range.
+
+Receive-FIFO credits
+--------------------
+
+Each bank queue keeps a count of free entries in its receive FIFO, reset to
+RECV_DEPTH.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Edge
+     - Stage
+   * - 4
+     - Bank b picks a load and decrements its count.
+   * - 5
+     - SRAM read data in the send register, bank_return valid.
+   * - 6
+     - Across the field into receive FIFO b.
+   * - 7
+     - The arbiter of the element's buffer grants FIFO b's head. The buffer
+       SRAM write and the completion bit follow, the entry is freed, and a
+       recv_credit pulse is registered.
+   * - 8
+     - The pulse crosses the field and bank b's count is incremented.
+   * - 9
+     - The credit can be taken again.
+
+The period is 5 cycles. RECV_DEPTH is the period plus two, so a load can issue
+every cycle even with two more registers in the loop (a receiving register on
+the credit wire and an extra return-bus stage). Sized at the period alone, one
+extra register would hold a stride-7 load to 5 of every 6 cycles.
+
+Every FIFO entry is backed by a credit, so a receive FIFO cannot overflow and
+no count can exceed its depth. The RTL asserts both in every run.
+
+Ordering
+========
+
+The ordering rules at the ports are in orne-vmu ports and registers, section
+Where requests meet. They hold for these reasons.
+
+- Every access to one word goes to one bank, by the mapping. The generator
+  emits groups in acceptance order and elements of a request in index order,
+  each queue is written in that order and issues oldest first, and a store
+  writes the SRAM at its pick edge while a later load reads at a later one.
+  Accesses to one word therefore complete in acceptance order, so a load sees
+  every earlier store and no later one.
+- Store beats are consumed in acceptance order, one per store group, by the
+  generator that also emits the groups in that order, so a beat can only meet
+  its own store.
+- Slots are allocated in ring order and drained in the same order, beats of a
+  slot in index order, and a beat leaves only once its completion mask is
+  full. Loads therefore drain in acceptance order, whatever order their
+  elements return in.
+- A slot is freed only after its last beat has been taken, which is after its
+  last buffer read, so a new load never overwrites rows that are still to be
+  read.
+- A load's buffer rows are reserved with its slot, so buffer writes never
+  wait for the drain. ld_ready low stops the drain, then the slot ring, then
+  the request port, and never reaches the banks.
+
+Note that the planned pipeline never builds a backlog at a bank. Each bank
+receives at most one element a cycle and issues one a cycle, every bank has
+the same latency, and the returns of one cycle come from one group, whose
+elements go to four different buffers. With the credit loops sized as above,
+no queue holds more than the entry it is about to issue, no arbiter sees two
+requests for one buffer, and no receive FIFO holds more than one entry. The
+receive FIFOs and arbiters stay, as the requirements place them, to absorb a
+backlog that a later change could bring, but no traffic at the ports reaches
+their contention cases.
+
+Memory contents are undefined after power-up and are kept through either
+reset.
+
+Clocks, resets and crossings
+============================
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Clock
+     - Functional mode
+     - Shift mode
+   * - clk
+     - 1.111 ns (900 MHz) at SS, 0.63 V, 100 C
+     - 10 ns (100 MHz)
+   * - cfg_clk
+     - 5 ns (200 MHz), asynchronous to clk
+     - 10 ns (100 MHz)
+
+Uncertainty is 33 ps for setup and 8 ps for hold on every clock. OCV is 5%
+early and late on cells and nets. Setup must be met at SS, and hold at SS and
+FF, in both modes.
+
+Resets
+------
+
+ASAP7 has no scan flop with an asynchronous reset, so every register resets
+synchronously. Each reset input passes through vmu_reset_sync in its own
+domain: two plain flops with the reset input on D. Both edges of the reset are
+synchronized, and the domain's internal reset (rst, active high) is the
+inverted second stage. Every register of the domain therefore enters and
+leaves reset at one clock edge.
+
+We synchronize the assertion as well as the release. With a synchronizer that
+asserts at once, the synchronous-reset flops of a domain sample a level that
+moves near the clock edge, so some clear at one edge and some at the next.
+A bank queue could then reset its head pointer but not its tail, see a
+non-empty queue, and issue a stale store into memory that must survive the
+reset. Zero-delay simulation resets all flops together and the asynchronous
+path has no hold check, so neither would show it. A synchronized assertion is
+an ordinary timed path.
+
+The internal reset also gates the handshake outputs: req_ready, st_ready and
+ld_valid are their flops ANDed with the inverse of the clk reset, and reg_ack
+with that of the cfg_clk reset. They fall in the cycle after the internal reset
+rises, so no port takes a transfer while the logic behind it is in reset.
+Every clock-gated register that is reset has its gate enabled while rst is
+high, so a register whose enable is idle (the output register with ld_ready
+low, for example) still sees the reset. The SRAM contents and the snapshot
+holding register are not reset. In scan_mode the synchronizer is bypassed and
+rst follows the reset input directly.
+
+The minimum reset length, 8 clk periods and 4 cfg_clk periods, whichever is
+longer, follows from what each reset must clear on both sides.
+
+- Own domain. The synchronizer raises the internal reset after the second or
+  third edge, and the registers clear at the next edge, so four edges of the
+  domain's own clock clear it. We double this for the clk domain, to 8
+  periods, so that a late-resolving first stage and the gated registers never
+  decide the outcome. The cfg_clk domain's four edges are covered by the
+  4 cfg_clk periods.
+- Far side of a clk reset. The cfg_clk side must see the clk reset through its
+  two-flop synchronizer (STATUS.CLK_RESET), which needs the level for at least
+  two cfg_clk periods after the clk synchronizer. A clk reset can also cut a
+  snapshot acknowledge short. The cfg side then either sees that pulse within
+  three edges and copies the holding register, or misses it and waits. The
+  clk side must not write the holding register again before that copy, which
+  it cannot do until its reset ends, 4 cfg_clk periods later.
+- Far side of a cfg_clk reset. The clk side must see snapshot_req fall and
+  lower snapshot_ack (four clk edges), and see ENABLE fall (three clk edges),
+  before the cfg side's acknowledge synchronizer leaves reset. Both fit in
+  8 clk periods, and 4 cfg_clk periods are longer still.
+
+At the nominal clocks the minimum is 20 ns. Both clocks must run during reset.
+The edges at which each internal reset takes and leaves effect, and what each
+reset alone does, are given in orne-vmu ports and registers, section Resets.
+
+Crossings
+---------
+
+Crossings use two-flop synchronizers and four-phase level handshakes. A
+four-phase handshake returns to idle when either side alone is reset, which a
+toggle or pulse handshake does not.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 16 54
+
+   * - Signal
+     - Direction
+     - Scheme
+   * - rst_n, cfg_rst_n
+     - in
+     - vmu_reset_sync of the domain (u_clk_reset_sync, u_cfg_reset_sync)
+   * - ENABLE
+     - cfg_clk to clk
+     - vmu_sync in the request port (u_enable_sync)
+   * - clk internal reset
+     - clk to cfg_clk
+     - vmu_sync in the registers (u_clk_reset_sync), read as STATUS.CLK_RESET
+   * - snapshot_req
+     - cfg_clk to clk
+     - vmu_sync in the counters (u_req_sync)
+   * - snapshot_select, snapshot_clear
+     - cfg_clk to clk
+     - Held stable from before snapshot_req rises until after it falls, read
+       only while the synchronized request is high
+   * - snapshot_ack
+     - clk to cfg_clk
+     - vmu_sync in the registers (u_ack_sync)
+   * - snapshot_data
+     - clk to cfg_clk
+     - Holding register, written only at the edge that raises snapshot_ack and
+       copied only after the synchronized acknowledge is seen
+
+Every crossing and asynchronous input is bounded by one clk period
+(set_max_delay 1.111 ns, with the hold side false). The bound is what makes
+the held buses safe: select, clear and data must settle within the two edges
+that their synchronized qualifier takes, and one clk period is the shorter of
+the two domains' periods. The cfg side raises snapshot_req only while its
+synchronized snapshot_ack is low.
+
+Scan and clock gating
+=====================
+
+Full scan uses the kit's SDFHx1, whose only output is QN, so each chain
+inverts once per flop. Flops are swapped to scan flops after the floorplan and
+stitched by location after the first global placement. There are 24 chains:
+chains 0 to 22 hold clk flops and chain 23 holds cfg_clk flops. Each chain
+stays in one clock domain, so no lockup latch is needed, and the chains of
+clk are balanced in length. The synchronizer flops are kept out of the chains,
+so no chain ends on a synchronizer's first stage.
+
+We size the clk chains from an estimate of about 13,000 clk flops: the queue
+entries (7 x 12 x 82), the receive FIFOs (7 x 7 x 73), the skids, the output
+buffer, the completion masks and the generator. 23 chains give about 570
+flops a chain, under the 700 we allow. The cfg_clk domain has well under 200
+flops and needs one chain. The stitched lengths are in the run table.
+
+Clock gates are ICGx1 cells behind vmu_clock_gate, with SE driven by scan_en.
+They cover every register bank that loads under an enable: queue entries,
+receive FIFO entries, skid registers and the output register. scan_mode holds
+the SRAMs' enables off and bypasses the reset synchronizers. In functional
+mode scan_en and scan_mode are held at 0 by case analysis.
+
+Floorplan
+=========
+
+Outline
+-------
+
+We define the starting utilization as the area of the synthesized standard
+cells (scan flops in, taps and fill out) plus the macros, over the core area.
+The macro areas come from the SRAMs' LEF views.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 16 32
+
+   * - Item
+     - Area (um2)
+     - Source
+   * - 7 bank SRAMs, 16.72 x 42.00 um
+     - 4,915.7
+     - LEF
+   * - 4 buffer SRAMs, 8.36 x 28.00 um
+     - 936.3
+     - LEF
+   * - Standard cells, about 50,000
+     - 6,500
+     - estimate, replaced by the first synthesis
+   * - Total
+     - 12,352
+     -
+   * - Core at 53%
+     - 23,306
+     -
+
+At an aspect of 1.3 the core is sqrt(23,306 / 1.3) = 133.9 um tall and
+174.1 um wide. Rounded to whole rows (0.27 um) and sites (0.054 um), it is
+173.988 x 133.920 um (3,222 sites by 496 rows, 23,300 um2, aspect 1.30,
+utilization 53.0%). A 1.08 um margin on each side gives a die of 176.148 x
+136.080 um. The outline is set again from the cell area of the first
+synthesis by the same formula, and frozen with the RTL. The figures that run
+gave are in the run table.
+
+Macros take 25% of the core. With halos the blocked area is 8,460 um2, which
+leaves about 14,840 um2 for the cells, a local density of about 44% at the
+estimate. That leaves room for the growth that scan, the clock tree and repair
+bring.
+
+Placement
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Zone
+     - Contents
+   * - West zone, 14 um
+     - Request port and address generator, at the west end of the channel and
+       next to the west pins.
+   * - Bank field, north row
+     - Four bank SRAMs in two facing pairs (MY, then R0), each pair sharing a
+       25.92 um queue column on its pin sides.
+   * - Bank field, south row
+     - Three bank SRAMs in the same columns. The fourth position holds the
+       register block, under the south pins.
+   * - Central channel
+     - The seven request buses from the generator and the seven return buses
+       to the east end, between the two rows.
+   * - East field
+     - Receive FIFOs, arbiters, drain and output buffer, across from the load
+       pins.
+   * - East edge
+     - The four buffer SRAMs in one column, a halo in from the core edge, at
+       R0 so that their pins face west into the east field.
+
+The SRAMs stay at R0 or MY, so their M4 pins remain on horizontal tracks. The
+bank SRAMs have every pin on one edge, so a facing pair puts both pin edges on
+one queue column. Back-to-back banks keep two halos apart. Halos are 2.16 um
+(eight rows) around every macro, so no short row piece is left beside one.
+Tap cells stand every 25 um, which keeps every cell within 30 um of a tap.
+
+The channel between the rows is 133.92 - 2 x 42 - 2 x 2.16 = 45.6 um tall. The
+widest cut across it is at the west end of the bank field, where all seven
+request buses pass (7 x 82 = 574 wires). The channel holds 950 M4 and 712 M6
+horizontal tracks, and M6 also runs over the SRAMs, whose obstructions stop at
+M4. The buses therefore need under 40% of the channel's horizontal tracks.
+North-south hops into the tiles use M5 and the M7 tracks that are not
+reserved.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 40 10 10 28
+
+   * - Edge
+     - Ports
+     - Pins
+     - Layer
+     - Spacing
+   * - West
+     - req\_ (34), st\_ (258), clk, rst_n
+     - 294
+     - M4
+     - 0.46 um over 136 um
+   * - East
+     - ld\_
+     - 266
+     - M4
+     - 0.51 um over 136 um
+   * - South
+     - reg\_ (75), cfg_clk, cfg_rst_n
+     - 77
+     - M5
+     - 0.39 um over the register block's 29.7 um
+   * - North
+     - scan_in, scan_out (one pair per chain), scan_en, scan_mode
+     - 50
+     - M5
+     - one pair every 7.25 um
+
+Every pin edge keeps at least 8 tracks of its layer per pin. clk and rst_n
+sit at the middle of the west edge.
+
+Routing
+-------
+
+Signals use M2 to M7, and clocks M4 to M7. Every third M7 track stays empty
+for the node top's buses. We enforce this with two M7 track patterns of three
+times the pitch (0.192 um), offset by one pitch, so that the third track
+(x = 0.144 + 0.192 k um) carries nothing of this block, power included. The
+grid's M7 via landings take only the other tracks, and a script of ours checks
+the routed DEF. M8 and M9 carry power only.
+
+Power grid and bumps
+====================
+
+Supply enters only from a VDD/VSS bump array at 50 um pitch, centered on the
+die. On 176 x 136 um this gives four columns and three rows, six bumps per
+rail, alternating in a checkerboard (VDD where column plus row is even). The
+array stays four by three for any outline between about 150 x 100 and 200 x
+150 um. Sign-off is given each bump as source points on the M9 straps under
+its 16 um pad.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 74
+
+   * - Layer
+     - Direction
+     - Use
+   * - M9
+     - vertical
+     - VDD/VSS strap pairs, 1.6 um wide, a pair every 10 um. Both nets pass
+       under every bump column.
+   * - M8
+     - horizontal
+     - The same pairs, with both nets under every bump row.
+   * - M7
+     - vertical
+     - Via landings only, on the tracks that signals may use.
+   * - M6
+     - horizontal
+     - A strap under every M8 strap, so the stack reaches down without M7
+       straps.
+   * - M5
+     - vertical
+     - Strap pairs 0.12 um wide about every 5.4 um, over the rows and across
+       the SRAMs' horizontal M4 supply pins.
+   * - M1, M2
+     - horizontal
+     - Rails along the rows.
+
+IR budget
+---------
+
+The limit is a static drop of 3% per rail at 1.25 times peak power. Static
+drop is linear in current, so we hold it as 2.4% at peak power, 16.8 mV of
+the typical corner's 0.7 V, at which sign-off reads the drop.
+
+Peak power is the testbench's sustained stride-1 load and store mix with
+random data (test=workload). We estimate it at 35 to 40 mW. The SRAM models
+carry no power, so sign-off adds an allowance of 2.0 mW per bank SRAM and
+1.5 mW per buffer SRAM, 20 mW in all. Both the allowances and the estimate are
+estimates, and so is every IR figure below. The measured power and drop are in
+the run table.
+
+The estimate at 40 mW (57 mA per rail, 2.4 uA/um2 on average):
+
+- M8/M9 mesh. Straps 1.6 um wide every 10 um at 0.4 ohm a square act as a
+  sheet of 0.4 x 10 / 1.6 = 2.5 ohm a square in each direction. A typical
+  bump serves a sixth of the die, a disc of about 35 um radius fed over an
+  8 um radius, which drops (rs x J / 2) x (R^2 ln(R/r0) - (R^2 - r0^2) / 2)
+  = 3.7 mV. The checkerboard leaves two die corners whose nearest bump is of
+  the other rail, 65 to 70 um from the nearest bump of their own. A
+  resistor-network solution of the same mesh, with the bumps in place and the
+  current drawn evenly, puts the worst point at such a corner, at 10.2 mV.
+- M5 straps. The largest load on one strap is over a bank SRAM: 2.0 mW drawn
+  through the three VDD straps that cross it, fed from M6 every 10 um, drops
+  I' x R' x L^2 / 8 = 22.7 uA/um x 3.9 ohm/um x 100 um2 / 8 = 1.1 mV.
+- Via stacks from M2 to M8, about 1.0 mV, and the M1/M2 rails between M5
+  straps, 0.1 mV.
+
+That adds to about 12.4 mV, 1.8% at 40 mW, against 2.4%. At 1.25 times that
+power it reads 2.2% against the 3% limit, so peak power could reach about
+54 mW before the grid runs out. We check the grid with an IR run on the first placed database,
+not after routing, and the final routed database must hold the limit.
+
+Timing budget
+=============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 64 36
+
+   * - clk at SS
+     - ps
+   * - Period
+     - 1,111
+   * - Setup uncertainty
+     - 33
+   * - OCV: 5% of a 900 ps data path and 10% of about 250 ps of clock path
+       not shared by launch and capture
+     - about 70
+   * - Left for clock-to-output, logic, wire and setup
+     - about 1,008
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 16 58
+
+   * - Ports
+     - External
+     - Inside the slice
+   * - West inputs (req\_, st\_)
+     - 445 ps after the edge
+     - 633 ps less OCV and setup, so they go straight into the skid registers.
+   * - West outputs (req_ready, st_ready)
+     - 445 ps before the edge
+     - 633 ps for clock-to-output, the reset gate and the wire, so they come
+       from flops.
+   * - East outputs (ld\_)
+     - 555 ps before the edge
+     - 523 ps, so they come from the output register directly.
+   * - East input (ld_ready)
+     - 555 ps after the edge
+     - 523 ps, which steers only the output buffer.
+   * - South (reg\_)
+     - 2.5 ns each way
+     - 2,467 ps on the 5 ns cycle.
+
+Port budgets count from the mean clock arrival at the registers, so the clock
+insertion delay does not eat into them.
+
+The bank SRAM's clock-to-output is 218 ps in a typical-only model, and its
+setup and hold are 50 ps. We derate the SRAMs' delays by 10% early and late,
+twice the cells' OCV, since no SS view exists, which gives 240 ps. All SRAM
+timing is therefore an estimate. The paths that touch the SRAMs are:
+
+- pick to SRAM pins (edges 3 to 4): a flop, the QUEUE_DEPTH:1 head mux and the
+  credit check, against 1,008 - 55 ps of setup,
+- SRAM to send register (edges 4 to 5): 240 ps and a short wire in the tile,
+- buffer SRAM to output register (edges 8 to 9): 240 ps and the output mux.
+
+The SRAMs need 50 ps of hold at every corner, so their inputs may take a few
+hold buffers each, and the pin columns leave room for them.
+
+Clock tree
+==========
+
+- clk and cfg_clk each get a tree of LVT buffers on M5 wiring (19 ohm/um
+  against the 51 ohm/um of the default clock wire estimate).
+- Targets at SS are an insertion delay under 400 ps and a skew under 40 ps.
+  A tree of this size reached about 300 ps with LVT buffers, and the clock
+  gates add to that. RVT buffers would be about 1.26 times slower and miss.
+- The SRAM clock pins hang on the register tree, not on a separate macro tree,
+  so the SRAMs are clocked with the flops that feed them.
+- The SDC is read again after the tree is built, so that the port budgets
+  follow the tree.
+
+The insertion and skew that the tree reached are in the run table.
+
+Vt mix
+======
+
+Flops are RVT and clock buffers LVT. Logic starts at RVT, and LVT and SLVT are
+used where slack needs them. SLVT stays at most 25% of instances, which a
+script of ours counts on the final netlist.
