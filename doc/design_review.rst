@@ -1,0 +1,165 @@
+=========================
+orne-vmu design review
+=========================
+
+The plan was reviewed against the requirements before design work began, by
+working concrete cases through it and keeping only the faults that a case
+could show (R1 to R12). A second review added three cases on resets, the
+register port and errors (S1 to S3). Every case below held for the plan as it
+then stood, and the specification now carries each fix. The last column names
+the bench run, assertion or flow run that covers the case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 9 28 21
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - The stride residue was a plain octal digit sum of the 11-bit pattern,
+       which is 4 off for every negative stride. A store at base 10, stride
+       -1, length 2 put word 9 into bank 6 row 9, the place of word 265, and
+       stride -7 was taken for a fast stride.
+     - high
+     - The sign bit weighs -1,024, which is 5 mod 7.
+     - test=strides (strides -1, -4, -7, -1,024 and +1,023, stores read back
+       at the other sign), test=random
+   * - R2
+     - The last address, base + (len-1) x stride, spans -64,512 to 66,496. In
+       12 bits, base 0, stride 1,023, length 6 gave 5,115, which wrapped to
+       1,019 and passed, and element 2 overwrote word 254.
+     - medium
+     - The range check uses 18-bit signed arithmetic.
+     - test=strides (extreme strides and lengths just inside and just outside
+       0 to 1,791)
+   * - R3
+     - With a two-entry output buffer and a one-cycle buffer read, the drain
+       could read only two cycles in three. A stride-1 load stream gave 2,667
+       elements per 1,000 cycles against 4,000.
+     - high
+     - Three entries, with a read issued while held beats plus reads in flight
+       number at most two.
+     - test=throughput (fast_stride_rate at the load port), test=backpressure
+       (ld_ready low for long stretches, no beat lost)
+   * - R4
+     - A load of length 0 returned no beat, so the in-order drain waited for
+       it forever. A store of length 100 had two rules, 25 beats or none, so a
+       sender following either misaligned every later store.
+     - high
+     - Every store takes ceil(len/4) beats for lengths 0 to 127 (none for 0)
+       and discards them on error. A load with an illegal length returns one
+       beat of zeros with ld_error and ld_last set and ld_mask 0000.
+     - test=lengths (0, 1, 4, 5, 64, 65 and 127, each followed by a normal
+       request)
+   * - R5
+     - Buffer slots were chosen by the requester's tag, and req_ready, from a
+       flop, cannot see req_tag. Two length-4 loads with tag 0 at edges 0 and
+       1 gave the second its first beat 17 cycles after acceptance on an idle
+       slice, against 12.
+     - medium
+     - The slice allocates slots in ring order, and the tag travels to ld_tag.
+     - test=backpressure (back-to-back loads with one tag), test=throughput
+       (first_element_cycles)
+   * - R6
+     - The receive FIFO was sized exactly at its five-cycle credit loop. One
+       more register in the loop held a stride-7 load to about 830 elements
+       per 1,000 cycles against 1,000.
+     - medium
+     - RECV_DEPTH is the loop plus two (7), with both loops written out stage
+       by stage in the specification.
+     - test=throughput (slow_stride_rate and fast_stride_rate), rerun after
+       any change to the return path
+   * - R7
+     - The return bus had no valid bit. A bank that returned element 5 and
+       then idled left the same 72 bits on the bus, the receive FIFO wrote a
+       phantom entry, a credit was returned that was never spent, and a later
+       burst overflowed the FIFO.
+     - medium
+     - A valid bit, 73 bits a bus.
+     - RTL assertions in every run: no receive FIFO is written while full,
+       and no credit count exceeds its depth
+   * - R8
+     - With a plain two-flop synchronizer and synchronous reset, req_ready,
+       st_ready, ld_valid and reg_ack stayed high until the third edge after
+       the reset input fell, and a transfer at that edge was lost. A
+       clock-gated output register with ld_ready low never saw the reset.
+     - medium
+     - The internal reset gates the handshake outputs, and every gated
+       register that is reset has its gate enabled during reset.
+     - test=reset_clk, test=reset_cfg (each reset at every edge of a
+       transfer, ld_ready low across a clk reset, no handshake completing in
+       reset)
+   * - R9
+     - With one M8 and one M9 strap per rail under each bump row and column,
+       the mesh alone read 2.6%, and M5 spanning 50 um added 2.0%, about 4.6%
+       against 2.4% at peak power (3% at 1.25 times peak).
+     - high
+     - VDD/VSS strap pairs about every 10 um on M8 and M9, M6 under each M8
+       strap, both nets under every bump row and column, bumps fixed at four
+       columns by three rows.
+     - the IR estimate on the first placed database, then sign-off's IR check
+       on every routed database
+   * - R10
+     - A BUFx12 tree of LVT buffers reached about 300 ps on a design of this
+       size, RVT buffers are 1.26 times slower at SS, and the gates add more,
+       about 380 ps against the 300 ps target.
+     - medium
+     - LVT clock buffers with RVT flops, an insertion target of 400 ps, and
+       about 70 ps of OCV in the budget.
+     - the clock tree report (our own insertion and skew figures at SS)
+   * - R11
+     - The rate goals sat at the exact peak with no stated measurement. A
+       whole-run average from the first acceptance read about 3,996 for a
+       correct design, and a 1,000-cycle window read 3,968 or 4,032.
+     - medium
+     - The figures are measured between acceptances of whole 64-element
+       requests in steady state, as the specification defines them.
+     - test=throughput
+   * - R12
+     - The sign-off cell ceiling of 100,000 allows 150,000 cells, three times
+       the planned 50,000, so it barely bounds the size.
+     - medium
+     - No change. The setting is a ceiling against a runaway netlist, since
+       synthesis settings alone move the count by about half. The planned
+       size is held by our own count of placed cells against 50,000 once
+       QUEUE_DEPTH is set.
+     - the placed cell count in the run table
+   * - S1
+     - The reset synchronizer asserted at once, so the synchronous-reset flops
+       sampled a moving level. A queue with head 5 and tail 6, whose entry 0
+       held an issued store of A to word x (now B), could clear its head but
+       not its tail, see a non-empty queue, and write A over B in memory that
+       must survive the reset. Zero-delay simulation and the missing hold
+       check on the asynchronous path both hide it.
+     - high
+     - Both edges of each reset are synchronized before the reset drives any
+       register, clock gate, SRAM enable or handshake output. The minimum
+       reset length includes the added cycles.
+     - test=reset_clk (memory read back after a reset in mid-traffic), the
+       crossing check of sign-off on the reset inputs
+   * - S2
+     - The plan named reg_req and reg_ack but no protocol. A master that read
+       them as valid/ready wrote register 0, then offered a write to register
+       4 with reg_req still high, while the slice held reg_ack high waiting
+       for reg_req to fall. The master took that as acceptance, and register
+       4 was never written.
+     - medium
+     - A four-phase protocol. The master holds reg_req and its fields until
+       reg_ack, reg_ack stays high until reg_req falls, and reg_rdata is valid
+       while reg_ack is high.
+     - test=registers (back-to-back writes and reads, each checked by a
+       read), test=reset_cfg
+   * - S3
+     - A load with base 0, stride 28 and length 100 had both a range error
+       (last address 2,772) and a length error. The range rule returned 25
+       zero beats and the length rule one. With base 2,000 and length 0 the
+       range rule gave no beat and the length rule one. A consumer counting by
+       the other rule hung or took the next load's beats, and the captured
+       cause was ambiguous.
+     - medium
+     - A length error takes priority over a range error, for the load's
+       response (exactly one beat) and for the captured cause.
+     - test=lengths (both examples, with ERROR read back)
