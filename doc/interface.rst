@@ -297,7 +297,7 @@ carries elements 4k to 4k+3 in lanes 0 to 3, with:
 - ld_tag equal to the load's req_tag.
 - ld_error at 0.
 
-A lane whose mask bit is 0 carries an undefined value. Element i of a load
+A lane whose mask bit is 0 carries zero. Element i of a load
 holds the value of word req_base + i x req_stride after every store accepted
 before the load and none accepted after it (see Where requests meet). A word
 that no store has written since power-up reads an undefined value.
@@ -410,14 +410,15 @@ least 16. Both bounds follow from the pipeline.
 
 - A group never spans two requests, so a length that is not a multiple of 4
   leaves a partly filled last group, and the rate falls by that fraction.
-- The slot ring of four slots must turn over. Let a load be decoded at edge D
-  and have B = L/4 beats. Its groups leave the generator at edges D+1 to D+B,
-  its first beat is taken at D+9, and its last at D+B+8. The slot-free pulse
-  is registered at that edge and counted at the generator one edge later, so
-  the slot can be taken again at the decode at edge D+B+10. Back-to-back
-  loads are decoded B cycles apart, and the fourth load after this one reuses
-  its slot at edge D+4B. The ring never stalls when 4B >= B+10, that is
-  B >= 4, or L >= 16.
+- The slot ring of four slots must turn over. Let a load of B = L/4 beats
+  send its first group at edge G. Its groups leave the generator at edges G
+  to G+B-1, its first beat is taken at G+8, and its last at G+B+7. The
+  slot-free pulse is registered at that edge and counted at the generator one
+  edge later, so the slot can be given to another load at edge G+B+9 or
+  later. Back-to-back loads send their first groups B cycles apart, and the
+  fourth load after this one, which reuses its slot, must take it no later
+  than one edge before its own first group, at G+4B-1. The ring never stalls
+  when G+B+9 <= G+4B-1, that is 3B >= 10, so B >= 4, or L >= 16.
 
 A length of 64 (B = 16) meets this with 38 cycles to spare. Shorter loads
 still run at four elements a cycle when L >= 16, but only length 64 is
@@ -530,9 +531,8 @@ A snapshot read copies the selected clk-domain word into a holding register
 at one clk edge between the edge that first samples reg_req high and the edge
 that raises reg_ack. A CLEAR takes effect at one clk edge in the same window.
 Events of the clk domain in the few cycles before that edge may not yet be
-counted, because the stall pulses are registered. A bench that compares counts
-must read them after the port in question has been idle for at least 8 clk
-cycles.
+counted, because the stall pulses are registered. A count is exact when its
+condition has been false for at least 8 clk cycles before reg_req rises.
 
 ERROR and ERROR_ADDR are read by two snapshots. They always describe the same
 request, because the capture does not change until a CLEAR or a clk-domain
@@ -715,14 +715,15 @@ cfg_clk edges after cfg_rst_n changes.
   rises. A transfer at one of the first three edges after rst_n falls may
   complete. The slice then discards it with all other clk-domain state.
 - The cfg_clk reset behaves the same on cfg_clk edges. reg_ack is low from
-  c2 or c3 after cfg_rst_n falls until the internal cfg_clk reset falls, after
-  c2 or c3 after cfg_rst_n rises.
+  c2 or c3 after cfg_rst_n falls. After cfg_rst_n rises, the internal cfg_clk
+  reset falls after c2 or c3, and the register port samples reg_req from the
+  next edge on.
 - After either reset, req_ready, st_ready, ld_valid, ld_tag, ld_mask, ld_last,
   ld_error, reg_ack and scan_out are 0. ld_data and reg_rdata are undefined
   until the first beat or the first read.
 
-After rst_n rises, with ENABLE at 1 and an idle slice, st_ready rises by the
-fourth clk edge and req_ready by the sixth. A request or beat offered in the
+After rst_n rises, st_ready rises by the fourth clk edge, and req_ready by the
+sixth if ENABLE is 1. A request or beat offered in the
 first cycle after the reset ends is taken once its ready rises, like any
 other.
 
@@ -742,9 +743,9 @@ clk reset alone
   output buffer, the stall counters and the error capture, and the clk side of
   the register handshake.
 - Every request and beat accepted before the internal reset rose is dropped
-  (a store among them may have been written in part, see below). No beat of a load accepted before the reset appears after it.
-  The first beat taken after the reset belongs to the first store accepted
-  after it.
+  (a store among them may have been written in part, see below). No beat of a
+  load accepted before the reset appears after it. The first beat taken after
+  the reset belongs to the first store accepted after it.
 - Memory keeps its contents. A word that a store accepted before the reset
   targets holds either its old value or one of the values that such stores
   had for it. A store may thus be written in full, in part or not at all.
