@@ -27,7 +27,9 @@ Word a sits in bank a mod 7 at row a mod 256, that is a[7:0]. The mapping is
 one-to-one over the 1,792 words because 7 and 256 are coprime, so neither a
 divider nor a row adder is needed.
 
-The address generator decodes one request at a time, in acceptance order.
+The address generator takes requests in acceptance order. It decodes the
+next request while the current one sends its groups, so back-to-back requests
+leave no gap between their groups.
 
 - It computes base mod 7 and stride mod 7 once per request by summing octal
   digits, since 8 is 1 mod 7. The stride's sign bit weighs -1,024, which is 5
@@ -53,9 +55,10 @@ The address generator decodes one request at a time, in acceptance order.
 
 Each bank queue holds QUEUE_DEPTH entries (planned 12, accepted range 8 to
 16) as a circular buffer. It takes at most one write a cycle, since a bank
-receives at most one element a group, and issues its oldest entry, the head,
-to the SRAM in the same cycle as the pick. The pick and the SRAM address
-select stay in one cycle, because each pick feeds the next. A load issues only
+receives at most one element a group. The queue picks its oldest entry, the
+head, and drives its row, data and enables onto the SRAM pins in the same
+cycle. The pick and the address select stay in one cycle, because each pick
+feeds the next. A load issues only
 while the bank holds a credit for its receive FIFO. A store needs none, since
 it returns nothing.
 
@@ -76,7 +79,8 @@ after its last element was written, so no row is read in the cycle it is
 written. An erroneous load takes a slot like any other and drains as beats of
 zeros without a read.
 
-The output buffer holds three beats: the output register plus two. ld_ready
+The output buffer holds three beats, in the output register and two more
+entries. ld_ready
 steers only this buffer. The drain issues a buffer read while the beats held
 plus the reads in flight number at most two, so with ld_ready high one beat
 leaves every cycle, and when ld_ready falls the read already in flight still
@@ -295,7 +299,7 @@ the same latency, and the returns of one cycle come from one group, whose
 elements go to four different buffers. With the credit loops sized as above,
 no queue holds more than the entry it is about to issue, no arbiter sees two
 requests for one buffer, and no receive FIFO holds more than one entry. The
-receive FIFOs and arbiters stay, as the requirements place them, to absorb a
+receive FIFOs and arbiters stay, to absorb a
 backlog that a later change could bring, but no traffic at the ports reaches
 their contention cases.
 
@@ -331,7 +335,7 @@ Resets
 
 ASAP7 has no scan flop with an asynchronous reset, so every register resets
 synchronously. Each reset input passes through vmu_reset_sync in its own
-domain: two plain flops with the reset input on D. Both edges of the reset are
+domain, two plain flops with the reset input on D. Both edges of the reset are
 synchronized, and the domain's internal reset (rst, active high) is the
 inverted second stage. Every register of the domain therefore enters and
 leaves reset at one clock edge.
@@ -356,25 +360,35 @@ holding register are not reset. In scan_mode the synchronizer is bypassed and
 rst follows the reset input directly.
 
 The minimum reset length, 8 clk periods and 4 cfg_clk periods, whichever is
-longer, follows from what each reset must clear on both sides.
+longer, follows from what each reset must clear on both sides. A reset input
+held low for L periods of its clock is seen by the domain's registers at L-1
+edges at the least, since the internal reset may rise after the third edge and
+fall after the second edge past the rise.
 
-- Own domain. The synchronizer raises the internal reset after the second or
-  third edge, and the registers clear at the next edge, so four edges of the
-  domain's own clock clear it. We double this for the clk domain, to 8
-  periods, so that a late-resolving first stage and the gated registers never
-  decide the outcome. The cfg_clk domain's four edges are covered by the
-  4 cfg_clk periods.
-- Far side of a clk reset. The cfg_clk side must see the clk reset through its
-  two-flop synchronizer (STATUS.CLK_RESET), which needs the level for at least
-  two cfg_clk periods after the clk synchronizer. A clk reset can also cut a
-  snapshot acknowledge short. The cfg side then either sees that pulse within
-  three edges and copies the holding register, or misses it and waits. The
-  clk side must not write the holding register again before that copy, which
-  it cannot do until its reset ends, 4 cfg_clk periods later.
-- Far side of a cfg_clk reset. The clk side must see snapshot_req fall and
-  lower snapshot_ack (four clk edges), and see ENABLE fall (three clk edges),
-  before the cfg side's acknowledge synchronizer leaves reset. Both fit in
-  8 clk periods, and 4 cfg_clk periods are longer still.
+- Own domain. Every register resets synchronously, and every clock gate of a
+  reset register is open while the reset is high, so one edge clears the
+  domain. Any L of 2 or more does that.
+- Far side of a cfg_clk reset. snapshot_req falls at the fourth cfg_clk edge
+  after cfg_rst_n falls at the latest. The clk side then needs up to three
+  edges to see it and one more to lower snapshot_ack, four clk edges in all.
+  The cfg side's acknowledge synchronizer samples again no earlier than the
+  third edge after cfg_rst_n rises, so the reset must span four clk periods
+  plus one cfg_clk period. The clk side also sees ENABLE fall within three
+  edges.
+- Far side of a clk reset. The cfg side must see the clk reset through its
+  two-flop synchronizer (STATUS.CLK_RESET), which needs the level for two
+  cfg_clk periods. A clk reset can also cut a snapshot acknowledge short. The
+  cfg side then either sees that pulse within three edges and copies the
+  holding register, or misses it and waits. The clk side writes the holding
+  register again only after its reset ends, so the internal clk reset must
+  last three cfg_clk periods. With the delay of the clk synchronizer that
+  makes four.
+
+The 4 cfg_clk periods cover both far sides at the nominal clocks, with 15 ns of
+room for the 4.4 ns that the clk side needs. The 8 clk periods keep at least
+seven edges of internal clk reset, twice the four that the clk side of the
+handshake needs, and bind only if cfg_clk runs faster than half the clk
+rate.
 
 At the nominal clocks the minimum is 20 ns. Both clocks must run during reset.
 The edges at which each internal reset takes and leaves effect, and what each
@@ -419,10 +433,10 @@ toggle or pulse handshake does not.
        copied only after the synchronized acknowledge is seen
 
 Every crossing and asynchronous input is bounded by one clk period
-(set_max_delay 1.111 ns, with the hold side false). The bound is what makes
-the held buses safe: select, clear and data must settle within the two edges
-that their synchronized qualifier takes, and one clk period is the shorter of
-the two domains' periods. The cfg side raises snapshot_req only while its
+(set_max_delay 1.111 ns, with the hold side false). The bound keeps the held
+buses safe. Select, clear and data must settle within the two edges that their
+synchronized qualifier takes, and one clk period is the shorter of the two
+domains' periods. The cfg side raises snapshot_req only while its
 synchronized snapshot_ack is low.
 
 Scan and clock gating
