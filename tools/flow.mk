@@ -1,0 +1,91 @@
+# TEAM TOOLS
+# gatesyn synthesizes, laypnr places and routes (OpenROAD's commands, eight
+# threads pinned), eqcheck proves equivalence.
+GATESYN := gatesyn
+LAYPNR := laypnr -threads 8 -exit
+EQCHECK := eqcheck
+SYNTH_VERSION := $(shell gatesyn --version)
+PNR_VERSION := $(shell laypnr -version)
+EQUIV_VERSION := $(shell eqcheck --version)
+
+# Wall time and peak memory of each stage, beside its output
+STAGE_TIME = /usr/bin/time -f '%e s wall, %M KB peak' -o $(basename $@).time
+
+ASAP7_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+MACRO_LIBS := $(ASAP7_LIB)/fakeram_256x64.lib $(ASAP7_LIB)/fakeregfile_64x64.lib
+GATE_LIBS := $(foreach vt,RVT LVT SLVT,\
+  $(ASAP7_LIB)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
+  $(ASAP7_LIB)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+  $(ASAP7_LIB)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+  $(ASAP7_LIB)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+  $(ASAP7_LIB)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz)
+
+comma := ,
+space := $(subst x,,x x)
+
+# Run a stage's command into its log; on failure show the end of the log.
+define logged
+	$(1) > $(2) 2>&1 || { tail -n 30 $(2); exit 1; }
+endef
+
+# SYNTHESIS
+# The netlist, the stages and the reference that equivalence reads, and
+# the list of synchronizer instances, found in the hierarchy as elaborated
+# with its modules kept, whose flops the scan swap leaves out.
+$(SYN)/orne_vmu.synth.v: $(SYN)/synth.key
+	rm -rf $(SYN)/stages
+	$(call logged,$(STAGE_TIME) $(GATESYN) tools/synth.tcl $(SYN) $(FUNC_SDC) $(RTL_FILES),$(SYN)/synth.log)
+	$(call logged,$(GATESYN) elab --top orne_vmu --keep-hier $(addprefix --lib ,$(GATE_LIBS) $(MACRO_LIBS)) \
+	  -o $(SYN)/orne_vmu.elab.v $(RTL_FILES),$(SYN)/elab.log)
+	tclsh tools/synchronizers.tcl $(SYN)/orne_vmu.elab.v orne_vmu vmu_sync vmu_reset_sync > $(SYN)/synchronizers.txt
+	$(call logged,$(GATESYN) ref --top orne_vmu $(addprefix --lib ,$(GATE_LIBS) $(MACRO_LIBS)) --remove-port scan_out \
+	  --findings $(SYN)/orne_vmu.ref.findings -o $(SYN)/orne_vmu.ref.v $(RTL_FILES),$(SYN)/ref.log)
+
+# LAYOUT
+$(PNR)/1_floorplan.odb: $(PNR)/floorplan.key | $(SYN)/orne_vmu.synth.v
+	$(call logged,$(STAGE_TIME) $(LAYPNR) flow/floorplan.tcl,$(PNR)/floorplan.log)
+
+$(PNR)/2_pdn.odb: $(PNR)/pdn.key | $(PNR)/1_floorplan.odb
+	$(call logged,$(STAGE_TIME) $(LAYPNR) flow/pdn.tcl,$(PNR)/pdn.log)
+
+$(PNR)/3_place.odb: $(PNR)/place.key | $(PNR)/2_pdn.odb
+	$(call logged,$(STAGE_TIME) $(LAYPNR) flow/place.tcl,$(PNR)/place.log)
+
+ir: $(PNR)/reports/ir_estimate.txt
+
+$(PNR)/reports/ir_estimate.txt: $(PNR)/place.key scripts/ir_estimate.tcl | $(PNR)/3_place.odb
+	$(call logged,$(LAYPNR) scripts/ir_estimate.tcl,$(PNR)/ir_estimate.log)
+
+# EQUIVALENCE
+# The placed netlist, scan flops and chains in, against the RTL, with both
+# scan enables held at 0 and the scan outputs taken off both sides (the
+# reference is written without them). The checker refuses a path through
+# a link and inputs in its own folder, so it runs in the real build folder
+# with its inputs one level down. Only exit 0 passes.
+EQUIV_DIR = $(realpath build)/equiv
+
+equiv: $(PNR)/3_place.odb
+	rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
+	cp $(SYN)/orne_vmu.ref.v $(SYN)/orne_vmu.ref.v.boxes $(EQUIV_DIR)/in/
+	cp -r $(SYN)/stages $(EQUIV_DIR)/in/stages
+	sed -e 's/\<scan_out\>, *//; s/, *\<scan_out\>)/)/' -e 's/^\( *\)output \(\[23:0\] \)\?scan_out;/\1wire \2scan_out;/' \
+	  $(PNR)/3_place.v > $(EQUIV_DIR)/in/orne_vmu.place.v
+	{ echo "input_paths:"; \
+	  echo "  - ['in/orne_vmu.ref.v', 'in/orne_vmu.ref.v.boxes']"; \
+	  echo "  - ['in/orne_vmu.place.v', 'in/orne_vmu.ref.v.boxes']"; \
+	  echo "verilog_design1_top: 'orne_vmu'"; \
+	  echo "verilog_design2_top: 'orne_vmu'"; \
+	  echo "liberty_files: [$(subst $(space),$(comma) ,$(strip $(GATE_LIBS)))]"; \
+	  echo "mode: replace"; \
+	  echo "golden_x: free"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: ['clk', 'cfg_clk']"; \
+	  echo "constants: {scan_en: 0, scan_mode: 0}"; \
+	  echo "control_rule: off"; \
+	  echo "hints: ['in/stages']"; \
+	  echo "threads: 8"; \
+	  echo "budget_wall_s: 1800"; \
+	  echo "report_json: 'report.json'"; \
+	  echo "log_file: 'equiv.log'"; } > $(EQUIV_DIR)/job.yaml
+	cd $(EQUIV_DIR) && $(EQCHECK) --config job.yaml > run.log 2>&1; status=$$?; tail -n 20 run.log; \
+	  if [ $$status -ne 0 ]; then echo "equivalence: exit $$status, not proven"; exit 1; fi
