@@ -1,0 +1,164 @@
+source flow/settings.tcl
+read_views
+read_verilog $netlist
+link_design $top
+read_constraints $func_sdc $reports/floorplan_sdc.log
+
+# OUTLINE
+# Core 173.988 x 133.920 um (3,222 sites by 496 rows), aspect 1.30. Sized
+# for 53% starting utilization from the planning estimate of 6,500 um2 of
+# cells plus 5,852 um2 of macros: (6,500 + 5,852) / 0.53 = 23,306 um2.
+set core_width 173.988
+set core_height 133.920
+set core_margin 1.08
+set die_width [expr {$core_width + 2 * $core_margin}]
+set die_height [expr {$core_height + 2 * $core_margin}]
+initialize_floorplan -site $site \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $core_margin $core_margin \
+    [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]
+
+# TRACKS
+# M7 gets two patterns at three pitches, so every third track (x = 0.144
+# + 0.192 k) carries nothing of this block, power included.
+source $platform/openRoad/make_tracks.tcl
+set block [ord::get_db_block]
+set tech [$block getTech]
+odb::dbTrackGrid_destroy [$block findTrackGrid [$tech findLayer M7]]
+make_tracks M7 -x_offset 0.016 -x_pitch $reserved_m7_pitch -y_offset 0.016 -y_pitch 0.064
+make_tracks M7 -x_offset 0.080 -x_pitch $reserved_m7_pitch -y_offset 0.016 -y_pitch 0.064
+
+# MACRO PLAN
+# Bank tiles stand in two rows at the north and south edges. Facing pairs
+# (MY then R0) share one queue column on their pin sides, and back-to-back
+# banks keep two halos apart. The request port and generator fill the west
+# zone, the receive FIFOs, arbiters and drain the east field, ahead of the
+# buffer SRAMs, whose pins face west into it.
+set west_zone 14.04                    ;# request port and address generator
+set queue_column 25.92                 ;# pin edge to pin edge, two queues and two halos
+set bank_gap [expr {2 * $macro_halo}]
+set bank_width 16.72
+set bank_height 42.0
+set buffer_width 8.36
+set buffer_height 28.0
+
+set x0 $core_margin
+set y0 $core_margin
+set x1 [expr {$core_margin + $core_width}]
+set y1 [expr {$core_margin + $core_height}]
+
+# Macro origins go on M4 tracks in y (pins on M4) and on a common site and
+# M5 grid in x.
+proc snap {value step {mode round}} {
+  set ratio [expr {double($value) / $step}]
+  switch $mode {
+    floor { set ratio [expr {floor($ratio + 1e-6)}] }
+    ceil { set ratio [expr {ceil($ratio - 1e-6)}] }
+    default { set ratio [expr {round($ratio)}] }
+  }
+  return [format %.3f [expr {$ratio * $step}]]
+}
+
+set pair_width [expr {2 * $bank_width + $queue_column}]
+set column_x {}
+foreach pair {0 1} {
+  set left [expr {$x0 + $west_zone + $pair * ($pair_width + $bank_gap)}]
+  lappend column_x $left [expr {$left + $bank_width + $queue_column}]
+}
+set north_y [expr {$y1 - $bank_height}]
+set south_y $y0
+
+set banks [macro_instances $bank_sram]
+require {[llength $banks] == 7} "expected 7 bank SRAMs, found [llength $banks]"
+set slots {
+  {0 north MY} {1 north R0} {2 north MY} {3 north R0}
+  {0 south MY} {1 south R0} {2 south MY}
+}
+foreach inst $banks slot $slots {
+  lassign $slot column row orient
+  set y [expr {$row eq "north" ? $north_y : $south_y}]
+  place_macro -macro_name [$inst getName] -orientation $orient \
+    -location [list [snap [lindex $column_x $column] 0.432] [snap $y 0.048 [expr {$row eq "north" ? "floor" : "ceil"}]]]
+}
+
+# Buffer SRAMs, lane 0 at the top, spread over the east edge a halo in
+# from the core boundary.
+set buffers [macro_instances $buffer_sram]
+require {[llength $buffers] == 4} "expected 4 buffer SRAMs, found [llength $buffers]"
+set buffer_x [expr {$x1 - $macro_halo - $buffer_width}]
+set buffer_step [expr {($core_height - $buffer_height) / 3}]
+foreach inst $buffers lane {0 1 2 3} {
+  set y [expr {$y1 - $buffer_height - $lane * $buffer_step}]
+  place_macro -macro_name [$inst getName] -orientation R0 \
+    -location [list [snap $buffer_x 0.432 floor] [snap $y 0.048 [expr {$lane == 3 ? "ceil" : "floor"}]]]
+}
+foreach inst [concat $banks $buffers] {
+  $inst setPlacementStatus FIRM
+}
+set macro_count [check_macros]
+
+# ROWS AND TAPS
+tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell \
+  -halo_width_x $macro_halo -halo_width_y $macro_halo
+check_taps 30.0
+
+# PINS
+# Request, store, clk and rst_n on the west edge; load data on the east;
+# the register port under the register block in the south row, east of
+# the third south bank's queue; scan on the north, one in/out pair per
+# chain spread west to east, with the enables in the middle.
+proc port_names {patterns} {
+  set names {}
+  foreach pattern $patterns {
+    foreach port [get_ports $pattern] {
+      lappend names [get_name $port]
+    }
+  }
+  return $names
+}
+
+set mid_y [expr {$die_height / 2}]
+place_pin -pin_name clk -layer M4 -location [list 0 $mid_y] -force_to_die_boundary
+place_pin -pin_name rst_n -layer M4 -location [list 0 [expr {$mid_y - 1.0}]] -force_to_die_boundary
+
+set chain_step [expr {$core_width / $scan_chains}]
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  set x [expr {$x0 + ($chain + 0.5) * $chain_step}]
+  place_pin -pin_name "scan_in\[$chain\]" -layer M5 -location [list [expr {$x - 0.5}] $die_height] -force_to_die_boundary
+  place_pin -pin_name "scan_out\[$chain\]" -layer M5 -location [list [expr {$x + 0.5}] $die_height] -force_to_die_boundary
+}
+set mid_x [expr {$die_width / 2}]
+place_pin -pin_name scan_en -layer M5 -location [list [expr {$mid_x - 1.5}] $die_height] -force_to_die_boundary
+place_pin -pin_name scan_mode -layer M5 -location [list [expr {$mid_x + 1.5}] $die_height] -force_to_die_boundary
+
+set register_left [expr {[lindex $column_x 2] + $bank_width + $queue_column / 2}]
+set register_right [expr {[lindex $column_x 3] + $bank_width}]
+set_io_pin_constraint -pin_names [port_names {req_* st_*}] -region left:*
+set_io_pin_constraint -pin_names [port_names {ld_*}] -region right:*
+set_io_pin_constraint -pin_names [port_names {reg_* cfg_clk cfg_rst_n}] \
+  -region [format "bottom:%.3f-%.3f" $register_left $register_right]
+place_pins -hor_layers M4 -ver_layers M5
+
+# SCAN FLOPS
+source flow/scan_insert.tcl
+
+# SUPPLY
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+check_supply_pins
+
+# REPORT
+set dbu [$block getDbUnitsPerMicron]
+set report [open $reports/floorplan.txt w]
+puts $report "die $die_width x $die_height um, core $core_width x $core_height um"
+puts $report "macros $macro_count"
+foreach inst [concat $banks $buffers] {
+  set box [$inst getBBox]
+  puts $report [format "%-32s %-2s %9.3f %9.3f" [$inst getName] [$inst getOrient] \
+    [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]]
+}
+puts $report "scan flops $scan_flop_count, unscanned flops $unscanned_flop_count"
+close $report
+
+write_db $results/1_floorplan.odb

@@ -1,0 +1,64 @@
+source flow/settings.tcl
+read_views
+read_db $results/2_pdn.odb
+read_constraints $func_sdc $reports/place_sdc.log
+source $platform/setRC.tcl
+set_flow_dont_use
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# GLOBAL PLACEMENT
+# The density target leaves room around the SRAM pins and in the channel.
+global_placement -timing_driven -routability_driven -density 0.60
+
+# SCAN CHAINS
+source flow/scan_stitch.tcl
+check_constraints $reports/place_check_setup.txt
+
+# DESIGN RULES
+# Ports get buffers, and the test controls under case analysis get their
+# trees too (scan_en reaches every scan flop and clock gate).
+estimate_parasitics -placement
+buffer_ports
+repair_design -case_ports
+detailed_placement
+
+# TIMING
+# Setup only; hold waits for the clock tree.
+estimate_parasitics -placement
+repair_timing -setup
+detailed_placement
+check_placement -report_file_name $reports/place_legality.txt
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+check_supply_pins
+foreach net {VDD VSS} {
+  check_power_grid -net $net
+}
+check_macros
+
+# REPORTS
+estimate_parasitics -placement
+report_checks -path_delay max -scenes slow -group_path_count 20 -format full_clock_expanded \
+  -fields {slew capacitance fanout} -digits 1 > $reports/place_setup_paths.txt
+report_checks -path_delay max -scenes slow -group_path_count 200 -format end -digits 1 > $reports/place_setup_ends.txt
+set wns [worst_slack -max]
+set tns [total_negative_slack -max]
+set figures [place_figures]
+write_db $results/3_place.odb
+write_def $results/3_place.def
+write_verilog $results/3_place.v
+
+# CONGESTION
+# A trial global route for its overflow; the placed database stays as written.
+set overflow [global_route_overflow $reports/place_global_route.log]
+
+set summary [open $reports/summary.txt w]
+puts $summary "stage placement"
+puts $summary [format "wns_ps %.1f" $wns]
+puts $summary [format "tns_ps %.1f" $tns]
+foreach {key value} $figures {
+  puts $summary "$key $value"
+}
+puts $summary "overflow $overflow"
+close $summary

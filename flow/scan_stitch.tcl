@@ -1,0 +1,158 @@
+# CLOCK DOMAINS
+# A flop's domain is the clock port that its CLK net leads back to,
+# through buffers, inverters and clock gates.
+set block [ord::get_db_block]
+set clock_of_net [dict create]
+
+proc driver_of {net} {
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} {
+      return [list port [$bterm getName]]
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [list pin $iterm]
+    }
+  }
+  error "net [$net getName] has no driver"
+}
+
+proc clock_port {net} {
+  global clock_of_net
+  set key [$net getName]
+  if {[dict exists $clock_of_net $key]} {
+    return [dict get $clock_of_net $key]
+  }
+  lassign [driver_of $net] kind driver
+  if {$kind eq "port"} {
+    set port $driver
+  } else {
+    set inst [$driver getInst]
+    set master [$inst getMaster]
+    if {[string match ICG* [$master getName]]} {
+      set port [clock_port [[$inst findITerm CLK] getNet]]
+    } else {
+      set inputs {}
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal]} {
+          lappend inputs $iterm
+        }
+      }
+      if {[llength $inputs] != 1} {
+        error "clock net $key passes [$inst getName], which is no buffer, inverter or clock gate"
+      }
+      set port [clock_port [[lindex $inputs 0] getNet]]
+    }
+  }
+  dict set clock_of_net $key $port
+  return $port
+}
+
+set domains [dict create clk {} cfg_clk {}]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $scan_flop} continue
+  set port [clock_port [[$inst findITerm CLK] getNet]]
+  require {[dict exists $domains $port]} "[$inst getName] is clocked from $port"
+  set box [$inst getBBox]
+  dict lappend domains $port [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# CHAIN ORDER
+# The clk flops are cut by x into 23 stripes of equal count, one a chain,
+# west to east as the scan pins stand on the north edge. Each chain runs
+# down the west half of its stripe and back up the east half, so that it
+# starts and ends near its pins. The cfg_clk flops form chain 23 alike.
+proc stripe_order {flops} {
+  set flops [lsort -integer -index 1 $flops]
+  set half [expr {[llength $flops] / 2}]
+  set down [lsort -integer -decreasing -index 2 [lrange $flops 0 [expr {$half - 1}]]]
+  set up [lsort -integer -increasing -index 2 [lrange $flops $half end]]
+  return [concat $down $up]
+}
+
+set clk_flops [lsort -integer -index 1 [dict get $domains clk]]
+set clk_chains [expr {$scan_chains - 1}]
+set chains {}
+set start 0
+for {set chain 0} {$chain < $clk_chains} {incr chain} {
+  set end [expr {(($chain + 1) * [llength $clk_flops]) / $clk_chains}]
+  lappend chains [stripe_order [lrange $clk_flops $start [expr {$end - 1}]]]
+  set start $end
+}
+lappend chains [stripe_order [dict get $domains cfg_clk]]
+
+# STITCHING
+# scan_in[i] feeds SI of the first flop, each QN feeds the next SI, and the
+# last QN drives scan_out[i]. The constant that drove scan_out goes.
+proc net_of {iterm name} {
+  global block
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block $name]
+    $iterm connect $net
+  }
+  return $net
+}
+
+proc remove_if_unread {net} {
+  if {[llength [$net getBTerms]] > 0} return
+  set loads 0
+  set drivers {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+    } else {
+      lappend drivers [$iterm getInst]
+    }
+  }
+  if {$loads > 0} return
+  odb::dbNet_destroy $net
+  foreach inst $drivers {
+    set inputs {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend inputs [$iterm getNet]
+      }
+    }
+    odb::dbInst_destroy $inst
+    foreach input $inputs {
+      remove_if_unread $input
+    }
+  }
+}
+
+set report [open $reports/scan_chains.txt w]
+set order [open $results/scan_order.txt w]
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  set flops [lindex $chains $chain]
+  require {[llength $flops] > 0} "chain $chain is empty"
+  set scan_in [$block findBTerm "scan_in\[$chain\]"]
+  set scan_out [$block findBTerm "scan_out\[$chain\]"]
+  set previous [$scan_in getNet]
+  if {$previous eq "NULL"} {
+    set previous [odb::dbNet_create $block "scan_in\[$chain\]"]
+    $scan_in connect $previous
+  }
+  set position 0
+  foreach flop $flops {
+    set inst [lindex $flop 0]
+    puts $order "$chain [incr position] [$inst getName]"
+    [$inst findITerm SI] connect $previous
+    set previous [net_of [$inst findITerm QN] "scan_chain${chain}_[$inst getId]"]
+  }
+  set constant [$scan_out getNet]
+  $scan_out disconnect
+  $scan_out connect $previous
+  if {$constant ne "NULL"} {
+    remove_if_unread $constant
+  }
+  set domain [expr {$chain == $cfg_chain ? "cfg_clk" : "clk"}]
+  puts $report "chain $chain $domain [llength $flops] [[lindex $flops 0 0] getName] [[lindex $flops end 0] getName]"
+}
+close $report
+close $order
+
+set lengths [lmap flops [lrange $chains 0 end-1] {llength $flops}]
+require {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] <= 1} "clk chains differ by more than one flop"
+puts "scan chains: $clk_chains on clk of [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths] flops, one on cfg_clk of [llength [lindex $chains end]]"

@@ -1,0 +1,280 @@
+# PLATFORM
+set platform $::env(FLOW_HOME)/platforms/asap7
+set lib_dir $platform/lib/NLDM
+set tech_lef $platform/lef/asap7_tech_1x_201209.lef
+set cell_lefs [list \
+  $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+  $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
+set site asap7sc7p5t
+set tap_cell TAPCELL_ASAP7_75t_R
+
+# MACROS
+set bank_sram fakeram_256x64
+set buffer_sram fakeregfile_64x64
+set macro_lefs [list $platform/lef/$bank_sram.lef $platform/lef/$buffer_sram.lef]
+set macro_libs [list $lib_dir/$bank_sram.lib $lib_dir/$buffer_sram.lib]
+set macro_halo 2.16                    ;# eight rows, so no short row piece is left beside a macro
+
+# DESIGN
+set top orne_vmu
+set netlist build/syn/orne_vmu.synth.v
+set func_sdc constraints/orne_vmu_func.sdc
+if {[info exists ::env(FUNC_SDC)]} {
+  set func_sdc $::env(FUNC_SDC)
+}
+set results build/pnr
+set reports build/pnr/reports
+file mkdir $reports
+
+# FLOPS
+# The scan twin of the only flop that synthesis may use; the synchronizer
+# flops of these modules stay plain and out of the chains.
+set plain_flop DFFHQNx1_ASAP7_75t_R
+set scan_flop SDFHx1_ASAP7_75t_R
+set scan_chains 24
+set cfg_chain 23
+set unscanned_modules {u_clk_reset_sync u_cfg_reset_sync *u_enable_sync *u_clk_reset_sync *u_ack_sync *u_req_sync}
+
+# ROUTING
+set signal_layers M2-M7
+set clock_layers M4-M7
+set reserved_m7_pitch 0.192            ;# three M7 tracks; the third is left to the node top's buses
+
+# BUMPS
+# Four columns and three rows at 50 um, centred on the die, VDD where
+# column plus row is even.
+set bump_pitch 50.0
+set bump_columns 4
+set bump_rows 3
+set bump_pad 16.0                      ;# pad side over which a bump feeds the M9 straps
+
+# CORNERS
+proc corner_libraries {pvt} {
+  global lib_dir
+  set files {}
+  foreach vt {RVT LVT SLVT} {
+    lappend files \
+      $lib_dir/asap7sc7p5t_SEQ_${vt}_${pvt}_nldm_220123.lib \
+      $lib_dir/asap7sc7p5t_INVBUF_${vt}_${pvt}_nldm_220122.lib.gz \
+      $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${pvt}_nldm_211120.lib.gz \
+      $lib_dir/asap7sc7p5t_AO_${vt}_${pvt}_nldm_211120.lib.gz \
+      $lib_dir/asap7sc7p5t_OA_${vt}_${pvt}_nldm_211120.lib.gz
+  }
+  return $files
+}
+
+proc read_views {} {
+  global tech_lef cell_lefs macro_lefs macro_libs
+  read_lef $tech_lef
+  foreach lef [concat $cell_lefs $macro_lefs] {
+    read_lef $lef
+  }
+  define_corners slow fast
+  foreach corner {slow fast} pvt {SS FF} {
+    foreach lib [concat [corner_libraries $pvt] $macro_libs] {
+      read_liberty -corner $corner $lib
+    }
+  }
+}
+
+proc set_flow_dont_use {} {
+  # The kit's own bar on the smallest cells, which crowd pin access, and
+  # no new flops, latches or clock gates from repair.
+  set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* DHL* DLL*}
+}
+
+# FIGURES
+# Cells exclude taps and macros. Utilization is the plan's (cells and
+# macros over the core), with the sign-off one (taps in) beside it.
+proc place_figures {} {
+  global tap_cell
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set cells 0
+  set cell_area 0.0
+  set tap_area 0.0
+  set macro_area 0.0
+  array set vt_count {R 0 L 0 SL 0}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    if {[$master isBlock]} {
+      set macro_area [expr {$macro_area + $area}]
+    } elseif {[$master getName] eq $tap_cell} {
+      set tap_area [expr {$tap_area + $area}]
+    } else {
+      incr cells
+      set cell_area [expr {$cell_area + $area}]
+      regexp {_([A-Z]+)$} [$master getName] -> vt
+      incr vt_count($vt)
+    }
+  }
+  set core [$block getCoreArea]
+  set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
+  return [list \
+    cells $cells \
+    cell_area_um2 [format %.1f $cell_area] \
+    macro_area_um2 [format %.1f $macro_area] \
+    core_area_um2 [format %.1f $core_area] \
+    utilization_pct [format %.1f [expr {100 * ($cell_area + $macro_area) / $core_area}]] \
+    utilization_with_taps_pct [format %.1f [expr {100 * ($cell_area + $tap_area + $macro_area) / $core_area}]] \
+    slvt_pct [format %.1f [expr {100.0 * $vt_count(SL) / $cells}]] \
+    lvt_pct [format %.1f [expr {100.0 * $vt_count(L) / $cells}]]]
+}
+
+# Global routing overflow, from the totals line of its log.
+proc global_route_overflow {log} {
+  tee -quiet -file $log {global_route -allow_congestion -verbose}
+  set channel [open $log]
+  set overflow ""
+  foreach line [split [read $channel] "\n"] {
+    if {[regexp {^Total\s+.*\s(\d+)\s*$} $line -> total]} {
+      set overflow $total
+    }
+  }
+  close $channel
+  require {$overflow ne ""} "no overflow total in $log"
+  return $overflow
+}
+
+# CHECKS
+# Each stops the flow with an error naming what failed.
+proc require {condition message} {
+  if {![uplevel 1 [list expr $condition]]} {
+    error "check failed: $message"
+  }
+}
+
+proc macro_instances {master} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master} {
+      lappend found $inst
+    }
+  }
+  return [lsort -command compare_by_index $found]
+}
+
+# Instances sort by the first number in their names (bank 0 to 6, buffer 0 to 3).
+proc name_index {inst} {
+  if {![regexp {(\d+)} [$inst getName] -> index]} {
+    error "no index in macro name [$inst getName]"
+  }
+  return [scan $index %d]
+}
+
+proc compare_by_index {a b} {
+  expr {[name_index $a] - [name_index $b]}
+}
+
+proc check_macros {} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set macros {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend macros $inst
+    }
+  }
+  require {[llength $macros] == 11} "expected 11 macros, found [llength $macros]"
+  foreach inst $macros {
+    set name [$inst getName]
+    require {[$inst isFixed]} "$name is not fixed"
+    require {[$inst getOrient] in {R0 MY}} "$name is at [$inst getOrient], not R0 or MY"
+    set box [$inst getBBox]
+    require {[$box xMin] >= [$core xMin] && [$box yMin] >= [$core yMin] && [$box xMax] <= [$core xMax] && [$box yMax] <= [$core yMax]} "$name lies outside the core"
+    set grid [[$block getTech] getManufacturingGrid]
+    lassign [$inst getOrigin] x y
+    require {$x % $grid == 0 && $y % $grid == 0} "$name is off the manufacturing grid"
+    foreach other $macros {
+      if {$other eq $inst} continue
+      set obox [$other getBBox]
+      set apart [expr {[$box xMax] <= [$obox xMin] || [$obox xMax] <= [$box xMin] || [$box yMax] <= [$obox yMin] || [$obox yMax] <= [$box yMin]}]
+      require {$apart} "$name overlaps [$other getName]"
+    }
+    check_pins_on_track $inst
+  }
+  return [llength $macros]
+}
+
+# Every signal pin of a macro must sit on an M4 track.
+proc check_pins_on_track {inst} {
+  set block [ord::get_db_block]
+  set m4 [[$block getTech] findLayer M4]
+  set grid [$block findTrackGrid $m4]
+  set origin [lindex [$grid getGridPatternY 0] 0]
+  set step [lindex [$grid getGridPatternY 0] 2]
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+    set box [$iterm getBBox]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    require {($y - $origin) % $step == 0} "[$inst getName]/[[$iterm getMTerm] getName] is off the M4 tracks"
+  }
+}
+
+# Every point of every row lies within the limit of a tap in that row.
+proc check_taps {limit} {
+  global tap_cell
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  array set taps {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $tap_cell} {
+      set box [$inst getBBox]
+      lappend taps([$box yMin]) [expr {([$box xMin] + [$box xMax]) / 2}]
+    }
+  }
+  set worst 0
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set centers {}
+    if {[info exists taps([$box yMin])]} {
+      foreach x $taps([$box yMin]) {
+        if {$x >= [$box xMin] && $x <= [$box xMax]} {
+          lappend centers $x
+        }
+      }
+    }
+    require {[llength $centers] > 0} "row [$row getName] has no tap"
+    set centers [lsort -integer $centers]
+    set reach [expr {max([lindex $centers 0] - [$box xMin], [$box xMax] - [lindex $centers end])}]
+    foreach left [lrange $centers 0 end-1] right [lrange $centers 1 end] {
+      set reach [expr {max($reach, ($right - $left) / 2)}]
+    }
+    set worst [expr {max($worst, $reach)}]
+  }
+  require {$worst <= $limit * $dbu} "a row point lies [expr {double($worst) / $dbu}] um from its nearest tap"
+  return [expr {double($worst) / $dbu}]
+}
+
+# Every instance has its supply pins on VDD and VSS.
+proc check_supply_pins {} {
+  set open 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+        incr open
+      }
+    }
+  }
+  require {$open == 0} "$open supply pins are unconnected"
+}
+
+# Constraints that name nothing, or that the timer drops, stop the flow.
+proc read_constraints {sdc log} {
+  tee -quiet -file $log [list read_sdc $sdc]
+  set channel [open $log]
+  set faults [lsearch -all -inline -regexp [split [read $channel] "\n"] {WARNING|ERROR}]
+  close $channel
+  require {[llength $faults] == 0} "[llength $faults] constraint warnings, see $log"
+}
+
+# Unconstrained endpoints, unclocked registers and loops stop the flow.
+proc check_constraints {file} {
+  check_setup -verbose -unconstrained_endpoints -no_clock -loops > $file
+  set channel [open $file]
+  set faults [lsearch -all -inline -regexp [split [read $channel] "\n"] {^Warning: There}]
+  close $channel
+  require {[llength $faults] == 0} "[join $faults {, }], see $file"
+}
