@@ -12,6 +12,8 @@ EQUIV_VERSION := $(shell eqcheck --version)
 STAGE_TIME = /usr/bin/time -f '%e s wall, %M KB peak' -o $(basename $@).time
 
 ASAP7_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+MACROS := fakeram_256x64 fakeregfile_64x64
+MACRO_MODELS := $(addprefix models/,$(addsuffix .v,$(MACROS)))
 MACRO_LIBS := $(ASAP7_LIB)/fakeram_256x64.lib $(ASAP7_LIB)/fakeregfile_64x64.lib
 GATE_LIBS := $(foreach vt,RVT LVT SLVT,\
   $(ASAP7_LIB)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
@@ -29,7 +31,8 @@ define logged
 endef
 
 # SYNTHESIS
-# The netlist, the stages and the reference that equivalence reads, and
+# The netlist, the stages and the reference that equivalence reads (the
+# SRAMs as black boxes with the ports of their models), and
 # the list of synchronizer instances, found in the hierarchy as elaborated
 # with its modules kept, whose flops the scan swap leaves out.
 $(SYN)/orne_vmu.synth.v: $(SYN)/synth.key
@@ -38,8 +41,9 @@ $(SYN)/orne_vmu.synth.v: $(SYN)/synth.key
 	$(call logged,$(GATESYN) elab --top orne_vmu --keep-hier $(addprefix --lib ,$(GATE_LIBS) $(MACRO_LIBS)) \
 	  -o $(SYN)/orne_vmu.elab.v $(RTL_FILES),$(SYN)/elab.log)
 	tclsh tools/synchronizers.tcl $(SYN)/orne_vmu.elab.v orne_vmu vmu_sync vmu_reset_sync > $(SYN)/synchronizers.txt
-	$(call logged,$(GATESYN) ref --top orne_vmu $(addprefix --lib ,$(GATE_LIBS) $(MACRO_LIBS)) --remove-port scan_out \
-	  --findings $(SYN)/orne_vmu.ref.findings -o $(SYN)/orne_vmu.ref.v $(RTL_FILES),$(SYN)/ref.log)
+	$(call logged,$(GATESYN) ref --top orne_vmu $(addprefix --lib ,$(GATE_LIBS)) --remove-port scan_out \
+	  $(addprefix --blackbox ,$(MACROS)) --findings $(SYN)/orne_vmu.ref.findings \
+	  -o $(SYN)/orne_vmu.ref.v $(RTL_FILES) $(MACRO_MODELS),$(SYN)/ref.log)
 
 # LAYOUT
 $(PNR)/1_floorplan.odb: $(PNR)/floorplan.key | $(SYN)/orne_vmu.synth.v
@@ -51,10 +55,15 @@ $(PNR)/2_pdn.odb: $(PNR)/pdn.key | $(PNR)/1_floorplan.odb
 $(PNR)/3_place.odb: $(PNR)/place.key | $(PNR)/2_pdn.odb
 	$(call logged,$(STAGE_TIME) $(LAYPNR) flow/place.tcl,$(PNR)/place.log)
 
+# Static drop of the placed grid at the expected peak power, and the bump
+# feed points that sign-off reads, both from the grid as built
 ir: $(PNR)/reports/ir_estimate.txt
 
 $(PNR)/reports/ir_estimate.txt: $(PNR)/place.key scripts/ir_estimate.tcl | $(PNR)/3_place.odb
 	$(call logged,$(LAYPNR) scripts/ir_estimate.tcl,$(PNR)/ir_estimate.log)
+
+signoff/orne_vmu.power.toml: $(PNR)/pdn.key scripts/power_sources.tcl | $(PNR)/2_pdn.odb
+	$(call logged,$(LAYPNR) scripts/power_sources.tcl,$(PNR)/power_sources.log)
 
 # EQUIVALENCE
 # The placed netlist, scan flops and chains in, against the RTL, with both
