@@ -8,7 +8,7 @@ export FUNC_SDC
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan pdn place equiv ir picture FORCE
+.PHONY: synth floorplan pdn place equiv ir picture power-sources FORCE
 
 include tools/flow.mk
 -include tools/sim.mk
@@ -19,6 +19,7 @@ synth: $(SYN)/orne_vmu.synth.v
 floorplan: $(PNR)/1_floorplan.odb
 pdn: $(PNR)/2_pdn.odb
 place: $(PNR)/3_place.odb
+power-sources: signoff/orne_vmu.power.toml
 
 # STAGE KEYS
 # A stage runs again only when the content of one of its inputs changes.
@@ -31,7 +32,7 @@ define write_key
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-$(SYN)/synth.key: design.json $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/synchronizers.tcl FORCE
+$(SYN)/synth.key: design.json $(RTL_FILES) $(MACRO_MODELS) $(FUNC_SDC) tools/synth.tcl tools/synchronizers.tcl FORCE
 	$(call write_key,$(SYNTH_VERSION))
 
 $(PNR)/floorplan.key: $(SYN)/synth.key $(FUNC_SDC) flow/settings.tcl flow/floorplan.tcl flow/scan_insert.tcl FORCE

@@ -27,10 +27,14 @@ add_pdn_connect -grid core -layers {M5 M6}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # MACRO GRIDS
-# The core's M5 straps land on the SRAMs' M4 supply pins.
+# Denser M5 over the SRAMs takes their 1.5 to 2 mW from the M4 supply pins
+# up to the M6 straps; the core's 5.4 um pitch leaves one or two straps on
+# a buffer SRAM.
 define_pdn_grid -name srams -macro -default -voltage_domains CORE \
   -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+add_pdn_stripe -grid srams -layer M5 -width 0.12 -spacing 0.42 -pitch 1.08 -offset 0.3
 add_pdn_connect -grid srams -layers {M4 M5}
+add_pdn_connect -grid srams -layers {M5 M6}
 
 pdngen
 
