@@ -61,7 +61,16 @@ set_output_delay -max 2500 {*}$cfg_edge $south_outputs
 set_output_delay -min 0 {*}$cfg_edge $south_outputs
 
 # SCAN OUTPUTS
-# The scan outputs carry only the last flop of each chain and are read by the tester alone, which the shift mode times.
+# Chains 0 to 22 end in clk flops and chain 23 in cfg_clk flops
+set clk_scan_outputs {}
+for {set chain 0} {$chain < 23} {incr chain} {
+  lappend clk_scan_outputs "scan_out\[$chain\]"
+}
+set_output_delay 0 {*}$clk_edge [get_ports $clk_scan_outputs]
+set_output_delay 0 {*}$cfg_edge [get_ports {scan_out[23]}]
+
+# Each scan output carries the last flop of its chain and is read only by the tester, which the shift mode
+# times. The delays above only tie the ports to their chains' clocks.
 set_false_path -to [get_ports scan_out*]
 
 # CLOCK CROSSINGS
