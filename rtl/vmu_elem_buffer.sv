@@ -22,12 +22,13 @@ module vmu_elem_buffer
 );
 
   localparam int SLOT_WIDTH = $clog2(SLOTS);
+  localparam int BEATS = 64 / LANES;
 
   typedef struct packed {
-    logic [1:0] tag;
-    logic [3:0] last_beat;
-    logic [3:0] last_mask;
-    logic       error;
+    logic [1:0]       tag;
+    logic [BEATS-1:0] last_select;          // one-hot last beat
+    logic [3:0]       last_mask;
+    logic             error;
   } descriptor_t;
 
   typedef struct packed {
@@ -39,20 +40,26 @@ module vmu_elem_buffer
   } beat_t;
 
   // SLOTS
+  slot_desc_t            new_load;
   logic [SLOT_WIDTH-1:0] fill_slot;
   logic [SLOTS-1:0]      occupied;
   descriptor_t           descriptor [SLOTS];
-  logic [63:0]           done_mask [SLOTS];   // elements written to the buffer SRAMs
+  logic [63:0]           done_mask [SLOTS];   // elements written, or not part of the load
   logic [63:0]           done_set [SLOTS];
+  logic [63:0]           done_fill;
+  logic [BEATS-1:0]      fill_last;           // one-hot last beat of the new load
+  logic [BEATS-1:0]      fill_beyond;         // beats past its last
 
   // DRAIN
   logic [SLOT_WIDTH-1:0] read_slot;
+  logic [SLOTS-1:0]      read_slot_select;    // one-hot copy of read_slot
   logic [3:0]            read_beat;
+  logic [BEATS-1:0]      read_beat_select;    // one-hot copy of read_beat
+  logic [BEATS-1:0]      beat_ready [SLOTS];
   descriptor_t           current;
+  logic                  current_ready;
   logic                  final_beat;
   logic [3:0]            beat_need;
-  logic [3:0]            beat_written;
-  logic                  beat_complete;
   logic                  room;
   logic                  issue;
 
@@ -81,21 +88,38 @@ module vmu_elem_buffer
   logic                  output_clk;
 
   // DESCRIPTORS
+  // The descriptor crosses the macro field, so it is registered here before it fans out to the
+  // 64 mask bits of its slot. It still lands several edges before the load's first element.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      new_load.valid <= 1'b0;
+    end else begin
+      new_load.valid <= slot_desc.valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    new_load.tag <= slot_desc.tag;
+    new_load.last_beat <= slot_desc.last_beat;
+    new_load.last_mask <= slot_desc.last_mask;
+    new_load.error <= slot_desc.error;
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       fill_slot <= '0;
-    end else if (slot_desc.valid) begin
+    end else if (new_load.valid) begin
       fill_slot <= fill_slot + 1'b1;
     end
   end
 
   always_ff @(posedge clk) begin
     for (int s = 0; s < SLOTS; s++) begin
-      if (slot_desc.valid && fill_slot == SLOT_WIDTH'(s)) begin
-        descriptor[s].tag <= slot_desc.tag;
-        descriptor[s].last_beat <= slot_desc.last_beat;
-        descriptor[s].last_mask <= slot_desc.last_mask;
-        descriptor[s].error <= slot_desc.error;
+      if (new_load.valid && fill_slot == SLOT_WIDTH'(s)) begin
+        descriptor[s].tag <= new_load.tag;
+        descriptor[s].last_select <= fill_last;
+        descriptor[s].last_mask <= new_load.last_mask;
+        descriptor[s].error <= new_load.error;
       end
     end
   end
@@ -105,9 +129,9 @@ module vmu_elem_buffer
       occupied <= '0;
     end else begin
       for (int s = 0; s < SLOTS; s++) begin
-        if (slot_desc.valid && fill_slot == SLOT_WIDTH'(s)) begin
+        if (new_load.valid && fill_slot == SLOT_WIDTH'(s)) begin
           occupied[s] <= 1'b1;
-        end else if (issue && final_beat && read_slot == SLOT_WIDTH'(s)) begin
+        end else if (issue && final_beat && read_slot_select[s]) begin
           occupied[s] <= 1'b0;
         end
       end
@@ -127,7 +151,18 @@ module vmu_elem_buffer
     end
   end
 
-  // A slot's mask clears with its last read, well before the slot is handed out again.
+  // A new load starts its mask with every element that it will never write already set, so a
+  // beat is complete when its four bits are, and an error load is complete from the start.
+  // This also clears what the slot's previous load left, before any element of the new one.
+  assign fill_last = BEATS'(1) << new_load.last_beat;
+  assign fill_beyond = {{(BEATS-1){1'b1}}, 1'b0} << new_load.last_beat;
+
+  always_comb begin
+    for (int i = 0; i < 64; i++) begin
+      done_fill[i] = new_load.error | fill_beyond[i / 4] | (fill_last[i / 4] & ~new_load.last_mask[i % 4]);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       for (int s = 0; s < SLOTS; s++) begin
@@ -135,8 +170,8 @@ module vmu_elem_buffer
       end
     end else begin
       for (int s = 0; s < SLOTS; s++) begin
-        if (issue && final_beat && read_slot == SLOT_WIDTH'(s)) begin
-          done_mask[s] <= '0;
+        if (new_load.valid && fill_slot == SLOT_WIDTH'(s)) begin
+          done_mask[s] <= done_fill;
         end else begin
           done_mask[s] <= done_mask[s] | done_set[s];
         end
@@ -144,16 +179,32 @@ module vmu_elem_buffer
     end
   end
 
+  // BEAT READY
+  // Every beat of every slot is judged at once, so the pick is one AND-OR on the one-hot pointers.
+  always_comb begin
+    for (int s = 0; s < SLOTS; s++) begin
+      for (int b = 0; b < BEATS; b++) begin
+        beat_ready[s][b] = occupied[s] & (done_mask[s][4*b +: 4] == 4'b1111);
+      end
+    end
+  end
+
   // DRAIN
-  assign current = descriptor[read_slot];
-  assign final_beat = (read_beat == current.last_beat);
+  always_comb begin
+    current = '0;
+    current_ready = 1'b0;
+    for (int s = 0; s < SLOTS; s++) begin
+      current = current | (descriptor[s] & {$bits(descriptor_t){read_slot_select[s]}});
+      current_ready = current_ready | (read_slot_select[s] & ((beat_ready[s] & read_beat_select) != '0));
+    end
+  end
+
+  assign final_beat = ((current.last_select & read_beat_select) != '0);
   assign beat_need = final_beat ? current.last_mask : 4'b1111;
-  assign beat_written = done_mask[read_slot][{read_beat, 2'b00} +: 4];
-  assign beat_complete = ((beat_written | ~beat_need) == 4'b1111);
 
   // Read only while the output buffer can hold every beat already on its way.
   assign room = ((3'(output_valid) + 3'(skid_count) + 3'(inflight_valid)) <= 3'd2);
-  assign issue = occupied[read_slot] & (current.error | beat_complete) & room;
+  assign issue = current_ready & room;
 
   // Error loads make up their beats and leave the SRAMs idle.
   assign buf_ren = issue & ~current.error;
@@ -162,13 +213,18 @@ module vmu_elem_buffer
   always_ff @(posedge clk) begin
     if (rst) begin
       read_slot <= '0;
+      read_slot_select <= SLOTS'(1);
       read_beat <= '0;
+      read_beat_select <= BEATS'(1);
     end else if (issue) begin
       if (final_beat) begin
         read_slot <= read_slot + 1'b1;
+        read_slot_select <= {read_slot_select[SLOTS-2:0], read_slot_select[SLOTS-1]};
         read_beat <= '0;
+        read_beat_select <= BEATS'(1);
       end else begin
         read_beat <= read_beat + 1'b1;
+        read_beat_select <= read_beat_select << 1;
       end
     end
   end
@@ -304,7 +360,7 @@ module vmu_elem_buffer
   // ASSERTIONS
   always_ff @(posedge clk) begin
     if (!rst) begin
-      assert (!(slot_desc.valid && occupied[fill_slot]))
+      assert (!(new_load.valid && occupied[fill_slot]))
         else $error("descriptor for slot %0d, which is still in use", fill_slot);
       assert (!(skid_push && !skid_pop && skid_count == 2'd2))
         else $error("output buffer overflow");
@@ -312,10 +368,10 @@ module vmu_elem_buffer
         if (element_done[j].valid) begin
           assert (occupied[element_done[j].slot])
             else $error("lane %0d: element for slot %0d, which has no load", j, element_done[j].slot);
-          assert (!done_mask[element_done[j].slot][element_done[j].index])
-            else $error("lane %0d: element %0d of slot %0d written twice", j, element_done[j].index, element_done[j].slot);
           assert (element_done[j].index[1:0] == 2'(j))
             else $error("lane %0d: element %0d in the wrong buffer", j, element_done[j].index);
+          assert (!done_mask[element_done[j].slot][element_done[j].index])
+            else $error("lane %0d: element %0d of slot %0d written twice or past the length", j, element_done[j].index, element_done[j].slot);
           assert (!(buf_ren && buf_raddr == {element_done[j].slot, element_done[j].index[5:2]}))
             else $error("lane %0d: row %0d read in the cycle it is written", j, buf_raddr);
         end
