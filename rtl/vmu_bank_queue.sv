@@ -1,6 +1,9 @@
 // Request queue of one bank, issuing its oldest entry to the bank SRAM.
 module vmu_bank_queue
-  import vmu_pkg::*;
+  import vmu_pkg::bank_request_t;
+  import vmu_pkg::bank_return_t;
+  import vmu_pkg::QUEUE_DEPTH;
+  import vmu_pkg::RECV_DEPTH;
 #(
   parameter int BANK = 0
 ) (

@@ -1,6 +1,9 @@
 // Load slots of the element buffer, the in-order drain and the three-beat output buffer.
 module vmu_elem_buffer
-  import vmu_pkg::*;
+  import vmu_pkg::slot_desc_t;
+  import vmu_pkg::element_done_t;
+  import vmu_pkg::LANES;
+  import vmu_pkg::SLOTS;
 (
   input  logic          clk,
   input  logic          rst,

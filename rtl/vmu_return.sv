@@ -1,6 +1,10 @@
 // Receive FIFOs for the seven bank return buses and the write arbiters of the four buffer SRAMs.
 module vmu_return
-  import vmu_pkg::*;
+  import vmu_pkg::bank_return_t;
+  import vmu_pkg::element_done_t;
+  import vmu_pkg::BANKS;
+  import vmu_pkg::LANES;
+  import vmu_pkg::RECV_DEPTH;
 (
   input  logic          clk,
   input  logic          rst,
