@@ -81,7 +81,7 @@ module vmu_bank_queue
   end
 
   // PICK
-  // A store needs no receive credit, so it can issue while loads wait for one.
+  // Only a load takes a receive FIFO credit, so a store at the head issues even with none left.
   assign queue_not_empty = (count != '0);
   assign credit_available = (receive_credits != '0);
   assign issue = queue_not_empty & (head_entry.store | credit_available);
