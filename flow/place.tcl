@@ -15,10 +15,18 @@ source flow/scan_stitch.tcl
 check_constraints $reports/place_check_setup.txt
 
 # DESIGN RULES
-# Ports get buffers, and the test controls under case analysis get their
-# trees too (scan_en reaches every scan flop and clock gate).
+# Every switching port gets a buffer. buffer_ports passes over the inputs
+# under case analysis (scan_en, scan_mode, scan_in), which switch in shift,
+# so those get theirs one by one, and repair builds their trees too
+# (scan_en reaches every scan flop and clock gate).
 estimate_parasitics -placement
 buffer_ports
+foreach port [get_ports {scan_en scan_mode scan_in*}] {
+  set name [get_name $port]
+  set net [[[ord::get_db_block] findBTerm $name] getNet]
+  insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [$net getName] \
+    -buffer_name "input_[regsub -all {\W} $name _]" -net_name "[regsub -all {\W} $name _]_buffered"
+}
 repair_design -case_ports
 detailed_placement
 
@@ -42,9 +50,13 @@ estimate_parasitics -placement
 report_checks -path_delay max -scenes slow -group_path_count 20 -format full_clock_expanded \
   -fields {slew capacitance fanout} -digits 1 > $reports/place_setup_paths.txt
 report_checks -path_delay max -scenes slow -group_path_count 200 -format end -digits 1 > $reports/place_setup_ends.txt
-set wns [worst_slack -max]
+set worst [lindex [find_timing_paths -path_delay max -scenes slow -group_path_count 1 -sort_by_slack] 0]
+set worst_slack [get_property $worst slack]
+set worst_start [get_full_name [get_property $worst startpoint]]
+set worst_end [get_full_name [get_property $worst endpoint]]
 set tns [total_negative_slack -max]
 set figures [place_figures]
+require {[dict get $figures slvt_pct] <= 25.0} "SLVT is [dict get $figures slvt_pct]% of the cells, over 25%"
 write_db $results/3_place.odb
 write_def $results/3_place.def
 write_verilog $results/3_place.v
@@ -55,8 +67,11 @@ set overflow [global_route_overflow $reports/place_global_route.log]
 
 set summary [open $reports/summary.txt w]
 puts $summary "stage placement"
-puts $summary [format "wns_ps %.1f" $wns]
+puts $summary [format "worst_slack_ps %.1f" $worst_slack]
+puts $summary [format "wns_ps %.1f" [expr {min(0.0, $worst_slack)}]]
 puts $summary [format "tns_ps %.1f" $tns]
+puts $summary "worst_start $worst_start"
+puts $summary "worst_end $worst_end"
 foreach {key value} $figures {
   puts $summary "$key $value"
 }
