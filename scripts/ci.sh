@@ -1,0 +1,54 @@
+#!/usr/bin/env bash
+set -uo pipefail
+
+cd "$(dirname "$0")/.."
+logs=build/ci
+mkdir -p "$logs"
+
+passed=0
+failed=0
+started=$SECONDS
+
+# Each step runs to its end whatever the earlier ones gave; a step that
+# can't run (a missing tool or file) fails like any other.
+step() {
+  local name=$1
+  shift
+  local begin=$SECONDS
+  echo "== $name: $*"
+  if "$@" > "$logs/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    tail -n 1 "$logs/$name.log"
+    echo "PASS $name ($((SECONDS - begin)) s)"
+  else
+    failed=$((failed + 1))
+    tail -n 25 "$logs/$name.log"
+    echo "FAIL $name ($((SECONDS - begin)) s), log in $logs/$name.log"
+  fi
+}
+
+openroad_check() {
+  openroad -no_init -no_splash -exit "$1"
+}
+
+# SOURCES
+step signoff-sources signoff run signoff/orne_vmu.toml --only lock,design,bench
+
+# FLOW TO GLOBAL PLACEMENT
+# The flow stops on an unconstrained endpoint, a constraint that matches
+# nothing, an illegal macro or an unconnected supply.
+step place make place
+
+# EQUIVALENCE
+step equiv make equiv
+
+# CONSTRAINTS AND TAPS ON THE PLACED DESIGN
+step signoff-early signoff run signoff/orne_vmu.toml --early build/pnr/3_place.def --out build/signoff/orne_vmu.early
+
+# FLOORPLAN, SCAN AND THRESHOLD TARGETS
+step floorplan openroad_check scripts/check_floorplan.tcl
+step slvt openroad_check scripts/check_slvt.tcl
+
+echo "CI took $((SECONDS - started)) s"
+echo "$passed passed, $failed failed"
+((failed == 0))
