@@ -5,11 +5,14 @@ link_design $top
 read_constraints $func_sdc $reports/floorplan_sdc.log
 
 # OUTLINE
-# Core 173.988 x 133.920 um (3,222 sites by 496 rows), aspect 1.30. Sized
-# for 53% starting utilization from the planning estimate of 6,500 um2 of
-# cells plus 5,852 um2 of macros: (6,500 + 5,852) / 0.53 = 23,306 um2.
-set core_width 173.988
-set core_height 133.920
+# Fixed from the first synthesis of the full RTL: 5,759.4 um2 of standard
+# cells, of which 14,110 flops become SDFHx1 (+0.0729 um2 each, 1,028.6 um2),
+# so 6,788.1 um2 of cells, plus 5,852.0 um2 of macros, 12,640.1 um2 in all.
+# At 53% that asks for 23,849 um2 of core; at 1.3:1 that is 176.1 x 135.5 um.
+# On the site grid: 3,261 sites by 502 rows, 176.094 x 135.540 um,
+# 23,867.8 um2, 52.96% and 1.299:1.
+set core_width 176.094
+set core_height 135.540
 set core_margin 1.08
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
@@ -34,8 +37,13 @@ make_tracks M7 -x_offset 0.080 -x_pitch $reserved_m7_pitch -y_offset 0.016 -y_pi
 # banks keep two halos apart. The request port and generator fill the west
 # zone, the receive FIFOs, arbiters and drain the east field, ahead of the
 # buffer SRAMs, whose pins face west into it.
-set west_zone 14.04                    ;# request port and address generator
-set queue_column 25.92                 ;# pin edge to pin edge, two queues and two halos
+# Zone widths follow the first synthesis, with scan flops, at about 60%
+# local density: the request port and generator (857 um2) over the full
+# height; two queues (2 x 476 um2) in each column, which spills into the
+# channel; the receive FIFOs, arbiters and drain (2,428 um2) in the east
+# field, which also takes the free corner of the south row.
+set west_zone 14.256                   ;# core edge to bank, one halo in
+set queue_column 24.192                ;# pin edge to pin edge, two halos in
 set bank_gap [expr {2 * $macro_halo}]
 set bank_width 16.72
 set bank_height 42.0
@@ -151,7 +159,7 @@ check_supply_pins
 # REPORT
 set dbu [$block getDbUnitsPerMicron]
 set report [open $reports/floorplan.txt w]
-puts $report "die $die_width x $die_height um, core $core_width x $core_height um"
+puts $report [format "die %.3f x %.3f um, core %.3f x %.3f um" $die_width $die_height $core_width $core_height]
 puts $report "macros $macro_count"
 foreach inst [concat $banks $buffers] {
   set box [$inst getBBox]

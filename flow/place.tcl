@@ -47,9 +47,9 @@ check_macros
 
 # REPORTS
 estimate_parasitics -placement
-report_checks -path_delay max -scenes slow -group_path_count 20 -format full_clock_expanded \
+report_checks -path_delay max -scenes slow -group_path_count 20 -sort_by_slack -format full_clock_expanded \
   -fields {slew capacitance fanout} -digits 1 > $reports/place_setup_paths.txt
-report_checks -path_delay max -scenes slow -group_path_count 200 -format end -digits 1 > $reports/place_setup_ends.txt
+report_checks -path_delay max -scenes slow -group_path_count 200 -sort_by_slack -format end -digits 1 > $reports/place_setup_ends.txt
 set worst [lindex [find_timing_paths -path_delay max -scenes slow -group_path_count 1 -sort_by_slack] 0]
 set worst_slack [get_property $worst slack]
 set worst_start [get_full_name [get_property $worst startpoint]]

@@ -271,10 +271,38 @@ proc read_constraints {sdc log} {
 }
 
 # Unconstrained endpoints, unclocked registers and loops stop the flow.
+# The timer's own check also lists the ends that only a set_max_delay from
+# an unclocked port bounds (the reset synchronizers' first flops); those
+# are timed, as sign-off counts them, and pass when a path with a slack
+# reaches them.
 proc check_constraints {file} {
   check_setup -verbose -unconstrained_endpoints -no_clock -loops > $file
   set channel [open $file]
-  set faults [lsearch -all -inline -regexp [split [read $channel] "\n"] {^Warning: There}]
+  set lines [split [read $channel] "\n"]
   close $channel
-  require {[llength $faults] == 0} "[join $faults {, }], see $file"
+  set faults {}
+  set section ""
+  set bounded {}
+  foreach line $lines {
+    if {[regexp {^Warning: There (are|is) \d+ (.*)\.$} $line -> verb kind]} {
+      set section $kind
+      if {![string match "unconstrained endpoint*" $kind]} {
+        lappend faults $line
+      }
+    } elseif {[string match "unconstrained endpoint*" $section] && [regexp {^\s+(\S+)$} $line -> name]} {
+      set ends [concat [get_pins -quiet $name] [get_ports -quiet $name]]
+      set paths [expr {[llength $ends] ? [find_timing_paths -to $ends -path_delay max] : {}}]
+      if {[llength $paths] && [get_property [lindex $paths 0] slack] < 1e29} {
+        lappend bounded $name
+      } else {
+        lappend faults "$name is not timed"
+      }
+    }
+  }
+  set channel [open $file a]
+  foreach name $bounded {
+    puts $channel "bounded by an exception alone: $name"
+  }
+  close $channel
+  require {[llength $faults] == 0} "[join [lrange $faults 0 9] {, }], see $file"
 }
