@@ -82,7 +82,10 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks cfg_clk]
 set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks clk]
 
 # ASYNCHRONOUS RESETS
-# rst_n and cfg_rst_n switch at any time and are sampled only by their reset synchronizers, so they get the same
-# one-period bound as a crossing and no hold check.
+# rst_n and cfg_rst_n switch at any time and are sampled only by their reset synchronizers. The input delays
+# only give each a clocked start, which the timer needs to see the synchronizer's first stage as constrained.
+# The one-period bound of a crossing then replaces the setup check, and the hold check is dropped.
+set_input_delay 0 -clock clk [get_ports rst_n]
+set_input_delay 0 -clock cfg_clk [get_ports cfg_rst_n]
 set_max_delay 1111 -ignore_clock_latency -from [get_ports {rst_n cfg_rst_n}]
 set_false_path -hold -from [get_ports {rst_n cfg_rst_n}]
