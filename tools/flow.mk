@@ -71,7 +71,7 @@ signoff/orne_vmu.power.toml: $(PNR)/pdn.key scripts/power_sources.tcl | $(PNR)/2
 # reference is written without them). The checker refuses a path through
 # a link and inputs in its own folder, so it runs in the real build folder
 # with its inputs one level down. Only exit 0 passes.
-EQUIV_DIR = $(realpath build)/equiv
+EQUIV_DIR = $(shell mkdir -p build && realpath build)/equiv
 
 equiv: $(PNR)/3_place.odb
 	rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
