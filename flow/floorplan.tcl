@@ -108,7 +108,7 @@ set macro_count [check_macros]
 # ROWS AND TAPS
 tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell \
   -halo_width_x $macro_halo -halo_width_y $macro_halo
-check_taps 30.0
+set tap_reach [check_taps 30.0]
 
 # PINS
 # Request, store, clk and rst_n on the west edge; load data on the east;
@@ -161,6 +161,7 @@ set dbu [$block getDbUnitsPerMicron]
 set report [open $reports/floorplan.txt w]
 puts $report [format "die %.3f x %.3f um, core %.3f x %.3f um" $die_width $die_height $core_width $core_height]
 puts $report "macros $macro_count"
+puts $report [format "farthest row point from a tap %.2f um" $tap_reach]
 foreach inst [concat $banks $buffers] {
   set box [$inst getBBox]
   puts $report [format "%-32s %-2s %9.3f %9.3f" [$inst getName] [$inst getOrient] \
