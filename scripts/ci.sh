@@ -5,6 +5,12 @@ cd "$(dirname "$0")/.."
 logs=build/ci
 mkdir -p "$logs"
 
+# SIGNOFF_JOBS caps the sign-off runs' cores where the machine is shared.
+jobs=()
+if [[ -n ${SIGNOFF_JOBS:-} ]]; then
+  jobs=(-j "$SIGNOFF_JOBS")
+fi
+
 passed=0
 failed=0
 started=$SECONDS
@@ -32,7 +38,7 @@ openroad_check() {
 }
 
 # SOURCES
-step signoff-sources signoff run signoff/orne_vmu.toml --only lock,design,bench
+step signoff-sources signoff run signoff/orne_vmu.toml "${jobs[@]}" --only lock,design,bench
 
 # FLOW TO GLOBAL PLACEMENT
 # The flow stops on an unconstrained endpoint, a constraint that matches
@@ -43,7 +49,7 @@ step place make place
 step equiv make equiv
 
 # CONSTRAINTS AND TAPS ON THE PLACED DESIGN
-step signoff-early signoff run signoff/orne_vmu.toml --early build/pnr/3_place.def --out build/signoff/orne_vmu.early
+step signoff-early signoff run signoff/orne_vmu.toml "${jobs[@]}" --early build/pnr/3_place.def --out build/signoff/orne_vmu.early
 
 # FLOORPLAN, SCAN AND THRESHOLD TARGETS
 step floorplan openroad_check scripts/check_floorplan.tcl

@@ -1,4 +1,4 @@
-include = "signoff/orne_vmu.limits.toml"
+include = ["signoff/orne_vmu.limits.toml", "signoff/orne_vmu.power.toml"]
 design = "design.json"
 
 [files]
