@@ -23,7 +23,27 @@
   ],
   "reset": {"port": "rst_n", "active": "low", "sync": false},
   "more_resets": [{"port": "cfg_rst_n", "active": "low", "sync": false}],
-  "bench": null,
+  "bench": {
+    "top": "orne_vmu_tb",
+    "files": ["tb/vmu_ref_model.sv", "tb/vmu_stimulus.sv", "tb/orne_vmu_tb.sv"],
+    "inc": [],
+    "data": [],
+    "timescale": "1ns/1ps",
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=throughput",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=strides",
+      "+test=lengths",
+      "+test=backpressure",
+      "+test=registers",
+      "+test=reset_clk",
+      "+test=reset_cfg",
+      "+test=reset_both +seed=5 +verilator+rand+reset+2 +verilator+seed+5"
+    ]
+  },
   "spec": "doc/plan.rst",
   "model": "tb/vmu_ref_model.sv",
   "macros": ["fakeram_256x64", "fakeregfile_64x64"],
