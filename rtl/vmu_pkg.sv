@@ -2,7 +2,7 @@
 package vmu_pkg;
 
   // SIZES
-  localparam int QUEUE_DEPTH = 12;      // bank queue entries, 8 to 16
+  localparam int QUEUE_DEPTH = 16;      // bank queue entries, 8 to 16; see the run record on queue depth
   localparam int BANKS       = 7;
   localparam int LANES       = 4;
   localparam int SLOTS       = 4;       // element buffer slots, one load each

@@ -1,0 +1,55 @@
+Runs
+====
+
+One row per run of the flow. Slack is at the SS corner with 5% OCV and
+33 ps of setup uncertainty; before the clock tree the clocks are ideal.
+Area is standard-cell area without taps, fill or macros. The records
+beside this table give cause and fix for each run that decided something.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cells
+     - Area (um2)
+     - Record
+   * - P1 depth 12
+     - befb168
+     - placement
+     - 0 (+118.4)
+     - 0
+     - not run
+     - 0
+     - not run
+     - 31,888
+     - 7,036.4
+     - `queue_depth.rst`
+   * - P2 depth 8
+     - befb168, depth 8
+     - placement
+     - 0 (+35.6)
+     - 0
+     - not run
+     - 0
+     - not run
+     - 28,231
+     - 6,006.3
+     - `queue_depth.rst`
+   * - P3 depth 16
+     - befb168, depth 16
+     - placement
+     - 0 (+55.2)
+     - 0
+     - not run
+     - 0
+     - not run
+     - 36,653
+     - 8,168.6
+     - `queue_depth.rst`
