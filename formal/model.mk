@@ -1,0 +1,79 @@
+# MODEL CHECKING
+# Each model is compiled to a checker and run once as written, where it must
+# find no error, and once for each seeded fault, where it must stop on the
+# named check. A run past MODEL_SECONDS fails.
+
+MODEL_DIR := formal
+MODEL_BUILD := build/formal
+MODEL_NAMES := vmu_messages
+MODEL_THREADS := 4
+MODEL_SECONDS := 300
+MODEL_RUMUR_FLAGS := --threads $(MODEL_THREADS) --deadlock-detection stuck --pack-state off --colour off
+MODEL_CFLAGS := -std=gnu11 -O2 -mcx16
+
+# SEEDED FAULTS
+vmu_messages_FAULTS := 1 2 3 4 5 6 7 8 9
+vmu_messages_FAULT_1 := accesses to one word out of acceptance order
+vmu_messages_FAULT_2 := load beat out of acceptance order
+vmu_messages_FAULT_3 := element into a full receive FIFO
+vmu_messages_FAULT_4 := load data differs from the last earlier store
+vmu_messages_FAULT_5 := queue credits conserved
+vmu_messages_FAULT_6 := slots conserved
+vmu_messages_FAULT_7 := slot written by a load that does not own it
+vmu_messages_FAULT_8 := deadlock
+vmu_messages_FAULT_9 := deadlock
+
+vmu_pipeline_FAULTS :=
+
+MODEL_PASSES := $(MODEL_NAMES:%=$(MODEL_BUILD)/%.pass)
+MODEL_CATCHES := $(foreach m,$(MODEL_NAMES),$(foreach n,$($(m)_FAULTS),$(MODEL_BUILD)/faults/$(m)_$(n).caught))
+
+.PHONY: model model-tool
+model: $(MODEL_PASSES) $(MODEL_CATCHES)
+
+# Each checker runs MODEL_THREADS threads, so the runs go one at a time.
+.NOTPARALLEL: model
+.SECONDARY: $(MODEL_PASSES:.pass=.c) $(MODEL_PASSES:.pass=.checker) \
+  $(MODEL_CATCHES:.caught=.m) $(MODEL_CATCHES:.caught=.c) $(MODEL_CATCHES:.caught=.checker)
+
+model-tool:
+	@command -v rumur > /dev/null 2>&1 || { echo "model: rumur is not installed (Debian package rumur)" >&2; exit 1; }
+
+# CHECKERS
+$(MODEL_BUILD)/%.c: $(MODEL_DIR)/%.m $(MODEL_DIR)/model.mk | model-tool
+	@mkdir -p $(@D)
+	rumur $(MODEL_RUMUR_FLAGS) --output $@ $<
+
+$(MODEL_BUILD)/faults/%.c: $(MODEL_BUILD)/faults/%.m | model-tool
+	rumur $(MODEL_RUMUR_FLAGS) --output $@ $<
+
+$(MODEL_BUILD)/%.checker: $(MODEL_BUILD)/%.c
+	$(CC) $(MODEL_CFLAGS) -o $@ $< -lpthread
+
+# RUNS
+$(MODEL_BUILD)/%.pass: $(MODEL_BUILD)/%.checker
+	@status=0; timeout $(MODEL_SECONDS) $< > $(MODEL_BUILD)/$*.log 2>&1 || status=$$?; \
+	if [ $$status -eq 124 ]; then echo "model: $* ran past $(MODEL_SECONDS) s" >&2; exit 1; fi; \
+	if [ $$status -ne 0 ] || ! grep -q 'No error found' $(MODEL_BUILD)/$*.log; then \
+	  grep -a -A2 'error trace for' $(MODEL_BUILD)/$*.log >&2; \
+	  echo "model: $* failed (status $$status), see $(MODEL_BUILD)/$*.log" >&2; exit 1; fi; \
+	echo "model: $* passed, $$(grep -a 'rules fired in' $(MODEL_BUILD)/$*.log | tail -n 1 | sed 's/^[[:space:]]*//')"
+	@touch $@
+
+# The fault number replaces the MUTANT constant. A fault passes only when its
+# checker stops on the named check, not on another one or a crash.
+define MODEL_FAULT
+$(MODEL_BUILD)/faults/$(1)_$(2).m: $(MODEL_DIR)/$(1).m $(MODEL_DIR)/model.mk
+	@mkdir -p $$(@D)
+	sed 's/^  MUTANT: 0; /  MUTANT: $(2); /' $$< > $$@
+	@grep -q '^  MUTANT: $(2); ' $$@ || { echo "model: no MUTANT constant in $$<" >&2; rm -f $$@; exit 1; }
+
+$(MODEL_BUILD)/faults/$(1)_$(2).caught: $(MODEL_BUILD)/faults/$(1)_$(2).checker
+	@status=0; timeout $(MODEL_SECONDS) $$< > $(MODEL_BUILD)/faults/$(1)_$(2).log 2>&1 || status=$$$$?; \
+	if [ $$$$status -eq 124 ]; then echo "model: $(1) fault $(2) ran past $(MODEL_SECONDS) s" >&2; exit 1; fi; \
+	if [ $$$$status -ne 1 ] || ! grep -a -A2 'error trace for' $(MODEL_BUILD)/faults/$(1)_$(2).log | grep -q -F '$($(1)_FAULT_$(2))'; then \
+	  echo "model: $(1) fault $(2) not caught by '$($(1)_FAULT_$(2))' (status $$$$status)" >&2; exit 1; fi; \
+	echo "model: $(1) fault $(2) caught by '$($(1)_FAULT_$(2))'"
+	@touch $$@
+endef
+$(foreach m,$(MODEL_NAMES),$(foreach n,$($(m)_FAULTS),$(eval $(call MODEL_FAULT,$(m),$(n)))))
