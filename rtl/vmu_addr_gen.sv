@@ -48,11 +48,28 @@ module vmu_addr_gen
     return (sum >= 4'd7) ? 3'(sum - 4'd7) : sum[2:0];
   endfunction
 
-  // Residue of a sum of octal digits (at most 31) mod 7
-  function automatic logic [2:0] fold_residue(input logic [4:0] digit_sum);
+  // The decode works on residues in which 7 also stands for 0, so that each
+  // sum takes an end-around carry instead of a compare and subtract.
+  function automatic logic [2:0] add_lazy(input logic [2:0] left, input logic [2:0] right);
+    logic [3:0] sum;
+    sum = {1'b0, left} + {1'b0, right};
+    return sum[2:0] + {2'b00, sum[3]};
+  endfunction
+
+  // Residue of a sum of octal digits (at most 31)
+  function automatic logic [2:0] fold_lazy(input logic [4:0] digit_sum);
     logic [3:0] folded;
     folded = {1'b0, digit_sum[2:0]} + {2'b00, digit_sum[4:3]};
-    return (folded >= 4'd7) ? 3'(folded - 4'd7) : folded[2:0];
+    return folded[2:0] + {2'b00, folded[3]};
+  endfunction
+
+  // Twice a residue is a rotation, because 8 is 1 mod 7
+  function automatic logic [2:0] double_lazy(input logic [2:0] value);
+    return {value[1:0], value[2]};
+  endfunction
+
+  function automatic logic [2:0] normal_residue(input logic [2:0] value);
+    return (value == 3'd7) ? 3'd0 : value;
   endfunction
 
   // Group state, shared by the decode and current registers
@@ -82,6 +99,7 @@ module vmu_addr_gen
   logic [2:0]         stride_residue;
   logic [2:0]         stride_residue_2;
   logic [2:0]         stride_residue_3;
+  logic [2:0]         stride_residue_4;
   logic [7:0]         stride_row;
   logic [7:0]         lane_offset [LANES];
   group_t             decode_group;
@@ -116,10 +134,11 @@ module vmu_addr_gen
                           + {4'b0000, request.stride[9]}
                           + (request.stride[10] ? 5'd5 : 5'd0);
 
-  assign base_residue     = fold_residue(base_digit_sum);
-  assign stride_residue   = fold_residue(stride_digit_sum);
-  assign stride_residue_2 = add_residue(stride_residue, stride_residue);
-  assign stride_residue_3 = add_residue(stride_residue_2, stride_residue);
+  assign base_residue     = fold_lazy(base_digit_sum);
+  assign stride_residue   = fold_lazy(stride_digit_sum);
+  assign stride_residue_2 = double_lazy(stride_residue);
+  assign stride_residue_3 = add_lazy(stride_residue, stride_residue_2);
+  assign stride_residue_4 = double_lazy(stride_residue_2);
 
   // first group
   assign stride_row     = request.stride[7:0];
@@ -128,10 +147,10 @@ module vmu_addr_gen
   assign lane_offset[2] = {stride_row[6:0], 1'b0};
   assign lane_offset[3] = stride_row + {stride_row[6:0], 1'b0};
 
-  assign decode_residue[0] = base_residue;
-  assign decode_residue[1] = add_residue(base_residue, stride_residue);
-  assign decode_residue[2] = add_residue(base_residue, stride_residue_2);
-  assign decode_residue[3] = add_residue(base_residue, stride_residue_3);
+  assign decode_residue[0] = normal_residue(base_residue);
+  assign decode_residue[1] = normal_residue(add_lazy(base_residue, stride_residue));
+  assign decode_residue[2] = normal_residue(add_lazy(base_residue, stride_residue_2));
+  assign decode_residue[3] = normal_residue(add_lazy(base_residue, stride_residue_3));
 
   for (genvar lane = 0; lane < LANES; lane++) begin : decode_lane
     assign decode_address[lane] = request.base[7:0] + lane_offset[lane];
@@ -140,11 +159,11 @@ module vmu_addr_gen
   // A multiple of 7 sends every element to one bank, so it goes one element a cycle
   assign decode_group.store        = request.store;
   assign decode_group.discard      = length_error | range_error;
-  assign decode_fast               = stride_residue != 3'd0;
+  assign decode_fast               = (stride_residue != 3'd0) & (stride_residue != 3'd7);
   assign decode_group.fast         = decode_fast;
   assign decode_group.slot         = 2'd0;
   assign decode_group.step_address = decode_fast ? {stride_row[5:0], 2'b00} : stride_row;
-  assign decode_group.step_residue = decode_fast ? add_residue(stride_residue_2, stride_residue_2) : 3'd0;
+  assign decode_group.step_residue = decode_fast ? stride_residue_4 : 3'd0;
   assign decode_group.last_index   = request.len - 7'd1;
 
   // SOURCE GROUP

@@ -41,15 +41,20 @@ module vmu_req_port
   );
 
   // REQUEST SKID
+  // The head entry feeds the generator straight from its register, and the
+  // spare entry refills it, so no read mux sits in front of the decode.
   request_t   request_in;
   logic       request_write;
   logic       request_read;
   logic [1:0] request_count_q;
   logic [1:0] request_count_next;
-  logic       request_write_pointer_q;
-  logic       request_read_pointer_q;
   logic       request_ready_q;
-  request_t   request_entry [2];
+  logic       request_head_load;
+  logic       request_spare_load;
+  logic       request_head_clk;
+  logic       request_spare_clk;
+  request_t   request_head_q;
+  request_t   request_spare_q;
 
   assign request_in.store  = req_store;
   assign request_in.tag    = req_tag;
@@ -61,6 +66,7 @@ module vmu_req_port
   assign request_write = req_valid & req_ready;
   assign request_valid = request_count_q != 2'd0;
   assign request_read  = request_valid & request_ready;
+  assign request       = request_head_q;
 
   always_comb begin
     request_count_next = request_count_q;
@@ -71,47 +77,52 @@ module vmu_req_port
     end
   end
 
+  assign request_head_load  = (request_write & (request_count_q == 2'd0))
+                            | (request_write & request_read & (request_count_q == 2'd1))
+                            | (request_read & (request_count_q == 2'd2));
+  assign request_spare_load = request_write & ~request_read & (request_count_q == 2'd1);
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      request_count_q         <= 2'd0;
-      request_write_pointer_q <= 1'b0;
-      request_read_pointer_q  <= 1'b0;
-      request_ready_q         <= 1'b0;
+      request_count_q <= 2'd0;
+      request_ready_q <= 1'b0;
     end else begin
       request_count_q <= request_count_next;
-      if (request_write) begin
-        request_write_pointer_q <= ~request_write_pointer_q;
-      end
-      if (request_read) begin
-        request_read_pointer_q <= ~request_read_pointer_q;
-      end
       request_ready_q <= enable & (request_count_next != 2'd2);
     end
   end
 
-  for (genvar entry = 0; entry < 2; entry++) begin : request_skid
-    logic     entry_clk;
-    request_t entry_q;
+  vmu_clock_gate u_request_head_gate (
+    .clk       (clk),
+    .enable    (rst | request_head_load),
+    .scan_en   (scan_en),
+    .gated_clk (request_head_clk)
+  );
 
-    vmu_clock_gate u_gate (
-      .clk       (clk),
-      .enable    (rst | (request_write & (request_write_pointer_q == entry[0]))),
-      .scan_en   (scan_en),
-      .gated_clk (entry_clk)
-    );
-
-    always_ff @(posedge entry_clk) begin
-      if (rst) begin
-        entry_q <= '0;
-      end else begin
-        entry_q <= request_in;
-      end
+  always_ff @(posedge request_head_clk) begin
+    if (rst) begin
+      request_head_q <= '0;
+    end else if (request_count_q == 2'd2) begin
+      request_head_q <= request_spare_q;
+    end else begin
+      request_head_q <= request_in;
     end
-
-    assign request_entry[entry] = entry_q;
   end
 
-  assign request = request_entry[request_read_pointer_q];
+  vmu_clock_gate u_request_spare_gate (
+    .clk       (clk),
+    .enable    (rst | request_spare_load),
+    .scan_en   (scan_en),
+    .gated_clk (request_spare_clk)
+  );
+
+  always_ff @(posedge request_spare_clk) begin
+    if (rst) begin
+      request_spare_q <= '0;
+    end else begin
+      request_spare_q <= request_in;
+    end
+  end
 
   // STORE BEAT SKID
   // Beat entries are not reset, because the occupancy count alone
@@ -120,15 +131,19 @@ module vmu_req_port
   logic         beat_read;
   logic [1:0]   beat_count_q;
   logic [1:0]   beat_count_next;
-  logic         beat_write_pointer_q;
-  logic         beat_read_pointer_q;
   logic         beat_ready_q;
-  logic [255:0] beat_entry [2];
+  logic         beat_head_load;
+  logic         beat_spare_load;
+  logic         beat_head_clk;
+  logic         beat_spare_clk;
+  logic [255:0] beat_head_q;
+  logic [255:0] beat_spare_q;
 
   assign st_ready   = beat_ready_q & ~rst;
   assign beat_write = st_valid & st_ready;
   assign beat_valid = beat_count_q != 2'd0;
   assign beat_read  = beat_valid & beat_ready;
+  assign beat_data  = beat_head_q;
 
   always_comb begin
     beat_count_next = beat_count_q;
@@ -139,43 +154,46 @@ module vmu_req_port
     end
   end
 
+  assign beat_head_load  = (beat_write & (beat_count_q == 2'd0))
+                         | (beat_write & beat_read & (beat_count_q == 2'd1))
+                         | (beat_read & (beat_count_q == 2'd2));
+  assign beat_spare_load = beat_write & ~beat_read & (beat_count_q == 2'd1);
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      beat_count_q         <= 2'd0;
-      beat_write_pointer_q <= 1'b0;
-      beat_read_pointer_q  <= 1'b0;
-      beat_ready_q         <= 1'b0;
+      beat_count_q <= 2'd0;
+      beat_ready_q <= 1'b0;
     end else begin
       beat_count_q <= beat_count_next;
-      if (beat_write) begin
-        beat_write_pointer_q <= ~beat_write_pointer_q;
-      end
-      if (beat_read) begin
-        beat_read_pointer_q <= ~beat_read_pointer_q;
-      end
       beat_ready_q <= beat_count_next != 2'd2;
     end
   end
 
-  for (genvar entry = 0; entry < 2; entry++) begin : beat_skid
-    logic         entry_clk;
-    logic [255:0] entry_q;
+  vmu_clock_gate u_beat_head_gate (
+    .clk       (clk),
+    .enable    (beat_head_load),
+    .scan_en   (scan_en),
+    .gated_clk (beat_head_clk)
+  );
 
-    vmu_clock_gate u_gate (
-      .clk       (clk),
-      .enable    (beat_write & (beat_write_pointer_q == entry[0])),
-      .scan_en   (scan_en),
-      .gated_clk (entry_clk)
-    );
-
-    always_ff @(posedge entry_clk) begin
-      entry_q <= st_data;
+  always_ff @(posedge beat_head_clk) begin
+    if (beat_count_q == 2'd2) begin
+      beat_head_q <= beat_spare_q;
+    end else begin
+      beat_head_q <= st_data;
     end
-
-    assign beat_entry[entry] = entry_q;
   end
 
-  assign beat_data = beat_entry[beat_read_pointer_q];
+  vmu_clock_gate u_beat_spare_gate (
+    .clk       (clk),
+    .enable    (beat_spare_load),
+    .scan_en   (scan_en),
+    .gated_clk (beat_spare_clk)
+  );
+
+  always_ff @(posedge beat_spare_clk) begin
+    beat_spare_q <= st_data;
+  end
 
   // STALL PULSE
   always_ff @(posedge clk) begin
