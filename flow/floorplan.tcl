@@ -5,14 +5,14 @@ link_design $top
 read_constraints $func_sdc $reports/floorplan_sdc.log
 
 # OUTLINE
-# Fixed from the first synthesis of the full RTL: 5,759.4 um2 of standard
-# cells, of which 14,110 flops become SDFHx1 (+0.0729 um2 each, 1,028.6 um2),
-# so 6,788.1 um2 of cells, plus 5,852.0 um2 of macros, 12,640.1 um2 in all.
-# At 53% that asks for 23,849 um2 of core; at 1.3:1 that is 176.1 x 135.5 um.
-# On the site grid: 3,261 sites by 502 rows, 176.094 x 135.540 um,
-# 23,867.8 um2, 52.96% and 1.299:1.
-set core_width 176.094
-set core_height 135.540
+# Fixed from the synthesis at a queue depth of 16: 6,677.9 um2 of standard
+# cells, of which 16,448 flops become SDFHx1 (+0.0729 um2 each, 1,199.1 um2),
+# so 7,877.0 um2 of cells, plus 5,852.0 um2 of macros, 13,729.0 um2 in all.
+# At 53% that asks for 25,904 um2 of core; at 1.3:1 that is 183.5 x 141.2 um.
+# On the site grid: 3,397 sites by 523 rows, 183.438 x 141.210 um,
+# 25,903.3 um2, 53.00% and 1.299:1.
+set core_width 183.438
+set core_height 141.210
 set core_margin 1.08
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
@@ -37,13 +37,15 @@ make_tracks M7 -x_offset 0.080 -x_pitch $reserved_m7_pitch -y_offset 0.016 -y_pi
 # banks keep two halos apart. The request port and generator fill the west
 # zone, the receive FIFOs, arbiters and drain the east field, ahead of the
 # buffer SRAMs, whose pins face west into it.
-# Zone widths follow the first synthesis, with scan flops, at about 60%
-# local density: the request port and generator (857 um2) over the full
-# height; two queues (2 x 476 um2) in each column, which spills into the
-# channel; the receive FIFOs, arbiters and drain (2,428 um2) in the east
-# field, which also takes the free corner of the south row.
-set west_zone 14.256                   ;# core edge to bank, one halo in
-set queue_column 24.192                ;# pin edge to pin edge, two halos in
+# Zone widths follow the synthesis at depth 16, with scan flops, at about
+# 60% local density. Unit areas count each unit's registers and the logic
+# that feeds them, with the remaining 12% shared in proportion: the request
+# port and generator (963 um2) over the full height; two queues (2 x 618
+# um2) in each column, about half of it inside and the rest spilling into
+# the channel; the receive FIFOs, arbiters and drain (2,394 um2) in the
+# east field, which also takes the free corner of the south row.
+set west_zone 13.824                   ;# core edge to bank, one halo in
+set queue_column 29.808                ;# pin edge to pin edge, two halos in
 set bank_gap [expr {2 * $macro_halo}]
 set bank_width 16.72
 set bank_height 42.0
