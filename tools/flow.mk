@@ -5,6 +5,11 @@ GATESYN := gatesyn
 LAYPNR := laypnr -threads 8 -exit
 EQCHECK := eqcheck
 SYNTH_VERSION := $(shell gatesyn --version)
+
+# Settings that only the place-and-route tool knows, one file a stage
+PNR_HOOKS := tools/pnr_hooks
+PNR_HOOK_FILES := $(wildcard $(PNR_HOOKS)/*.tcl)
+export PNR_HOOKS
 PNR_VERSION := $(shell laypnr -version)
 EQUIV_VERSION := $(shell eqcheck --version)
 
@@ -54,6 +59,19 @@ $(PNR)/2_pdn.odb: $(PNR)/pdn.key | $(PNR)/1_floorplan.odb
 
 $(PNR)/3_place.odb: $(PNR)/place.key | $(PNR)/2_pdn.odb
 	$(call logged,$(STAGE_TIME) $(LAYPNR) flow/place.tcl,$(PNR)/place.log)
+	$(join_summary)
+
+$(PNR)/4_cts.odb: $(PNR)/cts.key | $(PNR)/3_place.odb
+	$(call logged,$(STAGE_TIME) $(LAYPNR) flow/cts.tcl,$(PNR)/cts.log)
+	$(join_summary)
+
+$(PNR)/5_route.odb: $(PNR)/route.key | $(PNR)/4_cts.odb
+	$(call logged,$(STAGE_TIME) $(LAYPNR) flow/route.tcl,$(PNR)/route.log)
+	$(join_summary)
+
+$(PNR)/6_final.gds: $(PNR)/final.key | $(PNR)/5_route.odb
+	$(call logged,$(STAGE_TIME) $(LAYPNR) flow/finish.tcl,$(PNR)/finish.log)
+	$(join_summary)
 
 # Static drop of the placed grid at the expected peak power, and the bump
 # feed points that sign-off reads, both from the grid as built
