@@ -8,7 +8,7 @@ export FUNC_SDC
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan pdn place equiv ir picture power-sources FORCE
+.PHONY: synth floorplan pdn place cts route final equiv ir picture power-sources clock-report signoff FORCE
 
 include tools/flow.mk
 -include tools/sim.mk
@@ -19,6 +19,9 @@ synth: $(SYN)/orne_vmu.synth.v
 floorplan: $(PNR)/1_floorplan.odb
 pdn: $(PNR)/2_pdn.odb
 place: $(PNR)/3_place.odb
+cts: $(PNR)/4_cts.odb
+route: $(PNR)/5_route.odb
+final: $(PNR)/6_final.gds
 power-sources: signoff/orne_vmu.power.toml
 
 # STAGE KEYS
@@ -41,10 +44,41 @@ $(PNR)/floorplan.key: $(SYN)/synth.key $(FUNC_SDC) flow/settings.tcl flow/floorp
 $(PNR)/pdn.key: $(PNR)/floorplan.key flow/settings.tcl flow/pdn.tcl FORCE
 	$(call write_key,$(PNR_VERSION))
 
-$(PNR)/place.key: $(PNR)/pdn.key $(FUNC_SDC) flow/settings.tcl flow/place.tcl flow/scan_stitch.tcl FORCE
+$(PNR)/place.key: $(PNR)/pdn.key $(FUNC_SDC) flow/settings.tcl flow/place.tcl flow/scan_stitch.tcl $(PNR_HOOK_FILES) FORCE
+	$(call write_key,$(PNR_VERSION))
+
+$(PNR)/cts.key: $(PNR)/place.key $(FUNC_SDC) flow/settings.tcl flow/cts.tcl $(PNR_HOOK_FILES) FORCE
+	$(call write_key,$(PNR_VERSION))
+
+$(PNR)/route.key: $(PNR)/cts.key $(FUNC_SDC) flow/settings.tcl flow/route.tcl $(PNR_HOOK_FILES) FORCE
+	$(call write_key,$(PNR_VERSION))
+
+$(PNR)/final.key: $(PNR)/route.key flow/settings.tcl flow/finish.tcl $(PNR_HOOK_FILES) FORCE
 	$(call write_key,$(PNR_VERSION))
 
 FORCE:
+
+# RUN SUMMARY
+# The figures of every stage that has run, each with its wall time and
+# peak memory.
+define join_summary
+	@for stage in place cts route final; do \
+	  if [ -f $(PNR)/reports/$${stage}_summary.txt ]; then \
+	    cat $(PNR)/reports/$${stage}_summary.txt; \
+	    case $$stage in place) time=3_place;; cts) time=4_cts;; route) time=5_route;; final) time=6_final;; esac; \
+	    echo "run_time $$(cat $(PNR)/$$time.time 2>/dev/null)"; \
+	  fi; \
+	done > $(PNR)/reports/summary.txt
+endef
+
+# CLOCK REPORT
+# Insertion and skew of each clock at the flops and SRAM clock pins, at
+# SS (held to the targets) and FF, on the tree as built.
+clock-report: $(PNR)/reports/clock_report_SS.txt
+
+$(PNR)/reports/clock_report_SS.txt: $(PNR)/cts.key scripts/clock_report.tcl | $(PNR)/4_cts.odb
+	CLOCK_CORNER=FF openroad -no_init -no_splash -exit scripts/clock_report.tcl > $(PNR)/clock_report_FF.log 2>&1 || { tail -n 20 $(PNR)/clock_report_FF.log; exit 1; }
+	CLOCK_CORNER=SS openroad -no_init -no_splash -exit scripts/clock_report.tcl > $(PNR)/clock_report_SS.log 2>&1 || { tail -n 20 $(PNR)/clock_report_SS.log; exit 1; }
 
 # PICTURE
 # OpenROAD reads the placed DEF, since it cannot read the router's database.

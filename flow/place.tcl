@@ -65,15 +65,10 @@ write_verilog $results/3_place.v
 # A trial global route for its overflow; the placed database stays as written.
 set overflow [global_route_overflow $reports/place_global_route.log]
 
-set summary [open $reports/summary.txt w]
-puts $summary "stage placement"
-puts $summary [format "worst_slack_ps %.1f" $worst_slack]
-puts $summary [format "wns_ps %.1f" [expr {min(0.0, $worst_slack)}]]
-puts $summary [format "tns_ps %.1f" $tns]
-puts $summary "worst_start $worst_start"
-puts $summary "worst_end $worst_end"
-foreach {key value} $figures {
-  puts $summary "$key $value"
-}
-puts $summary "overflow $overflow"
-close $summary
+stage_summary place [list \
+  worst_slack_ps [format %.1f $worst_slack] \
+  tns_ps [format %.1f $tns] \
+  worst_start $worst_start \
+  worst_end $worst_end \
+  {*}$figures \
+  overflow $overflow]

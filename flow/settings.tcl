@@ -36,6 +36,15 @@ set scan_chains 24
 set cfg_chain 23
 set unscanned_modules {u_clk_reset_sync u_cfg_reset_sync *u_enable_sync *u_clk_reset_sync *u_ack_sync *u_req_sync}
 
+# CLOCK TREE
+# LVT buffers on RVT flops keep the insertion under 400 ps at SS.
+set clock_buffers {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_wire_layer M5
+set clock_max_skew 30                  ;# ps, the tree's own and a reserve for routing, under the 40 ps target
+set hold_margin 5                      ;# ps at every corner, for the step from estimated to extracted wires
+set sram_clock_pins {clk wclk rclk}
+
 # ROUTING
 set signal_layers M2-M7
 set clock_layers M4-M7
@@ -81,7 +90,9 @@ proc read_views {} {
 proc set_flow_dont_use {} {
   # The kit's own bar on the smallest cells, which crowd pin access, and
   # no new flops, latches or clock gates from repair.
-  set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* DHL* DLL*}
+  # Clock inverters stay on clock nets, so that scan enables and other
+  # data trees are built of buffers and inverters alone.
+  set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* DHL* DLL* CKINV*}
 }
 
 # FIGURES
@@ -305,4 +316,28 @@ proc check_constraints {file} {
   }
   close $channel
   require {[llength $faults] == 0} "[join [lrange $faults 0 9] {, }], see $file"
+}
+
+# STAGE SUMMARY
+# Each stage writes its figures as key and value lines; make joins them,
+# with each stage's wall time and memory, into reports/summary.txt.
+proc stage_summary {stage figures} {
+  global reports
+  set channel [open $reports/${stage}_summary.txt w]
+  puts $channel "stage $stage"
+  foreach {key value} $figures {
+    puts $channel "$key $value"
+  }
+  close $channel
+}
+
+# TOOL HOOKS
+# Settings that only the place-and-route tool knows live with the tools;
+# PNR_HOOKS names their folder, and a stage without a hook file runs as is.
+proc source_tool_hook {stage} {
+  if {![info exists ::env(PNR_HOOKS)]} return
+  set file [file join $::env(PNR_HOOKS) $stage.tcl]
+  if {[file exists $file]} {
+    uplevel #0 [list source $file]
+  }
 }
