@@ -48,29 +48,40 @@ module vmu_addr_gen
     return (sum >= 4'd7) ? 3'(sum - 4'd7) : sum[2:0];
   endfunction
 
-  // The decode works on residues in which 7 also stands for 0, so that each
-  // sum takes an end-around carry instead of a compare and subtract.
-  function automatic logic [2:0] add_lazy(input logic [2:0] left, input logic [2:0] right);
-    logic [3:0] sum;
-    sum = {1'b0, left} + {1'b0, right};
-    return sum[2:0] + {2'b00, sum[3]};
-  endfunction
-
-  // Residue of a sum of octal digits (at most 31)
-  function automatic logic [2:0] fold_lazy(input logic [4:0] digit_sum);
-    logic [3:0] folded;
-    folded = {1'b0, digit_sum[2:0]} + {2'b00, digit_sum[4:3]};
-    return folded[2:0] + {2'b00, folded[3]};
-  endfunction
-
   // Twice a residue is a rotation, because 8 is 1 mod 7
-  function automatic logic [2:0] double_lazy(input logic [2:0] value);
+  function automatic logic [2:0] double_residue(input logic [2:0] value);
     return {value[1:0], value[2]};
   endfunction
 
-  function automatic logic [2:0] normal_residue(input logic [2:0] value);
-    return (value == 3'd7) ? 3'd0 : value;
+  // RESIDUE TABLES
+  // Built at elaboration, so that each residue step is a small table
+  // rather than a chain of adders.
+  typedef logic [2:0] digit_table_t [32];
+  typedef logic [2:0] pair_table_t [64];
+
+  function automatic digit_table_t digit_sum_table();
+    digit_table_t table_value;
+    for (int sum = 0; sum < 32; sum++) begin
+      table_value[sum] = 3'(sum % 7);
+    end
+    return table_value;
   endfunction
+
+  // (base + lane x stride) mod 7, indexed by {base residue, stride residue}
+  function automatic pair_table_t lane_table(input int lane);
+    pair_table_t table_value;
+    for (int base = 0; base < 8; base++) begin
+      for (int stride = 0; stride < 8; stride++) begin
+        table_value[8 * base + stride] = 3'((base + lane * stride) % 7);
+      end
+    end
+    return table_value;
+  endfunction
+
+  localparam digit_table_t DIGIT_SUM_RESIDUE = digit_sum_table();
+  localparam pair_table_t  LANE_1_RESIDUE    = lane_table(1);
+  localparam pair_table_t  LANE_2_RESIDUE    = lane_table(2);
+  localparam pair_table_t  LANE_3_RESIDUE    = lane_table(3);
 
   // Group state, shared by the decode and current registers
   typedef struct packed {
@@ -97,9 +108,6 @@ module vmu_addr_gen
   logic [4:0]         stride_digit_sum;
   logic [2:0]         base_residue;
   logic [2:0]         stride_residue;
-  logic [2:0]         stride_residue_2;
-  logic [2:0]         stride_residue_3;
-  logic [2:0]         stride_residue_4;
   logic [7:0]         stride_row;
   logic [7:0]         lane_offset [LANES];
   group_t             decode_group;
@@ -134,11 +142,8 @@ module vmu_addr_gen
                           + {4'b0000, request.stride[9]}
                           + (request.stride[10] ? 5'd5 : 5'd0);
 
-  assign base_residue     = fold_lazy(base_digit_sum);
-  assign stride_residue   = fold_lazy(stride_digit_sum);
-  assign stride_residue_2 = double_lazy(stride_residue);
-  assign stride_residue_3 = add_lazy(stride_residue, stride_residue_2);
-  assign stride_residue_4 = double_lazy(stride_residue_2);
+  assign base_residue   = DIGIT_SUM_RESIDUE[base_digit_sum];
+  assign stride_residue = DIGIT_SUM_RESIDUE[stride_digit_sum];
 
   // first group
   assign stride_row     = request.stride[7:0];
@@ -147,10 +152,10 @@ module vmu_addr_gen
   assign lane_offset[2] = {stride_row[6:0], 1'b0};
   assign lane_offset[3] = stride_row + {stride_row[6:0], 1'b0};
 
-  assign decode_residue[0] = normal_residue(base_residue);
-  assign decode_residue[1] = normal_residue(add_lazy(base_residue, stride_residue));
-  assign decode_residue[2] = normal_residue(add_lazy(base_residue, stride_residue_2));
-  assign decode_residue[3] = normal_residue(add_lazy(base_residue, stride_residue_3));
+  assign decode_residue[0] = base_residue;
+  assign decode_residue[1] = LANE_1_RESIDUE[{base_residue, stride_residue}];
+  assign decode_residue[2] = LANE_2_RESIDUE[{base_residue, stride_residue}];
+  assign decode_residue[3] = LANE_3_RESIDUE[{base_residue, stride_residue}];
 
   for (genvar lane = 0; lane < LANES; lane++) begin : decode_lane
     assign decode_address[lane] = request.base[7:0] + lane_offset[lane];
@@ -159,11 +164,11 @@ module vmu_addr_gen
   // A multiple of 7 sends every element to one bank, so it goes one element a cycle
   assign decode_group.store        = request.store;
   assign decode_group.discard      = length_error | range_error;
-  assign decode_fast               = (stride_residue != 3'd0) & (stride_residue != 3'd7);
+  assign decode_fast               = stride_residue != 3'd0;
   assign decode_group.fast         = decode_fast;
   assign decode_group.slot         = 2'd0;
   assign decode_group.step_address = decode_fast ? {stride_row[5:0], 2'b00} : stride_row;
-  assign decode_group.step_residue = decode_fast ? stride_residue_4 : 3'd0;
+  assign decode_group.step_residue = decode_fast ? double_residue(double_residue(stride_residue)) : 3'd0;
   assign decode_group.last_index   = request.len - 7'd1;
 
   // SOURCE GROUP
@@ -281,6 +286,8 @@ module vmu_addr_gen
   end
 
   // DECODE REGISTER
+  // The register takes every request, so that only its valid bit waits for
+  // the range check.
   always_ff @(posedge clk) begin
     if (rst) begin
       decode_valid_q <= 1'b0;
@@ -293,14 +300,16 @@ module vmu_addr_gen
     end else begin
       if (decode_load) begin
         decode_valid_q <= 1'b1;
+      end else if (decode_taken) begin
+        decode_valid_q <= 1'b0;
+      end
+      if (take) begin
         decode_group_q <= decode_group;
         decode_slot_q  <= slot_pointer_q;
         for (int lane = 0; lane < LANES; lane++) begin
           decode_address_q[lane] <= decode_address[lane];
           decode_residue_q[lane] <= decode_residue[lane];
         end
-      end else if (decode_taken) begin
-        decode_valid_q <= 1'b0;
       end
     end
   end
