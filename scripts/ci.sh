@@ -38,7 +38,7 @@ openroad_check() {
 }
 
 # SOURCES
-step signoff-sources signoff run signoff/orne_vmu.toml "${jobs[@]}" --only lock,design,bench
+step signoff-sources signoff run signoff/orne_vmu.toml "${jobs[@]}" --only lock,design,bench,mutants
 
 # FLOW TO GLOBAL PLACEMENT
 # The flow stops on an unconstrained endpoint, a constraint that matches
