@@ -69,7 +69,7 @@ $(PNR)/5_route.odb: $(PNR)/route.key | $(PNR)/4_cts.odb
 	$(call logged,$(STAGE_TIME) $(LAYPNR) flow/route.tcl,$(PNR)/route.log)
 	$(join_summary)
 
-$(PNR)/6_final.gds: $(PNR)/final.key | $(PNR)/5_route.odb
+$(PNR)/6_final.odb: $(PNR)/final.key | $(PNR)/5_route.odb
 	$(call logged,$(STAGE_TIME) $(LAYPNR) flow/finish.tcl,$(PNR)/finish.log)
 	$(join_summary)
 
