@@ -58,6 +58,42 @@ $(PNR)/final.key: $(PNR)/route.key flow/settings.tcl flow/finish.tcl $(PNR_HOOK_
 
 FORCE:
 
+# GDS
+# KLayout streams the final DEF with the platform's layer map and fills
+# each cell from the kit's cell libraries, keeping cells as instances. The
+# SRAMs have no layout in the kit and stay empty.
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+CELL_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(PNR)/6_final.gds: $(PNR)/final.key flow/gds_merge.py | $(PNR)/6_final.odb
+	klayout -zz -r flow/gds_merge.py -rd def_file=$(PNR)/6_final.def -rd out=$@ -rd top=orne_vmu \
+	  -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd tech_lef=$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	  -rd cells="$(CELL_GDS)" -rd allow_empty='fake.*' > $(PNR)/gds_merge.log 2>&1 || { tail -n 20 $(PNR)/gds_merge.log; exit 1; }
+
+# SIGN-OFF
+# The whole level from its sources to GDS, then the sign-off command and
+# the project's own checks on the final layout. Every step runs whatever
+# the others gave, and the target fails if any of them failed.
+SIGNOFF_DIR := build/signoff/orne_vmu
+SIGNOFF_ARGS ?= -j 8
+
+signoff: $(PNR)/6_final.gds
+	@failed=""; \
+	signoff run signoff/orne_vmu.toml $(SIGNOFF_ARGS) --out $(SIGNOFF_DIR) || failed="$$failed sign-off"; \
+	PLACED_DEF=$(PNR)/6_final.def openroad -no_init -no_splash -exit scripts/check_floorplan.tcl \
+	  > $(PNR)/check_floorplan_final.log 2>&1 || failed="$$failed floorplan"; \
+	PLACED_DEF=$(PNR)/6_final.def openroad -no_init -no_splash -exit scripts/check_slvt.tcl \
+	  > $(PNR)/check_slvt_final.log 2>&1 || failed="$$failed slvt"; \
+	for corner in SS FF; do \
+	  CLOCK_DEF=$(PNR)/6_final.def CLOCK_SPEF=$(PNR)/6_final.spef CLOCK_CORNER=$$corner \
+	  CLOCK_REPORT=$(PNR)/reports/clock_report_final_$$corner.txt \
+	    openroad -no_init -no_splash -exit scripts/clock_report.tcl > $(PNR)/clock_report_final_$$corner.log 2>&1 \
+	    || failed="$$failed clock-$$corner"; \
+	done; \
+	tail -n 4 $(PNR)/check_floorplan_final.log $(PNR)/check_slvt_final.log; \
+	cat $(PNR)/reports/clock_report_final_SS.txt $(PNR)/reports/clock_report_final_FF.txt; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi
+
 # RUN SUMMARY
 # The figures of every stage that has run, each with its wall time and
 # peak memory.

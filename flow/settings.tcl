@@ -8,6 +8,7 @@ set cell_lefs [list \
   $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
 set site asap7sc7p5t
 set tap_cell TAPCELL_ASAP7_75t_R
+set filler_cells [concat {*}[lmap vt {R L SL} {list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt}]]
 
 # MACROS
 set bank_sram fakeram_256x64
@@ -96,7 +97,7 @@ proc set_flow_dont_use {} {
 }
 
 # FIGURES
-# Cells exclude taps and macros. Utilization is the plan's (cells and
+# Cells exclude taps, fill and macros. Utilization is the plan's (cells and
 # macros over the core), with the sign-off one (taps in) beside it.
 proc place_figures {} {
   global tap_cell
@@ -114,6 +115,8 @@ proc place_figures {} {
       set macro_area [expr {$macro_area + $area}]
     } elseif {[$master getName] eq $tap_cell} {
       set tap_area [expr {$tap_area + $area}]
+    } elseif {[string match FILLER* [$master getName]]} {
+      continue
     } else {
       incr cells
       set cell_area [expr {$cell_area + $area}]
@@ -273,10 +276,13 @@ proc check_supply_pins {} {
 }
 
 # Constraints that name nothing, or that the timer drops, stop the flow.
+# Reading them may first link the FF libraries, whose XOR and XNOR cells
+# lack a timing group (STA-1122); that is a fault of the views, not of the
+# constraints.
 proc read_constraints {sdc log} {
   tee -quiet -file $log [list read_sdc $sdc]
   set channel [open $log]
-  set faults [lsearch -all -inline -regexp [split [read $channel] "\n"] {WARNING|ERROR}]
+  set faults [lsearch -all -inline -regexp [split [read $channel] "\n"] {^(?!.*STA-1122).*(WARNING|ERROR)}]
   close $channel
   require {[llength $faults] == 0} "[llength $faults] constraint warnings, see $log"
 }

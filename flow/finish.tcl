@@ -1,0 +1,60 @@
+source flow/settings.tcl
+read_views
+read_db $results/5_route.odb
+set ::clock_tree_built 1
+read_constraints $func_sdc $reports/finish_sdc.log
+set_propagated_clock [all_clocks]
+source $platform/setRC.tcl
+source_tool_hook finish
+
+# FILL
+# Plain filler cells close every gap in the rows; taps stay. Decap cells
+# are left out, since cells added after routing can break spacing to its
+# wires.
+set taps_before [llength [lsearch -all [lmap inst [[ord::get_db_block] getInsts] {[$inst getMaster] getName}] $tap_cell]]
+filler_placement $filler_cells
+global_connect
+check_placement -report_file_name $reports/finish_legality.txt
+check_supply_pins
+set fillers 0
+set taps 0
+foreach inst [[ord::get_db_block] getInsts] {
+  set name [[$inst getMaster] getName]
+  if {$name in $filler_cells} {
+    incr fillers
+  } elseif {$name eq $tap_cell} {
+    incr taps
+  }
+}
+require {$fillers > 0} "no filler cell was placed"
+require {$taps == $taps_before} "$taps taps left of $taps_before"
+foreach net {VDD VSS} {
+  check_power_grid -net $net
+}
+
+# FINAL VIEWS
+# The database and DEF are written before extraction, which drops the
+# router's patches.
+write_db $results/6_final.odb
+write_def $results/6_final.def
+write_verilog $results/6_final.v
+
+# REPORTS
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $results/6_final.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $results/6_final.spef
+}
+report_checks -path_delay max -scenes slow -group_path_count 20 -sort_by_slack -format full_clock_expanded \
+  -fields {slew capacitance fanout} -digits 1 > $reports/final_setup_paths.txt
+report_checks -path_delay min -scenes fast -group_path_count 20 -sort_by_slack -format full_clock_expanded \
+  -fields {slew capacitance fanout} -digits 1 > $reports/final_hold_paths.txt
+set figures [place_figures]
+stage_summary final [list \
+  worst_slack_ps [format %.1f [worst_slack -max]] \
+  tns_ps [format %.1f [total_negative_slack -max]] \
+  worst_hold_ps [format %.1f [worst_slack -min]] \
+  hold_tns_ps [format %.1f [total_negative_slack -min]] \
+  fillers $fillers \
+  taps $taps \
+  {*}$figures]
