@@ -5,11 +5,17 @@
 
 MODEL_DIR := formal
 MODEL_BUILD := build/formal
-MODEL_NAMES := vmu_messages
+MODEL_NAMES := vmu_messages vmu_pipeline
 MODEL_THREADS := 4
 MODEL_SECONDS := 300
-MODEL_RUMUR_FLAGS := --threads $(MODEL_THREADS) --deadlock-detection stuck --pack-state off --colour off
+MODEL_RUMUR_FLAGS := --threads $(MODEL_THREADS) --pack-state off --colour off
 MODEL_CFLAGS := -std=gnu11 -O2 -mcx16
+
+# The message model ends each run in a state that loops on itself, so a
+# deadlock is a state with no rule enabled. The pipeline model restarts after
+# each run, so there a deadlock is a state that every input leaves unchanged.
+vmu_messages_DEADLOCK := stuck
+vmu_pipeline_DEADLOCK := stuttering
 
 # SEEDED FAULTS
 vmu_messages_FAULTS := 1 2 3 4 5 6 7 8 9
@@ -23,7 +29,14 @@ vmu_messages_FAULT_7 := slot written by a load that does not own it
 vmu_messages_FAULT_8 := deadlock
 vmu_messages_FAULT_9 := deadlock
 
-vmu_pipeline_FAULTS :=
+vmu_pipeline_FAULTS := 1 2 3 4 5 6 7
+vmu_pipeline_FAULT_1 := drain held back after a cycle with ld_ready high
+vmu_pipeline_FAULT_2 := output buffer overflow, a beat is lost
+vmu_pipeline_FAULT_3 := queue credits conserved
+vmu_pipeline_FAULT_4 := buffer row read in the cycle it is written
+vmu_pipeline_FAULT_5 := load beat out of acceptance order
+vmu_pipeline_FAULT_6 := receive credits conserved
+vmu_pipeline_FAULT_7 := deadlock
 
 MODEL_PASSES := $(MODEL_NAMES:%=$(MODEL_BUILD)/%.pass)
 MODEL_CATCHES := $(foreach m,$(MODEL_NAMES),$(foreach n,$($(m)_FAULTS),$(MODEL_BUILD)/faults/$(m)_$(n).caught))
@@ -42,10 +55,7 @@ model-tool:
 # CHECKERS
 $(MODEL_BUILD)/%.c: $(MODEL_DIR)/%.m $(MODEL_DIR)/model.mk | model-tool
 	@mkdir -p $(@D)
-	rumur $(MODEL_RUMUR_FLAGS) --output $@ $<
-
-$(MODEL_BUILD)/faults/%.c: $(MODEL_BUILD)/faults/%.m | model-tool
-	rumur $(MODEL_RUMUR_FLAGS) --output $@ $<
+	rumur $(MODEL_RUMUR_FLAGS) --deadlock-detection $($*_DEADLOCK) --output $@ $<
 
 $(MODEL_BUILD)/%.checker: $(MODEL_BUILD)/%.c
 	$(CC) $(MODEL_CFLAGS) -o $@ $< -lpthread
@@ -54,7 +64,7 @@ $(MODEL_BUILD)/%.checker: $(MODEL_BUILD)/%.c
 $(MODEL_BUILD)/%.pass: $(MODEL_BUILD)/%.checker
 	@status=0; timeout $(MODEL_SECONDS) $< > $(MODEL_BUILD)/$*.log 2>&1 || status=$$?; \
 	if [ $$status -eq 124 ]; then echo "model: $* ran past $(MODEL_SECONDS) s" >&2; exit 1; fi; \
-	if [ $$status -ne 0 ] || ! grep -q 'No error found' $(MODEL_BUILD)/$*.log; then \
+	if [ $$status -ne 0 ] || ! grep -a -q 'No error found' $(MODEL_BUILD)/$*.log; then \
 	  grep -a -A2 'error trace for' $(MODEL_BUILD)/$*.log >&2; \
 	  echo "model: $* failed (status $$status), see $(MODEL_BUILD)/$*.log" >&2; exit 1; fi; \
 	echo "model: $* passed, $$(grep -a 'rules fired in' $(MODEL_BUILD)/$*.log | tail -n 1 | sed 's/^[[:space:]]*//')"
@@ -67,6 +77,9 @@ $(MODEL_BUILD)/faults/$(1)_$(2).m: $(MODEL_DIR)/$(1).m $(MODEL_DIR)/model.mk
 	@mkdir -p $$(@D)
 	sed 's/^  MUTANT: 0; /  MUTANT: $(2); /' $$< > $$@
 	@grep -q '^  MUTANT: $(2); ' $$@ || { echo "model: no MUTANT constant in $$<" >&2; rm -f $$@; exit 1; }
+
+$(MODEL_BUILD)/faults/$(1)_$(2).c: $(MODEL_BUILD)/faults/$(1)_$(2).m | model-tool
+	rumur $(MODEL_RUMUR_FLAGS) --deadlock-detection $($(1)_DEADLOCK) --output $$@ $$<
 
 $(MODEL_BUILD)/faults/$(1)_$(2).caught: $(MODEL_BUILD)/faults/$(1)_$(2).checker
 	@status=0; timeout $(MODEL_SECONDS) $$< > $(MODEL_BUILD)/faults/$(1)_$(2).log 2>&1 || status=$$$$?; \
