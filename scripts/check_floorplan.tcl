@@ -609,8 +609,10 @@ check scan/chains {
   set shortest [lindex $clk_lengths 0]
   set longest [lindex $clk_lengths end]
   set cfg_length [lindex $lengths $cfg_chain]
-  set ok [expr {$shortest > 0 && $longest - $shortest <= 1 && $cfg_length <= $longest && $longest <= $longest_chain}]
-  judge scan/balance $ok "clk chains $shortest to $longest flops (within one of each other, at most $longest_chain), cfg_clk chain $cfg_length (no longer than the clk chains)"
+  set ok [expr {$shortest > 0 && $longest - $shortest <= 1 && $cfg_length <= $longest}]
+  judge scan/balance $ok "clk chains $shortest to $longest flops (within one of each other), cfg_clk chain $cfg_length (no longer than the clk chains)"
+  set longest [expr {max($longest, $cfg_length)}]
+  judge scan/length [expr {$longest <= $longest_chain}] "longest chain $longest flops (at most $longest_chain)"
 }
 
 finish
