@@ -13,6 +13,7 @@ const
   BEAT_SKID: 2;
   OWED_LIMIT: 2;             -- store beats the sender may owe
   KINDS: 7;                  -- request shapes, see make_request
+  OFFERS: 23;                -- request choices in a cycle, see decode_offer
   REQUESTS: 3;               -- requests in one run
   MUTANT: 0;                 -- 0 is the design, others are seeded faults
 
@@ -286,21 +287,45 @@ begin
 end;
 endruleset;
 
--- offer 0 means no request this cycle. Otherwise offer - 1 encodes the store
--- flag, the shape and the element that carries the run's value 1 (MAX_LEN
--- for none).
-procedure decode_offer(offer: 1..2*KINDS*(MAX_LEN+1); var r: request_t; var hot: 0..MAX_LEN);
+-- offer 0 means no request this cycle. Offers 1 to KINDS are loads. The
+-- rest are stores, each shape once with zeros and then once for each element
+-- that may carry the run's value 1, which hot names (MAX_LEN for none).
+procedure decode_offer(offer: 1..OFFERS; var r: request_t; var hot: 0..MAX_LEN);
 var
-  code: 0..2*KINDS*(MAX_LEN+1)-1;
+  code: 0..OFFERS;
+  found: boolean;
+  shape: request_t;
 begin
-  code := offer - 1;
-  hot := code % (MAX_LEN + 1);
-  make_request((code / (MAX_LEN + 1)) % KINDS, r);
-  r.store := code / ((MAX_LEN + 1) * KINDS) = 1;
+  hot := MAX_LEN;
+  if offer <= KINDS then
+    make_request(offer - 1, r);
+    r.store := false;
+  else
+    code := offer - KINDS - 1;
+    found := false;
+    for k: kind_t do
+      make_request(k, shape);
+      if found then
+      elsif code = 0 then
+        r := shape;
+        found := true;
+      elsif !shape.failed & code <= shape.len then
+        r := shape;
+        hot := code - 1;
+        found := true;
+      elsif shape.failed then
+        code := code - 1;
+      else
+        code := code - 1 - shape.len;
+      endif;
+    endfor;
+    assert found "offer beyond the table";
+    r.store := true;
+  endif;
   undefine r.expected;
 end;
 
-function offer_allowed(offer: 0..2*KINDS*(MAX_LEN+1)): boolean;
+function offer_allowed(offer: 0..OFFERS): boolean;
 var
   r: request_t;
   hot: 0..MAX_LEN;
@@ -312,7 +337,7 @@ begin
     return false;
   endif;
   decode_offer(offer, r, hot);
-  if hot < MAX_LEN & (!r.store | r.failed | marked | hot >= r.len) then
+  if hot < MAX_LEN & marked then
     return false;
   endif;
   return !r.store | owed_count + beats_of(r.len) <= OWED_LIMIT;
@@ -320,7 +345,7 @@ end;
 
 -- Store data is chosen when the store is accepted. The sender then owes its
 -- beats and may present each one in any later cycle.
-procedure accept_request(offer: 1..2*KINDS*(MAX_LEN+1));
+procedure accept_request(offer: 1..OFFERS);
 var
   r: request_t;
   hot: 0..MAX_LEN;
@@ -413,7 +438,7 @@ end;
 -- The decisions read the registers as they stand before the edge. The
 -- updates then run from the back of the pipe to the front, so that each one
 -- still sees the registers ahead of it as they were before the edge.
-ruleset offer: 0..2*KINDS*(MAX_LEN+1); beat_offered: boolean; ld_ready: boolean do
+ruleset offer: 0..OFFERS; beat_offered: boolean; ld_ready: boolean do
 rule "clock edge"
   offer_allowed(offer) & (!beat_offered | owed_count > 0 & beat_count < BEAT_SKID)
 ==>
