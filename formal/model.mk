@@ -1,7 +1,7 @@
 # MODEL CHECKING
 # Each model is compiled to a checker and run once as written, where it must
-# find no error, and once for each seeded fault, where it must stop on the
-# named check. A run past MODEL_SECONDS fails.
+# find no error, and once for each seeded fault, where it must stop on one of
+# the named checks. A run past MODEL_SECONDS fails.
 
 MODEL_DIR := formal
 MODEL_BUILD := build/formal
@@ -18,24 +18,27 @@ vmu_messages_DEADLOCK := stuck
 vmu_pipeline_DEADLOCK := stuttering
 
 # SEEDED FAULTS
-vmu_messages_FAULTS := 1 2 3 4 5 6 7 8 9
-vmu_messages_FAULT_1 := accesses to one word out of acceptance order
-vmu_messages_FAULT_2 := load beat out of acceptance order
-vmu_messages_FAULT_3 := element into a full receive FIFO
-vmu_messages_FAULT_4 := load data differs from the last earlier store
-vmu_messages_FAULT_5 := queue credits conserved
-vmu_messages_FAULT_6 := slots conserved
-vmu_messages_FAULT_7 := slot written by a load that does not own it
-vmu_messages_FAULT_8 := deadlock
+# Each fault names the checks that may stop it, separated by semicolons.
+# Which of them a multithreaded search meets first can change with the model.
+vmu_messages_FAULTS := 1 2 3 4 5 6 7 8 9 10
+vmu_messages_FAULT_1 := accesses to one word out of acceptance order;load data differs from the last earlier store
+vmu_messages_FAULT_2 := load beat out of acceptance order;descriptor for a slot still in use
+vmu_messages_FAULT_3 := element into a full receive FIFO;receive credits conserved
+vmu_messages_FAULT_4 := load data differs from the last earlier store;slot freed while one of its elements is in flight
+vmu_messages_FAULT_5 := queue credits conserved;queue credit beyond the queue depth
+vmu_messages_FAULT_6 := slots conserved;slot reallocated before its last beat was taken
+vmu_messages_FAULT_7 := slot written by a load that does not own it;element written twice
+vmu_messages_FAULT_8 := deadlock;descriptor for a slot still in use
 vmu_messages_FAULT_9 := deadlock
+vmu_messages_FAULT_10 := load data differs from the last earlier store
 
 vmu_pipeline_FAULTS := 1 2 3 4 5 6 7
 vmu_pipeline_FAULT_1 := drain held back after a cycle with ld_ready high
 vmu_pipeline_FAULT_2 := output buffer overflow, a beat is lost
-vmu_pipeline_FAULT_3 := queue credits conserved
+vmu_pipeline_FAULT_3 := queue credits conserved;deadlock
 vmu_pipeline_FAULT_4 := buffer row read in the cycle it is written
-vmu_pipeline_FAULT_5 := load beat out of acceptance order
-vmu_pipeline_FAULT_6 := receive credits conserved
+vmu_pipeline_FAULT_5 := load beat out of acceptance order;descriptor for a slot still in use
+vmu_pipeline_FAULT_6 := receive credits conserved;receive credit beyond the FIFO depth
 vmu_pipeline_FAULT_7 := deadlock
 
 MODEL_PASSES := $(MODEL_NAMES:%=$(MODEL_BUILD)/%.pass)
@@ -71,7 +74,7 @@ $(MODEL_BUILD)/%.pass: $(MODEL_BUILD)/%.checker
 	@touch $@
 
 # The fault number replaces the MUTANT constant. A fault passes only when its
-# checker stops on the named check, not on another one or a crash.
+# checker stops on one of the named checks, not on another one or a crash.
 define MODEL_FAULT
 $(MODEL_BUILD)/faults/$(1)_$(2).m: $(MODEL_DIR)/$(1).m $(MODEL_DIR)/model.mk
 	@mkdir -p $$(@D)
@@ -84,9 +87,11 @@ $(MODEL_BUILD)/faults/$(1)_$(2).c: $(MODEL_BUILD)/faults/$(1)_$(2).m | model-too
 $(MODEL_BUILD)/faults/$(1)_$(2).caught: $(MODEL_BUILD)/faults/$(1)_$(2).checker
 	@status=0; timeout $(MODEL_SECONDS) $$< > $(MODEL_BUILD)/faults/$(1)_$(2).log 2>&1 || status=$$$$?; \
 	if [ $$$$status -eq 124 ]; then echo "model: $(1) fault $(2) ran past $(MODEL_SECONDS) s" >&2; exit 1; fi; \
-	if [ $$$$status -ne 1 ] || ! grep -a -A2 'error trace for' $(MODEL_BUILD)/faults/$(1)_$(2).log | grep -q -F '$($(1)_FAULT_$(2))'; then \
+	echo '$($(1)_FAULT_$(2))' | tr ';' '\n' > $(MODEL_BUILD)/faults/$(1)_$(2).checks; \
+	check=$$$$(grep -a -A2 'error trace for' $(MODEL_BUILD)/faults/$(1)_$(2).log | grep -F -f $(MODEL_BUILD)/faults/$(1)_$(2).checks | sed 's/^[[:space:]]*//'); \
+	if [ $$$$status -ne 1 ] || [ -z "$$$$check" ]; then \
 	  echo "model: $(1) fault $(2) not caught by '$($(1)_FAULT_$(2))' (status $$$$status)" >&2; exit 1; fi; \
-	echo "model: $(1) fault $(2) caught by '$($(1)_FAULT_$(2))'"
+	echo "model: $(1) fault $(2) caught: $$$$check"
 	@touch $$@
 endef
 $(foreach m,$(MODEL_NAMES),$(foreach n,$($(m)_FAULTS),$(eval $(call MODEL_FAULT,$(m),$(n)))))

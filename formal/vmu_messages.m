@@ -26,6 +26,7 @@ const
 -- 7 elements carry the next allocation slot instead of their own
 -- 8 a load with an error sends no descriptor
 -- 9 completion bits are cleared when a descriptor arrives, not at the drain
+-- 10 a load goes ahead of a store that waits for its beat
 
 type
   bank_t: 0..BANKS-1;
@@ -507,6 +508,18 @@ begin
   if sent = r.len then
     pop_request();
   endif;
+end;
+
+rule "load passes a store that waits for its beat"
+  MUTANT = 10 & request_count = 2 & request_skid[0].store & !request_skid[0].failed
+  & sent = 0 & beat_count = ahead & !request_skid[1].store
+==>
+var
+  r: request_t;
+begin
+  r := request_skid[0];
+  request_skid[0] := request_skid[1];
+  request_skid[1] := r;
 end;
 
 rule "drop the beats of a failed store"
