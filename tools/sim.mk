@@ -57,7 +57,7 @@ bench-run: $(SIM_BINARY)
 # No control output may be unknown after reset. XCHECK_RTL can point at
 # another copy of the RTL, to see the check fail on a broken one.
 XCHECK_RTL   ?= $(SIM_RTL)
-XCHECK_BENCH := tb/orne_vmu_xcheck_tb.sv
+XCHECK_BENCH := tb/vmu_ref_model.sv tb/orne_vmu_xcheck_tb.sv
 
 xcheck:
 	scripts/check_no_x_after_reset.sh $(SIM_DIR)/xcheck.log \
