@@ -61,13 +61,14 @@ set_output_delay -max 2500 {*}$cfg_edge $south_outputs
 set_output_delay -min 0 {*}$cfg_edge $south_outputs
 
 # SCAN OUTPUTS
-# Chains 0 to 22 end in clk flops and chain 23 in cfg_clk flops
+# The last chain ends in cfg_clk flops and the others in clk flops
+set cfg_chain [expr {[llength [get_ports {scan_out[*]}]] - 1}]
 set clk_scan_outputs {}
-for {set chain 0} {$chain < 23} {incr chain} {
+for {set chain 0} {$chain < $cfg_chain} {incr chain} {
   lappend clk_scan_outputs "scan_out\[$chain\]"
 }
 set_output_delay 0 {*}$clk_edge [get_ports $clk_scan_outputs]
-set_output_delay 0 {*}$cfg_edge [get_ports {scan_out[23]}]
+set_output_delay 0 {*}$cfg_edge [get_ports "scan_out\[$cfg_chain\]"]
 
 # Each scan output carries the last flop of its chain and is read only by the tester, which the shift mode
 # times. The delays above only tie the ports to their chains' clocks.

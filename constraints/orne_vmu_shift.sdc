@@ -34,10 +34,11 @@ set clk_edge [at_mean_arrival clk]
 set cfg_edge [at_mean_arrival cfg_clk]
 
 # SCAN CHAINS
-# Chains 0 to 22 shift on clk and chain 23 on cfg_clk. The tester takes a quarter of the period each way.
+# The last chain shifts on cfg_clk and the others on clk. The tester takes a quarter of the period each way.
+set cfg_chain [expr {[llength [get_ports {scan_in[*]}]] - 1}]
 set clk_scan_inputs {}
 set clk_scan_outputs {}
-for {set chain 0} {$chain < 23} {incr chain} {
+for {set chain 0} {$chain < $cfg_chain} {incr chain} {
   lappend clk_scan_inputs "scan_in\[$chain\]"
   lappend clk_scan_outputs "scan_out\[$chain\]"
 }
@@ -45,10 +46,10 @@ set_input_delay -max 2500 {*}$clk_edge [get_ports $clk_scan_inputs]
 set_input_delay -min 0 {*}$clk_edge [get_ports $clk_scan_inputs]
 set_output_delay -max 2500 {*}$clk_edge [get_ports $clk_scan_outputs]
 set_output_delay -min 0 {*}$clk_edge [get_ports $clk_scan_outputs]
-set_input_delay -max 2500 {*}$cfg_edge [get_ports {scan_in[23]}]
-set_input_delay -min 0 {*}$cfg_edge [get_ports {scan_in[23]}]
-set_output_delay -max 2500 {*}$cfg_edge [get_ports {scan_out[23]}]
-set_output_delay -min 0 {*}$cfg_edge [get_ports {scan_out[23]}]
+set_input_delay -max 2500 {*}$cfg_edge [get_ports "scan_in\[$cfg_chain\]"]
+set_input_delay -min 0 {*}$cfg_edge [get_ports "scan_in\[$cfg_chain\]"]
+set_output_delay -max 2500 {*}$cfg_edge [get_ports "scan_out\[$cfg_chain\]"]
+set_output_delay -min 0 {*}$cfg_edge [get_ports "scan_out\[$cfg_chain\]"]
 
 # REQUEST, STORE AND LOAD PORTS (west and east, clk)
 # The tester drives and reads the functional ports with the same quarter period as the chains.

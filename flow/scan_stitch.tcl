@@ -59,10 +59,10 @@ foreach inst [$block getInsts] {
 }
 
 # CHAIN ORDER
-# The clk flops are cut by x into 23 stripes of equal count, one a chain,
+# The clk flops are cut by x into stripes of equal count, one a chain,
 # west to east as the scan pins stand on the north edge. Each chain runs
 # down the west half of its stripe and back up the east half, so that it
-# starts and ends near its pins. The cfg_clk flops form chain 23 alike.
+# starts and ends near its pins. The cfg_clk flops form the last chain alike.
 proc stripe_order {flops} {
   set flops [lsort -integer -index 1 $flops]
   set half [expr {[llength $flops] / 2}]

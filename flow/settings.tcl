@@ -33,8 +33,8 @@ file mkdir $reports
 # flops of these modules stay plain and out of the chains.
 set plain_flop DFFHQNx1_ASAP7_75t_R
 set scan_flop SDFHx1_ASAP7_75t_R
-set scan_chains 24
-set cfg_chain 23
+set scan_chains 26
+set cfg_chain 25
 set unscanned_modules {u_clk_reset_sync u_cfg_reset_sync *u_enable_sync *u_clk_reset_sync *u_ack_sync *u_req_sync}
 
 # CLOCK TREE

@@ -7,7 +7,7 @@ package vmu_pkg;
   localparam int LANES       = 4;
   localparam int SLOTS       = 4;       // element buffer slots, one load each
   localparam int RECV_DEPTH  = 7;       // receive FIFO: credit loop plus two
-  localparam int SCAN_CHAINS = 24;
+  localparam int SCAN_CHAINS = 26;      // 25 on clk, the last on cfg_clk
   localparam int WORDS       = 1792;
 
   // REGISTER MAP

@@ -7,6 +7,8 @@ module vmu_reset_sync (
 );
 
   logic [1:0] stage_q;
+  logic       scan_mode_n;
+  logic       reset_n;
 
   // The reset input is sampled as data, so that every register of the
   // domain sees assertion and release at the same edge.
@@ -14,7 +16,20 @@ module vmu_reset_sync (
     stage_q <= {stage_q[0], rst_n_in};
   end
 
-  // scan bypass
-  assign rst = scan_mode ? ~rst_n_in : ~stage_q[1];
+  // SCAN BYPASS
+  // A kit cell keeps the bypass as two gated terms. Left to synthesis, the
+  // mux became one gate with a consensus term in which the raw reset input
+  // stays live with scan_mode low, which breaks the reset crossing.
+  assign scan_mode_n = ~scan_mode;
+
+  AO22x1_ASAP7_75t_R u_bypass (
+    .A1 (scan_mode),
+    .A2 (rst_n_in),
+    .B1 (scan_mode_n),
+    .B2 (stage_q[1]),
+    .Y  (reset_n)
+  );
+
+  assign rst = ~reset_n;
 
 endmodule

@@ -15,8 +15,8 @@ set target_aspect 1.3
 set aspect_tolerance 0.05
 set least_halo 2.0
 set top_signal_layer 7
-set chain_count 24
-set cfg_chain 23
+set chain_count 26
+set cfg_chain 25
 set longest_chain 700
 set pin_sides {
   west  {req_* st_* clk rst_n}
