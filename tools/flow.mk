@@ -95,7 +95,7 @@ equiv: $(PNR)/3_place.odb
 	rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
 	cp $(SYN)/orne_vmu.ref.v $(SYN)/orne_vmu.ref.v.boxes $(EQUIV_DIR)/in/
 	cp -r $(SYN)/stages $(EQUIV_DIR)/in/stages
-	sed -e 's/\<scan_out\>, *//; s/, *\<scan_out\>)/)/' -e 's/^\( *\)output \(\[23:0\] \)\?scan_out;/\1wire \2scan_out;/' \
+	sed -e 's/\<scan_out\>, *//; s/, *\<scan_out\>)/)/' -e 's/^\( *\)output \(\[[0-9]*:0\] \)\?scan_out;/\1wire \2scan_out;/' \
 	  $(PNR)/3_place.v > $(EQUIV_DIR)/in/orne_vmu.place.v
 	{ echo "input_paths:"; \
 	  echo "  - ['in/orne_vmu.ref.v', 'in/orne_vmu.ref.v.boxes']"; \
