@@ -122,3 +122,9 @@ picture: build/pnr/reports/place.png
 
 build/pnr/reports/place.png: $(PNR)/place.key scripts/picture.tcl | $(PNR)/3_place.odb
 	QT_QPA_PLATFORM=offscreen openroad -no_init -exit scripts/picture.tcl > $(PNR)/picture.log 2>&1
+
+# CI
+# The checks that run on every landing, in the order scripts/ci.sh gives.
+.PHONY: ci
+ci:
+	bash scripts/ci.sh
