@@ -4,7 +4,15 @@ import re
 import sys
 from collections import defaultdict
 
-CHAINS = 24
+
+def package_chains(path="rtl/vmu_pkg.sv"):
+    match = re.search(r"SCAN_CHAINS\s*=\s*(\d+)\s*;", open(path).read())
+    if not match:
+        raise SystemExit(f"{path} gives no SCAN_CHAINS")
+    return int(match.group(1))
+
+
+CHAINS = package_chains()
 MAX_HOPS = 64
 
 TOKEN = re.compile(r"\\\S+|[A-Za-z_][A-Za-z0-9_$]*|\d+'[bBoOdDhH][0-9a-fA-FxXzZ_]+|\d+|[()\[\]{}.,;:=#]|\S")

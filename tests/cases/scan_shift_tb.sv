@@ -3,7 +3,7 @@
 
 module scan_shift_tb;
 
-  localparam int CHAINS = 24;
+  localparam int CHAINS = 26;
   localparam int MARGIN = 256;          // cycles compared beyond the longest chain
   localparam int MAX_CYCLES = 4096;
   localparam real PERIOD_NS = 10.0;
