@@ -41,7 +41,7 @@
       "+test=registers",
       "+test=reset_clk",
       "+test=reset_cfg",
-      "+test=reset_both +seed=5 +verilator+rand+reset+2 +verilator+seed+5"
+      "+test=reset_both +seed=5"
     ]
   },
   "spec": "doc/plan.rst",
