@@ -1,11 +1,13 @@
 # MODEL CHECKING
-# Each model is compiled to a checker and run once as written, where it must
-# find no error, and once for each seeded fault, where it must stop on one of
-# the named checks. A run past MODEL_SECONDS fails.
+# A run compiles one model with some of its constants replaced (EDIT, as
+# NAME=VALUE pairs) and runs the checker. A run without CATCH must find no
+# error. A run with CATCH is a seeded fault or an undersized setting, and it
+# must stop on one of the checks that CATCH names, separated by semicolons.
+# The first check that a multithreaded search meets can change with the
+# model, so a fault lists every check that belongs to it.
 
 MODEL_DIR := formal
 MODEL_BUILD := build/formal
-MODEL_NAMES := vmu_messages vmu_pipeline
 MODEL_THREADS := 4
 MODEL_SECONDS := 300
 MODEL_RUMUR_FLAGS := --threads $(MODEL_THREADS) --pack-state off --colour off
@@ -17,9 +19,9 @@ MODEL_CFLAGS := -std=gnu11 -O2 -mcx16
 vmu_messages_DEADLOCK := stuck
 vmu_pipeline_DEADLOCK := stuttering
 
-# SEEDED FAULTS
-# Each fault names the checks that may stop it, separated by semicolons.
-# Which of them a multithreaded search meets first can change with the model.
+# MESSAGE MODEL
+vmu_messages_MODEL := vmu_messages
+
 vmu_messages_FAULTS := 1 2 3 4 5 6 7 8 9 10
 vmu_messages_FAULT_1 := accesses to one word out of acceptance order;load data differs from the last earlier store
 vmu_messages_FAULT_2 := load beat out of acceptance order;descriptor for a slot still in use
@@ -32,6 +34,9 @@ vmu_messages_FAULT_8 := deadlock;descriptor for a slot still in use
 vmu_messages_FAULT_9 := deadlock
 vmu_messages_FAULT_10 := load data differs from the last earlier store
 
+# PIPELINE MODEL
+vmu_pipeline_MODEL := vmu_pipeline
+
 vmu_pipeline_FAULTS := 1 2 3 4 5 6 7
 vmu_pipeline_FAULT_1 := drain held back after a cycle with ld_ready high
 vmu_pipeline_FAULT_2 := output buffer overflow, a beat is lost
@@ -41,57 +46,78 @@ vmu_pipeline_FAULT_5 := load beat out of acceptance order;descriptor for a slot 
 vmu_pipeline_FAULT_6 := receive credits conserved;receive credit beyond the FIFO depth
 vmu_pipeline_FAULT_7 := deadlock
 
-MODEL_PASSES := $(MODEL_NAMES:%=$(MODEL_BUILD)/%.pass)
-MODEL_CATCHES := $(foreach m,$(MODEL_NAMES),$(foreach n,$($(m)_FAULTS),$(MODEL_BUILD)/faults/$(m)_$(n).caught))
+# The same pipeline with credits for whole loops, and one credit short of
+# each loop.
+vmu_pipeline_loops_MODEL := vmu_pipeline
+vmu_pipeline_loops_EDIT := QUEUE_DEPTH=4 RECV_DEPTH=5 LOOP_SIZED=1
+
+vmu_pipeline_short_queue_MODEL := vmu_pipeline
+vmu_pipeline_short_queue_EDIT := QUEUE_DEPTH=3 RECV_DEPTH=5 LOOP_SIZED=1
+vmu_pipeline_short_queue_CATCH := group waits for a queue credit
+
+vmu_pipeline_short_fifo_MODEL := vmu_pipeline
+vmu_pipeline_short_fifo_EDIT := QUEUE_DEPTH=4 RECV_DEPTH=4 LOOP_SIZED=1
+vmu_pipeline_short_fifo_CATCH := load waits for a receive credit;backlog at a bank;two elements for one buffer SRAM in a cycle
+
+# RUN LIST
+define MODEL_FAULT_RUNS
+$(foreach n,$($(1)_FAULTS),$(eval $(1)_fault$(n)_MODEL := $(1))$(eval $(1)_fault$(n)_EDIT := MUTANT=$(n))$(eval $(1)_fault$(n)_CATCH := $($(1)_FAULT_$(n))))
+endef
+$(eval $(call MODEL_FAULT_RUNS,vmu_messages))
+$(eval $(call MODEL_FAULT_RUNS,vmu_pipeline))
+
+MODEL_RUNS := vmu_messages vmu_pipeline vmu_pipeline_loops \
+  $(foreach n,$(vmu_messages_FAULTS),vmu_messages_fault$(n)) \
+  $(foreach n,$(vmu_pipeline_FAULTS),vmu_pipeline_fault$(n)) \
+  vmu_pipeline_short_queue vmu_pipeline_short_fifo
 
 .PHONY: model model-tool
-model: $(MODEL_PASSES) $(MODEL_CATCHES)
+model: $(MODEL_RUNS:%=$(MODEL_BUILD)/%.done)
 
 # Each checker runs MODEL_THREADS threads, so the runs go one at a time.
 .NOTPARALLEL: model
-.SECONDARY: $(MODEL_PASSES:.pass=.c) $(MODEL_PASSES:.pass=.checker) \
-  $(MODEL_CATCHES:.caught=.m) $(MODEL_CATCHES:.caught=.c) $(MODEL_CATCHES:.caught=.checker)
+.SECONDARY: $(foreach r,$(MODEL_RUNS),$(MODEL_BUILD)/$(r).m $(MODEL_BUILD)/$(r).c $(MODEL_BUILD)/$(r).checker)
 
 model-tool:
 	@command -v rumur > /dev/null 2>&1 || { echo "model: rumur is not installed (Debian package rumur)" >&2; exit 1; }
 
-# CHECKERS
-$(MODEL_BUILD)/%.c: $(MODEL_DIR)/%.m $(MODEL_DIR)/model.mk | model-tool
-	@mkdir -p $(@D)
-	rumur $(MODEL_RUMUR_FLAGS) --deadlock-detection $($*_DEADLOCK) --output $@ $<
-
-$(MODEL_BUILD)/%.checker: $(MODEL_BUILD)/%.c
-	$(CC) $(MODEL_CFLAGS) -o $@ $< -lpthread
-
-# RUNS
-$(MODEL_BUILD)/%.pass: $(MODEL_BUILD)/%.checker
-	@status=0; timeout $(MODEL_SECONDS) $< > $(MODEL_BUILD)/$*.log 2>&1 || status=$$?; \
-	if [ $$status -eq 124 ]; then echo "model: $* ran past $(MODEL_SECONDS) s" >&2; exit 1; fi; \
-	if [ $$status -ne 0 ] || ! grep -a -q 'No error found' $(MODEL_BUILD)/$*.log; then \
-	  grep -a -A2 'error trace for' $(MODEL_BUILD)/$*.log >&2; \
-	  echo "model: $* failed (status $$status), see $(MODEL_BUILD)/$*.log" >&2; exit 1; fi; \
-	echo "model: $* passed, $$(grep -a 'rules fired in' $(MODEL_BUILD)/$*.log | tail -n 1 | sed 's/^[[:space:]]*//')"
-	@touch $@
-
-# The fault number replaces the MUTANT constant. A fault passes only when its
-# checker stops on one of the named checks, not on another one or a crash.
-define MODEL_FAULT
-$(MODEL_BUILD)/faults/$(1)_$(2).m: $(MODEL_DIR)/$(1).m $(MODEL_DIR)/model.mk
+# ONE RUN
+# An edit that finds no such constant fails, so that a renamed constant can
+# not quietly leave a run checking the plain model.
+define MODEL_RUN
+$(MODEL_BUILD)/$(1).m: $(MODEL_DIR)/$($(1)_MODEL).m $(MODEL_DIR)/model.mk
 	@mkdir -p $$(@D)
-	sed 's/^  MUTANT: 0; /  MUTANT: $(2); /' $$< > $$@
-	@grep -q '^  MUTANT: $(2); ' $$@ || { echo "model: no MUTANT constant in $$<" >&2; rm -f $$@; exit 1; }
+	@cp $$< $$@.edit
+	@for edit in $($(1)_EDIT); do \
+	  name=$$$${edit%%=*}; value=$$$${edit#*=}; \
+	  sed -i "s/^  $$$$name: [0-9]*;/  $$$$name: $$$$value;/" $$@.edit; \
+	  grep -q "^  $$$$name: $$$$value;" $$@.edit || { echo "model: no constant $$$$name in $$<" >&2; rm -f $$@.edit; exit 1; }; \
+	done
+	@mv $$@.edit $$@
 
-$(MODEL_BUILD)/faults/$(1)_$(2).c: $(MODEL_BUILD)/faults/$(1)_$(2).m | model-tool
-	rumur $(MODEL_RUMUR_FLAGS) --deadlock-detection $($(1)_DEADLOCK) --output $$@ $$<
+$(MODEL_BUILD)/$(1).c: $(MODEL_BUILD)/$(1).m | model-tool
+	rumur $(MODEL_RUMUR_FLAGS) --deadlock-detection $($($(1)_MODEL)_DEADLOCK) --output $$@ $$<
 
-$(MODEL_BUILD)/faults/$(1)_$(2).caught: $(MODEL_BUILD)/faults/$(1)_$(2).checker
-	@status=0; timeout $(MODEL_SECONDS) $$< > $(MODEL_BUILD)/faults/$(1)_$(2).log 2>&1 || status=$$$$?; \
-	if [ $$$$status -eq 124 ]; then echo "model: $(1) fault $(2) ran past $(MODEL_SECONDS) s" >&2; exit 1; fi; \
-	echo '$($(1)_FAULT_$(2))' | tr ';' '\n' > $(MODEL_BUILD)/faults/$(1)_$(2).checks; \
-	check=$$$$(grep -a -A2 'error trace for' $(MODEL_BUILD)/faults/$(1)_$(2).log | grep -F -f $(MODEL_BUILD)/faults/$(1)_$(2).checks | sed 's/^[[:space:]]*//'); \
-	if [ $$$$status -ne 1 ] || [ -z "$$$$check" ]; then \
-	  echo "model: $(1) fault $(2) not caught by '$($(1)_FAULT_$(2))' (status $$$$status)" >&2; exit 1; fi; \
-	echo "model: $(1) fault $(2) caught: $$$$check"
+$(MODEL_BUILD)/$(1).checker: $(MODEL_BUILD)/$(1).c
+	$(CC) $(MODEL_CFLAGS) -o $$@ $$< -lpthread
+
+$(MODEL_BUILD)/$(1).done: $(MODEL_BUILD)/$(1).checker
+	@log=$(MODEL_BUILD)/$(1).log; status=0; \
+	timeout $(MODEL_SECONDS) $$< > $$$$log 2>&1 || status=$$$$?; \
+	if [ $$$$status -eq 124 ]; then echo "model: $(1) ran past $(MODEL_SECONDS) s" >&2; exit 1; fi; \
+	size="$$$$(grep -a 'rules fired in' $$$$log | tail -n 1 | sed 's/^[[:space:]]*//')"; \
+	if [ -z '$($(1)_CATCH)' ]; then \
+	  if [ $$$$status -ne 0 ] || ! grep -a -q 'No error found' $$$$log; then \
+	    grep -a -A2 'error trace for' $$$$log >&2; \
+	    echo "model: $(1) failed (status $$$$status), see $$$$log" >&2; exit 1; fi; \
+	  echo "model: $(1) passed, $$$$size"; \
+	else \
+	  echo '$($(1)_CATCH)' | tr ';' '\n' > $(MODEL_BUILD)/$(1).checks; \
+	  check="$$$$(grep -a -A2 'error trace for' $$$$log | grep -F -f $(MODEL_BUILD)/$(1).checks | sed 's/^[[:space:]]*//')"; \
+	  if [ $$$$status -ne 1 ] || [ -z "$$$$check" ]; then \
+	    echo "model: $(1) not caught by '$($(1)_CATCH)' (status $$$$status), see $$$$log" >&2; exit 1; fi; \
+	  echo "model: $(1) caught: $$$$check"; \
+	fi
 	@touch $$@
 endef
-$(foreach m,$(MODEL_NAMES),$(foreach n,$($(m)_FAULTS),$(eval $(call MODEL_FAULT,$(m),$(n)))))
+$(foreach r,$(MODEL_RUNS),$(eval $(call MODEL_RUN,$(r))))

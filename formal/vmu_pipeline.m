@@ -15,6 +15,7 @@ const
   KINDS: 7;                  -- request shapes, see make_request
   OFFERS: 23;                -- request choices in a cycle, see decode_offer
   REQUESTS: 3;               -- requests in one run
+  LOOP_SIZED: 0;             -- 1 adds the checks that hold with credits for whole loops
   MUTANT: 0;                 -- 0 is the design, others are seeded faults
 
 -- SEEDED FAULTS
@@ -555,6 +556,22 @@ begin
   elsif decode_valid & decode.store then
     drop_go := sent = decode.len | beat_count > 0;
     beat_used := drop_go & sent < decode.len;
+  endif;
+  -- With as many credits as each loop has cycles (4 for the queues, 5 for
+  -- the receive FIFOs), no backlog forms anywhere behind the generator.
+  if LOOP_SIZED = 1 then
+    if decode_valid & !decode.failed & (!decode.store | beat_count > 0) then
+      assert group_go "group waits for a queue credit";
+    endif;
+    for c: bank_t do
+      assert queue_count[c] <= 1 & recv_count[c] <= 1 "backlog at a bank";
+      assert queue_count[c] = 0 | issue[c] "load waits for a receive credit";
+    endfor;
+    for l: lane_t do
+      assert !(recv_count[0] > 0 & recv_fifo[0][0].index % LANES = l
+               & recv_count[1] > 0 & recv_fifo[1][0].index % LANES = l)
+        "two elements for one buffer SRAM in a cycle";
+    endfor;
   endif;
   decode_free := !decode_valid | group_go & group_last
                  | decode.failed & !decode.store & MUTANT != 7 | drop_go & decode.len - sent <= LANES;
