@@ -167,6 +167,7 @@ module orne_vmu
 
     vmu_bank_sram u_sram (
       .clk       (clk),
+      .scan_en   (scan_en),
       .scan_mode (scan_mode),
       .ce        (sram_ce),
       .we        (sram_we),
@@ -203,6 +204,7 @@ module orne_vmu
   for (genvar index = 0; index < LANES; index++) begin : buffer
     vmu_buffer_sram u_sram (
       .clk       (clk),
+      .scan_en   (scan_en),
       .scan_mode (scan_mode),
       .wen       (buf_wen[index]),
       .waddr     (buf_waddr[index]),
