@@ -64,10 +64,12 @@ FORCE:
 # SRAMs have no layout in the kit and stay empty.
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 CELL_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+GDS_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
 
 $(PNR)/6_final.gds: $(PNR)/final.key flow/gds_merge.py | $(PNR)/6_final.odb
 	klayout -zz -r flow/gds_merge.py -rd def_file=$(PNR)/6_final.def -rd out=$@ -rd top=orne_vmu \
-	  -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd tech_lef=$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	  -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs="$(GDS_LEFS)" \
 	  -rd cells="$(CELL_GDS)" -rd allow_empty='fake.*' > $(PNR)/gds_merge.log 2>&1 || { tail -n 20 $(PNR)/gds_merge.log; exit 1; }
 
 # SIGN-OFF
@@ -77,7 +79,7 @@ $(PNR)/6_final.gds: $(PNR)/final.key flow/gds_merge.py | $(PNR)/6_final.odb
 SIGNOFF_DIR := build/signoff/orne_vmu
 SIGNOFF_ARGS ?= -j 8
 
-signoff: $(PNR)/6_final.gds
+signoff: $(PNR)/6_final.gds signoff/orne_vmu.power.toml
 	@failed=""; \
 	signoff run signoff/orne_vmu.toml $(SIGNOFF_ARGS) --out $(SIGNOFF_DIR) || failed="$$failed sign-off"; \
 	PLACED_DEF=$(PNR)/6_final.def openroad -no_init -no_splash -exit scripts/check_floorplan.tcl \
@@ -118,10 +120,15 @@ $(PNR)/reports/clock_report_SS.txt: $(PNR)/cts.key scripts/clock_report.tcl | $(
 
 # PICTURE
 # OpenROAD reads the placed DEF, since it cannot read the router's database.
-picture: build/pnr/reports/place.png
+picture: build/pnr/reports/place.png doc/orne_vmu_layout.png
 
 build/pnr/reports/place.png: $(PNR)/place.key scripts/picture.tcl | $(PNR)/3_place.odb
 	QT_QPA_PLATFORM=offscreen openroad -no_init -exit scripts/picture.tcl > $(PNR)/picture.log 2>&1
+
+# The routed block for the documents, generated here and committed
+doc/orne_vmu_layout.png: $(PNR)/final.key scripts/picture.tcl | $(PNR)/6_final.odb
+	PICTURE_DEF=$(PNR)/6_final.def PICTURE_IMAGE=$@ QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -exit scripts/picture.tcl > $(PNR)/picture_final.log 2>&1
 
 # CI
 # The checks that run on every landing, in the order scripts/ci.sh gives.

@@ -1,18 +1,19 @@
 # Usage: klayout -zz -r flow/gds_merge.py -rd def_file=DEF -rd out=GDS -rd top=NAME
-#   -rd tech_file=LYT -rd tech_lef=LEF -rd cells="GDS ..." -rd allow_empty=REGEX
+#   -rd tech_file=LYT -rd lefs="LEF ..." -rd cells="GDS ..." -rd allow_empty=REGEX
 import re
 import sys
 
 import pya
 
 # TECHNOLOGY
-# The platform's layer map, with the technology LEF named by its full path:
-# the .lyt names it relative to the DEF's folder, and a DEF read from any
-# other folder would silently lose its vias.
+# The platform's layer map, with the LEFs named by their full paths: the
+# .lyt names the technology LEF relative to the DEF's folder, and a DEF
+# read from any other folder would silently lose its vias. The cell LEFs
+# give each cell its size, without which a flipped row is misplaced.
 tech = pya.Technology()
 tech.load(tech_file)
 options = tech.load_layout_options
-options.lefdef_config.lef_files = [tech_lef]
+options.lefdef_config.lef_files = lefs.split()
 options.lefdef_config.read_lef_with_def = False
 
 # LAYOUT

@@ -5,20 +5,28 @@ foreach lef {asap7sc7p5t_28_R_1x_220121a asap7sc7p5t_28_L_1x_220121a asap7sc7p5t
 }
 set def build/pnr/3_place.def
 set image build/pnr/reports/place.png
-if {[llength $argv] == 2} {
-  lassign $argv def image
+if {[info exists ::env(PICTURE_DEF)]} {
+  set def $::env(PICTURE_DEF)
+}
+if {[info exists ::env(PICTURE_IMAGE)]} {
+  set image $::env(PICTURE_IMAGE)
 }
 read_def $def
 
-# Cells and macros under the M9 straps only, so that the placement shows.
+# Cells and macros with the signal wires of M4 and M7 where the layout is
+# routed, so that placement and the channel buses show; the supply straps
+# would cover the rest.
 set view {
   gui::fit
   gui::set_display_controls {*} visible false
-  gui::set_display_controls {Layers/M9} visible true
-  gui::set_display_controls {Nets/Power} visible true
-  gui::set_display_controls {Nets/Ground} visible true
+  gui::set_display_controls {Layers/M4} visible true
+  gui::set_display_controls {Layers/M7} visible true
+  gui::set_display_controls {Nets/Signal} visible true
+  gui::set_display_controls {Nets/Clock} visible true
   gui::set_display_controls {Instances/*} visible true
+  gui::set_display_controls {Instances/Physical/*} visible false
   gui::set_display_controls {Shape Types/Pins} visible true
+  gui::set_display_controls {Shape Types/Routing/*} visible true
 }
-append view "save_image -resolution 0.25 [file normalize $image]"
+append view "save_image -resolution 0.42 [file normalize $image]"
 gui::show $view false
