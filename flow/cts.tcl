@@ -14,23 +14,30 @@ set_wire_rc -clock -layer $clock_wire_layer
 
 # SRAM CLOCK PINS
 # The tree builder puts macro clock pins on a tree of their own, balanced
-# apart from the registers. The pins leave the clock net for the build and
-# join the register tree afterwards: each gets a buffer of its own, of the
-# nearest leaf buffer's size and fed from that leaf's input, so that the
-# SRAMs are clocked with the registers that feed and read them and no leaf
-# carries an SRAM's load.
+# apart from the registers. Pins on the clock net itself leave it for the
+# build and join the register tree afterwards: each gets a buffer of its
+# own, of the nearest leaf buffer's size and fed from that leaf's input, so
+# that the SRAMs are clocked with the registers that feed and read them and
+# no leaf carries an SRAM's load. A pin behind a clock gate of its own
+# stays, since the gate is balanced as a branch of the register tree.
 set block [ord::get_db_block]
 set sram_pins {}
+set gated_sram_pins 0
 foreach inst [concat [macro_instances $bank_sram] [macro_instances $buffer_sram]] {
   foreach iterm [$inst getITerms] {
     if {[[$iterm getMTerm] getName] in $sram_clock_pins} {
-      require {[$iterm getNet] ne "NULL"} "[$inst getName]/[[$iterm getMTerm] getName] has no clock"
-      lappend sram_pins [list $iterm [[$iterm getNet] getName]]
+      set net [$iterm getNet]
+      require {$net ne "NULL"} "[$inst getName]/[[$iterm getMTerm] getName] has no clock"
+      if {[llength [$net getBTerms]] == 0} {
+        incr gated_sram_pins
+        continue
+      }
+      lappend sram_pins [list $iterm [$net getName]]
       $iterm disconnect
     }
   }
 }
-require {[llength $sram_pins] == 15} "expected 15 SRAM clock pins, found [llength $sram_pins]"
+require {[llength $sram_pins] + $gated_sram_pins == 15} "expected 15 SRAM clock pins, found [expr {[llength $sram_pins] + $gated_sram_pins}]"
 
 # TREE
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew
@@ -83,7 +90,7 @@ proc center {box} {
 }
 
 set leaves [leaf_buffers clk]
-require {[llength $leaves] > 0} "no ungated leaf buffer on clk"
+require {[llength $leaves] > 0 || [llength $sram_pins] == 0} "no ungated leaf buffer on clk"
 set sram_report [open $reports/cts_sram_clocks.txt w]
 set index 0
 foreach pin $sram_pins {

@@ -2,8 +2,10 @@ source flow/settings.tcl
 read_views
 read_db $results/5_route.odb
 set ::clock_tree_built 1
+set_mode func
 read_constraints $func_sdc $reports/finish_sdc.log
 set_propagated_clock [all_clocks]
+add_shift_mode
 source $platform/setRC.tcl
 source_tool_hook finish
 
@@ -42,19 +44,19 @@ write_verilog $results/6_final.v
 # REPORTS
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $results/6_final.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $results/6_final.spef
-}
+read_spef $results/6_final.spef
 report_checks -path_delay max -scenes slow -group_path_count 20 -sort_by_slack -format full_clock_expanded \
   -fields {slew capacitance fanout} -digits 1 > $reports/final_setup_paths.txt
-report_checks -path_delay min -scenes fast -group_path_count 20 -sort_by_slack -format full_clock_expanded \
+report_checks -path_delay min -group_path_count 20 -sort_by_slack -format full_clock_expanded \
   -fields {slew capacitance fanout} -digits 1 > $reports/final_hold_paths.txt
 set figures [place_figures]
 stage_summary final [list \
-  worst_slack_ps [format %.1f [worst_slack -max]] \
-  tns_ps [format %.1f [total_negative_slack -max]] \
-  worst_hold_ps [format %.1f [worst_slack -min]] \
-  hold_tns_ps [format %.1f [total_negative_slack -min]] \
+  worst_slack_ps [format %.1f [worst_slack -max -scene slow]] \
+  tns_ps [format %.1f [total_negative_slack -max -scene slow]] \
+  worst_hold_ps [format %.1f [worst_slack -min -scene fast]] \
+  hold_tns_ps [format %.1f [total_negative_slack -min -scene fast]] \
+  ss_worst_hold_ps [format %.1f [worst_slack -min -scene slow]] \
+  shift_worst_hold_ps [format %.1f [tcl::mathfunc::min [worst_slack -min -scene shift_slow] [worst_slack -min -scene shift_fast]]] \
   fillers $fillers \
   taps $taps \
   {*}$figures]

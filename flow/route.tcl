@@ -2,6 +2,7 @@ source flow/settings.tcl
 read_views
 read_db $results/4_cts.odb
 set ::clock_tree_built 1
+set_mode func
 read_constraints $func_sdc $reports/route_sdc.log
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
@@ -25,15 +26,25 @@ require {$overflow == 0} "global route leaves $overflow overflow, see $reports/r
 
 # REPAIR ON GLOBAL ROUTES
 # Only the nets that the repair touches are routed again.
+# Limits keep a tenth in hand, since extracted wires read slower than
+# global routes. The scan enable tree missed the slew limit by 3% at the
+# first sign-off: it is constant under both modes' case analysis, which
+# repair passes over, so its case analysis is lifted for the repair of
+# limits alone. Hold is repaired in both modes; setup in the functional
+# one, whose paths bind.
 global_route -start_incremental
-repair_design
+unset_case_analysis [get_ports {scan_en scan_mode}]
+repair_design -case_ports -slew_margin 10 -cap_margin 10
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
 repair_timing -setup
+add_shift_mode
+estimate_parasitics -global_routing
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental
 global_connect
 estimate_parasitics -global_routing
-set repaired_setup [worst_slack -max]
+set repaired_setup [worst_slack -max -scene slow]
 set repaired_hold [worst_slack -min]
 
 # ANTENNAS
@@ -57,12 +68,10 @@ write_db $results/5_route.odb
 # Routed timing from extracted wires, each corner with its own RC.
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $results/5_route.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $results/5_route.spef
-}
+read_spef $results/5_route.spef
 report_checks -path_delay max -scenes slow -group_path_count 20 -sort_by_slack -format full_clock_expanded \
   -fields {slew capacitance fanout} -digits 1 > $reports/route_setup_paths.txt
-report_checks -path_delay min -scenes fast -group_path_count 20 -sort_by_slack -format full_clock_expanded \
+report_checks -path_delay min -group_path_count 20 -sort_by_slack -format full_clock_expanded \
   -fields {slew capacitance fanout} -digits 1 > $reports/route_hold_paths.txt
 set figures [place_figures]
 stage_summary route [list \
@@ -70,10 +79,11 @@ stage_summary route [list \
   global_worst_hold_ps [format %.1f $global_hold] \
   repaired_worst_slack_ps [format %.1f $repaired_setup] \
   repaired_worst_hold_ps [format %.1f $repaired_hold] \
-  worst_slack_ps [format %.1f [worst_slack -max]] \
-  tns_ps [format %.1f [total_negative_slack -max]] \
-  worst_hold_ps [format %.1f [worst_slack -min]] \
-  hold_tns_ps [format %.1f [total_negative_slack -min]] \
+  worst_slack_ps [format %.1f [worst_slack -max -scene slow]] \
+  tns_ps [format %.1f [total_negative_slack -max -scene slow]] \
+  worst_hold_ps [format %.1f [worst_slack -min -scene fast]] \
+  hold_tns_ps [format %.1f [total_negative_slack -min -scene fast]] \
+  shift_worst_hold_ps [format %.1f [tcl::mathfunc::min [worst_slack -min -scene shift_slow] [worst_slack -min -scene shift_fast]]] \
   overflow $overflow \
   antennas $antennas \
   drc $violations \

@@ -287,6 +287,20 @@ proc read_constraints {sdc log} {
   require {[llength $faults] == 0} "[llength $faults] constraint warnings, see $log"
 }
 
+# The functional constraints hold the scan inputs at 0, so the paths from
+# them into the chains have no hold check there. The shift constraints join
+# as a mode of their own, timed at SS and FF, so that hold repair and the
+# reports see them too. The functional mode must be named before its
+# constraints are read, since the first named mode replaces the default.
+set shift_sdc constraints/orne_vmu_shift.sdc
+proc add_shift_mode {} {
+  global shift_sdc macro_libs reports
+  read_sdc -mode shift $shift_sdc
+  define_scene shift_slow -mode shift -liberty [concat [corner_libraries SS] $macro_libs]
+  define_scene shift_fast -mode shift -liberty [concat [corner_libraries FF] $macro_libs]
+  set_propagated_clock [all_clocks]
+}
+
 # Unconstrained endpoints, unclocked registers and loops stop the flow.
 # The timer's own check also lists the ends that only a set_max_delay from
 # an unclocked port bounds (the reset synchronizers' first flops); those
