@@ -4,6 +4,9 @@
 # Poppy. Both add the kit's cell models and the project's SRAM models, which
 # sign-off supplies on its own. The cell models come last, because their
 # timescale directive would otherwise round the bench's delays to 10 ps.
+# The build evaluates the RTL's own assertions (receive FIFO and queue
+# overflow, credit and slot counts), which sign-off's build leaves out, so
+# every run of make bench checks them.
 
 SIM_DIR        := build/tb
 SIM_THREADS    ?= 4
@@ -20,7 +23,7 @@ SIM_BINARY     := $(SIM_DIR)/obj/$(SIM_BENCH_TOP)
 # BENCH BUILD
 $(SIM_BINARY): design.json $(SIM_RTL) $(SIM_BENCH) $(SIM_MODELS)
 	@mkdir -p $(SIM_DIR)
-	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -j $(SIM_THREADS) \
+	verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -j $(SIM_THREADS) \
 	  --Mdir $(SIM_DIR)/obj --top-module $(SIM_BENCH_TOP) -o $(SIM_BENCH_TOP) \
 	  $(SIM_MODELS) $(SIM_RTL) $(SIM_BENCH) $(SIM_CELLS) > $(SIM_DIR)/build.log 2>&1 \
 	  || { tail -n 30 $(SIM_DIR)/build.log; exit 1; }
