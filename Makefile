@@ -12,6 +12,7 @@ RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 
 include tools/flow.mk
 -include tools/sim.mk
+include tools/scan.mk
 -include formal/model.mk
 
 # STAGES
@@ -135,3 +136,10 @@ doc/orne_vmu_layout.png: $(PNR)/final.key scripts/picture.tcl | $(PNR)/6_final.o
 .PHONY: ci
 ci:
 	bash scripts/ci.sh
+
+# BUMPS
+# The bump array against the plan, and every sign-off feed point on an M9
+# strap of its own net under its pad, on the latest DEF or on BUMP_DEF.
+.PHONY: check-bumps
+check-bumps:
+	python3 scripts/check_bumps.py $(if $(BUMP_DEF),--def $(BUMP_DEF))

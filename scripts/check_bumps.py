@@ -237,8 +237,10 @@ def main():
     print(f"die {die[2] - die[0]:.3f} x {die[3] - die[1]:.3f} um, {LAYER} straps from {layout}")
     for bump in bumps:
         pad = bump["pad"]
+        # A strap is under the pad when its centre line is; one that the
+        # pad only grazes at its edge is fed from the next bump instead.
         crossing = [rect for rect in straps.get(bump["net"], [])
-                    if rect[0] < pad[2] and rect[2] > pad[0] and rect[1] < pad[3] and rect[3] > pad[1]]
+                    if pad[0] <= (rect[0] + rect[2]) / 2 <= pad[2] and rect[1] < pad[3] and rect[3] > pad[1]]
         fed = [rect for rect in crossing if any(inside(rect, x, y) for x, y in bump["points"])]
         misses = []
         if not bump["points"]:
