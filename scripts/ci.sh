@@ -40,6 +40,11 @@ openroad_check() {
 # SOURCES
 step signoff-sources signoff run signoff/orne_vmu.toml "${jobs[@]}" --only lock,design,bench,mutants
 
+# BENCH WITH THE RTL'S ASSERTIONS
+# Sign-off's build leaves assertions out; this one checks the FIFO, queue,
+# credit and slot bounds in every run.
+step bench make bench
+
 # FLOW TO GLOBAL PLACEMENT
 # The flow stops on an unconstrained endpoint, a constraint that matches
 # nothing, an illegal macro or an unconnected supply.
@@ -54,6 +59,10 @@ step signoff-early signoff run signoff/orne_vmu.toml "${jobs[@]}" --early build/
 # FLOORPLAN, SCAN AND THRESHOLD TARGETS
 step floorplan openroad_check scripts/check_floorplan.tcl
 step slvt openroad_check scripts/check_slvt.tcl
+
+# SCAN CHAINS AND BUMPS ON THE PLACED DESIGN
+step scan-sim make scan-sim SCAN_NETLIST=build/pnr/3_place.v
+step bumps make check-bumps BUMP_DEF=build/pnr/3_place.def
 
 echo "CI took $((SECONDS - started)) s"
 echo "$passed passed, $failed failed"
