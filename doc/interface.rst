@@ -168,7 +168,8 @@ On cfg_clk, south edge.
    * - reg_rdata
      - out
      - 32
-     - Read data, valid while reg_ack is high after a read.
+     - Read data, valid while reg_ack is high after a read. 0 from a cfg_clk
+       reset until the first read after it (see Resets).
 
 Clocks and resets
 -----------------
@@ -227,11 +228,11 @@ On the north edge. See Scan below for their use.
        off.
    * - scan_in
      - in
-     - 24
-     - Chain inputs. Chains 0 to 22 are on clk, chain 23 is on cfg_clk.
+     - 26
+     - Chain inputs. Chains 0 to 24 are on clk, chain 25 is on cfg_clk.
    * - scan_out
      - out
-     - 24
+     - 26
      - Chain outputs. 0 in the RTL, since the chains are stitched after
        placement.
 
@@ -326,19 +327,26 @@ order.
    * - Two stores to one word in two requests
      - The store accepted later wins.
    * - A load accepted after a store whose beats are late
-     - The load waits behind the store. The generator handles requests in
-       acceptance order, so it sends no element of the load before every group
-       of the store has its beat. Loads never take beats themselves.
+     - A load without error waits behind the store. The generator handles
+       requests in acceptance order, so it sends no element of the load
+       before every group of the store has its beat, and no beat of the load
+       leaves before the store's last beat is taken. A load with an error
+       sends nothing through the generator, so its beats of zeros may leave
+       before the store's beats are taken. That order is free. Loads never
+       take beats themselves.
    * - Store beats offered early or late
      - Early beats wait in the store skid, two at most. A late beat holds the
        store at the generator (counted in STORE_STALLS), and every later
-       request waits behind it. No beat is ever matched to another store.
+       request waits behind it, except that a load with an error may return
+       its beats (see the row above). No beat is ever matched to another
+       store.
    * - A load waiting for a slot
      - At most four loads hold a buffer slot at once, whatever their tags. A
        load holds its slot from the generator's decode until its last beat is
        taken. A fifth load waits at the head of the request skid, every
        request behind it waits too (stores included), and req_ready falls once
-       the skid is full.
+       the skid's two entries are full. At most six loads are therefore
+       accepted and not finished (last beat not yet taken) at any time.
    * - Two banks returning to one buffer SRAM in one cycle
      - The buffer's arbiter writes one, and the other waits in its receive
        FIFO. The order of the writes is free. It is not visible at the ports,
@@ -517,9 +525,9 @@ Latencies, counted from the first edge that samples reg_req high:
      - At that same edge.
    * - A read of 0x08 to 0x1C, a write of CLEAR
      - After a handshake with the clk domain, with no fixed latency. Within 16
-       cfg_clk cycles while the clk domain is out of reset and both clocks run
-       at their nominal rates. Not while the clk domain is in reset (see
-       Resets).
+       cfg_clk cycles if the clk domain is out of reset throughout and both
+       clocks run at their nominal rates. An access begun while the clk
+       domain is in reset waits until the reset has ended (see Resets).
 
 A cfg-domain access therefore takes two cfg_clk cycles at the least, one with
 reg_ack high and one with it low.
@@ -705,22 +713,31 @@ Edges
 Let e1, e2, ... be the clk edges after rst_n changes, and c1, c2, ... the
 cfg_clk edges after cfg_rst_n changes.
 
-- The internal clk reset rises after e2, or after e3 if the change of rst_n
-  falls too close to e1. req_ready, st_ready and ld_valid fall with it.
+- Each reset input is sampled at the edges of its own clock. A change that
+  reaches the pin at least 300 ps before e1 (or c1) is taken at that edge. A
+  later change falls within the sampling flop's setup window and is taken at
+  e1 or e2 (c1 or c2).
+- The internal clk reset rises after the edge that follows the one that takes
+  the fall of rst_n: after e2 for a fall at least 300 ps before e1, after e2
+  or e3 for a later one. req_ready, st_ready and ld_valid fall with it.
   Registers of the clk domain are cleared at the next edge (e3 or e4).
-- It falls after the second or third clk edge after rst_n rises. The domain
-  works normally from the next edge on.
+- It falls in the same way after rst_n rises, after e2 or e3. The domain works
+  normally from the next edge on.
 - So no transfer completes on the request, store or load port at any edge from
-  the fourth clk edge after rst_n falls until the second clk edge after rst_n
-  rises. A transfer at one of the first three edges after rst_n falls may
-  complete. The slice then discards it with all other clk-domain state.
-- The cfg_clk reset behaves the same on cfg_clk edges. reg_ack is low from
-  c2 or c3 after cfg_rst_n falls. After cfg_rst_n rises, the internal cfg_clk
-  reset falls after c2 or c3, and the register port samples reg_req from the
-  next edge on.
-- After either reset, req_ready, st_ready, ld_valid, ld_tag, ld_mask, ld_last,
-  ld_error, reg_ack and scan_out are 0. ld_data and reg_rdata are undefined
-  until the first beat or the first read.
+  the third clk edge after rst_n falls (the fourth, if it fell less than
+  300 ps before e1) until the second clk edge after rst_n rises. A transfer at
+  one of the edges before may complete. The slice then discards it with all
+  other clk-domain state.
+- The cfg_clk reset behaves the same on cfg_clk edges. reg_ack is low after
+  c2, or after c3 if cfg_rst_n fell less than 300 ps before c1. After
+  cfg_rst_n rises, the internal cfg_clk reset falls after c2 or c3, and the
+  register port samples reg_req from the next edge on.
+- After a clk reset, req_ready, st_ready, ld_valid, ld_tag, ld_mask, ld_last
+  and ld_error are 0, and ld_data is undefined until the first beat.
+- After a cfg_clk reset, reg_ack and reg_rdata are 0. reg_rdata is 0 from the
+  edge after the internal cfg_clk reset rises (c3 or c4) until the edge that
+  acknowledges the first read after the reset, whatever writes come before
+  it. A clk reset does not change reg_rdata.
 
 After rst_n rises, st_ready rises by the fourth clk edge, and req_ready by the
 sixth if ENABLE is 1. A request or beat offered in the
@@ -750,10 +767,12 @@ clk reset alone
   targets holds either its old value or one of the values that such stores
   had for it. A store may thus be written in full, in part or not at all.
 - ENABLE (cfg_clk domain) is kept. Accesses to CTRL, STATUS and unmapped
-  addresses complete as usual. Reads of 0x08 to 0x1C and writes of CLEAR are
-  not acknowledged while the clk domain is in reset. They complete after it,
-  and a read then returns either a snapshot taken before the reset or the
-  reset value with whatever was counted since.
+  addresses complete as usual. A read of 0x08 to 0x1C or a write of CLEAR
+  begun while the clk domain is in reset (reg_req raised after the internal
+  clk reset has risen) is not acknowledged until the reset has ended. An
+  acknowledge already on its way when the reset starts may still arrive
+  during it. A read across a clk reset returns either a snapshot taken before
+  the reset or the reset value with whatever was counted since.
 - STATUS.CLK_RESET is the internal clk reset through a two-flop cfg_clk
   synchronizer. A read of STATUS acknowledged at least 4 cfg_clk periods after
   rst_n falls, and before rst_n rises, returns 1. One acknowledged at least 4
@@ -788,8 +807,8 @@ In functional mode scan_en and scan_mode must be held at 0, and scan_in is
 ignored.
 
 In shift mode both clocks run at 10 ns (100 MHz), scan_mode is 1 and scan_en
-is 1. Chain i runs from scan_in[i] to scan_out[i]. Chains 0 to 22 hold clk
-flops, and chain 23 holds cfg_clk flops. The scan flop of the kit (SDFHx1) has
+is 1. Chain i runs from scan_in[i] to scan_out[i]. Chains 0 to 24 hold clk
+flops, and chain 25 holds cfg_clk flops. The scan flop of the kit (SDFHx1) has
 only an inverting output, so each flop inverts the data once, and a chain's
 polarity follows from its length. The lengths come from the stitched netlist
 (see the run table). The synchronizer flops are not on any chain.
