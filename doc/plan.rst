@@ -11,8 +11,7 @@ leaves on the east edge, and a register port on its own clock sits on the
 south edge. Seven bank queues sit between an address generator at the west end
 and an element buffer of four 64x64 SRAMs at the east end, with credits for
 flow control across the macro field. The block is built flat in ASAP7 at
-900 MHz, about 50,000 standard cells and 11 SRAM macros, with its power grid
-fed from a bump array.
+900 MHz with 11 SRAM macros, and its power grid is fed from a bump array.
 
 What the ports and registers do, to the cycle where verification needs it, is
 given in orne-vmu ports and registers. This document gives the design behind
@@ -53,14 +52,13 @@ leave no gap between their groups.
   acceptance order. A load waits at decode for a free slot of the element
   buffer.
 
-Each bank queue holds QUEUE_DEPTH entries (planned 12, accepted range 8 to
-16) as a circular buffer. It takes at most one write a cycle, since a bank
-receives at most one element a group. The queue picks its oldest entry, the
-head, and drives its row, data and enables onto the SRAM pins in the same
-cycle. The pick and the address select stay in one cycle, because each pick
-feeds the next. A load issues only
-while the bank holds a credit for its receive FIFO. A store needs none, since
-it returns nothing.
+Each bank queue holds QUEUE_DEPTH = 16 entries as a circular buffer. It takes
+at most one write a cycle, since a bank receives at most one element a group.
+The queue picks its oldest entry, the head, and drives its row, data and
+enables onto the SRAM pins in the same cycle. The pick and the address select
+stay in one cycle, because each pick feeds the next. A load issues only while
+the bank holds a credit for its receive FIFO. A store needs none, since it
+returns nothing.
 
 Each bank's read data goes into a send register and across the field on a
 return bus of 73 bits: valid 1, slot 2, element index 6, data 64. The valid
@@ -72,19 +70,28 @@ buffer.
 The element buffer is four 1R1W 64x64 SRAMs. The slice allocates its four
 slots of 16 rows in ring order, one load each, whatever the requester's tag,
 and frees a slot when the beat with ld_last is taken. Element i of the load in
-slot s goes to buffer i mod 4 at row {s, i[5:2]}. A 64-bit completion mask per
-slot records which elements have been written. The drain walks the slots in
+slot s goes to buffer i mod 4 at row {s, i[5:2]}. The drain walks the slots in
 ring order and the beats of each slot in order. It reads a beat in the cycle
 after its last element was written, so no row is read in the cycle it is
 written. An erroneous load takes a slot like any other and drains as beats of
 zeros without a read.
 
+Each slot holds a descriptor (tag, last beat, last mask, error) and a 64-bit
+completion mask. The generator sends the descriptor when it takes the load, and
+the descriptor reaches its slot two edges later (edge 3 of the cycle table). It
+starts the slot's mask with every element that the load will never write
+already set, which also clears what the previous load left. Elements set their
+bits as they are written, the first four edges after the descriptor at the
+earliest (edge 7), so no element ever arrives ahead of its descriptor. The
+descriptor is retired when the drain reads the slot's last beat, and the slot
+is freed only when that beat is taken at the port (see Protocol models for why
+the two differ).
+
 The output buffer holds three beats, in the output register and two more
-entries. ld_ready
-steers only this buffer. The drain issues a buffer read while the beats held
-plus the reads in flight number at most two, so with ld_ready high one beat
-leaves every cycle, and when ld_ready falls the read already in flight still
-has a place.
+entries. ld_ready steers only this buffer. The drain issues a buffer read
+while the beats held plus the reads in flight number at most two, so with
+ld_ready high one beat leaves every cycle, and when ld_ready falls the read
+already in flight still has a place.
 
 Units
 =====
@@ -147,10 +154,13 @@ Units
      - QUEUE_DEPTH, RECV_DEPTH and the other sizes, register addresses, bus
        types.
 
-QUEUE_DEPTH moves the area more than any other size. It is set within 8 to 16
-once the first synthesis gives the cell count, and the throughput is the same
-across that range (see Credit loops). The depth chosen and the counts at each
-depth tried are in the run table.
+QUEUE_DEPTH is 16. It moves the area more than any other size, so the plan
+left it at 12 within an accepted range of 8 to 16 until synthesis gave the
+area. The throughput is the same across that range (see Credit loops). Trial
+placements at depths 8, 12 and 16 gave 28,231, 31,888 and 36,653 cells (runs
+P2, P1 and P3 of the run table), all below the planned 50,000. We took 16, the
+depth nearest the plan, and neither padded nor cut the logic to reach the
+estimate.
 
 Pipeline
 ========
@@ -226,11 +236,12 @@ The generator keeps a free-entry count for each queue, reset to QUEUE_DEPTH.
 
 The period is 4 cycles, and 5 with a receiving register on the credit wire or
 an extra stage on the request bus. A bank receives at most one element a
-cycle, so at most P credits are ever out. QUEUE_DEPTH 8 leaves three spare
-against P = 5, so every bank can issue every cycle for any depth from 8 to 16.
-A deeper queue only buffers more under back-pressure, and in this design no
-back-pressure reaches the queues (see Ordering), so the rate does not change
-across the range.
+cycle, so at most P credits are ever out. A depth of 16 leaves eleven spare
+against P = 5, and 8, the least of the accepted range, would still leave three,
+so every bank can issue every cycle at any depth in the range. A deeper queue
+only buffers more under back-pressure, and in this design no back-pressure
+reaches the queues (see Ordering), so the rate does not change across the
+range.
 
 Receive-FIFO credits
 --------------------
@@ -265,7 +276,9 @@ the credit wire and an extra return-bus stage). Sized at the period alone, one
 extra register would hold a stride-7 load to 5 of every 6 cycles.
 
 Every FIFO entry is backed by a credit, so a receive FIFO cannot overflow and
-no count can exceed its depth. The RTL asserts both in every run.
+no count can exceed its depth. The RTL asserts both, and every run of the
+testbench through make bench evaluates the RTL's assertions. Sign-off's own
+build of the bench leaves them out.
 
 Ordering
 ========
@@ -305,6 +318,164 @@ their contention cases.
 
 Memory contents are undefined after power-up and are kept through either
 reset.
+
+Protocol models
+===============
+
+The ordering and credit protocol is model-checked with two Murphi models. Both
+run with Rumur through make model, outside CI, and their notes (Protocol
+models) give the commands, the seeded faults and the run times.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 46 38
+
+   * - Model
+     - Covers
+     - Size of the run
+   * - Messages
+     - The messages between the units, each taken at any time: requests and
+       store beats, slot descriptors, element requests under queue credits,
+       bank issue under receive credits, returns, buffer writes with their
+       completion bits, the in-order drain into a three-beat output buffer,
+       slot frees and both credit returns. A message that its receiver cannot
+       take is an error.
+     - 11,462,346 states, 75 to 90 s
+   * - Pipeline
+     - Every register of the cycle table at each clock edge, from the skids
+       to the output buffer, with each pulse registered as the table gives
+       it. The environment offers a request and the owed beat in any cycle
+       and sets ld_ready freely. A second run gives the credit loops whole
+       credits (four and five).
+     - 2,773,556 states, about 60 s (2,806,832 with whole loops)
+
+Both run at the smallest size at which requests collide: two banks and two
+buffer SRAMs, one word a bank, queues and receive FIFOs of two entries, two
+slots, the three-beat output buffer, two-entry skids, three requests a run in
+seven shapes of length 0 to 3, and data of 0 or 1 with one 1 a run. They
+check slot ownership, that a load sees the last earlier store to its word,
+drain order and one-word order, credits within their depths, and deadlock.
+The pipeline model also checks that no buffer row is read in the cycle it is
+written, that no beat is lost when ld_ready falls, and that the drain is not
+held back after a cycle with ld_ready high.
+
+They leave these to the testbench:
+
+- resets, ENABLE, the register port and the counters,
+- address arithmetic and lengths above 3, so the slot turnover bound for long
+  loads is not checked,
+- rates and the first-beat latency,
+- starvation, since a cycle of states without progress is not detected,
+- store beats ahead of their request in the pipeline model, and more than one
+  ahead in the message model,
+- ld_mask and the zero data of error beats.
+
+The models had to fix these points, which the plan left open. The design
+follows each one except where the last column says otherwise.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 38 36
+
+   * - Point
+     - Model
+     - Design
+   * - Per-buffer arbiter
+     - Round robin between banks, the pointer moving past the granted bank.
+     - The same.
+   * - Completion bits
+     - Cleared when the drain reads the beat, never when a descriptor is
+       written. With a descriptor that clears them, an element written ahead
+       of its descriptor is lost and the drain deadlocks (message fault 9).
+     - The descriptor starts the mask. This is safe only because the
+       descriptor lands at edge 3 and the first element at edge 7. The RTL
+       asserts that no element is written into a slot without a descriptor.
+   * - Descriptor and slot
+     - The descriptor is retired when the drain reads the last beat, the slot
+       freed when that beat is taken. Kept until the take, a descriptor lets
+       the drain come round the ring to a slot whose last beat still waits,
+       and sends a load with an error twice (message fault 2, pipeline
+       fault 5).
+     - The same. The RTL asserts that no descriptor is written into a slot
+       still in use.
+   * - Credit counters
+     - A returned pulse and a taken credit in one cycle leave the count
+       unchanged. Losing the pulse runs out of credits (pipeline fault 3).
+     - The same.
+   * - Credit returns
+     - A receive FIFO returns a credit when its entry wins arbitration, a
+       queue when its entry issues, stores included. Every pulse is
+       registered and counted at the next edge.
+     - The same (Credit loops).
+   * - Slot taken
+     - When the load enters the decode register, where a load with an error
+       stays one cycle.
+     - When the generator takes the load. A load with an error never enters
+       the decode register, so it can be taken while an earlier store waits
+       in the generator for a later beat, and its beats of zeros can leave
+       before that beat is taken. The ports and registers document leaves
+       that order free.
+   * - Decode register
+     - Takes the next request at the edge at which its last group leaves.
+     - The same.
+   * - Queue issue
+     - Only the head can issue. A load at the head without a receive credit
+       holds every entry behind it (message fault 1 lets a store pass it).
+     - The same. A store at the head needs no receive credit.
+
+What they found:
+
+- The rules on descriptors and completion bits above had to be written into
+  the specification. The slice's sizes and timing keep its traffic away from
+  both counterexamples.
+- A load accepted after a store whose beats are late must wait behind it.
+  Message fault 10 lets it pass, and it returns the word's old value.
+- With whole-loop credits no backlog forms: no group waits for a queue credit,
+  no load waits for a receive credit, no bank holds more than the entry it
+  issues next, and no buffer SRAM gets two elements in a cycle. One credit
+  short of either loop breaks this. The receive FIFOs' backlog and the
+  arbiters' contention are therefore reached only at the models' two-entry
+  sizes, never from the slice's ports.
+
+Each counterexample that the ports can reach is a bench case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 56
+
+   * - Counterexample
+     - Covered by
+   * - A load passes a store waiting for its beat (message fault 10)
+     - test=backpressure (a store's second beat held for 60 cycles, loads
+       behind it), and in every run the check that no load without error
+       returns a beat while an earlier store still lacks beats
+   * - A load with an error sent twice (message fault 2, pipeline fault 5)
+     - test=backpressure (six one-beat loads with errors back to back,
+       ld_ready low for ten cycles), and the RTL's descriptor assertion
+   * - A credit pulse lost in the cycle a credit is taken (pipeline fault 3)
+     - test=backpressure (one-element loads to one bank, one to six cycles
+       apart)
+   * - A two-beat output buffer (pipeline faults 1 and 2)
+     - test=throughput (fast_stride_rate at the load port), test=backpressure
+       (ld_ready low for long stretches)
+   * - A load with an error stuck in decode, or sent with no descriptor
+       (pipeline fault 7, message fault 8)
+     - test=lengths (every illegal length followed by a normal request)
+   * - A beat read in the cycle its last element is written (pipeline
+       fault 4), a beat drained after its first element only (message
+       fault 4), elements sent with the wrong slot (message fault 7)
+     - the data check of every load beat in every run, and the RTL's
+       assertions on buffer rows and slot ownership
+   * - A slot freed when its last beat is read, not taken (message fault 6)
+     - the check in every run that at most six loads (four slots and the
+       two-entry request skid) are accepted and not finished
+   * - A queue credit returned twice for a store (message fault 5)
+     - the generator's assertion that no count exceeds its depth
+
+The other faults need a receive FIFO backlog or an element ahead of its
+descriptor (message faults 1, 3 and 9, pipeline fault 6), which the ports
+cannot bring about. The RTL's assertions on FIFO overflow, credit counts and
+slot ownership stand in their place in every run of make bench.
 
 Clocks, resets and crossings
 ============================
@@ -358,6 +529,27 @@ high, so a register whose enable is idle (the output register with ld_ready
 low, for example) still sees the reset. The SRAM contents and the snapshot
 holding register are not reset. In scan_mode the synchronizer is bypassed and
 rst follows the reset input directly.
+
+The bypass is a kit AO22 cell inside vmu_reset_sync, which passes the reset
+input while scan_mode is 1 and the second stage while it is 0. Written as a
+mux and left to synthesis, it became one OA222 gate with a redundant consensus
+term, through which rst_n stayed in the cone of the internal clk reset with
+scan_mode at 0. A crossing check on the depth-16 placed netlist found 1,407
+unlisted crossings from rst_n for that reason. With the AO22, the reset input
+reaches its domain in functional mode only through the two flops, which is the
+crossing that the sign-off configuration lists.
+
+The first stage samples the reset input as data, so a change is taken at a
+clock edge like any other input. The interface promises that a change that
+reaches the pin at least 300 ps before an edge of the domain's clock is taken
+at that edge, and that a later one is taken at that edge or the next. The
+300 ps must cover the path from the pin to the first stage and that flop's
+setup at SS. On the routed depth-16 layout (24 chains), a timing report at SS
+reads 60.5 ps from rst_n to the D pin of the first stage with 27.1 ps of setup,
+and 32.3 ps with 19.4 ps for cfg_rst_n. The clock's insertion delay at the flop
+only adds margin. The constraints bound this path to one clk period, as they
+do every asynchronous input, so the 300 ps holds by that layout's figures and
+not yet by a signed-off bound.
 
 The minimum reset length, 8 clk periods and 4 cfg_clk periods, whichever is
 longer, follows from what each reset must clear on both sides. A reset input
@@ -444,22 +636,26 @@ Scan and clock gating
 
 Full scan uses the kit's SDFHx1, whose only output is QN, so each chain
 inverts once per flop. Flops are swapped to scan flops after the floorplan and
-stitched by location after the first global placement. There are 24 chains:
-chains 0 to 22 hold clk flops and chain 23 holds cfg_clk flops. Each chain
-stays in one clock domain, so no lockup latch is needed, and the chains of
-clk are balanced in length. The synchronizer flops are kept out of the chains,
-so no chain ends on a synchronizer's first stage.
+stitched by location after the first global placement. There are 26 chains
+(SCAN_CHAINS): chains 0 to 24 hold clk flops and chain 25, the last, holds
+cfg_clk flops. Each chain stays in one clock domain, so no lockup latch is
+needed, and the chains of clk are balanced in length. The synchronizer flops
+are kept out of the chains, so no chain ends on a synchronizer's first stage.
 
-We size the clk chains from an estimate of about 13,000 clk flops: the queue
-entries (7 x 12 x 82), the receive FIFOs (7 x 7 x 73), the skids, the output
-buffer, the completion masks and the generator. 23 chains give about 570
-flops a chain, under the 700 we allow. The cfg_clk domain has well under 200
-flops and needs one chain. The stitched lengths are in the run table.
+No chain may pass 700 flops. The plan sized 23 clk chains from an estimate of
+13,000 clk flops at a queue depth of 12. At depth 16 the layout has 16,444
+scan flops, and its scan shift simulation, stitched into 24 chains, found 713
+or 714 flops in each clk chain and 40 in the cfg_clk chain. The 16,404 clk
+flops need at least 24 chains of 684. We use 25, about 657 flops a chain,
+which leaves room for about 1,100 more flops before a chain passes 700. The
+cfg_clk flops stay one chain. The stitched lengths are in the run table.
 
 Clock gates are ICGx1 cells behind vmu_clock_gate, with SE driven by scan_en.
 They cover every register bank that loads under an enable: queue entries,
-receive FIFO entries, skid registers and the output register. scan_mode holds
-the SRAMs' enables off and bypasses the reset synchronizers. In functional
+receive FIFO entries, skid registers and the output register. Each SRAM port's
+clock also has a gate of its own, opened by that port's enable, because the
+macros' Liberty views charge power on every clock edge. scan_mode holds the
+SRAMs' enables off and bypasses the reset synchronizers. In functional
 mode scan_en and scan_mode are held at 0 by case analysis.
 
 Floorplan
@@ -470,7 +666,9 @@ Outline
 
 We define the starting utilization as the area of the synthesized standard
 cells (scan flops in, taps and fill out) plus the macros, over the core area.
-The macro areas come from the SRAMs' LEF views.
+The outline is fixed from the synthesis at QUEUE_DEPTH = 16. The macro areas
+come from the SRAMs' LEF views, and the cell area from that synthesis, whose
+plain flops the floorplan swaps for SDFHx1 scan flops, 0.0729 um2 larger each.
 
 .. list-table::
    :header-rows: 1
@@ -485,28 +683,32 @@ The macro areas come from the SRAMs' LEF views.
    * - 4 buffer SRAMs, 8.36 x 28.00 um
      - 936.3
      - LEF
-   * - Standard cells, about 50,000
-     - 6,500
-     - estimate, replaced by the first synthesis
+   * - Standard cells
+     - 6,677.9
+     - synthesis at depth 16
+   * - Scan flops, 16,448 x 0.0729
+     - 1,199.1
+     - LEF (SDFHx1 less DFFHQNx1)
    * - Total
-     - 12,352
+     - 13,729.0
      -
    * - Core at 53%
-     - 23,306
+     - 25,904
      -
 
-At an aspect of 1.3 the core is sqrt(23,306 / 1.3) = 133.9 um tall and
-174.1 um wide. Rounded to whole rows (0.27 um) and sites (0.054 um), it is
-173.988 x 133.920 um (3,222 sites by 496 rows, 23,300 um2, aspect 1.30,
-utilization 53.0%). A 1.08 um margin on each side gives a die of 176.148 x
-136.080 um. The outline is set again from the cell area of the first
-synthesis by the same formula, and frozen with the RTL. The figures that run
-gave are in the run table.
+At an aspect of 1.3 the core is sqrt(25,904 / 1.3) = 141.2 um tall and
+183.5 um wide. On the site grid (0.054 um sites, 0.27 um rows) that is 3,397
+sites by 523 rows, 183.438 x 141.210 um (25,903.3 um2, aspect 1.299,
+utilization 53.0%). A 1.08 um margin on each side gives a die of 185.598 x
+143.370 um. The outline is frozen with the RTL.
 
-Macros take 25% of the core. With halos the blocked area is 8,460 um2, which
-leaves about 14,840 um2 for the cells, a local density of about 44% at the
-estimate. That leaves room for the growth that scan, the clock tree and repair
-bring.
+At planning we had estimated 6,500 um2 of cells, which gave a core of
+173.988 x 133.920 um. The first synthesis at depth 12 set it to 176.094 x
+135.540 um, and the change to depth 16 set it to the figures above.
+
+Macros take 23% of the core. With halos the blocked area is about 8,460 um2,
+which leaves about 17,440 um2 for the cells, a local density of about 45%.
+That leaves room for the growth that the clock tree and repair bring.
 
 Placement
 ---------
@@ -517,12 +719,12 @@ Placement
 
    * - Zone
      - Contents
-   * - West zone, 14 um
+   * - West zone, 13.824 um
      - Request port and address generator, at the west end of the channel and
        next to the west pins.
    * - Bank field, north row
      - Four bank SRAMs in two facing pairs (MY, then R0), each pair sharing a
-       25.92 um queue column on its pin sides.
+       29.808 um queue column on its pin sides.
    * - Bank field, south row
      - Three bank SRAMs in the same columns. The fourth position holds the
        register block, under the south pins.
@@ -542,11 +744,12 @@ one queue column. Back-to-back banks keep two halos apart. Halos are 2.16 um
 (eight rows) around every macro, so no short row piece is left beside one.
 Tap cells stand every 25 um, which keeps every cell within 30 um of a tap.
 
-The channel between the rows is 133.92 - 2 x 42 - 2 x 2.16 = 45.6 um tall. The
-widest cut across it is at the west end of the bank field, where all seven
-request buses pass (7 x 82 = 574 wires). The channel holds 950 M4 and 712 M6
-horizontal tracks, and M6 also runs over the SRAMs, whose obstructions stop at
-M4. The buses therefore need under 40% of the channel's horizontal tracks.
+The channel between the rows is 141.21 - 2 x 42 - 2 x 2.16 = 52.9 um tall
+(52.85 um once the macros sit on the M4 grid). The widest cut across it is at
+the west end of the bank field, where all seven request buses pass
+(7 x 82 = 574 wires). The channel holds 1,101 M4 and 825 M6 horizontal tracks,
+and M6 also runs over the SRAMs, whose obstructions stop at M4. The buses
+therefore need about 30% of the channel's horizontal tracks.
 North-south hops into the tiles use M5 and the M7 tracks that are not
 reserved.
 
@@ -566,22 +769,22 @@ Pins
      - req\_ (34), st\_ (258), clk, rst_n
      - 294
      - M4
-     - 0.46 um over 136 um
+     - 0.49 um over 143.4 um
    * - East
      - ld\_
      - 266
      - M4
-     - 0.51 um over 136 um
+     - 0.54 um over 143.4 um
    * - South
      - reg\_ (75), cfg_clk, cfg_rst_n
      - 77
      - M5
-     - 0.39 um over the register block's 29.7 um
+     - 0.41 um over the register block's 31.6 um
    * - North
      - scan_in, scan_out (one pair per chain), scan_en, scan_mode
-     - 50
+     - 54
      - M5
-     - one pair every 7.25 um
+     - one pair every 7.06 um
 
 Every pin edge keeps at least 8 tracks of its layer per pin. clk and rst_n
 sit at the middle of the west edge.
@@ -600,11 +803,13 @@ Power grid and bumps
 ====================
 
 Supply enters only from a VDD/VSS bump array at 50 um pitch, centered on the
-die. On 176 x 136 um this gives four columns and three rows, six bumps per
-rail, alternating in a checkerboard (VDD where column plus row is even). The
-array stays four by three for any outline between about 150 x 100 and 200 x
-150 um. Sign-off is given each bump as source points on the M9 straps under
-its 16 um pad.
+die. On the 185.6 x 143.4 um die this gives four columns and three rows, six
+bumps per rail, alternating in a checkerboard (VDD where column plus row is
+even, counted from the south-west bump). The bump centres stand at x = 17.8,
+67.8, 117.8 and 167.8 um and y = 21.7, 71.7 and 121.7 um from the die's
+south-west corner. The array stays four by three for any outline between
+about 150 x 100 and 200 x 150 um. Sign-off is given each bump as source points
+on the M9 straps of its net under its 16 um pad.
 
 .. list-table::
    :header-rows: 1
@@ -615,7 +820,7 @@ its 16 um pad.
      - Use
    * - M9
      - vertical
-     - VDD/VSS strap pairs, 1.6 um wide, a pair every 10 um. Both nets pass
+     - VDD/VSS strap pairs, 1.8 um wide, a pair every 6 um. Both nets pass
        under every bump column.
    * - M8
      - horizontal
@@ -649,7 +854,10 @@ carry no power, so sign-off adds an allowance of 2.0 mW per bank SRAM and
 estimates, and so is every IR figure below. The measured power and drop are in
 the run table.
 
-The estimate at 40 mW (57 mA per rail, 2.4 uA/um2 on average):
+We made the estimate at planning, on the 176 x 136 um outline of that time,
+at 40 mW (57 mA per rail, 2.4 uA/um2 on average). The wider die lowers the
+average current density and moves the bumps with the centre, so we keep the
+estimate as it was and judge the grid by the runs.
 
 - M8/M9 mesh. Straps 1.6 um wide every 10 um at 0.4 ohm a square act as a
   sheet of 0.4 x 10 / 1.6 = 2.5 ohm a square in each direction. A typical
@@ -667,8 +875,19 @@ The estimate at 40 mW (57 mA per rail, 2.4 uA/um2 on average):
 
 That adds to about 12.4 mV, 1.8% at 40 mW, against 2.4%. At 1.25 times that
 power it reads 2.2% against the 3% limit, so peak power could reach about
-54 mW before the grid runs out. We check the grid with an IR run on the first placed database,
-not after routing, and the final routed database must hold the limit.
+54 mW before the grid runs out. We check the grid with an IR run on the first
+placed database, not after routing, and the final routed database must hold
+the limit.
+
+The first sign-off run read 72 mW, with the SRAMs at their Liberty power plus
+the allowance. Their Liberty views charged 38 mW of it to clock edges. Pairs of
+1.6 um straps every 10 um then dropped 4.8% on VDD, most of it across M8 and M9
+to the buffer SRAMs at the east edge, which no VDD bump covers. Two changes
+followed: each SRAM port's clock is gated by its enable (see Scan and clock
+gating), and the M8 and M9 straps are 1.8 um wide every 6 um, just under the
+width that asks for two cuts a via, with twice the M6 to M8 via stacks. The new
+grid read 2.2% on the placed design at the same power. The figures of later
+runs are in the run table.
 
 Timing budget
 =============
@@ -737,8 +956,9 @@ Clock tree
 - Targets at SS are an insertion delay under 400 ps and a skew under 40 ps.
   A tree of this size reached about 300 ps with LVT buffers, and the clock
   gates add to that. RVT buffers would be about 1.26 times slower and miss.
-- The SRAM clock pins hang on the register tree, not on a separate macro tree,
-  so the SRAMs are clocked with the flops that feed them.
+- The SRAM clock pins hang on the register tree, each behind its own clock
+  gate, not on a separate macro tree, so the SRAMs are clocked with the flops
+  that feed them.
 - The SDC is read again after the tree is built, so that the port budgets
   follow the tree.
 
