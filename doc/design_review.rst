@@ -79,8 +79,8 @@ the bench run, assertion or flow run that covers the case.
        burst overflowed the FIFO.
      - medium
      - A valid bit, 73 bits a bus.
-     - RTL assertions in every run: no receive FIFO is written while full,
-       and no credit count exceeds its depth
+     - RTL assertions, evaluated in every run of make bench: no receive FIFO
+       is written while full, and no credit count exceeds its depth
    * - R8
      - With a plain two-flop synchronizer and synchronous reset, req_ready,
        st_ready, ld_valid and reg_ack stayed high until the third edge after
@@ -89,9 +89,10 @@ the bench run, assertion or flow run that covers the case.
      - medium
      - The internal reset gates the handshake outputs, and every gated
        register that is reset has its gate enabled during reset.
-     - test=reset_clk, test=reset_cfg (each reset at every edge of a
-       transfer, ld_ready low across a clk reset, no handshake completing in
-       reset)
+     - test=reset_both (each reset alone at every clk edge of a snapshot
+       read and of a CLEAR), test=reset_clk (ld_ready held low across clk
+       resets in mid-traffic), and the check in every run that no handshake
+       completes while a reset is in effect
    * - R9
      - With one M8 and one M9 strap per rail under each bump row and column,
        the mesh alone read 2.6%, and M5 spanning 50 um added 2.0%, about 4.6%
@@ -99,7 +100,8 @@ the bench run, assertion or flow run that covers the case.
      - high
      - VDD/VSS strap pairs about every 10 um on M8 and M9, M6 under each M8
        strap, both nets under every bump row and column, bumps fixed at four
-       columns by three rows.
+       columns by three rows. After the first sign-off read 4.8% at the
+       buffer SRAMs, the pairs became 1.8 um straps every 6 um.
      - the IR estimate on the first placed database, then sign-off's IR check
        on every routed database
    * - R10
@@ -137,7 +139,9 @@ the bench run, assertion or flow run that covers the case.
      - high
      - Both edges of each reset are synchronized before the reset drives any
        register, clock gate, SRAM enable or handshake output. The minimum
-       reset length includes the added cycles.
+       reset length includes the added cycles. The scan bypass is a kit AO22
+       cell, so that with scan_mode at 0 only the second stage reaches the
+       domain.
      - test=reset_clk (memory read back after a reset in mid-traffic), the
        crossing check of sign-off on the reset inputs
    * - S2

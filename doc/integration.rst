@@ -41,9 +41,10 @@ The Makefile builds every view from a clean checkout and the installed kit.
 Outline and pins
 ================
 
-The planned die is 176.148 x 136.080 um, with a core of 173.988 x 133.920 um
-inside a 1.08 um margin. The outline is fixed from the first synthesis and
-frozen with the RTL, so the run table has the final figures.
+The die is 185.598 x 143.370 um (26,609 um2), with a core of 183.438 x
+141.210 um inside a 1.08 um margin. The outline was fixed from the synthesis at
+a queue depth of 16 and is frozen with the RTL. The pin order view gives every
+pin's position.
 
 .. list-table::
    :header-rows: 1
@@ -58,22 +59,22 @@ frozen with the RTL, so the run table has the final figures.
      - req\_, st\_, clk, rst_n
      - 294
      - M4
-     - whole edge, clk and rst_n at the middle
+     - clk and rst_n at the middle
    * - East
      - ld\_
      - 266
      - M4
-     - whole edge
+     - facing the buffer SRAMs
    * - South
      - reg\_, cfg_clk, cfg_rst_n
      - 77
      - M5
-     - under the register block, 108.5 to 138.2 um from the west corner
+     - under the register block, 114.1 to 145.7 um from the west corner
    * - North
      - scan_in, scan_out, scan_en, scan_mode
-     - 50
+     - 54
      - M5
-     - one chain's pair every 7.25 um, the enables at the middle
+     - one chain's pair every 7.06 um, the enables at the middle
 
 Clocks and resets
 =================
@@ -97,7 +98,9 @@ Clocks and resets
 
 Each reset must stay low for at least 8 clk periods and 4 cfg_clk periods,
 whichever is longer, with both clocks running. Either reset may be applied
-alone. The block's clock trees start at the clk and cfg_clk pins. The
+alone. A change of a reset input that reaches its pin at least 300 ps before
+an edge of its clock is taken at that edge, and a later one at that edge or
+the next. The block's clock trees start at the clk and cfg_clk pins. The
 insertion delay at SS is planned under 400 ps, and the timing views carry the
 measured value.
 
@@ -156,8 +159,9 @@ Scan
 - Modes: func (scan_en = 0, scan_mode = 0) and shift (scan_en = 1,
   scan_mode = 1, both clocks at 10 ns). Outside test the node must hold
   scan_en, scan_mode and scan_in low.
-- 24 chains, chain i from scan_in[i] to scan_out[i]. Chains 0 to 22 are on
-  clk, chain 23 on cfg_clk. No chain mixes clocks, so none has a lockup latch.
+- 26 chains, chain i from scan_in[i] to scan_out[i]. Chains 0 to 24 are on
+  clk, chain 25 on cfg_clk. No chain mixes clocks, so none has a lockup latch.
+  No chain is longer than 700 flops.
 - The scan flops have an inverting output, so each chain inverts once per
   flop. The stitched netlist gives each chain's length and so its polarity.
 - scan_en also opens every clock gate. scan_mode holds the SRAM enables off
@@ -176,27 +180,27 @@ Positions are from the die's south-west corner.
    :widths: 16 21 21 21 21
 
    * - Row (y, um)
-     - x = 13.074
-     - x = 63.074
-     - x = 113.074
-     - x = 163.074
-   * - 118.04
+     - x = 17.799
+     - x = 67.799
+     - x = 117.799
+     - x = 167.799
+   * - 121.685
      - VDD
      - VSS
      - VDD
      - VSS
-   * - 68.04
+   * - 71.685
      - VSS
      - VDD
      - VSS
      - VDD
-   * - 18.04
+   * - 21.685
      - VDD
      - VSS
      - VDD
      - VSS
 
-The grid under the bumps is VDD/VSS strap pairs 1.6 um wide every 10 um on
+The grid under the bumps is VDD/VSS strap pairs 1.8 um wide every 6 um on
 M9 (vertical) and M8 (horizontal), with both nets under every bump row and
 column. M6 straps run under the M8 straps, M5 straps reach the rows and the
 SRAM supply pins, and M1 and M2 follow the rows. The node connects to the
@@ -225,5 +229,3 @@ These figures rest on estimates and are marked so wherever they appear:
 - Power, for the same reason.
 - SRAM timing. The SRAM views are typical only, and their delays carry a 10%
   derate at every corner in place of SS and FF views.
-- Cell area and outline until the first synthesis replaces the planning
-  estimate of 6,500 um2 of cells.
