@@ -87,13 +87,17 @@ signoff: $(PNR)/6_final.gds signoff/orne_vmu.power.toml
 	  > $(PNR)/check_floorplan_final.log 2>&1 || failed="$$failed floorplan"; \
 	PLACED_DEF=$(PNR)/6_final.def openroad -no_init -no_splash -exit scripts/check_slvt.tcl \
 	  > $(PNR)/check_slvt_final.log 2>&1 || failed="$$failed slvt"; \
+	$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(PNR)/6_final.v > $(PNR)/scan_sim_final.log 2>&1 || failed="$$failed scan-sim"; \
+	$(MAKE) --no-print-directory xcheck > $(PNR)/xcheck.log 2>&1 || failed="$$failed xcheck"; \
+	$(MAKE) --no-print-directory check-bumps BUMP_DEF=$(PNR)/6_final.def > $(PNR)/check_bumps_final.log 2>&1 || failed="$$failed bumps"; \
 	for corner in SS FF; do \
 	  CLOCK_DEF=$(PNR)/6_final.def CLOCK_SPEF=$(PNR)/6_final.spef CLOCK_CORNER=$$corner \
 	  CLOCK_REPORT=$(PNR)/reports/clock_report_final_$$corner.txt \
 	    openroad -no_init -no_splash -exit scripts/clock_report.tcl > $(PNR)/clock_report_final_$$corner.log 2>&1 \
 	    || failed="$$failed clock-$$corner"; \
 	done; \
-	tail -n 4 $(PNR)/check_floorplan_final.log $(PNR)/check_slvt_final.log; \
+	tail -n 4 $(PNR)/check_floorplan_final.log $(PNR)/check_slvt_final.log $(PNR)/scan_sim_final.log \
+	  $(PNR)/xcheck.log $(PNR)/check_bumps_final.log; \
 	cat $(PNR)/reports/clock_report_final_SS.txt $(PNR)/reports/clock_report_final_FF.txt; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi
 
