@@ -4,10 +4,12 @@ read_db $results/3_place.odb
 read_sdc $func_sdc
 source $platform/setRC.tcl
 
-# M8 and M9 carry no resistance in the platform; these are the extraction
-# rules' values.
-set_layer_rc -layer M8 -resistance 8.4e-3
-set_layer_rc -layer M9 -resistance 8.9e-3
+# M8 and M9 carry no resistance in the platform. Sign-off reads them at
+# 0.401 ohm a square, as M7; the extraction rules' per-length values had
+# this estimate read 2.0% where sign-off read 4.8% on the first grid.
+foreach layer {M8 M9} {
+  [[ord::get_db_tech] findLayer $layer] setResistance 0.401
+}
 
 # POWER
 # Expected peak: 40 mW, the top of the 35 to 40 mW estimate, of which the
