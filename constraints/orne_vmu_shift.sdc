@@ -76,11 +76,7 @@ set_max_delay 1111 -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_clo
 set_false_path -hold -from [get_clocks clk] -to [get_clocks cfg_clk]
 set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks clk]
 
-# ASYNCHRONOUS RESETS
-# scan_mode takes the reset synchronizers out of the path, so rst_n and cfg_rst_n reach their domains' registers
-# directly. They stay asynchronous to the tester's clocks. The input delays only give each a clocked start, and
-# the one-period bound of a crossing replaces the setup check, with no hold check.
-set_input_delay 0 -clock clk [get_ports rst_n]
-set_input_delay 0 -clock cfg_clk [get_ports cfg_rst_n]
-set_max_delay 1111 -ignore_clock_latency -from [get_ports {rst_n cfg_rst_n}]
-set_false_path -hold -from [get_ports {rst_n cfg_rst_n}]
+# RESETS
+# The tester holds rst_n and cfg_rst_n inactive for the whole shift. With scan_mode bypassing the reset
+# synchronizers they would otherwise reach the ready and valid outputs in the same cycle, a path that shift never uses.
+set_case_analysis 1 [get_ports {rst_n cfg_rst_n}]

@@ -105,7 +105,8 @@ while read -r chain flops inverting; do
   [[ $trace_state == pass ]] || problems+=("chain $chain links $trace_state")
   [[ $shift_state == pass ]] || problems+=("chain $chain shift $shift_state")
 done < "$table"
-[[ $chains -eq 24 ]] || problems+=("$chains chains in $table, not 24")
+expected=$(sed -n 's/.*SCAN_CHAINS *= *\([0-9]*\);.*/\1/p' rtl/vmu_pkg.sv)
+[[ -n $expected && $chains -eq $expected ]] || problems+=("$chains chains in $table, not the package's ${expected:-unknown}")
 [[ $trace_status -eq 0 ]] || grep -q . <<< "${problems[*]}" || problems+=("the chain trace exited with status $trace_status")
 
 grep "^  chain" "$trace_log" "$sim_log" | sed 's/^[^:]*://' | head -n 20

@@ -110,8 +110,8 @@ to = ["u_cfg_reset_sync.stage_q[0]"]
 modes = ["func"]
 reason = "The cfg_clk reset input, sampled as data by the two flops of its reset synchronizer"
 
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "cfg_rst_n"]
-modes = ["shift"]
-reason = "scan_mode bypasses the reset synchronizers, so the reset inputs reach their domains' registers directly. The tester holds them inactive while it shifts."
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata"]
+reason = "Bits 31:2 of a register write carry no field: CTRL has one bit and CLEAR two, and the register map keeps the rest reserved. Bits 1:0 are read."
