@@ -4,6 +4,7 @@ export FLOW_HOME
 SYN := build/syn
 PNR := build/pnr
 FUNC_SDC ?= constraints/orne_vmu_func.sdc
+SHIFT_SDC := constraints/orne_vmu_shift.sdc
 export FUNC_SDC
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
@@ -51,10 +52,10 @@ $(PNR)/place.key: $(PNR)/pdn.key $(FUNC_SDC) flow/settings.tcl flow/place.tcl fl
 $(PNR)/cts.key: $(PNR)/place.key $(FUNC_SDC) flow/settings.tcl flow/cts.tcl $(PNR_HOOK_FILES) FORCE
 	$(call write_key,$(PNR_VERSION))
 
-$(PNR)/route.key: $(PNR)/cts.key $(FUNC_SDC) flow/settings.tcl flow/route.tcl $(PNR_HOOK_FILES) FORCE
+$(PNR)/route.key: $(PNR)/cts.key $(FUNC_SDC) $(SHIFT_SDC) flow/settings.tcl flow/route.tcl $(PNR_HOOK_FILES) FORCE
 	$(call write_key,$(PNR_VERSION))
 
-$(PNR)/final.key: $(PNR)/route.key flow/settings.tcl flow/finish.tcl $(PNR_HOOK_FILES) FORCE
+$(PNR)/final.key: $(PNR)/route.key $(SHIFT_SDC) flow/settings.tcl flow/finish.tcl $(PNR_HOOK_FILES) FORCE
 	$(call write_key,$(PNR_VERSION))
 
 FORCE:
