@@ -53,3 +53,36 @@ beside this table give cause and fix for each run that decided something.
      - 36,653
      - 8,168.6
      - `queue_depth.rst`
+   * - P4
+     - 4a6e90e, outline refixed at depth 16
+     - placement
+     - 0 (+48.4)
+     - 0
+     - not run
+     - 0
+     - not run
+     - 36,986
+     - 8,167.0
+     - `queue_depth.rst`
+   * - S1
+     - e822143
+     - routed, whole sign-off
+     - 0 (+60.9)
+     - 0
+     - +6.5 func FF, -41.9 shift
+     - 0
+     - 175,882 markers (GDS cells misplaced)
+     - 42,324
+     - 8,765.9
+     - `first_signoff.rst`
+   * - S2
+     - 4fa4cb1
+     - routed, whole sign-off
+     - 0 (+58.6)
+     - 0
+     - +5.6 (FF)
+     - 0
+     - 0
+     - 43,157
+     - 8,847.1
+     - `first_signoff.rst`
