@@ -970,3 +970,77 @@ Vt mix
 Flops are RVT and clock buffers LVT. Logic starts at RVT, and LVT and SLVT are
 used where slack needs them. SLVT stays at most 25% of instances, which a
 script of ours counts on the final netlist.
+
+Verification notes
+==================
+
+The testbench checks every load beat against the reference model, and in
+every run it also checks the transfer rules around both resets, the ENABLE
+window, the register latencies and the stall counts that the ports show.
+Three of its checks follow rules that are easy to miss in the interface:
+
+- No load without error returns a beat while an earlier store still lacks
+  beats. A load with an error may, and each run prints how often it did.
+- At most six loads are accepted and not finished.
+- reg_rdata is 0 from a cfg_clk reset until the first read is acknowledged.
+
+make bench builds the testbench with the RTL's own assertions (receive FIFO
+and queue overflow, credit and slot counts, slot ownership, a buffer row read
+in the cycle it is written), and every run evaluates them. Sign-off's build
+of the bench leaves them out, so they take no part in its mutant verdicts.
+
+We ran sign-off's design, bench, coverage and mutant checks on commit 547de6a
+on four cores (5 min 22 s).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Check
+     - Result
+   * - design, bench
+     - pass, all eleven runs; fast_stride_rate 4000, slow_stride_rate 1000,
+       first_element_cycles 10
+   * - coverage, lines
+     - 99.6% (512 of 514)
+   * - coverage, branches
+     - 99.1% (211 of 213)
+   * - mutants, all
+     - 29 of 30 caught
+   * - mutants, control
+     - 18 of 20 caught, after 2 drawn mutants were proved to change no
+       output and replaced
+
+The lines and branches not reached are the BANK_STALLS increment, since no
+port traffic makes a bank stall (see Ordering), and the branch in which a
+snapshot access waits for the acknowledge of the one before it to fall. The
+bench's register master never starts an access that soon after the last.
+
+Three mutants survive, and no input at the ports reaches the logic that they
+change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Mutant
+     - Why the ports cannot show it
+   * - A buffer SRAM's write enable no longer held off by scan_mode
+     - The buffer's contents reach the ports only through a load that wrote
+       them first, and lanes outside a load's mask read zero. A write during
+       scan_mode changes nothing that a later load returns.
+   * - A return arbiter's round-robin mask never updated
+     - No two banks ever request one buffer SRAM in the same cycle (see
+       Ordering and Protocol models), so round robin and fixed priority
+       grant alike.
+   * - A receive FIFO entry's clock gate held open
+     - The entry reloads from the return bus every cycle. A receive FIFO
+       never holds more than one entry, which wins arbitration in the cycle
+       after it is written, so the reload never overwrites an entry that
+       still waits.
+
+A run of the same checks on commit f435cab had a fourth survivor, the reset
+bypass's reset input stuck low, which changes only what scan_mode does.
+test=reset_clk now resets both domains with scan_mode at 1 and checks that
+the resets act without their synchronizers, and the run above caught it
+there.
