@@ -157,8 +157,8 @@ Scan
 ====
 
 - Modes: func (scan_en = 0, scan_mode = 0) and shift (scan_en = 1,
-  scan_mode = 1, both clocks at 10 ns). Outside test the node must hold
-  scan_en, scan_mode and scan_in low.
+  scan_mode = 1, both clocks at 10 ns, rst_n and cfg_rst_n held high).
+  Outside test the node must hold scan_en, scan_mode and scan_in low.
 - 26 chains, chain i from scan_in[i] to scan_out[i]. Chains 0 to 24 are on
   clk, chain 25 on cfg_clk. No chain mixes clocks, so none has a lockup latch.
   No chain is longer than 700 flops.

@@ -807,7 +807,7 @@ In functional mode scan_en and scan_mode must be held at 0, and scan_in is
 ignored.
 
 In shift mode both clocks run at 10 ns (100 MHz), scan_mode is 1 and scan_en
-is 1. Chain i runs from scan_in[i] to scan_out[i]. Chains 0 to 24 hold clk
+is 1, and rst_n and cfg_rst_n are held high. Chain i runs from scan_in[i] to scan_out[i]. Chains 0 to 24 hold clk
 flops, and chain 25 holds cfg_clk flops. The scan flop of the kit (SDFHx1) has
 only an inverting output, so each flop inverts the data once, and a chain's
 polarity follows from its length. The lengths come from the stitched netlist
