@@ -15,10 +15,11 @@ read_def $def
 
 # Cells and macros with the signal wires of M4 and M7 where the layout is
 # routed, so that placement and the channel buses show; the supply straps
-# would cover the rest.
+# would cover the rest. M1 fills the macros, whose obstructions cover it.
 set view {
   gui::fit
   gui::set_display_controls {*} visible false
+  gui::set_display_controls {Layers/M1} visible true
   gui::set_display_controls {Layers/M4} visible true
   gui::set_display_controls {Layers/M7} visible true
   gui::set_display_controls {Nets/Signal} visible true
