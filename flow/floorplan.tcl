@@ -147,7 +147,10 @@ set_io_pin_constraint -pin_names [port_names {req_* st_*}] -region left:*
 set_io_pin_constraint -pin_names [port_names {ld_*}] -region right:*
 set_io_pin_constraint -pin_names [port_names {reg_* cfg_clk cfg_rst_n}] \
   -region [format "bottom:%.3f-%.3f" $register_left $register_right]
-place_pins -hor_layers M4 -ver_layers M5
+# Eight tracks at least between neighbouring pins, so that the node top can
+# reach each one; left free, the west pins bunched at one-track pitch in
+# the middle 33 um of the edge.
+place_pins -hor_layers M4 -ver_layers M5 -min_distance 8 -min_distance_in_tracks
 
 # SCAN FLOPS
 source flow/scan_insert.tcl
