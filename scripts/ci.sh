@@ -38,7 +38,8 @@ openroad_check() {
 }
 
 # SOURCES
-step signoff-sources signoff run signoff/orne_vmu.toml "${jobs[@]}" --only lock,design,bench,mutants
+# Coverage joined at RTL freeze (4fa4cb1).
+step signoff-sources signoff run signoff/orne_vmu.toml "${jobs[@]}" --only lock,design,bench,coverage,mutants
 
 # BENCH WITH THE RTL'S ASSERTIONS
 # Sign-off's build leaves assertions out; this one checks the FIFO, queue,
