@@ -116,3 +116,15 @@ equiv: $(PNR)/3_place.odb
 	  echo "log_file: 'equiv.log'"; } > $(EQUIV_DIR)/job.yaml
 	cd $(EQUIV_DIR) && $(EQCHECK) --config job.yaml > run.log 2>&1; status=$$?; tail -n 20 run.log; \
 	  if [ $$status -ne 0 ]; then echo "equivalence: exit $$status, not proven"; exit 1; fi
+
+# VIEWS
+# The raw abstract of the final layout, and one timing model a corner,
+# each corner in a session of its own. The sessions take seconds, so they
+# run on four threads.
+LAYPNR_VIEWS := laypnr -threads 4 -exit
+
+$(VIEWS)/work/orne_vmu.abstract.lef: $(VIEWS)/work/abstract.key | $(PNR)/6_final.odb
+	$(call logged,$(LAYPNR_VIEWS) flow/abstract.tcl,$(VIEWS)/work/abstract.log)
+
+$(VIEWS)/orne_vmu_%.lib: $(VIEWS)/work/timing_model.key $(VIEWS)/work/orne_vmu_func_model.sdc | $(PNR)/6_final.odb
+	$(call logged,VIEW_CORNER=$* $(LAYPNR_VIEWS) flow/timing_model.tcl,$(VIEWS)/work/timing_model_$*.log)
