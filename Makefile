@@ -3,6 +3,7 @@ export FLOW_HOME
 
 SYN := build/syn
 PNR := build/pnr
+VIEWS := build/views
 FUNC_SDC ?= constraints/orne_vmu_func.sdc
 SHIFT_SDC := constraints/orne_vmu_shift.sdc
 export FUNC_SDC
@@ -148,3 +149,54 @@ ci:
 .PHONY: check-bumps
 check-bumps:
 	python3 scripts/check_bumps.py $(if $(BUMP_DEF),--def $(BUMP_DEF))
+
+# VIEWS
+# The hand-off views of the final layout, and the check that they agree
+# with one another and with the DEF. Work files stay in build/views/work.
+VIEW_CORNERS := SS TT FF
+TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+VIEW_FILES := $(addprefix $(VIEWS)/orne_vmu,.gds .v .spef .lef _func.sdc _shift.sdc _pins.csv) \
+  $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/orne_vmu_$(corner).lib)
+
+.PHONY: views
+views: $(VIEW_FILES)
+	python3 scripts/check_views.py --views $(VIEWS) --def $(PNR)/6_final.def
+
+$(VIEWS)/work/abstract.key: $(PNR)/final.key flow/settings.tcl flow/abstract.tcl FORCE
+	$(call write_key,$(PNR_VERSION))
+
+$(VIEWS)/work/timing_model.key: $(PNR)/final.key $(FUNC_SDC) flow/settings.tcl flow/timing_model.tcl FORCE
+	$(call write_key,$(PNR_VERSION))
+
+$(VIEWS)/orne_vmu.gds: $(PNR)/6_final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS)/orne_vmu.v $(VIEWS)/orne_vmu.spef: $(VIEWS)/orne_vmu.%: $(PNR)/final.key | $(PNR)/6_final.odb
+	@mkdir -p $(@D)
+	cp $(PNR)/6_final.$* $@
+
+$(VIEWS)/orne_vmu_func.sdc: $(FUNC_SDC)
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS)/orne_vmu_shift.sdc: $(SHIFT_SDC)
+	@mkdir -p $(@D)
+	cp $< $@
+
+# The supply pins are the M9 straps, where the bumps land, and M9 holds
+# nothing else. M7 stays open along every third track for the node top,
+# and each signal pin gets a notch of two pitches for access.
+$(VIEWS)/orne_vmu.lef: $(VIEWS)/work/orne_vmu.abstract.lef flow/lef_obstructions.py
+	python3 flow/lef_obstructions.py $< $(VIEWS)/work/orne_vmu.shapes.lef $(TECH_LEF) $(PNR)/6_final.def $@ \
+	  --reserved M7 --supply-layer M9 --notch-pitches 2
+
+# The timing models read the functional constraints without
+# set_driving_cell, which would count the clock port's driver into every arc.
+$(VIEWS)/work/orne_vmu_func_model.sdc: $(FUNC_SDC)
+	@mkdir -p $(@D)
+	sed '/^set_driving_cell/d' $< > $@
+
+$(VIEWS)/orne_vmu_pins.csv: $(PNR)/final.key scripts/pin_order.py | $(PNR)/6_final.odb
+	@mkdir -p $(@D)
+	python3 scripts/pin_order.py $(PNR)/6_final.def $@

@@ -1,0 +1,378 @@
+# Usage: python3 flow/lef_obstructions.py ABSTRACT SHAPES TECH_LEF DEF OUT
+#   --reserved LAYER --supply-layer LAYER --notch-pitches N
+import argparse
+import bisect
+import re
+import sys
+
+DBU = 1000
+
+
+def microns(value):
+    return f"{value / DBU:.3f}".rstrip("0").rstrip(".")
+
+
+def dbu(text):
+    return int(round(float(text) * DBU))
+
+
+# GEOMETRY
+# Boxes are (x0, y0, x1, y1) in database units.
+def clip(box, die):
+    return (max(box[0], die[0]), max(box[1], die[1]), min(box[2], die[2]), min(box[3], die[3]))
+
+
+def overlaps(box, other):
+    return box[0] < other[2] and other[0] < box[2] and box[1] < other[3] and other[1] < box[3]
+
+
+def touches(box, other):
+    return box[0] <= other[2] and other[0] <= box[2] and box[1] <= other[3] and other[1] <= box[3]
+
+
+def inside(box, others):
+    return any(other[0] <= box[0] and other[1] <= box[1] and box[2] <= other[2] and box[3] <= other[3] for other in others)
+
+
+# TECHNOLOGY
+# Pitch, width, direction and plain spacing of each routing layer.
+def routing_layers(tech_lef):
+    layers = {}
+    name = None
+    for line in open(tech_lef):
+        words = line.replace(";", " ").split()
+        if not words:
+            continue
+        if words[0] == "LAYER" and len(words) == 2:
+            name = words[1]
+            continue
+        if words[0] == "END" and len(words) == 2 and words[1] == name:
+            name = None
+            continue
+        if name is None:
+            continue
+        if words[0] == "TYPE" and words[1] == "ROUTING":
+            layers.setdefault(name, {})
+        elif name in layers and words[0] in ("PITCH", "WIDTH", "SPACING", "DIRECTION") and words[0].lower() not in layers[name]:
+            value = words[1] if words[0] == "DIRECTION" else dbu(words[1])
+            layers[name][words[0].lower()] = value
+    for name, rules in layers.items():
+        missing = {"pitch", "width", "direction"} - set(rules)
+        if missing:
+            sys.exit(f"{tech_lef}: layer {name} has no {', '.join(sorted(missing))}")
+    return layers
+
+
+# FREE TRACKS
+# The reserved layer's track patterns in its routing direction leave some
+# tracks of its pitch empty. Those are the tracks that the block keeps
+# free for the node top.
+def free_tracks(def_file, layer, rules, die):
+    axis = "X" if rules["direction"] == "VERTICAL" else "Y"
+    pitch = rules["pitch"]
+    patterns = []
+    for line in open(def_file):
+        match = re.match(r"TRACKS ([XY]) (-?\d+) DO (\d+) STEP (\d+) LAYER (\S+) ;", line)
+        if match and match.group(1) == axis and match.group(5) == layer:
+            patterns.append(tuple(int(match.group(index)) for index in (2, 3, 4)))
+        if line.startswith("COMPONENTS"):
+            break
+    if not patterns:
+        sys.exit(f"{def_file}: no {axis} tracks on {layer}")
+    used = set()
+    for start, count, step in patterns:
+        used.update(start + step * index for index in range(count))
+    first = min(start for start, _, _ in patterns) % pitch
+    limit = die[2] if axis == "X" else die[3]
+    free = [position for position in range(first, limit, pitch) if position not in used]
+    return axis, free
+
+
+# SUPPLY LAYER
+# Wires of the supply layer in the DEF, special and signal, as rectangles.
+# Special wires end flush; signal wires only count, since none may be there.
+def layer_wires(def_file, layer):
+    special = []
+    signal = 0
+    section = None
+    for line in open(def_file):
+        if line.startswith("SPECIALNETS"):
+            section = "special"
+        elif line.startswith("NETS"):
+            section = "signal"
+        elif line.startswith("END SPECIALNETS") or line.startswith("END NETS"):
+            section = None
+        if section is None or f" {layer} " not in line:
+            continue
+        if section == "signal":
+            signal += 1
+            continue
+        match = re.search(rf"\b{layer} (\d+) .*?\( (-?\d+) (-?\d+) \) \( (\S+) (\S+) \)", line)
+        if not match:
+            sys.exit(f"{def_file}: unread {layer} wire: {line.strip()}")
+        half = int(match.group(1)) // 2
+        x0, y0 = int(match.group(2)), int(match.group(3))
+        x1 = x0 if match.group(4) == "*" else int(match.group(4))
+        y1 = y0 if match.group(5) == "*" else int(match.group(5))
+        if x0 == x1:
+            special.append((x0 - half, min(y0, y1), x0 + half, max(y0, y1)))
+        else:
+            special.append((min(x0, x1), y0 - half, max(x0, x1), y0 + half))
+    return special, signal
+
+
+# ABSTRACT
+def read_abstract(path):
+    text = open(path).read()
+    head, separator, rest = text.partition("\n  OBS\n")
+    if not separator:
+        sys.exit(f"{path}: no OBS section")
+    obstruction_text, _, tail = rest.partition("\n  END\n")
+    size = re.search(r"^\s*SIZE (\S+) BY (\S+) ;", head, re.M)
+    if not size:
+        sys.exit(f"{path}: no SIZE")
+    die = (0, 0, dbu(size.group(1)), dbu(size.group(2)))
+    used = re.findall(r"^\s*LAYER (\S+) ;", obstruction_text, re.M)
+    return head + "\n", tail, die, used
+
+
+# Metal of the block near the die edges, from an abstract that lists every
+# shape as an obstruction, by layer.
+def edge_metal(path, wanted, die, band):
+    metal = {}
+    layer = None
+    in_obstructions = False
+    with open(path) as handle:
+        for line in handle:
+            words = line.replace(";", " ").split()
+            if words[:1] == ["OBS"]:
+                in_obstructions = True
+            elif not in_obstructions:
+                continue
+            elif words[:1] == ["LAYER"]:
+                layer = words[1]
+            elif words[:1] == ["RECT"] and layer in wanted:
+                box = tuple(dbu(value) for value in words[1:5])
+                if box[0] < die[0] + band or box[2] > die[2] - band or box[1] < die[1] + band or box[3] > die[3] - band:
+                    metal.setdefault(layer, []).append(box)
+    if not in_obstructions:
+        sys.exit(f"{path}: no OBS section")
+    return metal
+
+
+PIN = re.compile(r"^  PIN (\S+)\n(.*?)^  END \1\n", re.M | re.S)
+
+
+def pin_ports(body):
+    shapes = []
+    layer = None
+    for line in body.splitlines():
+        words = line.replace(";", " ").split()
+        if words[:1] == ["LAYER"]:
+            layer = words[1]
+        elif words[:1] == ["RECT"]:
+            shapes.append((layer, tuple(dbu(value) for value in words[1:5])))
+    return shapes
+
+
+# Supply pins keep only their shapes on the supply layer, one for each
+# strap: the abstract also lists each strap's two end pieces, and the
+# stubs where the layer below meets the die edge.
+def supply_pins(head, supply_layer):
+    def rewrite(pin):
+        name, body = pin.group(1), pin.group(2)
+        use = re.search(r"^\s*USE (\w+) ;", body, re.M)
+        if not use or use.group(1) not in ("POWER", "GROUND"):
+            return pin.group(0)
+        boxes = [box for layer, box in pin_ports(body) if layer == supply_layer]
+        kept = []
+        for box in boxes:
+            if not inside(box, [other for other in boxes if other != box]) and box not in kept:
+                kept.append(box)
+        if not kept:
+            sys.exit(f"supply pin {name} has no shape on {supply_layer}")
+        direction = re.search(r"^\s*DIRECTION (\w+) ;", body, re.M)
+        lines = [f"  PIN {name}\n"]
+        if direction:
+            lines.append(f"    DIRECTION {direction.group(1)} ;\n")
+        lines.append(f"    USE {use.group(1)} ;\n    PORT\n      LAYER {supply_layer} ;\n")
+        lines.extend(f"        RECT  {' '.join(microns(value) for value in box)} ;\n" for box in kept)
+        lines.append(f"    END\n  END {name}\n")
+        return "".join(lines)
+    return PIN.sub(rewrite, head)
+
+
+# Signal pins take on the metal of their own wires in their notches.
+def extend_pins(head, extensions):
+    def rewrite(pin):
+        added = extensions.get(pin.group(1))
+        if not added:
+            return pin.group(0)
+        lines = pin.group(0).splitlines(keepends=True)
+        out = []
+        layer = None
+        for line in lines:
+            out.append(line)
+            words = line.replace(";", " ").split()
+            if words[:1] == ["LAYER"]:
+                layer = words[1]
+            elif words[:1] == ["RECT"] and layer in added:
+                indent = line[:len(line) - len(line.lstrip())]
+                out.extend(f"{indent}RECT  {' '.join(microns(value) for value in box)} ;\n" for box in added.pop(layer))
+        return "".join(out)
+    return PIN.sub(rewrite, head)
+
+
+# OBSTRUCTIONS
+# The die less the openings, with the block's metal inside them except
+# where it joined a pin, as few rectangles as a grid of all their edges
+# gives, merged along columns or along rows, whichever is fewer.
+def decompose(die, openings, blocked, freed, by_columns):
+    everything = openings + blocked + freed
+    xs = sorted({die[0], die[2]} | {x for box in everything for x in (box[0], box[2])})
+    ys = sorted({die[1], die[3]} | {y for box in everything for y in (box[1], box[3])})
+    if not by_columns:
+        xs, ys = ys, xs
+        openings, blocked, freed = ([(box[1], box[0], box[3], box[2]) for box in boxes] for boxes in (openings, blocked, freed))
+    covered = [[False] * (len(ys) - 1) for _ in range(len(xs) - 1)]
+    for boxes, value in ((openings, True), (blocked, False), (freed, True)):
+        for box in boxes:
+            for column in range(bisect.bisect_left(xs, box[0]), bisect.bisect_left(xs, box[2])):
+                for row in range(bisect.bisect_left(ys, box[1]), bisect.bisect_left(ys, box[3])):
+                    covered[column][row] = value
+    rects = []
+    previous = None
+    start = None
+    for column in range(len(xs) - 1):
+        spans = []
+        row = 0
+        while row < len(ys) - 1:
+            if covered[column][row]:
+                row += 1
+                continue
+            first = row
+            while row < len(ys) - 1 and not covered[column][row]:
+                row += 1
+            spans.append((ys[first], ys[row]))
+        if spans != previous:
+            if previous:
+                rects.extend((xs[start], low, xs[column], high) for low, high in previous)
+            previous = spans
+            start = column
+    if previous:
+        rects.extend((xs[start], low, xs[-1], high) for low, high in previous)
+    if not by_columns:
+        rects = [(box[1], box[0], box[3], box[2]) for box in rects]
+    return rects
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("abstract")
+    parser.add_argument("shapes")
+    parser.add_argument("tech_lef")
+    parser.add_argument("def_file")
+    parser.add_argument("out")
+    parser.add_argument("--reserved", required=True, help="layer whose free tracks stay open")
+    parser.add_argument("--supply-layer", required=True, help="layer of the supply pins, which holds nothing else")
+    parser.add_argument("--notch-pitches", type=int, required=True, help="reach of the opening around each pin")
+    args = parser.parse_args()
+    layers = routing_layers(args.tech_lef)
+    for layer in (args.reserved, args.supply_layer):
+        if layer not in layers:
+            sys.exit(f"{args.tech_lef}: no routing layer {layer}")
+    head, tail, die, used = read_abstract(args.abstract)
+    with open(args.def_file) as handle:
+        units = re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", handle.read(4096), re.M)
+    if not units or int(units.group(1)) != DBU:
+        sys.exit(f"{args.def_file}: DEF units are not {DBU} a micron")
+    head = supply_pins(head, args.supply_layer)
+    shapes = {}
+    for pin in PIN.finditer(head):
+        for layer, box in pin_ports(pin.group(2)):
+            shapes.setdefault(layer, []).append(box)
+
+    # The supply layer gets no obstruction, so every wire on it must be
+    # a supply pin's shape.
+    special, signal = layer_wires(args.def_file, args.supply_layer)
+    if signal:
+        sys.exit(f"{args.def_file}: {signal} signal wires on {args.supply_layer}")
+    loose = [box for box in special if not inside(box, shapes.get(args.supply_layer, []))]
+    if loose:
+        sys.exit(f"{args.def_file}: {len(loose)} {args.supply_layer} wires lie outside the supply pins, "
+                 f"the first at {' '.join(microns(value) for value in loose[0])}")
+
+    # Every other routing layer in use is closed but for a notch around
+    # each of its pins. The notch reaches two pitches, since at one the
+    # router's pin access under a trial top stopped at an M4 pin with no
+    # access point. Implant layers are left out.
+    openings = {}
+    for layer in used:
+        if layer not in layers or layer == args.supply_layer:
+            continue
+        grow = args.notch_pitches * layers[layer]["pitch"]
+        openings[layer] = [clip((box[0] - grow, box[1] - grow, box[2] + grow, box[3] + grow), die)
+                           for box in shapes.get(layer, [])]
+
+    # The block's metal in a notch stays obstructed, except within a pin
+    # and a wire that touches a signal pin: that is the pin's own, and
+    # joins the pin as far as the notch reaches.
+    band = max([min(box[2] - die[0], die[2] - box[0], box[3] - die[1], die[3] - box[1])
+                for boxes in openings.values() for box in boxes] or [0])
+    metal = edge_metal(args.shapes, set(openings), die, band)
+    extensions = {}
+    freed = {}
+    for pin in PIN.finditer(head):
+        for layer, box in pin_ports(pin.group(2)):
+            if layer not in openings:
+                continue
+            grow = args.notch_pitches * layers[layer]["pitch"]
+            notch = clip((box[0] - grow, box[1] - grow, box[2] + grow, box[3] + grow), die)
+            freed.setdefault(layer, []).append(box)
+            for piece in metal.get(layer, []):
+                if not touches(piece, box):
+                    continue
+                part = clip(piece, notch)
+                if part[0] < part[2] and part[1] < part[3] and not inside(part, [box]):
+                    extensions.setdefault(pin.group(1), {}).setdefault(layer, []).append(part)
+                    freed.setdefault(layer, []).append(part)
+    head = extend_pins(head, extensions)
+
+    obstructions = []
+    for layer, layer_openings in openings.items():
+        rules = layers[layer]
+        blocked = [box for box in metal.get(layer, []) if any(overlaps(box, opening) for opening in layer_openings)]
+
+        # A corridor on a free track holds a wire of the layer's width at
+        # its spacing from the obstruction on either side.
+        if layer == args.reserved:
+            axis, tracks = free_tracks(args.def_file, layer, rules, die)
+            if not tracks:
+                sys.exit(f"{args.def_file}: {layer} has no free track")
+            if "spacing" not in rules:
+                sys.exit(f"{args.tech_lef}: layer {layer} has no plain spacing")
+            half = rules["width"] // 2 + rules["spacing"]
+            for track in tracks:
+                if axis == "X":
+                    layer_openings.append(clip((track - half, die[1], track + half, die[3]), die))
+                else:
+                    layer_openings.append(clip((die[0], track - half, die[2], track + half), die))
+
+        layer_freed = freed.get(layer, [])
+        rects = min(decompose(die, layer_openings, blocked, layer_freed, True),
+                    decompose(die, layer_openings, blocked, layer_freed, False), key=len)
+        obstructions.append((layer, rects))
+
+    with open(args.out, "w") as lef:
+        lef.write(head)
+        lef.write("  OBS\n")
+        for layer, rects in obstructions:
+            lef.write(f"    LAYER {layer} ;\n")
+            for box in rects:
+                lef.write(f"     RECT  {' '.join(microns(value) for value in box)} ;\n")
+        lef.write("  END\n")
+        lef.write(tail)
+
+
+if __name__ == "__main__":
+    main()
