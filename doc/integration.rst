@@ -13,30 +13,84 @@ that the final run measured are in the run table.
 Views
 =====
 
-The Makefile builds every view from a clean checkout and the installed kit.
+``make views`` writes the hand-off views into ``build/views`` from the final
+layout, and runs the flow first where the layout is out of date. It ends
+with ``scripts/check_views.py``, which fails on any difference between the
+LEF's pins, the netlist's ports and each Liberty view's pins (names and
+directions), between the LEF's size and the DEF's die, and between the LEF's
+pins and the pin order.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 78
+   :widths: 16 34 28 22
 
-   * - View
+   * - File
      - Contents
-   * - GDS
-     - The routed block merged with the kit's cell and SRAM layouts.
-   * - LEF
-     - Abstract with the outline, pins, obstructions on M1 to M7 and the
-       supply pins on the M9 straps.
-   * - Liberty
-     - One timing view per corner (SS, TT, FF), each written in a session with
-       that corner alone.
-   * - Netlist
-     - The final Verilog netlist, with the scan chains stitched.
-   * - SPEF
-     - Extracted parasitics of the routed block, one per corner.
-   * - SDC
-     - Two modes, func and shift, in ps and fF.
-   * - Pin order
-     - Every pin with its edge, layer and position, west, east, south, north.
+     - Made by
+     - Estimated
+   * - ``orne_vmu.gds``
+     - The routed block with the kit's cell layouts. The SRAM cells are
+       empty, because the kit has no SRAM layout.
+     - Copy of the final stage's GDS, streamed from the final DEF.
+     - Nothing.
+   * - ``orne_vmu.lef``
+     - Outline, the 691 signal pins on M4 (west, east) and M5 (south,
+       north), and VDD and VSS as the 61 M9 straps. M1 to M8 are obstructed
+       over the die, with a notch of two pitches around each signal pin, in
+       which the block's own wires stay obstructed or, where they touch the
+       pin, join it. M7 stays open in a 0.096 um corridor along every third
+       track.
+     - The router's abstracts of the final database, one with every used
+       layer closed and one with every shape, then
+       ``flow/lef_obstructions.py`` opens the pin notches, the free M7
+       tracks and M9.
+     - Nothing.
+   * - ``orne_vmu.v``
+     - The final netlist with the scan chains stitched, taps and fill cells
+       included, and no supply ports.
+     - Copy of the final stage's netlist.
+     - Nothing.
+   * - ``orne_vmu.spef``
+     - Parasitics of the routed block, for all three corners, since the kit
+       has one set of extraction rules.
+     - Copy of the final stage's extraction.
+     - Its total capacitance reads about 11% above sign-off's own
+       extraction of the same layout.
+   * - ``orne_vmu_func.sdc``, ``orne_vmu_shift.sdc``
+     - The constraints of both modes as signed off, in ps and fF. They
+       source the sign-off command's SDC helper for the mean clock arrival.
+     - Copies of ``constraints/``.
+     - Nothing.
+   * - ``orne_vmu_SS.lib``, ``orne_vmu_TT.lib``, ``orne_vmu_FF.lib``
+     - One timing model per corner in functional mode, with clock-to-output,
+       setup and hold arcs, clock tree latency and pin loads. Early delays
+       stand in the timing groups that carry an ``sdf_cond``.
+     - ``flow/timing_model.tcl``, one session per corner with only that
+       corner's libraries read, on the final database and SPEF, from the
+       functional constraints without ``set_driving_cell``.
+     - SRAM timing, which rests on typical-only models with a 10% derate at
+       every corner. Exceptions that end at a port or pass through a pin
+       are left out, so the scan outputs keep arcs that would be false.
+   * - ``orne_vmu_pins.csv``
+     - Every signal pin with its direction, edge, layer, position along the
+       edge (um from the die's south-west corner) and order along the edge.
+     - ``scripts/pin_order.py`` from the final DEF.
+     - Nothing.
+
+The block's supply pins are the M9 straps alone, because the supply enters
+only from the bump array, which lands on M9. The M8 straps also reach the
+die edge, but the abstract leaves them out and obstructs M8, so the node
+neither feeds nor joins the block there, which the drop analysis does not
+cover. M9 holds nothing but the straps. The 1.2 um gaps between them are
+narrower than the kit's spacing to a wide strap on both sides, so no wire
+fits there and M9 needs no obstruction.
+
+We read the LEF into OpenROAD under a trial top, which found an access point
+on every pin and routed all 691 pins to the top's edges with no DRC marker.
+With a notch of one pitch it stopped at an M4 pin with no access point. No
+net of the trial crossed the block, so the free M7 tracks were not routed.
+
+The shift mode has no timing model. It is timed at the block only.
 
 Outline and pins
 ================
