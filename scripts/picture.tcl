@@ -15,7 +15,7 @@ read_def $def
 
 # Cells and macros with the signal wires of M4 and M7 where the layout is
 # routed, so that placement and the channel buses show; the supply straps
-# would cover the rest. M1 fills the macros, whose obstructions cover it.
+# would cover the rest. The macros show by their M1 obstructions.
 set view {
   gui::fit
   gui::set_display_controls {*} visible false
@@ -28,6 +28,7 @@ set view {
   gui::set_display_controls {Instances/Physical/*} visible false
   gui::set_display_controls {Shape Types/Pins} visible true
   gui::set_display_controls {Shape Types/Routing/*} visible true
+  gui::set_display_controls {Misc/Instances/Blockages} visible true
 }
 append view "save_image -resolution 0.42 [file normalize $image]"
 gui::show $view false
