@@ -86,3 +86,25 @@ beside this table give cause and fix for each run that decided something.
      - 43,157
      - 8,847.1
      - `first_signoff.rst`
+   * - S3
+     - 4fa4cb1, layout at b8fabb8
+     - routed, whole sign-off
+     - 0 (+81.1)
+     - 0
+     - +5.5 (FF)
+     - 0
+     - 0
+     - 43,157
+     - 8,847.1
+     - `final_signoff.rst`
+   * - S4
+     - 4fa4cb1, layout at 59ee0fd
+     - routed, whole sign-off, SIGNOFF PASS
+     - 0 (+141.2)
+     - 0
+     - +6.4 (FF)
+     - 0
+     - 0
+     - 42,840
+     - 8,833.5
+     - `final_signoff.rst`
