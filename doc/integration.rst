@@ -113,17 +113,17 @@ pin's position.
      - req\_, st\_, clk, rst_n
      - 294
      - M4
-     - clk and rst_n at the middle
+     - 17.6 to 129.4 um from the south corner, clk and rst_n at the middle
    * - East
      - ld\_
      - 266
      - M4
-     - facing the buffer SRAMs
+     - 0.7 to 123.2 um from the south corner, facing the buffer SRAMs
    * - South
      - reg\_, cfg_clk, cfg_rst_n
      - 77
      - M5
-     - under the register block, 114.1 to 145.7 um from the west corner
+     - under the register block, 114.4 to 145.5 um from the west corner
    * - North
      - scan_in, scan_out, scan_en, scan_mode
      - 54

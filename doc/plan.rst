@@ -786,8 +786,11 @@ Pins
      - M5
      - one pair every 7.06 um
 
-Every pin edge keeps at least 8 tracks of its layer per pin. clk and rst_n
-sit at the middle of the west edge.
+The pin placer keeps neighbouring pins at least 8 tracks apart (0.384 um on
+M4 and M5), so that the node top can reach each one. Left free, it bunched
+the west pins at two-track pitch in the middle 33 um of the edge, next to
+the logic that reads them (run record of sign-off runs S3 and S4). clk and
+rst_n sit at the middle of the west edge.
 
 Routing
 -------
