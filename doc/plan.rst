@@ -769,17 +769,17 @@ Pins
      - req\_ (34), st\_ (258), clk, rst_n
      - 294
      - M4
-     - 0.49 um over 143.4 um
+     - 0.384 um at least
    * - East
      - ld\_
      - 266
      - M4
-     - 0.54 um over 143.4 um
+     - 0.384 um at least
    * - South
      - reg\_ (75), cfg_clk, cfg_rst_n
      - 77
      - M5
-     - 0.41 um over the register block's 31.6 um
+     - 0.384 um at least, under the register block
    * - North
      - scan_in, scan_out (one pair per chain), scan_en, scan_mode
      - 54
