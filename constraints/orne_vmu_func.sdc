@@ -67,12 +67,9 @@ set clk_scan_outputs {}
 for {set chain 0} {$chain < $cfg_chain} {incr chain} {
   lappend clk_scan_outputs "scan_out\[$chain\]"
 }
+# The tester reads them only in shift, so in this mode they get the whole period and no more.
 set_output_delay 0 {*}$clk_edge [get_ports $clk_scan_outputs]
 set_output_delay 0 {*}$cfg_edge [get_ports "scan_out\[$cfg_chain\]"]
-
-# Each scan output carries the last flop of its chain and is read only by the tester, which the shift mode
-# times. The delays above only tie the ports to their chains' clocks.
-set_false_path -to [get_ports scan_out*]
 
 # CLOCK CROSSINGS
 # clk and cfg_clk are asynchronous. Every path between them ends in a two-flop synchronizer or in a register whose
