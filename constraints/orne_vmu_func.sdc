@@ -67,9 +67,11 @@ set clk_scan_outputs {}
 for {set chain 0} {$chain < $cfg_chain} {incr chain} {
   lappend clk_scan_outputs "scan_out\[$chain\]"
 }
-# The tester reads them only in shift, so in this mode they get the whole period and no more.
-set_output_delay 0 {*}$clk_edge [get_ports $clk_scan_outputs]
-set_output_delay 0 {*}$cfg_edge [get_ports "scan_out\[$cfg_chain\]"]
+# The tester reads them only in shift. In this mode they get half a clk period, as the east outputs do.
+set_output_delay -max 555 {*}$clk_edge [get_ports $clk_scan_outputs]
+set_output_delay -min 0 {*}$clk_edge [get_ports $clk_scan_outputs]
+set_output_delay -max 555 {*}$cfg_edge [get_ports "scan_out\[$cfg_chain\]"]
+set_output_delay -min 0 {*}$cfg_edge [get_ports "scan_out\[$cfg_chain\]"]
 
 # CLOCK CROSSINGS
 # clk and cfg_clk are asynchronous. Every path between them ends in a two-flop synchronizer or in a register whose

@@ -47,10 +47,11 @@ output_ns = [0.0, 2.5]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
 
-# In func the scan inputs are held low and the scan outputs are not read.
+# In func the scan inputs are held low and the scan outputs, read only in shift, get half a clk period.
 [[timing.port]]
 name = ["scan_*"]
 modes = ["func"]
+output_ns = [0.0, 0.555]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 
