@@ -108,3 +108,25 @@ beside this table give cause and fix for each run that decided something.
      - 42,840
      - 8,833.5
      - `final_signoff.rst`
+   * - S5
+     - 4fa4cb1, layout at 39ee0d0
+     - routed, whole sign-off
+     - 0 (+140.6)
+     - 0
+     - +6.0 (FF)
+     - 0
+     - 0
+     - 42,847
+     - 8,830.0
+     - `scan_out_budget.rst`
+   * - S6
+     - 4fa4cb1, layout at 4c70ef7, clean clone
+     - routed, whole sign-off, SIGNOFF PASS
+     - 0 (+132.4)
+     - 0
+     - +6.3 (FF)
+     - 0
+     - 0
+     - 42,872
+     - 8,831.6
+     - `scan_out_budget.rst`
