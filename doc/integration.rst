@@ -69,8 +69,8 @@ pins and the pin order.
        corner's libraries read, on the final database and SPEF, from the
        functional constraints without ``set_driving_cell``.
      - SRAM timing, which rests on typical-only models with a 10% derate at
-       every corner. Exceptions that end at a port or pass through a pin
-       are left out, so the scan outputs keep arcs that would be false.
+       every corner. The scan outputs have arcs, since func times them over
+       half a clk period. The shift mode has no model.
    * - ``orne_vmu_pins.csv``
      - Every signal pin with its direction, edge, layer, position along the
        edge (um from the die's south-west corner) and order along the edge.
@@ -212,7 +212,9 @@ Scan
 
 - Modes: func (scan_en = 0, scan_mode = 0) and shift (scan_en = 1,
   scan_mode = 1, both clocks at 10 ns, rst_n and cfg_rst_n held high).
-  Outside test the node must hold scan_en, scan_mode and scan_in low.
+  Outside test the node must hold scan_en, scan_mode and scan_in low, and
+  it does not read scan_out. The func constraints still give scan_out half a
+  clk period.
 - 26 chains, chain i from scan_in[i] to scan_out[i]. Chains 0 to 24 are on
   clk, chain 25 on cfg_clk. No chain mixes clocks, so none has a lockup latch.
   No chain is longer than 700 flops.
