@@ -2,7 +2,8 @@
 # gatesyn synthesizes, laypnr places and routes (OpenROAD's commands, eight
 # threads pinned), eqcheck proves equivalence.
 GATESYN := gatesyn
-LAYPNR := laypnr -threads 8 -exit
+PNR_THREADS ?= 8
+LAYPNR := laypnr -threads $(PNR_THREADS) -exit
 EQCHECK := eqcheck
 SYNTH_VERSION := $(shell gatesyn --version)
 
