@@ -150,6 +150,22 @@ ci:
 check-bumps:
 	python3 scripts/check_bumps.py $(if $(BUMP_DEF),--def $(BUMP_DEF))
 
+# POWER FOR THE INTEGRATOR
+# Leakage at each corner of the final layout, and the current of each bump
+# from the drop analysis of the last whole sign-off run. Both are estimates
+# where the SRAM models set them.
+.PHONY: power-report
+power-report:
+	@mkdir -p $(PNR)/reports
+	for corner in SS TT FF; do \
+	  LEAKAGE_DEF=$(PNR)/6_final.def LEAKAGE_CORNER=$$corner LEAKAGE_REPORT=$(PNR)/reports/leakage_$$corner.txt \
+	    openroad -no_init -no_splash -exit scripts/leakage_report.tcl > $(PNR)/leakage_$$corner.log 2>&1 \
+	    || { tail -n 20 $(PNR)/leakage_$$corner.log; exit 1; }; \
+	  cat $(PNR)/reports/leakage_$$corner.txt; \
+	done
+	python3 scripts/bump_currents.py --def $(PNR)/6_final.def --ir $(SIGNOFF_DIR)/ir \
+	  --report $(SIGNOFF_DIR)/report.json --out $(PNR)/reports/bump_currents.csv
+
 # VIEWS
 # The hand-off views of the final layout, and the check that they agree
 # with one another and with the DEF. Work files stay in build/views/work.
