@@ -4,6 +4,8 @@ export FLOW_HOME
 SYN := build/syn
 PNR := build/pnr
 VIEWS := build/views
+FINAL := $(PNR)/6_final
+FINAL_KEY := $(PNR)/final.key
 FUNC_SDC ?= constraints/orne_vmu_func.sdc
 SHIFT_SDC := constraints/orne_vmu_shift.sdc
 export FUNC_SDC
@@ -98,8 +100,9 @@ signoff: $(PNR)/6_final.gds signoff/orne_vmu.power.toml
 	    openroad -no_init -no_splash -exit scripts/clock_report.tcl > $(PNR)/clock_report_final_$$corner.log 2>&1 \
 	    || failed="$$failed clock-$$corner"; \
 	done; \
+	$(MAKE) --no-print-directory views > $(PNR)/views.log 2>&1 || failed="$$failed views"; \
 	tail -n 4 $(PNR)/check_floorplan_final.log $(PNR)/check_slvt_final.log $(PNR)/scan_sim_final.log \
-	  $(PNR)/xcheck.log $(PNR)/check_bumps_final.log; \
+	  $(PNR)/xcheck.log $(PNR)/check_bumps_final.log $(PNR)/views.log; \
 	cat $(PNR)/reports/clock_report_final_SS.txt $(PNR)/reports/clock_report_final_FF.txt; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi
 
@@ -152,51 +155,99 @@ check-bumps:
 
 # VIEWS
 # The hand-off views of the final layout, and the check that they agree
-# with one another and with the DEF. Work files stay in build/views/work.
+# with one another, with the DEF and with the sign-off run that timed that
+# layout. Parasitics and clock arrivals come from that run, so a sign-off
+# run that includes timing must have been made on the same layout first
+# (make signoff, or signoff run ... --only timing with VIEWS_SIGNOFF set to
+# its out folder). Work files stay in build/views/work.
+VIEWS_SIGNOFF ?= $(SIGNOFF_DIR)
+PIN_PLAN ?= flow/pin_plan.csv
 VIEW_CORNERS := SS TT FF
+VIEW_MODES := func shift
 TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
-VIEW_FILES := $(addprefix $(VIEWS)/orne_vmu,.gds .v .spef .lef _func.sdc _shift.sdc _pins.csv) \
-  $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/orne_vmu_$(corner).lib)
+SRAM_LEFS := $(addprefix $(PLATFORM_DIR)/lef/,$(addsuffix .lef,$(MACROS)))
+LAYOUT_VIEW_FILES := $(addprefix $(VIEWS)/orne_vmu,.gds .v .lef _pins.csv _bumps.csv _grid.csv)
+TIMING_VIEW_FILES := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/orne_vmu_$(corner).spef \
+  $(foreach mode,$(VIEW_MODES),$(VIEWS)/orne_vmu_$(mode)_$(corner).sdc $(VIEWS)/orne_vmu_$(mode)_$(corner).lib))
+CHECK_VIEWS = python3 scripts/check_views.py --views $(VIEWS) --def $(FINAL).def --signoff $(VIEWS_SIGNOFF) \
+  --pin-plan $(PIN_PLAN) $(addprefix --lef ,$(TECH_LEF) $(SRAM_LEFS))
 
-.PHONY: views
-views: $(VIEW_FILES)
-	python3 scripts/check_views.py --views $(VIEWS) --def $(PNR)/6_final.def
+.PHONY: views check-views check-layout-views
+views: $(LAYOUT_VIEW_FILES) $(TIMING_VIEW_FILES)
+	$(CHECK_VIEWS)
 
-$(VIEWS)/work/abstract.key: $(PNR)/final.key flow/settings.tcl flow/abstract.tcl FORCE
+# The check alone, on the views as they are
+check-views:
+	$(CHECK_VIEWS)
+
+# The layout's views and their check, which need no sign-off run. A missing
+# view is made first, but nothing that exists is made again, so sign-off's
+# planted fault can run this in its copy of the build.
+check-layout-views: | $(LAYOUT_VIEW_FILES)
+	$(CHECK_VIEWS) --layout-only
+
+$(VIEWS)/work/abstract.key: $(FINAL_KEY) flow/settings.tcl flow/abstract.tcl FORCE
 	$(call write_key,$(PNR_VERSION))
 
-$(VIEWS)/work/timing_model.key: $(PNR)/final.key $(FUNC_SDC) flow/settings.tcl flow/timing_model.tcl FORCE
+$(VIEWS)/work/timing_model.key: $(FINAL_KEY) flow/settings.tcl flow/timing_model.tcl FORCE
 	$(call write_key,$(PNR_VERSION))
 
-$(VIEWS)/orne_vmu.gds: $(PNR)/6_final.gds
+$(VIEWS)/orne_vmu.gds: $(FINAL).gds
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(VIEWS)/orne_vmu.v $(VIEWS)/orne_vmu.spef: $(VIEWS)/orne_vmu.%: $(PNR)/final.key | $(PNR)/6_final.odb
+$(VIEWS)/orne_vmu.v: $(FINAL_KEY) | $(FINAL).odb
 	@mkdir -p $(@D)
-	cp $(PNR)/6_final.$* $@
-
-$(VIEWS)/orne_vmu_func.sdc: $(FUNC_SDC)
-	@mkdir -p $(@D)
-	cp $< $@
-
-$(VIEWS)/orne_vmu_shift.sdc: $(SHIFT_SDC)
-	@mkdir -p $(@D)
-	cp $< $@
+	cp $(FINAL).v $@
 
 # The supply pins are the M9 straps, where the bumps land, and M9 holds
 # nothing else. M7 stays open along every third track for the node top,
 # and each signal pin gets a notch of two pitches for access.
 $(VIEWS)/orne_vmu.lef: $(VIEWS)/work/orne_vmu.abstract.lef flow/lef_obstructions.py
-	python3 flow/lef_obstructions.py $< $(VIEWS)/work/orne_vmu.shapes.lef $(TECH_LEF) $(PNR)/6_final.def $@ \
+	python3 flow/lef_obstructions.py $< $(VIEWS)/work/orne_vmu.shapes.lef $(TECH_LEF) $(FINAL).def $@ \
 	  --reserved M7 --supply-layer M9 --notch-pitches 2
 
-# The timing models read the functional constraints without
+$(VIEWS)/orne_vmu_pins.csv: $(FINAL_KEY) scripts/pin_order.py | $(FINAL).odb
+	@mkdir -p $(@D)
+	python3 scripts/pin_order.py $(FINAL).def $@
+
+$(VIEWS)/orne_vmu_bumps.csv $(VIEWS)/orne_vmu_grid.csv &: $(FINAL_KEY) scripts/supply_views.py flow/settings.tcl | $(FINAL).odb
+	@mkdir -p $(@D)
+	python3 scripts/supply_views.py $(FINAL).def $(VIEWS)/orne_vmu_bumps.csv $(VIEWS)/orne_vmu_grid.csv \
+	  $(addprefix --lef ,$(TECH_LEF) $(SRAM_LEFS))
+
+# Sign-off's own extraction of each corner, which it timed. It is copied
+# after the corner's constraints, whose generator refuses a sign-off run
+# of another layout.
+$(VIEWS)/orne_vmu_%.spef: $(VIEWS_SIGNOFF)/parasitics/%.spef $(VIEWS)/orne_vmu_func_%.sdc
+	@mkdir -p $(@D)
+	cp $< $@
+
+# Each mode's constraints with the mean clock arrival of each corner as
+# sign-off measured it, in place of the sign-off command's helper. The
+# generator stops unless that sign-off run read this layout's DEF.
+$(VIEWS)/orne_vmu_func_%.sdc: $(FUNC_SDC) scripts/handoff_sdc.py $(VIEWS_SIGNOFF)/report.json $(FINAL_KEY)
+	@mkdir -p $(@D)
+	python3 scripts/handoff_sdc.py $(FUNC_SDC) func $* $(VIEWS_SIGNOFF)/report.json $@ --def $(FINAL).def
+
+$(VIEWS)/orne_vmu_shift_%.sdc: $(SHIFT_SDC) scripts/handoff_sdc.py $(VIEWS_SIGNOFF)/report.json $(FINAL_KEY)
+	@mkdir -p $(@D)
+	python3 scripts/handoff_sdc.py $(SHIFT_SDC) shift $* $(VIEWS_SIGNOFF)/report.json $@ --def $(FINAL).def
+
+SIGNOFF_MISSING = echo "views: $@ is missing; the views need a sign-off run with timing on this layout (make signoff)"; exit 1
+
+# Make must never take sign-off's files, or the model constraints, for
+# intermediate files of its own and delete them.
+.PRECIOUS: $(VIEWS_SIGNOFF)/parasitics/%.spef $(VIEWS)/work/orne_vmu_%_model.sdc
+
+$(VIEWS_SIGNOFF)/report.json:
+	@$(SIGNOFF_MISSING)
+
+$(VIEWS_SIGNOFF)/parasitics/%.spef:
+	@$(SIGNOFF_MISSING)
+
+# The timing models read the hand-off constraints without
 # set_driving_cell, which would count the clock port's driver into every arc.
-$(VIEWS)/work/orne_vmu_func_model.sdc: $(FUNC_SDC)
+$(VIEWS)/work/orne_vmu_%_model.sdc: $(VIEWS)/orne_vmu_%.sdc
 	@mkdir -p $(@D)
 	sed '/^set_driving_cell/d' $< > $@
-
-$(VIEWS)/orne_vmu_pins.csv: $(PNR)/final.key scripts/pin_order.py | $(PNR)/6_final.odb
-	@mkdir -p $(@D)
-	python3 scripts/pin_order.py $(PNR)/6_final.def $@

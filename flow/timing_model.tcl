@@ -1,4 +1,5 @@
 source flow/settings.tcl
+set mode $::env(VIEW_MODE)
 set corner $::env(VIEW_CORNER)
 set views build/views
 
@@ -12,19 +13,27 @@ foreach lef [concat $cell_lefs $macro_lefs] {
 foreach lib [concat [corner_libraries $corner] $macro_libs] {
   read_liberty $lib
 }
-read_db $results/6_final.odb
+read_db $::env(VIEW_LAYOUT).odb
 
 # PARASITICS AND CONSTRAINTS
-# The kit has one set of extraction rules, so every corner reads the same
-# parasitics. They are read before the constraints, so that the budgets'
-# reference pins come from extracted arrivals, and again after them, since
-# loads set later are otherwise timed wrongly. The constraints have no
-# set_driving_cell, which would count the clock port's driver into every arc.
-read_spef $results/6_final.spef
-set ::clock_tree_built 1
-read_constraints $views/work/orne_vmu_func_model.sdc $views/work/timing_model_sdc_$corner.log
+# Sign-off's own extraction of this corner, and the mode's hand-off
+# constraints with their clock arrivals resolved. The constraints have no
+# set_driving_cell, which would count the clock port's driver into every
+# arc. The parasitics are read again after them, since loads set later
+# are otherwise timed wrongly.
+set spef $views/orne_vmu_$corner.spef
+read_spef $spef
+read_constraints $views/work/orne_vmu_${mode}_${corner}_model.sdc $views/work/timing_model_sdc_${mode}_$corner.log
 set_propagated_clock [all_clocks]
-read_spef $results/6_final.spef
+
+# SCAN ENABLES
+# Shift holds scan_en and scan_mode at 1, which would leave them without
+# arcs. The shift model frees them, so that it carries their setup and
+# hold for the change between shift and capture.
+if {$mode eq "shift"} {
+  unset_case_analysis [get_ports {scan_en scan_mode}]
+}
+read_spef $spef
 
 # MODEL
-write_timing_model -library_name orne_vmu_$corner -cell_name orne_vmu $views/orne_vmu_$corner.lib
+write_timing_model -library_name orne_vmu_${mode}_$corner -cell_name orne_vmu $views/orne_vmu_${mode}_$corner.lib
