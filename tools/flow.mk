@@ -119,13 +119,16 @@ equiv: $(PNR)/3_place.odb
 	  if [ $$status -ne 0 ]; then echo "equivalence: exit $$status, not proven"; exit 1; fi
 
 # VIEWS
-# The raw abstract of the final layout, and one timing model a corner,
-# each corner in a session of its own. The sessions take seconds, so they
+# The raw abstract of the final layout, and one timing model a mode and
+# corner, each in a session of its own. The sessions take seconds, so they
 # run on four threads.
 LAYPNR_VIEWS := laypnr -threads 4 -exit
 
-$(VIEWS)/work/orne_vmu.abstract.lef: $(VIEWS)/work/abstract.key | $(PNR)/6_final.odb
-	$(call logged,$(LAYPNR_VIEWS) flow/abstract.tcl,$(VIEWS)/work/abstract.log)
+$(VIEWS)/work/orne_vmu.abstract.lef: $(VIEWS)/work/abstract.key | $(FINAL).odb
+	$(call logged,VIEW_LAYOUT=$(FINAL) $(LAYPNR_VIEWS) flow/abstract.tcl,$(VIEWS)/work/abstract.log)
 
-$(VIEWS)/orne_vmu_%.lib: $(VIEWS)/work/timing_model.key $(VIEWS)/work/orne_vmu_func_model.sdc | $(PNR)/6_final.odb
-	$(call logged,VIEW_CORNER=$* $(LAYPNR_VIEWS) flow/timing_model.tcl,$(VIEWS)/work/timing_model_$*.log)
+$(VIEWS)/orne_vmu_func_%.lib: $(VIEWS)/work/timing_model.key $(VIEWS)/work/orne_vmu_func_%_model.sdc $(VIEWS)/orne_vmu_%.spef | $(FINAL).odb
+	$(call logged,VIEW_MODE=func VIEW_CORNER=$* VIEW_LAYOUT=$(FINAL) $(LAYPNR_VIEWS) flow/timing_model.tcl,$(VIEWS)/work/timing_model_func_$*.log)
+
+$(VIEWS)/orne_vmu_shift_%.lib: $(VIEWS)/work/timing_model.key $(VIEWS)/work/orne_vmu_shift_%_model.sdc $(VIEWS)/orne_vmu_%.spef | $(FINAL).odb
+	$(call logged,VIEW_MODE=shift VIEW_CORNER=$* VIEW_LAYOUT=$(FINAL) $(LAYPNR_VIEWS) flow/timing_model.tcl,$(VIEWS)/work/timing_model_shift_$*.log)
