@@ -116,3 +116,12 @@ reason = "The cfg_clk reset input, sampled as data by the two flops of its reset
 what = "unread_input"
 names = ["reg_wdata"]
 reason = "Bits 31:2 of a register write carry no field: CTRL has one bit and CLEAR two, and the register map keeps the rest reserved. Bits 1:0 are read."
+
+# FAULTS
+# The views check on a bump view whose row c1_r1 is moved off the DEF's array
+[[fault]]
+name = "views_bump_moved"
+build = "bash tests/faults/views_bump_moved.sh"
+command = "make check-layout-views"
+says = "c1_r1 is VDD (68.799, 71.685) pad 16.000 in the bump view"
+needs = ["build/pnr/6_final.def", "build/pnr/6_final.odb", "build/pnr/6_final.v", "build/pnr/6_final.gds"]
