@@ -14,15 +14,17 @@ Views
 =====
 
 ``make views`` writes the hand-off views into ``build/views`` from the final
-layout, and runs the flow first where the layout is out of date. It ends
-with ``scripts/check_views.py``, which fails on any difference between the
-LEF's pins, the netlist's ports and each Liberty view's pins (names and
-directions), between the LEF's size and the DEF's die, and between the LEF's
-pins and the pin order.
+layout and from the sign-off run that timed it, so it needs a run of
+``make signoff`` first, which also ends with ``make views``. The parasitics
+and the clock arrivals in the constraints are that run's own. The run's
+report lists the hash of every input it read, and the views are refused
+when that run read a DEF other than the final one. ``make views`` ends with
+``scripts/check_views.py``, and ``make check-views`` runs that check alone
+on the views as they are.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 34 28 22
+   :widths: 18 36 26 20
 
    * - File
      - Contents
@@ -50,32 +52,88 @@ pins and the pin order.
        included, and no supply ports.
      - Copy of the final stage's netlist.
      - Nothing.
-   * - ``orne_vmu.spef``
-     - Parasitics of the routed block, for all three corners, since the kit
-       has one set of extraction rules.
-     - Copy of the final stage's extraction.
-     - Its total capacitance reads about 11% above sign-off's own
-       extraction of the same layout.
-   * - ``orne_vmu_func.sdc``, ``orne_vmu_shift.sdc``
-     - The constraints of both modes as signed off, in ps and fF. They
-       source the sign-off command's SDC helper for the mean clock arrival.
-     - Copies of ``constraints/``.
+   * - ``orne_vmu_SS.spef``, ``orne_vmu_TT.spef``, ``orne_vmu_FF.spef``
+     - Parasitics of the routed block as sign-off extracted and timed them,
+       one file a corner. The kit has one set of extraction rules, so the
+       three files are equal.
+     - Copies of the sign-off run's ``parasitics/CORNER.spef``.
      - Nothing.
-   * - ``orne_vmu_SS.lib``, ``orne_vmu_TT.lib``, ``orne_vmu_FF.lib``
-     - One timing model per corner in functional mode, with clock-to-output,
-       setup and hold arcs, clock tree latency and pin loads. Early delays
-       stand in the timing groups that carry an ``sdf_cond``.
-     - ``flow/timing_model.tcl``, one session per corner with only that
-       corner's libraries read, on the final database and SPEF, from the
-       functional constraints without ``set_driving_cell``.
+   * - ``orne_vmu_func_CORNER.sdc``, ``orne_vmu_shift_CORNER.sdc``
+     - The constraints of each mode as signed off, in ps and fF, one file a
+       corner (SS, TT, FF). Port budgets count from the mean clock arrival
+       at the registers, which sign-off measured at each corner. Each file
+       holds it as a number, added to every input delay and taken off every
+       output delay, and sources nothing.
+     - ``scripts/handoff_sdc.py`` from ``constraints/`` and the sign-off
+       run's report.
+     - Nothing.
+   * - ``orne_vmu_func_CORNER.lib``, ``orne_vmu_shift_CORNER.lib``
+     - One timing model a mode and corner, with clock-to-output, setup and
+       hold arcs, clock tree latency and pin loads. Early delays stand in
+       the timing groups that carry an ``sdf_cond``. The func models hold
+       scan_en, scan_mode and scan_in at 0, so those pins have no arcs
+       there. The shift models are timed at 10 ns and carry setup and hold
+       on every scan_in and clock to output on every scan_out. Shift holds
+       scan_en and scan_mode at 1, but its models leave them free, so that
+       they carry their setup and hold for the change between shift and
+       capture.
+     - ``flow/timing_model.tcl``, one session a mode and corner with only
+       that corner's libraries read, on the final database and the corner's
+       SPEF above, from the hand-off constraints without
+       ``set_driving_cell``.
      - SRAM timing, which rests on typical-only models with a 10% derate at
-       every corner. The scan outputs have arcs, since func times them over
-       half a clk period. The shift mode has no model.
+       every corner.
    * - ``orne_vmu_pins.csv``
      - Every signal pin with its direction, edge, layer, position along the
        edge (um from the die's south-west corner) and order along the edge.
      - ``scripts/pin_order.py`` from the final DEF.
      - Nothing.
+   * - ``orne_vmu_bumps.csv``
+     - One row a bump: name, net, centre and pad size, in um from the die's
+       south-west corner.
+     - ``scripts/supply_views.py`` from the final DEF's die and the flow's
+       bump array.
+     - Nothing.
+   * - ``orne_vmu_grid.csv``
+     - One row a strap pattern: layer, kind, region (the core, or the SRAM
+       whose grid it is), direction, nets in order, width, centre of the
+       first strap, pitch, step to the second net's strap and the count of
+       each net's straps. One row a cut layer gives its vias and cuts.
+     - ``scripts/supply_views.py`` from the final DEF's supply wiring. The
+       fill patches beside the via stacks are left out.
+     - Nothing.
+
+The check fails on any difference between:
+
+- the LEF's pins, the netlist's ports and each Liberty view's pins and
+  supply pins, and between the LEF's size and the DEF's die,
+- the LEF's pins and the pin order, and the pin order and the fixed pin
+  plan, once the plan is a table in the repository (``PIN_PLAN``),
+- each bump row and the array that the DEF's die gives, and each feed point
+  that sign-off reads (``signoff/orne_vmu.power.toml``) and a pad of its
+  own net,
+- the strap centre lines that the grid rows give and those of the DEF, and
+  each cut layer's vias and cuts,
+- each SPEF and sign-off's, and each SDC and the one that the generator
+  makes from the constraints that sign-off read and the arrivals it
+  measured.
+
+It also fails where a shift model lacks an arc on a scan pin. The layout
+views alone, with their part of the check, need no sign-off run
+(``make check-layout-views``).
+
+The router's own extraction (``build/pnr/6_final.spef``), which the views
+carried before, reads 55.9 pF over all nets against sign-off's 50.3 pF,
+11% more. Made from sign-off's parasitics instead, the func model at SS
+moved by -10.5 to +7.7 ps in the first entry of each arc's tables (run V1).
+
+Sign-off itself counts each budget from the register nearest the mean, with
+that register's late arrival for setup and its early one for hold. Timed in
+a session of our own with sign-off's parasitics, the hand-off constraints
+give port slacks from 11 ps below to 25 ps above those of the signed-off
+constraints at SS, and from 6 ps below to 13 ps above at FF, in both modes.
+Every port slack stays positive at both corners, the least being 17.8 ps of
+hold on the register port inputs at FF in func (run V1).
 
 The block's supply pins are the M9 straps alone, because the supply enters
 only from the bump array, which lands on M9. The M8 straps also reach the
@@ -89,8 +147,6 @@ We read the LEF into OpenROAD under a trial top, which found an access point
 on every pin and routed all 691 pins to the top's edges with no DRC marker.
 With a notch of one pitch it stopped at an M4 pin with no access point. No
 net of the trial crossed the block, so the free M7 tracks were not routed.
-
-The shift mode has no timing model. It is timed at the block only.
 
 Outline and pins
 ================
@@ -229,7 +285,8 @@ Power
 
 VDD and VSS enter only from a bump array at 50 um pitch, centered on the die:
 four columns by three rows, alternating in a checkerboard, with a 16 um pad.
-Positions are from the die's south-west corner.
+Positions are from the die's south-west corner, and the bump view
+(``orne_vmu_bumps.csv``) holds the same table.
 
 .. list-table::
    :header-rows: 1
@@ -259,8 +316,9 @@ Positions are from the die's south-west corner.
 The grid under the bumps is VDD/VSS strap pairs 1.8 um wide every 6 um on
 M9 (vertical) and M8 (horizontal), with both nets under every bump row and
 column. M6 straps run under the M8 straps, M5 straps reach the rows and the
-SRAM supply pins, and M1 and M2 follow the rows. The node connects to the
-block's supply through its bumps onto the M9 straps.
+SRAM supply pins, and M1 and M2 follow the rows. The grid view
+(``orne_vmu_grid.csv``) gives every layer's pitch, offset and vias. The node
+connects to the block's supply through its bumps onto the M9 straps.
 
 The block takes the whole static IR limit of 3% per rail at 1.25 times peak
 power, measured from its bumps. Any drop above the bumps (package and node

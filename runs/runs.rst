@@ -130,3 +130,14 @@ beside this table give cause and fix for each run that decided something.
      - 42,872
      - 8,831.6
      - `scan_out_budget.rst`
+   * - V1
+     - 4fa4cb1, layout at 4c70ef7
+     - routed, sign-off timing alone, hand-off views
+     - 0 (+132.4)
+     - 0
+     - +6.3 (FF)
+     - not run
+     - not run
+     - 42,872
+     - 8,831.6
+     - `views.rst`
