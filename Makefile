@@ -180,10 +180,11 @@ views: $(LAYOUT_VIEW_FILES) $(TIMING_VIEW_FILES)
 check-views:
 	$(CHECK_VIEWS)
 
-# The layout's views and their check, which need no sign-off run. A missing
-# view is made first, but nothing that exists is made again, so sign-off's
-# planted fault can run this in its copy of the build.
-check-layout-views: | $(LAYOUT_VIEW_FILES)
+# The layout's views and their check, which need no sign-off run. Views
+# that are missing or out of date are made first, from the final layout as
+# it is, so sign-off's planted fault can run this in its copy of the build
+# before make views has run on that layout.
+check-layout-views: $(LAYOUT_VIEW_FILES)
 	$(CHECK_VIEWS) --layout-only
 
 $(VIEWS)/work/abstract.key: $(FINAL_KEY) flow/settings.tcl flow/abstract.tcl FORCE
