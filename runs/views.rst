@@ -26,8 +26,8 @@ unchanged since), on four cores, in about 13 minutes:
    figures: period_ns=1.111 setup_slack_ns=0.13239 hold_slack_ns=0.006337 ...
    SIGNOFF PARTIAL orne_vmu (not signed off): 8 passed; not run: lock, design, ...
 
-``make views`` on that run then took 47 s and ended with
-``check_views: PASS``.
+``make views`` on that run then took 82 s from an empty views folder and
+ended with ``check_views: PASS``. A second call remade nothing.
 
 .. list-table::
    :header-rows: 1
