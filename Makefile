@@ -161,12 +161,12 @@ check-bumps:
 power-report:
 	@mkdir -p $(PNR)/reports
 	for corner in SS TT FF; do \
-	  LEAKAGE_DEF=$(PNR)/6_final.def LEAKAGE_CORNER=$$corner LEAKAGE_REPORT=$(PNR)/reports/leakage_$$corner.txt \
+	  LEAKAGE_DEF=$(FINAL).def LEAKAGE_CORNER=$$corner LEAKAGE_REPORT=$(PNR)/reports/leakage_$$corner.txt \
 	    openroad -no_init -no_splash -exit scripts/leakage_report.tcl > $(PNR)/leakage_$$corner.log 2>&1 \
 	    || { tail -n 20 $(PNR)/leakage_$$corner.log; exit 1; }; \
 	  cat $(PNR)/reports/leakage_$$corner.txt; \
 	done
-	python3 scripts/bump_currents.py --def $(PNR)/6_final.def --ir $(SIGNOFF_DIR)/ir \
+	python3 scripts/bump_currents.py --def $(FINAL).def --ir $(SIGNOFF_DIR)/ir \
 	  --report $(SIGNOFF_DIR)/report.json --out $(PNR)/reports/bump_currents.csv
 
 # VIEWS

@@ -32,7 +32,7 @@ def bumps_of(points, pad, centre):
             y = centre[1] + (row - (ROWS - 1) / 2) * PITCH
             under = [point for point in points if abs(point[1] - x) <= pad / 2 and abs(point[2] - y) <= pad / 2]
             if under:
-                bumps.append({"x": x, "y": y, "points": under})
+                bumps.append({"name": f"c{column}_r{row}", "x": x, "y": y, "points": under})
     if sum(len(bump["points"]) for bump in bumps) != len(points):
         sys.exit("bump currents: a feed point lies under no pad of the array")
     return bumps
@@ -98,13 +98,13 @@ def main():
                 sys.exit(f"bump currents: unexpected header in {net}.current.csv: {header}")
             rows = list(reader)
         net_total = 0.0
-        for index, bump in enumerate(bumps_of(points, args.pad, centre)):
+        for bump in bumps_of(points, args.pad, centre):
             amps, branches = bump_current(rows, bump)
             if branches == 0:
                 print(f"bump currents: no branch leaves the {net} bump at {bump['x']:.3f} {bump['y']:.3f}")
                 failed = True
             net_total += amps
-            table.append((f"{net}_{index}", net, bump["x"], bump["y"], amps * 1e3))
+            table.append((bump["name"], net, bump["x"], bump["y"], amps * 1e3))
         share = net_total * 1e3 / expected_ma
         print(f"{net}: {net_total * 1e3:.2f} mA over its bumps, {expected_ma:.2f} mA from {power_mw:.1f} mW at {args.volts} V ({share:.3f})")
         if abs(share - 1) > 0.02:
