@@ -987,10 +987,13 @@ Three of its checks follow rules that are easy to miss in the interface:
 - At most six loads are accepted and not finished.
 - reg_rdata is 0 from a cfg_clk reset until the first read is acknowledged.
 
-make bench builds the testbench with the RTL's own assertions (receive FIFO
-and queue overflow, credit and slot counts, slot ownership, a buffer row read
-in the cycle it is written), and every run evaluates them. Sign-off's build
-of the bench leaves them out, so they take no part in its mutant verdicts.
+make bench runs the testbench in the team's simulator, in four states, with
+the RTL's own assertions on (receive FIFO and queue overflow, credit and slot
+counts, slot ownership, a buffer row read in the cycle it is written), and
+every run evaluates them. An assertion whose expression is unknown fails
+there. make bench-verilator runs the same runs in Verilator with the
+assertions on. Sign-off's build of the bench leaves them out, so they take no
+part in its mutant verdicts.
 
 We ran sign-off's design, bench, coverage and mutant checks on commit 547de6a
 on four cores (5 min 22 s).

@@ -6,6 +6,9 @@ One row per run of the flow. Slack is at the SS corner with 5% OCV and
 Area is standard-cell area without taps, fill or macros. The records
 beside this table give cause and fix for each run that decided something.
 
+Bench runs are not flow runs and have no row here. ``bench_simulator.rst``
+records the move of make bench into the team's simulator.
+
 .. list-table::
    :header-rows: 1
 

@@ -42,9 +42,11 @@ openroad_check() {
 step signoff-sources signoff run signoff/orne_vmu.toml "${jobs[@]}" --only lock,design,bench,coverage,mutants
 
 # BENCH WITH THE RTL'S ASSERTIONS
-# Sign-off's build leaves assertions out; this one checks the FIFO, queue,
-# credit and slot bounds in every run.
+# Sign-off's build leaves assertions out. These check the FIFO, queue,
+# credit and slot bounds in every run, in four states in the team's
+# simulator and again in Verilator.
 step bench make bench
+step bench-verilator make bench-verilator
 
 # FLOW TO GLOBAL PLACEMENT
 # The flow stops on an unconstrained endpoint, a constraint that matches
