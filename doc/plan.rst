@@ -1045,6 +1045,14 @@ change.
        after it is written, so the reload never overwrites an entry that
        still waits.
 
+A hand-made change of the same kind also passes every run in both
+simulators: the address generator's bank queue credit check forced to
+always grant (``credit_available`` held at 1 in a scratch copy of
+vmu_addr_gen). No run fills a bank queue, since every bank issues one entry
+a cycle and the generator sends a bank at most one element a cycle, so the
+queue overflow assertion does not fire. We list it with the survivors
+above.
+
 A run of the same checks on commit f435cab had a fourth survivor, the reset
 bypass's reset input stuck low, which changes only what scan_mode does.
 test=reset_clk now resets both domains with scan_mode at 1 and checks that
