@@ -4,6 +4,7 @@ export FLOW_HOME
 SYN := build/syn
 PNR := build/pnr
 VIEWS := build/views
+FINAL ?= $(PNR)/6_final
 FUNC_SDC ?= constraints/orne_vmu_func.sdc
 SHIFT_SDC := constraints/orne_vmu_shift.sdc
 export FUNC_SDC
@@ -82,26 +83,44 @@ $(PNR)/6_final.gds: $(PNR)/final.key flow/gds_merge.py | $(PNR)/6_final.odb
 SIGNOFF_DIR := build/signoff/orne_vmu
 SIGNOFF_ARGS ?= -j 8
 
-signoff: $(PNR)/6_final.gds signoff/orne_vmu.power.toml
+signoff: $(FINAL).gds signoff/orne_vmu.power.toml
 	@failed=""; \
 	signoff run signoff/orne_vmu.toml $(SIGNOFF_ARGS) --out $(SIGNOFF_DIR) || failed="$$failed sign-off"; \
-	PLACED_DEF=$(PNR)/6_final.def openroad -no_init -no_splash -exit scripts/check_floorplan.tcl \
-	  > $(PNR)/check_floorplan_final.log 2>&1 || failed="$$failed floorplan"; \
-	PLACED_DEF=$(PNR)/6_final.def openroad -no_init -no_splash -exit scripts/check_slvt.tcl \
-	  > $(PNR)/check_slvt_final.log 2>&1 || failed="$$failed slvt"; \
-	$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(PNR)/6_final.v > $(PNR)/scan_sim_final.log 2>&1 || failed="$$failed scan-sim"; \
+	$(MAKE) --no-print-directory check-floorplan > $(PNR)/check_floorplan_final.log 2>&1 || failed="$$failed floorplan"; \
+	$(MAKE) --no-print-directory check-slvt > $(PNR)/check_slvt_final.log 2>&1 || failed="$$failed slvt"; \
+	$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(FINAL).v > $(PNR)/scan_sim_final.log 2>&1 || failed="$$failed scan-sim"; \
 	$(MAKE) --no-print-directory xcheck > $(PNR)/xcheck.log 2>&1 || failed="$$failed xcheck"; \
-	$(MAKE) --no-print-directory check-bumps BUMP_DEF=$(PNR)/6_final.def > $(PNR)/check_bumps_final.log 2>&1 || failed="$$failed bumps"; \
-	for corner in SS FF; do \
-	  CLOCK_DEF=$(PNR)/6_final.def CLOCK_SPEF=$(PNR)/6_final.spef CLOCK_CORNER=$$corner \
-	  CLOCK_REPORT=$(PNR)/reports/clock_report_final_$$corner.txt \
-	    openroad -no_init -no_splash -exit scripts/clock_report.tcl > $(PNR)/clock_report_final_$$corner.log 2>&1 \
-	    || failed="$$failed clock-$$corner"; \
-	done; \
+	$(MAKE) --no-print-directory check-bumps BUMP_DEF=$(FINAL).def > $(PNR)/check_bumps_final.log 2>&1 || failed="$$failed bumps"; \
+	$(MAKE) --no-print-directory clock-report-final > $(PNR)/clock_report_final.log 2>&1 || failed="$$failed clock"; \
 	tail -n 4 $(PNR)/check_floorplan_final.log $(PNR)/check_slvt_final.log $(PNR)/scan_sim_final.log \
 	  $(PNR)/xcheck.log $(PNR)/check_bumps_final.log; \
 	cat $(PNR)/reports/clock_report_final_SS.txt $(PNR)/reports/clock_report_final_FF.txt; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi
+
+# OWN CHECKS ON THE FINAL LAYOUT
+# They read the final layout as it stands and build nothing, so that they
+# can also run on a copy of the build with a fault planted in it.
+.PHONY: check-floorplan check-slvt clock-report-final final-name
+FINAL_CLOCK_CORNERS ?= SS FF
+
+check-floorplan:
+	PLACED_DEF=$(FINAL).def openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+
+check-slvt:
+	PLACED_DEF=$(FINAL).def openroad -no_init -no_splash -exit scripts/check_slvt.tcl
+
+clock-report-final:
+	@status=0; \
+	for corner in $(FINAL_CLOCK_CORNERS); do \
+	  CLOCK_DEF=$(FINAL).def CLOCK_SPEF=$(FINAL).spef CLOCK_CORNER=$$corner \
+	  CLOCK_REPORT=$(PNR)/reports/clock_report_final_$$corner.txt \
+	    openroad -no_init -no_splash -exit scripts/clock_report.tcl || status=1; \
+	done; \
+	exit $$status
+
+# The final layout's base name, for scripts outside make
+final-name:
+	@echo $(FINAL)
 
 # RUN SUMMARY
 # The figures of every stage that has run, each with its wall time and
@@ -145,8 +164,11 @@ ci:
 
 # BUMPS
 # The bump array against the plan, and every sign-off feed point on an M9
-# strap of its own net under its pad, on the latest DEF or on BUMP_DEF.
+# strap of its own net under its pad, on the final layout, else the latest
+# DEF, or on BUMP_DEF.
 .PHONY: check-bumps
+BUMP_DEF ?= $(wildcard $(FINAL).def)
+
 check-bumps:
 	python3 scripts/check_bumps.py $(if $(BUMP_DEF),--def $(BUMP_DEF))
 
