@@ -3,7 +3,7 @@
 # in four states from X, with the kit's cell models and no timing. Another
 # netlist: make scan-sim SCAN_NETLIST=FILE
 SCAN_SIM_COMMAND := poppy sim --threads 4 --build-threads 4 --timescale 1ns/1ps -nospecify --top scan_shift_tb
-SCAN_NETLIST ?=
+SCAN_NETLIST ?= $(wildcard $(FINAL).v)
 
 .PHONY: scan-sim
 
