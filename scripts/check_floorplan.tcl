@@ -18,6 +18,12 @@ set top_signal_layer 7
 set chain_count 26
 set cfg_chain 25
 set longest_chain 700
+# Bank SRAMs face each other in pairs, MY then R0 from the west, so that
+# both pin edges meet on their queue column. Buffer SRAMs face west at R0.
+set macro_plan {
+  fakeram_256x64    {MY R0}
+  fakeregfile_64x64 {R0}
+}
 set pin_sides {
   west  {req_* st_* clk rst_n}
   east  {ld_*}
@@ -136,15 +142,27 @@ check utilization {
 
 # MACROS
 check macros/orientation {
+  set columns [dict create]
+  foreach inst $macros {
+    dict lappend columns [[$inst getMaster] getName] [[$inst getBBox] xMin]
+  }
   set wrong {}
   foreach inst $macros {
-    if {[$inst getOrient] ni {R0 MY}} {
-      lappend wrong "[plain [$inst getName]] [$inst getOrient]"
+    set master [[$inst getMaster] getName]
+    if {![dict exists $macro_plan $master]} {
+      lappend wrong "[plain [$inst getName]] is a $master, which the plan does not place"
+      continue
+    }
+    set column [lsearch -exact -integer [lsort -integer -unique [dict get $columns $master]] [[$inst getBBox] xMin]]
+    set plan [dict get $macro_plan $master]
+    set planned [lindex $plan [expr {$column % [llength $plan]}]]
+    if {[$inst getOrient] ne $planned} {
+      lappend wrong "macro [plain [$inst getName]] orientation [$inst getOrient], plan $planned"
     }
   }
   set ok [expr {[llength $macros] > 0 && ![llength $wrong]}]
   judge macros/orientation $ok \
-    [expr {[llength $wrong] ? "not R0 or MY: [some $wrong]" : "[llength $macros] macros, all R0 or MY"}]
+    [expr {[llength $wrong] ? "[llength $wrong] of [llength $macros] off the plan: [some $wrong]" : "[llength $macros] macros as planned, banks MY and R0 in facing pairs, buffers R0"}]
 }
 
 # Nothing may overlap a macro's halo, other macros and taps included.
