@@ -16,16 +16,20 @@ mkdir -p "$(dirname "$log")"
 "$@" > "$log" 2>&1
 status=$?
 
-# Any of these fails the check: a crash or a nonzero exit, a reported
-# unknown output, or a log without the pass line.
-if [[ $status -ne 0 ]]; then
-  echo "FAIL: the simulation exited with status $status (log $log)"
-  grep -E "UNKNOWN|XCHECK|rror" "$log" | head -20
+# Any of these fails the check: a reported unknown output, a crash or a
+# nonzero exit, or a log without the pass line. Unknown outputs come first,
+# since the bench also stops with an error on them.
+if grep -q "^UNKNOWN" "$log"; then
+  names=$(grep "^UNKNOWN" "$log" | sed 's/^UNKNOWN at [^:]*: //' \
+    | awk '{ for (i = 1; i < NF; i += 2) if ($(i + 1) ~ /[xXzZ]/) print $i }' | sort -u | paste -sd ' ')
+  first=$(grep -m 1 "^UNKNOWN" "$log" | sed 's/^UNKNOWN at \([^:]*\):.*/\1/')
+  echo "FAIL: ${names:-a control output} unknown after reset, first at $first (log $log)"
+  grep "^UNKNOWN" "$log" | head -10
   exit 1
 fi
-if grep -q "^UNKNOWN" "$log"; then
-  echo "FAIL: unknown control outputs after reset (log $log)"
-  grep "^UNKNOWN" "$log" | head -10
+if [[ $status -ne 0 ]]; then
+  echo "FAIL: the simulation exited with status $status (log $log)"
+  grep -E "XCHECK|rror" "$log" | head -20
   exit 1
 fi
 pass=$(grep "^XCHECK PASS" "$log")

@@ -33,8 +33,10 @@ check share {
     error "the layout holds no logic instance"
   }
   set share [expr {100.0 * [dict get $counts SL] / $total}]
-  judge share [expr {$share <= $most_slvt}] [format "%.1f%% SLVT (%d of %d instances; LVT %d, RVT %d); at most %.0f%%" \
-    $share [dict get $counts SL] $total [dict get $counts L] [dict get $counts R] $most_slvt]
+  set ok [expr {$share <= $most_slvt}]
+  judge share $ok [format "%.1f%% SLVT (%d of %d instances; LVT %d, RVT %d); %s %.0f%%" \
+    $share [dict get $counts SL] $total [dict get $counts L] [dict get $counts R] \
+    [expr {$ok ? "at most" : "over the limit of"}] $most_slvt]
 }
 
 finish

@@ -95,11 +95,14 @@ foreach clock {clk cfg_clk} {
     set skew [expr {$high - $low}]
     puts $report [format "%-8s %-6s %6d %8.1f %8.1f %8.1f %8.1f" $clock $kind [llength $pins] $mean $low $high $skew]
     if {$kind eq "all" || ($kind eq "flops" && ![llength $srams])} {
+      set earliest [get_full_name [lindex $pins [lsearch -exact -real $times $low]]]
+      set latest [get_full_name [lindex $pins [lsearch -exact -real $times $high]]]
       if {$corner eq "SS" && $high > $max_insertion} {
-        lappend failures [format "%s insertion %.1f ps over %.0f ps" $clock $high $max_insertion]
+        lappend failures [format "%s insertion %.1f ps over %.0f ps, at %s" $clock $high $max_insertion $latest]
       }
       if {$corner eq "SS" && $skew > $max_skew} {
-        lappend failures [format "%s skew %.1f ps over %.0f ps" $clock $skew $max_skew]
+        lappend failures [format "%s skew %.1f ps over %.0f ps, from %s at %.1f ps to %s at %.1f ps" \
+          $clock $skew $max_skew $earliest $low $latest $high]
       }
     }
   }
