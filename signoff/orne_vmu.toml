@@ -116,3 +116,42 @@ reason = "The cfg_clk reset input, sampled as data by the two flops of its reset
 what = "unread_input"
 names = ["reg_wdata"]
 reason = "Bits 31:2 of a register write carry no field: CTRL has one bit and CLEAR two, and the register map keeps the rest reserved. Bits 1:0 are read."
+
+# FAULTS
+# Each is planted in a copy of the project and its build, and the own check
+# that runs on the final layout must fail on it with the given message.
+[[fault]]
+name = "turned_macro"
+build = "python3 tests/faults/turned_macro.py"
+command = "make check-floorplan"
+says = "orientation MY, plan R0"
+
+[[fault]]
+name = "slvt_share"
+build = "python3 tests/faults/slvt_swap.py"
+command = "make check-slvt"
+says = "over the limit of 25%"
+
+[[fault]]
+name = "scan_chain_cut"
+build = "python3 tests/faults/scan_chain_cut.py"
+command = "make scan-sim"
+says = "chain 3 position 300: SI of"
+
+[[fault]]
+name = "unknown_ld_error"
+patch = "tests/faults/ld_error_no_reset.patch"
+command = "make xcheck"
+says = "ld_error unknown after reset"
+
+[[fault]]
+name = "unfed_strap"
+build = "python3 tests/faults/unfed_strap.py"
+command = "make check-bumps"
+says = "1 of 3 straps under the pad unfed"
+
+[[fault]]
+name = "weak_clock_leaf"
+build = "python3 tests/faults/weak_clock_leaf.py"
+command = "make clock-report-final FINAL_CLOCK_CORNERS=SS"
+says = "clk skew"
