@@ -41,7 +41,7 @@ endef
 $(SYN)/synth.key: design.json $(RTL_FILES) $(MACRO_MODELS) $(FUNC_SDC) tools/synth.tcl tools/synchronizers.tcl FORCE
 	$(call write_key,$(SYNTH_VERSION))
 
-$(PNR)/floorplan.key: $(SYN)/synth.key $(FUNC_SDC) flow/settings.tcl flow/floorplan.tcl flow/scan_insert.tcl FORCE
+$(PNR)/floorplan.key: $(SYN)/synth.key $(FUNC_SDC) flow/settings.tcl flow/floorplan.tcl flow/pin_plan.tcl flow/scan_insert.tcl FORCE
 	$(call write_key,$(PNR_VERSION))
 
 $(PNR)/pdn.key: $(PNR)/floorplan.key flow/settings.tcl flow/pdn.tcl FORCE

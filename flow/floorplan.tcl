@@ -113,44 +113,22 @@ tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell \
 set tap_reach [check_taps 30.0]
 
 # PINS
-# Request, store, clk and rst_n on the west edge; load data on the east;
-# the register port under the register block in the south row, east of
-# the third south bank's queue; scan on the north, one in/out pair per
-# chain spread west to east, with the enables in the middle.
-proc port_names {patterns} {
-  set names {}
-  foreach pattern $patterns {
-    foreach port [get_ports $pattern] {
-      lappend names [get_name $port]
-    }
+# Each pin where flow/pin_plan.tcl puts it, and none left to the pin
+# placer, so that a change of the netlist moves no pin.
+source flow/pin_plan.tcl
+set planned {}
+foreach entry [pin_plan $bank_sram $buffer_sram $scan_chains] {
+  lassign $entry name edge layer position
+  place_pin -pin_name $name -layer $layer -location [pin_point $edge $position] -force_to_die_boundary
+  lappend planned $name
+}
+set unplanned {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] ni {POWER GROUND} && [$bterm getName] ni $planned} {
+    lappend unplanned [$bterm getName]
   }
-  return $names
 }
-
-set mid_y [expr {$die_height / 2}]
-place_pin -pin_name clk -layer M4 -location [list 0 $mid_y] -force_to_die_boundary
-place_pin -pin_name rst_n -layer M4 -location [list 0 [expr {$mid_y - 1.0}]] -force_to_die_boundary
-
-set chain_step [expr {$core_width / $scan_chains}]
-for {set chain 0} {$chain < $scan_chains} {incr chain} {
-  set x [expr {$x0 + ($chain + 0.5) * $chain_step}]
-  place_pin -pin_name "scan_in\[$chain\]" -layer M5 -location [list [expr {$x - 0.5}] $die_height] -force_to_die_boundary
-  place_pin -pin_name "scan_out\[$chain\]" -layer M5 -location [list [expr {$x + 0.5}] $die_height] -force_to_die_boundary
-}
-set mid_x [expr {$die_width / 2}]
-place_pin -pin_name scan_en -layer M5 -location [list [expr {$mid_x - 1.5}] $die_height] -force_to_die_boundary
-place_pin -pin_name scan_mode -layer M5 -location [list [expr {$mid_x + 1.5}] $die_height] -force_to_die_boundary
-
-set register_left [expr {[lindex $column_x 2] + $bank_width + $queue_column / 2}]
-set register_right [expr {[lindex $column_x 3] + $bank_width}]
-set_io_pin_constraint -pin_names [port_names {req_* st_*}] -region left:*
-set_io_pin_constraint -pin_names [port_names {ld_*}] -region right:*
-set_io_pin_constraint -pin_names [port_names {reg_* cfg_clk cfg_rst_n}] \
-  -region [format "bottom:%.3f-%.3f" $register_left $register_right]
-# Eight tracks at least between neighbouring pins, so that the node top can
-# reach each one; left free, the west pins bunched at one-track pitch in
-# the middle 33 um of the edge.
-place_pins -hor_layers M4 -ver_layers M5 -min_distance 8 -min_distance_in_tracks
+require {[llength $unplanned] == 0} "no place in the pin plan for [join $unplanned {, }]"
 
 # SCAN FLOPS
 source flow/scan_insert.tcl
