@@ -7,6 +7,7 @@ set placed_def [input PLACED_DEF build/pnr/3_place.def]
 set synth_netlist [input SYNTH_NETLIST build/syn/orne_vmu.synth.v]
 set synchronizer_list [input SYNCHRONIZERS build/syn/synchronizers.txt]
 set settings_file [input FLOW_SETTINGS flow/settings.tcl]
+set pin_plan_file [input PIN_PLAN flow/pin_plan.tcl]
 
 # TARGETS
 set target_utilization 53.0
@@ -38,7 +39,7 @@ proc layer_number {name} {
 }
 
 # FLOW SETTINGS
-read_settings $settings_file {tech_lef cell_lefs macro_lefs macro_halo signal_layers clock_layers reserved_m7_pitch scan_chains cfg_chain}
+read_settings $settings_file {tech_lef cell_lefs macro_lefs bank_sram buffer_sram macro_halo signal_layers clock_layers reserved_m7_pitch scan_chains cfg_chain}
 read_layout $placed_def
 
 set block [ord::get_db_block]
@@ -213,6 +214,97 @@ check pins/sides {
   }
   judge pins/sides [expr {$count > 0 && ![llength $wrong]}] \
     [expr {[llength $wrong] ? "[llength $wrong] pins: [some $wrong]" : "$count signal pins on their edges"}]
+}
+
+# PIN PLAN
+# Every signal pin on the edge, layer and track that the plan gives it,
+# the plan worked out again on this layout's die, tracks and SRAMs.
+proc pin_edge {box} {
+  global die
+  set edges {}
+  if {[$box xMin] <= [$die xMin]} { lappend edges west }
+  if {[$box xMax] >= [$die xMax]} { lappend edges east }
+  if {[$box yMin] <= [$die yMin]} { lappend edges south }
+  if {[$box yMax] >= [$die yMax]} { lappend edges north }
+  return [join $edges /]
+}
+
+# Each placed signal pin as edge, layer and centre along its edge (dbu).
+set pin_places [dict create]
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      set edge [pin_edge $box]
+      set along [expr {$edge in {west east} ? ([$box yMin] + [$box yMax]) / 2 : ([$box xMin] + [$box xMax]) / 2}]
+      dict lappend pin_places [$bterm getName] [list $edge [[$box getTechLayer] getName] $along]
+    }
+  }
+}
+
+check pins/plan {
+  source $pin_plan_file
+  set plan [pin_plan $flow::bank_sram $flow::buffer_sram $flow::scan_chains]
+  set wrong {}
+  set planned [dict create]
+  foreach entry $plan {
+    lassign $entry name edge layer position
+    dict set planned $name 1
+    set wanted [list $edge $layer $position]
+    if {![dict exists $pin_places $name]} {
+      lappend wrong "pin $name is not placed, planned $edge $layer at [microns $position] um"
+    } elseif {[dict get $pin_places $name] ne [list $wanted]} {
+      set found [lmap place [dict get $pin_places $name] {
+        lassign $place found_edge found_layer found_along
+        format "%s %s at %s um" [expr {$found_edge eq "" ? "no edge" : $found_edge}] $found_layer [microns $found_along]
+      }]
+      lappend wrong "pin $name off its plan: [join $found {, }], planned $edge $layer at [microns $position] um"
+    }
+  }
+  foreach name [dict keys $pin_places] {
+    if {![dict exists $planned $name]} {
+      lappend wrong "pin $name is not in the plan"
+    }
+  }
+  judge pins/plan [expr {[llength $plan] > 0 && ![llength $wrong]}] \
+    [expr {[llength $wrong] ? "[llength $wrong] pins: [some $wrong 3]" : "[llength $plan] signal pins where the plan puts them"}]
+}
+
+# Neighbours on an edge at least eight tracks of its pin layer apart.
+set least_pin_tracks 8
+check pins/spacing {
+  set closest {}
+  set close {}
+  foreach edge {west east south north} {
+    set along {}
+    dict for {name places} $pin_places {
+      foreach place $places {
+        lassign $place found_edge layer position
+        if {$found_edge eq $edge} {
+          lappend along [list $position $name $layer]
+        }
+      }
+    }
+    set along [lsort -integer -index 0 $along]
+    foreach lower [lrange $along 0 end-1] upper [lrange $along 1 end] {
+      lassign $lower low_position low_name layer
+      lassign $upper high_position high_name
+      set grid [$block findTrackGrid [$tech findLayer $layer]]
+      set step [lindex [expr {$edge in {west east} ? [$grid getGridPatternY 0] : [$grid getGridPatternX 0]}] 2]
+      set tracks [expr {double($high_position - $low_position) / $step}]
+      if {$closest eq "" || $tracks < [lindex $closest 0]} {
+        set closest [list $tracks $edge]
+      }
+      if {$tracks < $least_pin_tracks} {
+        lappend close [format "%s and %s %.1f tracks apart" $low_name $high_name $tracks]
+      }
+    }
+  }
+  if {$closest eq ""} {
+    error "no two pins on one edge"
+  }
+  judge pins/spacing [expr {![llength $close]}] \
+    [expr {[llength $close] ? "[llength $close] pairs under $least_pin_tracks tracks: [some $close 3]" : [format "closest neighbours %.1f tracks apart (%s edge), at least %d" {*}$closest $least_pin_tracks]}]
 }
 
 # ROUTING LAYERS
