@@ -85,8 +85,7 @@ SIGNOFF_ARGS ?= -j 8
 signoff: $(PNR)/6_final.gds signoff/orne_vmu.power.toml
 	@failed=""; \
 	signoff run signoff/orne_vmu.toml $(SIGNOFF_ARGS) --out $(SIGNOFF_DIR) || failed="$$failed sign-off"; \
-	PLACED_DEF=$(PNR)/6_final.def openroad -no_init -no_splash -exit scripts/check_floorplan.tcl \
-	  > $(PNR)/check_floorplan_final.log 2>&1 || failed="$$failed floorplan"; \
+	$(MAKE) --no-print-directory check-floorplan-final > /dev/null 2>&1 || failed="$$failed floorplan"; \
 	PLACED_DEF=$(PNR)/6_final.def openroad -no_init -no_splash -exit scripts/check_slvt.tcl \
 	  > $(PNR)/check_slvt_final.log 2>&1 || failed="$$failed slvt"; \
 	$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(PNR)/6_final.v > $(PNR)/scan_sim_final.log 2>&1 || failed="$$failed scan-sim"; \
@@ -102,6 +101,16 @@ signoff: $(PNR)/6_final.gds signoff/orne_vmu.power.toml
 	  $(PNR)/xcheck.log $(PNR)/check_bumps_final.log; \
 	cat $(PNR)/reports/clock_report_final_SS.txt $(PNR)/reports/clock_report_final_FF.txt; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi
+
+# FLOORPLAN CHECK OF THE FINAL LAYOUT
+# On the final DEF as it stands: the prerequisites are order-only and have
+# no rule, so a missing layout fails and nothing is rebuilt.
+.PHONY: check-floorplan-final
+check-floorplan-final: | $(PNR)/6_final.def $(SYN)/synchronizers.txt
+	@PLACED_DEF=$(PNR)/6_final.def openroad -no_init -no_splash -exit scripts/check_floorplan.tcl \
+	  > $(PNR)/check_floorplan_final.log 2>&1; status=$$?; \
+	  grep -E '^(PASS|FAIL|OPEN) |passed, ' $(PNR)/check_floorplan_final.log; \
+	  if [ $$status -ne 0 ]; then echo "check-floorplan-final: exit $$status, see $(PNR)/check_floorplan_final.log"; exit 1; fi
 
 # RUN SUMMARY
 # The figures of every stage that has run, each with its wall time and

@@ -116,3 +116,13 @@ reason = "The cfg_clk reset input, sampled as data by the two flops of its reset
 what = "unread_input"
 names = ["reg_wdata"]
 reason = "Bits 31:2 of a register write carry no field: CTRL has one bit and CLEAR two, and the register map keeps the rest reserved. Bits 1:0 are read."
+
+# FAULTS
+# One store pin moved four tracks along the west edge in the final DEF,
+# which the floorplan check on the final layout must find off its plan.
+[[fault]]
+name = "pin_off_plan"
+build = '''awk '/^PINS / {pins = 1} /^END PINS/ {pins = 0} pins && /^ *- st_data\[5\] / {moved = 1} moved && $2 ~ /^(FIXED|PLACED)$/ {$5 += 192; moved = 0} {print}' build/pnr/6_final.def > build/pnr/6_final.moved.def && mv build/pnr/6_final.moved.def build/pnr/6_final.def'''
+command = "make check-floorplan-final"
+says = "off its plan"
+needs = ["build/pnr/6_final.def", "build/syn/orne_vmu.synth.v", "build/syn/synchronizers.txt"]
