@@ -74,7 +74,8 @@ pins and the pin order.
    * - ``orne_vmu_pins.csv``
      - Every signal pin with its direction, edge, layer, position along the
        edge (um from the die's south-west corner) and order along the edge.
-     - ``scripts/pin_order.py`` from the final DEF.
+     - ``scripts/pin_order.py`` from the final DEF, which the floorplan
+       check holds to the pin plan.
      - Nothing.
 
 The block's supply pins are the M9 straps alone, because the supply enters
@@ -97,38 +98,49 @@ Outline and pins
 
 The die is 185.598 x 143.370 um (26,609 um2), with a core of 183.438 x
 141.210 um inside a 1.08 um margin. The outline was fixed from the synthesis at
-a queue depth of 16 and is frozen with the RTL. The pin order view gives every
-pin's position.
+a queue depth of 16 and is frozen with the RTL.
+
+The pins follow a fixed plan, so the order below holds for any later
+netlist. Neighbouring pins stand 8 tracks apart (0.384 um), with one pitch
+left empty between groups. Every bus is in bit order, bit 0 first, from
+north to south on the west and east edges and from west to east on the
+south and north. The pin order view gives every pin's position.
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 50 10 10 18
+   :widths: 10 52 8 8 22
 
    * - Edge
-     - Ports
+     - Order
      - Pins
      - Layer
-     - Placement
+     - Span (um)
    * - West
-     - req\_, st\_, clk, rst_n
+     - req_valid, req_ready, req_store, req_tag, req_base, req_stride,
+       req_len; st_valid, st_ready, st_data bits 0 to 127; clk, rst_n;
+       st_data bits 128 to 255
      - 294
      - M4
-     - 17.6 to 129.4 um from the south corner, clk and rst_n at the middle
+     - 21.372 to 135.804 from the south corner, clk at 71.676
    * - East
-     - ld\_
+     - ld_data bits 64j to 64j+63 facing buffer SRAM j, lane 0 at the top;
+       ld_valid, ld_ready, ld_tag, ld_mask, ld_last, ld_error between lanes
+       1 and 2
      - 266
      - M4
-     - 0.7 to 123.2 um from the south corner, facing the buffer SRAMs
+     - 2.988 to 140.364 from the south corner
    * - South
-     - reg\_, cfg_clk, cfg_rst_n
+     - reg_req, reg_ack, reg_write, reg_addr, reg_wdata; cfg_clk,
+       cfg_rst_n; reg_rdata
      - 77
      - M5
-     - under the register block, 114.4 to 145.5 um from the west corner
+     - 122.556 to 152.508 from the west corner, under the register block
    * - North
-     - scan_in, scan_out, scan_en, scan_mode
+     - scan_in[i], scan_out[i] for chains 0 to 25, west to east; scan_en
+       and scan_mode at the middle
      - 54
      - M5
-     - one chain's pair every 7.06 um, the enables at the middle
+     - 4.236 to 181.356 from the west corner
 
 Clocks and resets
 =================

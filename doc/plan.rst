@@ -756,41 +756,69 @@ reserved.
 Pins
 ----
 
+The node top wires 32 slices to one pin order, so the pins follow a fixed
+plan (``flow/pin_plan.tcl``) rather than the pin placer. The plan takes its
+positions from the die, the pin layers' tracks and the SRAMs as placed, and
+never from the logic, so a change of the netlist moves no pin. Inside a
+group, neighbouring pins stand exactly 8 tracks apart (0.384 um on M4 and
+M5), so that the node top can reach each one, and one pitch stays empty
+between groups. Every bus is in bit order, bit 0 first, from north to south
+on the west and east edges and from west to east on the south and north.
+
 .. list-table::
    :header-rows: 1
-   :widths: 12 40 10 10 28
+   :widths: 10 50 8 8 24
 
    * - Edge
-     - Ports
+     - Order
      - Pins
      - Layer
-     - Spacing
+     - Span (um)
    * - West
-     - req\_ (34), st\_ (258), clk, rst_n
+     - req_valid, req_ready, req_store, req_tag, req_base, req_stride,
+       req_len; st_valid, st_ready, st_data lanes 0 and 1; clk, rst_n;
+       st_data lanes 2 and 3
      - 294
      - M4
-     - 0.384 um at least
+     - 21.372 to 135.804, clk at 71.676
    * - East
-     - ld\_
+     - ld_data lane j centred on buffer SRAM j, lane 0 at the top;
+       ld_valid, ld_ready, ld_tag, ld_mask, ld_last and ld_error between
+       buffers 1 and 2
      - 266
      - M4
-     - 0.384 um at least
+     - 2.988 to 140.364
    * - South
-     - reg\_ (75), cfg_clk, cfg_rst_n
+     - reg_req, reg_ack, reg_write, reg_addr, reg_wdata; cfg_clk,
+       cfg_rst_n; reg_rdata
      - 77
      - M5
-     - 0.384 um at least, under the register block
+     - 122.556 to 152.508
    * - North
-     - scan_in, scan_out (one pair per chain), scan_en, scan_mode
+     - scan_in[i] and scan_out[i] one pitch either side of the middle of
+       chain i's 1/26 of the core width; scan_en and scan_mode at the
+       middle of the edge
      - 54
      - M5
-     - one pair every 7.06 um
+     - 4.236 to 181.356
 
-The pin placer keeps neighbouring pins at least 8 tracks apart (0.384 um on
-M4 and M5), so that the node top can reach each one. Left free, it bunched
-the west pins at two-track pitch in the middle 33 um of the edge, next to
-the logic that reads them (run record of sign-off runs S3 and S4). clk and
-rst_n sit at the middle of the west edge.
+Spans count from the die's south-west corner. The sizes work out as
+follows:
+
+- West. The 294 pins and five empty pitches take 298 pitches, 114.4 um of
+  the 143.37 um edge, so one layer holds them at 8 tracks. clk stays on the
+  track nearest the middle of the edge, where the clock tree starts, which
+  leaves 21.4 um free at the south end and 7.6 um at the north end.
+- East. A load lane spans 63 pitches, 24.2 um, inside its buffer SRAM's
+  28 um. The ten control pins take 3.5 um of the 9.7 um gap between
+  buffers 1 and 2.
+- South. The register port takes 78 pitches, 30.0 um, centred under the
+  fourth place of the south row (129.2 to 145.9 um), which holds the
+  register block instead of a bank.
+
+The floorplan check works the plan out again on the placed and on the final
+DEF, and fails on a pin that is off its plan or closer than 8 tracks to its
+neighbour.
 
 Routing
 -------
