@@ -130,3 +130,14 @@ beside this table give cause and fix for each run that decided something.
      - 42,872
      - 8,831.6
      - `scan_out_budget.rst`
+   * - R1 pin plan
+     - 4fa4cb1, layout at b4c69d5
+     - routed, sign-off timing, placement, routing and macros
+     - 0 (+151.4)
+     - 0
+     - +5.1 (FF)
+     - 0
+     - 0 at the router, sign-off DRC not run
+     - 42,375
+     - 8,788.5
+     - `pin_plan.rst`
