@@ -125,6 +125,7 @@ name = "turned_macro"
 build = "python3 tests/faults/turned_macro.py"
 command = "make check-floorplan"
 says = "orientation MY, plan R0"
+needs = ["build/pnr/6_final.def", "build/syn/orne_vmu.synth.v", "build/syn/synchronizers.txt"]
 
 [[fault]]
 name = "slvt_share"
@@ -163,3 +164,12 @@ build = "bash tests/faults/views_bump_moved.sh"
 command = "make check-layout-views"
 says = "c1_r1 is VDD (68.799, 71.685) pad 16.000 in the bump view"
 needs = ["build/pnr/6_final.def", "build/pnr/6_final.odb", "build/pnr/6_final.v", "build/pnr/6_final.gds"]
+
+# One store pin moved four tracks along the west edge in the final DEF,
+# which the floorplan check on the final layout must find off its plan.
+[[fault]]
+name = "pin_off_plan"
+build = '''awk '/^PINS / {pins = 1} /^END PINS/ {pins = 0} pins && /^ *- st_data\[5\] / {moved = 1} moved && $2 ~ /^(FIXED|PLACED)$/ {$5 += 192; moved = 0} {print}' build/pnr/6_final.def > build/pnr/6_final.moved.def && mv build/pnr/6_final.moved.def build/pnr/6_final.def'''
+command = "make check-floorplan"
+says = "off its plan"
+needs = ["build/pnr/6_final.def", "build/syn/orne_vmu.synth.v", "build/syn/synchronizers.txt"]
