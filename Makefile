@@ -198,7 +198,7 @@ power-report:
 # (make signoff, or signoff run ... --only timing with VIEWS_SIGNOFF set to
 # its out folder). Work files stay in build/views/work.
 VIEWS_SIGNOFF ?= $(SIGNOFF_DIR)
-PIN_PLAN ?= flow/pin_plan.csv
+PIN_PLAN := $(VIEWS)/work/pin_plan.csv
 VIEW_CORNERS := SS TT FF
 VIEW_MODES := func shift
 TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
@@ -210,7 +210,7 @@ CHECK_VIEWS = python3 scripts/check_views.py --views $(VIEWS) --def $(FINAL).def
   --pin-plan $(PIN_PLAN) $(addprefix --lef ,$(TECH_LEF) $(SRAM_LEFS))
 
 .PHONY: views check-views check-layout-views
-views: $(LAYOUT_VIEW_FILES) $(TIMING_VIEW_FILES)
+views: $(LAYOUT_VIEW_FILES) $(TIMING_VIEW_FILES) $(PIN_PLAN)
 	$(CHECK_VIEWS)
 
 # The check alone, on the views as they are
@@ -221,7 +221,7 @@ check-views:
 # that are missing or out of date are made first, from the final layout as
 # it is, so sign-off's planted fault can run this in its copy of the build
 # before make views has run on that layout.
-check-layout-views: $(LAYOUT_VIEW_FILES)
+check-layout-views: $(LAYOUT_VIEW_FILES) $(PIN_PLAN)
 	$(CHECK_VIEWS) --layout-only
 
 $(VIEWS)/work/abstract.key: $(FINAL_KEY) flow/settings.tcl flow/abstract.tcl FORCE
@@ -248,6 +248,12 @@ $(VIEWS)/orne_vmu.lef: $(VIEWS)/work/orne_vmu.abstract.lef flow/lef_obstructions
 $(VIEWS)/orne_vmu_pins.csv: $(FINAL_KEY) scripts/pin_order.py | $(FINAL).odb
 	@mkdir -p $(@D)
 	python3 scripts/pin_order.py $(FINAL).def $@
+
+# The pin plan worked out on the final layout, which the pin order view
+# must equal
+$(PIN_PLAN): $(FINAL_KEY) flow/pin_plan.tcl scripts/pin_plan_table.tcl | $(FINAL).odb
+	@mkdir -p $(@D)
+	$(call logged,PLAN_DEF=$(FINAL).def PLAN_TABLE=$@ openroad -no_init -no_splash -exit scripts/pin_plan_table.tcl,$(VIEWS)/work/pin_plan.log)
 
 $(VIEWS)/orne_vmu_bumps.csv $(VIEWS)/orne_vmu_grid.csv &: $(FINAL_KEY) scripts/supply_views.py flow/settings.tcl | $(FINAL).odb
 	@mkdir -p $(@D)

@@ -1,4 +1,4 @@
-# Usage: python3 scripts/check_views.py --views DIR --def DEF --signoff DIR --lef LEF ... [--pin-plan CSV] [--layout-only]
+# Usage: python3 scripts/check_views.py --views DIR --def DEF --signoff DIR --lef LEF ... --pin-plan CSV [--layout-only]
 import argparse
 import csv
 import hashlib
@@ -266,7 +266,7 @@ def main():
     parser.add_argument("--signoff", default="build/signoff/orne_vmu", help="out folder of the sign-off run that timed the layout")
     parser.add_argument("--lef", action="append", default=[], help="technology and macro LEFs")
     parser.add_argument("--sources", default="signoff/orne_vmu.power.toml")
-    parser.add_argument("--pin-plan", help="compared with the pin order when the file exists")
+    parser.add_argument("--pin-plan", required=True, help="the pin plan table, compared with the pin order")
     parser.add_argument("--layout-only", action="store_true", help="leave out the views that need the sign-off run")
     args = parser.parse_args()
     problems = []
@@ -303,13 +303,12 @@ def main():
         listed = {name: f"{row['layer']} {float(row['position_um']):.3f}" for name, row in order.items()}
         compare("LEF pins and pin order (layer, position)", "the LEF", placed, "the pin order", listed, problems)
 
-        if args.pin_plan and os.path.isfile(args.pin_plan):
-            plan, columns = pin_plan(args.pin_plan)
-            compare(f"Pin order and pin plan ({', '.join(columns)})", "the pin order",
-                    {name: plan_fields(row, columns) for name, row in order.items()},
-                    "the plan", {name: plan_fields(row, columns) for name, row in plan.items()}, problems)
-        else:
-            print(f"Pin order and pin plan: no plan at {args.pin_plan}, not compared")
+        if not args.pin_plan or not os.path.isfile(args.pin_plan):
+            raise Failure(f"no pin plan table at {args.pin_plan}")
+        plan, columns = pin_plan(args.pin_plan)
+        compare(f"Pin order and pin plan ({', '.join(columns)})", "the pin order",
+                {name: plan_fields(row, columns) for name, row in order.items()},
+                "the plan", {name: plan_fields(row, columns) for name, row in plan.items()}, problems)
 
         try:
             values = supply_views.settings()
