@@ -109,7 +109,8 @@ The check fails on any difference between:
 - the LEF's pins, the netlist's ports and each Liberty view's pins and
   supply pins, and between the LEF's size and the DEF's die,
 - the LEF's pins and the pin order, and the pin order and the fixed pin
-  plan, once the plan is a table in the repository (``PIN_PLAN``),
+  plan, which ``scripts/pin_plan_table.tcl`` writes out as a table from
+  ``flow/pin_plan.tcl`` on the final layout,
 - each bump row and the array that the DEF's die gives, and each feed point
   that sign-off reads (``signoff/orne_vmu.power.toml``) and a pad of its
   own net,
