@@ -5,7 +5,9 @@ orne-vmu design review
 The plan was reviewed against the requirements before design work began, by
 working concrete cases through it and keeping only the faults that a case
 could show (R1 to R12). A second review added three cases on resets, the
-register port and errors (S1 to S3). Every case below held for the plan as it
+register port and errors (S1 to S3). The fixed pin plan, which replaced the
+pin placer's choice after the block was first signed off, got a review of
+its own (P1 to P3). Every case below held for the plan as it
 then stood, and the specification now carries each fix. The last column names
 the bench run, assertion or flow run that covers the case.
 
@@ -167,3 +169,34 @@ the bench run, assertion or flow run that covers the case.
      - A length error takes priority over a range error, for the load's
        response (exactly one beat) and for the captured cause.
      - test=lengths (both examples, with ERROR read back)
+   * - P1
+     - The plan did not say how the 32 slices stand in the node. Stacked at
+       the die height of 143.370 um, which is 2,986.875 M4 pitches, slice k
+       has its M4 tracks at 12 + 42 k nm modulo 48, so 28 of 32 slices have
+       all 560 west and east pins off the node's tracks. Moving each slice by
+       up to 24 nm onto the grid leaves 6 nm between the M9 straps of two
+       slices.
+     - medium
+     - The slices stand in a column at a pitch that is a multiple of
+       2.16 um (8 rows, 45 M4 tracks), with a channel between them; 151.2 um
+       leaves 7.83 um. The outline stays frozen. Stated in the plan (Pins)
+       and the integration notes (Outline and pins).
+     - the pin order view and the views check against the final DEF
+   * - P2
+     - Abutted in that column, the 77 register port pins of one slice face
+       the 54 scan pins of the next on M5, one track apart (scan_in[17] at
+       124.140 um against reg_addr[1] at 124.188 um), against the 8 tracks
+       that the plan gives for node access.
+     - medium
+     - The same channel: the node reaches both edges from it, 163 tracks a
+       horizontal layer for 131 pins.
+     - the integration notes (Outline and pins)
+   * - P3
+     - The cfg_clk chain has its 40 flops in the register block at the south
+       edge, while its pins stand at the north-east corner, about 360 um of
+       wire; the plan also said each pair sat over 1/26 of the core width,
+       while stitching cuts stripes of equal flop count.
+     - low
+     - Wording corrected in the plan. The pins stay, since shift at 100 MHz
+       meets setup with over 500 ps to spare and the wire costs only area.
+     - the shift mode timing of sign-off, make scan-sim

@@ -199,6 +199,17 @@ south and north. The pin order view gives every pin's position.
      - M5
      - 4.236 to 181.356 from the west corner
 
+Slices go into the node in a column, all at the same x and orientation, so
+that the free M7 tracks of one slice continue in the next. The die height is
+a whole number of rows but not of M4 tracks, so the slice pitch must be a
+multiple of 2.16 um, and it must leave a channel between slices for the
+register port below and the scan pins above. At a pitch of 151.2 um the
+channel is 7.83 um, 163 tracks on each horizontal layer for the 131 pins
+that open into it. The M8 and M9 straps end at the die edge, and the node's
+grid joins them across the channel. Slices side by side would lose the free
+M7 tracks, because the die width is not a multiple of their 0.192 um
+period.
+
 Clocks and resets
 =================
 

@@ -795,9 +795,9 @@ on the west and east edges and from west to east on the south and north.
      - M5
      - 122.556 to 152.508
    * - North
-     - scan_in[i] and scan_out[i] one pitch either side of the middle of
-       chain i's 1/26 of the core width; scan_en and scan_mode at the
-       middle of the edge
+     - scan_in[i] and scan_out[i] one pitch either side of x = core west
+       edge + (i + 0.5) / 26 of the core width; scan_en and scan_mode at
+       the middle of the edge
      - 54
      - M5
      - 4.236 to 181.356
@@ -819,6 +819,24 @@ follows:
 The floorplan check works the plan out again on the placed and on the final
 DEF, and fails on a pin that is off its plan or closer than 8 tracks to its
 neighbour.
+
+The pin pairs of the clk chains stand near their chains but not exactly
+over them, since scan stitching cuts the core into 25 stripes of equal flop
+count, not of equal width. The longest stub is 57 um. The cfg_clk chain
+(chain 25) has its 40 flops in the register block at the south edge, so its
+pins at the north-east corner take about 360 um of wire in all. Shift at
+100 MHz meets setup with over 500 ps to spare on that chain, so we keep the
+one rule for all pairs.
+
+The node places the slices in a column, each at the same x, so that every
+third M7 track of one slice continues in the next. The die (143.370 um) is
+a whole number of rows but not of M4 tracks, and the register port and the
+scan pins face each other across the boundary between two slices. The slice
+pitch in the column must therefore be a multiple of 2.16 um (8 rows and 45
+M4 tracks) and leave a channel for the south and north pins. A pitch of
+151.2 um leaves a channel of 7.83 um, which holds 163 tracks a horizontal
+layer for the 131 pins that open into it. The integration notes give this
+rule.
 
 Routing
 -------
