@@ -56,10 +56,17 @@ $(PNR)/cts.key: $(PNR)/place.key $(FUNC_SDC) flow/settings.tcl flow/cts.tcl $(PN
 $(PNR)/route.key: $(PNR)/cts.key $(FUNC_SDC) $(SHIFT_SDC) flow/settings.tcl flow/route.tcl $(PNR_HOOK_FILES) FORCE
 	$(call write_key,$(PNR_VERSION))
 
-$(PNR)/final.key: $(PNR)/route.key $(SHIFT_SDC) flow/settings.tcl flow/finish.tcl $(PNR_HOOK_FILES) FORCE
+$(PNR)/final.key: $(PNR)/route.key $(SHIFT_SDC) $(PNR)/decap_capacitance.txt flow/settings.tcl flow/finish.tcl $(PNR_HOOK_FILES) FORCE
 	$(call write_key,$(PNR_VERSION))
 
 FORCE:
+
+# DECAP CAPACITANCE
+# Each DECAP cell of the kit between VDD and VSS at TT, simulated on the
+# kit's extracted cell netlists, for the capacitance that the fill records.
+$(PNR)/decap_capacitance.txt: scripts/decap_capacitance.py
+	@mkdir -p $(@D)
+	python3 scripts/decap_capacitance.py --out $@ > $(PNR)/decap_capacitance.log 2>&1 || { tail -n 20 $(PNR)/decap_capacitance.log; exit 1; }
 
 # GDS
 # KLayout streams the final DEF with the platform's layer map and fills

@@ -10,25 +10,14 @@ source $platform/setRC.tcl
 source_tool_hook finish
 
 # FILL
-# Plain filler cells close every gap in the rows; taps stay. Decap cells
-# are left out, since cells added after routing can break spacing to its
-# wires.
+# Decap cells first, then plain fillers in what remains; taps stay. The
+# fill goes in after detailed routing, as in the kit's own flow, and the
+# sign-off routing and DRC checks judge it against the wires.
 set taps_before [llength [lsearch -all [lmap inst [[ord::get_db_block] getInsts] {[$inst getMaster] getName}] $tap_cell]]
-filler_placement $filler_cells
-global_connect
+set fill [fill_rows]
 check_placement -report_file_name $reports/finish_legality.txt
 check_supply_pins
-set fillers 0
-set taps 0
-foreach inst [[ord::get_db_block] getInsts] {
-  set name [[$inst getMaster] getName]
-  if {$name in $filler_cells} {
-    incr fillers
-  } elseif {$name eq $tap_cell} {
-    incr taps
-  }
-}
-require {$fillers > 0} "no filler cell was placed"
+set taps [llength [lsearch -all [lmap inst [[ord::get_db_block] getInsts] {[$inst getMaster] getName}] $tap_cell]]
 require {$taps == $taps_before} "$taps taps left of $taps_before"
 foreach net {VDD VSS} {
   check_power_grid -net $net
@@ -57,6 +46,6 @@ stage_summary final [list \
   hold_tns_ps [format %.1f [total_negative_slack -min -scene fast]] \
   ss_worst_hold_ps [format %.1f [worst_slack -min -scene slow]] \
   shift_worst_hold_ps [format %.1f [tcl::mathfunc::min [worst_slack -min -scene shift_slow] [worst_slack -min -scene shift_fast]]] \
-  fillers $fillers \
+  {*}$fill \
   taps $taps \
   {*}$figures]

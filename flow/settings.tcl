@@ -10,6 +10,14 @@ set site asap7sc7p5t
 set tap_cell TAPCELL_ASAP7_75t_R
 set filler_cells [concat {*}[lmap vt {R L SL} {list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt}]]
 
+# Decaps come in every threshold, as the fillers do. The placer gives each
+# gap the threshold of the cell on its left, so with RVT decaps alone the
+# gaps after LVT and SLVT cells would take plain fillers. The three have
+# the same capacitance within 2% and leak a few pA each at TT. The table
+# holds each cell's capacitance, simulated on the kit's models.
+set decap_cells [concat {*}[lmap vt {R L SL} {lmap size {10 6 4 2 1} {string cat DECAPx $size _ASAP7_75t_ $vt}}]]
+set decap_table build/pnr/decap_capacitance.txt
+
 # MACROS
 set bank_sram fakeram_256x64
 set buffer_sram fakeregfile_64x64
@@ -97,8 +105,9 @@ proc set_flow_dont_use {} {
 }
 
 # FIGURES
-# Cells exclude taps, fill and macros. Utilization is the plan's (cells and
-# macros over the core), with the sign-off one (taps in) beside it.
+# Cells exclude taps, decaps, fill and macros. Utilization is the plan's
+# (cells and macros over the core), with the sign-off one (taps in) beside
+# it.
 proc place_figures {} {
   global tap_cell
   set block [ord::get_db_block]
@@ -115,7 +124,7 @@ proc place_figures {} {
       set macro_area [expr {$macro_area + $area}]
     } elseif {[$master getName] eq $tap_cell} {
       set tap_area [expr {$tap_area + $area}]
-    } elseif {[string match FILLER* [$master getName]]} {
+    } elseif {[string match FILLER* [$master getName]] || [string match DECAP* [$master getName]]} {
       continue
     } else {
       incr cells
@@ -150,6 +159,47 @@ proc global_route_overflow {log} {
   close $channel
   require {$overflow ne ""} "no overflow total in $log"
   return $overflow
+}
+
+# FILL
+# One call takes every cell, because the placer stops on a gap that its
+# cells cannot close. It takes the widest cell that fits first, so decaps
+# fill each gap and plain fillers only its last few sites.
+proc fill_rows {} {
+  global decap_cells filler_cells
+  filler_placement [concat $decap_cells $filler_cells]
+  global_connect
+  return [fill_figures]
+}
+
+# Decap and filler counts, and the decaps' capacitance from the table
+proc fill_figures {} {
+  global decap_cells filler_cells decap_table
+  set channel [open $decap_table]
+  foreach line [split [read $channel] "\n"] {
+    if {[regexp {^(\S+) ([0-9.]+) [0-9.]+$} $line -> cell value]} {
+      set capacitance($cell) $value
+    }
+  }
+  close $channel
+  foreach cell $decap_cells {
+    require {[info exists capacitance($cell)]} "no capacitance for $cell in $decap_table"
+  }
+  set decaps 0
+  set fillers 0
+  set total 0.0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [[$inst getMaster] getName]
+    if {$name in $decap_cells} {
+      incr decaps
+      set total [expr {$total + $capacitance($name)}]
+    } elseif {$name in $filler_cells} {
+      incr fillers
+    }
+  }
+  require {$decaps > 0} "no decap cell was placed"
+  require {$fillers > 0} "no filler cell was placed"
+  return [list decaps $decaps decap_capacitance_pf [format %.1f [expr {$total / 1000.0}]] fillers $fillers]
 }
 
 # CHECKS
