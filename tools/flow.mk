@@ -74,6 +74,10 @@ $(PNR)/6_final.odb: $(PNR)/final.key | $(PNR)/5_route.odb
 	$(call logged,$(STAGE_TIME) $(LAYPNR) flow/finish.tcl,$(PNR)/finish.log)
 	$(join_summary)
 
+$(PNR)/7_eco.odb: $(PNR)/eco.key | $(PNR)/6_final.odb
+	$(call logged,$(STAGE_TIME) $(LAYPNR) flow/eco.tcl,$(PNR)/eco.log)
+	$(join_summary)
+
 # Static drop of the placed grid at the expected peak power, and the bump
 # feed points that sign-off reads, both from the grid as built
 ir: $(PNR)/reports/ir_estimate.txt
@@ -119,13 +123,13 @@ equiv: $(PNR)/3_place.odb
 	  if [ $$status -ne 0 ]; then echo "equivalence: exit $$status, not proven"; exit 1; fi
 
 # VIEWS
-# The raw abstract of the final layout, and one timing model a corner,
+# The raw abstract of the ECO stage's layout, and one timing model a corner,
 # each corner in a session of its own. The sessions take seconds, so they
 # run on four threads.
 LAYPNR_VIEWS := laypnr -threads 4 -exit
 
-$(VIEWS)/work/orne_vmu.abstract.lef: $(VIEWS)/work/abstract.key | $(PNR)/6_final.odb
+$(VIEWS)/work/orne_vmu.abstract.lef: $(VIEWS)/work/abstract.key | $(PNR)/7_eco.odb
 	$(call logged,$(LAYPNR_VIEWS) flow/abstract.tcl,$(VIEWS)/work/abstract.log)
 
-$(VIEWS)/orne_vmu_%.lib: $(VIEWS)/work/timing_model.key $(VIEWS)/work/orne_vmu_func_model.sdc | $(PNR)/6_final.odb
+$(VIEWS)/orne_vmu_%.lib: $(VIEWS)/work/timing_model.key $(VIEWS)/work/orne_vmu_func_model.sdc | $(PNR)/7_eco.odb
 	$(call logged,VIEW_CORNER=$* $(LAYPNR_VIEWS) flow/timing_model.tcl,$(VIEWS)/work/timing_model_$*.log)
