@@ -4,13 +4,15 @@ export FLOW_HOME
 SYN := build/syn
 PNR := build/pnr
 VIEWS := build/views
+ECO_INPUT := build/signoff/eco_input
+ECO_SPEFS := $(ECO_INPUT)/parasitics/SS.spef $(ECO_INPUT)/parasitics/FF.spef
 FUNC_SDC ?= constraints/orne_vmu_func.sdc
 SHIFT_SDC := constraints/orne_vmu_shift.sdc
 export FUNC_SDC
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan pdn place cts route final equiv ir picture power-sources clock-report signoff FORCE
+.PHONY: synth floorplan pdn place cts route final eco equiv ir picture power-sources clock-report signoff FORCE
 
 include tools/flow.mk
 -include tools/sim.mk
@@ -24,7 +26,8 @@ pdn: $(PNR)/2_pdn.odb
 place: $(PNR)/3_place.odb
 cts: $(PNR)/4_cts.odb
 route: $(PNR)/5_route.odb
-final: $(PNR)/6_final.gds
+final: $(PNR)/6_final.odb
+eco: $(PNR)/7_eco.gds
 power-sources: signoff/orne_vmu.power.toml
 
 # STAGE KEYS
@@ -59,7 +62,19 @@ $(PNR)/route.key: $(PNR)/cts.key $(FUNC_SDC) $(SHIFT_SDC) flow/settings.tcl flow
 $(PNR)/final.key: $(PNR)/route.key $(SHIFT_SDC) $(PNR)/decap_capacitance.txt flow/settings.tcl flow/finish.tcl $(PNR_HOOK_FILES) FORCE
 	$(call write_key,$(PNR_VERSION))
 
+$(PNR)/eco.key: $(PNR)/final.key $(ECO_SPEFS) $(FUNC_SDC) $(SHIFT_SDC) flow/settings.tcl flow/eco.tcl $(PNR_HOOK_FILES) FORCE
+	$(call write_key,$(PNR_VERSION))
+
 FORCE:
+
+# ECO INPUT
+# Sign-off's own extraction of the final stage's layout, one SPEF a corner,
+# for the ECO stage. The configuration's layout variable points sign-off at
+# that layout instead of the ECO stage's.
+$(ECO_SPEFS) &: $(PNR)/final.key | $(PNR)/6_final.odb
+	signoff run signoff/orne_vmu.toml --only parasitics -D layout=6_final $(SIGNOFF_ARGS) --out $(ECO_INPUT) \
+	  > $(PNR)/eco_input.log 2>&1 || { tail -n 20 $(PNR)/eco_input.log; exit 1; }
+	@for spef in $(ECO_SPEFS); do test -s $$spef || { echo "sign-off wrote no $$spef"; exit 1; }; done
 
 # DECAP CAPACITANCE
 # Each DECAP cell of the kit between VDD and VSS at TT, simulated on the
@@ -69,7 +84,7 @@ $(PNR)/decap_capacitance.txt: scripts/decap_capacitance.py
 	python3 scripts/decap_capacitance.py --out $@ > $(PNR)/decap_capacitance.log 2>&1 || { tail -n 20 $(PNR)/decap_capacitance.log; exit 1; }
 
 # GDS
-# KLayout streams the final DEF with the platform's layer map and fills
+# KLayout streams the ECO stage's DEF with the platform's layer map and fills
 # each cell from the kit's cell libraries, keeping cells as instances. The
 # SRAMs have no layout in the kit and stay empty.
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
@@ -77,30 +92,30 @@ CELL_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a
 GDS_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
 
-$(PNR)/6_final.gds: $(PNR)/final.key flow/gds_merge.py | $(PNR)/6_final.odb
-	klayout -zz -r flow/gds_merge.py -rd def_file=$(PNR)/6_final.def -rd out=$@ -rd top=orne_vmu \
+$(PNR)/7_eco.gds: $(PNR)/eco.key flow/gds_merge.py | $(PNR)/7_eco.odb
+	klayout -zz -r flow/gds_merge.py -rd def_file=$(PNR)/7_eco.def -rd out=$@ -rd top=orne_vmu \
 	  -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs="$(GDS_LEFS)" \
 	  -rd cells="$(CELL_GDS)" -rd allow_empty='fake.*' > $(PNR)/gds_merge.log 2>&1 || { tail -n 20 $(PNR)/gds_merge.log; exit 1; }
 
 # SIGN-OFF
-# The whole level from its sources to GDS, then the sign-off command and
-# the project's own checks on the final layout. Every step runs whatever
-# the others gave, and the target fails if any of them failed.
+# The whole level from its sources to the ECO stage's GDS, then the
+# sign-off command and the project's own checks on that layout. Every step
+# runs whatever the others gave, and the target fails if any of them failed.
 SIGNOFF_DIR := build/signoff/orne_vmu
 SIGNOFF_ARGS ?= -j 8
 
-signoff: $(PNR)/6_final.gds signoff/orne_vmu.power.toml
+signoff: $(PNR)/7_eco.gds signoff/orne_vmu.power.toml
 	@failed=""; \
 	signoff run signoff/orne_vmu.toml $(SIGNOFF_ARGS) --out $(SIGNOFF_DIR) || failed="$$failed sign-off"; \
-	PLACED_DEF=$(PNR)/6_final.def openroad -no_init -no_splash -exit scripts/check_floorplan.tcl \
+	PLACED_DEF=$(PNR)/7_eco.def openroad -no_init -no_splash -exit scripts/check_floorplan.tcl \
 	  > $(PNR)/check_floorplan_final.log 2>&1 || failed="$$failed floorplan"; \
-	PLACED_DEF=$(PNR)/6_final.def openroad -no_init -no_splash -exit scripts/check_slvt.tcl \
+	PLACED_DEF=$(PNR)/7_eco.def openroad -no_init -no_splash -exit scripts/check_slvt.tcl \
 	  > $(PNR)/check_slvt_final.log 2>&1 || failed="$$failed slvt"; \
-	$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(PNR)/6_final.v > $(PNR)/scan_sim_final.log 2>&1 || failed="$$failed scan-sim"; \
+	$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(PNR)/7_eco.v > $(PNR)/scan_sim_final.log 2>&1 || failed="$$failed scan-sim"; \
 	$(MAKE) --no-print-directory xcheck > $(PNR)/xcheck.log 2>&1 || failed="$$failed xcheck"; \
-	$(MAKE) --no-print-directory check-bumps BUMP_DEF=$(PNR)/6_final.def > $(PNR)/check_bumps_final.log 2>&1 || failed="$$failed bumps"; \
+	$(MAKE) --no-print-directory check-bumps BUMP_DEF=$(PNR)/7_eco.def > $(PNR)/check_bumps_final.log 2>&1 || failed="$$failed bumps"; \
 	for corner in SS FF; do \
-	  CLOCK_DEF=$(PNR)/6_final.def CLOCK_SPEF=$(PNR)/6_final.spef CLOCK_CORNER=$$corner \
+	  CLOCK_DEF=$(PNR)/7_eco.def CLOCK_SPEF=$(PNR)/7_eco.spef CLOCK_CORNER=$$corner \
 	  CLOCK_REPORT=$(PNR)/reports/clock_report_final_$$corner.txt \
 	    openroad -no_init -no_splash -exit scripts/clock_report.tcl > $(PNR)/clock_report_final_$$corner.log 2>&1 \
 	    || failed="$$failed clock-$$corner"; \
@@ -114,10 +129,10 @@ signoff: $(PNR)/6_final.gds signoff/orne_vmu.power.toml
 # The figures of every stage that has run, each with its wall time and
 # peak memory.
 define join_summary
-	@for stage in place cts route final; do \
+	@for stage in place cts route final eco; do \
 	  if [ -f $(PNR)/reports/$${stage}_summary.txt ]; then \
 	    cat $(PNR)/reports/$${stage}_summary.txt; \
-	    case $$stage in place) time=3_place;; cts) time=4_cts;; route) time=5_route;; final) time=6_final;; esac; \
+	    case $$stage in place) time=3_place;; cts) time=4_cts;; route) time=5_route;; final) time=6_final;; eco) time=7_eco;; esac; \
 	    echo "run_time $$(cat $(PNR)/$$time.time 2>/dev/null)"; \
 	  fi; \
 	done > $(PNR)/reports/summary.txt
@@ -140,8 +155,8 @@ build/pnr/reports/place.png: $(PNR)/place.key scripts/picture.tcl | $(PNR)/3_pla
 	QT_QPA_PLATFORM=offscreen openroad -no_init -exit scripts/picture.tcl > $(PNR)/picture.log 2>&1
 
 # The routed block for the documents, generated here and committed
-doc/orne_vmu_layout.png: $(PNR)/final.key scripts/picture.tcl | $(PNR)/6_final.odb
-	PICTURE_DEF=$(PNR)/6_final.def PICTURE_IMAGE=$@ QT_QPA_PLATFORM=offscreen \
+doc/orne_vmu_layout.png: $(PNR)/eco.key scripts/picture.tcl | $(PNR)/7_eco.odb
+	PICTURE_DEF=$(PNR)/7_eco.def PICTURE_IMAGE=$@ QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -exit scripts/picture.tcl > $(PNR)/picture_final.log 2>&1
 
 # CI
@@ -158,7 +173,7 @@ check-bumps:
 	python3 scripts/check_bumps.py $(if $(BUMP_DEF),--def $(BUMP_DEF))
 
 # VIEWS
-# The hand-off views of the final layout, and the check that they agree
+# The hand-off views of the ECO stage's layout, and the check that they agree
 # with one another and with the DEF. Work files stay in build/views/work.
 VIEW_CORNERS := SS TT FF
 TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
@@ -167,21 +182,21 @@ VIEW_FILES := $(addprefix $(VIEWS)/orne_vmu,.gds .v .spef .lef _func.sdc _shift.
 
 .PHONY: views
 views: $(VIEW_FILES)
-	python3 scripts/check_views.py --views $(VIEWS) --def $(PNR)/6_final.def
+	python3 scripts/check_views.py --views $(VIEWS) --def $(PNR)/7_eco.def
 
-$(VIEWS)/work/abstract.key: $(PNR)/final.key flow/settings.tcl flow/abstract.tcl FORCE
+$(VIEWS)/work/abstract.key: $(PNR)/eco.key flow/settings.tcl flow/abstract.tcl FORCE
 	$(call write_key,$(PNR_VERSION))
 
-$(VIEWS)/work/timing_model.key: $(PNR)/final.key $(FUNC_SDC) flow/settings.tcl flow/timing_model.tcl FORCE
+$(VIEWS)/work/timing_model.key: $(PNR)/eco.key $(FUNC_SDC) flow/settings.tcl flow/timing_model.tcl FORCE
 	$(call write_key,$(PNR_VERSION))
 
-$(VIEWS)/orne_vmu.gds: $(PNR)/6_final.gds
+$(VIEWS)/orne_vmu.gds: $(PNR)/7_eco.gds
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(VIEWS)/orne_vmu.v $(VIEWS)/orne_vmu.spef: $(VIEWS)/orne_vmu.%: $(PNR)/final.key | $(PNR)/6_final.odb
+$(VIEWS)/orne_vmu.v $(VIEWS)/orne_vmu.spef: $(VIEWS)/orne_vmu.%: $(PNR)/eco.key | $(PNR)/7_eco.odb
 	@mkdir -p $(@D)
-	cp $(PNR)/6_final.$* $@
+	cp $(PNR)/7_eco.$* $@
 
 $(VIEWS)/orne_vmu_func.sdc: $(FUNC_SDC)
 	@mkdir -p $(@D)
@@ -195,7 +210,7 @@ $(VIEWS)/orne_vmu_shift.sdc: $(SHIFT_SDC)
 # nothing else. M7 stays open along every third track for the node top,
 # and each signal pin gets a notch of two pitches for access.
 $(VIEWS)/orne_vmu.lef: $(VIEWS)/work/orne_vmu.abstract.lef flow/lef_obstructions.py
-	python3 flow/lef_obstructions.py $< $(VIEWS)/work/orne_vmu.shapes.lef $(TECH_LEF) $(PNR)/6_final.def $@ \
+	python3 flow/lef_obstructions.py $< $(VIEWS)/work/orne_vmu.shapes.lef $(TECH_LEF) $(PNR)/7_eco.def $@ \
 	  --reserved M7 --supply-layer M9 --notch-pitches 2
 
 # The timing models read the functional constraints without
@@ -204,6 +219,6 @@ $(VIEWS)/work/orne_vmu_func_model.sdc: $(FUNC_SDC)
 	@mkdir -p $(@D)
 	sed '/^set_driving_cell/d' $< > $@
 
-$(VIEWS)/orne_vmu_pins.csv: $(PNR)/final.key scripts/pin_order.py | $(PNR)/6_final.odb
+$(VIEWS)/orne_vmu_pins.csv: $(PNR)/eco.key scripts/pin_order.py | $(PNR)/7_eco.odb
 	@mkdir -p $(@D)
-	python3 scripts/pin_order.py $(PNR)/6_final.def $@
+	python3 scripts/pin_order.py $(PNR)/7_eco.def $@

@@ -3,7 +3,7 @@ read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] {
   read_lef $lef
 }
-read_db $results/6_final.odb
+read_db $results/7_eco.odb
 
 # ABSTRACTS
 # Pins and outline as routed, once with every used layer closed over the

@@ -59,6 +59,13 @@ set signal_layers M2-M7
 set clock_layers M4-M7
 set reserved_m7_pitch 0.192            ;# three M7 tracks; the third is left to the node top's buses
 
+# ECO
+# Most nets keep sign-off's own parasitics, and only those that the ECO
+# touches are estimated, so its margins are below the routing stage's.
+set eco_setup_margin 2                 ;# ps
+set eco_hold_margin 2                  ;# ps
+set eco_parasitics build/signoff/eco_input/parasitics
+
 # BUMPS
 # Four columns and three rows at 50 um, centred on the die, VDD where
 # column plus row is even.

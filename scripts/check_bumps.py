@@ -23,8 +23,8 @@ class ParseError(Exception):
 
 
 def default_def():
-    if os.path.exists("build/pnr/6_final.def"):
-        return "build/pnr/6_final.def"
+    if os.path.exists("build/pnr/7_eco.def"):
+        return "build/pnr/7_eco.def"
     layouts = glob.glob("build/pnr/*.def")
     if not layouts:
         raise ParseError("no DEF in build/pnr")

@@ -170,7 +170,7 @@ def compare(title, left_name, left, right_name, right, problems):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--views", default="build/views")
-    parser.add_argument("--def", dest="def_file", default="build/pnr/6_final.def")
+    parser.add_argument("--def", dest="def_file", default="build/pnr/7_eco.def")
     args = parser.parse_args()
     problems = []
     try:

@@ -19,8 +19,8 @@ if [[ $# -gt 1 ]]; then
 fi
 if [[ $# -eq 1 ]]; then
   netlist=$1
-elif [[ -f build/pnr/6_final.v ]]; then
-  netlist=build/pnr/6_final.v
+elif [[ -f build/pnr/7_eco.v ]]; then
+  netlist=build/pnr/7_eco.v
 else
   netlist=build/pnr/3_place.v
 fi

@@ -1,10 +1,15 @@
 include = ["signoff/orne_vmu.limits.toml", "signoff/orne_vmu.power.toml"]
 design = "design.json"
 
+# The signed-off layout is the ECO stage's. The ECO stage reads sign-off's
+# parasitics of the final stage's layout, with -D layout=6_final.
+[vars]
+layout = "7_eco"
+
 [files]
 synth = "build/syn/orne_vmu.synth.v"
-def = "build/pnr/6_final.def"
-gds = "build/pnr/6_final.gds"
+def = "build/pnr/$layout.def"
+gds = "build/pnr/$layout.gds"
 
 # MODES
 [[mode]]
