@@ -13,9 +13,9 @@ that the final run measured are in the run table.
 Views
 =====
 
-``make views`` writes the hand-off views into ``build/views`` from the final
-layout, and runs the flow first where the layout is out of date. It ends
-with ``scripts/check_views.py``, which fails on any difference between the
+``make views`` writes the hand-off views into ``build/views`` from the ECO
+stage's layout, and runs the flow first where the layout is out of date. It
+ends with ``scripts/check_views.py``, which fails on any difference between the
 LEF's pins, the netlist's ports and each Liberty view's pins (names and
 directions), between the LEF's size and the DEF's die, and between the LEF's
 pins and the pin order.
@@ -31,7 +31,7 @@ pins and the pin order.
    * - ``orne_vmu.gds``
      - The routed block with the kit's cell layouts. The SRAM cells are
        empty, because the kit has no SRAM layout.
-     - Copy of the final stage's GDS, streamed from the final DEF.
+     - Copy of the ECO stage's GDS, streamed from its DEF.
      - Nothing.
    * - ``orne_vmu.lef``
      - Outline, the 691 signal pins on M4 (west, east) and M5 (south,
@@ -40,20 +40,20 @@ pins and the pin order.
        which the block's own wires stay obstructed or, where they touch the
        pin, join it. M7 stays open in a 0.096 um corridor along every third
        track.
-     - The router's abstracts of the final database, one with every used
+     - The router's abstracts of the ECO stage's database, one with every used
        layer closed and one with every shape, then
        ``flow/lef_obstructions.py`` opens the pin notches, the free M7
        tracks and M9.
      - Nothing.
    * - ``orne_vmu.v``
-     - The final netlist with the scan chains stitched, taps and fill cells
-       included, and no supply ports.
-     - Copy of the final stage's netlist.
+     - The final netlist with the scan chains stitched, taps, decaps and
+       fill cells included, and no supply ports.
+     - Copy of the ECO stage's netlist.
      - Nothing.
    * - ``orne_vmu.spef``
      - Parasitics of the routed block, for all three corners, since the kit
        has one set of extraction rules.
-     - Copy of the final stage's extraction.
+     - Copy of the ECO stage's extraction.
      - Its total capacitance reads about 11% above sign-off's own
        extraction of the same layout.
    * - ``orne_vmu_func.sdc``, ``orne_vmu_shift.sdc``
@@ -66,7 +66,7 @@ pins and the pin order.
        setup and hold arcs, clock tree latency and pin loads. Early delays
        stand in the timing groups that carry an ``sdf_cond``.
      - ``flow/timing_model.tcl``, one session per corner with only that
-       corner's libraries read, on the final database and SPEF, from the
+       corner's libraries read, on the ECO stage's database and SPEF, from the
        functional constraints without ``set_driving_cell``.
      - SRAM timing, which rests on typical-only models with a 10% derate at
        every corner. The scan outputs have arcs, since func times them over
@@ -74,7 +74,7 @@ pins and the pin order.
    * - ``orne_vmu_pins.csv``
      - Every signal pin with its direction, edge, layer, position along the
        edge (um from the die's south-west corner) and order along the edge.
-     - ``scripts/pin_order.py`` from the final DEF.
+     - ``scripts/pin_order.py`` from the ECO stage's DEF.
      - Nothing.
 
 The block's supply pins are the M9 straps alone, because the supply enters

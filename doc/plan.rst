@@ -974,6 +974,90 @@ Flops are RVT and clock buffers LVT. Logic starts at RVT, and LVT and SLVT are
 used where slack needs them. SLVT stays at most 25% of instances, which a
 script of ours counts on the final netlist.
 
+Flow
+====
+
+The flow is one Tcl script a stage, driven by make, and each stage starts
+from the database of the one before. A stage runs again only when the
+content of one of its inputs changes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 54
+
+   * - Stage
+     - Script
+     - Work
+   * - synthesis
+     - tools/synth.tcl
+     - Netlist against the functional constraints.
+   * - floorplan
+     - flow/floorplan.tcl, flow/scan_insert.tcl
+     - Outline, macros, pins, taps, scan flops.
+   * - grid
+     - flow/pdn.tcl
+     - Power grid from M1 to M9.
+   * - placement
+     - flow/place.tcl, flow/scan_stitch.tcl
+     - Global and detailed placement, scan chains, repair.
+   * - clock tree
+     - flow/cts.tcl
+     - Trees of clk and cfg_clk, hold repair.
+   * - routing
+     - flow/route.tcl
+     - Global route, repair on global routes, detailed route.
+   * - final
+     - flow/finish.tcl
+     - Decap and filler fill, database, DEF, netlist and SPEF (6_final).
+   * - ECO
+     - flow/eco.tcl
+     - Repair on sign-off's parasitics, the signed-off layout (7_eco).
+
+Fill
+----
+
+The final stage fills every gap in the rows after detailed routing, as the
+kit's own flow does. The kit's DECAP cells (DECAPx1 to DECAPx10) take each
+gap first, widest first, and plain fillers close the last sites that no
+decap fits. The placer gives a gap the threshold of the cell on its left,
+so decaps come in all three thresholds, or the gaps after LVT and SLVT
+cells would get plain fillers alone. The three differ in capacitance by 2%
+at most and leak a few pA each at TT.
+
+The capacitance that the stage records for each decap comes from
+scripts/decap_capacitance.py. It simulates each cell between VDD and VSS on
+the kit's extracted cell netlist and TT models, at 0.7 V and 1 MHz, and
+takes the small-signal capacitance. That gives 0.56 fF for DECAPx1 and
+5.36 fF for DECAPx10 in RVT. These figures rest on the kit's models, so the
+total is an estimate.
+
+A decap cell has M1 shapes of its own, which could come too close to the
+router's wires, and the routing and DRC checks of sign-off judge the fill
+with the rest of the layout.
+
+ECO
+---
+
+Violations that a routed block still has are mended on its routed
+database, not by a new layout. The ECO stage reads the final stage's
+database and sign-off's own extraction of that layout at SS and FF, which
+make gets from a sign-off run of the parasitics check alone on 6_final.
+Both modes are timed, each at both corners.
+
+- It counts the setup and hold ends under margins of 2 ps and the pins over
+  their slew, capacitance and fanout limits. Only the nets that the ECO
+  touches are estimated, so the margins are below the routing stage's.
+- With any count above zero, it takes the fill out, repairs the limits,
+  setup and hold, legalizes the new and resized cells with every other cell
+  locked, routes the nets it touched again and fills again.
+- With every count at zero it changes nothing, and its layout is the final
+  stage's as it stands.
+
+Either way the stage writes 7_eco, which sign-off, the GDS, the hand-off
+views and our own checks read. build/pnr/reports/eco.txt gives the counts
+before and after, by class, mode and corner, and the cells added, resized,
+moved and removed.
+
 Verification notes
 ==================
 

@@ -130,3 +130,25 @@ beside this table give cause and fix for each run that decided something.
      - 42,872
      - 8,831.6
      - `scan_out_budget.rst`
+   * - E1
+     - 4fa4cb1, layout at b19c78b, decap fill
+     - ECO stage (no change); sign-off timing, routing, DRC, LVS, placement
+     - 0 (+132.4)
+     - 0
+     - +6.3 (FF)
+     - 0
+     - 0
+     - 42,872
+     - 8,831.6
+     - `eco_stage.rst`
+   * - E2
+     - 4fa4cb1, layout at b19c78b, ECO hold margin 10 ps (scratch)
+     - ECO stage (1,932 hold buffers); sign-off routing, slack, electrical
+     - 0 (+132.6)
+     - 0
+     - +9.8 (FF)
+     - not read
+     - 0 router markers, no DRC run
+     - 44,804
+     - 8,977.0
+     - `eco_stage.rst`
