@@ -14,7 +14,7 @@ Views
 =====
 
 ``make views`` writes the hand-off views into ``build/views`` from the final
-layout and from the sign-off run that timed it, so it needs a run of
+layout (the ECO stage's) and from the sign-off run that timed it, so it needs a run of
 ``make signoff`` first, which also ends with ``make views``. The parasitics
 and the clock arrivals in the constraints are that run's own. The run's
 report lists the hash of every input it read, and the views are refused
@@ -33,7 +33,7 @@ on the views as they are.
    * - ``orne_vmu.gds``
      - The routed block with the kit's cell layouts. The SRAM cells are
        empty, because the kit has no SRAM layout.
-     - Copy of the final stage's GDS, streamed from the final DEF.
+     - Copy of the ECO stage's GDS, streamed from its DEF.
      - Nothing.
    * - ``orne_vmu.lef``
      - Outline, the 691 signal pins on M4 (west, east) and M5 (south,
@@ -42,15 +42,15 @@ on the views as they are.
        which the block's own wires stay obstructed or, where they touch the
        pin, join it. M7 stays open in a 0.096 um corridor along every third
        track.
-     - The router's abstracts of the final database, one with every used
+     - The router's abstracts of the ECO stage's database, one with every used
        layer closed and one with every shape, then
        ``flow/lef_obstructions.py`` opens the pin notches, the free M7
        tracks and M9.
      - Nothing.
    * - ``orne_vmu.v``
-     - The final netlist with the scan chains stitched, taps and fill cells
-       included, and no supply ports.
-     - Copy of the final stage's netlist.
+     - The final netlist with the scan chains stitched, taps, decaps and
+       fill cells included, and no supply ports.
+     - Copy of the ECO stage's netlist.
      - Nothing.
    * - ``orne_vmu_SS.spef``, ``orne_vmu_TT.spef``, ``orne_vmu_FF.spef``
      - Parasitics of the routed block as sign-off extracted and timed them,
@@ -86,7 +86,7 @@ on the views as they are.
    * - ``orne_vmu_pins.csv``
      - Every signal pin with its direction, edge, layer, position along the
        edge (um from the die's south-west corner) and order along the edge.
-     - ``scripts/pin_order.py`` from the final DEF, which the floorplan
+     - ``scripts/pin_order.py`` from the final (ECO stage's) DEF, which the floorplan
        check holds to the pin plan.
      - Nothing.
    * - ``orne_vmu_bumps.csv``

@@ -155,3 +155,25 @@ records the move of make bench into the team's simulator.
      - 42,375
      - 8,788.5
      - `pin_plan.rst`
+   * - E1
+     - 4fa4cb1, layout at b19c78b, decap fill
+     - ECO stage (no change); sign-off timing, routing, DRC, LVS, placement
+     - 0 (+132.4)
+     - 0
+     - +6.3 (FF)
+     - 0
+     - 0
+     - 42,872
+     - 8,831.6
+     - `eco_stage.rst`
+   * - E2
+     - 4fa4cb1, layout at b19c78b, ECO hold margin 10 ps (scratch)
+     - ECO stage (1,932 hold buffers); sign-off routing, slack, electrical
+     - 0 (+132.6)
+     - 0
+     - +9.8 (FF)
+     - not read
+     - 0 router markers, no DRC run
+     - 44,804
+     - 8,977.0
+     - `eco_stage.rst`

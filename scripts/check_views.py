@@ -262,7 +262,7 @@ def compare(title, left_name, left, right_name, right, problems):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--views", default="build/views")
-    parser.add_argument("--def", dest="def_file", default="build/pnr/6_final.def")
+    parser.add_argument("--def", dest="def_file", default="build/pnr/7_eco.def")
     parser.add_argument("--signoff", default="build/signoff/orne_vmu", help="out folder of the sign-off run that timed the layout")
     parser.add_argument("--lef", action="append", default=[], help="technology and macro LEFs")
     parser.add_argument("--sources", default="signoff/orne_vmu.power.toml")

@@ -2,7 +2,7 @@
 # LEAKAGE_DEF names the layout, LEAKAGE_CORNER the corner (SS, TT or FF)
 # and LEAKAGE_REPORT the file that gets one line of figures.
 source scripts/check_common.tcl
-set def [input LEAKAGE_DEF build/pnr/6_final.def]
+set def [input LEAKAGE_DEF build/pnr/7_eco.def]
 set corner [input LEAKAGE_CORNER TT]
 set report_file [input LEAKAGE_REPORT build/pnr/reports/leakage_$corner.txt]
 

@@ -2,7 +2,7 @@
 # The pin plan of flow/pin_plan.tcl as a table, worked out on the layout
 # in PLAN_DEF, for the views check to hold the pin order view to.
 source [file join [file dirname [info script]] check_common.tcl]
-set def [input PLAN_DEF build/pnr/6_final.def]
+set def [input PLAN_DEF build/pnr/7_eco.def]
 set out [input PLAN_TABLE build/views/work/pin_plan.csv]
 set pin_plan_file [input PIN_PLAN flow/pin_plan.tcl]
 

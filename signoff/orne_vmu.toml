@@ -1,10 +1,15 @@
 include = ["signoff/orne_vmu.limits.toml", "signoff/orne_vmu.power.toml"]
 design = "design.json"
 
+# The signed-off layout is the ECO stage's. The ECO stage reads sign-off's
+# parasitics of the final stage's layout, with -D layout=6_final.
+[vars]
+layout = "7_eco"
+
 [files]
 synth = "build/syn/orne_vmu.synth.v"
-def = "build/pnr/6_final.def"
-gds = "build/pnr/6_final.gds"
+def = "build/pnr/$layout.def"
+gds = "build/pnr/$layout.gds"
 
 # MODES
 [[mode]]
@@ -125,19 +130,21 @@ name = "turned_macro"
 build = "python3 tests/faults/turned_macro.py"
 command = "make check-floorplan"
 says = "orientation MY, plan R0"
-needs = ["build/pnr/6_final.def", "build/syn/orne_vmu.synth.v", "build/syn/synchronizers.txt"]
+needs = ["build/pnr/7_eco.def", "build/syn/orne_vmu.synth.v", "build/syn/synchronizers.txt"]
 
 [[fault]]
 name = "slvt_share"
 build = "python3 tests/faults/slvt_swap.py"
 command = "make check-slvt"
 says = "over the limit of 25%"
+needs = ["build/pnr/7_eco.def"]
 
 [[fault]]
 name = "scan_chain_cut"
 build = "python3 tests/faults/scan_chain_cut.py"
 command = "make scan-sim"
 says = "chain 3 position 300: SI of"
+needs = ["build/pnr/7_eco.v"]
 
 [[fault]]
 name = "unknown_ld_error"
@@ -150,12 +157,14 @@ name = "unfed_strap"
 build = "python3 tests/faults/unfed_strap.py"
 command = "make check-bumps"
 says = "1 of 3 straps under the pad unfed"
+needs = ["build/pnr/7_eco.def"]
 
 [[fault]]
 name = "weak_clock_leaf"
 build = "python3 tests/faults/weak_clock_leaf.py"
 command = "make clock-report-final FINAL_CLOCK_CORNERS=SS"
 says = "clk skew"
+needs = ["build/pnr/7_eco.def", "build/pnr/7_eco.spef"]
 
 # The views check on a bump view whose row c1_r1 is moved off the DEF's array
 [[fault]]
@@ -163,13 +172,13 @@ name = "views_bump_moved"
 build = "bash tests/faults/views_bump_moved.sh"
 command = "make check-layout-views"
 says = "c1_r1 is VDD (68.799, 71.685) pad 16.000 in the bump view"
-needs = ["build/pnr/6_final.def", "build/pnr/6_final.odb", "build/pnr/6_final.v", "build/pnr/6_final.gds"]
+needs = ["build/pnr/7_eco.def", "build/pnr/7_eco.odb", "build/pnr/7_eco.v", "build/pnr/7_eco.gds"]
 
 # One store pin moved four tracks along the west edge in the final DEF,
 # which the floorplan check on the final layout must find off its plan.
 [[fault]]
 name = "pin_off_plan"
-build = '''awk '/^PINS / {pins = 1} /^END PINS/ {pins = 0} pins && /^ *- st_data\[5\] / {moved = 1} moved && $2 ~ /^(FIXED|PLACED)$/ {$5 += 192; moved = 0} {print}' build/pnr/6_final.def > build/pnr/6_final.moved.def && mv build/pnr/6_final.moved.def build/pnr/6_final.def'''
+build = '''awk '/^PINS / {pins = 1} /^END PINS/ {pins = 0} pins && /^ *- st_data\[5\] / {moved = 1} moved && $2 ~ /^(FIXED|PLACED)$/ {$5 += 192; moved = 0} {print}' build/pnr/7_eco.def > build/pnr/7_eco.moved.def && mv build/pnr/7_eco.moved.def build/pnr/7_eco.def'''
 command = "make check-floorplan"
 says = "off its plan"
-needs = ["build/pnr/6_final.def", "build/syn/orne_vmu.synth.v", "build/syn/synchronizers.txt"]
+needs = ["build/pnr/7_eco.def", "build/syn/orne_vmu.synth.v", "build/syn/synchronizers.txt"]

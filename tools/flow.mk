@@ -74,6 +74,10 @@ $(PNR)/6_final.odb: $(PNR)/final.key | $(PNR)/5_route.odb
 	$(call logged,$(STAGE_TIME) $(LAYPNR) flow/finish.tcl,$(PNR)/finish.log)
 	$(join_summary)
 
+$(PNR)/7_eco.odb: $(PNR)/eco.key | $(PNR)/6_final.odb
+	$(call logged,$(STAGE_TIME) $(LAYPNR) flow/eco.tcl,$(PNR)/eco.log)
+	$(join_summary)
+
 # Static drop of the placed grid at the expected peak power, and the bump
 # feed points that sign-off reads, both from the grid as built
 ir: $(PNR)/reports/ir_estimate.txt
