@@ -74,7 +74,7 @@ FORCE:
 # for the ECO stage. The configuration's layout variable points sign-off at
 # that layout instead of the ECO stage's.
 $(ECO_SPEFS) &: $(PNR)/final.key | $(PNR)/6_final.odb
-	signoff run signoff/orne_vmu.toml --only parasitics -D layout=6_final $(SIGNOFF_ARGS) --out $(ECO_INPUT) \
+	signoff run signoff/orne_vmu.toml --only parasitics -D layout=6_final $(SIGNOFF_JOBS) --out $(ECO_INPUT) \
 	  > $(PNR)/eco_input.log 2>&1 || { tail -n 20 $(PNR)/eco_input.log; exit 1; }
 	@for spef in $(ECO_SPEFS); do test -s $$spef || { echo "sign-off wrote no $$spef"; exit 1; }; done
 
@@ -104,11 +104,12 @@ $(PNR)/7_eco.gds: $(PNR)/eco.key flow/gds_merge.py | $(PNR)/7_eco.odb
 # sign-off command and the project's own checks on that layout. Every step
 # runs whatever the others gave, and the target fails if any of them failed.
 SIGNOFF_DIR := build/signoff/orne_vmu
-SIGNOFF_ARGS ?= -j 8
+SIGNOFF_JOBS := -j 8
+SIGNOFF_ARGS ?=                         # for the whole run alone, such as --record or --release
 
 signoff: $(FINAL).gds signoff/orne_vmu.power.toml
 	@failed=""; \
-	signoff run signoff/orne_vmu.toml $(SIGNOFF_ARGS) --out $(SIGNOFF_DIR) || failed="$$failed sign-off"; \
+	signoff run signoff/orne_vmu.toml $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(SIGNOFF_DIR) || failed="$$failed sign-off"; \
 	$(MAKE) --no-print-directory check-floorplan > $(PNR)/check_floorplan_final.log 2>&1 || failed="$$failed floorplan"; \
 	$(MAKE) --no-print-directory check-slvt > $(PNR)/check_slvt_final.log 2>&1 || failed="$$failed slvt"; \
 	$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(FINAL).v > $(PNR)/scan_sim_final.log 2>&1 || failed="$$failed scan-sim"; \
