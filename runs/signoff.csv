@@ -5,16 +5,16 @@ orne_vmu,bench_first_element_cycles,10
 orne_vmu,bench_slow_stride_rate,1000
 orne_vmu,bench_workload_end_ns,4540
 orne_vmu,bench_workload_start_ns,616
-orne_vmu,cell_area_um2,8831.6
+orne_vmu,cell_area_um2,8788.46
 orne_vmu,core_area_um2,25903.3
 orne_vmu,die_area_um2,26609.2
 orne_vmu,excepted_endpoints,930
 orne_vmu,exceptions,16
-orne_vmu,hold_slack_ns,0.006337
+orne_vmu,hold_slack_ns,0.005127
 orne_vmu,max_delays_ns,1.111
 orne_vmu,period_ns,1.111
-orne_vmu,power_mw,55.0455
-orne_vmu,setup_slack_ns,0.132389
+orne_vmu,power_mw,55.092
+orne_vmu,setup_slack_ns,0.151441
 orne_vmu,synth_cells,34033
 orne_vmu,timed_endpoints,67160
-orne_vmu,wire_length_um,347231
+orne_vmu,wire_length_um,348844
