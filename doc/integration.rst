@@ -287,6 +287,40 @@ Every output of the request, store and load ports comes from a flop, gated
 only by the domain's reset, and every input goes into a flop before it fans
 out.
 
+Sign-off counts each port's budget from the register whose clock arrival is
+nearest the mean, with its late arrival for setup and its early one for
+hold. The worst paths of the release run (S8) are both port paths.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * -
+     - Worst setup, func at SS
+     - Worst hold, func at FF
+   * - Start
+     - ld_ready, 555 ps after the reference arrival of 324 ps
+     - req_stride[3], at the reference arrival of 159 ps
+   * - End
+     - u_elem_buffer.skid_count[1] (SDFHx1), clock at 274 ps after its edge
+     - u_req_port.request_spare_q[10] (SDFHx1), clock at 189 ps
+   * - Stages
+     - input buffer 27 ps, hold buffer 31 ps, then OR2, INV, OR2, INV,
+       NAND2, OA21, full adder and NOR2 228 ps, 288 ps in all with the port's
+       wire
+     - buffer 13 ps and AND2 31 ps, 47 ps in all with the port's wire
+   * - Slack
+     - +151.4 ps, after 33 ps uncertainty and 33 ps setup
+     - +5.1 ps, after 8 ps uncertainty and 4 ps hold
+
+The setup path is the load port's ready, which decides whether the drain's
+skid counter adds or takes one. Its 555 ps budget outside leaves 523 ps
+inside, and the capture flop's clock comes 50 ps earlier than the reference
+register's. The hold path is a request field into the request port's spare
+register, whose clock runs through a clock gate and so arrives 30 ps after
+the reference register's. The node must hold the req_ and st_ inputs until
+the reference arrival after each edge, and this path has 5 ps to spare.
+
 Scan
 ====
 
@@ -344,6 +378,116 @@ SRAM supply pins, and M1 and M2 follow the rows. The grid view
 (``orne_vmu_grid.csv``) gives every layer's pitch, offset and vias. The node
 connects to the block's supply through its bumps onto the M9 straps.
 
+Power figures of the release run (S8) follow. Every figure that includes
+the SRAMs is an estimate, because their models carry no power: sign-off
+counts their Liberty clock-pin energy and adds 2.0 mW per bank SRAM and
+1.5 mW per buffer SRAM.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Value
+     - Source
+   * - Peak power, sustained stride-1 load and store mix (test=workload),
+       TT, 0.7 V, 900 MHz
+     - 55.1 mW, of which 40.8 mW SRAM (estimate)
+     - sign-off power check
+   * - Leakage at SS (0.63 V, 100 C)
+     - 1,592 uW: 174 uW logic, 1,418 uW SRAM (estimate)
+     - ``make power-report``
+   * - Leakage at TT (0.7 V, 25 C)
+     - 1,434 uW: 16 uW logic, 1,418 uW SRAM (estimate)
+     - ``make power-report``
+   * - Leakage at FF (0.77 V, 0 C)
+     - 1,428 uW: 10 uW logic, 1,418 uW SRAM (estimate)
+     - ``make power-report``
+   * - Static drop at peak power
+     - VDD 1.47% (10.3 mV), VSS 1.14% (8.0 mV), estimate
+     - sign-off drop analysis
+
+The SRAM views are typical only, so their leakage is the same at every
+corner. ``make power-report`` times leakage from the Liberty of each corner
+on the final layout, and takes each bump's current from the branches of
+sign-off's solved grid that leave the bump's feed points. The currents of
+each rail's six bumps add up to the supply current of the peak power,
+78.7 mA at 0.7 V.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 24 24 24
+
+   * - Bump
+     - Net
+     - x (um)
+     - y (um)
+     - Current (mA)
+   * - c0_r0
+     - VDD
+     - 17.799
+     - 21.685
+     - 10.0
+   * - c0_r2
+     - VDD
+     - 17.799
+     - 121.685
+     - 10.1
+   * - c1_r1
+     - VDD
+     - 67.799
+     - 71.685
+     - 11.1
+   * - c2_r0
+     - VDD
+     - 117.799
+     - 21.685
+     - 12.7
+   * - c2_r2
+     - VDD
+     - 117.799
+     - 121.685
+     - 15.5
+   * - c3_r1
+     - VDD
+     - 167.799
+     - 71.685
+     - 19.4
+   * - c0_r1
+     - VSS
+     - 17.799
+     - 71.685
+     - 8.9
+   * - c1_r0
+     - VSS
+     - 67.799
+     - 21.685
+     - 15.3
+   * - c1_r2
+     - VSS
+     - 67.799
+     - 121.685
+     - 15.3
+   * - c2_r1
+     - VSS
+     - 117.799
+     - 71.685
+     - 10.8
+   * - c3_r0
+     - VSS
+     - 167.799
+     - 21.685
+     - 13.8
+   * - c3_r2
+     - VSS
+     - 167.799
+     - 121.685
+     - 14.5
+
+The east bumps carry the most, because the buffer SRAMs and the return path
+sit under them. Column c stands at x = 17.799 + 50 c um and row r at
+y = 21.685 + 50 r um.
+
 The block takes the whole static IR limit of 3% per rail at 1.25 times peak
 power, measured from its bumps. Any drop above the bumps (package and node
 grid) comes on top and is not in the block's budget.
@@ -356,6 +500,47 @@ Routing over the block
 - Every third M7 track, at x = 0.144 + 0.192 k um from the die origin, carries
   nothing of the block, power included. The node top may route its buses on
   these tracks across the block.
+
+Rules checked on the release layout
+===================================
+
+The rules above were held to the layout of the release run (S8) by that
+run's checks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - Rule
+     - As found
+     - Check
+   * - Resets
+     - Each reset enters its domain only through its two-flop synchronizer;
+       the reset inputs are timed by a maximum delay and have their listed
+       crossing scheme. The bench's reset runs (each reset alone in
+       mid-traffic, both together, an access in the first cycle after) pass
+       on the RTL and on the final netlist, and no control output is
+       unknown after reset.
+     - sign-off crossings, bench and gatesim; make xcheck
+   * - Scan
+     - 26 chains, 25 on clk of 656 or 657 flops and one on cfg_clk of 40,
+       16,444 flops, all shifting through the final netlist at 100 MHz. No
+       chain mixes clocks or ends on a synchronizer.
+     - make scan-sim on the final netlist; floorplan check; sign-off
+       crossings
+   * - Clocks
+     - clk: 311 to 329 ps of insertion at SS, 18 ps of skew, SRAM clock
+       pins within 9 ps of one another. cfg_clk: 114 to 116 ps, 2 ps of
+       skew. Clock slew at the pins at most 26 ps at TT.
+     - make clock-report-final; sign-off clocks
+   * - Reserved M7 tracks
+     - None of the 74,170 M7 shapes lies on a track at x = 0.144 + 0.192 k
+       um, and no signal wire lies above M7.
+     - floorplan check on the final DEF
+   * - Pins
+     - All 691 signal pins where the pin plan puts them, neighbours at least
+       8 tracks apart.
+     - floorplan check; views check
 
 Estimates
 =========

@@ -177,3 +177,36 @@ records the move of make bench into the team's simulator.
      - 44,804
      - 8,977.0
      - `eco_stage.rst`
+   * - S7 attempt
+     - 4fa4cb1, layout at 0055b94
+     - stopped at the ECO stage's sign-off extraction
+     - not read
+     - not read
+     - not read
+     - 0
+     - not run
+     - 42,375
+     - 8,788.5
+     - `release.rst`
+   * - S7
+     - 4fa4cb1, layout at a50ab27
+     - whole sign-off with --record, SIGNOFF PASS
+     - 0 (+151.4)
+     - 0
+     - +5.1 (FF)
+     - 0
+     - 0
+     - 42,375
+     - 8,788.5
+     - `release.rst`
+   * - S8
+     - 4fa4cb1, release 1.0 at acc86a7
+     - whole sign-off with --release, SIGNOFF PASS
+     - 0 (+151.4)
+     - 0
+     - +5.1 (FF)
+     - 0
+     - 0
+     - 42,375
+     - 8,788.5
+     - `release.rst`
