@@ -463,7 +463,8 @@ not named below read 0 and ignore writes.
      - ERROR
      - RO, snapshot
      - Bit 31 VALID. Bits 30:29 CAUSE (1 range, 2 length). Bit 28 STORE
-       (req_store). Bits 27:26 TAG (req_tag). Bits 6:0 LEN (req_len).
+       (req_store). Bits 27:26 TAG (req_tag). Bit 25 OVERRUN (new in release
+       1.1, see Error capture). Bits 6:0 LEN (req_len).
    * - 0x0C
      - ERROR_ADDR
      - RO, snapshot
@@ -542,9 +543,10 @@ Events of the clk domain in the few cycles before that edge may not yet be
 counted, because the stall pulses are registered. A count is exact when its
 condition has been false for at least 8 clk cycles before reg_req rises.
 
-ERROR and ERROR_ADDR are read by two snapshots. They always describe the same
-request, because the capture does not change until a CLEAR or a clk-domain
-reset.
+ERROR and ERROR_ADDR are read by two snapshots. Their captured fields always
+describe the same request, because the capture does not change until a CLEAR
+or a clk-domain reset. OVERRUN is the one exception: it can rise between the
+two reads, so the ERROR read gives its value at that read's snapshot.
 
 Error capture
 -------------
@@ -553,6 +555,44 @@ ERROR and ERROR_ADDR hold the first erroneous request, in acceptance order,
 since the last clk-domain reset or CLEAR of bit 0. VALID is then 1 and the
 other fields come from that request. Later errors do not overwrite it. After a
 clk-domain reset or a clear, both registers read 0.
+
+OVERRUN (ERROR bit 25) is 1 when at least one further request with a range or
+length error, later in acceptance order than the captured one, has reached
+the error check since the last clk-domain reset or CLEAR of bit 0. It is
+cleared with the capture. The bit is new in release 1.1. A release 1.0 block
+reads 0 there, as it does in every other bit that the map does not name.
+
+The error check sees a request at the clk edge at which the address generator
+takes it for decode, not at its acceptance. A request can wait between the
+two, behind a stride-7 request that sends one element a cycle or behind a
+store whose beats are late. Requests reach the check in acceptance order, one
+at an edge at most. An error seen at edge n is recorded at edge n+1: VALID
+and the captured fields are written there if VALID was 0, and OVERRUN is set
+there if VALID was already 1. A CLEAR of bit 0 takes effect at one clk edge,
+as given in Snapshots.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Events at one clk edge
+     - Outcome
+   * - An error recorded at the edge at which a CLEAR of bit 0 takes effect
+     - The clear wins, as in release 1.0. That error is lost: it is neither
+       captured nor counted in OVERRUN, and ERROR reads 0 after the clear
+       until the next error is recorded.
+   * - The first error recorded at edge m and a second one at edge m+1
+     - The first is captured at edge m (VALID 1). The second sets OVERRUN at
+       edge m+1. The capture keeps the first.
+   * - An error recorded after the snapshot edge of a read of ERROR and before
+       the edge of the CLEAR that follows it
+     - The read returns OVERRUN (and VALID) as they stood at the snapshot
+       edge. The error sets OVERRUN, or is captured if VALID was 0, and the
+       CLEAR then removes it. Software that reads ERROR and then clears it
+       therefore never sees such an error.
+   * - An error recorded at the snapshot edge of a read of ERROR
+     - The snapshot takes the register values before that edge, so the read
+       does not yet show it.
 
 Stall counters
 --------------
