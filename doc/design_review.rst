@@ -113,7 +113,7 @@ the bench run, assertion or flow run that covers the case.
      - medium
      - LVT clock buffers with RVT flops, an insertion target of 400 ps, and
        about 70 ps of OCV in the budget.
-     - the clock tree report (our own insertion and skew figures at SS)
+     - the clock tree report (the project's insertion and skew figures at SS)
    * - R11
      - The rate goals sat at the exact peak with no stated measurement. A
        whole-run average from the first acceptance read about 3,996 for a
@@ -128,7 +128,7 @@ the bench run, assertion or flow run that covers the case.
      - medium
      - No change. The setting is a ceiling against a runaway netlist, since
        synthesis settings alone move the count by about half. The planned
-       size is held by our own count of placed cells against 50,000 once
+       size is held by a count of placed cells against 50,000 once
        QUEUE_DEPTH is set.
      - the placed cell count in the run table
    * - S1

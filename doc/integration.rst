@@ -131,7 +131,7 @@ moved by -10.5 to +7.7 ps in the first entry of each arc's tables (run V1).
 
 Sign-off itself counts each budget from the register nearest the mean, with
 that register's late arrival for setup and its early one for hold. Timed in
-a session of our own with sign-off's parasitics, the hand-off constraints
+a separate timing session with sign-off's parasitics, the hand-off constraints
 give port slacks from 11 ps below to 25 ps above those of the signed-off
 constraints at SS, and from 6 ps below to 13 ps above at FF, in both modes.
 Every port slack stays positive at both corners, the least being 17.8 ps of
@@ -145,7 +145,7 @@ cover. M9 holds nothing but the straps. The 1.2 um gaps between them are
 narrower than the kit's spacing to a wide strap on both sides, so no wire
 fits there and M9 needs no obstruction.
 
-We read the LEF into OpenROAD under a trial top, which found an access point
+The LEF was read into OpenROAD under a trial top, which found an access point
 on every pin and routed all 691 pins to the top's edges with no DRC marker.
 With a notch of one pitch it stopped at an M4 pin with no access point. No
 net of the trial crossed the block, so the free M7 tracks were not routed.

@@ -158,9 +158,9 @@ QUEUE_DEPTH is 16. It moves the area more than any other size, so the plan
 left it at 12 within an accepted range of 8 to 16 until synthesis gave the
 area. The throughput is the same across that range (see Credit loops). Trial
 placements at depths 8, 12 and 16 gave 28,231, 31,888 and 36,653 cells (runs
-P2, P1 and P3 of the run table), all below the planned 50,000. We took 16, the
-depth nearest the plan, and neither padded nor cut the logic to reach the
-estimate.
+P2, P1 and P3 of the run table), all below the planned 50,000. The depth is
+16, the one nearest the plan, and the logic was neither padded nor cut to
+reach the estimate.
 
 Pipeline
 ========
@@ -511,7 +511,7 @@ synchronized, and the domain's internal reset (rst, active high) is the
 inverted second stage. Every register of the domain therefore enters and
 leaves reset at one clock edge.
 
-We synchronize the assertion as well as the release. With a synchronizer that
+The assertion is synchronized as well as the release. With a synchronizer that
 asserts at once, the synchronous-reset flops of a domain sample a level that
 moves near the clock edge, so some clear at one edge and some at the next.
 A bank queue could then reset its head pointer but not its tail, see a
@@ -646,7 +646,7 @@ No chain may pass 700 flops. The plan sized 23 clk chains from an estimate of
 13,000 clk flops at a queue depth of 12. At depth 16 the layout has 16,444
 scan flops, and its scan shift simulation, stitched into 24 chains, found 713
 or 714 flops in each clk chain and 40 in the cfg_clk chain. The 16,404 clk
-flops need at least 24 chains of 684. We use 25, about 657 flops a chain,
+flops need at least 24 chains of 684. The layout uses 25, about 657 flops a chain,
 which leaves room for about 1,100 more flops before a chain passes 700. The
 cfg_clk flops stay one chain. The stitched lengths are in the run table.
 
@@ -664,7 +664,7 @@ Floorplan
 Outline
 -------
 
-We define the starting utilization as the area of the synthesized standard
+The starting utilization is defined as the area of the synthesized standard
 cells (scan flops in, taps and fill out) plus the macros, over the core area.
 The outline is fixed from the synthesis at QUEUE_DEPTH = 16. The macro areas
 come from the SRAMs' LEF views, and the cell area from that synthesis, whose
@@ -702,7 +702,7 @@ sites by 523 rows, 183.438 x 141.210 um (25,903.3 um2, aspect 1.299,
 utilization 53.0%). A 1.08 um margin on each side gives a die of 185.598 x
 143.370 um. The outline is frozen with the RTL.
 
-At planning we had estimated 6,500 um2 of cells, which gave a core of
+The estimate at planning was 6,500 um2 of cells, which gave a core of
 173.988 x 133.920 um. The first synthesis at depth 12 set it to 176.094 x
 135.540 um, and the change to depth 16 set it to the figures above.
 
@@ -825,8 +825,8 @@ over them, since scan stitching cuts the core into 25 stripes of equal flop
 count, not of equal width. The longest stub is 57 um. The cfg_clk chain
 (chain 25) has its 40 flops in the register block at the south edge, so its
 pins at the north-east corner take about 360 um of wire in all. Shift at
-100 MHz meets setup with over 500 ps to spare on that chain, so we keep the
-one rule for all pairs.
+100 MHz meets setup with over 500 ps to spare on that chain, so the one rule
+holds for all pairs.
 
 The node places the slices in a column, each at the same x, so that every
 third M7 track of one slice continues in the next. The die (143.370 um) is
@@ -842,11 +842,11 @@ Routing
 -------
 
 Signals use M2 to M7, and clocks M4 to M7. Every third M7 track stays empty
-for the node top's buses. We enforce this with two M7 track patterns of three
+for the node top's buses. Two M7 track patterns enforce this, each of three
 times the pitch (0.192 um), offset by one pitch, so that the third track
 (x = 0.144 + 0.192 k um) carries nothing of this block, power included. The
-grid's M7 via landings take only the other tracks, and a script of ours checks
-the routed DEF. M8 and M9 carry power only.
+grid's M7 via landings take only the other tracks, and the floorplan check
+holds the routed DEF to this. M8 and M9 carry power only.
 
 Power grid and bumps
 ====================
@@ -893,20 +893,20 @@ IR budget
 ---------
 
 The limit is a static drop of 3% per rail at 1.25 times peak power. Static
-drop is linear in current, so we hold it as 2.4% at peak power, 16.8 mV of
+drop is linear in current, so the budget is 2.4% at peak power, 16.8 mV of
 the typical corner's 0.7 V, at which sign-off reads the drop.
 
 Peak power is the testbench's sustained stride-1 load and store mix with
-random data (test=workload). We estimate it at 35 to 40 mW. The SRAM models
+random data (test=workload), estimated at 35 to 40 mW. The SRAM models
 carry no power, so sign-off adds an allowance of 2.0 mW per bank SRAM and
 1.5 mW per buffer SRAM, 20 mW in all. Both the allowances and the estimate are
 estimates, and so is every IR figure below. The measured power and drop are in
 the run table.
 
-We made the estimate at planning, on the 176 x 136 um outline of that time,
+The estimate was made at planning, on the 176 x 136 um outline of that time,
 at 40 mW (57 mA per rail, 2.4 uA/um2 on average). The wider die lowers the
-average current density and moves the bumps with the centre, so we keep the
-estimate as it was and judge the grid by the runs.
+average current density and moves the bumps with the centre, so the estimate
+stays as it was and the runs judge the grid.
 
 - M8/M9 mesh. Straps 1.6 um wide every 10 um at 0.4 ohm a square act as a
   sheet of 0.4 x 10 / 1.6 = 2.5 ohm a square in each direction. A typical
@@ -924,7 +924,7 @@ estimate as it was and judge the grid by the runs.
 
 That adds to about 12.4 mV, 1.8% at 40 mW, against 2.4%. At 1.25 times that
 power it reads 2.2% against the 3% limit, so peak power could reach about
-54 mW before the grid runs out. We check the grid with an IR run on the first
+54 mW before the grid runs out. The grid is checked with an IR run on the first
 placed database, not after routing, and the final routed database must hold
 the limit.
 
@@ -985,7 +985,7 @@ Port budgets count from the mean clock arrival at the registers, so the clock
 insertion delay does not eat into them.
 
 The bank SRAM's clock-to-output is 218 ps in a typical-only model, and its
-setup and hold are 50 ps. We derate the SRAMs' delays by 10% early and late,
+setup and hold are 50 ps. The SRAMs' delays are derated by 10% early and late,
 twice the cells' OCV, since no SS view exists, which gives 240 ps. All SRAM
 timing is therefore an estimate. The paths that touch the SRAMs are:
 
@@ -1017,8 +1017,8 @@ Vt mix
 ======
 
 Flops are RVT and clock buffers LVT. Logic starts at RVT, and LVT and SLVT are
-used where slack needs them. SLVT stays at most 25% of instances, which a
-script of ours counts on the final netlist.
+used where slack needs them. SLVT stays at most 25% of instances, which the
+threshold check counts on the final netlist.
 
 Flow
 ====
@@ -1100,7 +1100,7 @@ Both modes are timed, each at both corners.
   stage's as it stands.
 
 Either way the stage writes 7_eco, which sign-off, the GDS, the hand-off
-views and our own checks read. build/pnr/reports/eco.txt gives the counts
+views and the project's own checks read. build/pnr/reports/eco.txt gives the counts
 before and after, by class, mode and corner, and the cells added, resized,
 moved and removed.
 
@@ -1125,7 +1125,7 @@ there. make bench-verilator runs the same runs in Verilator with the
 assertions on. Sign-off's build of the bench leaves them out, so they take no
 part in its mutant verdicts.
 
-We ran sign-off's design, bench, coverage and mutant checks on commit 547de6a
+Sign-off's design, bench, coverage and mutant checks ran on commit 547de6a
 on four cores (5 min 22 s).
 
 .. list-table::
@@ -1180,7 +1180,7 @@ simulators: the address generator's bank queue credit check forced to
 always grant (``credit_available`` held at 1 in a scratch copy of
 vmu_addr_gen). No run fills a bank queue, since every bank issues one entry
 a cycle and the generator sends a bank at most one element a cycle, so the
-queue overflow assertion does not fire. We list it with the survivors
+queue overflow assertion does not fire. It is listed with the survivors
 above.
 
 A run of the same checks on commit f435cab had a fourth survivor, the reset

@@ -21,7 +21,7 @@ also warned about two other constructs outside the standard: a foreach over
 only the array may stand, and ``clk_cycle`` used in ``fail`` ahead of its
 declaration.
 
-We changed the bench, not the RTL:
+The bench was changed, not the RTL:
 
 - an explicit import of ``vmu_ref_model::WORDS``, the model's own constant
 - a plain for loop over ``history_value[a]``
@@ -115,7 +115,7 @@ the time limit.
 Not checked
 -----------
 
-We did not run ``make ci`` as a whole, so CI's time with the added Verilator
+``make ci`` was not run as a whole, so CI's time with the added Verilator
 build is an estimate of about two and a half minutes more. The random
 stimulus differs between the two simulators, so a failure that one of them
 shows may not show in the other.

@@ -57,7 +57,7 @@ are equal line for line).
 
 Sign-off's timing, routing, DRC, LVS and placement checks then passed on
 7_eco (``build/signoff/eco_check``, 12 checks, 1,118 s). Decap cells have
-no timing view, so every slack equals S6's. Our floorplan, threshold, bump,
+no timing view, so every slack equals S6's. The floorplan, threshold, bump,
 scan shift and clock tree checks of make signoff passed on 7_eco when run
 one by one, and so did make views. A rebuild of the whole flow at e6f803a
 gave the same 7_eco.
@@ -65,7 +65,7 @@ gave the same 7_eco.
 A repairing ECO (E2)
 --------------------
 
-To show that the stage repairs and routes, we ran a copy of flow/eco.tcl
+To show that the stage repairs and routes, a copy of flow/eco.tcl ran
 with the hold margin at 10 ps, which is not a flow setting, on the same
 6_final and sign-off parasitics. Its outputs went to build/eco_scratch.
 

@@ -30,7 +30,7 @@ the final DEF:
    PASS pins/plan     691 signal pins where the plan puts them
    PASS pins/spacing  closest neighbours 8.0 tracks apart (west edge), at least 8
 
-We moved st_data[5] by four tracks in a copy of the final DEF, and the check
+With st_data[5] moved by four tracks in a copy of the final DEF, the check
 failed with ``pin st_data[5] off its plan: west M4 at 119.868 um, planned
 west M4 at 119.676 um``. The same change is the fault ``pin_off_plan`` of
 the sign-off configuration, which ``--only faults`` passed.

@@ -3,11 +3,11 @@ Queue depth from trial synthesis
 
 The specification plans the bank queue at 12 entries and accepts 8 to 16
 once trial synthesis gives the area, with the throughput unchanged across
-that range. We set the depth to the value whose placed cell count comes
+that range. The depth is set to the value whose placed cell count comes
 nearest the planned 50,000 cells.
 
-We ran synthesis and placement (``make place``) on the full RTL at commit
-befb168 three times, changing only ``QUEUE_DEPTH`` in the package. All
+Synthesis and placement (``make place``) ran on the full RTL at commit
+befb168 three times, with only ``QUEUE_DEPTH`` in the package changed. All
 three used the outline fixed for depth 12, so utilization differs.
 
 .. list-table::
@@ -49,7 +49,7 @@ adds about 2,330 registers (seven queues of four 81-bit entries) and about
 Decision: depth 16, the nearest to 50,000 placed cells. No depth in the
 range comes near the planned count. The planned 50,000 was an estimate,
 and it is about 27% above what the RTL needs at the largest accepted
-depth. We neither pad the logic nor cut it to meet the estimate. The
+depth. The logic is neither padded nor cut to meet the estimate. The
 worst slack at placement moves by tens of picoseconds between runs and
 limits no depth. Throughput does not depend on the depth in this range,
 since the queue credit loop is four cycles long.

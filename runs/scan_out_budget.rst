@@ -5,7 +5,7 @@ Up to S4 the func constraints gave the scan outputs an output delay of 0 on
 their chain's clock and then cut every path to them with a false path, since
 the tester reads them only in shift. That false path lies inside one clock,
 and no proof or assertion backs it: the block cannot show that nothing reads
-scan_out in func. We removed it and let the outputs be timed over the whole
+scan_out in func. It was removed, and the outputs were timed over the whole
 period (39ee0d0).
 
 S5 ran ``make signoff`` with ``--record`` on that layout. Every check passed
@@ -17,9 +17,9 @@ but one:
               no [[timing.port]] gives output_ns (the SDC has [0, 0] ns against
               the mean clock arrival at SS)
 
-A port entry of our own with ``output_ns = [0.0, 0.0]`` then failed the same
-item alone (``--only sdc``, 15 minutes), since a budget needs a maximum above
-zero:
+A ``[[timing.port]]`` entry with ``output_ns = [0.0, 0.0]`` then failed the
+same item alone (``--only sdc``, 15 minutes), since a budget needs a maximum
+above zero:
 
 .. code-block:: text
 

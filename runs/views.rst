@@ -8,8 +8,8 @@ mean clock arrival, so nobody without that machine could read them. There
 was no timing model of the shift mode, and the bump assignment and the grid
 existed only as tables in the integration notes.
 
-We now take each corner's parasitics from the sign-off run that timed the
-layout, and write each mode's SDC for each corner with that run's mean
+Each corner's parasitics now come from the sign-off run that timed the
+layout, and each mode's SDC is written for each corner with that run's mean
 clock arrivals as numbers. The timing models are made from both, for func
 and for shift, and the bumps and the grid are written from the final DEF.
 The views check refuses a sign-off run whose report gives another hash for
@@ -52,7 +52,7 @@ Against the models of S6, the first entry of each arc's tables in the func
 model at SS moved by -10.5 ps (setup of rst_n) to +7.7 ps (hold of
 req_stride[3]).
 
-We timed the ports in a session of our own on the final database with
+The ports were timed in a separate session on the final database with
 sign-off's parasitics, once with the constraints as signed off and once with
 the hand-off constraints. Sign-off counts a budget from the register nearest
 the mean, with its late arrival for setup and its early one for hold, so the
