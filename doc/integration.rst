@@ -236,7 +236,11 @@ alone. A change of a reset input that reaches its pin at least 300 ps before
 an edge of its clock is taken at that edge, and a later one at that edge or
 the next. The block's clock trees start at the clk and cfg_clk pins. The
 insertion delay at SS is planned under 400 ps, and the timing views carry the
-measured value.
+measured value. The release layout reads 311 to 329 ps at SS on clk, 37 ps
+more than the layout of S6, because the tree built on the placement of the
+fixed pin plan has a slower first branch and smaller leaf clusters (run
+record Clock insertion from S6 to S7). The clock tree of release 1.1 is
+frozen and keeps this insertion.
 
 Port timing
 ===========

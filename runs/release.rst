@@ -90,8 +90,11 @@ not change.
 The worst hold path moved to a request input (req_stride[3] into the
 request port's spare register, +5.1 ps at FF), whose capture clock runs
 through a clock gate. The clk tree's insertion at SS rose by 37 ps to
-329 ps, with skew unchanged; we have not traced that rise to one cause, and
-it stays under the 400 ps target.
+329 ps, under the 400 ps target, with skew unchanged. The rise comes from the
+tree built on the placement that the fixed pin plan gave, which has a slower
+first branch and smaller leaf clusters, and not from the clk pin, which did
+not move, or from the fill (run record Clock insertion from S6 to S7).
+Release 1.1 keeps this clock tree frozen, and with it this insertion.
 
 S8, release 1.0
 ---------------

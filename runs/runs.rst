@@ -210,3 +210,36 @@ records the move of make bench into the team's simulator.
      - 42,375
      - 8,788.5
      - `release.rst`
+   * - C1
+     - 4fa4cb1, layout at 4c70ef7 (S6) rebuilt
+     - final stage, clock report and tree walk
+     - 0 (+129.3)
+     - 0
+     - +6.1 (FF)
+     - 0
+     - 0 at the router, sign-off DRC not run
+     - 42,872
+     - 8,831.6
+     - `clock_insertion.rst`
+   * - C2
+     - 4fa4cb1, layout at b4c69d5, pin plan alone
+     - final stage, clock report and tree walk
+     - 0 (+145.7)
+     - 0
+     - +7.3 (FF)
+     - 0
+     - 0 at the router, sign-off DRC not run
+     - 42,375
+     - 8,788.5
+     - `clock_insertion.rst`
+   * - C3
+     - 4fa4cb1, layout at 0c0ec75, decap fill alone
+     - final stage, clock report and tree walk
+     - 0 (+129.2)
+     - 0
+     - +6.1 (FF)
+     - 0
+     - 0 at the router, sign-off DRC not run
+     - 42,872
+     - 8,831.6
+     - `clock_insertion.rst`
