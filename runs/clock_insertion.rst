@@ -208,8 +208,8 @@ through the entry's clock gate and two more buffers.
 Cause
 -----
 
-The pin plan placed 690 pins elsewhere, and the placer moved the flops
-15.7 um on average, the request port's by 30.7 um. The sinks as a whole
+The pin plan placed 690 pins elsewhere, and the placer moved the flops by
+15.7 um on average and those of the request port by 30.7 um. The sinks as a whole
 stayed where they were: the centroid of the flops moved from (89.9, 70.9)
 to (89.8, 71.6) um, and that of the clock gates and ungated flops that the
 top of the tree serves from (95.7, 63.6) to (96.0, 64.8) um. Neither
@@ -217,9 +217,9 @@ top of the tree serves from (95.7, 63.6) to (96.0, 64.8) um. Neither
 On the new placement the tree builder chose a different top (a five-way
 branch behind a BUFx8) and clustered the flops in groups of about 13
 instead of about 20. That costs 24.0 ps by the first branch's output and
-12.9 ps more below it. The tree builder's reports do not say why it chose this, so the
-rise is traced to the new placement and the tree built on it, and no
-further.
+12.9 ps more below it. The tree builder's reports do not say why it chose
+this, so the rise is traced to the new placement and the tree built on it,
+and no further.
 
 Already at the tree stage, with placement estimates, the maximum was
 318.7 ps on C1 and 366.1 ps on S8's tree DEF.
