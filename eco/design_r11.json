@@ -44,9 +44,9 @@
   "bench": {
     "top": "orne_vmu_tb",
     "files": [
-      "tb/vmu_ref_model.sv",
-      "tb/vmu_stimulus.sv",
-      "tb/orne_vmu_tb.sv"
+      "eco/tb/vmu_ref_model.sv",
+      "eco/tb/vmu_stimulus.sv",
+      "eco/tb/orne_vmu_tb.sv"
     ],
     "inc": [],
     "data": [],
@@ -63,11 +63,13 @@
       "+test=registers",
       "+test=reset_clk",
       "+test=reset_cfg",
-      "+test=reset_both +seed=5"
+      "+test=reset_both +seed=5",
+      "+test=overrun +seed=1",
+      "+test=overrun +seed=2"
     ]
   },
   "spec": "doc/plan.rst",
-  "model": "tb/vmu_ref_model.sv",
+  "model": "eco/tb/vmu_ref_model.sv",
   "macros": [
     "fakeram_256x64",
     "fakeregfile_64x64"
