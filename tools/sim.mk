@@ -1,22 +1,24 @@
 # SIMULATION
 # make bench runs the testbench in poppy, in four states with the RTL's
 # assertions on (receive FIFO and queue overflow, credit and slot counts),
-# once for each plusargs entry of design.json. make bench-verilator runs the
+# once for each plusargs entry of the design description (DESIGN_JSON,
+# design.json unless set). make bench-verilator runs the
 # same runs in Verilator, which sign-off builds the bench with, adding
 # --assert because sign-off's build leaves the assertions out. Both add the
 # kit's cell models and the project's SRAM models, which sign-off supplies
 # on its own. The cell models come last, because their timescale directive
 # would otherwise round the bench's delays to 10 ps.
 
-SIM_DIR         := build/tb
+DESIGN_JSON     ?= design.json
+SIM_DIR         ?= build/tb
 SIM_THREADS     ?= 4
 SIM_CELLS       := $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*_RVT_*.v)
 SIM_MODELS      := models/fakeram_256x64.v models/fakeregfile_64x64.v
-SIM_RTL         := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-SIM_BENCH       := $(shell python3 -c 'import json; b = json.load(open("design.json"))["bench"] or {}; print(" ".join(b.get("files", [])))')
-SIM_BENCH_TOP   := $(shell python3 -c 'import json; b = json.load(open("design.json"))["bench"] or {}; print(b.get("top", ""))')
-SIM_PERIOD_NS   := $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
-SIM_RUN_SECONDS := $(shell python3 -c 'import json; print(json.load(open("design.json"))["bench"]["seconds"])')
+SIM_RTL         := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
+SIM_BENCH       := $(shell python3 -c 'import json; b = json.load(open("$(DESIGN_JSON)"))["bench"] or {}; print(" ".join(b.get("files", [])))')
+SIM_BENCH_TOP   := $(shell python3 -c 'import json; b = json.load(open("$(DESIGN_JSON)"))["bench"] or {}; print(b.get("top", ""))')
+SIM_PERIOD_NS   := $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["clocks"][0]["period_ns"])')
+SIM_RUN_SECONDS := $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["bench"]["seconds"])')
 SIM_SOURCES      = $(SIM_MODELS) $(SIM_RTL) $(SIM_BENCH) $(SIM_CELLS)
 
 .PHONY: bench bench-verilator bench-run xcheck
@@ -24,12 +26,12 @@ SIM_SOURCES      = $(SIM_MODELS) $(SIM_RTL) $(SIM_BENCH) $(SIM_CELLS)
 # BENCH RUNS
 # $(1) is the command that takes a run's plusargs, $(2) the log folder and
 # $(3) the simulator's own error lines. A run passes when the simulator exits
-# 0 within the bench's seconds from design.json, its last BENCH line is
+# 0 within the bench's seconds from DESIGN_JSON, its last BENCH line is
 # BENCH PASS, and the log has no BENCH FAIL and no error line.
 define bench_runs
 	@mkdir -p $(2)
-	@python3 -c 'import json; [print(p) for p in json.load(open("design.json"))["bench"]["plusargs"]]' > $(2)/runs.txt
-	@if [ ! -s $(2)/runs.txt ]; then echo "FAIL: design.json lists no bench runs"; exit 1; fi
+	@python3 -c 'import json; [print(p) for p in json.load(open("$(DESIGN_JSON)"))["bench"]["plusargs"]]' > $(2)/runs.txt
+	@if [ ! -s $(2)/runs.txt ]; then echo "FAIL: $(DESIGN_JSON) lists no bench runs"; exit 1; fi
 	@failed=0; total_start=$$(date +%s%N); \
 	while read -r args; do \
 	  name=$$(echo "$$args" | tr -d '+' | tr ' ' ','); \
@@ -90,7 +92,7 @@ bench-verilator: $(SIM_BINARY)
 # No control output may be unknown after reset. XCHECK_RTL can point at
 # another copy of the RTL, to see the check fail on a broken one.
 XCHECK_RTL   ?= $(SIM_RTL)
-XCHECK_BENCH := tb/vmu_ref_model.sv tb/orne_vmu_xcheck_tb.sv
+XCHECK_BENCH ?= tb/vmu_ref_model.sv tb/orne_vmu_xcheck_tb.sv
 
 xcheck:
 	scripts/check_no_x_after_reset.sh $(SIM_DIR)/xcheck.log \
