@@ -18,6 +18,7 @@ RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 
 include tools/flow.mk
 -include tools/sim.mk
+-include tools/r11_sim.mk
 include tools/scan.mk
 -include formal/model.mk
 

@@ -48,6 +48,14 @@ step signoff-sources signoff run signoff/orne_vmu.toml "${jobs[@]}" --only lock,
 step bench make bench
 step bench-verilator make bench-verilator
 
+# RELEASE 1.1 BENCH
+# The same runs and the overrun runs on the 1.1 RTL, the same stimulus in
+# both simulators, and the four-state check of the 1.1 RTL.
+step bench-r11 make bench-r11
+step bench-verilator-r11 make bench-verilator-r11
+step bench-digests-r11 make bench-digests-r11
+step xcheck-r11 make xcheck-r11
+
 # FLOW TO GLOBAL PLACEMENT
 # The flow stops on an unconstrained endpoint, a constraint that matches
 # nothing, an illegal macro or an unconnected supply.
