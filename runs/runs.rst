@@ -7,7 +7,8 @@ Area is standard-cell area without taps, fill or macros. The records
 beside this table give cause and fix for each run that decided something.
 
 Bench runs are not flow runs and have no row here. ``bench_simulator.rst``
-records the move of make bench into the team's simulator.
+records the move of make bench into the team's simulator, and
+``bench_r11.rst`` the release 1.1 bench.
 
 .. list-table::
    :header-rows: 1
