@@ -13,8 +13,9 @@ What the overrun runs check
 ---------------------------
 
 Every check reads ERROR and ERROR_ADDR through the register port. The model
-takes an error at the edge that records it at the check, as the interface
-defines it, not at the request's acceptance. OVERRUN then follows from the
+takes an error at the edge that records it at the check, as orne-vmu ports
+and registers (section Error capture) defines it, not at the request's
+acceptance. OVERRUN then follows from the
 capture rule alone.
 
 - One error of each kind (load and store, range and length) gives VALID 1
@@ -35,14 +36,15 @@ capture rule alone.
   read followed by a CLEAR, each lead once with VALID 0 and once with VALID 1
   before the run. 549 trials in all. Each such store is a length error that
   needs no beat, no slot and no group, so the generator is idle for each and
-  records it two edges after its acceptance (decode at edge 1 of the plan's
-  pipeline table, recording one edge later).
+  records it two edges after its acceptance (decode at edge 1 of the table
+  in orne-vmu specification and plan, section Pipeline, and recording one
+  edge later).
 
 The ports show only the window of a snapshot or a CLEAR, from the cfg_clk
 edge that first samples reg_req high to the one that raises reg_ack. For each
 trial the bench therefore tries every snapshot edge and every CLEAR edge in
 those windows, and the reads must agree with the model for at least one pair.
-A case of the interface's table counts as hit only when every pair that
+A case of the table "Events at one clk edge" counts as hit only when every pair that
 agrees puts it there. Because a run records one error at each edge, the
 captured store pins the CLEAR edge exactly. In these runs it fell 2 or 3
 clk edges after the first edge of its window.
@@ -210,13 +212,15 @@ Not checked and known limits
   module in which an error at the CLEAR edge is captured, rather than lost,
   passed every check of test=overrun,seed=1, since it looks like a CLEAR one
   edge earlier in the same window. A snapshot that took the values after its
-  edge would pass in the same way. A scratch module whose CLEAR is dropped
+  edge would look like one an edge earlier in the same way (not tried). A
+  scratch module whose CLEAR is dropped
   when an error arrives at its edge failed with 175 errors.
-- The recording edge of each run of errors rests on the plan's pipeline
-  table (decode one edge after acceptance in an idle slice). The interface
-  gives no such latency. The bound for an error waiting behind stride-0
-  loads rests on the plan's statement that the generator decodes the next
-  request while the current one sends.
+- The recording edge of each run of errors rests on the pipeline table of
+  the specification and plan (decode one edge after acceptance in an idle
+  slice). The ports and registers document gives no such latency. The
+  bound for an error waiting behind stride-0 loads rests on the same
+  document's statement (section Function) that the generator decodes the
+  next request while the current one sends.
 - A first error at the CLEAR edge is hit only three times a run, at one
   lead of each of the three CLEAR sweeps.
 - No sign-off run of the 1.1 bench was made, since there is no 1.1 sign-off
