@@ -1188,3 +1188,27 @@ bypass's reset input stuck low, which changes only what scan_mode does.
 test=reset_clk now resets both domains with scan_mode at 1 and checks that
 the resets act without their synchronizers, and the run above caught it
 there.
+
+Release 1.1 bench
+-----------------
+
+The 1.1 bench and model under ``eco/tb`` add test=overrun. It checks
+OVERRUN through the register port for one error, two and more, each CLEAR
+and each reset, and for errors that wait behind slow requests and so reach
+the check after the access that followed their acceptance. The exact edge of
+a snapshot or a CLEAR is not visible at the ports, so runs of length errors,
+one recorded at each edge, are swept across a CLEAR, a read of ERROR and a
+read followed by a CLEAR. Each trial is judged against the model for every
+pair of edges in the windows that the ports show, and a case of the table
+"Events at one clk edge" counts only where every agreeing pair puts it. Each
+case is hit in both seeds, and a run fails on a case that is never hit. A
+capture in which an error at the CLEAR edge wins, rather than being lost,
+looks like a CLEAR one edge earlier and is not caught.
+
+The same seed now gives the same stimulus in both simulators. Each process
+that draws has a random stream of its own, one process does the bench's work
+of both clocks before any test acts on that edge, and no call draws in more
+than one of its arguments. Every run prints a digest of the inputs sampled at
+each edge, and make bench-digests-r11 requires the two simulators' digests to
+be equal for every run. The 1.0 bench is unchanged and still differs between
+them. Run record: ``runs/bench_r11.rst``.
