@@ -1211,4 +1211,4 @@ of both clocks before any test acts on that edge, and no call draws in more
 than one of its arguments. Every run prints a digest of the inputs sampled at
 each edge, and make bench-digests-r11 requires the two simulators' digests to
 be equal for every run. The 1.0 bench is unchanged and still differs between
-them. Run record: ``runs/bench_r11.rst``.
+them. The run record of the release 1.1 bench gives the hit counts and times.
