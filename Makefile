@@ -318,3 +318,4 @@ $(VIEWS_SIGNOFF)/parasitics/%.spef:
 $(VIEWS)/work/orne_vmu_%_model.sdc: $(VIEWS)/orne_vmu_%.sdc
 	@mkdir -p $(@D)
 	sed '/^set_driving_cell/d' $< > $@
+-include tools/r11.mk
