@@ -210,3 +210,25 @@ records the move of make bench into the team's simulator.
      - 42,375
      - 8,788.5
      - `release.rst`
+   * - R11-1
+     - 8422f2e (1.1), cones copied down to registers, ports and macros
+     - 9_r11, the flow's timing on sign-off's parasitics of 8_patch
+     - 0 (+111.7, flow)
+     - 0
+     - +7.0 (FF, flow)
+     - not read
+     - 0 router markers
+     - 42,400
+     - not read
+     - `eco_r11.rst`
+   * - R11-2
+     - 8422f2e (1.1), patch at edf3d49
+     - 9_r11; sign-off timing, equiv, placement, routing and DRC passed
+     - 0 (+152.8)
+     - 0
+     - +5.1 (FF)
+     - not read
+     - 0
+     - 42,397
+     - 8,790.4
+     - `eco_r11.rst`
