@@ -149,8 +149,11 @@ same ``7_eco.def`` (S8).
      - 14.3
 
 The 1.1 target of at least +146.4 ps of setup at SS and no negative hold
-at any corner is met. The shift mode's setup fell by 37 ps, on the new
-link of chain 17; shift runs at 100 MHz, so that slack stays large.
+at any corner is met. The shift mode's worst setup end is 1.0's, the
+bounded crossing from ``u_regs.snapshot_select[0]`` to
+``snapshot_data[30]``. The copied select decode adds four loads to that
+flop's QN (16 pins and 11.5 fF, against 12 and 7.9 fF), which costs the
+path 37 ps of its 547.
 
 Other checks
 ------------
