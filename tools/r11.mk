@@ -13,7 +13,7 @@ R11_NETLIST := $(R11_SYN)/orne_vmu.synth.v
 # Hooks for the sign-off of 1.1
 R11_SIGNOFF_CONFIG := signoff/orne_vmu_r11.toml
 R11_SIGNOFF_DIR := build/signoff/orne_vmu_r11
-R11_SIGNOFF_JOBS := -j 4
+R11_SIGNOFF_JOBS = $(SIGNOFF_JOBS)
 FINAL_R11 := $(R11_PNR)/9_r11
 FINAL_R11_KEY := $(R11_PNR)/repair.key
 R11_SCAN_ORDER := $(R11_PNR)/scan_order.txt
@@ -121,3 +121,68 @@ scan-sim-r11:
 	SCAN_ORDER=$(R11_SCAN_ORDER) $(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(FINAL_R11).v SCAN_DIR=$(R11_SCAN_DIR)
 
 endif
+
+# OWN CHECKS ON THE 1.1 LAYOUT
+# The 1.0 targets, run by a nested make with the 1.1 layout as the final
+# one and the 1.1 netlist, synchronizer list and scan order.
+R11_OWN = $(MAKE) --no-print-directory FINAL=$(FINAL_R11) FINAL_KEY=$(FINAL_R11_KEY)
+
+.PHONY: check-floorplan-r11 check-slvt-r11 check-bumps-r11 clock-report-r11 views-r11 check-layout-views-r11 \
+  power-report-r11 signoff-r11
+
+check-floorplan-r11:
+	SYNTH_NETLIST=$(R11_NETLIST) SYNCHRONIZERS=$(R11_SYN)/synchronizers.txt $(R11_OWN) check-floorplan
+
+check-slvt-r11:
+	$(R11_OWN) check-slvt
+
+check-bumps-r11:
+	$(R11_OWN) check-bumps BUMP_DEF=$(FINAL_R11).def
+
+clock-report-r11:
+	$(R11_OWN) PNR=$(R11_PNR) clock-report-final
+
+power-report-r11:
+	$(R11_OWN) PNR=$(R11_PNR) SIGNOFF_DIR=$(R11_SIGNOFF_DIR) power-report
+
+# VIEWS OF 1.1
+# The 1.0 view rules with their own folders. The abstract and timing model
+# scripts write to build/views, so laypnr runs them from a folder of links
+# whose build/views is the 1.1 views folder.
+R11_VIEWS := $(R11)/views
+R11_VIEW_ROOT := $(R11)/view_root
+R11_VIEWS_MAKE = $(R11_OWN) VIEWS=$(R11_VIEWS) VIEWS_SIGNOFF=$(R11_SIGNOFF_DIR) \
+  LAYPNR_VIEWS="env -C $(R11_VIEW_ROOT) laypnr -threads 4 -exit"
+
+$(R11_VIEW_ROOT)/build/views:
+	mkdir -p $(R11_VIEW_ROOT)/build $(R11_VIEWS)
+	for folder in flow tools constraints; do ln -sfn $(CURDIR)/$$folder $(R11_VIEW_ROOT)/$$folder; done
+	ln -sfn $(CURDIR)/$(R11) $(R11_VIEW_ROOT)/build/r11
+	ln -sfn $(CURDIR)/$(R11_PNR) $(R11_VIEW_ROOT)/build/pnr
+	ln -sfn $(CURDIR)/$(R11_VIEWS) $@
+
+views-r11: | $(R11_VIEW_ROOT)/build/views
+	$(R11_VIEWS_MAKE) views
+
+check-layout-views-r11: | $(R11_VIEW_ROOT)/build/views
+	$(R11_VIEWS_MAKE) check-layout-views
+
+# SIGN-OFF OF 1.1
+# The sign-off command on the 1.1 layout with its own configuration, then
+# the project's checks on that layout, as make signoff does for 1.0. Every
+# step runs whatever the others gave.
+signoff-r11: $(FINAL_R11).gds signoff/orne_vmu.power.toml
+	@mkdir -p $(R11_PNR)/reports; failed=""; \
+	signoff run $(R11_SIGNOFF_CONFIG) $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(R11_SIGNOFF_DIR) || failed="$$failed sign-off"; \
+	$(MAKE) --no-print-directory check-floorplan-r11 > $(R11_PNR)/check_floorplan_final.log 2>&1 || failed="$$failed floorplan"; \
+	$(MAKE) --no-print-directory check-slvt-r11 > $(R11_PNR)/check_slvt_final.log 2>&1 || failed="$$failed slvt"; \
+	$(MAKE) --no-print-directory scan-sim-r11 > $(R11_PNR)/scan_sim_final.log 2>&1 || failed="$$failed scan-sim"; \
+	$(MAKE) --no-print-directory xcheck-r11 > $(R11_PNR)/xcheck.log 2>&1 || failed="$$failed xcheck"; \
+	$(MAKE) --no-print-directory xcheck-netlist-r11 > $(R11_PNR)/xcheck_netlist.log 2>&1 || failed="$$failed xcheck-netlist"; \
+	$(MAKE) --no-print-directory check-bumps-r11 > $(R11_PNR)/check_bumps_final.log 2>&1 || failed="$$failed bumps"; \
+	$(MAKE) --no-print-directory clock-report-r11 > $(R11_PNR)/clock_report_final.log 2>&1 || failed="$$failed clock"; \
+	$(MAKE) --no-print-directory views-r11 > $(R11_PNR)/views.log 2>&1 || failed="$$failed views"; \
+	tail -n 4 $(R11_PNR)/check_floorplan_final.log $(R11_PNR)/check_slvt_final.log $(R11_PNR)/scan_sim_final.log \
+	  $(R11_PNR)/xcheck.log $(R11_PNR)/xcheck_netlist.log $(R11_PNR)/check_bumps_final.log $(R11_PNR)/views.log; \
+	cat $(R11_PNR)/reports/clock_report_final_SS.txt $(R11_PNR)/reports/clock_report_final_FF.txt; \
+	if [ -n "$$failed" ]; then echo "signoff-r11: failed:$$failed"; exit 1; fi

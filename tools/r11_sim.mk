@@ -19,7 +19,29 @@ bench-verilator-r11:
 	$(R11_SIM) bench-verilator
 
 xcheck-r11:
-	$(R11_SIM) xcheck XCHECK_BENCH="$(R11_MODEL) tb/orne_vmu_xcheck_tb.sv"
+	$(R11_SIM) xcheck XCHECK_BENCH="$(R11_MODEL) eco/tb/orne_vmu_xcheck_tb.sv"
 
 bench-digests-r11:
 	scripts/compare_digests.sh $(R11_SIM_DIR)/logs $(R11_SIM_DIR)/verilator/logs
+
+# FOUR-STATE CHECK ON THE 1.1 NETLIST
+# The same bench on the 1.1 layout's netlist, with every threshold's cell
+# model (LVT and SLVT cells as their RVT model) and the SRAM models, in
+# four states from X. scan_out is left out of the judged outputs there.
+R11_XCHECK_NETLIST ?= build/r11/pnr/9_r11.v
+R11_XCHECK_ORDER ?= build/r11/pnr/scan_order.txt
+R11_CELL_MODELS := $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*.v) \
+  $(FLOW_HOME)/platforms/asap7/verilog/stdcell/empty.v
+
+.PHONY: xcheck-netlist-r11
+
+xcheck-netlist-r11:
+	@mkdir -p $(R11_SIM_DIR)/netlist
+	python3 scripts/scan_chains.py --netlist $(R11_XCHECK_NETLIST) --order $(R11_XCHECK_ORDER) \
+	  --table $(R11_SIM_DIR)/netlist/chains.txt --views $(R11_SIM_DIR)/netlist/cell_views.v \
+	  $(R11_CELL_MODELS) $(SIM_MODELS) > $(R11_SIM_DIR)/netlist/views.log 2>&1 \
+	  || { tail -n 20 $(R11_SIM_DIR)/netlist/views.log; exit 1; }
+	scripts/check_no_x_after_reset.sh $(R11_SIM_DIR)/netlist/xcheck.log \
+	  poppy sim --threads 4 --build-threads 4 --timescale 1ns/1ps -nospecify --top orne_vmu_xcheck_tb \
+	  rtl/vmu_pkg.sv $(SIM_MODELS) $(R11_XCHECK_NETLIST) $(R11_MODEL) eco/tb/orne_vmu_xcheck_tb.sv \
+	  $(R11_CELL_MODELS) $(R11_SIM_DIR)/netlist/cell_views.v +netlist
