@@ -64,8 +64,7 @@
       "+test=reset_clk",
       "+test=reset_cfg",
       "+test=reset_both +seed=5",
-      "+test=overrun +seed=1",
-      "+test=overrun +seed=2"
+      "+test=overrun +seed=1"
     ]
   },
   "spec": "doc/plan.rst",

@@ -41,6 +41,10 @@ openroad_check() {
 # Coverage joined at RTL freeze (4fa4cb1).
 step signoff-sources signoff run signoff/orne_vmu.toml "${jobs[@]}" --only lock,design,bench,coverage,mutants
 
+# The 1.1 sources: the 1.0 RTL with the OVERRUN counters module, and the
+# 1.1 bench and model
+step signoff-sources-r11 signoff run signoff/orne_vmu_r11.toml "${jobs[@]}" --only lock,design,bench,coverage,mutants
+
 # BENCH WITH THE RTL'S ASSERTIONS
 # Sign-off's build leaves assertions out. These check the FIFO, queue,
 # credit and slot bounds in every run, in four states in the team's
