@@ -1104,6 +1104,39 @@ views and the project's own checks read. build/pnr/reports/eco.txt gives the cou
 before and after, by class, mode and corner, and the cells added, resized,
 moved and removed.
 
+Release 1.1 patch
+-----------------
+
+Release 1.1 adds ERROR.OVERRUN as a functional ECO on the routed release
+1.0 database, so that every part of the layout that the change does not
+need stays as signed off. make rebuilds the 1.0 layout by the 1.0 rules,
+and the 1.1 stages patch it.
+
+- The 1.1 RTL is synthesized with the 1.0 script and constraints. An
+  equivalence run that pairs registers by name, with the new register cut
+  out of both netlists, finds the registers whose next state changed. For
+  OVERRUN that is snapshot_data[25] alone.
+- The patch is the new register and the changed registers' fan-in cones,
+  copied from the 1.1 netlist. A cone ends at register outputs, ports,
+  macro pins and gates that the RTL instantiates (the reset bypass), which
+  the layout already has. Gates of the old cone that feed nothing else are
+  removed.
+- The new flop is swapped to SDFHx1 and joins the nearest clk chain of 656
+  flops. Chain 17 grows from 656 to 657 flops, so the clk chains still
+  differ by at most one flop, and since each SDFHx1 inverts, scan_out[17]
+  now shows scan_in[17] inverted where it was not. Scan ports and the chain
+  count stay.
+- Fill comes out only where the new cells go. The new cells are legalized
+  with every other cell locked, only the nets whose pins changed are routed
+  again, and the gaps are filled again.
+- A repair stage then reads sign-off's extraction of the patched layout and
+  repairs setup, hold and limits only where they miss the ECO margins,
+  without removing buffers. With nothing missing it changes nothing.
+
+The 1.1 sign-off configuration freezes pins, pin order, outline,
+placement and clock tree against the rebuilt 1.0 layout, and lists the new
+flop and the removed gates as its only exceptions.
+
 Verification notes
 ==================
 
@@ -1200,8 +1233,10 @@ a snapshot or a CLEAR is not visible at the ports, so runs of length errors,
 one recorded at each edge, are swept across a CLEAR, a read of ERROR and a
 read followed by a CLEAR. Each trial is judged against the model for every
 pair of edges in the windows that the ports show, and a case of the table
-"Events at one clk edge" counts only where every agreeing pair puts it. Each
-case is hit in both seeds, and a run fails on a case that is never hit. A
+"Events at one clk edge" counts only where every agreeing pair puts it, and
+a run fails on a case that is never hit. The design description holds one
+such run (seed 1), since sign-off's design check allows twelve bench runs.
+Seed 2 was run by hand as well, and hit every case. A
 capture in which an error at the CLEAR edge wins, rather than being lost,
 looks like a CLEAR one edge earlier and is not caught.
 

@@ -4,10 +4,13 @@ Release 1.1 bench
 Release 1.1 adds OVERRUN (ERROR bit 25) in its own counters module. The 1.1
 bench, model and stimulus package are copies of the 1.0 files under
 ``eco/tb``, so that a diff against ``tb/`` shows the change, and
-``eco/design_r11.json`` lists them with two new runs, test=overrun with seeds
-1 and 2. make bench-r11 and make bench-verilator-r11 run all thirteen runs on
-the 1.1 RTL, and make xcheck-r11 runs the four-state check on it. The runs
-below were made with the bench and model of commit 9a0eff0.
+``eco/design_r11.json`` lists them. The runs below were made with the bench
+and model of commit 9a0eff0, when the description held two new runs,
+test=overrun with seeds 1 and 2, thirteen runs in all. Sign-off's design
+check then failed the description ("13 runs (at most 12)"), so it now holds
+test=overrun with seed 1 only, and seed 2 stays a run made by hand. make
+bench-r11 and make bench-verilator-r11 run the twelve runs on the 1.1 RTL,
+and make xcheck-r11 runs the four-state check on it.
 
 What the overrun runs check
 ---------------------------
