@@ -154,17 +154,22 @@ R11_VIEW_ROOT := $(R11)/view_root
 R11_VIEWS_MAKE = $(R11_OWN) VIEWS=$(R11_VIEWS) VIEWS_SIGNOFF=$(R11_SIGNOFF_DIR) \
   LAYPNR_VIEWS="env -C $(R11_VIEW_ROOT) laypnr -threads 4 -exit"
 
-$(R11_VIEW_ROOT)/build/views:
+# The links are made again on every call, so that a copy of the project
+# and its build never writes through them into the original.
+define r11_view_links
 	mkdir -p $(R11_VIEW_ROOT)/build $(R11_VIEWS)
 	for folder in flow tools constraints; do ln -sfn $(CURDIR)/$$folder $(R11_VIEW_ROOT)/$$folder; done
 	ln -sfn $(CURDIR)/$(R11) $(R11_VIEW_ROOT)/build/r11
 	ln -sfn $(CURDIR)/$(R11_PNR) $(R11_VIEW_ROOT)/build/pnr
-	ln -sfn $(CURDIR)/$(R11_VIEWS) $@
+	ln -sfn $(CURDIR)/$(R11_VIEWS) $(R11_VIEW_ROOT)/build/views
+endef
 
-views-r11: | $(R11_VIEW_ROOT)/build/views
+views-r11:
+	$(r11_view_links)
 	$(R11_VIEWS_MAKE) views
 
-check-layout-views-r11: | $(R11_VIEW_ROOT)/build/views
+check-layout-views-r11:
+	$(r11_view_links)
 	$(R11_VIEWS_MAKE) check-layout-views
 
 # SIGN-OFF OF 1.1
