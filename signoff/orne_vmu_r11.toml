@@ -233,7 +233,9 @@ name = "views_bump_moved"
 build = "make --no-print-directory check-layout-views-r11 > /dev/null && sed -i 's/^c1_r1,VDD,67\\.799,/c1_r1,VDD,68.799,/' build/r11/views/orne_vmu_bumps.csv && grep -q '^c1_r1,VDD,68\\.799,' build/r11/views/orne_vmu_bumps.csv"
 command = "make check-layout-views-r11"
 says = "c1_r1 is VDD (68.799, 71.685) pad 16.000 in the bump view"
-needs = ["build/r11/pnr/9_r11.def", "build/r11/pnr/9_r11.odb", "build/r11/pnr/9_r11.v", "build/r11/pnr/9_r11.gds", "build/r11/pnr/repair.key"]
+needs = ["build/r11/pnr/9_r11.def", "build/r11/pnr/9_r11.odb", "build/r11/pnr/9_r11.v", "build/r11/pnr/9_r11.gds",
+  "build/r11/signoff/patch_input/parasitics/SS.spef", "build/r11/signoff/patch_input/parasitics/FF.spef",
+  "build/signoff/eco_input/parasitics/SS.spef", "build/signoff/eco_input/parasitics/FF.spef"]
 
 # One store pin moved four tracks along the west edge in the 1.1 DEF
 [[fault]]
