@@ -200,3 +200,30 @@ the bench run, assertion or flow run that covers the case.
      - Wording corrected in the plan. The pins stay, since shift at 100 MHz
        meets setup with over 500 ps to spare and the wire costs only area.
      - the shift mode timing of sign-off, make scan-sim
+   * - V1
+     - Release 1.0 review: the run records, the integration notes and the
+       plan said in the first person that a person had done the work ("we
+       have not traced", "We read the LEF", "We took 16").
+     - low
+     - Every document states what was run, read or decided in impersonal
+       terms, with each fact and figure as it was.
+     - the documents as committed
+   * - V2
+     - Release 1.0 review: clk insertion at SS rose 37 ps from S6 to S7 (292
+       to 329 ps), and the cause was not traced, while the node balances 32
+       slices against this figure.
+     - medium
+     - Traced to the tree that the builder made on the fixed pin plan's
+       placement (a slower first branch and smaller leaf clusters); the clk
+       pin did not move and the fill adds 0.1 ps. The tree stays as built,
+       and release 1.1 freezes it.
+     - runs C1 to C3, and the clock figures of each release run
+   * - V3
+     - Release 1.0 review: one seed gave different stimulus in the two
+       simulators, so a failure seen in one could not be reproduced in the
+       other.
+     - medium
+     - The 1.1 bench draws from one random stream per process, does the
+       work of both clocks in one process and draws one argument at a time.
+       The 1.0 bench stays as released and keeps the difference.
+     - make bench-digests-r11 in CI (equal stimulus digests for every run)
