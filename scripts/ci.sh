@@ -5,10 +5,11 @@ cd "$(dirname "$0")/.."
 logs=build/ci
 mkdir -p "$logs"
 
-# SIGNOFF_JOBS caps the sign-off runs' cores where the machine is shared.
+# CI_JOBS caps the sign-off runs' cores where the machine is shared. The
+# Makefile's SIGNOFF_JOBS holds a whole option and would reach this script.
 jobs=()
-if [[ -n ${SIGNOFF_JOBS:-} ]]; then
-  jobs=(-j "$SIGNOFF_JOBS")
+if [[ -n ${CI_JOBS:-} ]]; then
+  jobs=(-j "$CI_JOBS")
 fi
 
 passed=0
