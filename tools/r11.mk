@@ -191,3 +191,9 @@ signoff-r11: $(FINAL_R11).gds signoff/orne_vmu.power.toml
 	  $(R11_PNR)/xcheck.log $(R11_PNR)/xcheck_netlist.log $(R11_PNR)/check_bumps_final.log $(R11_PNR)/views.log; \
 	cat $(R11_PNR)/reports/clock_report_final_SS.txt $(R11_PNR)/reports/clock_report_final_FF.txt; \
 	if [ -n "$$failed" ]; then echo "signoff-r11: failed:$$failed"; exit 1; fi
+
+# PICTURE OF 1.1
+# The routed 1.1 block for the documents, generated here and committed
+doc/orne_vmu_r11_layout.png: $(FINAL_R11_KEY) scripts/picture.tcl | $(FINAL_R11).odb
+	PICTURE_DEF=$(FINAL_R11).def PICTURE_IMAGE=$@ QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -exit scripts/picture.tcl > $(R11_PNR)/picture_final.log 2>&1
