@@ -18,3 +18,22 @@ orne_vmu,setup_slack_ns,0.151441
 orne_vmu,synth_cells,34033
 orne_vmu,timed_endpoints,67160
 orne_vmu,wire_length_um,348844
+orne_vmu_r11,bench_cycles,3541
+orne_vmu_r11,bench_fast_stride_rate,4000
+orne_vmu_r11,bench_first_element_cycles,10
+orne_vmu_r11,bench_slow_stride_rate,1000
+orne_vmu_r11,bench_workload_end_ns,4552
+orne_vmu_r11,bench_workload_start_ns,618
+orne_vmu_r11,cell_area_um2,8790.41
+orne_vmu_r11,core_area_um2,25903.3
+orne_vmu_r11,die_area_um2,26609.2
+orne_vmu_r11,excepted_endpoints,934
+orne_vmu_r11,exceptions,16
+orne_vmu_r11,hold_slack_ns,0.005128
+orne_vmu_r11,max_delays_ns,1.111
+orne_vmu_r11,period_ns,1.111
+orne_vmu_r11,power_mw,54.5409
+orne_vmu_r11,setup_slack_ns,0.152808
+orne_vmu_r11,synth_cells,33992
+orne_vmu_r11,timed_endpoints,67164
+orne_vmu_r11,wire_length_um,349123
