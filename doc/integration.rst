@@ -322,7 +322,7 @@ skid counter adds or takes one. Its 555 ps budget outside leaves 523 ps
 inside, and the capture flop's clock comes 50 ps earlier than the reference
 register's. The hold path is a request field into the request port's spare
 register, whose clock runs through a clock gate and so arrives 30 ps after
-the reference register's. The node must hold the req_ and st_ inputs until
+the reference register's. The node must hold the ``req_*`` and ``st_*`` inputs until
 the reference arrival after each edge, and this path has 5 ps to spare.
 
 Scan
@@ -545,6 +545,63 @@ run's checks.
      - All 691 signal pins where the pin plan puts them, neighbours at least
        8 tracks apart.
      - floorplan check; views check
+
+Release 1.1
+===========
+
+Release 1.1 adds one bit to the register map, ERROR bit 25 (OVERRUN), as
+orne-vmu ports and registers gives it (section Error capture). It is made as
+an ECO on the routed release 1.0 layout, so the block is the 1.0 block with
+25 cells added and 3 removed beside the error capture, near the register
+block on the south edge. Figures below are from run S10, the release run of
+1.1, unless a row names another run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 34 40
+
+   * - View or property
+     - 1.0 against 1.1
+     - Note for the node
+   * - Ports, pins and pin order
+     - Unchanged
+     - The pin order views are equal but for their header line.
+   * - LEF
+     - Unchanged
+     - Byte for byte the same file, so the node's floorplan and routing stand.
+   * - Bumps and grid description
+     - Unchanged
+     - Equal but for their header lines.
+   * - Outline, placement of every 1.0 cell, clock tree
+     - Unchanged
+     - Held by sign-off's frozen check against the rebuilt 1.0 layout.
+   * - GDS, netlist, SPEF
+     - Changed
+     - 25 cells added (24 gates and the OVERRUN flop), 3 gates removed, 56
+       nets routed again.
+   * - Liberty and constraints
+     - Changed
+     - Arcs move by the patch and the rerouted nets. The mean clock arrivals
+       differ by at most 0.1 ps (cfg_clk at SS 104.7 ps for 104.6 ps).
+   * - Scan
+     - Chain 17 has 657 flops (656 in 1.0)
+     - scan_out[17] now shows scan_in[17] inverted. Test patterns of 1.0
+       must be regenerated for chain 17; the other 25 chains are unchanged.
+   * - Software
+     - ERROR bit 25
+     - A 1.0 block reads 0 in bit 25.
+
+Timing at the boundary is as in 1.0 within a few picoseconds: func setup
+at SS +152.8 ps (1.0: +151.4), hold at FF +5.1 ps (1.0: +5.1), and clk
+insertion at SS 328.9 ps maximum with 17.8 ps of skew (1.0: 328.8 and
+17.7), so the node's clock balance holds for both releases. Power on the
+workload run is 54.5 mW against 55.1 mW, because the 1.1 bench draws its
+random data in another order, and leakage is unchanged (1,592, 1,434 and
+1,428 uW at SS, TT and FF). The bump currents range from 8.9 to 18.9 mA,
+77.9 mA a rail, and the IR drop is 1.43% on VDD and 1.12% on VSS (all
+estimates, as below). The 1.1 views are made by ``make views-r11`` into
+``build/r11/views`` after ``make signoff-r11``, and checked there by the
+same views check.
 
 Estimates
 =========

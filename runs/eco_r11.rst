@@ -5,8 +5,12 @@ Release 1.1 adds ERROR bit 25 (OVERRUN). In the RTL that is one new
 register, ``u_counters.overrun_q``, and a new next state for bit 25 of the
 snapshot holding register when it captures ERROR. The 1.0 layout stays as
 released: make rebuilds ``build/pnr/7_eco.odb`` by the 1.0 rules, and the
-1.1 stages patch that database (``make eco-r11``, see ``tools/README.rst``).
-Both runs below used four threads for place and route.
+1.1 stages patch that database (``make eco-r11``, see the team tools notes,
+section Release 1.1). Both runs below used four threads for place and
+route. The release runs, on eight threads, put the flop between other
+neighbours in chain 17 and on another clk leaf net (the release 1.1 run
+record gives that patch); the cell, fill and net counts are the same. The
+cause of the difference was not traced.
 
 Changed registers
 -----------------

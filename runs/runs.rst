@@ -266,3 +266,25 @@ records the move of make bench into the team's simulator, and
      - 42,397
      - 8,790.4
      - `eco_r11.rst`
+   * - S9
+     - 4fa4cb1 and the 1.1 counters module, at 5b95ba1
+     - whole 1.1 sign-off with --record, SIGNOFF PASS
+     - 0 (+152.8)
+     - 0
+     - +5.1 (FF)
+     - 0
+     - 0
+     - 42,397
+     - 8,790.4
+     - `release_r11.rst`
+   * - S10
+     - 4fa4cb1 and the 1.1 counters module, release 1.1 at 40e2c08
+     - whole 1.1 sign-off with --release, SIGNOFF PASS
+     - 0 (+152.8)
+     - 0
+     - +5.1 (FF)
+     - 0
+     - 0
+     - 42,397
+     - 8,790.4
+     - `release_r11.rst`
