@@ -1,5 +1,5 @@
-Release 1.1 runs (S9, S10)
-==========================
+Release 1.1 runs (S9 to S11)
+============================
 
 Release 1.1 adds ERROR.OVERRUN as an ECO on the routed release 1.0
 database. Both runs are whole runs of ``make signoff-r11`` from a clean
@@ -22,6 +22,7 @@ eight threads has the same SHA-256, the figure that release 1.0 gives:
    f393870530e29d17f0d82bcb356832bb0848bc61825ac3539fa0eaeac17d258f  S7 (a50ab27), S8 (acc86a7)
    f393870530e29d17f0d82bcb356832bb0848bc61825ac3539fa0eaeac17d258f  S9 (5b95ba1)
    f393870530e29d17f0d82bcb356832bb0848bc61825ac3539fa0eaeac17d258f  S10 (40e2c08)
+   f393870530e29d17f0d82bcb356832bb0848bc61825ac3539fa0eaeac17d258f  S11 (995b2d4)
 
 No 1.0 source, constraint, flow script or 1.0 sign-off setting changed
 since acc86a7. The Makefile only includes the 1.1 make includes, and the
@@ -78,6 +79,17 @@ line for line, and every figure below is the same in both runs.
 
 Every own check passed after it in the same run, as in S9. 40e2c08 is
 release 1.1.
+
+Release 1.0 after the change
+----------------------------
+
+S11 ran the 1.0 target, ``make signoff SIGNOFF_ARGS=--release``, from a
+clean clone of 995b2d4, which holds every 1.1 file, and took 35 min 48 s.
+It rebuilt the 1.0 DEF with the hash above and gave SIGNOFF PASS with the
+release bars, the lock and the 1.0 record (30 passed; faults 8 of 8, record
+21 of 21), and the 1.0 floorplan, SLVT, scan shift, four-state, bump,
+clock and views checks passed after it. The 1.1 files therefore leave
+release 1.0 buildable and signed off as it was.
 
 The patch
 ---------

@@ -288,3 +288,14 @@ records the move of make bench into the team's simulator, and
      - 42,397
      - 8,790.4
      - `release_r11.rst`
+   * - S11
+     - 4fa4cb1, release 1.0 rebuilt at 995b2d4
+     - whole 1.0 sign-off with --release, SIGNOFF PASS
+     - 0 (+151.4)
+     - 0
+     - +5.1 (FF)
+     - 0
+     - 0
+     - 42,375
+     - 8,788.5
+     - `release_r11.rst`
