@@ -10,8 +10,22 @@ ECO_INPUT := build/signoff/eco_input
 ECO_SPEFS := $(ECO_INPUT)/parasitics/SS.spef $(ECO_INPUT)/parasitics/FF.spef
 FUNC_SDC ?= constraints/orne_vmu_func.sdc
 SHIFT_SDC := constraints/orne_vmu_shift.sdc
-export FUNC_SDC
-RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+DESIGN_JSON ?= design.json
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
+SIGNOFF_CONFIG := signoff/orne_vmu.toml
+
+# The flow scripts take their folders, netlist and constraints from these,
+# and tree and threshold settings where a build sets them; each default is
+# release 1.0's.
+export FUNC_SDC SHIFT_SDC
+export FLOW_RESULTS = $(PNR)
+export FLOW_NETLIST = $(SYN)/orne_vmu.synth.v
+export FLOW_SYNCHRONIZERS = $(SYN)/synchronizers.txt
+export ECO_PARASITICS = $(ECO_INPUT)/parasitics
+export VIEWS_DIR = $(VIEWS)
+FLOW_OPTIONS := CLOCK_BUFFERS CLOCK_ROOT_BUFFER CLOCK_MAX_SKEW VT_SWAP_SLACK VT_SWAP_MAX_SLVT
+export $(FLOW_OPTIONS)
+FLOW_OPTION_VALUES = $(foreach option,$(FLOW_OPTIONS),$(if $($(option)),$(option)=$($(option))))
 
 .DELETE_ON_ERROR:
 .PHONY: synth floorplan pdn place cts route final eco equiv ir picture power-sources clock-report signoff FORCE
@@ -44,29 +58,29 @@ define write_key
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-$(SYN)/synth.key: design.json $(RTL_FILES) $(MACRO_MODELS) $(FUNC_SDC) tools/synth.tcl tools/synchronizers.tcl FORCE
+$(SYN)/synth.key: $(DESIGN_JSON) $(RTL_FILES) $(MACRO_MODELS) $(FUNC_SDC) tools/synth.tcl tools/synchronizers.tcl FORCE
 	$(call write_key,$(SYNTH_VERSION))
 
 $(PNR)/floorplan.key: $(SYN)/synth.key $(FUNC_SDC) flow/settings.tcl flow/floorplan.tcl flow/pin_plan.tcl flow/scan_insert.tcl FORCE
-	$(call write_key,$(PNR_VERSION))
+	$(call write_key,$(PNR_VERSION)$(FLOW_OPTION_VALUES:%= %))
 
 $(PNR)/pdn.key: $(PNR)/floorplan.key flow/settings.tcl flow/pdn.tcl FORCE
-	$(call write_key,$(PNR_VERSION))
+	$(call write_key,$(PNR_VERSION)$(FLOW_OPTION_VALUES:%= %))
 
 $(PNR)/place.key: $(PNR)/pdn.key $(FUNC_SDC) flow/settings.tcl flow/place.tcl flow/scan_stitch.tcl $(PNR_HOOK_FILES) FORCE
-	$(call write_key,$(PNR_VERSION))
+	$(call write_key,$(PNR_VERSION)$(FLOW_OPTION_VALUES:%= %))
 
 $(PNR)/cts.key: $(PNR)/place.key $(FUNC_SDC) flow/settings.tcl flow/cts.tcl $(PNR_HOOK_FILES) FORCE
-	$(call write_key,$(PNR_VERSION))
+	$(call write_key,$(PNR_VERSION)$(FLOW_OPTION_VALUES:%= %))
 
 $(PNR)/route.key: $(PNR)/cts.key $(FUNC_SDC) $(SHIFT_SDC) flow/settings.tcl flow/route.tcl $(PNR_HOOK_FILES) FORCE
-	$(call write_key,$(PNR_VERSION))
+	$(call write_key,$(PNR_VERSION)$(FLOW_OPTION_VALUES:%= %))
 
 $(PNR)/final.key: $(PNR)/route.key $(SHIFT_SDC) $(PNR)/decap_capacitance.txt flow/settings.tcl flow/finish.tcl $(PNR_HOOK_FILES) FORCE
-	$(call write_key,$(PNR_VERSION))
+	$(call write_key,$(PNR_VERSION)$(FLOW_OPTION_VALUES:%= %))
 
 $(PNR)/eco.key: $(PNR)/final.key $(ECO_SPEFS) $(FUNC_SDC) $(SHIFT_SDC) flow/settings.tcl flow/eco.tcl $(PNR_HOOK_FILES) FORCE
-	$(call write_key,$(PNR_VERSION))
+	$(call write_key,$(PNR_VERSION)$(FLOW_OPTION_VALUES:%= %))
 
 FORCE:
 
@@ -75,7 +89,7 @@ FORCE:
 # for the ECO stage. The configuration's layout variable points sign-off at
 # that layout instead of the ECO stage's.
 $(ECO_SPEFS) &: $(PNR)/final.key | $(PNR)/6_final.odb
-	signoff run signoff/orne_vmu.toml --only parasitics -D layout=6_final $(SIGNOFF_JOBS) --out $(ECO_INPUT) \
+	signoff run $(SIGNOFF_CONFIG) --only parasitics -D layout=6_final $(SIGNOFF_JOBS) --out $(ECO_INPUT) \
 	  > $(PNR)/eco_input.log 2>&1 || { tail -n 20 $(PNR)/eco_input.log; exit 1; }
 	@for spef in $(ECO_SPEFS); do test -s $$spef || { echo "sign-off wrote no $$spef"; exit 1; }; done
 
@@ -249,10 +263,10 @@ check-layout-views: $(LAYOUT_VIEW_FILES) $(PIN_PLAN)
 	$(CHECK_VIEWS) --layout-only
 
 $(VIEWS)/work/abstract.key: $(FINAL_KEY) flow/settings.tcl flow/abstract.tcl FORCE
-	$(call write_key,$(PNR_VERSION))
+	$(call write_key,$(PNR_VERSION)$(FLOW_OPTION_VALUES:%= %))
 
 $(VIEWS)/work/timing_model.key: $(FINAL_KEY) flow/settings.tcl flow/timing_model.tcl FORCE
-	$(call write_key,$(PNR_VERSION))
+	$(call write_key,$(PNR_VERSION)$(FLOW_OPTION_VALUES:%= %))
 
 $(VIEWS)/orne_vmu.gds: $(FINAL).gds
 	@mkdir -p $(@D)
@@ -320,3 +334,4 @@ $(VIEWS)/work/orne_vmu_%_model.sdc: $(VIEWS)/orne_vmu_%.sdc
 	@mkdir -p $(@D)
 	sed '/^set_driving_cell/d' $< > $@
 -include tools/r11.mk
+-include tools/speed_grade.mk

@@ -11,7 +11,7 @@ read_db $::env(VIEW_LAYOUT).odb
 # flow/lef_obstructions.py takes the first and opens the pin notches, the
 # free M7 tracks and the supply straps, keeping the block's metal from the
 # second wherever it lies in a notch.
-set views build/views
+set views [flow_setting VIEWS_DIR build/views]
 file mkdir $views/work
 write_abstract_lef -bloat_occupied_layers $views/work/orne_vmu.abstract.lef
 write_abstract_lef -bloat_factor 0 $views/work/orne_vmu.shapes.lef

@@ -123,6 +123,29 @@ foreach pin $sram_pins {
     [$nearest getName] [[$nearest getMaster] getName] [expr {double($best) / [$block getDbUnitsPerMicron]}]]
 }
 close $sram_report
+
+# ROOT DELAY
+# Buffers in series between the clk port and the tree's root, where a build
+# sets them. The node top balances the block's neighbours against release
+# 1.0's mean clk arrival at the registers, so a build whose tree comes out
+# faster takes the difference here. Every sink moves by the same delay, so
+# skew stays as built.
+set root_delay_cells {}
+foreach cell $clock_root_delay {
+  set port_net [[$block findBTerm clk] getNet]
+  set root [lindex [lmap iterm [$port_net getITerms] {$iterm getInst}] 0]
+  lassign [center [$root getBBox]] root_x root_y
+  set dbu [$block getDbUnitsPerMicron]
+  set index [llength $root_delay_cells]
+  insert_buffer -buffer_cell $cell -net [$port_net getName] \
+    -location [list [expr {double($root_x) / $dbu}] [expr {double($root_y) / $dbu}]] \
+    -buffer_name clock_root_delay_$index -net_name clk_root_delay_$index
+  set loads [lmap iterm [$port_net getITerms] {$iterm getInst}]
+  require {[llength $loads] == 1} "clk drives [llength $loads] cells after the root delay buffer"
+  set buffer [lindex $loads 0]
+  [[$buffer findITerm Y] getNet] setSigType CLOCK
+  lappend root_delay_cells [$buffer getName]
+}
 detailed_placement
 
 # CONSTRAINTS AFTER THE TREE
@@ -138,6 +161,7 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_design
 repair_timing -setup
+set swapped [threshold_swap cts placement]
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -report_file_name $reports/cts_legality.txt
@@ -164,4 +188,5 @@ stage_summary cts [list \
   tns_ps [format %.1f [total_negative_slack -max]] \
   worst_hold_ps [format %.1f [get_property $hold_worst slack]] \
   hold_tns_ps [format %.1f [total_negative_slack -min]] \
+  {*}$swapped \
   {*}$figures]

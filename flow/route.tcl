@@ -37,6 +37,7 @@ unset_case_analysis [get_ports {scan_en scan_mode}]
 repair_design -case_ports -slew_margin 10 -cap_margin 10
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
 repair_timing -setup
+set swapped [threshold_swap route global_routing]
 add_shift_mode
 estimate_parasitics -global_routing
 repair_timing -hold -hold_margin $hold_margin
@@ -87,4 +88,5 @@ stage_summary route [list \
   overflow $overflow \
   antennas $antennas \
   drc $violations \
+  {*}$swapped \
   {*}$figures]

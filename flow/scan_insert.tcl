@@ -1,7 +1,7 @@
 # SYNCHRONIZERS
 # Synthesis lists the instances of the synchronizer modules; their flops
 # stay plain and out of the chains.
-set channel [open build/syn/synchronizers.txt]
+set channel [open $synchronizer_list]
 set synchronizers [split [string trim [read $channel]] "\n"]
 close $channel
 

@@ -1,3 +1,14 @@
+# SETTINGS OF ANOTHER BUILD
+# What a build other than release 1.0's changes (its folders, netlist,
+# constraints, tree and threshold settings) comes from the environment,
+# and each default is release 1.0's value.
+proc flow_setting {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+
 # PLATFORM
 set platform $::env(FLOW_HOME)/platforms/asap7
 set lib_dir $platform/lib/NLDM
@@ -16,7 +27,6 @@ set filler_cells [concat {*}[lmap vt {R L SL} {list FILLER_ASAP7_75t_$vt FILLERx
 # the same capacitance within 2% and leak a few pA each at TT. The table
 # holds each cell's capacitance, simulated on the kit's models.
 set decap_cells [concat {*}[lmap vt {R L SL} {lmap size {10 6 4 2 1} {string cat DECAPx $size _ASAP7_75t_ $vt}}]]
-set decap_table build/pnr/decap_capacitance.txt
 
 # MACROS
 set bank_sram fakeram_256x64
@@ -27,13 +37,12 @@ set macro_halo 2.16                    ;# eight rows, so no short row piece is l
 
 # DESIGN
 set top orne_vmu
-set netlist build/syn/orne_vmu.synth.v
-set func_sdc constraints/orne_vmu_func.sdc
-if {[info exists ::env(FUNC_SDC)]} {
-  set func_sdc $::env(FUNC_SDC)
-}
-set results build/pnr
-set reports build/pnr/reports
+set netlist [flow_setting FLOW_NETLIST build/syn/orne_vmu.synth.v]
+set synchronizer_list [flow_setting FLOW_SYNCHRONIZERS build/syn/synchronizers.txt]
+set func_sdc [flow_setting FUNC_SDC constraints/orne_vmu_func.sdc]
+set results [flow_setting FLOW_RESULTS build/pnr]
+set reports $results/reports
+set decap_table $results/decap_capacitance.txt
 file mkdir $reports
 
 # FLOPS
@@ -47,11 +56,19 @@ set unscanned_modules {u_clk_reset_sync u_cfg_reset_sync *u_enable_sync *u_clk_r
 
 # CLOCK TREE
 # LVT buffers on RVT flops keep the insertion under 400 ps at SS.
-set clock_buffers {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_buffers [flow_setting CLOCK_BUFFERS {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L}]
+set clock_root_buffer [flow_setting CLOCK_ROOT_BUFFER BUFx16f_ASAP7_75t_L]
 set clock_wire_layer M5
-set clock_max_skew 30                  ;# ps, the tree's own and a reserve for routing, under the 40 ps target
+set clock_max_skew [flow_setting CLOCK_MAX_SKEW 30]   ;# ps, the tree's own and a reserve for routing, under the 40 ps target
+set clock_root_delay [flow_setting CLOCK_ROOT_DELAY ""]  ;# buffers ahead of the tree's root, none in release 1.0
 set hold_margin 5                      ;# ps at every corner, for the step from estimated to extracted wires
+
+# THRESHOLDS
+# Release 1.0 takes the thresholds that synthesis and repair chose. A build
+# that sets VT_SWAP_SLACK also moves the cells of its near-critical paths
+# down a threshold after each setup repair (threshold_swap below).
+set vt_swap_slack [flow_setting VT_SWAP_SLACK ""]          ;# ps at SS
+set vt_swap_max_slvt [flow_setting VT_SWAP_MAX_SLVT 20.0]   ;# percent of cells, under the 25% limit
 set sram_clock_pins {clk wclk rclk}
 
 # ROUTING
@@ -64,7 +81,7 @@ set reserved_m7_pitch 0.192            ;# three M7 tracks; the third is left to 
 # touches are estimated, so its margins are below the routing stage's.
 set eco_setup_margin 2                 ;# ps
 set eco_hold_margin 2                  ;# ps
-set eco_parasitics build/signoff/eco_input/parasitics
+set eco_parasitics [flow_setting ECO_PARASITICS build/signoff/eco_input/parasitics]
 
 # BUMPS
 # Four columns and three rows at 50 um, centred on the die, VDD where
@@ -151,6 +168,73 @@ proc place_figures {} {
     utilization_with_taps_pct [format %.1f [expr {100 * ($cell_area + $tap_area + $macro_area) / $core_area}]] \
     slvt_pct [format %.1f [expr {100.0 * $vt_count(SL) / $cells}]] \
     lvt_pct [format %.1f [expr {100.0 * $vt_count(L) / $cells}]]]
+}
+
+# THRESHOLD SWAP
+# Every cell on a setup path within vt_swap_slack of failing at SS moves one
+# threshold down, RVT to LVT and LVT to SLVT while SLVT stays within
+# vt_swap_max_slvt percent of the cells. The kit's thresholds share each
+# footprint, so no cell moves and utilization stays as it was. Flops, clock
+# gates and the clock tree keep their thresholds, so that the tree's arrival
+# stays as built. Hold repair must follow, since faster cells also shorten
+# the hold paths through them.
+proc threshold_swap {stage wires} {
+  global vt_swap_slack vt_swap_max_slvt reports
+  if {$vt_swap_slack eq ""} {
+    return {}
+  }
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set figures [place_figures]
+  set cells [dict get $figures cells]
+  set slvt_room [expr {int($vt_swap_max_slvt * $cells / 100.0) - round([dict get $figures slvt_pct] * $cells / 100.0)}]
+  set before [worst_slack -max -scene slow]
+  set paths [find_timing_paths -path_delay max -scenes slow -slack_max $vt_swap_slack \
+    -group_path_count 1000000 -endpoint_path_count 1]
+  array set seen {}
+  set to_lvt 0
+  set to_slvt 0
+  foreach path $paths {
+    foreach point [get_property $path points] {
+      set inst [sta::sta_to_db_inst [get_cells -of_objects [get_property $point pin]]]
+      set name [$inst getName]
+      if {[info exists seen($name)]} continue
+      set seen($name) 1
+      set master [[$inst getMaster] getName]
+      if {[regexp {^(SDF|DFF|ICG|DHL|DLL|TIE|TAPCELL)} $master] || ![regexp {^(.*_ASAP7_75t_)(R|L)$} $master -> base vt]} continue
+      set clocked 0
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+          set clocked 1
+        }
+      }
+      if {$clocked} continue
+      if {$vt eq "R"} {
+        set target ${base}L
+      } elseif {$slvt_room > 0} {
+        set target ${base}SL
+      } else {
+        continue
+      }
+      set new_master [$db findMaster $target]
+      if {$new_master eq "NULL"} continue
+      $inst swapMaster $new_master
+      if {$vt eq "R"} {
+        incr to_lvt
+      } else {
+        incr to_slvt
+        incr slvt_room -1
+      }
+    }
+  }
+  estimate_parasitics -$wires
+  set after [worst_slack -max -scene slow]
+  set report [open $reports/${stage}_threshold_swap.txt w]
+  puts $report [format "threshold swap, %s: %d ends within %.0f ps at SS, %d cells RVT to LVT, %d LVT to SLVT, worst setup %.1f ps before, %.1f ps after" \
+    $stage [llength $paths] $vt_swap_slack $to_lvt $to_slvt $before $after]
+  close $report
+  return [list swap_ends [llength $paths] swap_to_lvt $to_lvt swap_to_slvt $to_slvt]
 }
 
 # Global routing overflow, from the totals line of its log.
@@ -349,7 +433,7 @@ proc read_constraints {sdc log} {
 # as a mode of their own, timed at SS and FF, so that hold repair and the
 # reports see them too. The functional mode must be named before its
 # constraints are read, since the first named mode replaces the default.
-set shift_sdc constraints/orne_vmu_shift.sdc
+set shift_sdc [flow_setting SHIFT_SDC constraints/orne_vmu_shift.sdc]
 proc add_shift_mode {} {
   global shift_sdc macro_libs reports
   read_sdc -mode shift $shift_sdc

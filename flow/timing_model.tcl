@@ -1,7 +1,7 @@
 source flow/settings.tcl
 set mode $::env(VIEW_MODE)
 set corner $::env(VIEW_CORNER)
-set views build/views
+set views [flow_setting VIEWS_DIR build/views]
 
 # ONE CORNER
 # Only this corner's libraries are read. With several corners in one
