@@ -1247,3 +1247,116 @@ than one of its arguments. Every run prints a digest of the inputs sampled at
 each edge, and make bench-digests-r11 requires the two simulators' digests to
 be equal for every run. The 1.0 bench is unchanged and still differs between
 them. The run record of the release 1.1 bench gives the hit counts and times.
+
+Speed grade: 1.0 GHz (release 1.2)
+----------------------------------
+
+The node's faster bin runs clk at 1.000 ns at SS, 0.63 V, 100 C, with the
+same 5% OCV and the same 33 ps setup and 8 ps hold uncertainty. cfg_clk stays
+at 5 ns and scan shift at 10 ns. The grade is release 1.1's function, the
+1.1 sources and the 1.1 bench unchanged, implemented afresh at the 1.0 ns
+clock by the release 1.0 flow scripts. It keeps release 1.0's outline, pins,
+pin order, bump array, grid and clk arrival, so that the integrator can put
+either grade in the same slot. Its limits are the specification's at 1.0 ns
+(signoff/orne_vmu_1ghz.limits.toml), and it has its own constraints for both
+modes, design description (design_1ghz.json), sign-off configuration
+(orne_vmu_1ghz) and build folder (build/1ghz).
+
+Release 1.0 closed with +151 ps at 1,111 ps, and its ten worst setup ends
+lie within 13 ps of that, so the same layout would keep about +40 ps at
+1,000 ps. The grade is still built from synthesis on, so that synthesis,
+placement, the clock tree and repair all see the 1.0 ns clock.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 64 36
+
+   * - clk at SS, 1.0 GHz grade
+     - ps
+   * - Period
+     - 1,000
+   * - Setup uncertainty
+     - 33
+   * - OCV on the data and unshared clock path
+     - about 60
+   * - Left for clock-to-output, logic, wire and setup
+     - about 900
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 44
+
+   * - Item
+     - Release 1.0
+     - 1.0 GHz grade
+   * - West inputs, block's share
+     - 666 ps
+     - 555 ps (445 ps external, unchanged)
+   * - East outputs, block's share
+     - 556 ps
+     - 445 ps (555 ps external, unchanged)
+   * - Register port
+     - 2.5 ns each way
+     - 2.5 ns each way
+   * - Crossings and asynchronous inputs
+     - 1,111 ps
+     - 1,000 ps, in both modes
+   * - SRAM allowance, bank and buffer
+     - 2.0 and 1.5 mW
+     - 2.23 and 1.67 mW (access rate)
+   * - Peak power, static drop
+     - 54.5 mW, 1.43% (release 1.1)
+     - about 60.4 mW, about 1.6% (limit 2.4%)
+   * - Starting utilization
+     - 53.1%
+     - 53 +- 2, so at most about 8,395 um2 of cells
+   * - SLVT share
+     - 1.1%
+     - at most 25%
+   * - Mean clk arrival at SS
+     - 321.1 ps
+     - within 10 ps of release 1.0's, at SS and FF
+
+The external port delays stay, because at the same corner the address unit
+next to the slice and the register file across the pipe are no faster when
+the clock is. The crossings' bound is the longest set_max_delay of any mode,
+so the grade's shift constraints carry 1,000 ps as well.
+
+The node top balances the slice's neighbours against release 1.0's mean clk
+arrival at the registers. A grade whose tree is shorter clocks its registers
+early in that slot, and the west inputs and the east outputs' hold margin at
+the top lose the difference while the grade's own sign-off, which measures
+from its own mean, still passes. The grade's mean arrival must therefore
+stay within 10 ps of release 1.0's at SS and at FF, and the clock check holds
+it to the rebuilt release 1.0 layout's figure in the same run.
+
+Every difference from release 1.0 is a make variable whose default is
+release 1.0's value, and only the grade's make targets set it: the build
+folders, the netlist, both constraint files, the design description, and two
+settings of the flow.
+
+- Root delay. The tree builder gives the grade's placement a tree about
+  30 ps shorter at SS than release 1.0's (runs F1 and F2 in the run table).
+  Two BUFx12f LVT buffers between the clk port and the tree's root make up the
+  difference. They delay every sink alike, so skew stays as built, and the
+  tree below them keeps release 1.0's structure: LVT buffers on M5 wires, a
+  BUFx16f root and the SRAM clock pins on the register tree.
+- Threshold swap. After each setup repair, in the clock tree stage and again
+  on global routes, every cell on a setup path within 100 ps (a tenth of the
+  period) of failing at SS moves one threshold down, RVT to LVT and LVT to
+  SLVT. Flops, clock gates and the tree keep their thresholds, so that the
+  clock arrival stays as built. The kit's thresholds share each footprint,
+  so no cell moves and the starting utilization stays as it was. Hold repair
+  follows each round, and make hold-reports-1ghz reports hold at SS, TT and
+  FF after the tree stage and on the final layout.
+
+The floorplan, macro placement, pin plan, grid and bumps are release 1.0's
+scripts, unchanged. The grade's [frozen] table starts from the rebuilt
+release 1.0 DEF and keeps ports, pins, pin order and outline, and make
+views-1ghz holds the grade's LEF size and pins, pin order, bump and grid
+views to release 1.0's.
+
+At 1.0 ns against 5.0 ns the two clocks keep one phase to each other in
+every bench run, where 1,111 ps swept every phase. The crossings' coverage of
+phases therefore rests on the 1.1 configuration's bench runs at 1,111 ps,
+on the same RTL.
