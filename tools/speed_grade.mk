@@ -14,7 +14,7 @@ GRADE_SIGNOFF_DIR := build/signoff/orne_vmu_1ghz
 FINAL_GRADE := $(GRADE_PNR)/7_eco
 
 # Tree and threshold settings of the grade
-GRADE_FLOW_OPTIONS := CLOCK_ROOT_DELAY="BUFx12f_ASAP7_75t_L BUFx12f_ASAP7_75t_L" VT_SWAP_SLACK=60
+GRADE_FLOW_OPTIONS := CLOCK_ROOT_DELAY="BUFx12f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL" VT_SWAP_SLACK=100
 
 GRADE_MAKE = $(MAKE) --no-print-directory SYN=$(GRADE_SYN) PNR=$(GRADE_PNR) VIEWS=$(GRADE_VIEWS) \
   DESIGN_JSON=$(GRADE_DESIGN) FUNC_SDC=constraints/orne_vmu_1ghz_func.sdc SHIFT_SDC=constraints/orne_vmu_1ghz_shift.sdc \
