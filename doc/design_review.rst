@@ -7,8 +7,8 @@ working concrete cases through it and keeping only the faults that a case
 could show (R1 to R12). A second review added three cases on resets, the
 register port and errors (S1 to S3). The fixed pin plan, which replaced the
 pin placer's choice after the block was first signed off, got a review of
-its own (P1 to P3). Every case below held for the plan as it
-then stood, and the specification now carries each fix. The last column names
+its own (P1 to P3), as did the plan of the 1.0 GHz grade (G1 to G3). Every
+case below held for the plan as it then stood, and the specification now carries each fix. The last column names
 the bench run, assertion or flow run that covers the case.
 
 .. list-table::
@@ -227,3 +227,48 @@ the bench run, assertion or flow run that covers the case.
        work of both clocks in one process and draws one argument at a time.
        The 1.0 bench stays as released and keeps the difference.
      - make bench-digests-r11 in CI (equal stimulus digests for every run)
+   * - G1
+     - 1.0 GHz grade: a shorter clock tree moves the block's registers early
+       in release 1.0's slot. The node top balances against release 1.0's
+       mean clk arrival (321.1 ps at SS); a tree 61 ps shorter lets west
+       inputs arrive at 506 ps instead of 445 ps, takes ld_ready into the
+       skid control from about +40 to about -21 ps, and cuts the register
+       file's hold margin on the east outputs by 61 ps, while the grade's own
+       sign-off, measured from its own mean, still passes.
+     - high
+     - No shortening. The grade's tree came out 32 ps short at SS and 15 ps
+       at FF, and two SLVT buffers at its root make up the difference. make
+       clock-report-1ghz holds the grade's mean clk arrival within 10 ps of
+       the rebuilt release 1.0 layout's at SS and FF, with a planted fault
+       of its own.
+     - runs F1 to F5, and the clock check of the grade's whole runs S13 and
+       S14
+   * - G2
+     - 1.0 GHz grade: the locked max_delay_ns of 1.0 ns is the longest
+       set_max_delay of any mode, while release 1.0's shift constraints bound
+       both crossings to 1,111 ps and the flow settings named that file, so
+       the sdc check fails in mode shift.
+     - high
+     - The grade has shift constraints of its own with the 1.0 ns bound,
+       selected by the variable SHIFT_SDC, whose default is release 1.0's
+       file.
+     - the sdc check of the grade's early run in CI and of its whole runs
+       S13 and S14
+   * - G3
+     - 1.0 GHz grade: the flow settings named the results folder, netlist,
+       decap table, the ECO stage's parasitics and the shift constraints, and
+       scan insertion and the views read and wrote fixed folders, so a grade
+       run overwrote build/pnr/7_eco.def, release 1.1's frozen start and
+       patch base, and release 1.0's views.
+     - high
+     - Every difference for the grade is a make variable whose default is
+       release 1.0's value, set only by the grade's make targets, which
+       build into build/1ghz. After each change to a shared flow script the
+       release 1.0 DEF was rebuilt and its SHA-256 compared.
+     - the SHA-256 of the rebuilt release 1.0 and 1.1 DEFs, and the release
+       1.1 sign-off run S12, in the grade's release record
+
+At 1.0 ns against 5.0 ns the two clocks keep one phase to each other in each
+bench run, where 1,111 ps swept every phase. The crossings' coverage of
+phases therefore rests on the 1.1 configuration's bench runs at 1,111 ps on
+the same RTL, which CI runs on every landing.

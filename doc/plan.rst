@@ -1336,11 +1336,14 @@ folders, the netlist, both constraint files, the design description, and two
 settings of the flow.
 
 - Root delay. The tree builder gives the grade's placement a tree about
-  30 ps shorter at SS than release 1.0's (runs F1 and F2 in the run table).
-  Two BUFx12f LVT buffers between the clk port and the tree's root make up the
-  difference. They delay every sink alike, so skew stays as built, and the
-  tree below them keeps release 1.0's structure: LVT buffers on M5 wires, a
-  BUFx16f root and the SRAM clock pins on the register tree.
+  32 ps shorter at SS and 15 ps shorter at FF than release 1.0's (run F1 in
+  the run table). Two SLVT BUFx12f buffers between the clk port and the
+  tree's root make up most of it. They delay every sink alike, so skew stays
+  as built, and the tree below them keeps release 1.0's structure: LVT
+  buffers on M5 wires, a BUFx16f root and the SRAM clock pins on the register
+  tree. A buffer's delay at FF is about 0.7 of its delay at SS, and the
+  shortfall's is under 0.5, so no chain matches both corners exactly. The
+  pair leaves the smallest deviation at the worse of the two (runs F2 to F5).
 - Threshold swap. After each setup repair, in the clock tree stage and again
   on global routes, every cell on a setup path within 100 ps (a tenth of the
   period) of failing at SS moves one threshold down, RVT to LVT and LVT to

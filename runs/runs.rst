@@ -299,3 +299,58 @@ records the move of make bench into the team's simulator, and
      - 42,375
      - 8,788.5
      - `release_r11.rst`
+   * - F1
+     - 1.1 sources at 1.0 ns, release 1.0 settings
+     - ECO stage
+     - 0 (+34.3)
+     - 0
+     - +6.5 (FF)
+     - 0
+     - 0
+     - 43,012
+     - 8,859.3
+     - `speed_grade.rst`
+   * - F2
+     - as F1, root delay 2 x BUFx12f LVT
+     - clock tree
+     - 0 (+15.8)
+     - 0
+     - +6.8 (FF)
+     - not run
+     - not run
+     - 42,141
+     - 8,787.8
+     - `speed_grade.rst`
+   * - F3
+     - as F2, threshold swap within 60 ps
+     - routing
+     - 0 (+46.2)
+     - 0
+     - +6.2 (FF)
+     - 0
+     - 0
+     - 43,294
+     - 8,884.8
+     - `speed_grade.rst`
+   * - F4
+     - as F2, threshold swap within 100 ps
+     - ECO stage
+     - 0 (+50.4)
+     - 0
+     - +5.9 (FF)
+     - 0
+     - 0
+     - 43,267
+     - 8,882.9
+     - `speed_grade.rst`
+   * - F5
+     - as F4, root delay 2 x BUFx12f SLVT
+     - ECO stage
+     - 0 (+39.4)
+     - 0
+     - +6.1 (FF)
+     - 0
+     - 0
+     - 43,154
+     - 8,877.5
+     - `speed_grade.rst`
