@@ -1,6 +1,6 @@
 # TEAM TOOLS
-# gatesyn synthesizes, laypnr places and routes (OpenROAD's commands, eight
-# threads pinned), eqcheck proves equivalence.
+# gatesyn synthesizes, laypnr places and routes (OpenROAD's commands,
+# PNR_THREADS threads pinned), eqcheck proves equivalence on as many.
 GATESYN := gatesyn
 PNR_THREADS ?= 8
 LAYPNR := laypnr -threads $(PNR_THREADS) -exit
@@ -115,7 +115,7 @@ equiv: $(PNR)/3_place.odb
 	  echo "constants: {scan_en: 0, scan_mode: 0}"; \
 	  echo "control_rule: off"; \
 	  echo "hints: ['in/stages']"; \
-	  echo "threads: 8"; \
+	  echo "threads: $(PNR_THREADS)"; \
 	  echo "budget_wall_s: 1800"; \
 	  echo "report_json: 'report.json'"; \
 	  echo "log_file: 'equiv.log'"; } > $(EQUIV_DIR)/job.yaml
