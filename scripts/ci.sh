@@ -5,11 +5,13 @@ cd "$(dirname "$0")/.."
 logs=build/ci
 mkdir -p "$logs"
 
-# CI_JOBS caps the sign-off runs' cores where the machine is shared. The
-# Makefile's SIGNOFF_JOBS holds a whole option and would reach this script.
+# CI_JOBS caps the sign-off runs' cores, and the threads of layout and
+# equivalence, where the machine is shared. The Makefile's SIGNOFF_JOBS
+# holds a whole option and would reach this script.
 jobs=()
 if [[ -n ${CI_JOBS:-} ]]; then
   jobs=(-j "$CI_JOBS")
+  export PNR_THREADS=$CI_JOBS
 fi
 
 passed=0
@@ -46,6 +48,9 @@ step signoff-sources signoff run signoff/orne_vmu.toml "${jobs[@]}" --only lock,
 # 1.1 bench and model
 step signoff-sources-r11 signoff run signoff/orne_vmu_r11.toml "${jobs[@]}" --only lock,design,bench,coverage,mutants
 
+# The 1.0 GHz grade: the 1.1 sources and bench at a 1.0 ns clk
+step signoff-sources-1ghz signoff run signoff/orne_vmu_1ghz.toml "${jobs[@]}" --only lock,design,bench
+
 # BENCH WITH THE RTL'S ASSERTIONS
 # Sign-off's build leaves assertions out. These check the FIFO, queue,
 # credit and slot bounds in every run, in four states in the team's
@@ -79,6 +84,20 @@ step slvt openroad_check scripts/check_slvt.tcl
 # SCAN CHAINS AND BUMPS ON THE PLACED DESIGN
 step scan-sim make scan-sim SCAN_NETLIST=build/pnr/3_place.v
 step bumps make check-bumps BUMP_DEF=build/pnr/3_place.def
+
+# 1.0 GHZ GRADE THROUGH GLOBAL PLACEMENT
+# Its own constraints, netlist and build folder, with the early sign-off
+# and the floorplan, scan and threshold targets on its placed design.
+step place-1ghz make place-1ghz
+step signoff-early-1ghz signoff run signoff/orne_vmu_1ghz.toml "${jobs[@]}" --early build/1ghz/pnr/3_place.def --out build/signoff/orne_vmu_1ghz.early
+
+grade_check() {
+  PLACED_DEF=build/1ghz/pnr/3_place.def SYNTH_NETLIST=build/1ghz/syn/orne_vmu.synth.v \
+    SYNCHRONIZERS=build/1ghz/syn/synchronizers.txt openroad_check "$1"
+}
+
+step floorplan-1ghz grade_check scripts/check_floorplan.tcl
+step slvt-1ghz grade_check scripts/check_slvt.tcl
 
 echo "CI took $((SECONDS - started)) s"
 echo "$passed passed, $failed failed"
