@@ -3,7 +3,10 @@
 # tools/sim.mk on the 1.1 design description, which names the 1.1 counters
 # module and the bench and model under eco/tb, in a build folder of their
 # own. make bench-digests-r11 then holds the stimulus digest of each run in
-# poppy to the one that Verilator printed for it.
+# poppy to the one that Verilator printed for it, in sign-off's bench check
+# of the 1.1 configuration (signoff run signoff/orne_vmu_r11.toml with
+# bench), or in make bench-verilator-r11 with
+# R11_DIGEST_LOGS=build/r11/tb/verilator/logs.
 
 R11_DESIGN  := eco/design_r11.json
 R11_SIM_DIR := build/r11/tb
@@ -21,8 +24,10 @@ bench-verilator-r11:
 xcheck-r11:
 	$(R11_SIM) xcheck XCHECK_BENCH="$(R11_MODEL) eco/tb/orne_vmu_xcheck_tb.sv"
 
+R11_DIGEST_LOGS ?= $(R11_SIGNOFF_DIR)/bench
+
 bench-digests-r11:
-	scripts/compare_digests.sh $(R11_SIM_DIR)/logs $(R11_SIM_DIR)/verilator/logs
+	scripts/compare_digests.sh $(R11_SIM_DIR)/logs $(R11_DIGEST_LOGS)
 
 # FOUR-STATE CHECK ON THE 1.1 NETLIST
 # The same bench on the 1.1 layout's netlist, with every threshold's cell
