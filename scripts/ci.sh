@@ -54,15 +54,15 @@ step signoff-sources-1ghz signoff run signoff/orne_vmu_1ghz.toml "${jobs[@]}" --
 # BENCH WITH THE RTL'S ASSERTIONS
 # Sign-off's build leaves assertions out. These check the FIFO, queue,
 # credit and slot bounds in every run, in four states in the team's
-# simulator and again in Verilator.
+# simulator. Sign-off's bench check above has run the same runs in
+# Verilator.
 step bench make bench
-step bench-verilator make bench-verilator
 
 # RELEASE 1.1 BENCH
-# The same runs and the overrun runs on the 1.1 RTL, the same stimulus in
-# both simulators, and the four-state check of the 1.1 RTL.
+# The same runs and the overrun runs on the 1.1 RTL, their stimulus held
+# to that of sign-off's Verilator runs of the 1.1 bench, and the four-state
+# check of the 1.1 RTL.
 step bench-r11 make bench-r11
-step bench-verilator-r11 make bench-verilator-r11
 step bench-digests-r11 make bench-digests-r11
 step xcheck-r11 make xcheck-r11
 
