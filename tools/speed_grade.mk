@@ -21,7 +21,7 @@ GRADE_MAKE = $(MAKE) --no-print-directory SYN=$(GRADE_SYN) PNR=$(GRADE_PNR) VIEW
   ECO_INPUT=$(GRADE)/signoff/eco_input SIGNOFF_CONFIG=$(GRADE_SIGNOFF_CONFIG) SIGNOFF_DIR=$(GRADE_SIGNOFF_DIR) \
   SIM_DIR=$(GRADE_SIM_DIR) $(GRADE_FLOW_OPTIONS)
 
-.PHONY: synth-1ghz place-1ghz cts-1ghz route-1ghz final-1ghz eco-1ghz hold-reports-1ghz
+.PHONY: synth-1ghz place-1ghz cts-1ghz route-1ghz final-1ghz eco-1ghz hold-reports-1ghz equiv-1ghz
 
 # STAGES
 synth-1ghz:
@@ -38,6 +38,11 @@ route-1ghz:
 
 final-1ghz:
 	$(GRADE_MAKE) final
+
+# The grade's placed netlist against the 1.1 RTL, by the 1.0 rule, in a
+# folder of its own
+equiv-1ghz:
+	$(GRADE_MAKE) equiv EQUIV_DIR=$(shell mkdir -p $(GRADE) && realpath $(GRADE))/equiv
 
 eco-1ghz:
 	$(GRADE_MAKE) eco
