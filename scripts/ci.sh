@@ -86,9 +86,11 @@ step scan-sim make scan-sim SCAN_NETLIST=build/pnr/3_place.v
 step bumps make check-bumps BUMP_DEF=build/pnr/3_place.def
 
 # 1.0 GHZ GRADE THROUGH GLOBAL PLACEMENT
-# Its own constraints, netlist and build folder, with the early sign-off
-# and the floorplan, scan and threshold targets on its placed design.
+# Its own constraints, netlist and build folder, with the equivalence of
+# its placed netlist, the early sign-off and the floorplan, scan and
+# threshold targets on its placed design.
 step place-1ghz make place-1ghz
+step equiv-1ghz make equiv-1ghz
 step signoff-early-1ghz signoff run signoff/orne_vmu_1ghz.toml "${jobs[@]}" --early build/1ghz/pnr/3_place.def --out build/signoff/orne_vmu_1ghz.early
 
 grade_check() {
