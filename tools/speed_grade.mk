@@ -137,8 +137,10 @@ signoff-1ghz: $(FINAL).gds signoff/orne_vmu.power.toml
 	$(MAKE) --no-print-directory check-bumps-1ghz > $(GRADE_PNR)/check_bumps_final.log 2>&1 || failed="$$failed bumps"; \
 	$(MAKE) --no-print-directory clock-report-1ghz > $(GRADE_PNR)/clock_report_final.log 2>&1 || failed="$$failed clock"; \
 	$(MAKE) --no-print-directory views-1ghz > $(GRADE_PNR)/views.log 2>&1 || failed="$$failed views"; \
+	$(MAKE) --no-print-directory hold-reports-1ghz > $(GRADE_PNR)/hold_reports.log 2>&1 || failed="$$failed hold-reports"; \
 	tail -n 4 $(GRADE_PNR)/check_floorplan_final.log $(GRADE_PNR)/check_slvt_final.log $(GRADE_PNR)/scan_sim_final.log \
 	  $(GRADE_PNR)/xcheck_netlist.log $(GRADE_PNR)/check_bumps_final.log $(GRADE_PNR)/clock_report_final.log $(GRADE_PNR)/views.log; \
+	cat $(GRADE_PNR)/hold_reports.log; \
 	cat $(GRADE_PNR)/reports/clock_report_final_SS.txt $(GRADE_PNR)/reports/clock_report_final_FF.txt; \
 	if [ -n "$$failed" ]; then echo "signoff-1ghz: failed:$$failed"; exit 1; fi
 
