@@ -197,6 +197,7 @@ proc threshold_swap {stage wires} {
   foreach path $paths {
     foreach point [get_property $path points] {
       set inst [sta::sta_to_db_inst [get_cells -of_objects [get_property $point pin]]]
+      if {$inst eq "NULL"} continue
       set name [$inst getName]
       if {[info exists seen($name)]} continue
       set seen($name) 1
