@@ -157,7 +157,7 @@ needs = ["build/1ghz/pnr/7_eco.def"]
 
 [[fault]]
 name = "scan_chain_cut"
-build = "FINAL=build/1ghz/pnr/7_eco python3 tests/faults/scan_chain_cut.py"
+build = "FINAL=build/1ghz/pnr/7_eco SCAN_ORDER=build/1ghz/pnr/scan_order.txt python3 tests/faults/scan_chain_cut.py"
 command = "make scan-sim-1ghz"
 says = "chain 3 position 300: SI of"
 needs = ["build/1ghz/pnr/7_eco.v", "build/1ghz/pnr/scan_order.txt"]
@@ -175,6 +175,39 @@ build = "FINAL=build/1ghz/pnr/7_eco python3 tests/faults/weak_clock_leaf.py"
 command = "make clock-report-1ghz FINAL_CLOCK_CORNERS=SS"
 says = "clk skew"
 needs = ["build/1ghz/pnr/7_eco.def", "build/1ghz/pnr/7_eco.spef", "build/pnr/7_eco.def", "build/pnr/7_eco.spef"]
+
+# Every clk tree cell of the grade, its root delay included, swapped to SLVT:
+# insertion and skew still pass, but the mean arrival moves off release 1.0's
+[[fault]]
+name = "fast_clock_tree"
+build = "FINAL=build/1ghz/pnr/7_eco python3 tests/faults/clock_tree_slvt.py"
+command = "make clock-report-1ghz FINAL_CLOCK_CORNERS=SS"
+says = "mean arrival at SS"
+needs = ["build/1ghz/pnr/7_eco.def", "build/1ghz/pnr/7_eco.spef", "build/pnr/7_eco.def", "build/pnr/7_eco.spef"]
+
+# The grade's bump view with its row c1_r1 moved off the DEF's array, which
+# the views check finds before the comparison with release 1.0
+[[fault]]
+name = "views_bump_moved"
+build = "bash tests/faults/views_bump_moved_1ghz.sh"
+command = "make check-layout-views-1ghz"
+says = "c1_r1 is VDD (68.799, 71.685) pad 16.000 in the bump view"
+needs = ["build/1ghz/pnr/7_eco.def", "build/1ghz/pnr/7_eco.odb", "build/1ghz/pnr/7_eco.v", "build/1ghz/pnr/7_eco.gds",
+  "build/1ghz/signoff/eco_input/parasitics/SS.spef", "build/1ghz/signoff/eco_input/parasitics/FF.spef",
+  "build/pnr/7_eco.def", "build/pnr/7_eco.odb", "build/pnr/7_eco.v", "build/pnr/7_eco.gds",
+  "build/signoff/eco_input/parasitics/SS.spef", "build/signoff/eco_input/parasitics/FF.spef"]
+
+# One pin of the grade's LEF reaching twice as deep as release 1.0's, which
+# only the comparison with release 1.0's views finds
+[[fault]]
+name = "slot_pin_deeper"
+build = "python3 tests/faults/slot_pin_deeper.py"
+command = "make check-layout-views-1ghz"
+says = "LEF pin req_valid differs from release 1.0's"
+needs = ["build/1ghz/pnr/7_eco.def", "build/1ghz/pnr/7_eco.odb", "build/1ghz/pnr/7_eco.v", "build/1ghz/pnr/7_eco.gds",
+  "build/1ghz/signoff/eco_input/parasitics/SS.spef", "build/1ghz/signoff/eco_input/parasitics/FF.spef",
+  "build/pnr/7_eco.def", "build/pnr/7_eco.odb", "build/pnr/7_eco.v", "build/pnr/7_eco.gds",
+  "build/signoff/eco_input/parasitics/SS.spef", "build/signoff/eco_input/parasitics/FF.spef"]
 
 # One store pin moved four tracks along the west edge in the grade's DEF
 [[fault]]

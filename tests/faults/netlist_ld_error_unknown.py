@@ -1,9 +1,10 @@
-# Deliberate test fault: the ld_error output of the 1.1 netlist is driven from a load data flop, which has no reset.
+# Deliberate test fault: the ld_error output of the final netlist is driven from a load data flop, which has no reset.
 import os
 import re
 import sys
 
-netlist = "build/r11/pnr/9_r11.v"
+# Release 1.1's layout unless FINAL names another
+netlist = os.environ.get("FINAL", "build/r11/pnr/9_r11") + ".v"
 with open(netlist) as handle:
     text = handle.read()
 

@@ -10,14 +10,15 @@ POSITION = 300
 final = subprocess.run(["make", "--no-print-directory", "-s", "final-name"],
                        check=True, capture_output=True, text=True).stdout.strip()
 netlist = f"{final}.v"
+order = os.environ.get("SCAN_ORDER", "build/pnr/scan_order.txt")
 flop = None
-with open("build/pnr/scan_order.txt") as handle:
+with open(order) as handle:
     for line in handle:
         chain, position, name = line.split()
         if int(chain) == CHAIN and int(position) == POSITION:
             flop = name.replace("\\", "")
 if flop is None:
-    sys.exit(f"the scan order has no chain {CHAIN} position {POSITION}")
+    sys.exit(f"{order} has no chain {CHAIN} position {POSITION}")
 
 with open(netlist) as handle:
     text = handle.read()
