@@ -106,6 +106,8 @@ power-report-1ghz:
 # VIEWS OF THE GRADE
 # The 1.0 view rules in the grade's folders, then the layout views held to
 # those of the rebuilt release 1.0 layout, which the same rules make first.
+# The grade's views are checked against its own DEF first, so that a
+# broken view fails as such and not as a difference from release 1.0.
 GRADE_VIEWS_MAKE = $(GRADE_OWN) VIEWS_SIGNOFF=$(GRADE_SIGNOFF_DIR)
 RELEASE_LAYOUT_VIEWS = $(MAKE) --no-print-directory $(LAYOUT_VIEW_FILES) > $(GRADE_PNR)/views_release_1.0.log 2>&1 \
 	  || { tail -n 20 $(GRADE_PNR)/views_release_1.0.log; exit 1; }
@@ -117,9 +119,8 @@ views-1ghz:
 
 check-layout-views-1ghz:
 	$(RELEASE_LAYOUT_VIEWS)
-	$(GRADE_VIEWS_MAKE) $(subst $(VIEWS)/,$(GRADE_VIEWS)/,$(LAYOUT_VIEW_FILES))
-	python3 scripts/compare_slot_views.py $(VIEWS) $(GRADE_VIEWS)
 	$(GRADE_VIEWS_MAKE) check-layout-views
+	python3 scripts/compare_slot_views.py $(VIEWS) $(GRADE_VIEWS)
 
 # SIGN-OFF OF THE GRADE
 # Release 1.0 is built first, since the grade's frozen items and clock
