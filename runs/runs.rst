@@ -354,3 +354,14 @@ records the move of make bench into the team's simulator, and
      - 43,154
      - 8,877.5
      - `speed_grade.rst`
+   * - S12
+     - 4fa4cb1 and the 1.1 counters module, at e692db6 (flow variables)
+     - whole 1.1 sign-off, SIGNOFF PASS
+     - 0 (+152.8)
+     - 0
+     - +5.1 (FF)
+     - 0
+     - 0
+     - 42,397
+     - 8,790.4
+     - `release_1ghz.rst`
