@@ -54,9 +54,9 @@ def clock(report):
     return match.groups()
 
 
-def table(title, before, after, count):
-    lines = [title, "", ".. list-table::", "   :header-rows: 1", "", "   * - Rank", "     - 1.0 end (start)",
-             "     - 1.0 slack (ps)", "     - 1.1 end (start)", "     - 1.1 slack (ps)"]
+def table(title, before, after, count, labels):
+    lines = [title, "", ".. list-table::", "   :header-rows: 1", "", "   * - Rank", f"     - {labels[0]} end (start)",
+             f"     - {labels[0]} slack (ps)", f"     - {labels[1]} end (start)", f"     - {labels[1]} slack (ps)"]
     for rank in range(count):
         lines.append(f"   * - {rank + 1}")
         for ends in (before, after):
@@ -71,21 +71,22 @@ def main():
     parser.add_argument("before")
     parser.add_argument("after")
     parser.add_argument("--before-clock", required=True, help="clock report of the 1.0 layout at SS")
-    parser.add_argument("--after-clock", required=True, help="clock report of the 1.1 layout at SS")
+    parser.add_argument("--after-clock", required=True, help="clock report of the other layout at SS")
     parser.add_argument("--count", type=int, default=10)
+    parser.add_argument("--labels", nargs=2, default=["1.0", "1.1"], help="names of the two layouts")
     arguments = parser.parse_args()
     try:
         lines = table("Ten worst setup ends, func SS", worst(arguments.before, "setup", ["SS"]),
-                      worst(arguments.after, "setup", ["SS"]), arguments.count)
+                      worst(arguments.after, "setup", ["SS"]), arguments.count, arguments.labels)
         lines += table("Ten worst hold ends, func, over SS, TT and FF", worst(arguments.before, "hold", CORNERS),
-                       worst(arguments.after, "hold", CORNERS), arguments.count)
+                       worst(arguments.after, "hold", CORNERS), arguments.count, arguments.labels)
         rows = [clock(arguments.before_clock), clock(arguments.after_clock)]
     except ReportError as error:
         print(f"FAIL: {error}")
         return 1
     lines += ["Clock clk at SS", "", ".. list-table::", "   :header-rows: 1", "", "   * - Layout",
               "     - Mean insertion (ps)", "     - Min (ps)", "     - Max (ps)", "     - Skew (ps)"]
-    for name, (mean, low, high, skew) in zip(("1.0", "1.1"), rows):
+    for name, (mean, low, high, skew) in zip(arguments.labels, rows):
         lines += [f"   * - {name}", f"     - {mean}", f"     - {low}", f"     - {high}", f"     - {skew}"]
     print("\n".join(lines))
     return 0
