@@ -132,11 +132,21 @@ the same edge. That path meets its limit with +39.4 ps and was left as it is.
 F5 on its own layout
 --------------------
 
+Repair sized the synthesized cells up and down about evenly and added
+buffers, so the starting utilization stayed at 53.1% through every stage,
+against 53 +- 2 and release 1.0's 53.1%.
+
 .. code-block:: text
 
    PASS utilization   53.1% starting (7913 um2 of synthesized cells, 5852 um2 of macros, core 25903 um2);
                       56.9% with the 9522 cells placement added; target 53 +- 2
    PASS share         0.9% SLVT (388 of 43154 instances; LVT 2551, RVT 40215); at most 25%
+
+   Starting utilization after each sizing round (floorplan check on each stage's DEF)
+   3_place   53.1% (7914 um2 of synthesized cells); 54.2% with the 3515 cells placement added
+   4_cts     53.1% (7912 um2); 56.5% with 8496 cells added
+   6_final   53.1% (7913 um2); 56.9% with 9522 cells added
+   7_eco     53.1% (7913 um2); 56.9% with 9522 cells added
 
    Hold (worst, func)        SS       TT       FF
    after the tree stage      +32.0    +11.7    +2.3 ps (placement estimates)
