@@ -54,9 +54,10 @@ step signoff-sources-1ghz signoff run signoff/orne_vmu_1ghz.toml "${jobs[@]}" --
 # BENCH WITH THE RTL'S ASSERTIONS
 # Sign-off's build leaves assertions out. These check the FIFO, queue,
 # credit and slot bounds in every run, in four states in the team's
-# simulator. Sign-off's bench check above has run the same runs in
-# Verilator.
+# simulator and again in Verilator, since the 1.0 bench draws other
+# stimulus there for the same seed.
 step bench make bench
+step bench-verilator make bench-verilator
 
 # RELEASE 1.1 BENCH
 # The same runs and the overrun runs on the 1.1 RTL, their stimulus held
