@@ -18,6 +18,25 @@ orne_vmu,setup_slack_ns,0.151441
 orne_vmu,synth_cells,34033
 orne_vmu,timed_endpoints,67160
 orne_vmu,wire_length_um,348844
+orne_vmu_1ghz,bench_cycles,3541
+orne_vmu_1ghz,bench_fast_stride_rate,4000
+orne_vmu_1ghz,bench_first_element_cycles,10
+orne_vmu_1ghz,bench_slow_stride_rate,1000
+orne_vmu_1ghz,bench_workload_end_ns,4105
+orne_vmu_1ghz,bench_workload_start_ns,564
+orne_vmu_1ghz,cell_area_um2,8877.5
+orne_vmu_1ghz,core_area_um2,25903.3
+orne_vmu_1ghz,die_area_um2,26609.2
+orne_vmu_1ghz,excepted_endpoints,934
+orne_vmu_1ghz,exceptions,16
+orne_vmu_1ghz,hold_slack_ns,0.006085
+orne_vmu_1ghz,max_delays_ns,1
+orne_vmu_1ghz,period_ns,1
+orne_vmu_1ghz,power_mw,60.7277
+orne_vmu_1ghz,setup_slack_ns,0.044409
+orne_vmu_1ghz,synth_cells,34042
+orne_vmu_1ghz,timed_endpoints,67164
+orne_vmu_1ghz,wire_length_um,353050
 orne_vmu_r11,bench_cycles,3541
 orne_vmu_r11,bench_fast_stride_rate,4000
 orne_vmu_r11,bench_first_element_cycles,10
