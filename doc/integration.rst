@@ -603,6 +603,76 @@ estimates, as below). The 1.1 views are made by ``make views-r11`` into
 ``build/r11/views`` after ``make signoff-r11``, and checked there by the
 same views check.
 
+The 1.0 GHz grade (release 1.2)
+===============================
+
+Release 1.2 is the faster bin's block: release 1.1's function with clk at
+1.000 ns at SS, built afresh from the 1.1 sources, for the same slot as
+release 1.0. cfg_clk stays at 200 MHz and shift at 100 MHz, and the port
+budgets are the same external figures (west 445 ps, east 555 ps, south
+2.5 ns), counted from the mean clk arrival as before. Figures are from run
+S14, the release run of the grade, unless a row names another run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 34 40
+
+   * - View or property
+     - Release 1.0 against the grade
+     - Note for the node
+   * - Ports, pin shapes, pin order, outline
+     - Unchanged
+     - Held by sign-off's frozen check against the rebuilt 1.0 layout and
+       by the grade's view comparison.
+   * - LEF
+     - Same size and pin shapes; 201 of the 693 pins also carry a
+       wire of the block that touches the pin, whose length inside the block
+       differs
+     - The node top must connect to each pin's own shape, at the die edge,
+       as for release 1.0. The obstructions follow the grade's own routing.
+   * - Bumps and grid description
+     - Unchanged
+     - Equal but for their header lines.
+   * - Register map, function, throughput and latency in cycles
+     - Those of release 1.1
+     - ERROR bit 25 (OVERRUN) as in release 1.1.
+   * - GDS, netlist, SPEF
+     - New
+     - A new implementation: every cell and wire may differ.
+   * - Liberty and constraints
+     - New, at 1.0 ns
+     - One model per mode and corner, each written in a session of its own.
+   * - Clock arrival
+     - Mean clk arrival 319.1 ps at SS and 190.5 ps at FF (1.0: 321.1 and
+       185.1); 333.0 ps max and 23.2 ps skew at SS (1.0: 328.8 and 17.7)
+     - The node top balances against release 1.0's mean arrival, so the
+       grade takes the same balance within 10 ps.
+   * - Scan
+     - 26 chains, 656 to 657 flops on clk and 40 on cfg_clk, as in 1.0
+     - The chains are stitched anew by location, so their order, and which
+       chains show scan_in inverted at scan_out, may differ. Test patterns
+       must be generated for the grade.
+   * - Power, leakage, bump currents, IR drop
+     - 60.7 mW on the workload run (release 1.1: 54.5 mW), with the SRAM
+       allowances at the higher access rate (2.23 and 1.67 mW). Leakage
+       1,594, 1,434 and 1,428 uW at SS, TT and FF (1.1: 1,592, 1,434 and
+       1,428). Bumps 10.0 to 20.9 mA, 86.8 mA a rail (1.1: 8.9 to 18.9 and
+       77.9). IR drop VDD 1.59%, VSS 1.23% (1.1: 1.43% and 1.12%).
+     - Estimates, as for release 1.0.
+
+The grade's tree comes out about 32 ps faster at SS than release 1.0's on
+its own placement, and two SLVT buffers between the clk pin and the tree's
+root take up the difference (orne-vmu specification and plan, section
+Speed grade: 1.0 GHz (release 1.2)). A buffer's delay falls less from SS to
+FF than the shortfall did, so the grade's mean arrival is 2.0 ps earlier
+than release 1.0's at SS and 5.4 ps later at FF. A top built for release
+1.0 sees the grade's registers clocked within those figures of the balance
+it was built for.
+
+The grade's views are made by ``make views-1ghz`` into ``build/1ghz/views``
+after ``make signoff-1ghz``, and checked there by the same views check and
+by the comparison with release 1.0's layout views.
+
 Estimates
 =========
 

@@ -41,3 +41,197 @@ Before S12 the working checkout rebuilt release 1.0 after the variables
 and again after the threshold swap were added, and the DEF had the first
 hash above both times. S12 covers the root delay, and S13 and S14, which
 rebuild release 1.0 first, cover the last line of the swap.
+
+S13: the grade with --record
+----------------------------
+
+S13 ran ``make signoff-1ghz SIGNOFF_ARGS=--record`` at 27ef624 and took
+64 min 21 s, with a CI run beside it for its first half. It rebuilt release
+1.0 first (the DEF had the release hash above, so every shared script in
+its final form leaves release 1.0 as it was), then the grade from its
+sources to the GDS, ran sign-off with ``signoff/orne_vmu_1ghz.toml`` and
+then every own check on the grade's layout. The record check wrote the 19
+figures of the grade to ``runs/signoff.csv`` beside the 1.0 and 1.1 rows.
+The grade's final DEF has the SHA-256 aeb1e5a5a3f6322f20d137017d0fe66d2c09ebccbef9137e69ca6beea1039db2,
+the same as run F5's in the working checkout.
+
+.. code-block:: text
+
+   SIGNOFF PASS orne_vmu_1ghz: 30 passed; not applicable: antenna, rebuilt, levels, record
+   PASS  frozen       4 of 4 items passed          (ports, pins, pin order, outline)
+   PASS  slack        33 of 33 items passed
+   PASS  faults       10 of 10 items passed
+   N/A   record       19 figures were written to runs/signoff.csv, not compared
+   17 passed, 0 open, 0 failed                     (floorplan check)
+   PASS share         0.9% SLVT (388 of 43154 instances; LVT 2551, RVT 40215); at most 25%
+   SCAN PASS: 26 chains, 16445 flops of build/1ghz/pnr/7_eco.v shifted, cycles 913 period 10.0 ns
+   XCHECK PASS: 911 clk edges judged (the grade's netlist)
+   BUMPS PASS: 4 x 3 bumps at 50 um pitch centred on the die, 6 a rail in a checkerboard
+   corner  1.0 mean_ps   mean_ps   diff_ps
+   SS            321.1     319.1      -2.0
+   FF            185.1     190.5      +5.4
+   PASS clk mean arrival within 10 ps of release 1.0's at SS, FF
+   check_views: PASS
+   PASS orne_vmu.lef: size 185.598 x 143.37 um and the shapes of 693 pins as release 1.0's
+   note: 201 signal pins carry a wire of the block over the pin that differs from release 1.0's
+
+Sign-off's own mean clk arrival at the registers agrees: 295.7, 220.1 and
+178.5 ps at SS, TT and FF against release 1.0's 297.2, 217.8 and 173.1 ps
+(S11).
+
+The grade against release 1.0
+-----------------------------
+
+Release 1.0's side is run S11 (``make signoff --release`` at 995b2d4), the
+grade's is S13, each from its sign-off run's slack table
+(``scripts/compare_paths.py --labels 1.0 1.2``). Release 1.0's ten worst
+setup ends lie within 13 ps of each other at 1,111 ps. The grade's wall is
+narrower at the top: two clock gate enables from ld_ready hold the worst
+two places, and every other end keeps at least 77 ps, since the threshold
+swap lifted the ends that lay within 100 ps.
+
+Ten worst setup ends, func SS
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rank
+     - 1.0 end (start)
+     - 1.0 slack (ps)
+     - 1.2 end (start)
+     - 1.2 slack (ps)
+   * - 1
+     - ``u_elem_buffer.skid_count[1]$_SDFF_PP0_/D`` (``ld_ready``)
+     - +151.4 (SS)
+     - ``u_elem_buffer.g_skid[1].u_entry_gate.u_icg/ENA`` (``ld_ready``)
+     - +44.4 (SS)
+   * - 2
+     - ``u_addr_gen.decode_valid_q$_SDFFE_PP0P_/D`` (``u_req_port.request_head_q[19]$_SDFF_PP0_/QN``)
+     - +152.8 (SS)
+     - ``u_elem_buffer.g_skid[0].u_entry_gate.u_icg/ENA`` (``ld_ready``)
+     - +48.8 (SS)
+   * - 3
+     - ``u_elem_buffer.g_skid[0].u_entry_gate.u_icg/ENA`` (``ld_ready``)
+     - +153.1 (SS)
+     - ``u_elem_buffer.skid_count[1]$_SDFF_PP0_/D`` (``ld_ready``)
+     - +77.2 (SS)
+   * - 4
+     - ``u_counters.req_stalls_q[31]$_SDFFE_PP0P_/D`` (``u_counters.req_stalls_q[0]$_SDFFE_PP0P_/QN``)
+     - +153.1 (SS)
+     - ``u_addr_gen.slot_desc[0]$_SDFF_PP0_/D`` (``u_req_port.request_head_q[19]$_SDFF_PP0_/QN``)
+     - +80.9 (SS)
+   * - 5
+     - ``u_addr_gen.free_count_q[4][3]$_SDFFE_PP0P_/D`` (``u_addr_gen.current_valid_q$_SDFFE_PP0P_/QN``)
+     - +156.0 (SS)
+     - ``u_addr_gen.error_info[32]$_SDFF_PP0_/D`` (``u_req_port.request_head_q[19]$_SDFF_PP0_/QN``)
+     - +81.4 (SS)
+   * - 6
+     - ``u_elem_buffer.g_skid[1].u_entry_gate.u_icg/ENA`` (``ld_ready``)
+     - +158.0 (SS)
+     - ``u_addr_gen.decode_valid_q$_SDFFE_PP0P_/D`` (``u_req_port.request_head_q[1]$_SDFF_PP0_/QN``)
+     - +92.0 (SS)
+   * - 7
+     - ``u_addr_gen.current_address_q[3][7]$_SDFFE_PP0P_/D`` (``u_addr_gen.current_valid_q$_SDFFE_PP0P_/QN``)
+     - +162.5 (SS)
+     - ``u_elem_buffer.u_output_gate.u_icg/ENA`` (``ld_ready``)
+     - +94.8 (SS)
+   * - 8
+     - ``u_counters.req_stalls_q[29]$_SDFFE_PP0P_/D`` (``u_counters.req_stalls_q[0]$_SDFFE_PP0P_/QN``)
+     - +163.4 (SS)
+     - ``u_addr_gen.decode_group_q[21]$_SDFFE_PP0P_/D`` (``u_req_port.request_head_q[19]$_SDFF_PP0_/QN``)
+     - +96.7 (SS)
+   * - 9
+     - ``u_addr_gen.current_address_q[1][7]$_SDFFE_PP0P_/D`` (``u_addr_gen.current_valid_q$_SDFFE_PP0P_/QN``)
+     - +163.7 (SS)
+     - ``u_counters.bank_stalls_q[31]$_SDFFE_PP0P_/D`` (``u_counters.bank_stalls_q[0]$_SDFFE_PP0P_/QN``)
+     - +100.5 (SS)
+   * - 10
+     - ``u_req_port.beat_count_q[1]$_SDFF_PP0_/D`` (``u_addr_gen.current_valid_q$_SDFFE_PP0P_/QN``)
+     - +164.6 (SS)
+     - ``u_counters.req_stalls_q[31]$_SDFFE_PP0P_/D`` (``u_counters.req_stalls_q[0]$_SDFFE_PP0P_/QN``)
+     - +100.7 (SS)
+
+Ten worst hold ends, func, over SS, TT and FF
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rank
+     - 1.0 end (start)
+     - 1.0 slack (ps)
+     - 1.2 end (start)
+     - 1.2 slack (ps)
+   * - 1
+     - ``u_req_port.request_spare_q[10]$_SDFF_PP0_/D`` (``req_stride[3]``)
+     - +5.1 (FF)
+     - ``bank[5].u_queue.g_entry[13].value[37]$_DFF_P_/SI`` (``bank[5].u_queue.g_entry[11].value[37]$_DFF_P_/QN``)
+     - +6.1 (FF)
+   * - 2
+     - ``u_req_port.request_spare_q[0]$_SDFF_PP0_/D`` (``req_len[0]``)
+     - +6.3 (FF)
+     - ``u_req_port.beat_head_q[129]$_DFF_P_/D`` (``st_data[129]``)
+     - +6.4 (FF)
+   * - 3
+     - ``u_req_port.request_spare_q[8]$_SDFF_PP0_/D`` (``req_stride[1]``)
+     - +6.8 (FF)
+     - ``u_req_port.beat_head_q[128]$_DFF_P_/D`` (``st_data[128]``)
+     - +6.4 (FF)
+   * - 4
+     - ``u_req_port.request_spare_q[1]$_SDFF_PP0_/D`` (``req_len[1]``)
+     - +6.8 (FF)
+     - ``u_addr_gen.bank_request[356]$_DFF_P_/SI`` (``bank[1].u_queue.g_entry[11].value[28]$_DFF_P_/QN``)
+     - +6.6 (FF)
+   * - 5
+     - ``bank[0].u_queue.g_entry[6].value[52]$_DFF_P_/SI`` (``bank[0].u_queue.g_entry[15].value[52]$_DFF_P_/QN``)
+     - +7.0 (FF)
+     - ``bank[6].u_queue.g_entry[11].value[40]$_DFF_P_/SI`` (``bank[6].u_queue.g_entry[15].value[5]$_DFF_P_/QN``)
+     - +6.9 (FF)
+   * - 6
+     - ``bank[6].u_queue.g_entry[6].value[32]$_DFF_P_/SI`` (``bank[6].u_queue.g_entry[12].value[22]$_DFF_P_/QN``)
+     - +7.1 (FF)
+     - ``bank[0].u_queue.bank_return[61]$_DFF_P_/SI`` (``bank[1].u_queue.g_entry[14].value[33]$_DFF_P_/QN``)
+     - +7.0 (FF)
+   * - 7
+     - ``bank[0].u_queue.g_entry[8].value[14]$_DFF_P_/SI`` (``bank[0].u_queue.g_entry[15].value[14]$_DFF_P_/QN``)
+     - +7.1 (FF)
+     - ``bank[3].u_queue.g_entry[0].value[32]$_DFF_P_/SI`` (``bank[3].u_queue.g_entry[15].value[32]$_DFF_P_/QN``)
+     - +7.0 (FF)
+   * - 8
+     - ``bank[0].u_queue.g_entry[8].value[26]$_DFF_P_/SI`` (``bank[0].u_queue.g_entry[15].value[26]$_DFF_P_/QN``)
+     - +7.2 (FF)
+     - ``u_elem_buffer.g_skid[0].value[56]$_DFF_P_/SI`` (``u_elem_buffer.g_skid[1].value[54]$_DFF_P_/QN``)
+     - +7.3 (FF)
+   * - 9
+     - ``bank[3].u_queue.g_entry[7].value[34]$_DFF_P_/SI`` (``bank[3].u_queue.g_entry[4].value[34]$_DFF_P_/QN``)
+     - +7.2 (FF)
+     - ``bank[0].u_queue.g_entry[11].value[71]$_DFF_P_/SI`` (``bank[0].u_queue.g_entry[10].value[70]$_DFF_P_/QN``)
+     - +7.3 (FF)
+   * - 10
+     - ``u_addr_gen.bank_request[216]$_DFF_P_/SI`` (``bank[4].u_queue.g_entry[12].value[37]$_DFF_P_/QN``)
+     - +7.2 (FF)
+     - ``bank[2].u_queue.g_entry[6].value[42]$_DFF_P_/SI`` (``bank[2].u_queue.g_entry[15].value[42]$_DFF_P_/QN``)
+     - +7.4 (FF)
+
+Clock clk at SS
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Mean insertion (ps)
+     - Min (ps)
+     - Max (ps)
+     - Skew (ps)
+   * - 1.0
+     - 321.1
+     - 311.0
+     - 328.8
+     - 17.7
+   * - 1.2
+     - 319.1
+     - 309.9
+     - 333.0
+     - 23.2

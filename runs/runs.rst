@@ -5,6 +5,7 @@ One row per run of the flow. Slack is at the SS corner with 5% OCV and
 33 ps of setup uncertainty; before the clock tree the clocks are ideal.
 Area is standard-cell area without taps, fill or macros. The records
 beside this table give cause and fix for each run that decided something.
+Runs F1 to F5, S13 and S14 are of the 1.0 GHz grade, at a 1.0 ns clk.
 
 Bench runs are not flow runs and have no row here. ``bench_simulator.rst``
 records the move of make bench into the team's simulator, and
@@ -364,4 +365,15 @@ records the move of make bench into the team's simulator, and
      - 0
      - 42,397
      - 8,790.4
+     - `release_1ghz.rst`
+   * - S13
+     - 4fa4cb1 and the 1.1 counters module, 1.0 GHz grade at 27ef624
+     - whole grade sign-off with --record, SIGNOFF PASS
+     - 0 (+44.4)
+     - 0
+     - +6.1 (FF)
+     - 0
+     - 0
+     - 43,154
+     - 8,877.5
      - `release_1ghz.rst`
