@@ -628,8 +628,10 @@ S14, the release run of the grade, unless a row names another run.
      - Same size and pin shapes; 201 of the 693 pins also carry a
        wire of the block that touches the pin, whose length inside the block
        differs
-     - The node top must connect to each pin's own shape, at the die edge,
-       as for release 1.0. The obstructions follow the grade's own routing.
+     - For 106 pins release 1.0's joined wire reaches deeper than the
+       grade's metal, so the node top must connect to each pin's own shape
+       at the die edge, or be checked against the grade's LEF. The
+       obstructions follow the grade's own routing.
    * - Bumps and grid description
      - Unchanged
      - Equal but for their header lines.
