@@ -1356,8 +1356,9 @@ settings of the flow.
 The floorplan, macro placement, pin plan, grid and bumps are release 1.0's
 scripts, unchanged. The grade's [frozen] table starts from the rebuilt
 release 1.0 DEF and keeps ports, pins, pin order and outline, and make
-views-1ghz holds the grade's LEF size and pins, pin order, bump and grid
-views to release 1.0's.
+views-1ghz holds the grade's LEF size and the pins' own shapes, pin order,
+bump and grid views to release 1.0's. The LEF also joins to each pin the
+block's wire that touches it, and that part follows each layout's routing.
 
 At 1.0 ns against 5.0 ns the two clocks keep one phase to each other in
 every bench run, where 1,111 ps swept every phase. The crossings' coverage of

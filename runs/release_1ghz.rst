@@ -75,6 +75,15 @@ the same as run F5's in the working checkout.
    PASS orne_vmu.lef: size 185.598 x 143.37 um and the shapes of 693 pins as release 1.0's
    note: 201 signal pins carry a wire of the block over the pin that differs from release 1.0's
 
+The first form of the view comparison held whole LEF pins to release
+1.0's and failed on 201 of them in the working checkout, before S13. The
+abstract joins to each pin the block's wire that touches it, and the
+routing inside differs: ld_data[108] reaches 0.180 um into the block in
+release 1.0 and 0.089 um in the grade. The pins' own shapes, the DEF pins
+and the raw abstracts' pins are equal. The comparison now holds the own
+shapes and notes the joined wires. For 106 pins release 1.0's joined wire
+reaches deeper than the grade's metal, which is open (README, release 1.2).
+
 Sign-off's own mean clk arrival at the registers agrees: 295.7, 220.1 and
 178.5 ps at SS, TT and FF against release 1.0's 297.2, 217.8 and 173.1 ps
 (S11).
