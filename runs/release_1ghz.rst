@@ -77,8 +77,8 @@ the same as run F5's in the working checkout.
 
 The first form of the view comparison held whole LEF pins to release
 1.0's and failed on 201 of them in the working checkout, before S13. The
-abstract joins to each pin the block's wire that touches it, and the
-routing inside differs: ld_data[108] reaches 0.180 um into the block in
+LEF step (flow/lef_obstructions.py) joins to each pin the block's wire
+that touches it in the pin's notch, and the routing inside differs: ld_data[108] reaches 0.180 um into the block in
 release 1.0 and 0.089 um in the grade. The pins' own shapes, the DEF pins
 and the raw abstracts' pins are equal. The comparison now holds the own
 shapes and notes the joined wires. For 106 pins release 1.0's joined wire
