@@ -88,6 +88,29 @@ Sign-off's own mean clk arrival at the registers agrees: 295.7, 220.1 and
 178.5 ps at SS, TT and FF against release 1.0's 297.2, 217.8 and 173.1 ps
 (S11).
 
+S14: the release run
+--------------------
+
+S14 ran ``make signoff-1ghz SIGNOFF_ARGS=--release`` at e38a6ac, the
+release commit, and took 56 min 47 s on an otherwise idle machine. It
+rebuilt release 1.0 (the release hash again) and the grade, whose final
+DEF has the SHA-256 of S13 (aeb1e5a5...). Every figure of its report equals
+S13's but the simulator's run time.
+
+.. code-block:: text
+
+   SIGNOFF PASS orne_vmu_1ghz: 31 passed; not applicable: antenna, rebuilt, levels
+   PASS  lock         3 of 3 items passed
+   PASS  frozen       4 of 4 items passed
+   PASS  goals        5 of 5 items passed
+   PASS  faults       10 of 10 items passed
+   PASS  record       21 of 21 items passed
+
+Every own check on the grade's layout passed in the same run, with the
+lines given for S13 above, and the hold reports gave the figures of run F5
+(SS, TT and FF: +32.0, +11.7, +2.3 ps after the tree stage on placement
+estimates, and +34.0, +16.5, +6.5 ps on the final layout).
+
 The grade against release 1.0
 -----------------------------
 

@@ -377,3 +377,14 @@ records the move of make bench into the team's simulator, and
      - 43,154
      - 8,877.5
      - `release_1ghz.rst`
+   * - S14
+     - 4fa4cb1 and the 1.1 counters module, release 1.2 at e38a6ac
+     - whole grade sign-off with --release, SIGNOFF PASS
+     - 0 (+44.4)
+     - 0
+     - +6.1 (FF)
+     - 0
+     - 0
+     - 43,154
+     - 8,877.5
+     - `release_1ghz.rst`
