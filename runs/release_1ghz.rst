@@ -267,3 +267,30 @@ Clock clk at SS
      - 309.9
      - 333.0
      - 23.2
+
+CI with the grade
+-----------------
+
+CI gained the grade's lock, design and bench check, its flow through global
+placement with equivalence of that netlist, its early sign-off, and the
+floorplan and threshold checks on its placed design, about six minutes in
+all. Two steps ran a second time what the steps before them had just run:
+the 1.1 bench built and run again in Verilator, with the stimulus that
+sign-off's bench check had run in Verilator (equal digests in every run),
+and its digest comparison now reads sign-off's runs instead. The 1.0 bench
+keeps its own Verilator run with the RTL's assertions, because it draws
+other stimulus there than in the team's simulator.
+
+A clean clone of 3371b4c, run as CI runs it (``.ci/run`` with an empty
+HOME, every core) on an otherwise idle machine:
+
+.. code-block:: text
+
+   signoff-sources 111 s, signoff-sources-r11 158 s, signoff-sources-1ghz 60 s, bench 6 s,
+   bench-verilator 120 s, bench-r11 12 s, bench-digests-r11 1 s, xcheck-r11 3 s, place 28 s,
+   equiv 17 s, signoff-early 124 s, floorplan 19 s, slvt 2 s, scan-sim 4 s, bumps 2 s,
+   place-1ghz 33 s, equiv-1ghz 16 s, signoff-early-1ghz 126 s, floorplan-1ghz 16 s, slvt-1ghz 1 s
+   CI took 859 s
+   20 passed, 0 failed                     (14 min 22 s for the whole .ci/run)
+
+The same check at 8f85ffd with four cores beside run S13 took 25 min 2 s.
