@@ -490,8 +490,14 @@ not named below read 0 and ignore writes.
      - WO
      - Bit 0 clears ERROR and ERROR_ADDR. Bit 1 clears the four stall
        counters. Reads 0.
+   * - 0x24
+     - REVISION
+     - RO
+     - Bits 23:16 MAJOR, bits 15:8 MINOR, bits 7:0 METAL. Release 1.3 reads
+       0x00010300 (MAJOR 1, MINOR 3, METAL 0). New in release 1.3; earlier
+       releases read 0 here, as at any unmapped address.
 
-CTRL and STATUS live in the cfg_clk domain. The error capture and the
+CTRL, STATUS and REVISION live in the cfg_clk domain. The error capture and the
 counters live in the clk domain, and a read of them returns a snapshot taken
 through a handshake between the clocks.
 
@@ -521,8 +527,8 @@ Latencies, counted from the first edge that samples reg_req high:
 
    * - Access
      - reg_ack rises
-   * - Any access to CTRL, STATUS or an unmapped address, a write to a
-       read-only register, a read of CLEAR
+   * - Any access to CTRL, STATUS, REVISION or an unmapped address, a write
+       to a read-only register, a read of CLEAR
      - At that same edge.
    * - A read of 0x08 to 0x1C, a write of CLEAR
      - After a handshake with the clk domain, with no fixed latency. Within 16
@@ -806,8 +812,8 @@ clk reset alone
 - Memory keeps its contents. A word that a store accepted before the reset
   targets holds either its old value or one of the values that such stores
   had for it. A store may thus be written in full, in part or not at all.
-- ENABLE (cfg_clk domain) is kept. Accesses to CTRL, STATUS and unmapped
-  addresses complete as usual. A read of 0x08 to 0x1C or a write of CLEAR
+- ENABLE (cfg_clk domain) is kept. Accesses to CTRL, STATUS, REVISION and
+  unmapped addresses complete as usual. A read of 0x08 to 0x1C or a write of CLEAR
   begun while the clk domain is in reset (reg_req raised after the internal
   clk reset has risen) is not acknowledged until the reset has ended. An
   acknowledge already on its way when the reset starts may still arrive

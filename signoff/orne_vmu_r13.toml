@@ -1,0 +1,139 @@
+include = ["signoff/orne_vmu.limits.toml", "signoff/orne_vmu.power.toml"]
+design = "design_r13.json"
+
+# Release 1.3: the 1.1 sources with REVISION and the spare cells,
+# implemented afresh at 900 MHz by the release 1.0 flow in build/r13. The
+# signed-off layout is the ECO stage's, which reads sign-off's parasitics of
+# the final stage (-D layout=6_final).
+[vars]
+layout = "7_eco"
+
+[files]
+synth = "build/r13/syn/orne_vmu.synth.v"
+def = "build/r13/pnr/$layout.def"
+gds = "build/r13/pnr/$layout.gds"
+
+# DROP-IN
+# Release 1.3 fits the slot of release 1.0: the same ports, pin shapes, pin
+# order and outline as the rebuilt release 1.0 layout.
+[frozen]
+start = "build/pnr/7_eco.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "Release 1.3 must drop into the slot that the node top gives release 1.0"
+
+# TARGETS OF THE BASE
+[[goal]]
+figure = "setup_slack_func_SS_ns"    # release 1.1 less 20 ps
+min = 0.1328
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/orne_vmu_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/orne_vmu_shift.sdc"]
+
+# MACROS
+[[macro]]
+name = "fakeram_256x64"
+model = ["models/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["models/fakeregfile_64x64.v"]
+
+# PORTS THE SPECIFICATION GIVES NO BUDGET
+# Clock and reset inputs come from the same buffers as the data ports.
+[[timing.port]]
+name = ["clk", "cfg_clk", "rst_n", "cfg_rst_n"]
+driver = "BUFx2_ASAP7_75t_R"
+
+# In shift the tester drives and reads the functional ports with a quarter of the period, as it does the chains.
+[[timing.port]]
+name = ["req_*", "st_*", "reg_*"]
+modes = ["shift"]
+input_ns = [0.0, 2.5]
+output_ns = [0.0, 2.5]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = ["ld_*"]
+modes = ["shift"]
+input_ns = [0.0, 2.5]
+output_ns = [0.0, 2.5]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+# In func the scan inputs are held low and the scan outputs, read only in shift, get half a clk period.
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func"]
+output_ns = [0.0, 0.555]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "The flops are swapped for scan flops after the floorplan and stitched after global placement, so the RTL has only the scan ports. scan_mode is in the RTL and needs no hold."
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.enable*"]
+to = ["u_req_port.u_enable_sync.stage_q[0]"]
+reason = "CTRL.ENABLE is a level held for many cycles, taken into clk by u_enable_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.request_q*"]
+to = ["u_counters.u_req_sync.stage_q[0]"]
+reason = "Snapshot request of the four-phase handshake, taken into clk by u_req_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_counters.snapshot_ack*"]
+to = ["u_regs.u_ack_sync.stage_q[0]"]
+reason = "Snapshot acknowledge of the four-phase handshake, taken into cfg_clk by u_ack_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_clk_reset_sync.stage_q[1]"]
+to = ["u_regs.u_clk_reset_sync.stage_q[0]"]
+reason = "The clk domain's internal reset, shown as STATUS.CLK_RESET through u_clk_reset_sync in cfg_clk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.snapshot_select*", "u_regs.snapshot_clear*"]
+reason = "Held stable by the cfg side while snapshot_req is high, and used in clk only after u_req_sync has passed the request on"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_counters.snapshot_data*"]
+reason = "Holding register, written before snapshot_ack rises and copied into reg_rdata only after u_ack_sync has passed the acknowledge on"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_clk_reset_sync.stage_q[0]"]
+modes = ["func"]
+reason = "The clk reset input, sampled as data by the two flops of its reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["cfg_rst_n"]
+to = ["u_cfg_reset_sync.stage_q[0]"]
+modes = ["func"]
+reason = "The cfg_clk reset input, sampled as data by the two flops of its reset synchronizer"
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata"]
+reason = "Bits 31:2 of a register write carry no field: CTRL has one bit and CLEAR two, and the register map keeps the rest reserved. Bits 1:0 are read."
+
