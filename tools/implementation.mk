@@ -1,0 +1,151 @@
+# IMPLEMENTATIONS OF THE SLOT
+# A design implemented afresh by the release 1.0 rules in build/IMPL, for
+# the slot of release 1.0: the 1.0 GHz grade (IMPL=1ghz) and release 1.3
+# (IMPL=r13). Every difference from release 1.0 is a variable of those
+# rules, set by a nested make from the IMPL_ names below, which each
+# implementation's include fills:
+#   IMPL_DESIGN_tag, IMPL_FUNC_SDC_tag, IMPL_SHIFT_SDC_tag  sources and constraints
+#   IMPL_FLOW_OPTIONS_tag                                  tree, threshold and spare settings
+#   IMPL_XCHECK_tag                                        the four-state target and its variables
+#   IMPL_CHECKS_tag                                        own checks beyond release 1.0's
+# make TARGET-tag runs impl-TARGET with IMPL=tag.
+IMPL_DIR = build/$(IMPL)
+IMPL_SYN = $(IMPL_DIR)/syn
+IMPL_PNR = $(IMPL_DIR)/pnr
+IMPL_VIEWS = $(IMPL_DIR)/views
+IMPL_SIM_DIR = $(IMPL_DIR)/tb
+IMPL_SIGNOFF_CONFIG = signoff/orne_vmu_$(IMPL).toml
+IMPL_SIGNOFF_DIR = build/signoff/orne_vmu_$(IMPL)
+IMPL_FINAL = $(IMPL_PNR)/7_eco
+IMPL_FUNC_SDC = $(IMPL_FUNC_SDC_$(IMPL))
+
+IMPL_MAKE = $(MAKE) --no-print-directory SYN=$(IMPL_SYN) PNR=$(IMPL_PNR) VIEWS=$(IMPL_VIEWS) \
+  DESIGN_JSON=$(IMPL_DESIGN_$(IMPL)) FUNC_SDC=$(IMPL_FUNC_SDC) SHIFT_SDC=$(IMPL_SHIFT_SDC_$(IMPL)) \
+  ECO_INPUT=$(IMPL_DIR)/signoff/eco_input SIGNOFF_CONFIG=$(IMPL_SIGNOFF_CONFIG) SIGNOFF_DIR=$(IMPL_SIGNOFF_DIR) \
+  SIM_DIR=$(IMPL_SIM_DIR) $(IMPL_FLOW_OPTIONS_$(IMPL))
+
+.PHONY: impl-synth impl-place impl-cts impl-route impl-final impl-eco impl-hold-reports impl-equiv
+
+# STAGES
+impl-synth:
+	$(IMPL_MAKE) synth
+
+impl-place:
+	$(IMPL_MAKE) place
+
+impl-cts:
+	$(IMPL_MAKE) cts
+
+impl-route:
+	$(IMPL_MAKE) route
+
+impl-final:
+	$(IMPL_MAKE) final
+
+# The placed netlist against the implementation's RTL, by the 1.0 rule, in
+# a folder of its own
+impl-equiv:
+	$(IMPL_MAKE) equiv EQUIV_DIR=$(shell mkdir -p $(IMPL_DIR) && realpath $(IMPL_DIR))/equiv
+
+impl-eco:
+	$(IMPL_MAKE) eco
+	$(MAKE) --no-print-directory IMPL=$(IMPL) impl-hold-reports
+
+# HOLD AFTER THE THRESHOLD SWAPS
+# Hold repair follows each swap round in the tree and routing stages. The
+# worst hold ends of the tree stage (placement estimates) and of the final
+# stage (the flow's own extraction) at SS, TT and FF, one corner a session.
+impl-hold-reports:
+	@status=0; \
+	for corner in SS TT FF; do \
+	  HOLD_DEF=$(IMPL_PNR)/4_cts.def HOLD_CORNER=$$corner HOLD_REPORT=$(IMPL_PNR)/reports/hold_cts_$$corner.txt \
+	    FUNC_SDC=$(IMPL_FUNC_SDC) openroad -no_init -no_splash -exit scripts/hold_report.tcl \
+	    > $(IMPL_PNR)/hold_cts_$$corner.log 2>&1 || { tail -n 20 $(IMPL_PNR)/hold_cts_$$corner.log; status=1; }; \
+	  HOLD_DEF=$(IMPL_PNR)/6_final.def HOLD_SPEF=$(IMPL_PNR)/6_final.spef HOLD_CORNER=$$corner \
+	    HOLD_REPORT=$(IMPL_PNR)/reports/hold_final_$$corner.txt FUNC_SDC=$(IMPL_FUNC_SDC) \
+	    openroad -no_init -no_splash -exit scripts/hold_report.tcl \
+	    > $(IMPL_PNR)/hold_final_$$corner.log 2>&1 || { tail -n 20 $(IMPL_PNR)/hold_final_$$corner.log; status=1; }; \
+	  head -n 2 $(IMPL_PNR)/reports/hold_cts_$$corner.txt $(IMPL_PNR)/reports/hold_final_$$corner.txt; \
+	done; \
+	exit $$status
+
+# OWN CHECKS ON THE IMPLEMENTATION'S LAYOUT
+# The 1.0 targets, run by a nested make with the implementation's settings
+# and its final layout.
+IMPL_OWN = $(IMPL_MAKE) FINAL=$(IMPL_FINAL) FINAL_KEY=$(IMPL_PNR)/eco.key
+
+.PHONY: impl-check-floorplan impl-check-slvt impl-scan-sim impl-xcheck-netlist impl-check-bumps impl-clock-report \
+  impl-views impl-check-layout-views impl-power-report impl-signoff impl-picture
+
+impl-check-floorplan:
+	SYNTH_NETLIST=$(IMPL_SYN)/orne_vmu.synth.v SYNCHRONIZERS=$(IMPL_SYN)/synchronizers.txt $(IMPL_OWN) check-floorplan
+
+impl-check-slvt:
+	$(IMPL_OWN) check-slvt
+
+impl-scan-sim:
+	SCAN_ORDER=$(IMPL_PNR)/scan_order.txt $(IMPL_OWN) scan-sim SCAN_NETLIST=$(IMPL_FINAL).v SCAN_DIR=$(IMPL_DIR)/scan
+
+# The four-state check of the implementation's sources, on its netlist
+impl-xcheck-netlist:
+	$(MAKE) --no-print-directory $(IMPL_XCHECK_$(IMPL))
+
+impl-check-bumps:
+	$(IMPL_OWN) check-bumps BUMP_DEF=$(IMPL_FINAL).def
+
+# Insertion and skew of the implementation's tree, and its mean clk arrival
+# against that of the rebuilt release 1.0 layout at the same corners
+impl-clock-report:
+	$(MAKE) --no-print-directory clock-report-final FINAL_CLOCK_CORNERS="$(FINAL_CLOCK_CORNERS)" > $(IMPL_PNR)/clock_report_release_1.0.log 2>&1 \
+	  || { tail -n 20 $(IMPL_PNR)/clock_report_release_1.0.log; exit 1; }
+	$(IMPL_OWN) clock-report-final FINAL_CLOCK_CORNERS="$(FINAL_CLOCK_CORNERS)"
+	python3 scripts/compare_clock_arrival.py --reference $(PNR)/reports/clock_report_final \
+	  --layout $(IMPL_PNR)/reports/clock_report_final --corners $(FINAL_CLOCK_CORNERS)
+
+impl-power-report:
+	$(IMPL_OWN) power-report
+
+# VIEWS
+# The 1.0 view rules in the implementation's folders, then the layout views
+# held to those of the rebuilt release 1.0 layout, which the same rules make
+# first. The implementation's views are checked against its own DEF first,
+# so that a broken view fails as such and not as a difference from release
+# 1.0.
+IMPL_VIEWS_MAKE = $(IMPL_OWN) VIEWS_SIGNOFF=$(IMPL_SIGNOFF_DIR)
+RELEASE_LAYOUT_VIEWS = $(MAKE) --no-print-directory $(LAYOUT_VIEW_FILES) > $(IMPL_PNR)/views_release_1.0.log 2>&1 \
+	  || { tail -n 20 $(IMPL_PNR)/views_release_1.0.log; exit 1; }
+
+impl-views:
+	$(RELEASE_LAYOUT_VIEWS)
+	$(IMPL_VIEWS_MAKE) views
+	python3 scripts/compare_slot_views.py $(VIEWS) $(IMPL_VIEWS)
+
+impl-check-layout-views:
+	$(RELEASE_LAYOUT_VIEWS)
+	$(IMPL_VIEWS_MAKE) check-layout-views
+	python3 scripts/compare_slot_views.py $(VIEWS) $(IMPL_VIEWS)
+
+# SIGN-OFF
+# Release 1.0 is built first, since the frozen items and the clock arrival
+# are held to its layout. Then the implementation from its sources to GDS,
+# the sign-off command with its configuration, and the project's checks on
+# its layout. Every step runs whatever the others gave.
+IMPL_OWN_CHECKS = check-floorplan check-slvt scan-sim xcheck-netlist check-bumps clock-report views \
+  $(IMPL_CHECKS_$(IMPL)) hold-reports
+
+impl-signoff: $(FINAL).gds signoff/orne_vmu.power.toml
+	$(IMPL_MAKE) $(IMPL_FINAL).gds
+	@mkdir -p $(IMPL_PNR)/reports; failed=""; \
+	signoff run $(IMPL_SIGNOFF_CONFIG) $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(IMPL_SIGNOFF_DIR) || failed="$$failed sign-off"; \
+	for check in $(IMPL_OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory IMPL=$(IMPL) impl-$$check > $(IMPL_PNR)/own_$$check.log 2>&1 || failed="$$failed $$check"; \
+	done; \
+	for check in $(IMPL_OWN_CHECKS); do tail -n 4 $(IMPL_PNR)/own_$$check.log; done; \
+	cat $(IMPL_PNR)/reports/clock_report_final_SS.txt $(IMPL_PNR)/reports/clock_report_final_FF.txt; \
+	if [ -n "$$failed" ]; then echo "signoff-$(IMPL): failed:$$failed"; exit 1; fi
+
+# PICTURE
+# The routed layout for the documents, generated here and committed
+impl-picture: $(IMPL_PNR)/eco.key scripts/picture.tcl | $(IMPL_FINAL).odb
+	PICTURE_DEF=$(IMPL_FINAL).def PICTURE_IMAGE=doc/orne_vmu_$(IMPL)_layout.png QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -exit scripts/picture.tcl > $(IMPL_PNR)/picture_final.log 2>&1
