@@ -334,4 +334,5 @@ $(VIEWS)/work/orne_vmu_%_model.sdc: $(VIEWS)/orne_vmu_%.sdc
 	@mkdir -p $(@D)
 	sed '/^set_driving_cell/d' $< > $@
 -include tools/r11.mk
+-include tools/implementation.mk
 -include tools/speed_grade.mk
