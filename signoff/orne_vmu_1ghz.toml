@@ -61,7 +61,8 @@ output_ns = [0.0, 2.5]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
 
-# In func the scan inputs are held low and the scan outputs, read only in shift, get half a clk period.
+# In func the scan inputs are held low and the scan outputs, read only in shift, get 0.555 ns, release 1.0's
+# half period. That is the stricter budget at 1.0 ns, where half a period would be 0.5 ns.
 [[timing.port]]
 name = ["scan_*"]
 modes = ["func"]
