@@ -42,6 +42,17 @@ set_keep_registers
 read_sdc -read_dir /opt/signoff $sdc
 set_dont_touch [get_cells -hierarchical *u_icg]
 
+# REVISION CONSTANTS
+# Both tie cells of each bit stay, and so does the net from the chosen one
+# to the read multiplexer, so that a metal change can move the bit to its
+# twin. Without the net the multiplexer may take the constant and leave the
+# tie cell driving nothing, or two pins.
+set revision_cells [get_cells -quiet -hierarchical *.u_revision*.u_bit.u_tie_*]
+if {[llength $revision_cells] > 0} {
+  set_dont_touch $revision_cells
+  set_dont_touch [get_nets -hierarchical *.u_revision*.u_bit.value]
+}
+
 synthesize -stages $out_dir/stages
 report_results > $out_dir/synth_results.txt
 report_cell_usage -flat > $out_dir/synth_cells.txt
