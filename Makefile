@@ -140,7 +140,7 @@ signoff: $(FINAL).gds signoff/orne_vmu.power.toml
 # OWN CHECKS ON THE FINAL LAYOUT
 # They read the final layout as it stands and build nothing, so that they
 # can also run on a copy of the build with a fault planted in it.
-.PHONY: check-floorplan check-slvt clock-report-final final-name
+.PHONY: check-floorplan check-slvt check-revision clock-report-final final-name
 FINAL_CLOCK_CORNERS ?= SS FF
 
 check-floorplan:
@@ -148,6 +148,11 @@ check-floorplan:
 
 check-slvt:
 	PLACED_DEF=$(FINAL).def openroad -no_init -no_splash -exit scripts/check_slvt.tcl
+
+# Each REVISION bit's chosen tie cell drives one pin in the fan-in cone of
+# its reg_rdata bit, and its twin lies beside it. Only release 1.3 has them.
+check-revision:
+	python3 scripts/check_revision.py --netlist $(FINAL).v --def $(FINAL).def
 
 clock-report-final:
 	@status=0; \
