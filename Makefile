@@ -33,6 +33,7 @@ FLOW_OPTION_VALUES = $(foreach option,$(FLOW_OPTIONS),$(if $($(option)),$(option
 include tools/flow.mk
 -include tools/sim.mk
 -include tools/r11_sim.mk
+-include tools/r13_sim.mk
 include tools/scan.mk
 -include formal/model.mk
 
