@@ -68,7 +68,7 @@ $(PNR)/floorplan.key: $(SYN)/synth.key $(FUNC_SDC) flow/settings.tcl flow/floorp
 $(PNR)/pdn.key: $(PNR)/floorplan.key flow/settings.tcl flow/pdn.tcl FORCE
 	$(call write_key,$(PNR_VERSION)$(FLOW_OPTION_VALUES:%= %))
 
-$(PNR)/place.key: $(PNR)/pdn.key $(FUNC_SDC) flow/settings.tcl flow/place.tcl flow/scan_stitch.tcl $(PNR_HOOK_FILES) FORCE
+$(PNR)/place.key: $(PNR)/pdn.key $(FUNC_SDC) flow/settings.tcl flow/place.tcl flow/revision_place.tcl flow/scan_stitch.tcl $(PNR_HOOK_FILES) FORCE
 	$(call write_key,$(PNR_VERSION)$(FLOW_OPTION_VALUES:%= %))
 
 $(PNR)/cts.key: $(PNR)/place.key $(FUNC_SDC) flow/settings.tcl flow/cts.tcl $(PNR_HOOK_FILES) FORCE
@@ -342,3 +342,4 @@ $(VIEWS)/work/orne_vmu_%_model.sdc: $(VIEWS)/orne_vmu_%.sdc
 -include tools/r11.mk
 -include tools/implementation.mk
 -include tools/speed_grade.mk
+-include tools/r13.mk

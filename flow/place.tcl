@@ -9,6 +9,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # GLOBAL PLACEMENT
 # The density target leaves room around the SRAM pins and in the channel.
 global_placement -timing_driven -routability_driven -density 0.60
+source flow/revision_place.tcl
 
 # SCAN CHAINS
 source flow/scan_stitch.tcl
