@@ -51,6 +51,9 @@ step signoff-sources-r11 signoff run signoff/orne_vmu_r11.toml "${jobs[@]}" --on
 # The 1.0 GHz grade: the 1.1 sources and bench at a 1.0 ns clk
 step signoff-sources-1ghz signoff run signoff/orne_vmu_1ghz.toml "${jobs[@]}" --only lock,design,bench
 
+# Release 1.3: the 1.1 sources with REVISION, and the 1.3 bench and model
+step signoff-sources-r13 signoff run signoff/orne_vmu_r13.toml "${jobs[@]}" --only lock,design,bench
+
 # BENCH WITH THE RTL'S ASSERTIONS
 # Sign-off's build leaves assertions out. These check the FIFO, queue,
 # credit and slot bounds in every run, in four states in the team's
@@ -66,6 +69,13 @@ step bench-verilator make bench-verilator
 step bench-r11 make bench-r11
 step bench-digests-r11 make bench-digests-r11
 step xcheck-r11 make xcheck-r11
+
+# RELEASE 1.3 BENCH
+# The same runs on the 1.3 RTL with the REVISION checks, held to sign-off's
+# Verilator runs of the 1.3 bench, and the four-state check of the 1.3 RTL.
+step bench-r13 make bench-r13
+step bench-digests-r13 make bench-digests-r13
+step xcheck-r13 make xcheck-r13
 
 # FLOW TO GLOBAL PLACEMENT
 # The flow stops on an unconstrained endpoint, a constraint that matches
