@@ -15,15 +15,15 @@ RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(D
 SIGNOFF_CONFIG := signoff/orne_vmu.toml
 
 # The flow scripts take their folders, netlist and constraints from these,
-# and tree and threshold settings where a build sets them; each default is
-# release 1.0's.
+# and tree, threshold and spare-cell settings where a build sets them;
+# each default is release 1.0's.
 export FUNC_SDC SHIFT_SDC
 export FLOW_RESULTS = $(PNR)
 export FLOW_NETLIST = $(SYN)/orne_vmu.synth.v
 export FLOW_SYNCHRONIZERS = $(SYN)/synchronizers.txt
 export ECO_PARASITICS = $(ECO_INPUT)/parasitics
 export VIEWS_DIR = $(VIEWS)
-FLOW_OPTIONS := CLOCK_BUFFERS CLOCK_ROOT_BUFFER CLOCK_MAX_SKEW CLOCK_ROOT_DELAY VT_SWAP_SLACK VT_SWAP_MAX_SLVT
+FLOW_OPTIONS := CLOCK_BUFFERS CLOCK_ROOT_BUFFER CLOCK_MAX_SKEW CLOCK_ROOT_DELAY VT_SWAP_SLACK VT_SWAP_MAX_SLVT SPARE_CELLS
 export $(FLOW_OPTIONS)
 FLOW_OPTION_VALUES = $(foreach option,$(FLOW_OPTIONS),$(if $($(option)),$(option)=$($(option))))
 
@@ -67,7 +67,7 @@ $(PNR)/floorplan.key: $(SYN)/synth.key $(FUNC_SDC) flow/settings.tcl flow/floorp
 $(PNR)/pdn.key: $(PNR)/floorplan.key flow/settings.tcl flow/pdn.tcl FORCE
 	$(call write_key,$(PNR_VERSION)$(FLOW_OPTION_VALUES:%= %))
 
-$(PNR)/place.key: $(PNR)/pdn.key $(FUNC_SDC) flow/settings.tcl flow/place.tcl flow/scan_stitch.tcl $(PNR_HOOK_FILES) FORCE
+$(PNR)/place.key: $(PNR)/pdn.key $(FUNC_SDC) flow/settings.tcl flow/place.tcl flow/spare_cells.tcl flow/scan_stitch.tcl $(PNR_HOOK_FILES) FORCE
 	$(call write_key,$(PNR_VERSION)$(FLOW_OPTION_VALUES:%= %))
 
 $(PNR)/cts.key: $(PNR)/place.key $(FUNC_SDC) flow/settings.tcl flow/cts.tcl $(PNR_HOOK_FILES) FORCE

@@ -10,6 +10,13 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # The density target leaves room around the SRAM pins and in the channel.
 global_placement -timing_driven -routability_driven -density 0.60
 
+# SPARE CELLS
+# Before stitching, so that the spare flops join the chains, and
+# legalized below with the rest
+if {$spare_cells} {
+  source flow/spare_cells.tcl
+}
+
 # SCAN CHAINS
 source flow/scan_stitch.tcl
 check_constraints $reports/place_check_setup.txt

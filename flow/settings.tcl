@@ -54,6 +54,41 @@ set scan_chains 26
 set cfg_chain 25
 set unscanned_modules {u_clk_reset_sync u_cfg_reset_sync *u_enable_sync *u_clk_reset_sync *u_ack_sync *u_req_sync}
 
+# SPARE CELLS
+# Islands of unused cells for later metal-only changes, inserted after
+# global placement where a build sets SPARE_CELLS (releases 1.0 to 1.2 have
+# none). Their names begin with spare_prefix, and the figures of the
+# function's cells leave them out.
+set spare_cells [flow_setting SPARE_CELLS 0]
+set spare_prefix spare_
+set spare_pitch 12.0                   ;# um, staggered grid of island centres
+set spare_reach 20.0                   ;# um from a change to the spares it uses
+set spare_spread 3.0                   ;# um that legalization may move an island's cells
+
+# Sizing case: the four 32-bit stall counters made to saturate at all
+# ones. Each counter takes eight AND4 on its bits and two on those eight,
+# a NAND2 for not-saturated, an AND2 into its enable, an inverter for
+# polarity, and a registered flag whose flop, having no reset, needs an
+# AND2 as reset gate. The METAL field moves on its own tie pairs and takes
+# no spare. The kit's NAND4 and NOR4 are barred sizes, so the detect uses
+# AND4x1.
+set spare_case {
+  AND4x1_ASAP7_75t_R  40
+  AND2x2_ASAP7_75t_R  8
+  NAND2x1_ASAP7_75t_R 4
+  INVx1_ASAP7_75t_R   4
+}
+set spare_case_flops 4
+
+# Hold repair by metal alone: a rewired bank SRAM input at FF needs about
+# five BUFx2 in series (the spare-reach check's estimate). The HB delay
+# cells come only in barred sizes.
+set spare_delay_cell BUFx2_ASAP7_75t_R
+set spare_hold_buffers 5
+set spare_long_buffer BUFx4_ASAP7_75t_R  ;# for one long rewired net an island
+set spare_tie_low TIELOx1_ASAP7_75t_R
+set spare_tie_high TIEHIx1_ASAP7_75t_R
+
 # CLOCK TREE
 # LVT buffers on RVT flops keep the insertion under 400 ps at SS.
 set clock_buffers [flow_setting CLOCK_BUFFERS {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L}]
@@ -129,17 +164,19 @@ proc set_flow_dont_use {} {
 }
 
 # FIGURES
-# Cells exclude taps, decaps, fill and macros. Utilization is the plan's
-# (cells and macros over the core), with the sign-off one (taps in) beside
-# it.
+# Cells exclude taps, decaps, fill, macros and spares. Utilization is the
+# plan's (cells and macros over the core), with the sign-off one (taps in)
+# beside it. Spares are counted apart, with their share of the rows.
 proc place_figures {} {
-  global tap_cell
+  global tap_cell spare_prefix
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set cells 0
   set cell_area 0.0
   set tap_area 0.0
   set macro_area 0.0
+  set spares 0
+  set spare_area 0.0
   array set vt_count {R 0 L 0 SL 0}
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -150,6 +187,9 @@ proc place_figures {} {
       set tap_area [expr {$tap_area + $area}]
     } elseif {[string match FILLER* [$master getName]] || [string match DECAP* [$master getName]]} {
       continue
+    } elseif {[string match $spare_prefix* [$inst getName]]} {
+      incr spares
+      set spare_area [expr {$spare_area + $area}]
     } else {
       incr cells
       set cell_area [expr {$cell_area + $area}]
@@ -159,7 +199,7 @@ proc place_figures {} {
   }
   set core [$block getCoreArea]
   set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
-  return [list \
+  set figures [list \
     cells $cells \
     cell_area_um2 [format %.1f $cell_area] \
     macro_area_um2 [format %.1f $macro_area] \
@@ -168,6 +208,18 @@ proc place_figures {} {
     utilization_with_taps_pct [format %.1f [expr {100 * ($cell_area + $tap_area + $macro_area) / $core_area}]] \
     slvt_pct [format %.1f [expr {100.0 * $vt_count(SL) / $cells}]] \
     lvt_pct [format %.1f [expr {100.0 * $vt_count(L) / $cells}]]]
+  if {$spares > 0} {
+    set row_area 0.0
+    foreach row [$block getRows] {
+      set box [$row getBBox]
+      set row_area [expr {$row_area + double([$box dx]) * [$box dy] / $dbu / $dbu}]
+    }
+    lappend figures \
+      spare_cells $spares \
+      spare_area_um2 [format %.1f $spare_area] \
+      spare_share_pct [format %.2f [expr {100.0 * $spare_area / $row_area}]]
+  }
+  return $figures
 }
 
 # THRESHOLD SWAP
