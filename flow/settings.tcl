@@ -61,7 +61,7 @@ set unscanned_modules {u_clk_reset_sync u_cfg_reset_sync *u_enable_sync *u_clk_r
 # function's cells leave them out.
 set spare_cells [flow_setting SPARE_CELLS 0]
 set spare_prefix spare_
-set spare_pitch 12.0                   ;# um, staggered grid of island centres
+set spare_pitch 10.0                   ;# um, staggered grid of island centres
 set spare_reach 20.0                   ;# um from a change to the spares it uses
 set spare_spread 3.0                   ;# um that legalization may move an island's cells
 
@@ -80,11 +80,11 @@ set spare_case {
 }
 set spare_case_flops 4
 
-# Hold repair by metal alone: a rewired bank SRAM input at FF needs about
-# five BUFx2 in series (the spare-reach check's estimate). The HB delay
-# cells come only in barred sizes.
+# Hold repair by metal alone: a rewired bank SRAM input at FF needs four
+# BUFx2 in series by the spare-reach check's estimate. The HB delay cells
+# come only in barred sizes.
 set spare_delay_cell BUFx2_ASAP7_75t_R
-set spare_hold_buffers 5
+set spare_hold_buffers 4
 set spare_long_buffer BUFx4_ASAP7_75t_R  ;# for one long rewired net an island
 set spare_tie_low TIELOx1_ASAP7_75t_R
 set spare_tie_high TIEHIx1_ASAP7_75t_R

@@ -15,12 +15,16 @@ foreach row [$block getRows] {
   set row_area [expr {$row_area + double([$box dx]) * [$box dy] / $dbu / $dbu}]
 }
 
+# The nearest point of a row piece that holds an island's width on both
+# sides, so that no island lands on a sliver beside a macro
+set island_width [expr {round(4.0 * $dbu)}]
 proc nearest_row_point {x y} {
-  global rows
+  global rows island_width
   set best ""
   foreach row $rows {
     lassign $row x0 y0 x1 y1
-    set px [expr {min(max($x, $x0), $x1)}]
+    if {$x1 - $x0 < $island_width} continue
+    set px [expr {min(max($x, $x0 + $island_width / 2), $x1 - $island_width / 2)}]
     set py [expr {($y0 + $y1) / 2}]
     set distance [expr {hypot($px - $x, $py - $y)}]
     if {$best eq "" || $distance < [lindex $best 0]} {
@@ -61,13 +65,11 @@ proc bounding_box {points} {
 }
 
 # UNIT REGIONS
-# Each unit's region is the box of its placed cells, grouped by the first
-# level of the instance names (bank[n].u_queue and buffer[n].u_sram for the
-# arrays). Synthesis names only registers and kept cells by their unit, and
-# a group of fewer than ten is no unit.
+# Each unit's region is the box of its registers, which keep their unit in
+# their names (the first level, and the second for the bank arrays).
 set members [dict create]
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} continue
+  if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} continue
   set parts [split [string map {\\ ""} [$inst getName]] .]
   if {[llength $parts] < 2} continue
   set unit [lindex $parts 0]
@@ -78,9 +80,7 @@ foreach inst [$block getInsts] {
 }
 set regions [dict create]
 dict for {unit points} $members {
-  if {[llength $points] >= 10} {
-    dict set regions $unit [bounding_box $points]
-  }
+  dict set regions $unit [bounding_box $points]
 }
 require {[dict exists $regions u_counters]} "no u_counters region among [dict keys $regions]"
 
@@ -148,7 +148,9 @@ while {1} {
     }
   }
   if {[lindex $farthest 0] <= $reach} break
-  lappend islands [lrange $farthest 1 2]
+  lassign [nearest_row_point {*}[lrange $farthest 1 2]] distance px py
+  require {[list $px $py] ni $islands} "no island site brings ([lrange $farthest 1 2]) into reach"
+  lappend islands [list $px $py]
   incr coverage_islands
 }
 set farthest_point [expr {[lindex $farthest 0] / $dbu}]
@@ -240,11 +242,11 @@ proc add_cell {master_name name} {
   return $inst
 }
 
-# Cells side by side in rows of about four um around the island's centre,
-# for the legalizer to settle.
+# Cells side by side in rows of an island's width around its centre, for
+# the legalizer to settle.
 proc pack_island {cells x y} {
-  global rows row_height site_width dbu
-  set width [expr {4 * $dbu}]
+  global rows row_height site_width island_width
+  set width $island_width
   set total 0
   foreach inst $cells {
     incr total [[$inst getMaster] getWidth]
@@ -274,6 +276,10 @@ proc pack_island {cells x y} {
   }
 }
 
+# The plan of the islands, each with its centre and cell count, for the
+# spare-reach check to find every one in the final layout
+set plan [open $results/spare_islands.txt w]
+puts $plan "# island x_um y_um cells"
 set index 0
 foreach island $islands {
   lassign $island x y
@@ -315,8 +321,10 @@ foreach island $islands {
   $low setDoNotTouch 1
   $high setDoNotTouch 1
   pack_island $island_cells $x $y
+  puts $plan [format "%d %.3f %.3f %d" $index [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] [llength $island_cells]]
   incr index
 }
+close $plan
 
 # REPORT
 # Spares by type, apart from the function's cells, with their share of
