@@ -158,6 +158,23 @@ clock-report-final:
 	done; \
 	exit $$status
 
+# SPARE REACH
+# Spares of each type within reach of every unit's region, the sizing case
+# at the stall counters, the hold estimates at FF and the access of every
+# spare pin, on the final layout. The router's pin-access step writes the
+# access table in a session of its own.
+SPARE_ACCESS = $(PNR)/reports/spare_pin_access.txt
+SPARE_LIBERTY := $(addprefix $(ASAP7_LIB)/,asap7sc7p5t_SEQ_RVT_FF_nldm_220123.lib asap7sc7p5t_INVBUF_RVT_FF_nldm_220122.lib.gz \
+  asap7sc7p5t_SIMPLE_RVT_FF_nldm_211120.lib.gz fakeram_256x64.lib)
+.PHONY: check-spares
+
+check-spares:
+	@mkdir -p $(PNR)/reports
+	@rm -f $(SPARE_ACCESS)
+	$(call logged,SPARE_DEF=$(FINAL).def SPARE_ACCESS=$(SPARE_ACCESS) $(LAYPNR_VIEWS) scripts/spare_pin_access.tcl,$(PNR)/spare_pin_access.log)
+	python3 scripts/check_spare_reach.py --def $(FINAL).def --access $(SPARE_ACCESS) --islands $(PNR)/spare_islands.txt \
+	  $(addprefix --lef ,$(GDS_LEFS)) $(addprefix --liberty ,$(SPARE_LIBERTY))
+
 # The final layout's base name, for scripts outside make
 final-name:
 	@echo $(FINAL)
