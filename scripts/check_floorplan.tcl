@@ -45,7 +45,7 @@ proc layer_number {name} {
 }
 
 # FLOW SETTINGS
-read_settings $settings_file {tech_lef cell_lefs macro_lefs bank_sram buffer_sram macro_halo signal_layers clock_layers reserved_m7_pitch scan_chains cfg_chain}
+read_settings $settings_file {tech_lef cell_lefs macro_lefs bank_sram buffer_sram macro_halo signal_layers clock_layers reserved_m7_pitch scan_chains cfg_chain spare_prefix}
 read_layout $placed_def
 
 set block [ord::get_db_block]
@@ -103,7 +103,8 @@ foreach inst [$block getInsts] {
 # UTILIZATION
 # Starting utilization is the synthesized cells, at their placed masters
 # (scan flops in), plus the macros, over the core. Cells that the flow
-# added since (buffers, ties) have names that synthesis never wrote.
+# added since (buffers, ties) have names that synthesis never wrote. Spare
+# cells are counted apart, with their share of the rows.
 check utilization {
   set channel [open $synth_netlist]
   set text [read $channel]
@@ -116,9 +117,16 @@ check utilization {
   set cell_area 0
   set placed_area 0
   set added 0
+  set spares 0
+  set spare_area 0
   foreach inst $cells {
     set master [$inst getMaster]
     set area [expr {double([$master getWidth]) * [$master getHeight]}]
+    if {[string match $flow::spare_prefix* [$inst getName]]} {
+      incr spares
+      set spare_area [expr {$spare_area + $area}]
+      continue
+    }
     set placed_area [expr {$placed_area + $area}]
     if {[dict exists $synthesized [plain [$inst getName]]]} {
       set cell_area [expr {$cell_area + $area}]
@@ -135,10 +143,20 @@ check utilization {
   set starting [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
   set placed [expr {100.0 * ($placed_area + $macro_area) / $core_area}]
   set square [expr {double($dbu) * $dbu}]
+  set spare_note ""
+  if {$spares > 0} {
+    set row_area 0
+    foreach row [$block getRows] {
+      set box [$row getBBox]
+      set row_area [expr {$row_area + double([$box dx]) * [$box dy]}]
+    }
+    set spare_note [format "; spares apart, %d cells, %.0f um2, %.2f%% of the rows" \
+      $spares [expr {$spare_area / $square}] [expr {100.0 * $spare_area / $row_area}]]
+  }
   judge utilization [expr {abs($starting - $target_utilization) <= $utilization_tolerance}] \
-    [format "%.1f%% starting (%.0f um2 of synthesized cells, %.0f um2 of macros, core %.0f um2); %.1f%% with the %d cells placement added; target %.0f +- %.0f" \
+    [format "%.1f%% starting (%.0f um2 of synthesized cells, %.0f um2 of macros, core %.0f um2); %.1f%% with the %d cells placement added%s; target %.0f +- %.0f" \
       $starting [expr {$cell_area / $square}] [expr {$macro_area / $square}] [expr {$core_area / $square}] \
-      $placed $added $target_utilization $utilization_tolerance]
+      $placed $added $spare_note $target_utilization $utilization_tolerance]
 }
 
 # MACROS
