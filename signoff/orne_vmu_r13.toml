@@ -137,3 +137,13 @@ what = "unread_input"
 names = ["reg_wdata"]
 reason = "Bits 31:2 of a register write carry no field: CTRL has one bit and CLEAR two, and the register map keeps the rest reserved. Bits 1:0 are read."
 
+
+# SPARE CELLS
+# One spare island taken out of the final DEF, which the spare-reach check
+# must find missing from the plan of the islands
+[[fault]]
+name = "spare_island_removed"
+build = "FINAL=build/r13/pnr/7_eco python3 tests/faults/spare_island_removed.py"
+command = "make check-spares FINAL=build/r13/pnr/7_eco PNR=build/r13/pnr"
+says = "planned islands off"
+needs = ["build/r13/pnr/7_eco.def", "build/r13/pnr/spare_islands.txt"]
