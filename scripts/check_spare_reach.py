@@ -528,12 +528,13 @@ def main():
     # Spares of each type within reach of the worst point of each region
     kinds = sorted(spares)
     worst = {}
-    print(f"spares within {REACH:g} um of the worst row point of each unit's region")
+    print(f"spares within {REACH:g} um of the worst row point of each unit's region (its centre if no row point)")
     print(f"{'region':<18} " + " ".join(f"{kind.replace('SDFHx1 ', 'SDFH '):>12}" for kind in kinds))
     for unit in sorted(regions):
         points = inside(samples, regions[unit])
         if not len(points):
-            continue
+            x0, y0, x1, y1 = regions[unit]
+            points = numpy.array([((x0 + x1) / 2, (y0 + y1) / 2)])
         worst[unit] = {kind: int(within(points, spares[kind], REACH).min()) for kind in kinds}
         print(f"{unit:<18} " + " ".join(f"{worst[unit][kind]:>12}" for kind in kinds))
 
