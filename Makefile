@@ -15,15 +15,15 @@ RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(D
 SIGNOFF_CONFIG := signoff/orne_vmu.toml
 
 # The flow scripts take their folders, netlist and constraints from these,
-# and tree and threshold settings where a build sets them; each default is
-# release 1.0's.
+# and tree, threshold and spare-cell settings where a build sets them;
+# each default is release 1.0's.
 export FUNC_SDC SHIFT_SDC
 export FLOW_RESULTS = $(PNR)
 export FLOW_NETLIST = $(SYN)/orne_vmu.synth.v
 export FLOW_SYNCHRONIZERS = $(SYN)/synchronizers.txt
 export ECO_PARASITICS = $(ECO_INPUT)/parasitics
 export VIEWS_DIR = $(VIEWS)
-FLOW_OPTIONS := CLOCK_BUFFERS CLOCK_ROOT_BUFFER CLOCK_MAX_SKEW CLOCK_ROOT_DELAY VT_SWAP_SLACK VT_SWAP_MAX_SLVT
+FLOW_OPTIONS := CLOCK_BUFFERS CLOCK_ROOT_BUFFER CLOCK_MAX_SKEW CLOCK_ROOT_DELAY VT_SWAP_SLACK VT_SWAP_MAX_SLVT SPARE_CELLS
 export $(FLOW_OPTIONS)
 FLOW_OPTION_VALUES = $(foreach option,$(FLOW_OPTIONS),$(if $($(option)),$(option)=$($(option))))
 
@@ -68,7 +68,8 @@ $(PNR)/floorplan.key: $(SYN)/synth.key $(FUNC_SDC) flow/settings.tcl flow/floorp
 $(PNR)/pdn.key: $(PNR)/floorplan.key flow/settings.tcl flow/pdn.tcl FORCE
 	$(call write_key,$(PNR_VERSION)$(FLOW_OPTION_VALUES:%= %))
 
-$(PNR)/place.key: $(PNR)/pdn.key $(FUNC_SDC) flow/settings.tcl flow/place.tcl flow/revision_place.tcl flow/scan_stitch.tcl $(PNR_HOOK_FILES) FORCE
+$(PNR)/place.key: $(PNR)/pdn.key $(FUNC_SDC) flow/settings.tcl flow/place.tcl flow/revision_place.tcl flow/spare_cells.tcl \
+  flow/scan_stitch.tcl $(PNR_HOOK_FILES) FORCE
 	$(call write_key,$(PNR_VERSION)$(FLOW_OPTION_VALUES:%= %))
 
 $(PNR)/cts.key: $(PNR)/place.key $(FUNC_SDC) flow/settings.tcl flow/cts.tcl $(PNR_HOOK_FILES) FORCE
@@ -163,6 +164,23 @@ clock-report-final:
 	    openroad -no_init -no_splash -exit scripts/clock_report.tcl || status=1; \
 	done; \
 	exit $$status
+
+# SPARE REACH
+# Spares of each type within reach of every unit's region, the sizing case
+# at the stall counters, the hold estimates at FF and the access of every
+# spare pin, on the final layout. The router's pin-access step writes the
+# access table in a session of its own.
+SPARE_ACCESS = $(PNR)/reports/spare_pin_access.txt
+SPARE_LIBERTY := $(addprefix $(ASAP7_LIB)/,asap7sc7p5t_SEQ_RVT_FF_nldm_220123.lib asap7sc7p5t_INVBUF_RVT_FF_nldm_220122.lib.gz \
+  asap7sc7p5t_SIMPLE_RVT_FF_nldm_211120.lib.gz fakeram_256x64.lib)
+.PHONY: check-spares
+
+check-spares:
+	@mkdir -p $(PNR)/reports
+	@rm -f $(SPARE_ACCESS)
+	$(call logged,SPARE_DEF=$(FINAL).def SPARE_ACCESS=$(SPARE_ACCESS) $(LAYPNR_VIEWS) scripts/spare_pin_access.tcl,$(PNR)/spare_pin_access.log)
+	python3 scripts/check_spare_reach.py --def $(FINAL).def --access $(SPARE_ACCESS) --islands $(PNR)/spare_islands.txt \
+	  $(addprefix --lef ,$(GDS_LEFS)) $(addprefix --liberty ,$(SPARE_LIBERTY))
 
 # The final layout's base name, for scripts outside make
 final-name:

@@ -11,6 +11,13 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 global_placement -timing_driven -routability_driven -density 0.60
 source flow/revision_place.tcl
 
+# SPARE CELLS
+# Before stitching, so that the spare flops join the chains, and
+# legalized below with the rest
+if {$spare_cells} {
+  source flow/spare_cells.tcl
+}
+
 # SCAN CHAINS
 source flow/scan_stitch.tcl
 check_constraints $reports/place_check_setup.txt
