@@ -6,6 +6,8 @@ One row per run of the flow. Slack is at the SS corner with 5% OCV and
 Area is standard-cell area without taps, fill or macros. The records
 beside this table give cause and fix for each run that decided something.
 Runs F1 to F5, S13 and S14 are of the 1.0 GHz grade, at a 1.0 ns clk.
+Runs SP1 to SP5 are release 1.0's netlist with spare cells, whose cells
+and area leave the spares out.
 
 Bench runs are not flow runs and have no row here. ``bench_simulator.rst``
 records the move of make bench into the team's simulator, and
@@ -388,3 +390,58 @@ records the move of make bench into the team's simulator, and
      - 43,154
      - 8,877.5
      - `release_1ghz.rst`
+   * - SP1
+     - release 1.0 netlist, flow at 33cfd82, SPARE_CELLS=1
+     - final stage
+     - 0 (+68.5)
+     - 0
+     - +5.1 (FF)
+     - 0
+     - 0
+     - 42,688
+     - 8,819.9
+     - `spare_cells.rst`
+   * - SP2
+     - release 1.0 netlist, 12 um islands on any row point
+     - final stage
+     - 0 (+146.3)
+     - 0
+     - +3.1 (FF)
+     - not kept
+     - not kept
+     - not kept
+     - not kept
+     - `spare_cells.rst`
+   * - SP3
+     - release 1.0 netlist, 12 um islands on row pieces
+     - final stage
+     - 0 (+30.1)
+     - 0
+     - +6.1 (FF)
+     - not kept
+     - not kept
+     - not kept
+     - not kept
+     - `spare_cells.rst`
+   * - SP4
+     - release 1.0 netlist, flow at 7202a2e, SPARE_CELLS=1
+     - ECO stage
+     - 0 (+61.0)
+     - 0
+     - +5.6 (FF)
+     - 0
+     - 0
+     - 42,190
+     - 8,786.0
+     - `spare_cells.rst`
+   * - SP5
+     - release 1.0 netlist, as SP4 with two root delay buffers
+     - final stage
+     - 0 (+37.3)
+     - 0
+     - +6.3 (FF)
+     - 0
+     - 0
+     - 42,175
+     - 8,796.4
+     - `spare_cells.rst`
