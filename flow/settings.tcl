@@ -61,6 +61,9 @@ set unscanned_modules {u_clk_reset_sync u_cfg_reset_sync *u_enable_sync *u_clk_r
 # function's cells leave them out.
 set spare_cells [flow_setting SPARE_CELLS 0]
 set spare_prefix spare_
+
+# At a 10 um pitch about five islands reach every point of the stall
+# counters' region, so rounding each type up per island costs little.
 set spare_pitch 10.0                   ;# um, staggered grid of island centres
 set spare_reach 20.0                   ;# um from a change to the spares it uses
 set spare_spread 3.0                   ;# um that legalization may move an island's cells
