@@ -6,12 +6,13 @@ IMPL_DESIGN_r13 := design_r13.json
 IMPL_FUNC_SDC_r13 := constraints/orne_vmu_func.sdc
 IMPL_SHIFT_SDC_r13 := constraints/orne_vmu_shift.sdc
 
-# Spare islands after global placement
-IMPL_FLOW_OPTIONS_r13 := SPARE_CELLS=1
+# Spare islands after global placement, the grade's root delay, and the
+# threshold swap on paths within 150 ps of failing
+IMPL_FLOW_OPTIONS_r13 := SPARE_CELLS=1 CLOCK_ROOT_DELAY="BUFx12f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL" VT_SWAP_SLACK=150
 
 IMPL_XCHECK_r13 = xcheck-netlist-r13 R13_XCHECK_NETLIST=$(IMPL_FINAL).v R13_XCHECK_ORDER=$(IMPL_PNR)/scan_order.txt
 
-IMPL_CHECKS_r13 := check-revision check-spare-reach
+IMPL_CHECKS_r13 := check-revision check-spares
 
 %-r13:
 	@$(MAKE) --no-print-directory IMPL=r13 impl-$*
@@ -22,3 +23,6 @@ doc/orne_vmu_r13_layout.png:
 # OWN CHECKS OF RELEASE 1.3
 impl-check-revision:
 	$(IMPL_OWN) check-revision
+
+impl-check-spares:
+	$(IMPL_OWN) check-spares
