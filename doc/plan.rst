@@ -1364,3 +1364,114 @@ At 1.0 ns against 5.0 ns the two clocks keep one phase to each other in
 every bench run, where 1,111 ps swept every phase. The crossings' coverage of
 phases therefore rests on the 1.1 configuration's bench runs at 1,111 ps,
 on the same RTL.
+
+Release 1.3: a base with spare cells
+------------------------------------
+
+Release 1.3 is the next base for the 900 MHz slot of release 1.0. Its
+function is release 1.1's with one more register, REVISION, and its layout
+carries spare cells, so that a fix found after tape-out can be made in the
+metal layers alone. No metal-only change is part of release 1.3 itself.
+
+REVISION (0x24) is read-only in the cfg_clk domain and is acknowledged at
+the edge that samples the access, like STATUS. Release 1.3 reads 0x00010300
+(MAJOR 1, MINOR 3, METAL 0), and writes are ignored. Each of bits 23:0 comes
+from its own wrapper (vmu_revision_bit) holding one TIEHI and one TIELO cell
+side by side, whose output a parameter joins to one of them. Synthesis keeps
+both cells of every bit and the wrapper's output net, so that the constant
+reaches the read multiplexer through exactly one tie pin and a later metal
+change can move the bit to the twin cell. Bits 31:24 are plain zeros. After
+global placement each pair is placed beside the multiplexer gate that its
+live cell drives, and make check-revision holds the final netlist and DEF
+to that (one load, in the cone of its reg_rdata bit, twin within 5 um).
+
+Spare cells are the one kind of cell here that serves no function of the
+release. They are counted and reported apart from the function's cells
+(count, area and share of the standard-cell rows), and never used to reach a
+size or a utilization.
+
+The sizing case
+~~~~~~~~~~~~~~~
+
+The largest change that the base must take by metal alone is about 50 gates
+and 4 flops inside one unit's region. The reference case is the four 32-bit
+stall counters made to saturate at all ones:
+
+- Each counter needs a 32-bit all-ones detect. The kit's NAND4 and NOR4 come
+  only in sizes that the flow bars for pin access, so the detect uses AND4x1,
+  eight on the bits and two on those eight. Four counters take 40 AND4x1.
+- Each counter takes a NAND2 for "not saturated", an AND2 into its enable
+  and an inverter for polarity.
+- A registered saturation flag per counter uses a spare flop. Spare flops
+  have no reset, so each takes an AND2 as its reset gate.
+- The hold repair that such a change needs is done with spare buffers
+  (BUFx2 chains, since the kit's HB delay cells are barred sizes as well).
+  The worst case is one rewired bank SRAM input at FF, where release 1.0
+  closed at +5.1 ps and the SRAM asks for 50 ps of hold.
+- The METAL field of REVISION moves on its own tie pairs and takes no
+  spare.
+
+Islands
+~~~~~~~
+
+Spare insertion is a flow setting (SPARE_CELLS), off by default and on only
+for release 1.3. It runs after global placement and before scan stitching,
+and detailed placement legalizes the spares with the rest.
+
+- Island centres lie on a staggered 10 um grid over the standard-cell
+  rows, only on row pieces that can hold an island's 4 um width. A unit
+  region or a row point that no centre reaches gets an island of its own.
+  Reach is counted as 20 um less 3 um that legalization may move a cell.
+- The mix is derived by type: each gate type of the sizing case is divided
+  by the number of islands that reach the worst point of the stall
+  counters' region, the hold buffers by the number that reach the worst
+  bank SRAM input, and the cfg_clk flops by the number that reach the
+  register port's cfg_clk flops, each rounded up.
+- Each island holds eight AND4x1, two AND2x2, one NAND2x1, one INVx1, two
+  BUFx2, one BUFx4 for a long rewired net, one SDFHx1 on clk, and one TIEHI
+  and one TIELO for the spares' inputs. Islands that reach the cfg_clk
+  flops hold one SDFHx1 on cfg_clk as well.
+- Spare gates have every input on the island's TIELO, their outputs open,
+  and dont_touch on gates, ties and tie nets.
+- Spare flops are scan flops with D tied low, SE on scan_en and the clock
+  of their region. They carry no dont_touch, since that would stop the tree
+  builder, so they join the clock tree and are stitched into their clock's
+  chains like any flop (at most 700 flops a chain, balanced within one).
+
+make check-spares lists, for each unit's region, the spares of each type
+within reach, passes or fails the sizing case at the stall counters, gives
+an FF hold estimate for the case and for one rewired bank SRAM input from
+spares alone, and shows an access point on every spare pin from the
+router's pin-access step. It also holds the layout to the plan of the
+islands that placement writes, since an interior island removed would pass
+on reach alone.
+
+Implementation
+~~~~~~~~~~~~~~
+
+The 1.3 sources are implemented afresh at 900 MHz by the release 1.0 flow
+scripts, in build/r13 with their own netlist, design description
+(design_r13.json) and sign-off configuration (orne_vmu_r13), and release
+1.0's constraints, which REVISION and the spares leave unchanged. The
+limits are the locked orne_vmu ones. Every difference from release 1.0 is a
+make variable of the flow, set only by release 1.3's make rules:
+
+- SPARE_CELLS=1, for the islands above.
+- Root delay, as for the 1.0 GHz grade: two SLVT BUFx12f between the clk
+  port and the tree's root. The tree builder gives release 1.3's placement
+  a tree about 30 ps earlier than release 1.0's at SS and 15 ps at FF,
+  spare flops included, and the node top balances against release 1.0's
+  mean arrival. The root delay only adds delay, which is the direction
+  needed here.
+- Threshold swap within 150 ps of failing at SS, after each setup repair.
+  Release 1.3 must reach +132.8 ps at SS, no more than 20 ps below release
+  1.1's +152.8 ps, and placements of the same netlist with and without
+  spares ended between +30 and +160 ps after routing with the tree and
+  repair alone. The swap moves the cells of the near paths one threshold
+  down, and their footprints stay.
+
+The drop-in rules are the grade's: [frozen] ports, pins, pin order and
+outline against the rebuilt release 1.0 layout, the same LEF PIN sections,
+and mean clk arrival within 10 ps of release 1.0's at SS and FF. Starting
+utilization stays within 53 +- 2 points on the synthesized cells, with the
+spares' share given beside it.
