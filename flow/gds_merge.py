@@ -51,5 +51,9 @@ for cell in merged.each_cell():
 if errors:
     sys.exit(f"{errors} faults, no GDS written")
 
-merged.write(out)
+# Without the write time in its header the GDS of an unchanged layout keeps
+# its hash from one build to the next.
+save_options = pya.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+merged.write(out, save_options)
 print(f"wrote {out}: {sum(1 for _ in merged.each_cell())} cells")
