@@ -26,10 +26,6 @@ def overlaps(box, other):
     return box[0] < other[2] and other[0] < box[2] and box[1] < other[3] and other[1] < box[3]
 
 
-def touches(box, other):
-    return box[0] <= other[2] and other[0] <= box[2] and box[1] <= other[3] and other[1] <= box[3]
-
-
 def inside(box, others):
     return any(other[0] <= box[0] and other[1] <= box[1] and box[2] <= other[2] and box[3] <= other[3] for other in others)
 
@@ -202,31 +198,10 @@ def supply_pins(head, supply_layer):
     return PIN.sub(rewrite, head)
 
 
-# Signal pins take on the metal of their own wires in their notches.
-def extend_pins(head, extensions):
-    def rewrite(pin):
-        added = extensions.get(pin.group(1))
-        if not added:
-            return pin.group(0)
-        lines = pin.group(0).splitlines(keepends=True)
-        out = []
-        layer = None
-        for line in lines:
-            out.append(line)
-            words = line.replace(";", " ").split()
-            if words[:1] == ["LAYER"]:
-                layer = words[1]
-            elif words[:1] == ["RECT"] and layer in added:
-                indent = line[:len(line) - len(line.lstrip())]
-                out.extend(f"{indent}RECT  {' '.join(microns(value) for value in box)} ;\n" for box in added.pop(layer))
-        return "".join(out)
-    return PIN.sub(rewrite, head)
-
-
 # OBSTRUCTIONS
 # The die less the openings, with the block's metal inside them except
-# where it joined a pin, as few rectangles as a grid of all their edges
-# gives, merged along columns or along rows, whichever is fewer.
+# within a pin's own shape, as few rectangles as a grid of all their
+# edges gives, merged along columns or along rows, whichever is fewer.
 def decompose(die, openings, blocked, freed, by_columns):
     everything = openings + blocked + freed
     xs = sorted({die[0], die[2]} | {x for box in everything for x in (box[0], box[2])})
@@ -314,29 +289,18 @@ def main():
         openings[layer] = [clip((box[0] - grow, box[1] - grow, box[2] + grow, box[3] + grow), die)
                            for box in shapes.get(layer, [])]
 
-    # The block's metal in a notch stays obstructed, except within a pin
-    # and a wire that touches a signal pin: that is the pin's own, and
-    # joins the pin as far as the notch reaches.
+    # Each signal pin keeps its own shape, the one that the pin plan draws
+    # at the die edge. The block's metal in a notch is obstructed, its wire
+    # to the pin included, so that no top wire lands on metal that differs
+    # from one layout of the slot to the next.
     band = max([min(box[2] - die[0], die[2] - box[0], box[3] - die[1], die[3] - box[1])
                 for boxes in openings.values() for box in boxes] or [0])
     metal = edge_metal(args.shapes, set(openings), die, band)
-    extensions = {}
     freed = {}
     for pin in PIN.finditer(head):
         for layer, box in pin_ports(pin.group(2)):
-            if layer not in openings:
-                continue
-            grow = args.notch_pitches * layers[layer]["pitch"]
-            notch = clip((box[0] - grow, box[1] - grow, box[2] + grow, box[3] + grow), die)
-            freed.setdefault(layer, []).append(box)
-            for piece in metal.get(layer, []):
-                if not touches(piece, box):
-                    continue
-                part = clip(piece, notch)
-                if part[0] < part[2] and part[1] < part[3] and not inside(part, [box]):
-                    extensions.setdefault(pin.group(1), {}).setdefault(layer, []).append(part)
-                    freed.setdefault(layer, []).append(part)
-    head = extend_pins(head, extensions)
+            if layer in openings:
+                freed.setdefault(layer, []).append(box)
 
     obstructions = []
     for layer, layer_openings in openings.items():

@@ -22,31 +22,22 @@ def table_rows(path):
     return [line for line in read(path).splitlines() if line and not line.startswith("#")]
 
 
-# The abstract writes each signal pin's own shape first, then any wire of
-# the block that overlaps it on the same layer. The node top connects to
-# the pin's own shape at the die edge, so that is what must stay; the
-# overlapping wire belongs to the routing inside and may differ. Supply
-# pins are the M9 straps and are compared whole.
+# Every PIN section is compared whole as text (direction, use, layers and
+# shapes), signal and supply pins alike. Obstructions may differ.
 def lef_pins(path):
     text = read(path)
     size = re.search(r"^\s*SIZE\s+(\S+)\s+BY\s+(\S+)\s*;", text, re.M)
     if not size:
         sys.exit(f"FAIL no SIZE in {path}")
     pins = {}
-    wires = {}
     for match in re.finditer(r"^  PIN (\S+)\n(.*?)^  END \1$", text, re.M | re.S):
         lines = [line.strip() for line in match.group(2).splitlines() if line.strip()]
-        if any(line in ("USE POWER ;", "USE GROUND ;") for line in lines):
-            pins[match.group(1)] = lines
-            continue
-        rects = [index for index, line in enumerate(lines) if line.startswith("RECT")]
-        if not rects:
+        if not any(line.startswith("RECT") for line in lines):
             sys.exit(f"FAIL pin {match.group(1)} has no shape in {path}")
-        pins[match.group(1)] = lines[:rects[0] + 1]
-        wires[match.group(1)] = lines[rects[0] + 1:]
+        pins[match.group(1)] = lines
     if not pins:
         sys.exit(f"FAIL no PIN in {path}")
-    return size.groups(), pins, wires
+    return size.groups(), pins
 
 
 def main():
@@ -71,8 +62,8 @@ def main():
         else:
             failures.append(f"{name} has {len(rows)} rows, release 1.0's {len(reference)}")
 
-    reference_size, reference_pins, reference_wires = lef_pins(f"{args.reference}/orne_vmu.lef")
-    size, pins, wires = lef_pins(f"{args.views}/orne_vmu.lef")
+    reference_size, reference_pins = lef_pins(f"{args.reference}/orne_vmu.lef")
+    size, pins = lef_pins(f"{args.views}/orne_vmu.lef")
     if size != reference_size:
         failures.append(f"LEF size {' x '.join(size)} um, release 1.0's {' x '.join(reference_size)} um")
     missing = sorted(set(reference_pins) - set(pins))
@@ -82,12 +73,10 @@ def main():
         failures.append(f"LEF pins missing {missing[:5]}, not in release 1.0 {extra[:5]}")
     for name in changed[:5]:
         failures.append(f"LEF pin {name} differs from release 1.0's")
+    if len(changed) > 5:
+        failures.append(f"{len(changed)} LEF pins differ from release 1.0's in all")
     if not failures:
-        print(f"PASS orne_vmu.lef: size {' x '.join(size)} um and the shapes of {len(pins)} pins as release 1.0's")
-        other = sorted(name for name in set(wires) & set(reference_wires) if wires[name] != reference_wires[name])
-        if other:
-            print(f"note: {len(other)} signal pins carry a wire of the block over the pin that differs from release 1.0's "
-                  f"(such as {', '.join(other[:3])})")
+        print(f"PASS orne_vmu.lef: size {' x '.join(size)} um and {len(pins)} PIN sections as release 1.0's")
 
     for failure in failures:
         print(f"FAIL {failure}")
