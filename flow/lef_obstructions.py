@@ -59,6 +59,29 @@ def routing_layers(tech_lef):
     return layers
 
 
+# Spacing that the layer's table asks between long parallel runs, for the
+# wider of two shapes; the plain spacing where the layer has no table.
+# Property strings are taken out first, since some hold WIDTH lines.
+def spacing_rule(tech_lef, layer, rules):
+    text = open(tech_lef).read()
+    block = re.search(rf"^LAYER {layer}\n(.*?)^END {layer}\b", text, re.M | re.S)
+    if not block:
+        sys.exit(f"{tech_lef}: no layer {layer}")
+    body = re.sub(r'PROPERTY\s+\w+\s+"[^"]*"\s*;', "", block.group(1))
+    table = re.search(r"SPACINGTABLE\s+PARALLELRUNLENGTH\s+[-\d.\s]+?((?:WIDTH\s+[-\d.\s]+?)+);", body)
+    if not table:
+        if "spacing" not in rules:
+            sys.exit(f"{tech_lef}: layer {layer} has no spacing")
+        return lambda width: rules["spacing"]
+    rows = []
+    for row in re.findall(r"WIDTH\s+([-\d.\s]+)", table.group(1)):
+        values = [dbu(value) for value in row.split()]
+        if len(values) < 2:
+            sys.exit(f"{tech_lef}: unread spacing table row of {layer}: WIDTH {row.strip()}")
+        rows.append((values[0], values[-1]))
+    return lambda width: max([spacing for least, spacing in rows if least <= width] or [rows[0][1]])
+
+
 # FREE TRACKS
 # The reserved layer's track patterns in its routing direction leave some
 # tracks of its pitch empty. Those are the tracks that the block keeps
@@ -117,6 +140,186 @@ def layer_wires(def_file, layer):
     return special, signal
 
 
+# RESERVED LAYER SHAPES
+# Every shape of the block on one layer, from the DEF: wires of signal and
+# supply nets at their own widths, patches, and the landing of every via
+# with a shape on the layer, the grid's included. Each shape keeps the
+# name of its net.
+def via_landings(tech_lef, def_text, layer):
+    landings = {}
+    for name, body in re.findall(r"^VIA (\S+)\b.*?\n(.*?)^END \1\b", open(tech_lef).read(), re.M | re.S):
+        landings[name] = []
+        current = None
+        for line in body.splitlines():
+            words = line.replace(";", " ").split()
+            if words[:1] == ["LAYER"]:
+                current = words[1]
+            elif words[:1] == ["RECT"] and current == layer:
+                landings[name].append(tuple(dbu(value) for value in words[1:5]))
+    section = re.search(r"^VIAS \d+ ;\n(.*?)^END VIAS", def_text, re.M | re.S)
+    for statement in (section.group(1).split(";") if section else []):
+        words = statement.replace("(", " ").replace(")", " ").split()
+        if not words or words[0] != "-":
+            continue
+        name = words[1]
+        landings[name] = []
+        if "VIARULE" in words:
+            fields = {}
+            index = 2
+            while index < len(words):
+                if words[index] == "+":
+                    fields[words[index + 1]] = words[index + 2:index + 8]
+                index += 1
+            bottom, _, top = fields["LAYERS"][:3]
+            if layer not in (bottom, top):
+                continue
+            cut_x, cut_y = (int(value) for value in fields["CUTSIZE"][:2])
+            space_x, space_y = (int(value) for value in fields["CUTSPACING"][:2])
+            rows, columns = (int(value) for value in fields.get("ROWCOL", ["1", "1"])[:2])
+            enclosure = [int(value) for value in fields["ENCLOSURE"][:4]]
+            origin = [int(value) for value in fields.get("ORIGIN", ["0", "0"])[:2]]
+            offset = [int(value) for value in fields.get("OFFSET", ["0", "0", "0", "0"])[:4]]
+            side = 0 if layer == bottom else 2
+            half_x = (columns * cut_x + (columns - 1) * space_x) // 2 + enclosure[side]
+            half_y = (rows * cut_y + (rows - 1) * space_y) // 2 + enclosure[side + 1]
+            x, y = origin[0] + offset[side], origin[1] + offset[side + 1]
+            landings[name] = [(x - half_x, y - half_y, x + half_x, y + half_y)]
+        else:
+            for index, word in enumerate(words):
+                if word == "RECT" and words[index + 1] == layer:
+                    landings[name].append(tuple(int(value) for value in words[index + 2:index + 6]))
+    return landings
+
+
+def rule_widths(def_text, layer):
+    widths = {}
+    section = re.search(r"^NONDEFAULTRULES \d+ ;\n(.*?)^END NONDEFAULTRULES", def_text, re.M | re.S)
+    for name, body in re.findall(r"-\s+(\S+)(.*?);", section.group(1) if section else "", re.S):
+        width = re.search(rf"\+ LAYER {layer} WIDTH (\d+)", body)
+        if width:
+            widths[name] = int(width.group(1))
+    return widths
+
+
+ROUTE_START = ("ROUTED", "FIXED", "COVER")
+PATH_OPTIONS = ("SHAPE", "STYLE", "MASK")
+
+
+def route_shapes(words, layer, width, rules, landings, special):
+    shapes = []
+    index = 0
+    while index < len(words):
+        if words[index] in ("POLYGON", "VIRTUAL") or (words[index] == "RECT" and words[index - 1] == "+"):
+            sys.exit(f"unread route word {words[index]}")
+        if words[index] == "NEW" or (words[index] in ROUTE_START and words[index - 1] == "+"):
+            current = words[index + 1]
+            index += 2
+            wire_width = width
+            if special:
+                wire_width = int(words[index])
+                index += 1
+            points = []
+            while index < len(words):
+                word = words[index]
+                if word == "NEW" or (word == "+" and words[index + 1] not in PATH_OPTIONS):
+                    break
+                if word == "+":
+                    index += 3
+                elif word == "MASK":
+                    index += 2
+                elif word == "TAPER":
+                    wire_width = rules["width"]
+                    index += 1
+                elif word == "TAPERRULE":
+                    wire_width = rules["rule_widths"].get(words[index + 1], rules["width"])
+                    index += 2
+                elif word == "(":
+                    close = words.index(")", index)
+                    values = words[index + 1:close]
+                    last = points[-1] if points else (0, 0, None)
+                    x = last[0] if values[0] == "*" else int(values[0])
+                    y = last[1] if values[1] == "*" else int(values[1])
+                    extension = int(values[2]) if len(values) > 2 else None
+                    points.append((x, y, extension))
+                    index = close + 1
+                elif word == "RECT":
+                    dx0, dy0, dx1, dy1 = (int(value) for value in words[index + 2:index + 6])
+                    x, y = points[-1][:2]
+                    if current == layer:
+                        shapes.append((x + dx0, y + dy0, x + dx1, y + dy1))
+                    index += 7
+                elif word in landings:
+                    x, y = points[-1][:2]
+                    for box in landings[word]:
+                        shapes.append((x + box[0], y + box[1], x + box[2], y + box[3]))
+                    index += 1
+                else:
+                    sys.exit(f"unread route word {word}")
+            if current == layer and wire_width:
+                for start, end in zip(points, points[1:]):
+                    default = 0 if special else wire_width // 2
+                    first = default if start[2] is None else start[2]
+                    second = default if end[2] is None else end[2]
+                    half = wire_width // 2
+                    if start[0] == end[0]:
+                        low, high = sorted((start, end), key=lambda point: point[1])
+                        low_extension, high_extension = (first, second) if low is start else (second, first)
+                        shapes.append((start[0] - half, low[1] - low_extension, start[0] + half, high[1] + high_extension))
+                    elif start[1] == end[1]:
+                        low, high = sorted((start, end), key=lambda point: point[0])
+                        low_extension, high_extension = (first, second) if low is start else (second, first)
+                        shapes.append((low[0] - low_extension, start[1] - half, high[0] + high_extension, start[1] + half))
+                    else:
+                        sys.exit(f"diagonal {layer} wire at ({start[0]} {start[1]})")
+            continue
+        index += 1
+    return shapes
+
+
+def def_layer_shapes(def_file, tech_lef, layer, rules):
+    text = open(def_file).read()
+    landings = via_landings(tech_lef, text, layer)
+    layer_vias = [name for name, boxes in landings.items() if boxes]
+    widths = rule_widths(text, layer)
+    rules = dict(rules, rule_widths=widths)
+    shapes = []
+    for section, special in (("SPECIALNETS", True), ("NETS", False)):
+        body = re.search(rf"^{section} \d+ ;\n(.*?)^END {section}", text, re.M | re.S)
+        if not body:
+            sys.exit(f"{def_file}: no {section} section")
+        for statement in body.group(1).split(";"):
+            if f" {layer} " not in statement and not any(name in statement for name in layer_vias):
+                continue
+            words = statement.replace("(", " ( ").replace(")", " ) ").split()
+            rule = re.search(r"\+ NONDEFAULTRULE (\S+)", statement)
+            width = widths.get(rule.group(1), rules["width"]) if rule else rules["width"]
+            shapes.extend((words[1], box) for box in route_shapes(words, layer, width, rules, landings, special))
+    return shapes
+
+
+# Every shape of the reserved layer must lie within the wire of one
+# track that is not free, so that a wire of the layer's width on a free
+# track needs only the spacing to a shape of that width. The first shape
+# that does not is named.
+def check_reserved(shapes, layer, rules, axis, free):
+    pitch = rules["pitch"]
+    half = rules["width"] // 2
+    first = free[0] % pitch
+    low, high = (0, 2) if axis == "X" else (1, 3)
+    free_set = set(free)
+    for net, box in shapes:
+        centre = (box[low] + box[high]) // 2
+        track = first + round((centre - first) / pitch) * pitch
+        if track not in free_set and track - half <= box[low] and box[high] <= track + half:
+            continue
+        where = f"{layer} shape {' '.join(microns(value) for value in box)}{f' of net {net}' if net else ''}"
+        if track in free_set:
+            sys.exit(f"{where} lies on free track {microns(track)}")
+        index = bisect.bisect_left(free, centre)
+        beside = min(free[max(index - 1, 0):index + 1], key=lambda position: abs(position - centre))
+        sys.exit(f"{where} is wider than one track beside free track {microns(beside)}")
+
+
 # ABSTRACT
 def read_abstract(path):
     text = open(path).read()
@@ -133,9 +336,11 @@ def read_abstract(path):
 
 
 # Metal of the block near the die edges, from an abstract that lists every
-# shape as an obstruction, by layer.
-def edge_metal(path, wanted, die, band):
+# shape as an obstruction, by layer, and every shape of one layer wherever
+# it lies.
+def edge_metal(path, wanted, die, band, whole_layer):
     metal = {}
+    whole = []
     layer = None
     in_obstructions = False
     with open(path) as handle:
@@ -147,13 +352,16 @@ def edge_metal(path, wanted, die, band):
                 continue
             elif words[:1] == ["LAYER"]:
                 layer = words[1]
-            elif words[:1] == ["RECT"] and layer in wanted:
+            elif words[:1] == ["RECT"] and (layer in wanted or layer == whole_layer):
                 box = tuple(dbu(value) for value in words[1:5])
-                if box[0] < die[0] + band or box[2] > die[2] - band or box[1] < die[1] + band or box[3] > die[3] - band:
+                if layer == whole_layer:
+                    whole.append(box)
+                if layer in wanted and (box[0] < die[0] + band or box[2] > die[2] - band
+                                        or box[1] < die[1] + band or box[3] > die[3] - band):
                     metal.setdefault(layer, []).append(box)
     if not in_obstructions:
         sys.exit(f"{path}: no OBS section")
-    return metal
+    return metal, whole
 
 
 PIN = re.compile(r"^  PIN (\S+)\n(.*?)^  END \1\n", re.M | re.S)
@@ -295,33 +503,55 @@ def main():
     # from one layout of the slot to the next.
     band = max([min(box[2] - die[0], die[2] - box[0], box[3] - die[1], die[3] - box[1])
                 for boxes in openings.values() for box in boxes] or [0])
-    metal = edge_metal(args.shapes, set(openings), die, band)
+    metal, reserved_metal = edge_metal(args.shapes, set(openings), die, band, args.reserved)
     freed = {}
     for pin in PIN.finditer(head):
         for layer, box in pin_ports(pin.group(2)):
             if layer in openings:
                 freed.setdefault(layer, []).append(box)
 
+    # FREE TRACKS
+    # A merged obstruction beside a free track is wider than a track, and
+    # the kit's spacing table asks 0.072 um from such a shape, more than a
+    # corridor of one track and two plain spacings leaves. Every shape of
+    # the block on the reserved layer, in the DEF and in the shapes
+    # abstract, is first held to one track's wire. The layer is then
+    # obstructed by one strip of that width along each track that is not
+    # free, which covers all of its metal and asks only the plain spacing.
+    # The router took no DESIGNRULEWIDTH on merged obstructions into its
+    # search, so the width is drawn rather than stated.
+    rules = layers[args.reserved]
+    axis, tracks = free_tracks(args.def_file, args.reserved, rules, die)
+    if not tracks:
+        sys.exit(f"{args.def_file}: {args.reserved} has no free track")
+    spacing = spacing_rule(args.tech_lef, args.reserved, rules)
+    routed = def_layer_shapes(args.def_file, args.tech_lef, args.reserved, rules)
+    check_reserved(routed + [(None, box) for box in reserved_metal], args.reserved, rules, axis, tracks)
+    low, high = (0, 2) if axis == "X" else (1, 3)
+    half = rules["width"] // 2
+    free = set(tracks)
+    strips = []
+    for track in range(tracks[0] % rules["pitch"], die[high], rules["pitch"]):
+        if track in free or track - half < die[low] or track + half > die[high]:
+            continue
+        if axis == "X":
+            strips.append((track - half, die[1], track + half, die[3]))
+        else:
+            strips.append((die[0], track - half, die[2], track + half))
+    corridor = 2 * rules["pitch"] - rules["width"]
+    merged = (tracks[1] - tracks[0] if len(tracks) > 1 else 3 * rules["pitch"]) - corridor
+    print(f"{args.reserved}: {len(tracks)} free tracks; {len(routed)} shapes in the DEF and {len(reserved_metal)} "
+          f"in the shapes abstract, each within one track's wire; {len(strips)} strips of {microns(rules['width'])} um")
+    print(f"{args.reserved}: corridor {microns(corridor)} um; a {microns(rules['width'])} um wire needs "
+          f"{microns(rules['width'] + 2 * spacing(rules['width']))} um between strips, "
+          f"{microns(rules['width'] + 2 * spacing(merged))} um between merged {microns(merged)} um obstructions")
+
     obstructions = []
     for layer, layer_openings in openings.items():
-        rules = layers[layer]
-        blocked = [box for box in metal.get(layer, []) if any(overlaps(box, opening) for opening in layer_openings)]
-
-        # A corridor on a free track holds a wire of the layer's width at
-        # its spacing from the obstruction on either side.
         if layer == args.reserved:
-            axis, tracks = free_tracks(args.def_file, layer, rules, die)
-            if not tracks:
-                sys.exit(f"{args.def_file}: {layer} has no free track")
-            if "spacing" not in rules:
-                sys.exit(f"{args.tech_lef}: layer {layer} has no plain spacing")
-            half = rules["width"] // 2 + rules["spacing"]
-            for track in tracks:
-                if axis == "X":
-                    layer_openings.append(clip((track - half, die[1], track + half, die[3]), die))
-                else:
-                    layer_openings.append(clip((die[0], track - half, die[2], track + half), die))
-
+            obstructions.append((layer, strips))
+            continue
+        blocked = [box for box in metal.get(layer, []) if any(overlaps(box, opening) for opening in layer_openings)]
         layer_freed = freed.get(layer, [])
         rects = min(decompose(die, layer_openings, blocked, layer_freed, True),
                     decompose(die, layer_openings, blocked, layer_freed, False), key=len)
