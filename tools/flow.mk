@@ -136,3 +136,7 @@ $(VIEWS)/orne_vmu_func_%.lib: $(VIEWS)/work/timing_model.key $(VIEWS)/work/orne_
 
 $(VIEWS)/orne_vmu_shift_%.lib: $(VIEWS)/work/timing_model.key $(VIEWS)/work/orne_vmu_shift_%_model.sdc $(VIEWS)/orne_vmu_%.spef | $(FINAL).odb
 	$(call logged,VIEW_MODE=shift VIEW_CORNER=$* VIEW_LAYOUT=$(FINAL) $(LAYPNR_VIEWS) flow/timing_model.tcl,$(VIEWS)/work/timing_model_shift_$*.log)
+
+# TRIAL TOP
+# The session reads LEF views alone and routes in seconds, on four threads.
+LAYPNR_TRIAL := laypnr -threads 4 -exit
