@@ -333,5 +333,21 @@ $(VIEWS_SIGNOFF)/parasitics/%.spef:
 $(VIEWS)/work/orne_vmu_%_model.sdc: $(VIEWS)/orne_vmu_%.sdc
 	@mkdir -p $(@D)
 	sed '/^set_driving_cell/d' $< > $@
+
+# TRIAL TOP
+# The LEF placed as a macro in a small top, every signal pin routed to the
+# top's edge and bus nets routed across the block on the free M7 tracks.
+# TRIAL_TOP_LEF takes another LEF, such as one with a planted fault.
+TRIAL_TOP_LEF ?= $(VIEWS)/orne_vmu.lef
+TRIAL_TOP_DIR ?= build/trial_top
+
+.PHONY: trial-top
+trial-top: $(TRIAL_TOP_LEF)
+	@mkdir -p $(TRIAL_TOP_DIR)
+	@TRIAL_LEF=$(TRIAL_TOP_LEF) TRIAL_DIR=$(TRIAL_TOP_DIR) $(LAYPNR_TRIAL) scripts/trial_top.tcl \
+	  > $(TRIAL_TOP_DIR)/trial_top.log 2>&1; status=$$?; \
+	  grep -E '^(PASS|FAIL|OPEN) |^trial top|passed, .* failed$$|No access point' $(TRIAL_TOP_DIR)/trial_top.log; \
+	  if [ $$status -ne 0 ]; then echo "trial top: failed, see $(TRIAL_TOP_DIR)/trial_top.log"; exit 1; fi
+
 -include tools/r11.mk
 -include tools/speed_grade.mk
