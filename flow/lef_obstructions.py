@@ -406,6 +406,41 @@ def supply_pins(head, supply_layer):
     return PIN.sub(rewrite, head)
 
 
+# PIN CLEARANCE
+# The block's own wire along a pin's track is left open for up to two
+# plain spacings beyond the pin's inner end, and obstructed from there on.
+# No shape of another net fits in that opening: it would need a spacing
+# from the pin and another from the obstruction beyond. A wire that ends
+# within one spacing needs nothing beyond it, since every net keeps that
+# spacing from the pin. One that ends between one and two spacings gets a
+# cap one wire wide at two spacings, over empty space, so that the same
+# holds. Returns the open part and the cap.
+def clearance(pin, piece, die, spacing, width):
+    if not (piece[0] <= pin[2] and pin[0] <= piece[2] and piece[1] <= pin[3] and pin[1] <= piece[3]):
+        return None, None
+    along_x = pin[0] == die[0] or pin[2] == die[2]
+    low, high = (0, 2) if along_x else (1, 3)
+    side_low, side_high = (1, 3) if along_x else (0, 2)
+    if piece[side_low] < pin[side_low] or piece[side_high] > pin[side_high]:
+        return None, None
+    inward = 1 if pin[low] == die[low] else -1
+    end = pin[high] if inward > 0 else pin[low]
+    beyond = (piece[high] - end) if inward > 0 else (end - piece[low])
+    if beyond <= 0:
+        return None, None
+
+    def span(first, last):
+        box = list(pin)
+        box[low], box[high] = (end + first, end + last) if inward > 0 else (end - last, end - first)
+        return tuple(box)
+
+    reach = min(beyond, 2 * spacing)
+    opening = span(0, reach)
+    part = tuple(max(piece[index], opening[index]) if index < 2 else min(piece[index], opening[index]) for index in range(4))
+    cap = span(2 * spacing, 2 * spacing + width) if spacing < beyond <= 2 * spacing else None
+    return part, (clip(cap, die) if cap else None)
+
+
 # OBSTRUCTIONS
 # The die less the openings, with the block's metal inside them except
 # within a pin's own shape, as few rectangles as a grid of all their
@@ -498,17 +533,28 @@ def main():
                            for box in shapes.get(layer, [])]
 
     # Each signal pin keeps its own shape, the one that the pin plan draws
-    # at the die edge. The block's metal in a notch is obstructed, its wire
-    # to the pin included, so that no top wire lands on metal that differs
-    # from one layout of the slot to the next.
+    # at the die edge, so that no top wire lands on metal that differs from
+    # one layout of the slot to the next. The block's own wire in a notch is
+    # obstructed, except next to the pin's inner end, since OpenROAD's pin
+    # access found no access point on a pin whose end an obstruction met.
     band = max([min(box[2] - die[0], die[2] - box[0], box[3] - die[1], die[3] - box[1])
                 for boxes in openings.values() for box in boxes] or [0])
     metal, reserved_metal = edge_metal(args.shapes, set(openings), die, band, args.reserved)
     freed = {}
+    caps = {}
     for pin in PIN.finditer(head):
         for layer, box in pin_ports(pin.group(2)):
-            if layer in openings:
-                freed.setdefault(layer, []).append(box)
+            if layer not in openings:
+                continue
+            freed.setdefault(layer, []).append(box)
+            if "spacing" not in layers[layer]:
+                sys.exit(f"{args.tech_lef}: layer {layer} has no plain spacing")
+            for piece in metal.get(layer, []):
+                part, cap = clearance(box, piece, die, layers[layer]["spacing"], layers[layer]["width"])
+                if part:
+                    freed[layer].append(part)
+                if cap:
+                    caps.setdefault(layer, []).append(cap)
 
     # FREE TRACKS
     # A merged obstruction beside a free track is wider than a track, and
@@ -518,8 +564,8 @@ def main():
     # abstract, is first held to one track's wire. The layer is then
     # obstructed by one strip of that width along each track that is not
     # free, which covers all of its metal and asks only the plain spacing.
-    # The router took no DESIGNRULEWIDTH on merged obstructions into its
-    # search, so the width is drawn rather than stated.
+    # OpenROAD's detailed router took no DESIGNRULEWIDTH on merged
+    # obstructions into its search, so the width is drawn, not stated.
     rules = layers[args.reserved]
     axis, tracks = free_tracks(args.def_file, args.reserved, rules, die)
     if not tracks:
@@ -552,6 +598,7 @@ def main():
             obstructions.append((layer, strips))
             continue
         blocked = [box for box in metal.get(layer, []) if any(overlaps(box, opening) for opening in layer_openings)]
+        blocked += caps.get(layer, [])
         layer_freed = freed.get(layer, [])
         rects = min(decompose(die, layer_openings, blocked, layer_freed, True),
                     decompose(die, layer_openings, blocked, layer_freed, False), key=len)
