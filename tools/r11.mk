@@ -128,7 +128,7 @@ endif
 R11_OWN = $(MAKE) --no-print-directory FINAL=$(FINAL_R11) FINAL_KEY=$(FINAL_R11_KEY)
 
 .PHONY: check-floorplan-r11 check-slvt-r11 check-bumps-r11 clock-report-r11 views-r11 check-layout-views-r11 \
-  power-report-r11 signoff-r11
+  trial-top-r11 power-report-r11 signoff-r11
 
 check-floorplan-r11:
 	SYNTH_NETLIST=$(R11_NETLIST) SYNCHRONIZERS=$(R11_SYN)/synchronizers.txt $(R11_OWN) check-floorplan
@@ -171,6 +171,11 @@ views-r11:
 check-layout-views-r11:
 	$(r11_view_links)
 	$(R11_VIEWS_MAKE) check-layout-views
+
+# The trial top on the 1.1 LEF, made first by the 1.1 view rules
+trial-top-r11:
+	$(r11_view_links)
+	$(R11_VIEWS_MAKE) trial-top TRIAL_TOP_DIR=$(R11)/trial_top
 
 # SIGN-OFF OF 1.1
 # The sign-off command on the 1.1 layout with its own configuration, then

@@ -72,7 +72,7 @@ hold-reports-1ghz:
 GRADE_OWN = $(GRADE_MAKE) FINAL=$(FINAL_GRADE) FINAL_KEY=$(GRADE_PNR)/eco.key
 
 .PHONY: check-floorplan-1ghz check-slvt-1ghz scan-sim-1ghz xcheck-netlist-1ghz check-bumps-1ghz clock-report-1ghz \
-  views-1ghz check-layout-views-1ghz power-report-1ghz signoff-1ghz
+  views-1ghz check-layout-views-1ghz trial-top-1ghz power-report-1ghz signoff-1ghz
 
 check-floorplan-1ghz:
 	SYNTH_NETLIST=$(GRADE_SYN)/orne_vmu.synth.v SYNCHRONIZERS=$(GRADE_SYN)/synchronizers.txt $(GRADE_OWN) check-floorplan
@@ -121,6 +121,10 @@ check-layout-views-1ghz:
 	$(RELEASE_LAYOUT_VIEWS)
 	$(GRADE_VIEWS_MAKE) check-layout-views
 	python3 scripts/compare_slot_views.py $(VIEWS) $(GRADE_VIEWS)
+
+# The trial top on the grade's LEF
+trial-top-1ghz:
+	$(GRADE_VIEWS_MAKE) trial-top TRIAL_TOP_DIR=$(GRADE)/trial_top
 
 # SIGN-OFF OF THE GRADE
 # Release 1.0 is built first, since the grade's frozen items and clock
