@@ -567,6 +567,8 @@ def main():
     # OpenROAD's detailed router took no DESIGNRULEWIDTH on merged
     # obstructions into its search, so the width is drawn, not stated.
     rules = layers[args.reserved]
+    if shapes.get(args.reserved):
+        sys.exit(f"{args.abstract}: pins on {args.reserved}, which the strips would cover")
     axis, tracks = free_tracks(args.def_file, args.reserved, rules, die)
     if not tracks:
         sys.exit(f"{args.def_file}: {args.reserved} has no free track")
