@@ -75,7 +75,7 @@ impl-hold-reports:
 IMPL_OWN = $(IMPL_MAKE) FINAL=$(IMPL_FINAL) FINAL_KEY=$(IMPL_PNR)/eco.key
 
 .PHONY: impl-check-floorplan impl-check-slvt impl-scan-sim impl-xcheck-netlist impl-check-bumps impl-clock-report \
-  impl-views impl-check-layout-views impl-power-report impl-signoff impl-picture
+  impl-views impl-check-layout-views impl-trial-top impl-power-report impl-signoff impl-picture
 
 impl-check-floorplan:
 	SYNTH_NETLIST=$(IMPL_SYN)/orne_vmu.synth.v SYNCHRONIZERS=$(IMPL_SYN)/synchronizers.txt $(IMPL_OWN) check-floorplan
@@ -124,6 +124,10 @@ impl-check-layout-views:
 	$(RELEASE_LAYOUT_VIEWS)
 	$(IMPL_VIEWS_MAKE) check-layout-views
 	python3 scripts/compare_slot_views.py $(VIEWS) $(IMPL_VIEWS)
+
+# The trial top on the implementation's LEF
+impl-trial-top:
+	$(IMPL_VIEWS_MAKE) trial-top TRIAL_TOP_DIR=$(IMPL_DIR)/trial_top
 
 # SIGN-OFF
 # Release 1.0 is built first, since the frozen items and the clock arrival
