@@ -202,7 +202,7 @@ needs = ["build/1ghz/pnr/7_eco.def", "build/1ghz/pnr/7_eco.odb", "build/1ghz/pnr
 # only the comparison with release 1.0's views finds
 [[fault]]
 name = "slot_pin_deeper"
-build = "python3 tests/faults/slot_pin_deeper.py"
+build = "python3 tests/faults/slot_pin_deeper.py 1ghz"
 command = "make check-layout-views-1ghz"
 says = "LEF pin req_valid differs from release 1.0's"
 needs = ["build/1ghz/pnr/7_eco.def", "build/1ghz/pnr/7_eco.odb", "build/1ghz/pnr/7_eco.v", "build/1ghz/pnr/7_eco.gds",

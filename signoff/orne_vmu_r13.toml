@@ -204,6 +204,18 @@ needs = ["build/r13/pnr/7_eco.def", "build/r13/pnr/7_eco.odb", "build/r13/pnr/7_
   "build/pnr/7_eco.def", "build/pnr/7_eco.odb", "build/pnr/7_eco.v", "build/pnr/7_eco.gds",
   "build/signoff/eco_input/parasitics/SS.spef", "build/signoff/eco_input/parasitics/FF.spef"]
 
+# One pin of the LEF reaching twice as deep as release 1.0's, which only
+# the comparison with release 1.0's views finds
+[[fault]]
+name = "slot_pin_deeper"
+build = "python3 tests/faults/slot_pin_deeper.py r13"
+command = "make check-layout-views-r13"
+says = "LEF pin req_valid differs from release 1.0's"
+needs = ["build/r13/pnr/7_eco.def", "build/r13/pnr/7_eco.odb", "build/r13/pnr/7_eco.v", "build/r13/pnr/7_eco.gds",
+  "build/r13/signoff/eco_input/parasitics/SS.spef", "build/r13/signoff/eco_input/parasitics/FF.spef",
+  "build/pnr/7_eco.def", "build/pnr/7_eco.odb", "build/pnr/7_eco.v", "build/pnr/7_eco.gds",
+  "build/signoff/eco_input/parasitics/SS.spef", "build/signoff/eco_input/parasitics/FF.spef"]
+
 # One store pin moved four tracks along the west edge in the DEF
 [[fault]]
 name = "pin_off_plan"

@@ -1,13 +1,14 @@
-# Deliberate test fault: pin req_valid of the grade's LEF view reaches twice as deep into the block as release 1.0's, its centre along the west edge kept.
+# Deliberate test fault: pin req_valid of an implementation's LEF view (build/BUILD) reaches twice as deep into the block as release 1.0's, its centre along the west edge kept.
 import os
 import re
 import subprocess
 import sys
 
 PIN = "req_valid"
-LEF = "build/1ghz/views/orne_vmu.lef"
+BUILD = sys.argv[1]
+LEF = f"build/{BUILD}/views/orne_vmu.lef"
 
-subprocess.run(["make", "--no-print-directory", "check-layout-views-1ghz"], check=True, stdout=subprocess.DEVNULL)
+subprocess.run(["make", "--no-print-directory", f"check-layout-views-{BUILD}"], check=True, stdout=subprocess.DEVNULL)
 with open(LEF) as handle:
     text = handle.read()
 
