@@ -167,7 +167,8 @@ The script also runs in OpenROAD (``openroad -no_init -no_splash -exit
 scripts/trial_top.tcl``). There all three LEFs pass in 213 to 216 s, the
 narrowed corridor fails with 101 markers and bus_52 not routed on M2 to M7,
 and the closed notch fails at req_valid. Without the opening at the pins'
-ends it stopped at cfg_clk.
+ends it stopped at cfg_clk. On the former 1.0 LEF it failed after 1,915 s
+with 18,087 markers and none of the 104 buses routed on M2 to M7.
 
 Layout views and hashes
 -----------------------
