@@ -139,4 +139,4 @@ $(VIEWS)/orne_vmu_shift_%.lib: $(VIEWS)/work/timing_model.key $(VIEWS)/work/orne
 
 # TRIAL TOP
 # The session reads LEF views alone and routes in seconds, on four threads.
-LAYPNR_TRIAL := laypnr -threads 4 -exit
+TRIAL_TOP_RUN := laypnr -threads 4 -exit
