@@ -344,7 +344,7 @@ TRIAL_TOP_DIR ?= build/trial_top
 .PHONY: trial-top
 trial-top: $(TRIAL_TOP_LEF)
 	@mkdir -p $(TRIAL_TOP_DIR)
-	@TRIAL_LEF=$(TRIAL_TOP_LEF) TRIAL_DIR=$(TRIAL_TOP_DIR) $(LAYPNR_TRIAL) scripts/trial_top.tcl \
+	@TRIAL_LEF=$(TRIAL_TOP_LEF) TRIAL_DIR=$(TRIAL_TOP_DIR) $(TRIAL_TOP_RUN) scripts/trial_top.tcl \
 	  > $(TRIAL_TOP_DIR)/trial_top.log 2>&1; status=$$?; \
 	  grep -E '^(PASS|FAIL|OPEN) |^trial top|passed, .* failed$$|No access point' $(TRIAL_TOP_DIR)/trial_top.log; \
 	  if [ $$status -ne 0 ]; then echo "trial top: failed, see $(TRIAL_TOP_DIR)/trial_top.log"; exit 1; fi
