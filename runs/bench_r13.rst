@@ -140,9 +140,10 @@ and one was proved equivalent.
 make bench-digests-r13 gave the same stimulus digest for all twelve runs
 against sign-off's Verilator runs and against make bench-verilator-r13.
 
-CI runs sign-off's lock, design and bench checks of the 1.3 configuration
-(72 s), then make bench-r13 (12 s), make bench-digests-r13 and make
-xcheck-r13 (4 s). Coverage and mutants of the 1.3 sources are not in CI.
+CI runs sign-off's lock, design, bench, coverage and mutants checks of
+the 1.3 configuration, then make bench-r13 (12 s), make bench-digests-r13
+and make xcheck-r13 (4 s). The lock, design and bench checks alone took
+72 s here; CI's time with the mutants is in the release record of 1.3.
 
 A second draw (``--only mutants --seed 2``) caught 27 of 30 and 18 of 20,
 and all five of its mutants in the register block. Its five survivors also lie in release 1.0 logic (two clock gate enables, a
