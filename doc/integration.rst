@@ -37,11 +37,12 @@ on the views as they are.
      - Nothing.
    * - ``orne_vmu.lef``
      - Outline, the 691 signal pins on M4 (west, east) and M5 (south,
-       north), and VDD and VSS as the 61 M9 straps. M1 to M8 are obstructed
-       over the die, with a notch of two pitches around each signal pin, in
-       which the block's own wires stay obstructed or, where they touch the
-       pin, join it. M7 stays open in a 0.096 um corridor along every third
-       track.
+       north), each with only its own shape at the die edge, and VDD and VSS
+       as the 61 M9 straps. M1 to M8 are obstructed over the die, with a
+       notch of two pitches around each signal pin, in which the block's own
+       wires stay obstructed. M7 is obstructed by one 0.032 um strip on each
+       used track, so every third track is free, with 0.096 um to the strips
+       beside it (release 1.2.1).
      - The router's abstracts of the ECO stage's database, one with every used
        layer closed and one with every shape, then
        ``flow/lef_obstructions.py`` opens the pin notches, the free M7
@@ -145,10 +146,16 @@ cover. M9 holds nothing but the straps. The 1.2 um gaps between them are
 narrower than the kit's spacing to a wide strap on both sides, so no wire
 fits there and M9 needs no obstruction.
 
-The LEF was read into OpenROAD under a trial top, which found an access point
-on every pin and routed all 691 pins to the top's edges with no DRC marker.
-With a notch of one pitch it stopped at an M4 pin with no access point. No
-net of the trial crossed the block, so the free M7 tracks were not routed.
+``make trial-top`` (``trial-top-r11``, ``-1ghz``, ``-r13`` for the other
+releases) places the LEF as a macro in a small top, routes every signal pin
+to a port at the top's edge, and routes one bus net north to south on each
+free M7 track over a 20 um band of the block. It fails on a pin without an
+access point, a net not routed to its terminals, any DRC marker, or a bus
+that leaves the band or runs 1% longer than its crossing. With a notch of
+one pitch the router stopped at an M4 pin with no access point, so the
+notch is two pitches. Both global routers sent the buses round the block
+even on a good LEF, so the trial gives each bus one straight M7 guide. A
+node top should guide or pre-route its buses over the block the same way.
 
 Outline and pins
 ================
@@ -503,7 +510,11 @@ Routing over the block
   block's power.
 - Every third M7 track, at x = 0.144 + 0.192 k um from the die origin, carries
   nothing of the block, power included. The node top may route its buses on
-  these tracks across the block.
+  these tracks across the block. Every M7 shape of the block beside a free
+  track, the grid's via landings included, is one track's 0.032 um wire,
+  which the LEF step confirms on every build, so a 0.032 um top wire there
+  needs only the plain 0.032 um spacing (see The slot's abstract (release
+  1.2.1)).
 
 Rules checked on the release layout
 ===================================
@@ -625,13 +636,11 @@ S14, the release run of the grade, unless a row names another run.
      - Held by sign-off's frozen check against the rebuilt 1.0 layout and
        by the grade's view comparison.
    * - LEF
-     - Same size and pin shapes; 201 of the 693 pins also carry a
-       wire of the block that touches the pin, whose length inside the block
-       differs
-     - For 106 pins release 1.0's joined wire reaches deeper than the
-       grade's metal, so the node top must connect to each pin's own shape
-       at the die edge, or be checked against the grade's LEF. The
-       obstructions follow the grade's own routing.
+     - Same size and PIN sections from release 1.2.1 on; the obstructions
+       follow the grade's own routing
+     - Release 1.2's first LEF joined to 201 of the 693 pins a wire of the
+       block that touched the pin, whose length differed from release
+       1.0's. See The slot's abstract (release 1.2.1).
    * - Bumps and grid description
      - Unchanged
      - Equal but for their header lines.
@@ -674,6 +683,41 @@ it was built for.
 The grade's views are made by ``make views-1ghz`` into ``build/1ghz/views``
 after ``make signoff-1ghz``, and checked there by the same views check and
 by the comparison with release 1.0's layout views.
+
+The slot's abstract (release 1.2.1)
+===================================
+
+One LEF serves the slot of releases 1.0, 1.1 and 1.2, so the node top is
+routed once. Release 1.2.1 changes only the LEF and the views built from
+it. Every DEF and GDS keeps its hash, and no sign-off verdict changes,
+since sign-off reads no abstract.
+
+- Each signal pin is its own shape at the die edge, as the frozen pin plan
+  draws it. The block's wire inside a pin's notch is obstruction, like the
+  rest of the block's metal, except that the wire along the pin's own track
+  stays open for 0.048 um past the pin's inner end, where no shape of
+  another net fits. Without that opening OpenROAD's pin access found no
+  access point on cfg_clk.
+- The PIN sections (name, direction, use and shapes) of the three releases
+  are therefore equal and are compared as text by the views targets. The
+  obstructions may differ.
+- M7 is obstructed by one 0.032 um strip on each used track instead of
+  merged rectangles. The kit asks 0.072 um from an M7 shape 0.033 um or
+  wider, so next to a merged obstruction a 0.032 um top wire needed a
+  0.176 um corridor, against the 0.096 um that a free track has. Beside a
+  strip it needs the plain 0.032 um on each side, which the corridor gives.
+  The step stops if any M7 shape of the block, wire or grid via landing,
+  is wider than a track's wire or lies on a free track.
+- The trial top found an access point on all 691 pins and routed 104 bus
+  nets straight across a 20 um band of the block on the free M7 tracks with
+  no DRC marker, on each release's LEF. On the former LEFs the same trial
+  gave 208 markers, M7 spacing on both sides of each bus.
+
+A node top already routed to release 1.0's former LEF must be checked
+against the new one. That LEF joined the block's wire to 106 pins more
+deeply than release 1.2's metal reaches, so a top wire that ends on the
+deeper part of such a pin ends on nothing in the 1.2 GDS. A top wire that
+ends on each pin's own shape at the die edge is correct for every release.
 
 Estimates
 =========

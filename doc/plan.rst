@@ -1356,9 +1356,14 @@ settings of the flow.
 The floorplan, macro placement, pin plan, grid and bumps are release 1.0's
 scripts, unchanged. The grade's [frozen] table starts from the rebuilt
 release 1.0 DEF and keeps ports, pins, pin order and outline, and make
-views-1ghz holds the grade's LEF size and the pins' own shapes, pin order,
-bump and grid views to release 1.0's. The LEF also joins to each pin the
-block's wire that touches it, and that part follows each layout's routing.
+views-1ghz holds the grade's LEF size and PIN sections, pin order, bump and
+grid views to release 1.0's. From release 1.2.1 on, each signal pin of the
+LEF is only its own shape at the die edge and the block's wire in its notch
+is obstruction, so the PIN sections of every release for the slot are
+equal by construction and are compared as text. M7 is obstructed by one
+0.032 um strip on each used track, since beside a wider obstruction the
+kit asks 0.072 um of a top wire on a free track, where the corridor leaves
+0.032 um on each side.
 
 At 1.0 ns against 5.0 ns the two clocks keep one phase to each other in
 every bench run, where 1,111 ps swept every phase. The crossings' coverage of
