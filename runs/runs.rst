@@ -6,8 +6,9 @@ One row per run of the flow. Slack is at the SS corner with 5% OCV and
 Area is standard-cell area without taps, fill or macros. The records
 beside this table give cause and fix for each run that decided something.
 Runs F1 to F5, S13 and S14 are of the 1.0 GHz grade, at a 1.0 ns clk.
-Runs SP1 to SP5 are release 1.0's netlist with spare cells, whose cells
-and area leave the spares out.
+Runs SP1 to SP5 are release 1.0's netlist with spare cells, and runs B1
+to B6, S15 and S16 are release 1.3 (the 1.1 sources with REVISION), whose
+cells and area leave the spares out.
 
 Bench runs are not flow runs and have no row here. ``bench_simulator.rst``
 records the move of make bench into the team's simulator, and
@@ -445,3 +446,91 @@ records the move of make bench into the team's simulator, and
      - 42,175
      - 8,796.4
      - `spare_cells.rst`
+   * - B1
+     - 1.3 sources, release 1.0 settings, no spares
+     - final stage
+     - 0 (+75.5)
+     - 0
+     - +6.7 (FF)
+     - 0
+     - 0
+     - 42,429
+     - 8,803.2
+     - `release_r13.rst`
+   * - B2
+     - 1.3 sources, spares, swap within 150 ps, one root delay BUFx12f SLVT
+     - final stage
+     - 0 (+153.9)
+     - 0
+     - +3.8 (FF)
+     - 0
+     - 0
+     - 43,382
+     - not kept
+     - `release_r13.rst`
+   * - B3
+     - as B2 without root delay
+     - final stage
+     - 0 (+137.4)
+     - 0
+     - +4.6 (FF)
+     - 0
+     - 0
+     - 43,297
+     - not kept
+     - `release_r13.rst`
+   * - B4
+     - as B2 with two root delay buffers (release 1.3's settings), 4 threads
+     - ECO stage
+     - 0 (+162.2)
+     - 0
+     - +6.1 (FF)
+     - 0
+     - 0
+     - 43,388
+     - 8,875.6
+     - `release_r13.rst`
+   * - B5
+     - as B4, swap within 200 ps
+     - route stage
+     - 0 (+112.9)
+     - 0
+     - not kept
+     - 0
+     - not kept
+     - not kept
+     - not kept
+     - `release_r13.rst`
+   * - B6
+     - as B4 on 8 threads
+     - final stage
+     - 0 (+159.7)
+     - 0
+     - +6.1 (FF)
+     - 0
+     - 0
+     - 43,388
+     - 8,875.6
+     - `release_r13.rst`
+   * - S15
+     - 1.3 sources at 65d94bc
+     - whole 1.3 sign-off with --record, SIGNOFF PASS
+     - 0 (+161.2)
+     - 0
+     - +6.1 (FF)
+     - 0
+     - 0
+     - 43,388
+     - 8,875.6
+     - `release_r13.rst`
+   * - S16
+     - 1.3 sources, release 1.3 at d8b55d3
+     - whole 1.3 sign-off with --release, SIGNOFF PASS
+     - 0 (+161.2)
+     - 0
+     - +6.1 (FF)
+     - 0
+     - 0
+     - 43,388
+     - 8,875.6
+     - `release_r13.rst`
