@@ -719,6 +719,78 @@ deeply than release 1.2's metal reaches, so a top wire that ends on the
 deeper part of such a pin ends on nothing in the 1.2 GDS. A top wire that
 ends on each pin's own shape at the die edge is correct for every release.
 
+Release 1.3
+===========
+
+Release 1.3 is the next 900 MHz base for release 1.0's slot: release 1.1's
+function with the REVISION register, built afresh with spare cells for
+later metal-only changes. Figures are from run S16, its release run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 34 40
+
+   * - View or property
+     - Release 1.1 against 1.3
+     - Note for the node
+   * - Ports, pin shapes, pin order, outline
+     - Unchanged
+     - Held by sign-off's frozen check against the rebuilt 1.0 layout and
+       by the view comparison.
+   * - LEF
+     - Same size and PIN sections; obstructions follow 1.3's routing
+     - One LEF serves the slot (release 1.2.1).
+   * - Bumps and grid description
+     - Unchanged
+     - Equal but for their header lines.
+   * - Register map
+     - REVISION at 0x24 is new: 0x00010300 (MAJOR 1, MINOR 3, METAL 0),
+       read-only in the cfg_clk domain, acknowledged at the edge of the
+       access like STATUS
+     - Earlier releases read 0 there. Software can tell the releases apart
+       by it, and a later metal-only change raises METAL.
+   * - Function, throughput and latency in cycles
+     - Those of release 1.1
+     - ERROR bit 25 (OVERRUN) as in release 1.1.
+   * - GDS, netlist, SPEF
+     - New
+     - A new implementation: every cell and wire may differ. The netlist
+       holds 3,634 spare cells (names beginning ``spare_``) and the 48
+       REVISION tie cells.
+   * - Liberty and constraints
+     - New, at 900 MHz, with release 1.0's constraints
+     - One model per mode and corner, each written in a session of its own.
+   * - Clock arrival
+     - Mean clk arrival 320.2 ps at SS and 189.2 ps at FF (1.0: 321.1 and
+       185.1); 328.2 ps max and 22.3 ps skew at SS
+     - The node top balances against release 1.0's mean arrival, and
+       release 1.3 takes the same balance within 10 ps.
+   * - Scan
+     - 26 chains, 664 to 665 flops on clk and 56 on cfg_clk, with the 217
+       spare flops in them
+     - The chains are stitched anew by location. Test patterns must be
+       generated for release 1.3.
+   * - Power, leakage, bump currents, IR drop
+     - 55.1 mW on the workload run (1.1: 54.5 mW). Leakage 1,612, 1,437
+       and 1,429 uW at SS, TT and FF. Bumps 9.2 to 19.0 mA, 78.7 mA a
+       rail. IR drop VDD 1.44%, VSS 1.11%
+     - Estimates, as for release 1.0. The spares are unconnected gates and
+       flops with D tied low, and add only leakage and clock load.
+
+Spare cells stand in 201 islands on a staggered 10 um grid over the
+standard-cell rows, each with eight AND4x1, two AND2x2, one NAND2x1, one
+INVx1, two BUFx2, one BUFx4, one SDFHx1 on clk, and a TIEHI and a TIELO for
+their inputs, plus an SDFHx1 on cfg_clk in the 16 islands near the register
+port. Gate inputs are tied to the island's TIELO and outputs are open. The
+spare flops are in the scan chains with D tied low, so a metal change that
+uses one rewires its D and Q only. A metal-only change on this base must
+be timed again in full, since the spare-reach check's hold figures are
+estimates.
+
+Release 1.3's views are made by ``make views-r13`` into ``build/r13/views``
+after ``make signoff-r13``, checked by the same views check and held to
+release 1.0's layout views.
+
 Estimates
 =========
 
