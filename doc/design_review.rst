@@ -7,7 +7,9 @@ working concrete cases through it and keeping only the faults that a case
 could show (R1 to R12). A second review added three cases on resets, the
 register port and errors (S1 to S3). The fixed pin plan, which replaced the
 pin placer's choice after the block was first signed off, got a review of
-its own (P1 to P3), as did the plan of the 1.0 GHz grade (G1 to G3). Every
+its own (P1 to P3), as did the plan of the 1.0 GHz grade (G1 to G3) and the
+plan of one abstract for the slot and a base with spare cells (A1 to A4,
+the review's findings S1 to S4). Every
 case below held for the plan as it then stood, and the specification now carries each fix. The last column names
 the bench run, assertion or flow run that covers the case.
 
@@ -267,6 +269,60 @@ the bench run, assertion or flow run that covers the case.
        release 1.0 DEF was rebuilt and its SHA-256 compared.
      - the SHA-256 of the rebuilt release 1.0 and 1.1 DEFs, and the release
        1.1 sign-off run S12, in the grade's release record
+   * - A1
+     - Slot abstract (review finding S1): the LEF step opened each free M7
+       track as a 0.096 um corridor between merged obstructions, and the kit
+       asks 0.072 um from an M7 shape 0.033 um or wider, so a 0.032 um top
+       wire on a free track broke spacing on both sides (it needed 0.176 um)
+       and a node top either left DRC markers or routed round the block.
+     - high
+     - The step first holds every M7 shape of the block, grid via landings
+       included, to one track's 0.032 um wire off the free tracks and stops
+       on any other, then obstructs M7 by one 0.032 um strip on each used
+       track, so the plain 0.032 um spacing applies. Each signal pin is its
+       own shape at the die edge, so the PIN sections of every release are
+       equal as text.
+     - the trial top (make trial-top, trial-top-r11, trial-top-1ghz) on each
+       release's LEF in run V1, and trial-top-r13 after S16, with the
+       planted narrowed corridor and closed notch in the release 1.2.1
+       record
+   * - A2
+     - Spare base (review finding S2): one NAND4 and one NOR4 an island at
+       about 2% of the cell area put 11 to 18 four-input gates within 20 um
+       of the stall counters, where making the four 32-bit counters saturate
+       needs about 32, and 22 to 36 flops where 4 are needed.
+     - high
+     - The mix is derived by type from the sizing case over the islands that
+       reach the counters' worst point, with fewer flops than gates. The
+       kit's NAND4 and NOR4 are barred sizes, so the detect takes 40 AND4x1.
+       make check-spares passes or fails each type against the case.
+     - make check-spares in release 1.3's whole runs S15 and S16, with the
+       planted fault spare_island_removed
+   * - A3
+     - Spare base (review finding S3): a metal-only change may add no cell,
+       the islands had no delay cell, bank SRAM inputs need tens of ps of
+       hold buffering, and release 1.0 closed FF hold at +5.1 ps, so a
+       rewired SRAM input could not be repaired by metal alone.
+     - medium
+     - Two BUFx2 an island for hold (the HB delay cells are barred sizes),
+       spread so that four reach the worst bank SRAM input, and an FF hold
+       estimate in make check-spares for the case and for one rewired SRAM
+       input from spares alone, with an access point on every spare pin.
+     - make check-spares in S15 and S16 (hold/case, hold/sram and access
+       items)
+   * - A4
+     - Spare base (review finding S4): dont_touch on the two tie cells of a
+       REVISION bit still let synthesis take the constant into the read
+       multiplexer, leaving the kept tie cell driving nothing, so a metal
+       change of the bit would change nothing while equivalence and the
+       bench pass; the unused twin had no net and could be placed anywhere.
+     - medium
+     - dont_touch on both cells and on the wrapper's output net, each pair
+       placed beside its multiplexer gate after global placement, and make
+       check-revision on the final netlist and DEF (one load in the cone of
+       the bit's reg_rdata, twin within 5 um).
+     - make check-revision in S15 and S16, with the planted fault
+       revision_bit_folded
 
 At 1.0 ns against 5.0 ns the two clocks keep one phase to each other in each
 bench run, where 1,111 ps swept every phase. The crossings' coverage of
