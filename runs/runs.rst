@@ -6,6 +6,7 @@ One row per run of the flow. Slack is at the SS corner with 5% OCV and
 Area is standard-cell area without taps, fill or macros. The records
 beside this table give cause and fix for each run that decided something.
 Runs F1 to F5, S13 and S14 are of the 1.0 GHz grade, at a 1.0 ns clk.
+Run V1 rebuilt releases 1.0, 1.1 and 1.2 for the views of release 1.2.1.
 Runs SP1 to SP5 are release 1.0's netlist with spare cells, and runs B1
 to B6, S15 and S16 are release 1.3 (the 1.1 sources with REVISION), whose
 cells and area leave the spares out.
@@ -534,3 +535,14 @@ records the move of make bench into the team's simulator, and
      - 43,388
      - 8,875.6
      - `release_r13.rst`
+   * - V1
+     - releases 1.0, 1.1 and 1.2 at d8b55d3 (release 1.2.1)
+     - ECO stage of each, sign-off timing, views and trial top
+     - 0 (+151.4, +152.8, +44.4 at 1.0 ns)
+     - 0
+     - +5.1, +5.1, +6.1 (FF)
+     - 0
+     - 0
+     - as S8, S10, S14
+     - as S8, S10, S14
+     - `slot_abstract.rst`

@@ -212,13 +212,79 @@ read again was byte for byte the one before.
      - 95542bc13929
      - 95542bc13929
 
+Run V1: views of all three releases from a clean checkout
+---------------------------------------------------------
+
+V1 ran at d8b55d3 in a clean clone beside the lock folder with an empty
+build folder, on four threads and four sign-off jobs, beside run S16 of
+release 1.3 (79 min in all). For each release it built the layout (``make
+eco``, ``eco-r11``, ``eco-1ghz``), timed it with ``signoff run ... --only
+timing``, made and checked every view (``make views``, ``views-r11``,
+``views-1ghz``), compared the slot views with release 1.0's, and ran the
+trial top on its LEF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Sign-off timing (setup, hold)
+     - Views check
+     - Slot views against 1.0
+     - Trial top
+   * - 1.0
+     - 8 of 8 passed; +151.4, +5.1 ps
+     - check_views: PASS
+     - (reference)
+     - 691 pins, 795 nets, 104 buses, 0 DRC markers
+   * - 1.1
+     - 8 of 8 passed; +152.8, +5.1 ps
+     - check_views: PASS
+     - pins, bumps, grid rows and 693 PIN sections equal
+     - 691 pins, 795 nets, 104 buses, 0 DRC markers
+   * - 1.2
+     - 8 of 8 passed; +44.4, +6.1 ps
+     - check_views: PASS
+     - pins, bumps, grid rows and 693 PIN sections equal
+     - 691 pins, 795 nets, 104 buses, 0 DRC markers
+
+Each timing figure equals its release run's (S8, S10, S14). The LEFs of 1.0
+and 1.1 are the same file (SHA-256 56aecbbe1c68...), since the 1.1 patch
+changed no metal near a pin or on M7 beside a free track; 1.2's differs
+only in its obstructions (d999acc66ab9...).
+
+.. list-table:: SHA-256 in V1, first 12 digits
+   :header-rows: 1
+
+   * - Release
+     - DEF
+     - GDS (no write time)
+     - GDS layout against the release run's
+   * - 1.0
+     - f393870530e2
+     - 00163a7c3a0e
+     - equal to S14's build (strmcmp)
+   * - 1.1
+     - fbe4711c3a94
+     - 71cf63641b10
+     - equal to the earlier 1.1 build's (strmcmp)
+   * - 1.2
+     - aeb1e5a5a3f6
+     - dd763115a34e
+     - equal to S14's (strmcmp)
+
+The DEF hashes are those of the releases. The GDS merge wrote the time
+into each file until e46b0f1, so no earlier GDS kept its hash from one
+build to the next. It now writes none, and each GDS above was compared in
+layout with the one that the earlier runs wrote.
+
 Open
 ----
 
-- The views targets were not run from a clean checkout, and the timing
-  views were not rebuilt, for want of matching sign-off runs.
 - A node top whose global router sees the corridors as the trial's did must
   guide or pre-route its buses.
 - A top already routed to release 1.0's former LEF must be checked against
   the new one, since 106 of its pins reached deeper than release 1.2's
   metal.
+- The opening of 0.048 um at each pin's inner end leaves the block's own
+  wire of that pin unobstructed. A top wire that enters it meets only the
+  pin's own net, but the PIN section does not show that metal.
