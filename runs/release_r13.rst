@@ -190,6 +190,12 @@ Figures of S16
      - 3,634 cells, 372.2 um2, 201 islands, 217 flops
      -
 
+The hold reports after each threshold swap (``make hold-reports-r13``, one
+corner a session) gave +32.9, +16.8 and +3.0 ps at SS, TT and FF after the
+tree stage on placement estimates, and +25.3, +14.3 and +6.2 ps on the final
+layout with the flow's extraction. The tree stage's FF figure is before
+routing, and hold repair on global routes takes it up again.
+
 The REVISION check found each bit's twin 0.16 to 0.63 um from its live
 cell. The spare-reach check gave the sizing case at the stall counters
 (AND4x1 49 of 40, AND2x2 12 of 8, NAND2x1 7 of 4, INVx1 7 of 4, clk flops
