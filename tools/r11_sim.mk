@@ -35,6 +35,7 @@ bench-digests-r11:
 # four states from X. scan_out is left out of the judged outputs there.
 R11_XCHECK_NETLIST ?= build/r11/pnr/9_r11.v
 R11_XCHECK_ORDER ?= build/r11/pnr/scan_order.txt
+R11_XCHECK_BENCH ?= $(R11_MODEL) eco/tb/orne_vmu_xcheck_tb.sv
 R11_CELL_MODELS := $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*.v) \
   $(FLOW_HOME)/platforms/asap7/verilog/stdcell/empty.v
 
@@ -48,5 +49,5 @@ xcheck-netlist-r11:
 	  || { tail -n 20 $(R11_SIM_DIR)/netlist/views.log; exit 1; }
 	scripts/check_no_x_after_reset.sh $(R11_SIM_DIR)/netlist/xcheck.log \
 	  poppy sim --threads 4 --build-threads 4 --timescale 1ns/1ps -nospecify --top orne_vmu_xcheck_tb \
-	  rtl/vmu_pkg.sv $(SIM_MODELS) $(R11_XCHECK_NETLIST) $(R11_MODEL) eco/tb/orne_vmu_xcheck_tb.sv \
+	  rtl/vmu_pkg.sv $(SIM_MODELS) $(R11_XCHECK_NETLIST) $(R11_XCHECK_BENCH) \
 	  $(R11_CELL_MODELS) $(R11_SIM_DIR)/netlist/cell_views.v +netlist

@@ -32,24 +32,15 @@ bench-digests-r13:
 	scripts/compare_digests.sh $(R13_SIM_DIR)/logs $(R13_DIGEST_LOGS)
 
 # FOUR-STATE CHECK ON THE 1.3 NETLIST
-# The 1.3 four-state bench on a 1.3 netlist, by default the layout's final
-# netlist, with every threshold's cell model and the SRAM models, in four
-# states from X. The bench also holds the read of REVISION to 0x00010300,
-# which fails if a tie cell has no model or lost its connection.
+# The 1.1 rule with the 1.3 four-state bench, on a 1.3 netlist, by default
+# the layout's final netlist. The bench also holds the read of REVISION to
+# 0x00010300, which fails if a tie cell has no model or lost its
+# connection.
 R13_XCHECK_NETLIST ?= build/r13/pnr/7_eco.v
 R13_XCHECK_ORDER   ?= build/r13/pnr/scan_order.txt
-R13_CELL_MODELS    := $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*.v) \
-  $(FLOW_HOME)/platforms/asap7/verilog/stdcell/empty.v
 
 .PHONY: xcheck-netlist-r13
 
 xcheck-netlist-r13:
-	@mkdir -p $(R13_SIM_DIR)/netlist
-	python3 scripts/scan_chains.py --netlist $(R13_XCHECK_NETLIST) --order $(R13_XCHECK_ORDER) \
-	  --table $(R13_SIM_DIR)/netlist/chains.txt --views $(R13_SIM_DIR)/netlist/cell_views.v \
-	  $(R13_CELL_MODELS) $(SIM_MODELS) > $(R13_SIM_DIR)/netlist/views.log 2>&1 \
-	  || { tail -n 20 $(R13_SIM_DIR)/netlist/views.log; exit 1; }
-	scripts/check_no_x_after_reset.sh $(R13_SIM_DIR)/netlist/xcheck.log \
-	  poppy sim --threads 4 --build-threads 4 --timescale 1ns/1ps -nospecify --top orne_vmu_xcheck_tb \
-	  rtl/vmu_pkg.sv $(SIM_MODELS) $(R13_XCHECK_NETLIST) $(R13_XCHECK) \
-	  $(R13_CELL_MODELS) $(R13_SIM_DIR)/netlist/cell_views.v +netlist
+	$(MAKE) --no-print-directory xcheck-netlist-r11 R11_XCHECK_NETLIST=$(R13_XCHECK_NETLIST) \
+	  R11_XCHECK_ORDER=$(R13_XCHECK_ORDER) R11_SIM_DIR=$(R13_SIM_DIR) R11_XCHECK_BENCH="$(R13_XCHECK)"
