@@ -376,3 +376,33 @@ Open
 - The spares' hold estimates are lower bounds from Liberty tables, against
   the SRAM's typical-only model, and the SRAM case has exactly the four
   buffers it needs in reach of its worst input.
+
+CI with release 1.3
+-------------------
+
+CI gained release 1.3's lock, design, bench, coverage and mutants check, its
+bench in the team's simulator with the stimulus digests held to sign-off's
+Verilator runs, its four-state check, and its flow through global
+placement with spares, equivalence, the early sign-off and the floorplan,
+threshold and REVISION checks. No step was removed: the steps now run in
+two lanes side by side, the sources' checks in one and the flows through
+global placement in the other, each in its own order.
+
+A clean clone of d822e17, run as CI runs it (``.ci/run`` with an empty
+HOME, every core) on an otherwise idle machine:
+
+.. code-block:: text
+
+   sources lane: signoff-sources 149 s, signoff-sources-r11 199 s, signoff-sources-1ghz 83 s,
+     signoff-sources-r13 196 s, bench 7 s, bench-verilator 107 s, bench-r11 10 s,
+     bench-digests-r11 2 s, xcheck-r11 3 s, bench-r13 12 s, bench-digests-r13 2 s, xcheck-r13 3 s
+   layout lane: place 39 s, equiv 24 s, signoff-early 168 s, floorplan 29 s, slvt 3 s,
+     scan-sim 5 s, bumps 3 s, place-1ghz 41 s, equiv-1ghz 23 s, signoff-early-1ghz 145 s,
+     floorplan-1ghz 22 s, slvt-1ghz 1 s, place-r13 48 s, equiv-r13 22 s,
+     signoff-early-r13 129 s, floorplan-r13 17 s, slvt-r13 2 s, revision-r13 4 s
+   CI took 773 s
+   30 passed, 0 failed                     (12 min 57 s for the whole .ci/run)
+
+The commits after it change documents, run records and the four-state
+netlist rule of 1.3 (now the 1.1 rule with the 1.3 bench), which CI does
+not run.
