@@ -129,7 +129,11 @@ release 1.0's``). The twelfth fault is slot_pin_deeper, planted in 1.3's
 LEF. The trial top on 1.3's LEF reached all 691 pins, routed 795 of 795
 nets and 104 of 104 buses across the band, with 0 DRC markers.
 
-Both runs built the same layouts. SHA-256, first 12 digits:
+Both runs built the same layouts, and run V1 at the same commit rebuilt
+releases 1.1 and 1.2 with the DEF hashes of their releases, fbe4711c3a94
+and aeb1e5a5a3f6 (``slot_abstract.rst``), so release 1.3's settings,
+spare insertion and REVISION placement left the earlier releases as they
+were. SHA-256, first 12 digits:
 
 .. list-table::
    :header-rows: 1
