@@ -272,6 +272,11 @@ only in its obstructions (d999acc66ab9...).
      - dd763115a34e
      - equal to S14's (strmcmp)
 
+After V1, ``signoff run signoff/orne_vmu_1ghz.toml --only faults`` in the
+same checkout caught all 10 of the grade's planted faults (1,371 s), with
+the bump-view and deeper-pin fault scripts that now take the build as an
+argument, so that release 1.3 can plant them too.
+
 The DEF hashes are those of the releases. The GDS merge wrote the time
 into each file until e46b0f1, so no earlier GDS kept its hash from one
 build to the next. It now writes none, and each GDS above was compared in
