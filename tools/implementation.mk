@@ -51,6 +51,10 @@ impl-eco:
 	$(IMPL_MAKE) eco
 	$(MAKE) --no-print-directory IMPL=$(IMPL) impl-hold-reports
 
+# The final layout alone, as the start of a later change
+impl-base:
+	$(IMPL_MAKE) eco
+
 # HOLD AFTER THE THRESHOLD SWAPS
 # Hold repair follows each swap round in the tree and routing stages. The
 # worst hold ends of the tree stage (placement estimates) and of the final

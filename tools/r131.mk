@@ -1,0 +1,90 @@
+# RELEASE 1.3.1
+# Saturating stall counters and METAL = 1 as a metal-only change on the
+# routed release 1.3 layout. The 1.3.1 sources are synthesized by the 1.0
+# rule into build/r131/syn for equivalence only; the layout is release
+# 1.3's, rebuilt by its own rules, with spare cells connected by an explicit
+# netlist edit and only the changed nets routed again.
+R131 := build/r131
+R131_SYN := $(R131)/syn
+R131_PNR := $(R131)/pnr
+R131_DESIGN := design_r131.json
+R13_PNR := build/r13/pnr
+R131_LEFS := $(GDS_LEFS)
+
+.PHONY: synth-r131 r13-base plan-r131 edit-r131 equiv-edit-r131
+
+synth-r131:
+	$(MAKE) --no-print-directory synth SYN=$(R131_SYN) DESIGN_JSON=$(R131_DESIGN)
+
+# The release 1.3 layout, by the rules that built it
+r13-base:
+	$(MAKE) --no-print-directory IMPL=r13 impl-base
+
+# EDIT PLAN
+# The counters' enable structure is read from release 1.3's final netlist
+# (true-polarity nets of the incrementer, the stall inputs and the cuts),
+# and the spares are chosen for all four counters together from its layout.
+plan-r131: r13-base
+	$(MAKE) --no-print-directory $(R131_PNR)/edit_connections.csv
+
+$(R131_PNR)/plan.key: scripts/plan_counter_edit.py scripts/assign_spares.py $(R13_PNR)/eco.key FORCE
+	$(call write_key,)
+
+$(R131_PNR)/edit_connections.csv: $(R131_PNR)/plan.key
+	@mkdir -p $(R131_PNR)/reports
+	python3 scripts/plan_counter_edit.py $(R13_PNR)/7_eco.v $(GATE_LIBS) --def $(R13_PNR)/7_eco.def \
+	  --out $(R131_PNR)/counter_edit.json > $(R131_PNR)/reports/counter_edit.txt 2>&1 \
+	  || { cat $(R131_PNR)/reports/counter_edit.txt; exit 1; }
+	cat $(R131_PNR)/reports/counter_edit.txt
+	openroad -python -no_splash -exit scripts/assign_spares.py $(R131_PNR)/counter_edit.json $(R13_PNR)/7_eco.def $(R131_LEFS) \
+	  --assignment $(R131_PNR)/spare_assignment.csv --connections $@.new --report $(R131_PNR)/reports/spare_assignment.txt \
+	  > $(R131_PNR)/assign.log 2>&1 || { tail -n 20 $(R131_PNR)/assign.log; exit 1; }
+	mv $@.new $@
+	cat $(R131_PNR)/reports/spare_assignment.txt
+
+# NETLIST EDIT
+# The connections applied to the routed and filled 1.3 database, with the
+# wires of every changed net removed.
+edit-r131: r13-base
+	$(MAKE) --no-print-directory $(R131_PNR)/8_edit.odb
+
+$(R131_PNR)/edit.key: $(R131_PNR)/edit_connections.csv flow/settings.tcl flow/metal_edit.tcl $(PNR_HOOK_FILES) FORCE
+	$(call write_key,$(PNR_VERSION))
+
+$(R131_PNR)/8_edit.odb: $(R131_PNR)/edit.key | $(R13_PNR)/7_eco.odb
+	$(call logged,FLOW_RESULTS=$(R131_PNR) EDIT_START=$(R13_PNR)/7_eco.odb $(STAGE_TIME) $(LAYPNR) flow/metal_edit.tcl,$(R131_PNR)/edit.log)
+	cat $(R131_PNR)/reports/edit.txt
+
+# EQUIVALENCE OF THE EDIT
+# The edited netlist, scan chains and spares in, against the resynthesised
+# 1.3.1 netlist, with the scan enables held
+# at 0 and the scan outputs taken off. Each power-up of the edited netlist
+# must act as one of the resynthesised one, so that the unused spare flops
+# need no partner. Only exit 0 passes.
+R131_EQUIV_DIR = $(shell mkdir -p build && realpath build)/r131/equiv_edit
+
+equiv-edit-r131: r13-base
+	$(MAKE) --no-print-directory $(R131_PNR)/8_edit.odb
+	$(MAKE) --no-print-directory synth-r131
+	rm -rf $(R131_EQUIV_DIR) && mkdir -p $(R131_EQUIV_DIR)/in
+	cp $(R131_SYN)/orne_vmu.synth.v $(R131_SYN)/orne_vmu.ref.v.boxes $(R131_EQUIV_DIR)/in/
+	sed -e 's/\<scan_out\>, *//; s/, *\<scan_out\>)/)/' -e 's/^\( *\)output \(\[[0-9]*:0\] \)\?scan_out;/\1wire \2scan_out;/' \
+	  $(R131_PNR)/8_edit.v > $(R131_EQUIV_DIR)/in/orne_vmu.edit.v
+	sed -e 's/\<scan_out\>, *//; s/, *\<scan_out\>)/)/' -e 's/^\( *\)output \(\[[0-9]*:0\] \)\?scan_out;/\1wire \2scan_out;/' \
+	  $(R131_SYN)/orne_vmu.synth.v > $(R131_EQUIV_DIR)/in/orne_vmu.synth.v
+	{ echo "input_paths:"; \
+	  echo "  - ['in/orne_vmu.synth.v', 'in/orne_vmu.ref.v.boxes']"; \
+	  echo "  - ['in/orne_vmu.edit.v', 'in/orne_vmu.ref.v.boxes']"; \
+	  echo "verilog_design1_top: 'orne_vmu'"; \
+	  echo "verilog_design2_top: 'orne_vmu'"; \
+	  echo "liberty_files: [$(subst $(space),$(comma) ,$(strip $(GATE_LIBS)))]"; \
+	  echo "mode: replace"; \
+	  echo "clock: ['clk', 'cfg_clk']"; \
+	  echo "constants: {scan_en: 0, scan_mode: 0}"; \
+	  echo "control_rule: off"; \
+	  echo "threads: $(PNR_THREADS)"; \
+	  echo "budget_wall_s: 1800"; \
+	  echo "report_json: 'report.json'"; \
+	  echo "log_file: 'equiv.log'"; } > $(R131_EQUIV_DIR)/job.yaml
+	cd $(R131_EQUIV_DIR) && $(EQCHECK) --config job.yaml > run.log 2>&1; status=$$?; tail -n 20 run.log; \
+	  if [ $$status -ne 0 ]; then echo "equivalence of the edit: exit $$status, not proven"; exit 1; fi
