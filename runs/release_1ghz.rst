@@ -82,7 +82,8 @@ that touches it in the pin's notch, and the routing inside differs: ld_data[108]
 release 1.0 and 0.089 um in the grade. The pins' own shapes, the DEF pins
 and the raw abstracts' pins are equal. The comparison now holds the own
 shapes and notes the joined wires. For 106 pins release 1.0's joined wire
-reaches deeper than the grade's metal, which is open (README, release 1.2).
+reaches deeper than the grade's metal, which stayed open at release 1.2
+(section Release 1.2 below).
 
 Sign-off's own mean clk arrival at the registers agrees: 295.7, 220.1 and
 178.5 ps at SS, TT and FF against release 1.0's 297.2, 217.8 and 173.1 ps
@@ -294,3 +295,124 @@ HOME, every core) on an otherwise idle machine:
    20 passed, 0 failed                     (14 min 22 s for the whole .ci/run)
 
 The same check at 8f85ffd with four cores beside run S13 took 25 min 2 s.
+
+Release 1.2
+-----------
+
+.. image:: ../doc/orne_vmu_1ghz_layout.png
+   :width: 476
+   :alt: Routed block of the 1.0 GHz grade, with the same macro placement and outline as release 1.0
+
+Release 1.2 is commit e38a6ac. It is the node's faster bin: release 1.1's
+function (ERROR.OVERRUN included) with clk at 1.000 ns at SS, implemented
+afresh from the 1.1 sources by the release 1.0 flow scripts, in the same
+outline, pins, pin order, bump array, grid and clk arrival as release 1.0,
+so that the integrator can put either grade in the same slot. Its limits
+are ``signoff/orne_vmu_1ghz.limits.toml``; cfg_clk, shift and the external
+port budgets are those of release 1.0, and crossings are bounded to 1.0 ns
+in both modes. ``make signoff-1ghz`` builds release 1.0 and then the grade
+in ``build/1ghz`` and runs sign-off with ``signoff/orne_vmu_1ghz.toml``,
+whose frozen table holds ports, pins, pin order and outline to the rebuilt
+release 1.0 layout. Every difference from release 1.0 is a make variable
+whose default is release 1.0's value, set only by the grade's targets, and
+releases 1.0 and 1.1 still rebuild the DEFs of their releases (run S12).
+
+Release 1.2 is signed off: run S14, a whole ``make signoff-1ghz
+SIGNOFF_ARGS=--release`` from a clean checkout of that commit beside the
+lock folder, gave SIGNOFF PASS with the release bars, the lock, the frozen
+check and the record check passing, and every one of the project's own
+checks on the grade's layout passed in the same run. Run S13, the same
+target with ``--record`` at 27ef624, recorded the grade's rows of
+``runs/signoff.csv``. The flow runs F1 to F5 are recorded in
+``runs/speed_grade.rst``, and S12 to S14 above.
+
+Targets of the grade against the release run (S14), with release 1.0's
+figure (S8, S11) where it helps:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 24 42
+
+   * - Target
+     - Limit
+     - Measured (S14)
+   * - clk at 1.0 GHz, SS 0.63 V 100 C, 5% OCV, 33 ps setup uncertainty
+     - setup slack >= 0
+     - func +44.4 ps (SS), +154.0 (TT), +213.3 (FF); 1.0 at 1,111 ps: +151.4
+   * - Scan shift at 100 MHz, setup
+     - slack >= 0
+     - +478.6 ps (SS), +651.1 (TT), +745.6 (FF)
+   * - Hold, 8 ps uncertainty
+     - slack >= 0
+     - func +33.7 (SS), +15.7 (TT), +6.1 ps (FF); shift +33.7, +17.9, +6.1 ps
+   * - Crossings and asynchronous inputs
+     - bounded to 1.0 ns in both modes
+     - 1.0 ns; every crossing has its listed scheme and structure
+   * - Port budgets: west 445 ps in, east 555 ps out, south 2.5 ns
+     - no easier than the specification
+     - as locked, from the mean clock arrival
+   * - Mean clk arrival at the registers
+     - within 10 ps of release 1.0's at SS and FF
+     - 319.1 ps at SS (1.0: 321.1), 190.5 ps at FF (1.0: 185.1)
+   * - clk insertion and skew at SS
+     - under 400 ps and 40 ps
+     - 333.0 ps max, 23.2 ps skew (1.0: 328.8, 17.7); cfg_clk 117.5, 1.3
+   * - Ports, pins, pin order, outline (frozen against the rebuilt 1.0 DEF)
+     - unchanged
+     - unchanged (frozen 4 of 4)
+   * - LEF, pin order, bump and grid views
+     - equal to release 1.0's
+     - in S14 not met as whole pins (the block's wire joined to the pin
+       differed for 201 of 693 pins); closed by release 1.2.1, run V1: size
+       and 693 PIN sections equal as text; pin order, bumps and grid equal
+       but for their header lines
+   * - Outline and die area goal
+     - die at most 26,610 um2
+     - 185.598 x 143.370 um, 26,609.2 um2
+   * - Starting utilization
+     - 53 +- 2%
+     - 53.1% after every stage (7,913 um2 of synthesized cells); 57.4% placed
+       with taps
+   * - Cells
+     - at most 86,000
+     - 43,154 placed, 34,042 synthesized
+   * - SLVT share
+     - at most 25% of instances
+     - 0.9% (LVT 5.9%)
+   * - Peak power and static IR drop, bumps only
+     - 2.4% at peak
+     - 60.7 mW; VDD 1.59% (11.1 mV), VSS 1.23% (8.6 mV) (estimates)
+   * - Signals on M1 to M7, every third M7 track empty
+     - no signal above M7, nothing on a reserved track
+     - none above M7; 0 of 74,373 M7 shapes on a reserved track
+   * - Throughput and latency
+     - 4000 and 1000 elements per 1000 cycles; first element within 12
+     - 4000, 1000, 10 cycles
+   * - Full scan
+     - chains balanced, at most 700 flops
+     - 26 chains, 656 to 657 on clk, 40 on cfg_clk; all shift
+   * - DRC, LVS, routing
+     - no error beyond a stock block's
+     - 0 judged DRC violations, LVS clean, 0 router violations
+   * - Coverage, mutants, planted faults
+     - 90%; 85% and 70%; each caught
+     - 99.6% lines, 99.1% branches; 29 of 30 and 18 of 20; faults 10 of 10
+
+Closed for the grade: the review's findings G1 to G3 (orne-vmu design
+review). The tree builder made the grade's tree about 32 ps shorter at SS
+than release 1.0's, and two SLVT buffers at its root bring the mean arrival
+back within 10 ps at SS and FF, which the clock check holds against the
+rebuilt release 1.0 layout in every run of the target; the grade has shift
+constraints of its own with the 1.0 ns bound; and the grade builds in its
+own folders by variables, with both earlier releases' DEF hashes unchanged.
+The LEF row is closed by release 1.2.1 (run record One abstract for the
+slot, release 1.2.1): release 1.2's first LEF
+gave each pin the block's wire where it touched the pin, which differed
+from release 1.0's for 201 of the 693 pins, and its LEF PIN sections now
+equal release 1.0's. Open: the worst end is ld_ready into the skid entry's clock
+gate, at +44.4 ps, with two hold buffers on the shared input net; the ECO stage found nothing to repair on the grade, so
+its repair path is still not exercised on a miss; the crossings' coverage
+of clock phases rests on the 1.1 configuration's runs at 1,111 ps, since at
+1.0 ns against 5.0 ns the two clocks keep one phase in each run; the open
+items of releases 1.0 and 1.1 (their run records, sections Release 1.0 and
+Release 1.1) stand for the grade too.

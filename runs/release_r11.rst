@@ -416,3 +416,92 @@ Not run or left open
   merge), so the faults check takes about 18 minutes.
 - The 1.0 bench is unchanged and still gives different stimulus in the two
   simulators for one seed.
+
+Release 1.1
+-----------
+
+Release 1.1 is commit 40e2c08. It adds ERROR bit 25 (OVERRUN), which
+is 1 once a further request with a range or length error has reached the
+error check after the captured one (orne-vmu ports and registers, section
+Error capture). Nothing else changes: ports, pins, the rest of the register
+map, throughput and latency are those of 1.0.
+
+The change is a functional ECO on the routed release 1.0 database. make
+rebuilds the 1.0 layout by the 1.0 rules, unchanged, and its final DEF is
+the one of release 1.0 (SHA-256 beginning f393870530e2, in every clean
+rebuild on eight threads from S7 to S11). The 1.1 RTL, bench and model
+are whole files of their own under ``eco/`` beside their 1.0 versions, and
+``eco/design_r11.json`` lists them. The patch (24 gates and one scan flop
+added, three gates removed, 56 nets routed again) is derived from the 1.0
+and 1.1 netlists and applied by ``eco/patch.tcl``. The new flop joins scan
+chain 17, which grows from 656 to 657 flops. ``make signoff-r11`` runs
+sign-off with ``signoff/orne_vmu_r11.toml``, which includes the locked
+limits unchanged, freezes pins, pin order, outline, placement and clock
+tree against the rebuilt 1.0 layout, and sets the targets of the change.
+
+Release 1.1 is signed off: run S10, a whole ``make signoff-r11
+SIGNOFF_ARGS=--release`` from a clean checkout of that commit beside the
+lock folder, gave SIGNOFF PASS with the release bars, the lock, the frozen
+check and the record check passing, and every one of the project's own
+checks passed in the same run. Run S9, the same target with ``--record``
+at 5b95ba1, recorded the 1.1 rows of ``runs/signoff.csv``. Every 1.0 target
+holds for 1.1, since its configuration includes the locked limits
+unchanged. Run S11, ``make signoff SIGNOFF_ARGS=--release`` from a clean
+checkout with every 1.1 file in it, rebuilt release 1.0 with the same DEF
+and gave SIGNOFF PASS again.
+
+Targets of the change, and the 1.0 targets where 1.1 moved them, from S10:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 26 34
+
+   * - Target
+     - Limit
+     - Measured (S10)
+   * - No start cell moved (frozen placement)
+     - 0
+     - 0 moved, 0 resized; 3 removed, each listed
+   * - Cells added: the patch and any repair buffers
+     - 25 (24 gates and the flop; no repair buffer)
+     - 25
+   * - Pins, pin order, outline, clock tree (frozen)
+     - unchanged but for the new flop
+     - 0 changes; the LEF is the 1.0 file byte for byte
+   * - Nets routed again
+     - (recorded)
+     - 56
+   * - Setup, func SS
+     - at least +146.4 ps (1.0 less 5 ps)
+     - +152.8 ps (1.0: +151.4)
+   * - Hold at SS, TT and FF
+     - at least 0
+     - +16.1, +8.4, +5.1 ps
+   * - Scan shift at 100 MHz
+     - slack >= 0
+     - setup +546.9 ps (SS), hold +5.1 ps (FF)
+   * - Full scan, chains balanced
+     - within one flop; 26 chains
+     - 656 to 657 on clk (chain 17 now 657), 40 on cfg_clk; all shift
+   * - clk insertion and skew at SS
+     - under 400 ps and 40 ps
+     - 328.9 ps max, 17.8 ps skew (1.0: 328.8, 17.7)
+   * - Static IR drop
+     - 2.4% at peak
+     - VDD 1.43%, VSS 1.12% at 54.5 mW (estimate)
+   * - Bench, coverage, mutants on the 1.1 sources
+     - as for 1.0
+     - 4000, 1000, 10 cycles; 99.6% lines, 99.1% branches; 29 of 30 and 18 of 20
+   * - Planted faults
+     - each caught
+     - 11 of 11 (3 on OVERRUN, 8 on the project's checks of the 1.1 layout)
+
+Closed for 1.1: the three findings of the release 1.0 review (orne-vmu
+design review, V1 to V3). The documents speak in impersonal terms, the clk
+insertion rise from S6 is traced to the tree built on the pin plan's
+placement (runs C1 to C3), and the 1.1 bench gives the same stimulus for a
+seed in both simulators. Open: the bench cannot tell an error at the CLEAR
+edge that is captured from one that is lost; the repair stage of the patch
+has not yet met a miss; the 1.0 bench still differs between the
+simulators; the open items of release 1.0 (run record Release runs (S7, S8),
+section Release 1.0) stand for 1.1 too.

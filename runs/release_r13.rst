@@ -221,7 +221,7 @@ Five of 1.3's ten worst hold ends are scan inputs, three of them behind a
 spare flop, whose QN joins the chain.
 
 Ten worst setup ends, func SS
-++++++++++++++++++++++++++++
++++++++++++++++++++++++++++++
 
 .. list-table::
    :header-rows: 1
@@ -283,7 +283,7 @@ Ten worst setup ends, func SS
      - +193.6 (SS)
 
 Ten worst hold ends, func, over SS, TT and FF
-++++++++++++++++++++++++++++++++++++++++++++
++++++++++++++++++++++++++++++++++++++++++++++
 
 .. list-table::
    :header-rows: 1
@@ -410,3 +410,132 @@ HOME, every core) on an otherwise idle machine:
 The commits after it change documents, run records and the four-state
 netlist rule of 1.3 (now the 1.1 rule with the 1.3 bench), which CI does
 not run.
+
+Release 1.3
+-----------
+
+.. image:: ../doc/orne_vmu_r13_layout.png
+   :width: 476
+   :alt: Routed block of release 1.3, with the same macro placement and outline as release 1.0
+
+Release 1.3 is commit d8b55d3. It is the next 900 MHz base for release
+1.0's slot, built with a planned provision for metal-only changes: release
+1.1's function plus REVISION at 0x24 (0x00010300, read-only, in the cfg_clk
+domain), whose bits 23:0 each come from a pair of tie cells that a metal
+change can swap, and 3,634 spare cells in 201 islands (2.09% of the
+standard-cell rows) that serve no function of the release and are counted
+apart. The first metal-only change on this base is a later release.
+``make signoff-r13`` builds release 1.0 and then release 1.3 from its own
+sources (``design_r13.json``, ``r13/``) in ``build/r13``, and runs sign-off
+with ``signoff/orne_vmu_r13.toml``, whose limits are the locked orne_vmu
+ones and whose frozen table holds ports, pins, pin order and outline to the
+rebuilt release 1.0 layout. Every difference from release 1.0 is a make
+variable whose default is release 1.0's (spare insertion, root delay and
+threshold swap), and the DEFs of releases 1.0, 1.1 and 1.2 keep their
+hashes.
+
+Release 1.3 is signed off: run S16, a whole ``make signoff-r13
+SIGNOFF_ARGS=--release`` from a clean checkout of that commit beside the
+lock folder, gave SIGNOFF PASS with the release bars, and every one of the
+project's own checks on the 1.3 layout passed in the same run. Run S15, the
+same target with ``--record`` at 65d94bc, recorded the 1.3 rows of
+``runs/signoff.csv``. Flow runs B1 to B6, S15 and S16 are recorded above,
+the spare-cell runs in ``runs/spare_cells.rst`` and the bench in
+``runs/bench_r13.rst``.
+
+Targets of release 1.3 against the release run (S16), with release 1.0's
+figure (S8, S11) where it helps:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 24 42
+
+   * - Target
+     - Limit
+     - Measured (S16)
+   * - clk at 900 MHz, SS 0.63 V 100 C, 5% OCV, 33 ps setup uncertainty
+     - setup slack >= 0; goal at SS at least +132.8 ps
+     - func +161.2 ps (SS), +271.5 (TT), +332.1 (FF); 1.0: +151.4, 1.1:
+       +152.8
+   * - Scan shift at 100 MHz, setup
+     - slack >= 0
+     - +470.8 ps (SS), +688.1 (TT), +803.8 (FF)
+   * - Hold, 8 ps uncertainty
+     - slack >= 0
+     - func +27.1 (SS), +15.1 (TT), +6.1 ps (FF); shift the same; 1.0 FF
+       +5.1
+   * - Port budgets: west 445 ps in, east 555 ps out, south 2.5 ns
+     - no easier than the specification
+     - as locked, from the mean clock arrival
+   * - Mean clk arrival at the registers
+     - within 10 ps of release 1.0's at SS and FF
+     - 320.2 ps at SS (1.0: 321.1), 189.2 ps at FF (1.0: 185.1)
+   * - clk insertion and skew at SS
+     - under 400 ps and 40 ps
+     - 328.2 ps max, 22.3 ps skew (1.0: 328.8, 17.7); cfg_clk 117.6, 2.5
+   * - Ports, pins, pin order, outline (frozen against the rebuilt 1.0 DEF)
+     - unchanged
+     - unchanged (frozen 4 of 4)
+   * - LEF, pin order, bump and grid views
+     - equal to release 1.0's
+     - size and 693 PIN sections equal as text; pin order, bumps and grid
+       equal but for their header lines
+   * - Starting utilization
+     - 53 +- 2%
+     - 53.2% (7,926 um2 of synthesized cells); spares apart, 2.09% of the
+       rows
+   * - Cells
+     - at most 86,000
+     - 34,199 synthesized; 43,388 of the function placed; 3,634 spare cells
+       (372.2 um2) apart
+   * - SLVT share
+     - at most 25% of instances
+     - 1.4% (646 of 47,022, spares included; LVT 6.3%)
+   * - Peak power and static IR drop, bumps only
+     - 2.4% at peak
+     - 55.1 mW; VDD 1.44% (10.1 mV), VSS 1.11% (7.8 mV) (estimates)
+   * - Signals on M1 to M7, every third M7 track empty
+     - no signal above M7, nothing on a reserved track
+     - none above M7; 0 of 78,195 M7 shapes on a reserved track
+   * - Throughput and latency
+     - 4000 and 1000 elements per 1000 cycles; first element within 12
+     - 4000, 1000, 10 cycles
+   * - Full scan
+     - chains balanced, at most 700 flops
+     - 26 chains, 664 to 665 on clk, 56 on cfg_clk, spare flops included;
+       all shift
+   * - REVISION
+     - 0x00010300; each bit's tie cell drives one pin in the cone of its
+       reg_rdata bit, twin within a few um
+     - bench reads 0x00010300; 24 of 24 bits, twins 0.16 to 0.63 um apart
+   * - Spare provision
+     - the sizing case within 20 um of the stall counters; islands over
+       every unit's region; every site within about 20 um; near 2% of the
+       rows
+     - case met (AND4x1 49 of 40, AND2x2 12 of 8, NAND2x1 7 of 4, INVx1 7
+       of 4, clk flops 6 of 4); 15 of 15 regions; farthest row point
+       17.1 um; 2.09%; 12,944 spare pins with access; FF hold estimates met
+       with 13 and 4 buffers in reach
+   * - DRC, LVS, routing
+     - no error beyond a stock block's
+     - 0 judged DRC violations, LVS clean, 0 router violations
+   * - Coverage, mutants, planted faults
+     - 90%; 85% and 70%; each caught
+     - 99.6% lines, 99.1% branches; 29 of 30 and 18 of 20; faults 12 of 12
+
+Closed for 1.3: the review's findings S2 to S4 (rows A2 to A4 of the
+orne-vmu design review). The island mix is derived by type from the sizing
+case and checked against it, with FF hold estimates and pin access of every
+spare; the REVISION constants keep both tie cells and the net into the read
+multiplexer, placed side by side and checked on the final netlist. Open:
+the hold estimates of the spare check are lower bounds from Liberty tables
+against the SRAM's typical-only model, and the SRAM case has no spare buffer
+to spare (four needed, four in reach of the worst input); the spare flops
+are stitched into the chains, so test patterns must be generated for 1.3;
+the threshold swap and the root delay came from runs B1 to B6, in which
+setup after routing spread widely with the tree and repair, so a later
+rebuild on changed sources must be judged on its own; the patch
+derivation of release 1.1 (``eco/derive_patch.py``) stops on registers
+that the released netlist has and the new one lacks, and every spare flop
+is one, so the first metal-only change on this base must handle them; the
+open items of releases 1.0 and 1.1 stand for 1.3 too.

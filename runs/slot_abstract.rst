@@ -293,3 +293,59 @@ Open
 - The opening of 0.048 um at each pin's inner end leaves the block's own
   wire of that pin unobstructed. A top wire that enters it meets only the
   pin's own net, but the PIN section does not show that metal.
+
+Release 1.2.1
+-------------
+
+Release 1.2.1 is commit d8b55d3, views only. It gives releases 1.0, 1.1 and
+1.2 one LEF for their common slot. Each signal pin of the LEF is now only
+its own shape at the die edge, and the block's wire in the pin's notch is
+obstruction like the rest of its metal, so the PIN sections of the three
+releases are equal and are compared as text. M7 is obstructed by one
+0.032 um strip on each used track, after the LEF step has confirmed that
+every M7 shape of the block beside a free track is one track's wire, so
+that a 0.032 um top wire on a free track meets the kit's spacing. Only the
+LEF and the views made from it change: every DEF keeps the hash of its
+release, the GDS files are equal in layout, and sign-off reads no
+abstract, so no verdict changes and no sign-off was run again.
+
+Run V1 rebuilt the three releases from a clean checkout of that commit,
+timed each with sign-off's timing checks, made every view with ``make
+views``, ``views-r11`` and ``views-1ghz`` and checked them, compared the
+slot views of 1.1 and 1.2 with 1.0's, and ran the trial top on each LEF
+(section Run V1 above):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Release
+     - Views and their check
+     - Against release 1.0's views
+     - Trial top on the LEF
+   * - 1.0
+     - check_views: PASS; DEF f393870530e2
+     - (reference)
+     - 691 of 691 pins reached, 104 of 104 buses across, 0 DRC markers
+   * - 1.1
+     - check_views: PASS; DEF fbe4711c3a94
+     - size, 693 PIN sections, pin order, bumps and grid equal; LEF
+       the same file as 1.0's
+     - 691 of 691, 104 of 104, 0 markers
+   * - 1.2
+     - check_views: PASS; DEF aeb1e5a5a3f6
+     - size, 693 PIN sections, pin order, bumps and grid equal
+     - 691 of 691, 104 of 104, 0 markers
+
+On the former LEFs the same trial top gave 208 DRC markers in each
+release, M7 spacing on both sides of every bus, and release 1.2's PIN
+sections differed from release 1.0's in 201 pins. The trial top fails on a
+narrowed corridor and on a closed notch (planted in copies of the LEF). The
+GDS merge now writes no time into the file, so a GDS keeps its hash from
+build to build, and each GDS of V1 equals in layout the one of its release
+run (strmcmp).
+
+A node top already routed to release 1.0's former LEF must be checked
+against the new one: that LEF joined the block's wire to 106 pins more
+deeply than release 1.2's metal reaches (orne-vmu integration notes,
+section The slot's abstract (release 1.2.1)).

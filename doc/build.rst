@@ -1,0 +1,127 @@
+========================
+orne-vmu build and test
+========================
+
+CI
+==
+
+The test command is ``make ci``. It runs two lanes side by side. The
+sources' lane runs the sign-off command on the sources of release 1.0,
+release 1.1 and release 1.3 (lock, design, bench, coverage, mutants) and
+of the 1.0 GHz grade (lock, design, bench). The bench of releases 1.0, 1.1
+and 1.3 runs again in the team's simulator in four states with the RTL's
+assertions on, the 1.0 bench also in Verilator with them (it draws other
+stimulus there), and the stimulus of each 1.1 and 1.3 run is compared with
+that of sign-off's Verilator run, which makes a second Verilator build of
+those benches unnecessary. The four-state checks on the 1.1 and 1.3 RTL
+follow. The layout lane takes release 1.0 through global placement, with
+equivalence of the placed netlist with the RTL, the early sign-off of the
+placed design and the project's own floorplan, threshold, scan shift and
+bump checks. The grade and release 1.3 then go through global placement in
+``build/1ghz`` and ``build/r13`` (release 1.3 with its spare cells), each
+with equivalence of its placed netlist with its RTL, the early sign-off of
+its placed design and the floorplan and threshold checks on it, and the
+REVISION check on release 1.3's placed design.
+It ends with a line ``N passed, N failed``. ``.ci/run`` installs what it
+needs and calls it.
+
+Main targets
+============
+
+- ``make final`` builds the routed and filled layout from a clean checkout
+  (about two minutes on eight threads). Each stage is redone only when the
+  content of one of its inputs changes.
+- ``make eco`` runs sign-off's extraction on that layout (about six minutes
+  on four cores), then the ECO stage and the GDS. Its layout is the one
+  that sign-off and the views read.
+- ``make signoff`` builds the block and runs the whole sign-off and the
+  project's own checks, then makes and checks the views (31 minutes on
+  eight threads from an empty build folder in S7).
+  ``make signoff SIGNOFF_ARGS=--record`` renews ``runs/signoff.csv``, and
+  ``SIGNOFF_ARGS=--release`` applies the release bars.
+- ``make views`` writes the hand-off views for the node integrator into
+  ``build/views`` and checks them: GDS, LEF, netlist, pin order, bump
+  assignment and grid description from the final layout, and parasitics,
+  constraints and Liberty for each mode and corner from the sign-off run
+  that timed it, so it follows ``make signoff`` (orne-vmu integration
+  notes, section Views).
+- ``make power-report`` gives the leakage of the final layout at each
+  corner and each bump's current from the last sign-off run's drop
+  analysis, for the integration notes.
+- ``make bench`` runs every bench run in the team's simulator, in four
+  states with the RTL's assertions on, and ``make bench-verilator`` runs
+  the same runs in Verilator, as sign-off builds the bench but with the
+  assertions on. Both print a PASS or FAIL line for each run.
+- ``make xcheck``, ``make scan-sim``, ``make check-bumps`` and
+  ``make clock-report`` run single checks. ``make check-floorplan``,
+  ``make check-slvt`` and ``make clock-report-final`` run the floorplan,
+  threshold and clock checks on the final layout (``FINAL``, by default
+  ``build/pnr/7_eco``), and like the scan, bump and four-state checks they
+  build nothing first. ``make model`` runs the two Murphi protocol models
+  (outside CI, about six minutes).
+
+Each of the project's own checks in ``make signoff`` has a fault of its
+own in ``tests/faults/``, which sign-off's faults check plants in a copy of
+the project and its build. The check must fail on it with a given message
+(``signoff/orne_vmu.toml``).
+
+Release 1.1
+===========
+
+Release 1.1 has targets of its own, which leave the 1.0 ones as they were:
+
+- ``make eco-r11`` synthesizes the 1.1 RTL into ``build/r11/syn``, finds
+  the changed registers, patches the 1.0 layout (``8_patch``), runs
+  sign-off's extraction on it and the repair stage, and writes
+  ``build/r11/pnr/9_r11`` with its GDS.
+- ``make signoff-r11`` runs sign-off with ``signoff/orne_vmu_r11.toml`` on
+  that layout and then the project's checks on it: floorplan, SLVT, scan
+  shift with the 1.1 scan order, four-state on the 1.1 RTL and on its
+  netlist, bumps, clock, and the 1.1 views with their check
+  (``make views-r11``, into ``build/r11/views``).
+- ``make bench-r11`` and ``make bench-verilator-r11`` run the 1.1 bench in
+  both simulators, ``make bench-digests-r11`` requires equal stimulus
+  digests for every run from the first and from sign-off's Verilator runs
+  of the 1.1 bench (``R11_DIGEST_LOGS=build/r11/tb/verilator/logs`` takes
+  the second instead), and ``make xcheck-r11`` and
+  ``make xcheck-netlist-r11`` run the four-state check on the 1.1 RTL and
+  netlist. CI runs ``bench-r11``, ``bench-digests-r11`` and ``xcheck-r11``.
+
+Release 1.2, the 1.0 GHz grade
+==============================
+
+The 1.0 GHz grade has targets of its own, which set the grade's variables
+of the 1.0 rules and leave releases 1.0 and 1.1 as they were:
+
+- ``make eco-1ghz`` builds the grade from the 1.1 sources at a 1.0 ns clk
+  into ``build/1ghz`` (synthesis to the ECO stage and GDS) and reports hold
+  at SS, TT and FF after the tree stage and on the final layout
+  (``make hold-reports-1ghz``). ``make place-1ghz`` and
+  ``make equiv-1ghz`` stop at global placement and prove that netlist.
+- ``make signoff-1ghz`` builds release 1.0 and the grade, runs sign-off with
+  ``signoff/orne_vmu_1ghz.toml`` on the grade's layout and then the
+  project's checks on it: floorplan, SLVT, scan shift, four-state on its
+  netlist, bumps, clock (insertion, skew, and the mean clk arrival against
+  the rebuilt release 1.0 layout's), the hold reports, and the grade's
+  views with their check and their comparison with release 1.0's
+  (``make views-1ghz``, into ``build/1ghz/views``).
+- ``make power-report-1ghz`` gives the grade's leakage and bump currents.
+
+Release 1.3
+===========
+
+Release 1.3 has the same targets with ``-r13``, by the same rules
+(``tools/implementation.mk``), in ``build/r13``:
+
+- ``make eco-r13`` builds release 1.3 from its sources (``design_r13.json``)
+  with spare cells at 900 MHz, and ``make signoff-r13`` runs sign-off with
+  ``signoff/orne_vmu_r13.toml`` and the project's checks on its layout, the
+  grade's list plus ``check-revision-r13`` and ``check-spares-r13``.
+- ``make check-revision`` and ``make check-spares`` run the REVISION and
+  spare-reach checks on the final layout (``FINAL``).
+- ``make bench-r13``, ``bench-verilator-r13``, ``bench-digests-r13``,
+  ``xcheck-r13`` and ``xcheck-netlist-r13`` run the 1.3 bench and four-state
+  checks, as for release 1.1.
+- ``make trial-top`` and ``trial-top-r11``, ``-1ghz`` and ``-r13`` run the
+  trial top on each release's LEF (orne-vmu integration notes, section
+  Views).
