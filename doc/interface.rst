@@ -472,7 +472,7 @@ not named below read 0 and ignore writes.
    * - 0x10
      - REQ_STALLS
      - RO, snapshot
-     - Stall counter, see Stall counters.
+     - Stall counter, see Stall counters. Saturating from release 1.3.1.
    * - 0x14
      - BANK_STALLS
      - RO, snapshot
@@ -494,8 +494,10 @@ not named below read 0 and ignore writes.
      - REVISION
      - RO
      - Bits 23:16 MAJOR, bits 15:8 MINOR, bits 7:0 METAL. Release 1.3 reads
-       0x00010300 (MAJOR 1, MINOR 3, METAL 0). New in release 1.3; earlier
-       releases read 0 here, as at any unmapped address.
+       0x00010300 (MAJOR 1, MINOR 3, METAL 0). Release 1.3.1 reads
+       0x00010301 (METAL 1, new in release 1.3.1). The register is new in
+       release 1.3, and earlier releases read 0 here, as at any unmapped
+       address.
 
 CTRL, STATUS and REVISION live in the cfg_clk domain. The error capture and the
 counters live in the clk domain, and a read of them returns a snapshot taken
@@ -603,9 +605,35 @@ as given in Snapshots.
 Stall counters
 --------------
 
-The four counters are 32 bits wide and wrap. The clk-domain reset and a CLEAR
-of bit 1 set them to 0. Each counts clk cycles, one for each edge at which its
+The four counters are 32 bits wide. The clk-domain reset and a CLEAR of bit 1
+set them to 0. Each counts clk cycles, one for each edge at which its
 condition was true, while the clk domain is out of reset.
+
+A counter saturates at 0xFFFFFFFF. Once there it holds that value at every
+edge at which its condition is true, until a CLEAR of bit 1 or the clk-domain
+reset, so a read of 0xFFFFFFFF means at least that many cycles. At 900 MHz a
+counter reaches it after about 4.8 s of stalls. Saturation is new in release
+1.3.1. Release 1.3 and earlier wrap from 0xFFFFFFFF to 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Events at one clk edge
+     - Outcome
+   * - The condition is true and the counter is below 0xFFFFFFFF
+     - The counter goes up by 1.
+   * - The condition is true and the counter is at 0xFFFFFFFF
+     - The counter stays at 0xFFFFFFFF (new in release 1.3.1, where release
+       1.3 and earlier go to 0).
+   * - A CLEAR of bit 1 takes effect while the counter is at 0xFFFFFFFF,
+       with its condition true or false
+     - The clear wins, as at any other count. The counter reads 0 after that
+       edge and counts again from 0 at the next edge at which its condition
+       is true.
+   * - The clk-domain reset is asserted while the counter is at 0xFFFFFFFF
+     - The reset wins, and the counter reads 0 once the reset has ended, as
+       at any other count.
 
 .. list-table::
    :header-rows: 1
