@@ -1480,3 +1480,159 @@ outline against the rebuilt release 1.0 layout, the same LEF PIN sections,
 and mean clk arrival within 10 ps of release 1.0's at SS and FF. Starting
 utilization stays within 53 +- 2 points on the synthesized cells, with the
 spares' share given beside it.
+
+Release 1.3.1: a metal-only change on the base
+----------------------------------------------
+
+Release 1.3.1 is the first metal-only change on the release 1.3 base. The
+four stall counters saturate at all ones, and REVISION reads 0x00010301
+(METAL 1). Nothing else changes: ports, every other register, throughput
+and latency are release 1.3's, and the interface document marks both
+changes as new in release 1.3.1.
+
+A counter advances once a clk cycle at most, so at 900 MHz it wraps after
+2^32 cycles, about 4.8 s of stalls. Software that samples the counters less
+often than that reads a small count after a long stall storm and cannot
+tell it from a quiet interval. A saturating counter holds 0xFFFFFFFF, which
+then reads as at least that many cycles. A CLEAR of bit 1 and the clk-domain
+reset still win at the same edge, as they do at any other count.
+
+The change also shows what the provision of release 1.3 costs in use:
+which spares, which nets, which masks and what timing.
+
+What is held
+~~~~~~~~~~~~
+
+- No cell is added, removed, moved or resized. The spares that the change
+  needs are already placed in release 1.3's islands, and they are only
+  rewired.
+- M6 to M9 and the vias V5 to V8 are held as released. The grid, the
+  reserved M7 tracks and the M7 of the slot's abstract therefore stay as
+  they are, and the change costs the masks of M1 to M5 and V0 to V4 only.
+- Only the nets whose pins changed are routed again, on M1 to M5. Every
+  other net keeps its wiring.
+- If a net needs M6 after three well-founded attempts, V5 and M6 are
+  released and the miss is listed with the net that needs them. M7 to M9
+  stay held in every case.
+
+The netlist edit
+~~~~~~~~~~~~~~~~
+
+For each of the four counters the edit must stop the counter's enable at an
+edge where all 32 bits are one, so that the flops keep their value while the
+stall condition is true. The clear path and the clk-domain reset stay as
+they are, so a CLEAR of bit 1 still sets a saturated counter to 0. REVISION
+bit 0 moves from its TIELO cell to its TIEHI twin, and no other function of
+the netlist changes.
+
+Method
+~~~~~~
+
+We start from release 1.3's routed and filled database, rebuilt by make,
+whose final DEF has the release's hash (b5bd3bd2abf3). The 1.3.1 sources are
+whole files of their own beside 1.3's (design_r131.json, r131/), and
+release 1.3's sources and bench stay as they are.
+
+- The change is an explicit edit of the 1.3 final netlist, designed from
+  that netlist. Release 1.1's patch derivation copies whole cones with the
+  synthesizer's cells, and every counter bit's next state changes, so it
+  would add and remove cells. It also stops on the spare flops, which only
+  the released netlist has. The derivation is used only to list the changed
+  registers.
+- The counter flops are SDFHx1 with QN only, so a detect built on their
+  outputs directly would find zero, not all ones. The edit uses nets of true
+  polarity that the 1.3 netlist already has, and reads the enable structure
+  there before it chooses where to cut.
+- The 1.3.1 sources are synthesized, and the edited netlist is proved
+  equivalent to that netlist before any routing (make edit-r131 and make
+  equiv-edit-r131).
+- The cell types that the edit needs are counted against the spares in
+  reach before layout. A script that queries the database chooses the
+  spares for all four counters together, for the shortest total wire, and
+  reports the longest hop. It writes the assignment to a file, which the
+  spare check reads later.
+- The edit clears dont_touch only on the spares, tie nets and REVISION nets
+  that it uses. Unused spares keep their inputs tied and their outputs
+  open.
+- The flow's incremental route destroys each touched net's whole wire and
+  also moves its neighbours (three in release 1.1). The change is therefore
+  routed in a scratch session from the DEF, with every other net held as
+  special wiring, and the new wiring is spliced back into the database.
+  Each touched net's wiring is listed by layer first, and cuts are chosen
+  on nets that lie on M2 to M5.
+
+Tests
+~~~~~
+
+Sign-off's bench must stay at the ports, since gate simulation runs it on
+the netlists, where the counter register is a set of cells with other
+names. It checks counting, the clear and REVISION. A counter needs 2^32
+stall cycles to reach all ones from the ports, so saturation, the hold at
+all ones, the clear from all ones and counting again after it are tested by
+a white-box simulation of the RTL in the team's simulator (make
+counters-sim-r131). It brings each counter near all ones by a deposit, says
+so in its log, and has three planted faults: no saturation, saturation one
+count early, and a CLEAR that loses to saturation. The branch that the ports
+cannot reach gets a coverage exclusion with its reason, and any mutant there
+that survives sign-off's bench is listed with it. On the netlist side,
+equivalence and a scan test cover the change.
+
+Sign-off configuration
+~~~~~~~~~~~~~~~~~~~~~~
+
+The configuration is orne_vmu_r131. It includes the locked orne_vmu limits
+unchanged and runs once with --record and then with --release. Its [frozen]
+table starts from release 1.3's final DEF. The setup goal is release 1.3's
++161.2 ps at SS less 5 ps, as release 1.1 took release 1.0's less 5 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 56
+
+   * - Item
+     - Limit
+   * - Kept against release 1.3 ([frozen] keep)
+     - base_layers, ports, pins, pin_order, outline
+   * - Held layers ([frozen] layers)
+     - V5, M6, V6, M7, V7, M8, V8, M9
+   * - cells_added, cells_removed, cells_moved, cells_resized
+     - 0 each
+   * - nets_rerouted
+     - at most the number of changed nets
+   * - Setup, func SS
+     - at least +156.2 ps
+   * - Hold, func SS, TT and FF
+     - at least 0
+   * - Equivalence
+     - with the resynthesized 1.3.1 netlist
+   * - Mean clk arrival at SS and FF
+     - within 10 ps of release 1.0's
+   * - LEF PIN sections
+     - equal to release 1.0's
+   * - DEFs of releases 1.0, 1.1, 1.2 and 1.3
+     - keep their release hashes
+
+The project's own checks are release 1.3's, with these changes:
+
+- The REVISION check expects 0x00010301.
+- make check-spares-r131 reads the assignment file. Used spares must be
+  wired as assigned, and free spares must stay tied and open. It reports the
+  free spares by type for each region and judges the sizing case on the
+  base only. Its planted faults are a used spare left on its tie and a free
+  spare rewired.
+- A scan test on the final netlist shifts in each counter at all ones with
+  its stall pulse set, and again at all ones less one, captures one clk
+  edge, shifts out and compares. Both cases must give all ones. The 1.3
+  netlist wraps to 0 there and must fail.
+
+The chains are release 1.3's, but the counters' capture values change, so
+test patterns are generated again for release 1.3.1.
+
+Mask list
+~~~~~~~~~
+
+The hand-off adds a mask list (make mask-list-r131). It compares the GDS of
+releases 1.3 and 1.3.1 layer by layer with an XOR and gives each layer that
+differs with the area of its difference. Only M1 to M5 and V0 to V4 are
+expected in it, since the frozen check holds V5 to M9 to release 1.3's
+shapes. The list tells the integrator which masks release 1.3.1 needs.
