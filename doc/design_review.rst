@@ -9,7 +9,8 @@ register port and errors (S1 to S3). The fixed pin plan, which replaced the
 pin placer's choice after the block was first signed off, got a review of
 its own (P1 to P3), as did the plan of the 1.0 GHz grade (G1 to G3) and the
 plan of one abstract for the slot and a base with spare cells (A1 to A4,
-the review's findings S1 to S4). Every
+the review's findings S1 to S4) and the plan of the first metal-only change
+on that base, release 1.3.1 (M1 to M5). Every
 case below held for the plan as it then stood, and the specification now carries each fix. The last column names
 the bench run, assertion or flow run that covers the case.
 
@@ -323,6 +324,69 @@ the bench run, assertion or flow run that covers the case.
        the bit's reg_rdata, twin within 5 um).
      - make check-revision in S15 and S16, with the planted fault
        revision_bit_folded
+   * - M1
+     - Metal-only change: sign-off's bench may not reach inside the design,
+       and gate simulation runs the same bench on flat netlists, where the
+       counter register is a set of cells with other names. A bench that
+       deposits a counter near all ones fails the design and gate-simulation
+       checks, and from the ports a counter needs 2^32 stall cycles to
+       saturate.
+     - high
+     - Sign-off's bench stays at the ports (counting, the clear, REVISION).
+       Saturation, the hold at all ones, the clear from all ones and
+       counting again are tested by a white-box RTL simulation with
+       deposits, and the branch that the ports cannot reach gets a coverage
+       exclusion with its reason.
+     - open: make counters-sim-r131 with its three planted faults (no
+       saturation, saturation one early, CLEAR losing to saturation), and
+       sign-off's bench, coverage and mutants on the 1.3.1 sources
+   * - M2
+     - Metal-only change: every counter flop is SDFHx1 with QN only, so an
+       AND4 tree on the flop outputs stops the counter at 0, not at all
+       ones. An inverting tree needs up to 128 inverters, with 7 INVx1 in
+       reach.
+     - high
+     - The edit is designed from the 1.3 final netlist, on nets of true
+       polarity that it already has (the incrementer's), after reading its
+       enable structure, and the cell types it needs are counted against the
+       spares in reach before layout.
+     - open: equivalence of the edited netlist with the resynthesized 1.3.1
+       netlist before routing (make edit-r131, make equiv-edit-r131)
+   * - M3
+     - Metal-only change: release 1.1's patch derivation copies each changed
+       register's cone with the synthesizer's cells. Every counter bit's
+       next state changes, so it would add hundreds of cells of types that
+       the islands lack and remove others, and it stops on the constant
+       leaf of REVISION bit 0.
+     - high
+     - An explicit netlist edit on spare cells, proved by equivalence. The
+       derivation only lists the changed registers.
+     - open: the frozen check with cells_added, cells_removed, cells_moved
+       and cells_resized at 0 (make signoff-r131)
+   * - M4
+     - Metal-only change: the flow's patch route destroys each touched net's
+       whole wire and routes on M2 to M7, and the router also moves
+       neighbours (three in release 1.1), so a lost or moved M6 or M7
+       segment fails the held layers, and nothing showed that unchanged nets
+       keep their wiring.
+     - high
+     - Each touched net's wiring is listed by layer, cuts are made on nets
+       that lie on M2 to M5, and the change is routed in a scratch session
+       with every other net held as special wiring and spliced back.
+       nets_rerouted is held to the changed nets.
+     - open: the frozen check holding V5 to M9 with nets_rerouted at most
+       the changed nets, the routing stage's report, and the mask list
+       (make mask-list-r131)
+   * - M5
+     - Metal-only change: the spare check of release 1.3 fails on any spare
+       whose output drives a net or whose input is off its tie, so it fails
+       on every used spare, and its sizing case counts used spares as free.
+     - medium
+     - The check reads the assignment file, holds used spares to it and free
+       ones to their ties, reports free spares by type for each region, and
+       judges the sizing case on the base only.
+     - open: make check-spares-r131 with two planted faults (a used spare
+       left on its tie, a free spare rewired)
 
 At 1.0 ns against 5.0 ns the two clocks keep one phase to each other in each
 bench run, where 1,111 ps swept every phase. The crossings' coverage of
