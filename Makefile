@@ -154,7 +154,7 @@ check-slvt:
 # Each REVISION bit's chosen tie cell drives one pin in the fan-in cone of
 # its reg_rdata bit, and its twin lies beside it. Only release 1.3 has them.
 check-revision:
-	python3 scripts/check_revision.py --netlist $(FINAL).v --def $(FINAL).def
+	python3 scripts/check_revision.py --netlist $(FINAL).v --def $(FINAL).def --rtl $(filter %/vmu_regs.sv,$(RTL_FILES))
 
 clock-report-final:
 	@status=0; \

@@ -165,3 +165,106 @@ names = ["reg_wdata"]
 reason = "Bits 31:2 of a register write carry no field: CTRL has one bit and CLEAR two, and the register map keeps the rest reserved. Bits 1:0 are read."
 
 
+# FAULTS
+# Each is planted in a copy of the project and its build, and the own check
+# that runs on release 1.3.1's layout must fail on it with the given message.
+[[fault]]
+name = "netlist_ld_error_unknown"
+build = "FINAL=build/r131/pnr/9_r131 python3 tests/faults/netlist_ld_error_unknown.py"
+command = "make xcheck-netlist-r131"
+says = "ld_error unknown after reset"
+needs = ["build/r131/pnr/9_r131.v", "build/r131/pnr/scan_order.txt"]
+
+[[fault]]
+name = "turned_macro"
+build = "FINAL=build/r131/pnr/9_r131 python3 tests/faults/turned_macro.py"
+command = "make check-floorplan-r131"
+says = "orientation MY, plan R0"
+needs = ["build/r131/pnr/9_r131.def", "build/r131/syn/orne_vmu.synth.v", "build/r131/syn/synchronizers.txt"]
+
+[[fault]]
+name = "slvt_share"
+build = "FINAL=build/r131/pnr/9_r131 python3 tests/faults/slvt_swap.py"
+command = "make check-slvt-r131"
+says = "over the limit of 25%"
+needs = ["build/r131/pnr/9_r131.def"]
+
+[[fault]]
+name = "scan_chain_cut"
+build = "FINAL=build/r131/pnr/9_r131 SCAN_ORDER=build/r131/pnr/scan_order.txt python3 tests/faults/scan_chain_cut.py"
+command = "make scan-sim-r131"
+says = "chain 3 position 300: SI of"
+needs = ["build/r131/pnr/9_r131.v", "build/r131/pnr/scan_order.txt"]
+
+[[fault]]
+name = "unfed_strap"
+build = "FINAL=build/r131/pnr/9_r131 python3 tests/faults/unfed_strap.py"
+command = "make check-bumps-r131"
+says = "1 of 3 straps under the pad unfed"
+needs = ["build/r131/pnr/9_r131.def"]
+
+[[fault]]
+name = "weak_clock_leaf"
+build = "FINAL=build/r131/pnr/9_r131 python3 tests/faults/weak_clock_leaf.py"
+command = "make clock-report-r131 FINAL_CLOCK_CORNERS=SS"
+says = "clk skew"
+needs = ["build/r131/pnr/9_r131.def", "build/r131/pnr/9_r131.spef", "build/pnr/7_eco.def", "build/pnr/7_eco.spef"]
+
+# Every clk tree cell, its root delay included, swapped to SLVT: insertion
+# and skew still pass, but the mean arrival moves off release 1.0's
+[[fault]]
+name = "fast_clock_tree"
+build = "FINAL=build/r131/pnr/9_r131 python3 tests/faults/clock_tree_slvt.py"
+command = "make clock-report-r131 FINAL_CLOCK_CORNERS=SS"
+says = "mean arrival at SS"
+needs = ["build/r131/pnr/9_r131.def", "build/r131/pnr/9_r131.spef", "build/pnr/7_eco.def", "build/pnr/7_eco.spef"]
+
+# The bump view with its row c1_r1 moved off the DEF's array, which the
+# views check finds before the comparison with release 1.0
+[[fault]]
+name = "views_bump_moved"
+build = "bash tests/faults/views_bump_moved_slot.sh r131"
+command = "make check-layout-views-r131"
+says = "c1_r1 is VDD (68.799, 71.685) pad 16.000 in the bump view"
+needs = ["build/r131/pnr/9_r131.def", "build/r131/pnr/9_r131.odb", "build/r131/pnr/9_r131.v", "build/r131/pnr/9_r131.gds",
+  "build/r13/pnr/7_eco.def", "build/r13/pnr/7_eco.odb", "build/r13/pnr/7_eco.v",
+  "build/r131/pnr/8_edit.odb", "build/r131/pnr/8_edit.def", "build/r131/pnr/8_edit.v",
+  "build/pnr/7_eco.def", "build/pnr/7_eco.odb", "build/pnr/7_eco.v", "build/pnr/7_eco.gds",
+  "build/signoff/eco_input/parasitics/SS.spef", "build/signoff/eco_input/parasitics/FF.spef"]
+
+# One pin of the LEF reaching twice as deep as release 1.0's, which only
+# the comparison with release 1.0's views finds
+[[fault]]
+name = "slot_pin_deeper"
+build = "python3 tests/faults/slot_pin_deeper.py r131"
+command = "make check-layout-views-r131"
+says = "LEF pin req_valid differs from release 1.0's"
+needs = ["build/r131/pnr/9_r131.def", "build/r131/pnr/9_r131.odb", "build/r131/pnr/9_r131.v", "build/r131/pnr/9_r131.gds",
+  "build/r13/pnr/7_eco.def", "build/r13/pnr/7_eco.odb", "build/r13/pnr/7_eco.v",
+  "build/r131/pnr/8_edit.odb", "build/r131/pnr/8_edit.def", "build/r131/pnr/8_edit.v",
+  "build/pnr/7_eco.def", "build/pnr/7_eco.odb", "build/pnr/7_eco.v", "build/pnr/7_eco.gds",
+  "build/signoff/eco_input/parasitics/SS.spef", "build/signoff/eco_input/parasitics/FF.spef"]
+
+# One store pin moved four tracks along the west edge in the DEF
+[[fault]]
+name = "pin_off_plan"
+build = '''awk '/^PINS / {pins = 1} /^END PINS/ {pins = 0} pins && /^ *- st_data\[5\] / {moved = 1} moved && $2 ~ /^(FIXED|PLACED)$/ {$5 += 192; moved = 0} {print}' build/r131/pnr/9_r131.def > build/r131/pnr/9_r131.moved.def && mv build/r131/pnr/9_r131.moved.def build/r131/pnr/9_r131.def'''
+command = "make check-floorplan-r131"
+says = "off its plan"
+needs = ["build/r131/pnr/9_r131.def", "build/r131/syn/orne_vmu.synth.v", "build/r131/syn/synchronizers.txt"]
+
+# REVISION bit 16 folded: its tie cell loses the read multiplexer pin
+[[fault]]
+name = "revision_bit_folded"
+build = "FINAL=build/r131/pnr/9_r131 python3 tests/faults/revision_bit_folded.py"
+command = "make check-revision-r131"
+says = "u_tie_high H drives 0 pins"
+needs = ["build/r131/pnr/9_r131.v", "build/r131/pnr/9_r131.def"]
+
+# The edit's proof before routing, given release 1.3's netlist, which wraps
+[[fault]]
+name = "edit_not_made"
+build = "cp build/r13/pnr/7_eco.v build/r131/pnr/8_edit.v"
+command = "make check-edit-equiv-r131"
+says = "equivalence of the edit: exit 1"
+needs = ["build/r13/pnr/7_eco.v", "build/r131/pnr/8_edit.v", "build/r131/syn/orne_vmu.synth.v"]
