@@ -16,7 +16,8 @@ IMPL_VIEWS = $(IMPL_DIR)/views
 IMPL_SIM_DIR = $(IMPL_DIR)/tb
 IMPL_SIGNOFF_CONFIG = signoff/orne_vmu_$(IMPL).toml
 IMPL_SIGNOFF_DIR = build/signoff/orne_vmu_$(IMPL)
-IMPL_FINAL = $(IMPL_PNR)/7_eco
+IMPL_FINAL = $(IMPL_PNR)/$(or $(IMPL_LAYOUT_$(IMPL)),7_eco)
+IMPL_FINAL_KEY = $(IMPL_PNR)/$(or $(IMPL_LAYOUT_KEY_$(IMPL)),eco.key)
 IMPL_FUNC_SDC = $(IMPL_FUNC_SDC_$(IMPL))
 
 IMPL_MAKE = $(MAKE) --no-print-directory SYN=$(IMPL_SYN) PNR=$(IMPL_PNR) VIEWS=$(IMPL_VIEWS) \
@@ -76,7 +77,7 @@ impl-hold-reports:
 # OWN CHECKS ON THE IMPLEMENTATION'S LAYOUT
 # The 1.0 targets, run by a nested make with the implementation's settings
 # and its final layout.
-IMPL_OWN = $(IMPL_MAKE) FINAL=$(IMPL_FINAL) FINAL_KEY=$(IMPL_PNR)/eco.key
+IMPL_OWN = $(IMPL_MAKE) FINAL=$(IMPL_FINAL) FINAL_KEY=$(IMPL_FINAL_KEY)
 
 .PHONY: impl-check-floorplan impl-check-slvt impl-scan-sim impl-xcheck-netlist impl-check-bumps impl-clock-report \
   impl-views impl-check-layout-views impl-trial-top impl-power-report impl-signoff impl-picture
@@ -139,7 +140,7 @@ impl-trial-top:
 # the sign-off command with its configuration, and the project's checks on
 # its layout. Every step runs whatever the others gave.
 IMPL_OWN_CHECKS = check-floorplan check-slvt scan-sim xcheck-netlist check-bumps clock-report views \
-  $(IMPL_CHECKS_$(IMPL)) hold-reports
+  $(IMPL_CHECKS_$(IMPL)) $(if $(IMPL_NO_HOLD_REPORTS_$(IMPL)),,hold-reports)
 
 impl-signoff: $(FINAL).gds signoff/orne_vmu.power.toml
 	$(IMPL_MAKE) $(IMPL_FINAL).gds

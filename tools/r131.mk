@@ -11,7 +11,8 @@ R131_DESIGN := design_r131.json
 R13_PNR := build/r13/pnr
 R131_LEFS := $(GDS_LEFS)
 
-.PHONY: synth-r131 r13-base plan-r131 edit-r131 equiv-edit-r131
+.PHONY: synth-r131 r13-base plan-r131 edit-r131 equiv-edit-r131 check-edit-equiv-r131 impl-equiv-edit impl-counters-sim \
+  impl-check-spares-assigned impl-scan-counters impl-paths impl-mask-list
 
 synth-r131:
 	$(MAKE) --no-print-directory synth SYN=$(R131_SYN) DESIGN_JSON=$(R131_DESIGN)
@@ -63,9 +64,13 @@ $(R131_PNR)/8_edit.odb: $(R131_PNR)/edit.key | $(R13_PNR)/7_eco.odb
 # need no partner. Only exit 0 passes.
 R131_EQUIV_DIR = $(shell mkdir -p build && realpath build)/r131/equiv_edit
 
-equiv-edit-r131: r13-base
-	$(MAKE) --no-print-directory $(R131_PNR)/8_edit.odb
-	$(MAKE) --no-print-directory synth-r131
+equiv-edit-r131: edit-r131 synth-r131
+	$(MAKE) --no-print-directory check-edit-equiv-r131
+
+# The proof alone, on the files as they stand
+check-edit-equiv-r131:
+	@for file in $(R131_SYN)/orne_vmu.synth.v $(R131_SYN)/orne_vmu.ref.v.boxes $(R131_PNR)/8_edit.v; do \
+	  test -s $$file || { echo "equivalence of the edit: no $$file"; exit 1; }; done
 	rm -rf $(R131_EQUIV_DIR) && mkdir -p $(R131_EQUIV_DIR)/in
 	cp $(R131_SYN)/orne_vmu.synth.v $(R131_SYN)/orne_vmu.ref.v.boxes $(R131_EQUIV_DIR)/in/
 	sed -e 's/\<scan_out\>, *//; s/, *\<scan_out\>)/)/' -e 's/^\( *\)output \(\[[0-9]*:0\] \)\?scan_out;/\1wire \2scan_out;/' \
@@ -88,3 +93,61 @@ equiv-edit-r131: r13-base
 	  echo "log_file: 'equiv.log'"; } > $(R131_EQUIV_DIR)/job.yaml
 	cd $(R131_EQUIV_DIR) && $(EQCHECK) --config job.yaml > run.log 2>&1; status=$$?; tail -n 20 run.log; \
 	  if [ $$status -ne 0 ]; then echo "equivalence of the edit: exit $$status, not proven"; exit 1; fi
+
+$(R131_PNR)/8_edit.def $(R131_PNR)/8_edit.v $(R131_PNR)/changed_nets.txt: $(R131_PNR)/8_edit.odb ;
+
+# The chains are release 1.3's
+$(R131_PNR)/scan_order.txt: $(R13_PNR)/scan_order.txt
+	cp $< $@
+
+# EXTRACTION
+# The flow's own extraction of the routed change, as release 1.3 has one
+$(R131_PNR)/9_r131.spef: $(R131_PNR)/metal_route.key flow/metal_extract.tcl | $(R131_PNR)/9_r131.odb
+	$(call logged,FLOW_RESULTS=$(R131_PNR) $(STAGE_TIME) $(LAYPNR) flow/metal_extract.tcl,$(R131_PNR)/metal_extract.log)
+
+# SIGN-OFF AND OWN CHECKS
+# The release 1.0 layout and the release 1.3 base are built side by side,
+# then the change, the sign-off command on it and the project's checks by
+# the rules of tools/implementation.mk with IMPL=r131.
+IMPL_DESIGN_r131 := $(R131_DESIGN)
+IMPL_FUNC_SDC_r131 := constraints/orne_vmu_func.sdc
+IMPL_SHIFT_SDC_r131 := constraints/orne_vmu_shift.sdc
+IMPL_FLOW_OPTIONS_r131 = $(IMPL_FLOW_OPTIONS_r13)
+IMPL_LAYOUT_r131 := 9_r131
+IMPL_LAYOUT_KEY_r131 := metal_route.key
+IMPL_NO_HOLD_REPORTS_r131 := 1
+IMPL_XCHECK_r131 = xcheck-netlist-r131 R131_XCHECK_NETLIST=$(IMPL_FINAL).v R131_XCHECK_ORDER=$(IMPL_PNR)/scan_order.txt
+IMPL_CHECKS_r131 := check-revision equiv-edit counters-sim check-spares-assigned scan-counters paths mask-list
+
+.PHONY: layout-r131 signoff-r131
+
+layout-r131: edit-r131
+	$(MAKE) --no-print-directory $(R131_PNR)/9_r131.gds $(R131_PNR)/9_r131.spef $(R131_PNR)/scan_order.txt
+
+signoff-r131: signoff/orne_vmu.power.toml
+	$(MAKE) --no-print-directory -j 2 $(FINAL).gds r13-base
+	$(MAKE) --no-print-directory synth-r131 layout-r131
+	$(MAKE) --no-print-directory IMPL=r131 impl-signoff
+
+# OWN CHECKS OF RELEASE 1.3.1
+impl-equiv-edit:
+	$(MAKE) --no-print-directory check-edit-equiv-r131
+
+impl-counters-sim:
+	$(MAKE) --no-print-directory counters-sim-r131
+
+impl-check-spares-assigned:
+	$(MAKE) --no-print-directory check-spares-r131
+
+impl-scan-counters:
+	$(MAKE) --no-print-directory scan-counters-r131
+
+impl-paths:
+	$(MAKE) --no-print-directory paths-r131
+
+impl-mask-list:
+	$(MAKE) --no-print-directory mask-list-r131
+
+# Any target TARGET-r131 not named above runs impl-TARGET with IMPL=r131
+%-r131:
+	@$(MAKE) --no-print-directory IMPL=r131 impl-$*
