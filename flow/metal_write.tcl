@@ -1,0 +1,63 @@
+source flow/settings.tcl
+set changed_file $results/changed_nets.txt
+
+# SPLICED LAYOUT
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] {
+  read_lef $lef
+}
+read_def $results/scratch/spliced.def
+set block [ord::get_db_block]
+
+set channel [open $changed_file]
+set changed {}
+foreach name [split [read $channel] "\n"] {
+  if {$name ne ""} {
+    lappend changed $name
+  }
+}
+close $channel
+
+# CHECKS
+# The router's own rule check over the whole layout, antennas on the
+# changed nets, and opens by metal alone, of which only those on changed
+# nets count against this stage.
+set start [clock milliseconds]
+file delete $reports/metal_route_check_drc.rpt
+detailed_route -check_only -output_drc $reports/metal_route_check_drc.rpt -verbose 0
+set violations 0
+if {[file exists $reports/metal_route_check_drc.rpt]} {
+  set channel [open $reports/metal_route_check_drc.rpt]
+  set violations [llength [regexp -all -inline -line {^\s*violation type} [read $channel]]]
+  close $channel
+}
+set check_seconds [expr {([clock milliseconds] - $start) / 1000.0}]
+
+set antennas 0
+foreach name $changed {
+  incr antennas [check_antennas -net $name]
+}
+
+tee -quiet -file $reports/metal_route_wiring.txt {check_wiring -verbose}
+set channel [open $reports/metal_route_wiring.txt]
+set wiring_text [read $channel]
+close $channel
+set opens_changed {}
+foreach name $changed {
+  if {[string first $name $wiring_text] >= 0} {
+    lappend opens_changed $name
+  }
+}
+
+# RELEASE 1.3.1 VIEWS
+write_db $results/9_r131.odb
+write_def $results/9_r131.def
+write_verilog $results/9_r131.v
+
+set channel [open $results/scratch/write_figures.txt w]
+puts $channel "drc_whole_layout $violations"
+puts $channel "drc_check_seconds [format %.1f $check_seconds]"
+puts $channel "antennas $antennas"
+puts $channel "opens_changed [llength $opens_changed] $opens_changed"
+close $channel
+puts "spliced layout: $violations rule violations, $antennas antenna violations on changed nets, [llength $opens_changed] changed nets with wiring faults"
