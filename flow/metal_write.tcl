@@ -18,6 +18,23 @@ foreach name [split [read $channel] "\n"] {
 }
 close $channel
 
+set instances 0
+set nets 0
+set channel [open $results/scratch/dont_touch.txt]
+foreach line [split [read $channel] "\n"] {
+  if {![regexp {^(instance|net) (.+)$} $line -> kind name]} continue
+  if {$kind eq "instance"} {
+    set object [$block findInst $name]
+    incr instances
+  } else {
+    set object [$block findNet $name]
+    incr nets
+  }
+  require {$object ne "NULL"} "dont_touch $kind $name of the edit is not in the spliced DEF"
+  $object setDoNotTouch 1
+}
+close $channel
+
 # CHECKS
 # The router's own rule check over the whole layout, antennas on the
 # changed nets, and opens by metal alone, of which only those on changed
@@ -59,5 +76,6 @@ puts $channel "drc_whole_layout $violations"
 puts $channel "drc_check_seconds [format %.1f $check_seconds]"
 puts $channel "antennas $antennas"
 puts $channel "opens_changed [llength $opens_changed] $opens_changed"
+puts $channel "dont_touch_restored $instances instances, $nets nets"
 close $channel
 puts "spliced layout: $violations rule violations, $antennas antenna violations on changed nets, [llength $opens_changed] changed nets with wiring faults"
