@@ -3,7 +3,8 @@
 # on M2 to M5 in a scratch session in which every other net is special
 # wiring, and their wiring alone is spliced into the edit's DEF. laypnr
 # runs the scratch session and the session that writes 9_r131 from the
-# spliced DEF; KLayout merges the GDS as for release 1.3.
+# spliced DEF, with the dont_touch flags of the edit's database; KLayout
+# merges the GDS as for release 1.3.
 R131_ROUTE := build/r131/pnr
 R131_SCRATCH := $(R131_ROUTE)/scratch
 R131_BASE := build/r13/pnr/7_eco
@@ -20,8 +21,8 @@ R131_HELD = python3 flow/held_wiring.py $(1) --changed $(R131_ROUTE)/changed_net
 
 metal-route-r131: $(R131_ROUTE)/9_r131.gds
 
-$(R131_ROUTE)/metal_route.key: $(R131_BASE).def $(R131_ROUTE)/8_edit.def $(R131_ROUTE)/changed_nets.txt \
-  flow/settings.tcl flow/held_wiring.py flow/metal_route.tcl flow/metal_write.tcl FORCE
+$(R131_ROUTE)/metal_route.key: $(R131_BASE).def $(R131_ROUTE)/8_edit.def $(R131_ROUTE)/8_edit.odb $(R131_ROUTE)/changed_nets.txt \
+  flow/settings.tcl flow/held_wiring.py flow/metal_route.tcl flow/metal_attributes.tcl flow/metal_write.tcl FORCE
 	$(call write_key,$(PNR_VERSION) threads=$(R131_ROUTE_THREADS))
 
 $(R131_ROUTE)/9_r131.odb: $(R131_ROUTE)/metal_route.key
@@ -32,6 +33,7 @@ $(R131_ROUTE)/9_r131.odb: $(R131_ROUTE)/metal_route.key
 	$(call R131_HELD,scratch) --edit $(R131_ROUTE)/8_edit.def --tech-lef $(R131_TECH_LEF) --out $(R131_SCRATCH)/held.def
 	$(call logged,/usr/bin/time -f 'route_seconds %e' -o $(R131_SCRATCH)/route.time \
 	  $(R131_LAYPNR) flow/metal_route.tcl,$(R131_ROUTE)/metal_route.log)
+	$(call logged,$(R131_LAYPNR) flow/metal_attributes.tcl,$(R131_ROUTE)/metal_attributes.log)
 	$(call R131_HELD,splice) --edit $(R131_ROUTE)/8_edit.def --routed $(R131_SCRATCH)/routed.def --out $(R131_SCRATCH)/spliced.def
 	$(call logged,/usr/bin/time -f 'write_seconds %e' -o $(R131_SCRATCH)/write.time \
 	  $(R131_LAYPNR) flow/metal_write.tcl,$(R131_ROUTE)/metal_write.log)
