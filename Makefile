@@ -377,3 +377,19 @@ trial-top: $(TRIAL_TOP_LEF)
 -include tools/implementation.mk
 -include tools/speed_grade.mk
 -include tools/r13.mk
+-include tools/r131_route.mk
+
+# MASK LIST OF RELEASE 1.3.1
+# The GDS layers that differ from release 1.3, by XOR of the flat top, with
+# their areas. Only M1 to M5 and V0 to V4 may differ, since release 1.3.1
+# is a change of those masks alone. It reads both GDS files as they stand.
+R131_MASK_LIST := build/r131/pnr/reports/mask_list.txt
+MASK_LIST_OLD ?= build/r13/pnr/7_eco.gds
+MASK_LIST_NEW ?= build/r131/pnr/9_r131.gds
+
+.PHONY: mask-list-r131
+mask-list-r131:
+	@mkdir -p $(dir $(R131_MASK_LIST))
+	klayout -b -r scripts/mask_list.py -rd old=$(MASK_LIST_OLD) -rd new=$(MASK_LIST_NEW) -rd top=orne_vmu \
+	  -rd layer_names=$(PLATFORM_DIR)/KLayout/asap7.lyp -rd allowed="M1 M2 M3 M4 M5 V0 V1 V2 V3 V4" \
+	  -rd out=$(R131_MASK_LIST)

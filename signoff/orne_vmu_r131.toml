@@ -165,3 +165,13 @@ names = ["reg_wdata"]
 reason = "Bits 31:2 of a register write carry no field: CTRL has one bit and CLEAR two, and the register map keeps the rest reserved. Bits 1:0 are read."
 
 
+
+# FAULTS OF THE MASK LIST
+# One M7 box added to the 1.3.1 GDS, which the layer XOR against release
+# 1.3 must name as a held mask that changed
+[[fault]]
+name = "mask_list_m7_shape"
+build = "python3 tests/faults/mask_list_m7_shape.py"
+command = "make mask-list-r131"
+says = "70/0 (M7 drawing)"
+needs = ["build/r13/pnr/7_eco.gds", "build/r131/pnr/9_r131.gds"]
