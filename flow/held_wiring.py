@@ -106,6 +106,17 @@ class Def:
                 vias[words[1]] = sorted(set(words[i + 1] for i, word in enumerate(words) if word == "RECT"))
         return vias
 
+    def rule_spacing(self):
+        spacing = defaultdict(dict)
+        rule = None
+        for line in self.section("NONDEFAULTRULES")[1:-1]:
+            words = line.split()
+            if words[:1] == ["-"]:
+                rule = words[1]
+            elif words[:2] == ["+", "LAYER"] and "SPACING" in words:
+                spacing[rule][words[2]] = int(words[words.index("SPACING") + 1])
+        return spacing
+
     def nondefault_rules(self):
         rules = defaultdict(dict)
         rule = None
@@ -408,6 +419,22 @@ def special_entry(text, tech, rules):
     return "\n".join(lines)
 
 
+def rule_shapes(layout, names, tech):
+    """Wire boxes of the nets with a spacing rule: (layer, box, net, spacing)."""
+    rules = layout.nondefault_rules()
+    spacing = layout.rule_spacing()
+    found = []
+    for name in names:
+        header, wiring = split_entry(layout.entries[name])
+        rule = net_rule(header)
+        if rule is None:
+            continue
+        for shape in shapes(wiring, tech, rules[rule]):
+            if shape[0] == "wire" and shape[1] in spacing[rule]:
+                found.append((shape[1], wire_box(shape), name, spacing[rule][shape[1]]))
+    return found
+
+
 def step_scratch(arguments):
     tech, (edit,) = load(arguments, "edit")
     changed = read_changed(arguments.changed, edit.entries)
@@ -422,6 +449,7 @@ def step_scratch(arguments):
         if line.startswith("SPECIALNETS "):
             break
         out.append(line)
+
     out.append(f"SPECIALNETS {count + len(held)} ;")
     out.extend(special[1:-1])
     for name in held:
@@ -565,6 +593,31 @@ def step_compare(arguments):
     report.extend(layer_table([("all changed nets (base)", {k: round(v, 3) for k, v in total_before.items()}),
                                ("all changed nets (9_r131)", {k: round(v, 3) for k, v in total_after.items()})], tech))
     report.append(f"Total wire: {sum(total_before.values()):.3f} um in the base, {sum(total_after.values()):.3f} um in 9_r131")
+    report.append("")
+
+    # Spacing rule of the held clock trunks
+    # The scratch session sees the trunks as special wiring without their
+    # rule, so the router keeps only the default spacing from them. Wires
+    # closer than the rule are listed here, not failed, since no layout
+    # rule is broken.
+    trunks = defaultdict(list)
+    for layer, box, name, space in rule_shapes(final, [name for name in final.entries if name not in changed], tech):
+        trunks[layer].append((box, name, space))
+    close = []
+    for name in changed:
+        header, wiring = split_entry(final.entries[name])
+        for shape in shapes(wiring, tech, final_rules.get(net_rule(header))):
+            if shape[0] != "wire":
+                continue
+            box = wire_box(shape)
+            for other, trunk, space in trunks.get(shape[1], []):
+                apart = (max(0, other[0] - box[2], box[0] - other[2]) ** 2 + max(0, other[1] - box[3], box[1] - other[3]) ** 2) ** 0.5
+                if apart < space:
+                    close.append(f"{name} on {shape[1]} {apart:.0f} from {trunk}")
+    report.append(f"Changed nets' wires closer to a net with a spacing rule than that rule: {len(close)}"
+                  f" ({sum(len(boxes) for boxes in trunks.values())} wires of such nets)")
+    for entry in close[:20]:
+        report.append(f"  {entry}")
     report.append("")
 
     # Router figures
