@@ -18,6 +18,7 @@ FIRST_HELD = "V5"
 class Tech:
     def __init__(self, lef):
         self.order = []
+        self.cuts = set()
         self.width = {}
         self.extension = {}
         self.via_layers = {}
@@ -33,6 +34,8 @@ class Tech:
                 layer = words[1]
             elif words[0] == "TYPE" and layer is not None and words[1] in ("ROUTING", "CUT"):
                 self.order.append(layer)
+                if words[1] == "CUT":
+                    self.cuts.add(layer)
             elif words[0] == "WIDTH" and layer is not None and layer not in self.width and len(words) == 3:
                 self.width[layer] = int(round(float(words[1]) * units))
             elif words[0] == "WIREEXTENSION" and layer is not None:
@@ -56,10 +59,14 @@ class Tech:
         return self.rank[layer] >= self.rank[FIRST_HELD]
 
     def cut(self, via):
-        cuts = [layer for layer in self.via_layers[via] if layer.startswith("V")]
+        cuts = [layer for layer in self.via_layers[via] if layer in self.cuts]
         if len(cuts) != 1:
             sys.exit(f"via {via} has no single cut layer")
         return cuts[0]
+
+    def bottom(self, via):
+        metals = [layer for layer in self.via_layers[via] if layer in self.rank and layer not in self.cuts]
+        return min(metals, key=self.rank.get)
 
 
 # DEF
@@ -178,10 +185,6 @@ def wiring_lines(text):
 
 def net_rule(header):
     return header[header.index("NONDEFAULTRULE") + 1] if "NONDEFAULTRULE" in header else None
-
-
-def net_use(header):
-    return header[header.index("USE") + 1] if "USE" in header else None
 
 
 # SHAPES
@@ -406,7 +409,7 @@ def special_entry(text, tech, rules):
                 middle = (box[0] + box[2]) // 2
                 paths.append(f"{layer} {width} ( {middle} {box[1]} ) ( {middle} {box[3]} )")
         elif shape[0] == "via":
-            bottom = tech.via_layers[shape[1]][0]
+            bottom = tech.bottom(shape[1])
             orient = f" {shape[4]}" if shape[4] else ""
             paths.append(f"{bottom} 0 ( {shape[2]} {shape[3]} ) {shape[1]}{orient}")
         elif shape[0] == "rect":
