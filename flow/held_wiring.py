@@ -634,7 +634,21 @@ def step_compare(arguments):
                 "opens_changed", "route_seconds", "write_seconds"):
         if key not in figures:
             faults.append(f"no {key} in {' '.join(arguments.figures)}")
-    report.append("Router: " + ", ".join(f"{key} {value}" for key, value in figures.items()))
+    labels = (("nets_routed", "changed nets routed"),
+              ("nets_one_pin", "changed nets with one pin, no wire"),
+              ("nets_unrouted", "changed nets left unrouted"),
+              ("drc", "violations after the scratch route"),
+              ("drc_whole_layout", "violations in the whole spliced layout"),
+              ("antennas", "antenna violations on changed nets"),
+              ("opens_changed", "changed nets with wiring faults"),
+              ("dont_touch_restored", "dont_touch set again"),
+              ("threads", "threads"),
+              ("route_seconds", "scratch session, s"),
+              ("detailed_route_seconds", "of which detailed route, s"),
+              ("write_seconds", "writing session, s"))
+    report.append("Router")
+    for key, label in labels:
+        report.append(f"  {label:<42} {figures.get(key, 'missing')}")
     if figures.get("drc", "1") != "0":
         faults.append(f"{figures.get('drc')} router violations")
     if figures.get("drc_whole_layout", "1") != "0":
