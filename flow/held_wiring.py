@@ -379,11 +379,37 @@ def step_layers(arguments):
     else:
         report.append("Every changed net lies on M1 to M5 in the base.")
     report.append("")
+
+    # Nets whose pins changed must all be in the list, or they would be
+    # held without the wiring that they need, and every other net must be
+    # the base's, line for line.
+    unlisted = []
+    for name, text in edit.entries.items():
+        if name in changed:
+            continue
+        pins = Counter(connections(split_entry(text)[0]))
+        if name not in base.entries:
+            unlisted.append(f"{name} is new")
+        elif pins != Counter(connections(split_entry(base.entries[name])[0])):
+            unlisted.append(f"{name} has other pins than in the base")
+        elif text != base.entries[name]:
+            unlisted.append(f"{name} differs from the base in its text")
+    removed = [name for name in base.entries if name not in edit.entries]
+    same = [name for name in changed if name in base.entries and Counter(connections(split_entry(edit.entries[name])[0]))
+            == Counter(connections(split_entry(base.entries[name])[0]))]
+    report.append(f"Nets of the base that the edit removed: {len(removed)} {' '.join(removed[:20])}")
+    report.append(f"Changed nets whose pins are those of the base: {len(same)} {' '.join(same[:20])}")
+    if unlisted:
+        report.append("FAIL: nets that differ from the base but are not in the list:")
+        report.extend(f"  {entry}" for entry in unlisted[:50])
+    report.append("")
     with open(arguments.report, "w") as channel:
         channel.write("\n".join(report) + "\n")
     print("\n".join(report))
     if faults:
         sys.exit(f"{len(faults)} changed nets reach V5 or above: {', '.join(fault.split()[0] for fault in faults)}")
+    if unlisted:
+        sys.exit(f"{len(unlisted)} nets differ from the base but are not in {arguments.changed}")
 
 
 # SCRATCH DEF
