@@ -164,7 +164,15 @@ what = "unread_input"
 names = ["reg_wdata"]
 reason = "Bits 31:2 of a register write carry no field: CTRL has one bit and CLEAR two, and the register map keeps the rest reserved. Bits 1:0 are read."
 
-
+# FAULTS OF THE METAL ROUTE
+# A clock trunk with wiring on M6 and M7 named as changed, which the route
+# must refuse before it removes anything on the held layers
+[[fault]]
+name = "metal_route_held_net"
+build = "echo cfg_clk >> build/r131/pnr/changed_nets.txt"
+command = "make metal-route-r131"
+says = "reach V5 or above: cfg_clk"
+needs = ["build/r13/pnr/7_eco.def", "build/r131/pnr/8_edit.def", "build/r131/pnr/8_edit.odb", "build/r131/pnr/changed_nets.txt"]
 
 # FAULTS OF THE MASK LIST
 # One M7 box added to the 1.3.1 GDS, which the layer XOR against release
