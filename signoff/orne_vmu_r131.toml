@@ -164,6 +164,15 @@ what = "unread_input"
 names = ["reg_wdata"]
 reason = "Bits 31:2 of a register write carry no field: CTRL has one bit and CLEAR two, and the register map keeps the rest reserved. Bits 1:0 are read."
 
+# FAULTS OF THE METAL ROUTE
+# A clock trunk with wiring on M6 and M7 named as changed, which the route
+# must refuse before it removes anything on the held layers
+[[fault]]
+name = "metal_route_held_net"
+build = "echo cfg_clk >> build/r131/pnr/changed_nets.txt"
+command = "make metal-route-r131"
+says = "reach V5 or above: cfg_clk"
+needs = ["build/r13/pnr/7_eco.def", "build/r131/pnr/8_edit.def", "build/r131/pnr/8_edit.odb", "build/r131/pnr/changed_nets.txt"]
 
 # FAULTS
 # Each is planted in a copy of the project and its build, and the own check
@@ -268,3 +277,13 @@ build = "cp build/r13/pnr/7_eco.v build/r131/pnr/8_edit.v"
 command = "make check-edit-equiv-r131"
 says = "equivalence of the edit: exit 1"
 needs = ["build/r13/pnr/7_eco.v", "build/r131/pnr/8_edit.v", "build/r131/syn/orne_vmu.synth.v"]
+
+# FAULTS OF THE MASK LIST
+# One M7 box added to the 1.3.1 GDS, which the layer XOR against release
+# 1.3 must name as a held mask that changed
+[[fault]]
+name = "mask_list_m7_shape"
+build = "python3 tests/faults/mask_list_m7_shape.py"
+command = "make mask-list-r131"
+says = "70/0 (M7 drawing)"
+needs = ["build/r13/pnr/7_eco.gds", "build/r131/pnr/9_r131.gds"]
