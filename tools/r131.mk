@@ -151,3 +151,8 @@ impl-mask-list:
 # Any target TARGET-r131 not named above runs impl-TARGET with IMPL=r131
 %-r131:
 	@$(MAKE) --no-print-directory IMPL=r131 impl-$*
+
+# PICTURE
+doc/orne_vmu_r131_layout.png: $(R131_PNR)/metal_route.key scripts/picture.tcl | $(R131_PNR)/9_r131.odb
+	PICTURE_DEF=$(R131_PNR)/9_r131.def PICTURE_IMAGE=$@ QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -exit scripts/picture.tcl > $(R131_PNR)/picture_final.log 2>&1
