@@ -37,6 +37,11 @@ max = 0
 figure = "cells_resized"
 max = 0
 
+# Only the nets whose pins the edit changed: 171, of which 49 are new
+[[goal]]
+figure = "nets_rerouted"
+max = 171
+
 [[goal]]
 figure = "setup_slack_func_SS_ns"    # release 1.3 less 5 ps
 min = 0.1562
