@@ -1027,9 +1027,9 @@ module orne_vmu_tb;
     bit [31:0] data;
     wait_quiet(20);
     reg_read(REG_REQ_STALLS, data);
-    if (data != 32'(req_stall_count)) fail($sformatf("%s: REQ_STALLS %0d, bench counted %0d", what, data, req_stall_count));
+    if (data != stall_count_word(req_stall_count)) fail($sformatf("%s: REQ_STALLS %0d, bench counted %0d", what, data, req_stall_count));
     reg_read(REG_LOAD_STALLS, data);
-    if (data != 32'(load_stall_count)) fail($sformatf("%s: LOAD_STALLS %0d, bench counted %0d", what, data, load_stall_count));
+    if (data != stall_count_word(load_stall_count)) fail($sformatf("%s: LOAD_STALLS %0d, bench counted %0d", what, data, load_stall_count));
     reg_read(REG_BANK_STALLS, data);
     if (data != 0) fail($sformatf("%s: BANK_STALLS %0d", what, data));
   endtask
@@ -1133,11 +1133,11 @@ module orne_vmu_tb;
       if (!register_reader_on) break;
       low = req_stall_count;
       reg_read(REG_REQ_STALLS, data);
-      if (data + COUNT_SLACK < low || data > req_stall_count)
+      if (data + COUNT_SLACK < stall_count_word(low) || data > stall_count_word(req_stall_count))
         fail($sformatf("REQ_STALLS %0d outside the bench's %0d to %0d", data, low, req_stall_count));
       low = load_stall_count;
       reg_read(REG_LOAD_STALLS, data);
-      if (data + COUNT_SLACK < low || data > load_stall_count)
+      if (data + COUNT_SLACK < stall_count_word(low) || data > stall_count_word(load_stall_count))
         fail($sformatf("LOAD_STALLS %0d outside the bench's %0d to %0d", data, low, load_stall_count));
       reg_read(REG_BANK_STALLS, data);
       if (data != 0) fail($sformatf("BANK_STALLS %0d during traffic", data));
@@ -1794,7 +1794,7 @@ module orne_vmu_tb;
                    first_beat_after_reset - release_edge + 2, first_request_after_reset - release_edge + 2));
     reg_finish(data, completed);
     if (!completed) fail("snapshot read during the clk reset abandoned");
-    else if (data > req_stall_count) fail($sformatf("REQ_STALLS read across the clk reset gave %0d, bench counted %0d since",
+    else if (data > stall_count_word(req_stall_count)) fail($sformatf("REQ_STALLS read across the clk reset gave %0d, bench counted %0d since",
                                                     data, req_stall_count));
     push(0, 1, rand_range(0, 1023 - 8), 1, 8);
     ld_ready_mode = 0;
@@ -1903,7 +1903,7 @@ module orne_vmu_tb;
     pulse_reset(0, 1, min_reset_ps());
     reg_finish(data, completed);
     note($sformatf("cfg reset %0d ps into an access of kind %0d: %s", delay_ps, access, completed ? "completed" : "abandoned"));
-    if (completed && access == 2 && (data > req_stall_count))
+    if (completed && access == 2 && (data > stall_count_word(req_stall_count)))
       fail($sformatf("REQ_STALLS %0d read before the cfg reset, bench counted %0d", data, req_stall_count));
 
     // an access presented in the first cycle after the reset
@@ -1965,7 +1965,7 @@ module orne_vmu_tb;
     bit completed;
     string outcome;
     provoke_request_stalls(rand_range(5, 30));
-    previous = 32'(req_stall_count);
+    previous = stall_count_word(req_stall_count);
     reg_start(clear, clear ? REG_CLEAR : REG_REQ_STALLS, clear ? 32'd2 : 32'd0);
     #(offset_ps * 1ps);
     pulse_reset(clk_domain, !clk_domain, min_reset_ps());
@@ -1997,7 +1997,7 @@ module orne_vmu_tb;
     end
     wait_clk_release();
     wait_cfg_release();
-    reg_expect(REG_REQ_STALLS, 32'(req_stall_count), "REQ_STALLS after a reset across a transfer");
+    reg_expect(REG_REQ_STALLS, stall_count_word(req_stall_count), "REQ_STALLS after a reset across a transfer");
     reg_expect(REG_STATUS, 1, "STATUS after a reset across a transfer");
   endtask
 

@@ -134,7 +134,7 @@ package vmu_ref_model;
   localparam bit [7:0]  REVISION_ADDR  = 8'h24;
   localparam bit [7:0]  REVISION_MAJOR = 8'd1;
   localparam bit [7:0]  REVISION_MINOR = 8'd3;
-  localparam bit [7:0]  REVISION_METAL = 8'd0;
+  localparam bit [7:0]  REVISION_METAL = 8'd1;
   localparam bit [31:0] REVISION_WORD  = {8'd0, REVISION_MAJOR, REVISION_MINOR, REVISION_METAL};
 
   // Reads of the addresses that hold no state: REVISION, CLEAR and every
@@ -142,6 +142,21 @@ package vmu_ref_model;
   function automatic bit [31:0] constant_word(bit [7:0] addr);
     if (addr == REVISION_ADDR) return REVISION_WORD;
     return 32'd0;
+  endfunction
+
+  // STALL COUNTERS
+  // A counter stops at all ones and holds there until a CLEAR of bit 1 or the
+  // clk reset. Releases before 1.3.1 wrap to zero instead.
+  localparam bit [31:0] STALL_COUNT_LIMIT = 32'hFFFF_FFFF;
+
+  function automatic bit [31:0] stall_count_word(longint cycles);
+    if (cycles >= longint'(STALL_COUNT_LIMIT)) return STALL_COUNT_LIMIT;
+    return 32'(cycles);
+  endfunction
+
+  // The register after stall cycles counted from start, with no clear between
+  function automatic bit [31:0] stall_count_after(bit [31:0] start, longint cycles);
+    return stall_count_word(longint'(start) + cycles);
   endfunction
 
   // ERROR and ERROR_ADDR as they stand after edge last, from start, with each
