@@ -165,3 +165,37 @@ names = ["reg_wdata"]
 reason = "Bits 31:2 of a register write carry no field: CTRL has one bit and CLEAR two, and the register map keeps the rest reserved. Bits 1:0 are read."
 
 
+
+# COVERAGE
+# A stall counter needs 2^32 stall cycles to reach all ones from the ports,
+# which no bench run can give. make counters-sim-r131 deposits each counter
+# near all ones and checks this branch on the RTL instead.
+# Mutant 107 of the control draw (seed 1) lies in this branch and survives
+# the bench: '&count' stuck at 0 in u_counters.bank_stalls_q, which makes
+# the counter wrap. The fault counters_wrap below is that change on all four
+# counters, and the counter simulation fails on it.
+[[coverage.exclude]]
+module = "vmu_counters"
+text = ["if (&count) begin"]
+reason = "The saturated branch of saturating_increment needs 2^32 stall cycles from the ports; the white-box counter simulation (make counters-sim-r131) covers it with deposits near all ones"
+
+# FAULTS OF THE 1.3.1 SOURCES
+# Each breaks the saturating counters in a copy of the project, and the
+# white-box counter simulation must fail on it with its own message.
+[[fault]]
+name = "counters_wrap"
+patch = "tests/faults/counters_wrap.patch"
+command = "make counters-sim-r131"
+says = "wrapped from ffffffff to 00000000 instead of holding at all ones"
+
+[[fault]]
+name = "counters_saturate_early"
+patch = "tests/faults/counters_saturate_early.patch"
+command = "make counters-sim-r131"
+says = "held at fffffffe, one count short of all ones"
+
+[[fault]]
+name = "counters_clear_loses"
+patch = "tests/faults/counters_clear_loses.patch"
+command = "make counters-sim-r131"
+says = "CLEAR at all ones lost"
