@@ -164,8 +164,6 @@ what = "unread_input"
 names = ["reg_wdata"]
 reason = "Bits 31:2 of a register write carry no field: CTRL has one bit and CLEAR two, and the register map keeps the rest reserved. Bits 1:0 are read."
 
-
-
 # COVERAGE
 # A stall counter needs 2^32 stall cycles to reach all ones from the ports,
 # which no bench run can give. make counters-sim-r131 deposits each counter
