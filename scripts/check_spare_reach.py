@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import bisect
+import csv
 import gzip
 import math
 import os
@@ -336,6 +337,107 @@ def source_port(net, pin_net, net_driver, components):
     return None
 
 
+# SPARES BY TYPE
+def spare_kinds(components, macros, pin_net, net_driver, skip=()):
+    """Spares by type with their centres, and islands and area, leaving out those in skip. A flop's type
+    carries the clock port behind its CLK."""
+    spares = {}
+    islands = {}
+    area = {}
+    problems = []
+    for name, component in components.items():
+        if not name.startswith(SPARE_PREFIX) or name in skip:
+            continue
+        master, x, y, _ = component
+        width, height, _ = macros[master]
+        kind = base_name(master)
+        if kind == FLOP:
+            port = clock_port(pin_net.get((name, "CLK")), pin_net, net_driver, components)
+            kind = f"{kind} {port or 'unclocked'}"
+        island = re.match(re.escape(SPARE_PREFIX) + r"(\d+)_", name)
+        if not island:
+            problems.append(f"{name} names no island")
+            continue
+        center = (x + width / 2, y + height / 2)
+        spares.setdefault(kind, []).append(center)
+        islands.setdefault(island.group(1), []).append(center)
+        area[kind] = area.get(kind, 0.0) + width * height
+    return spares, islands, area, problems
+
+
+def connectivity(nets, components, macros):
+    pin_net = {}
+    net_driver = {}
+    for net, pins in nets.items():
+        for inst, pin in pins:
+            pin_net[(inst, pin)] = net
+            if inst == "PIN":
+                net_driver.setdefault(net, (inst, pin))
+            elif macros[components[inst][0]][2].get(pin, ("INPUT",))[0] == "OUTPUT":
+                net_driver[net] = (inst, pin)
+    return pin_net, net_driver
+
+
+# A unit's region is the box of its registers, grouped by the first level
+# of their names (two for the bank arrays), as the flow groups them.
+def unit_regions(components):
+    members = {}
+    for name, (master, x, y, _) in components.items():
+        parts = name.split(".")
+        if len(parts) < 2 or not re.match(r"(SDF|DFF)", master):
+            continue
+        unit = parts[0]
+        if unit.endswith("]") and len(parts) > 2:
+            unit = f"{unit}.{parts[1]}"
+        members.setdefault(unit, []).append((x, y))
+    return {unit: (min(x for x, _ in points), min(y for _, y in points), max(x for x, _ in points),
+                   max(y for _, y in points)) for unit, points in members.items()}
+
+
+def worst_reach(samples, box, spares, kinds):
+    """Spares of each type within reach of the worst row point of a box, its centre if it holds none"""
+    points = inside(samples, box)
+    if not len(points):
+        x0, y0, x1, y1 = box
+        points = numpy.array([((x0 + x1) / 2, (y0 + y1) / 2)])
+    return {kind: int(within(points, spares.get(kind, []), REACH).min()) for kind in kinds}
+
+
+# ASSIGNMENT
+# The change's use of the spares, one row per signal pin of each used
+# spare, with the net that pin has in the edited layout
+ASSIGNMENT_HEADER = ["counter", "role", "instance", "master", "pin", "net"]
+
+
+def read_assignment(path, components, macros):
+    with open(path, newline="") as handle:
+        rows = list(csv.reader(handle))
+    if not rows or [field.strip() for field in rows[0]] != ASSIGNMENT_HEADER:
+        raise CheckError(f"{path}: header is not {','.join(ASSIGNMENT_HEADER)}")
+    used = {}
+    for number, fields in enumerate(rows[1:], 2):
+        if not any(field.strip() for field in fields):
+            continue
+        if len(fields) != len(ASSIGNMENT_HEADER):
+            raise CheckError(f"{path}:{number}: {len(fields)} fields, not {len(ASSIGNMENT_HEADER)}")
+        counter, role, instance, master, pin, net = (field.strip().replace("\\", "") for field in fields)
+        if not counter or not role:
+            raise CheckError(f"{path}:{number}: no counter or role")
+        if not instance.startswith(SPARE_PREFIX) or instance not in components:
+            raise CheckError(f"{path}:{number}: {instance} is no spare of the layout")
+        placed = components[instance][0]
+        if master not in (placed, base_name(placed)):
+            raise CheckError(f"{path}:{number}: {instance} is a {placed}, not a {master}")
+        if pin not in macros[placed][2] or pin in ("VDD", "VSS"):
+            raise CheckError(f"{path}:{number}: {placed} has no signal pin {pin}")
+        if pin in used.setdefault(instance, {"counter": counter, "pins": {}})["pins"]:
+            raise CheckError(f"{path}:{number}: {instance}/{pin} is listed twice")
+        used[instance]["pins"][pin] = net or None
+    if not used:
+        raise CheckError(f"{path} assigns no spare")
+    return used
+
+
 # OPEN ITEMS
 # A failing item whose key stands in the pending list is open, not
 # failed; a listed item that passes fails, so that its row goes.
@@ -378,9 +480,14 @@ def main():
     parser.add_argument("--islands", required=True, help="the flow's plan of the islands")
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--liberty", action="append", required=True, help="FF views of the cells and the bank SRAM")
+    parser.add_argument("--assignment", help="the spares that a metal-only change uses, with each pin's net")
+    parser.add_argument("--base", help="the DEF of the release that the change starts from, for the sizing case")
     parser.add_argument("--pending", default="signoff/pending")
     arguments = parser.parse_args()
     judge = Judge(arguments.pending)
+    if bool(arguments.assignment) != bool(arguments.base):
+        judge("inputs", False, "could not run: --assignment and --base go together")
+        return judge.finish()
 
     try:
         rows, components, nets = read_def(arguments.layout)
@@ -392,47 +499,29 @@ def main():
     except (CheckError, OSError, ValueError) as error:
         judge("inputs", False, f"could not run: {error}")
         return judge.finish()
+    pin_net, net_driver = connectivity(nets, components, macros)
 
-    # CONNECTIVITY
-    pin_net = {}
-    net_driver = {}
-    for net, pins in nets.items():
-        for inst, pin in pins:
-            pin_net[(inst, pin)] = net
-            if inst == "PIN":
-                net_driver.setdefault(net, (inst, pin))
-            elif macros[components[inst][0]][2].get(pin, ("INPUT",))[0] == "OUTPUT":
-                net_driver[net] = (inst, pin)
+    # USED SPARES
+    # Without an assignment every spare is free.
+    used = {}
+    if arguments.assignment:
+        try:
+            used = read_assignment(arguments.assignment, components, macros)
+        except (CheckError, OSError, ValueError) as error:
+            judge("assignment", False, f"could not run: {error}")
+            return judge.finish()
 
     # SPARES
     # Each spare by type, its island (the number in its name) and its
-    # centre. A flop's type carries the clock port behind its CLK.
-    spares = {}
-    islands = {}
-    area = {}
-    problems = []
-    for name, component in components.items():
-        if not name.startswith(SPARE_PREFIX):
-            continue
-        master, x, y, _ = component
-        width, height, pins = macros[master]
-        kind = base_name(master)
-        if kind == FLOP:
-            port = clock_port(pin_net.get((name, "CLK")), pin_net, net_driver, components)
-            kind = f"{kind} {port or 'unclocked'}"
-        island = re.match(re.escape(SPARE_PREFIX) + r"(\d+)_", name)
-        if not island:
-            problems.append(f"{name} names no island")
-            continue
-        center = (x + width / 2, y + height / 2)
-        spares.setdefault(kind, []).append(center)
-        islands.setdefault(island.group(1), []).append(center)
-        area[kind] = area.get(kind, 0.0) + width * height
+    # centre, all of them for the islands and the free ones for the reach
+    spares, islands, area, problems = spare_kinds(components, macros, pin_net, net_driver)
+    free, _, free_area, _ = spare_kinds(components, macros, pin_net, net_driver, skip=used)
     row_area = sum((x1 - x0) * 0.27 for x0, _, x1 in rows)
     count = sum(len(spots) for spots in spares.values())
     judge("present", bool(spares) and not problems,
           f"{count} spare cells in {len(islands)} islands, {sum(area.values()):.1f} um2, "
           f"{100 * sum(area.values()) / row_area:.2f}% of {row_area:.1f} um2 of rows"
+          + (f", {len(used)} used and {count - len(used)} free" if arguments.assignment else "")
           if spares and not problems else (", ".join(problems[:3]) or f"no cell named {SPARE_PREFIX}* in {arguments.layout}"))
     if not spares:
         return judge.finish()
@@ -458,30 +547,62 @@ def main():
         short.append(f"islands {', '.join(extra[:4])} are not in the plan")
     judge("islands", plan and not short, f"{len(short)} of {len(plan)} planned islands off: {'; '.join(short[:3])}"
           if short else f"every one of {len(plan)} planned islands holds all its cells within {SPREAD:g} um of its centre")
-    print(f"{'type':<16} {'count':>6} {'area_um2':>9}")
+    print(f"{'type':<16} {'count':>6} {'area_um2':>9}" + (f" {'free':>6}" if arguments.assignment else ""))
     for kind in sorted(spares):
-        print(f"{kind:<16} {len(spares[kind]):>6} {area[kind]:>9.2f}")
+        print(f"{kind:<16} {len(spares[kind]):>6} {area[kind]:>9.2f}"
+              + (f" {len(free.get(kind, [])):>6}" if arguments.assignment else ""))
 
-    # WIRING
-    # Gate inputs on a spare tie and outputs open; flop D on a spare tie,
-    # SE from scan_en and QN on to the next scan input.
+    # USED WIRING
+    # Every signal pin of a used spare is listed, and on the net listed.
+    if arguments.assignment:
+        unlisted = []
+        off = []
+        for name, use in sorted(used.items()):
+            master = components[name][0]
+            for pin, (direction, _) in macros[master][2].items():
+                if pin in ("VDD", "VSS"):
+                    continue
+                if pin not in use["pins"]:
+                    unlisted.append(f"{name}/{pin}")
+                    continue
+                net = pin_net.get((name, pin))
+                if net == use["pins"][pin]:
+                    continue
+                driver = net_driver.get(net) if net else None
+                tie = driver is not None and driver[0].startswith(SPARE_PREFIX) \
+                    and base_name(components[driver[0]][0]) in TIE_CELLS
+                if tie and direction != "OUTPUT":
+                    off.append(f"{name}/{pin} is left on its tie {net}, assigned {use['pins'][pin]}")
+                else:
+                    off.append(f"{name}/{pin} is on {net or 'no net'}, assigned {use['pins'][pin] or 'no net'}")
+        pins = sum(len(use["pins"]) for use in used.values())
+        counters = sorted({use["counter"] for use in used.values()})
+        judge("used", not unlisted and not off,
+              f"{len(off)} of {pins} assigned pins off their net: {'; '.join(off[:3])}" if off else
+              f"{len(unlisted)} pins of used spares not in the assignment: {', '.join(unlisted[:4])}" if unlisted else
+              f"{len(used)} used spares ({', '.join(counters)}) with all {pins} pins on their assigned nets")
+
+    # FREE WIRING
+    # Gate inputs on their own island's tie and outputs open; flop D on that
+    # tie, SE from scan_en and QN on to the next scan input.
     faults = []
     for name, (master, *_rest) in components.items():
-        if not name.startswith(SPARE_PREFIX):
+        if not name.startswith(SPARE_PREFIX) or name in used:
             continue
         kind = base_name(master)
+        island = name.split("_")[1]
         for pin, (direction, _) in macros[master][2].items():
             if pin in ("VDD", "VSS"):
                 continue
             net = pin_net.get((name, pin))
             driver = net_driver.get(net) if net else None
-            tied = driver is not None and driver[0] != "PIN" and driver[0].startswith(SPARE_PREFIX) \
+            tied = driver is not None and driver[0] != "PIN" and driver[0].startswith(f"{SPARE_PREFIX}{island}_") \
                 and base_name(components[driver[0]][0]) in TIE_CELLS
             if kind in TIE_CELLS:
                 continue
             if kind == FLOP:
                 if pin == "D" and not tied:
-                    faults.append(f"{name}/D is not on a spare tie")
+                    faults.append(f"{name}/D is not on its island's tie")
                 elif pin == "SE" and source_port(net, pin_net, net_driver, components) != "scan_en":
                     faults.append(f"{name}/SE does not come from scan_en")
                 elif pin == "QN" and net is None:
@@ -489,25 +610,13 @@ def main():
             elif direction == "OUTPUT" and net is not None:
                 faults.append(f"{name}/{pin} drives {net}")
             elif direction != "OUTPUT" and not tied:
-                faults.append(f"{name}/{pin} is not on a spare tie")
-    judge("wiring", not faults, f"{len(faults)} faults: {', '.join(faults[:3])}" if faults else
-          "gate inputs on their island's tie and outputs open; flops with D tied, SE from scan_en, QN chained")
+                faults.append(f"{name}/{pin} is not on its island's tie")
+    judge("wiring", not faults, f"{len(faults)} free spare pins rewired: {', '.join(faults[:3])}" if faults else
+          "gate inputs on their island's tie and outputs open; flops with D tied, SE from scan_en, QN chained"
+          + (", on every free spare" if arguments.assignment else ""))
 
     # REGIONS
-    # A unit's region is the box of its registers, grouped by the first
-    # level of their names (two for the bank arrays), as the flow groups
-    # them.
-    members = {}
-    for name, (master, x, y, _) in components.items():
-        parts = name.split(".")
-        if len(parts) < 2 or not re.match(r"(SDF|DFF)", master):
-            continue
-        unit = parts[0]
-        if unit.endswith("]") and len(parts) > 2:
-            unit = f"{unit}.{parts[1]}"
-        members.setdefault(unit, []).append((x, y))
-    regions = {unit: (min(x for x, _ in points), min(y for _, y in points), max(x for x, _ in points),
-                      max(y for _, y in points)) for unit, points in members.items()}
+    regions = unit_regions(components)
     centers = numpy.array([numpy.mean(spots, axis=0) for spots in islands.values()])
     samples = sample_points(rows, 1.0)
     empty = [unit for unit, (x0, y0, x1, y1) in regions.items()
@@ -525,18 +634,38 @@ def main():
           f"farthest row point ({samples[far][0]:.1f}, {samples[far][1]:.1f}) lies {nearest[far]:.1f} um from an island "
           f"centre (at most {REACH:g} um)")
 
-    # Spares of each type within reach of the worst point of each region
+    # Free spares of each type within reach of the worst point of each region
     kinds = sorted(spares)
-    worst = {}
-    print(f"spares within {REACH:g} um of the worst row point of each unit's region (its centre if no row point)")
+    print(f"{'free ' if arguments.assignment else ''}spares within {REACH:g} um of the worst row point of each unit's "
+          "region (its centre if no row point)")
     print(f"{'region':<18} " + " ".join(f"{kind.replace('SDFHx1 ', 'SDFH '):>12}" for kind in kinds))
+    worst = {}
     for unit in sorted(regions):
-        points = inside(samples, regions[unit])
-        if not len(points):
-            x0, y0, x1, y1 = regions[unit]
-            points = numpy.array([((x0 + x1) / 2, (y0 + y1) / 2)])
-        worst[unit] = {kind: int(within(points, spares[kind], REACH).min()) for kind in kinds}
+        worst[unit] = worst_reach(samples, regions[unit], free, kinds)
         print(f"{unit:<18} " + " ".join(f"{worst[unit][kind]:>12}" for kind in kinds))
+
+    # SIZING CASE ON THE BASE
+    # A change that uses spares leaves fewer in reach, so the case that
+    # sized the islands is judged on the release it started from.
+    case_source = arguments.layout
+    if arguments.base:
+        try:
+            base_rows, base_components, base_nets = read_def(arguments.base)
+            for name, (master, *_rest) in base_components.items():
+                if master not in macros:
+                    raise CheckError(f"{name} is a {master}, which no LEF given holds")
+        except (CheckError, OSError, ValueError) as error:
+            judge("case", False, f"could not run on the base: {error}")
+            judge("hold/case", False, f"could not run on the base: {error}")
+            return judge.finish()
+        base_pins, base_drivers = connectivity(base_nets, base_components, macros)
+        base_spares, _, _, _ = spare_kinds(base_components, macros, base_pins, base_drivers)
+        base_regions = unit_regions(base_components)
+        case_source = arguments.base
+        have = worst_reach(sample_points(base_rows, 1.0), base_regions[CASE_UNIT], base_spares, sorted(base_spares)) \
+            if CASE_UNIT in base_regions else {}
+    else:
+        have = worst.get(CASE_UNIT, {})
 
     # HOLD AT FF
     try:
@@ -577,17 +706,17 @@ def main():
     # of the worst point of the stall counters' region
     need = dict(CASE)
     need[DELAY_CELL] = need.get(DELAY_CELL, 0) + case_buffers
-    have = worst.get(CASE_UNIT, {})
     short = [f"{kind} {have.get(kind, 0)} of {count}" for kind, count in need.items() if have.get(kind, 0) < count]
-    judge("case", CASE_UNIT in worst and not short,
-          f"short near {CASE_UNIT}: {', '.join(short)}" if short else
-          f"{CASE_UNIT} worst point reaches " + ", ".join(f"{kind} {have[kind]} of {count}" for kind, count in need.items()))
+    base_note = f" on the base {case_source}" if arguments.base else ""
+    judge("case", bool(have) and not short,
+          f"short near {CASE_UNIT}{base_note}: {', '.join(short)}" if short else
+          f"{CASE_UNIT} worst point{base_note} reaches " + ", ".join(f"{kind} {have[kind]} of {count}" for kind, count in need.items()))
     judge("hold/case", have.get(DELAY_CELL, 0) >= case_buffers,
           f"estimate: a spare {FLOP} through one {CASE_GATE} into a counter flop arrives at {case_arrival:.1f} ps "
-          f"against {case_required:.1f} ps, so {case_buffers} {DELAY_CELL}; {have.get(DELAY_CELL, 0)} in reach")
+          f"against {case_required:.1f} ps, so {case_buffers} {DELAY_CELL}; {have.get(DELAY_CELL, 0)} in reach{base_note}")
 
-    # One rewired bank SRAM input: the fewest delay cells in reach of any
-    # input pin of any bank SRAM
+    # One rewired bank SRAM input: the fewest free delay cells in reach of
+    # any input pin of any bank SRAM
     fewest = None
     for name, component in components.items():
         if component[0] != SRAM_MASTER:
@@ -597,7 +726,7 @@ def main():
             x = sum((rect[0] + rect[2]) / 2 for rect in rects) / len(rects)
             y = sum((rect[1] + rect[3]) / 2 for rect in rects) / len(rects)
             point = numpy.array([placed_point(component, macros, x, y)])
-            count = int(within(point, spares.get(DELAY_CELL, []), REACH)[0])
+            count = int(within(point, free.get(DELAY_CELL, []), REACH)[0])
             if fewest is None or count < fewest[0]:
                 fewest = (count, f"{name}/{pin}")
     if fewest is None:
