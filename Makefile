@@ -377,3 +377,4 @@ trial-top: $(TRIAL_TOP_LEF)
 -include tools/implementation.mk
 -include tools/speed_grade.mk
 -include tools/r13.mk
+-include tools/r131_checks.mk
