@@ -165,3 +165,35 @@ names = ["reg_wdata"]
 reason = "Bits 31:2 of a register write carry no field: CTRL has one bit and CLEAR two, and the register map keeps the rest reserved. Bits 1:0 are read."
 
 
+
+# FAULTS OF THE 1.3.1 LAYOUT CHECKS
+# Each is planted in a copy of the project and its build, and the own
+# check that runs on release 1.3.1's layout must fail on it with the given
+# message.
+
+# One assigned input of a used spare moved back onto its island's tie net
+[[fault]]
+name = "spare_used_on_tie"
+build = "FINAL=build/r131/pnr/9_r131 python3 tests/faults/spare_used_on_tie.py"
+command = "make check-spares-r131"
+says = "is left on its tie"
+needs = ["build/r131/pnr/9_r131.def", "build/r131/pnr/spare_assignment.csv", "build/r13/pnr/7_eco.def",
+  "build/r13/pnr/spare_islands.txt"]
+
+# The output of a free spare inverter joined to a signal net of the change
+[[fault]]
+name = "spare_free_rewired"
+build = "FINAL=build/r131/pnr/9_r131 python3 tests/faults/spare_free_rewired.py"
+command = "make check-spares-r131"
+says = "free spare pins rewired"
+needs = ["build/r131/pnr/9_r131.def", "build/r131/pnr/spare_assignment.csv", "build/r13/pnr/7_eco.def",
+  "build/r13/pnr/spare_islands.txt"]
+
+# Release 1.3's netlist in place of the 1.3.1 one: its counters wrap from
+# all ones to zero
+[[fault]]
+name = "counters_wrap"
+build = "cp build/r13/pnr/7_eco.v build/r131/pnr/9_r131.v.fault && mv build/r131/pnr/9_r131.v.fault build/r131/pnr/9_r131.v"
+command = "make scan-counters-r131"
+says = "wrapped to 0x00000000"
+needs = ["build/r13/pnr/7_eco.v", "build/r131/pnr/9_r131.v", "build/r131/pnr/scan_order.txt"]
