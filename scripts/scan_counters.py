@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import csv
 import json
 import os
 import re
@@ -101,6 +102,15 @@ def find_flops(chains):
     return counters, stalls, held
 
 
+# Spare flops that a metal-only change connects, from its assignment
+def used_flops(path, chains):
+    if not path or not os.path.exists(path):
+        return []
+    with open(path, newline="") as handle:
+        used = {row.get("instance", "") for row in csv.DictReader(handle)}
+    return sorted(flop for data in chains.values() for flop in data["flops"] if flop in used)
+
+
 # PLAN
 # Flop k of a chain of length L holds, after L shift edges, the bit
 # applied before edge L - k + 1, inverted by the stages from scan_in to its
@@ -163,6 +173,9 @@ def plan(arguments):
         print(f"  loaded {flop} = 1 (chain {chain} position {position + 1}), so that no snapshot clears the counters")
     for name, ((chain, position), value) in extra.items():
         print(f"  loaded {name} = {value} (chain {chain} position {position + 1})")
+    for name in used_flops(arguments.assignment, chains):
+        if name not in extra:
+            print(f"  used spare flop {name} loaded 0 like the other flops (another value by --set)")
     print("  loaded every other scan flop with 0; rst_n and cfg_rst_n high, scan_mode high, one clk edge with scan_en low")
     for pattern in patterns:
         print(f"  pattern {pattern['label']}: counters loaded 0x{pattern['loaded']:08x}, expected 0x{pattern['expected']:08x} "
@@ -240,6 +253,7 @@ def main():
     planner.add_argument("--plan", required=True)
     planner.add_argument("--expect", choices=sorted(PATTERNS), default="saturate")
     planner.add_argument("--set", action="append", help="another scan flop's load value, NAME=0 or NAME=1")
+    planner.add_argument("--assignment", help="a change's spare assignment, whose spare flops are named")
     planner.add_argument("models", nargs="+")
     judger = commands.add_parser("judge")
     judger.add_argument("--plan", required=True)

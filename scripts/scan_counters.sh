@@ -6,7 +6,9 @@
 # SCAN_SIM is the simulator's command up to its file list, set by the make
 # include of the simulator, so that this script names no tool.
 # SCAN_COUNTERS_EXPECT=wrap expects the wrapping counters of releases
-# before 1.3.1, and SCAN_COUNTERS_SET="NAME=VALUE ..." loads further flops.
+# before 1.3.1, SCAN_COUNTERS_SET="NAME=VALUE ..." loads further flops, and
+# SCAN_COUNTERS_ASSIGNMENT names a change's spare assignment, whose spare
+# flops the plan lists.
 set -uo pipefail
 
 cd "$(dirname "$0")/.."
@@ -50,7 +52,7 @@ for setting in ${SCAN_COUNTERS_SET:-}; do
   settings+=(--set "$setting")
 done
 python3 scripts/scan_counters.py plan --netlist "$netlist" --order "$order" --stimulus "$stimulus" --plan "$plan" \
-  --expect "$expect" "${settings[@]}" "${cell_models[@]}" "${sram_models[@]}" || exit 1
+  --expect "$expect" --assignment "${SCAN_COUNTERS_ASSIGNMENT:-}" "${settings[@]}" "${cell_models[@]}" "${sram_models[@]}" || exit 1
 
 # SIMULATION
 # The kit's models come after the netlist and testbench, since their
