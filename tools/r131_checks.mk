@@ -29,15 +29,17 @@ check-spares-r131:
 # COUNTER SCAN TEST
 # The simulator on the final netlist with release 1.3's chains: each stall
 # counter at all ones and at all ones less one with its stall flop set, one
-# clk edge, all ones back. R131_SCAN_EXPECT=wrap expects the counters of
-# earlier releases, for trying the test on release 1.3's netlist.
+# clk edge, all ones back. Every other scan flop is loaded with 0, the used
+# spare flops too, unless R131_SCAN_SET="NAME=VALUE ..." gives another
+# value. R131_SCAN_EXPECT=wrap expects the counters of earlier releases,
+# for trying the test on release 1.3's netlist.
 R131_SCAN_EXPECT ?= saturate
 R131_SCAN_SET ?=
 
 scan-counters-r131:
 	SCAN_SIM="poppy sim --threads 4 --build-threads 4 --timescale 1ns/1ps -nospecify --top scan_counters_tb" \
 	  SCAN_ORDER=$(R131_PNR)/scan_order.txt SCAN_DIR=build/r131/scan SCAN_COUNTERS_EXPECT=$(R131_SCAN_EXPECT) \
-	  SCAN_COUNTERS_SET='$(R131_SCAN_SET)' scripts/scan_counters.sh $(R131_FINAL).v
+	  SCAN_COUNTERS_SET='$(R131_SCAN_SET)' SCAN_COUNTERS_ASSIGNMENT=$(R131_ASSIGNMENT) scripts/scan_counters.sh $(R131_FINAL).v
 
 # PATHS THROUGH THE CHANGE
 # The worst setup and hold path through each used spare's output at SS and
