@@ -163,8 +163,22 @@ def plan(arguments):
                    "patterns": [{key: pattern[key] for key in ("label", "loaded", "expected")} for pattern in patterns]},
                   handle)
 
+    # The flops that the test sets and their loads, a line each, beside the plan
+    table = os.path.join(os.path.dirname(arguments.plan) or ".", "loaded_flops.txt")
+    with open(table, "w") as handle:
+        handle.write("# chain position flop " + " ".join(pattern["label"] for pattern in patterns) + "\n")
+        entries = [(flop, place) for name in COUNTERS for flop, place in counters[name].values()]
+        entries += list(stalls.values()) + held + [(name, place) for name, (place, _) in extra.items()]
+        for flop, (chain, position) in sorted(entries, key=lambda entry: entry[1]):
+            values = []
+            for pattern in patterns:
+                bit = int(pattern["shift_in"][chain][len(chains[chain]["flops"]) - 1 - position])
+                values.append(str(bit ^ chains[chain]["into"][position]))
+            handle.write(f"{chain} {position + 1} {flop} {' '.join(values)}\n")
+
     flops = sum(len(data["flops"]) for data in chains.values())
-    print(f"PLAN {arguments.expect}: {flops} flops in {len(chains)} chains of {arguments.netlist}")
+    print(f"PLAN {arguments.expect}: {flops} flops in {len(chains)} chains of {arguments.netlist}, "
+          f"the flops that the test sets in {table}")
     for name in COUNTERS:
         chain_list = sorted({place[0] for _, place in counters[name].values()})
         print(f"  loaded {name}_stalls_q[31:0] ({WIDTH} flops in chains {', '.join(map(str, chain_list))}) "
