@@ -83,13 +83,12 @@ check pins {
     }
     lappend outputs [list $counter $role $instance $pin]
   }
-  if {[llength $missing]} {
-    error "[llength $missing] assigned pins missing from $layout_def: [some $missing]"
-  }
-  if {![llength $outputs]} {
+  if {![llength $missing] && ![llength $outputs]} {
     error "no output pin among the assigned pins"
   }
-  judge pins 1 "[llength $outputs] used spare outputs in $layout_def"
+  judge pins [expr {![llength $missing]}] [expr {[llength $missing]
+    ? "[llength $missing] assigned pins missing from $layout_def: [some $missing]"
+    : "[llength $outputs] used spare outputs in $layout_def"}]
 }
 if {![llength $outputs]} {
   finish

@@ -197,3 +197,12 @@ build = "cp build/r13/pnr/7_eco.v build/r131/pnr/9_r131.v.fault && mv build/r131
 command = "make scan-counters-r131"
 says = "wrapped to 0x00000000"
 needs = ["build/r13/pnr/7_eco.v", "build/r131/pnr/9_r131.v", "build/r131/pnr/scan_order.txt"]
+
+# The output of a used spare taken off its net, which the paths through the
+# change must find missing
+[[fault]]
+name = "spare_output_open"
+build = "FINAL=build/r131/pnr/9_r131 python3 tests/faults/spare_output_open.py"
+command = "make paths-r131 R131_PATH_CORNERS=SS"
+says = "assigned pins missing from build/r131/pnr/9_r131.def"
+needs = ["build/r131/pnr/9_r131.def", "build/r131/pnr/9_r131.spef", "build/r131/pnr/spare_assignment.csv"]
