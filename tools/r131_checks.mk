@@ -7,7 +7,6 @@ R131_PNR := build/r131/pnr
 R131_FINAL ?= $(R131_PNR)/9_r131
 R131_ASSIGNMENT := $(R131_PNR)/spare_assignment.csv
 R131_BASE := build/r13/pnr/7_eco
-R131_SIGNOFF_DIR := build/signoff/orne_vmu_r131
 
 .PHONY: check-spares-r131 scan-counters-r131 paths-r131
 
@@ -46,13 +45,17 @@ scan-counters-r131:
 # FF, one corner a session, on sign-off's extraction of the corner where a
 # sign-off run of the 1.3.1 layout left one, else on the flow's SPEF.
 R131_PATH_CORNERS ?= SS FF
+R131_PARASITICS ?= build/r131/signoff/parasitics build/signoff/orne_vmu_r131/parasitics
 
 paths-r131:
 	@mkdir -p $(R131_PNR)/reports
 	@status=0; \
 	for corner in $(R131_PATH_CORNERS); do \
-	  spef=$(R131_SIGNOFF_DIR)/parasitics/$$corner.spef; \
-	  [ -f $$spef ] || spef=$(R131_FINAL).spef; \
+	  spef=$(R131_FINAL).spef; \
+	  for folder in $(R131_PARASITICS); do \
+	    if [ -f $$folder/$$corner.spef ]; then spef=$$folder/$$corner.spef; break; fi; \
+	  done; \
+	  echo "paths at $$corner with $$spef"; \
 	  FLOW_RESULTS=$(R131_PNR) PATHS_DEF=$(R131_FINAL).def PATHS_SPEF=$$spef PATHS_CORNER=$$corner \
 	    PATHS_ASSIGNMENT=$(R131_ASSIGNMENT) PATHS_REPORT=$(R131_PNR)/reports/spare_paths_$$corner.txt \
 	    openroad -no_init -no_splash -exit scripts/spare_paths.tcl > $(R131_PNR)/spare_paths_$$corner.log 2>&1; \
