@@ -100,7 +100,7 @@ if {![llength $outputs]} {
 # worst path of each group in full below it
 set report [open $report_file w]
 puts $report "Worst setup and hold paths through the used spare outputs at $corner, func, from $layout_def with $spef"
-puts $report [format "%-8s %-10s %-28s %12s %12s" counter role pin setup_ps hold_ps]
+puts $report [format "%-8s %-14s %-28s %12s %12s" counter role pin setup_ps hold_ps]
 set summary {}
 foreach output $outputs {
   lassign $output counter role instance pin
@@ -117,7 +117,7 @@ foreach output $outputs {
     lappend slacks $worst
   }
   lassign $slacks setup hold
-  puts $report [format "%-8s %-10s %-28s %12s %12s" $counter $role $instance/$pin \
+  puts $report [format "%-8s %-14s %-28s %12s %12s" $counter $role $instance/$pin \
     [expr {$setup eq "" ? "none" : [format %.1f $setup]}] [expr {$hold eq "" ? "none" : [format %.1f $hold]}]]
   lappend summary [list $instance/$pin $setup $hold]
 }
