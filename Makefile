@@ -395,3 +395,5 @@ mask-list-r131:
 	klayout -b -r scripts/mask_list.py -rd old=$(MASK_LIST_OLD) -rd new=$(MASK_LIST_NEW) -rd top=orne_vmu \
 	  -rd layer_names=$(PLATFORM_DIR)/KLayout/asap7.lyp -rd allowed="M1 M2 M3 M4 M5 V0 V1 V2 V3 V4" \
 	  -rd out=$(R131_MASK_LIST)
+
+-include tools/r131_checks.mk
