@@ -58,6 +58,10 @@ sources_lane() {
   # Release 1.3: the 1.1 sources with REVISION, and the 1.3 bench and model
   step signoff-sources-r13 signoff run signoff/orne_vmu_r13.toml "${jobs[@]}" --only lock,design,bench,coverage,mutants
 
+  # Release 1.3.1: saturating counters and REVISION 0x00010301, the 1.3.1
+  # bench and model
+  step signoff-sources-r131 signoff run signoff/orne_vmu_r131.toml "${jobs[@]}" --only lock,design,bench,coverage,mutants
+
   # BENCH WITH THE RTL'S ASSERTIONS
   # Sign-off's build leaves assertions out. These check the FIFO, queue,
   # credit and slot bounds in every run, in four states in the team's
@@ -76,6 +80,14 @@ sources_lane() {
   step bench-r13 make bench-r13
   step bench-digests-r13 make bench-digests-r13
   step xcheck-r13 make xcheck-r13
+  step bench-r131 make bench-r131
+  step bench-digests-r131 make bench-digests-r131
+  step xcheck-r131 make xcheck-r131
+
+  # SATURATION OF THE 1.3.1 COUNTERS
+  # Near all ones by a deposit, in the simulator on the RTL, since the
+  # ports need 2^32 stall cycles to get there
+  step counters-sim-r131 make counters-sim-r131
 }
 
 layout_lane() {
@@ -111,7 +123,13 @@ layout_lane() {
     step floorplan-$build placed_check $build scripts/check_floorplan.tcl
     step slvt-$build placed_check $build scripts/check_slvt.tcl
   done
-  step revision-r13 make check-revision FINAL=build/r13/pnr/3_place
+  step revision-r13 make check-revision FINAL=build/r13/pnr/3_place DESIGN_JSON=design_r13.json
+
+  # RELEASE 1.3.1 EDIT
+  # The counter edit planned, assigned to spares and applied on release
+  # 1.3's placed layout, and proved equal to the resynthesised 1.3.1
+  # netlist, as the release does on the routed layout
+  step equiv-edit-placed-r131 make equiv-edit-placed-r131
 }
 
 placed_check() {
