@@ -9,9 +9,15 @@ R131_SYN := $(R131)/syn
 R131_PNR := $(R131)/pnr
 R131_DESIGN := design_r131.json
 R13_PNR := build/r13/pnr
+
+# The edit starts from the routed 1.3 layout; CI runs it on the placed one
+# (R131_EDIT_BASE=build/r13/pnr/3_place R131_EDIT_KEY=build/r13/pnr/place.key
+# with an R131_PNR of its own) to prove the method before any layout.
+R131_EDIT_BASE ?= $(R13_PNR)/7_eco
+R131_EDIT_KEY ?= $(R13_PNR)/eco.key
 R131_LEFS := $(GDS_LEFS)
 
-.PHONY: synth-r131 r13-base plan-r131 edit-r131 equiv-edit-r131 check-edit-equiv-r131 impl-equiv-edit impl-counters-sim \
+.PHONY: synth-r131 r13-base plan-r131 edit-r131 equiv-edit-r131 equiv-edit-placed-r131 check-edit-equiv-r131 impl-equiv-edit impl-counters-sim \
   impl-check-spares-assigned impl-scan-counters impl-paths impl-mask-list
 
 synth-r131:
@@ -28,16 +34,16 @@ r13-base:
 plan-r131: r13-base
 	$(MAKE) --no-print-directory $(R131_PNR)/edit_connections.csv
 
-$(R131_PNR)/plan.key: scripts/plan_counter_edit.py scripts/assign_spares.py $(R13_PNR)/eco.key FORCE
+$(R131_PNR)/plan.key: scripts/plan_counter_edit.py scripts/assign_spares.py $(R131_EDIT_KEY) FORCE
 	$(call write_key,)
 
 $(R131_PNR)/edit_connections.csv: $(R131_PNR)/plan.key
 	@mkdir -p $(R131_PNR)/reports
-	python3 scripts/plan_counter_edit.py $(R13_PNR)/7_eco.v $(GATE_LIBS) --def $(R13_PNR)/7_eco.def \
+	python3 scripts/plan_counter_edit.py $(R131_EDIT_BASE).v $(GATE_LIBS) --def $(R131_EDIT_BASE).def \
 	  --out $(R131_PNR)/counter_edit.json > $(R131_PNR)/reports/counter_edit.txt 2>&1 \
 	  || { cat $(R131_PNR)/reports/counter_edit.txt; exit 1; }
 	cat $(R131_PNR)/reports/counter_edit.txt
-	openroad -python -no_splash -exit scripts/assign_spares.py $(R131_PNR)/counter_edit.json $(R13_PNR)/7_eco.def $(R131_LEFS) \
+	openroad -python -no_splash -exit scripts/assign_spares.py $(R131_PNR)/counter_edit.json $(R131_EDIT_BASE).def $(R131_LEFS) \
 	  --assignment $(R131_PNR)/spare_assignment.csv --connections $@.new --report $(R131_PNR)/reports/spare_assignment.txt \
 	  > $(R131_PNR)/assign.log 2>&1 || { tail -n 20 $(R131_PNR)/assign.log; exit 1; }
 	mv $@.new $@
@@ -52,8 +58,8 @@ edit-r131: r13-base
 $(R131_PNR)/edit.key: $(R131_PNR)/edit_connections.csv flow/settings.tcl flow/metal_edit.tcl $(PNR_HOOK_FILES) FORCE
 	$(call write_key,$(PNR_VERSION))
 
-$(R131_PNR)/8_edit.odb: $(R131_PNR)/edit.key | $(R13_PNR)/7_eco.odb
-	$(call logged,FLOW_RESULTS=$(R131_PNR) EDIT_START=$(R13_PNR)/7_eco.odb $(STAGE_TIME) $(LAYPNR) flow/metal_edit.tcl,$(R131_PNR)/edit.log)
+$(R131_PNR)/8_edit.odb: $(R131_PNR)/edit.key | $(R131_EDIT_BASE).odb
+	$(call logged,FLOW_RESULTS=$(R131_PNR) EDIT_START=$(R131_EDIT_BASE).odb $(STAGE_TIME) $(LAYPNR) flow/metal_edit.tcl,$(R131_PNR)/edit.log)
 	cat $(R131_PNR)/reports/edit.txt
 
 # EQUIVALENCE OF THE EDIT
@@ -62,10 +68,17 @@ $(R131_PNR)/8_edit.odb: $(R131_PNR)/edit.key | $(R13_PNR)/7_eco.odb
 # at 0 and the scan outputs taken off. Each power-up of the edited netlist
 # must act as one of the resynthesised one, so that the unused spare flops
 # need no partner. Only exit 0 passes.
-R131_EQUIV_DIR = $(shell mkdir -p build && realpath build)/r131/equiv_edit
+R131_EQUIV_DIR = $(shell mkdir -p build && realpath build)/r131/equiv_$(notdir $(R131_PNR))
 
 equiv-edit-r131: edit-r131 synth-r131
 	$(MAKE) --no-print-directory check-edit-equiv-r131
+
+# The same on release 1.3's placed layout, which CI builds
+R131_PLACED = R131_EDIT_BASE=$(R13_PNR)/3_place R131_EDIT_KEY=$(R13_PNR)/place.key R131_PNR=$(R131)/placed
+
+equiv-edit-placed-r131: synth-r131
+	$(MAKE) --no-print-directory $(R131_PLACED) $(R131)/placed/8_edit.odb
+	$(MAKE) --no-print-directory $(R131_PLACED) check-edit-equiv-r131
 
 # The proof alone, on the files as they stand
 check-edit-equiv-r131:
