@@ -32,6 +32,19 @@ def read_layout(path):
     return layout, cell
 
 
+# Labels are not polygons and stay out of the XOR. Those of the cells
+# come with the cells, so only the top cell's own labels are compared.
+def top_labels(layout, cell, layer, datatype):
+    index = layout.find_layer(layer, datatype)
+    if index is None:
+        return set()
+    found = set()
+    for shape in cell.shapes(index).each(pya.Shapes.STexts):
+        text = shape.text
+        found.add((text.string, text.x, text.y))
+    return found
+
+
 names = read_names(layer_names)
 allowed_layers = set(allowed.split())
 old_layout, old_top = read_layout(old)
@@ -61,7 +74,8 @@ for layer, datatype in sorted(keys):
         else:
             regions.append(pya.Region(cell.begin_shapes_rec(index), store))
     difference = regions[0] ^ regions[1]
-    if difference.is_empty():
+    labels = top_labels(old_layout, old_top, layer, datatype) ^ top_labels(new_layout, new_top, layer, datatype)
+    if difference.is_empty() and not labels:
         continue
     flat = difference.dup()
     flat.flatten()
@@ -69,7 +83,7 @@ for layer, datatype in sorted(keys):
     name = names.get((layer, datatype), "unnamed")
     mask = name.split()[0] if name != "unnamed" else name
     held = mask not in allowed_layers
-    rows.append((layer, datatype, name, area, flat.count(), held))
+    rows.append((layer, datatype, name, area, flat.count() + len(labels), held))
     if held:
         faults.append(f"{layer}/{datatype} ({name})")
 
@@ -80,6 +94,7 @@ for layer, datatype, name, area, count, held in rows:
 if not rows:
     lines.append("  no layer differs")
 lines.append("")
+lines.append("Shapes are the polygons of the XOR and the top cell's labels that differ.")
 masks = sorted({name.split()[0] for _, _, name, _, _, _ in rows})
 lines.append(f"Masks that differ: {' '.join(masks) if masks else 'none'}")
 if faults:
