@@ -448,22 +448,6 @@ def special_entry(text, tech, rules):
     return "\n".join(lines)
 
 
-def rule_shapes(layout, names, tech):
-    """Wire boxes of the nets with a spacing rule: (layer, box, net, spacing)."""
-    rules = layout.nondefault_rules()
-    spacing = layout.rule_spacing()
-    found = []
-    for name in names:
-        header, wiring = split_entry(layout.entries[name])
-        rule = net_rule(header)
-        if rule is None:
-            continue
-        for shape in shapes(wiring, tech, rules[rule]):
-            if shape[0] == "wire" and shape[1] in spacing[rule]:
-                found.append((shape[1], wire_box(shape), name, spacing[rule][shape[1]]))
-    return found
-
-
 def step_scratch(arguments):
     tech, (edit,) = load(arguments, "edit")
     changed = read_changed(arguments.changed, edit.entries)
@@ -544,6 +528,22 @@ def connections(header):
 
 
 # COMPARISON
+def rule_shapes(layout, names, tech):
+    """Wire boxes of the nets with a spacing rule: (layer, box, net, spacing)."""
+    rules = layout.nondefault_rules()
+    spacing = layout.rule_spacing()
+    found = []
+    for name in names:
+        header, wiring = split_entry(layout.entries[name])
+        rule = net_rule(header)
+        if rule is None:
+            continue
+        for shape in shapes(wiring, tech, rules[rule]):
+            if shape[0] == "wire" and shape[1] in spacing[rule]:
+                found.append((shape[1], wire_box(shape), name, spacing[rule][shape[1]]))
+    return found
+
+
 def step_compare(arguments):
     tech, (base, edit, spliced, final) = load(arguments, "base", "edit", "spliced", "final")
     changed = read_changed(arguments.changed, edit.entries)
