@@ -3,6 +3,7 @@
 #   scratch --edit DEF --tech-lef LEF --out DEF
 #   splice  --edit DEF --routed DEF --out DEF
 #   compare --base DEF --edit DEF --spliced DEF --final DEF --tech-lef LEF --report FILE --figures FILE...
+#           [--markers RPT...]
 import argparse
 import re
 import sys
@@ -688,6 +689,18 @@ def step_compare(arguments):
     routed = int(figures.get("nets_routed", "0")) + int(figures.get("nets_one_pin", "0"))
     if routed != len(changed):
         faults.append(f"{routed} changed nets routed or with one pin, of {len(changed)}")
+    for path in arguments.markers or []:
+        nets = Counter()
+        try:
+            text = open(path).read()
+        except FileNotFoundError:
+            continue
+        for sources in re.findall(r"srcs: (.*)", text):
+            nets.update(re.findall(r"net:(\S+)", sources))
+        if nets:
+            report.append(f"Nets of the markers in {path}:")
+            report.extend(f"  {name:<44} {count}{' (changed)' if name in changed else ''}"
+                          for name, count in nets.most_common(30))
     report.append("")
     report.append("FAIL: " + "; ".join(faults) if faults else "PASS")
 
@@ -705,6 +718,7 @@ def main():
     for option in ("base", "edit", "routed", "spliced", "final", "tech-lef", "out", "report"):
         parser.add_argument(f"--{option}")
     parser.add_argument("--figures", nargs="+")
+    parser.add_argument("--markers", nargs="*")
     arguments = parser.parse_args()
     {"layers": step_layers, "scratch": step_scratch, "splice": step_splice, "compare": step_compare}[arguments.step](arguments)
 
