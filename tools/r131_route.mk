@@ -41,7 +41,8 @@ $(R131_ROUTE)/9_r131.odb: $(R131_ROUTE)/metal_route.key
 	$(call R131_HELD,compare) --base $(R131_BASE).def --edit $(R131_ROUTE)/8_edit.def \
 	  --spliced $(R131_SCRATCH)/spliced.def --final $(R131_ROUTE)/9_r131.def --tech-lef $(R131_TECH_LEF) \
 	  --report $(R131_ROUTE)/reports/metal_route.txt --figures $(R131_SCRATCH)/threads.txt \
-	  $(R131_SCRATCH)/route_figures.txt $(R131_SCRATCH)/write_figures.txt $(R131_SCRATCH)/route.time $(R131_SCRATCH)/write.time
+	  $(R131_SCRATCH)/route_figures.txt $(R131_SCRATCH)/write_figures.txt $(R131_SCRATCH)/route.time $(R131_SCRATCH)/write.time \
+	  --markers $(R131_ROUTE)/reports/metal_route_drc.rpt $(R131_ROUTE)/reports/metal_route_check_drc.rpt
 
 $(R131_ROUTE)/9_r131.gds: $(R131_ROUTE)/metal_route.key flow/gds_merge.py | $(R131_ROUTE)/9_r131.odb
 	klayout -zz -r flow/gds_merge.py -rd def_file=$(R131_ROUTE)/9_r131.def -rd out=$@ -rd top=orne_vmu \
