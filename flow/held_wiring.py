@@ -498,11 +498,12 @@ def step_splice(arguments):
         routed_header, routed_wiring = split_entry(routed.entries[name])
         if Counter(connections(edit_header)) != Counter(connections(routed_header)):
             faults.append(f"{name} has other connections in the scratch result")
+        # An unrouted net goes in without wiring, so that the comparison
+        # reports it with the router's figures.
         if not routed_wiring:
-            if len(connections(edit_header)) < 2:
-                out.append(header_text(text) + " ;")
-            else:
-                faults.append(f"{name} has no wiring in the scratch result")
+            out.append(header_text(text) + " ;")
+            if len(connections(edit_header)) >= 2:
+                print(f"splice: {name} has no wiring in the scratch result")
             continue
         out.append(header_text(text) + "\n" + "\n".join(wiring_lines(routed.entries[name])))
     out.extend(edit.tail)
