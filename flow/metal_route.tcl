@@ -40,7 +40,7 @@ global_route -critical_nets_percentage 0 -verbose
 file delete $reports/metal_route_drc.rpt
 set start [clock milliseconds]
 detailed_route -bottom_routing_layer [lindex $route_layers 0] -top_routing_layer [lindex $route_layers 1] \
-  -output_drc $reports/metal_route_drc.rpt -no_timing -verbose 1
+  -output_drc $reports/metal_route_drc.rpt -verbose 1
 set seconds [expr {([clock milliseconds] - $start) / 1000.0}]
 set violations 0
 if {[file exists $reports/metal_route_drc.rpt]} {
