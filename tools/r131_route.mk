@@ -2,9 +2,9 @@
 # The changed nets of the edit (8_edit.def, changed_nets.txt) are routed
 # on M2 to M5 in a scratch session in which every other net is special
 # wiring, and their wiring alone is spliced into the edit's DEF. laypnr
-# runs the scratch session and the session that writes 9_r131 from the
-# spliced DEF, with the dont_touch flags of the edit's database; KLayout
-# merges the GDS as for release 1.3.
+# runs the scratch session, the session that writes 9_r131 from the
+# spliced DEF with the dont_touch flags of the edit's database, and its
+# own wiring check on 9_r131; KLayout merges the GDS as for release 1.3.
 R131_ROUTE := build/r131/pnr
 R131_SCRATCH := $(R131_ROUTE)/scratch
 R131_BASE := build/r13/pnr/7_eco
@@ -22,7 +22,8 @@ R131_HELD = python3 flow/held_wiring.py $(1) --changed $(R131_ROUTE)/changed_net
 metal-route-r131: $(R131_ROUTE)/9_r131.gds
 
 $(R131_ROUTE)/metal_route.key: $(R131_BASE).def $(R131_ROUTE)/8_edit.def $(R131_ROUTE)/8_edit.odb $(R131_ROUTE)/changed_nets.txt \
-  flow/settings.tcl flow/held_wiring.py flow/metal_route.tcl flow/metal_attributes.tcl flow/metal_write.tcl FORCE
+  flow/settings.tcl flow/held_wiring.py flow/metal_route.tcl flow/metal_attributes.tcl flow/metal_write.tcl \
+  tools/metal_route_wiring.tcl FORCE
 	$(call write_key,$(PNR_VERSION) threads=$(R131_ROUTE_THREADS))
 
 $(R131_ROUTE)/9_r131.odb: $(R131_ROUTE)/metal_route.key
@@ -37,11 +38,12 @@ $(R131_ROUTE)/9_r131.odb: $(R131_ROUTE)/metal_route.key
 	$(call R131_HELD,splice) --edit $(R131_ROUTE)/8_edit.def --routed $(R131_SCRATCH)/routed.def --out $(R131_SCRATCH)/spliced.def
 	$(call logged,/usr/bin/time -f 'write_seconds %e' -o $(R131_SCRATCH)/write.time \
 	  $(R131_LAYPNR) flow/metal_write.tcl,$(R131_ROUTE)/metal_write.log)
+	$(call logged,$(R131_LAYPNR) tools/metal_route_wiring.tcl,$(R131_ROUTE)/metal_route_wiring.log)
 	echo "threads $(R131_ROUTE_THREADS)" > $(R131_SCRATCH)/threads.txt
 	$(call R131_HELD,compare) --base $(R131_BASE).def --edit $(R131_ROUTE)/8_edit.def \
 	  --spliced $(R131_SCRATCH)/spliced.def --final $(R131_ROUTE)/9_r131.def --tech-lef $(R131_TECH_LEF) \
 	  --report $(R131_ROUTE)/reports/metal_route.txt --figures $(R131_SCRATCH)/threads.txt \
-	  $(R131_SCRATCH)/route_figures.txt $(R131_SCRATCH)/write_figures.txt $(R131_SCRATCH)/route.time $(R131_SCRATCH)/write.time \
+	  $(R131_SCRATCH)/route_figures.txt $(R131_SCRATCH)/write_figures.txt $(R131_SCRATCH)/wiring_figures.txt $(R131_SCRATCH)/route.time $(R131_SCRATCH)/write.time \
 	  --markers $(R131_ROUTE)/reports/metal_route_drc.rpt $(R131_ROUTE)/reports/metal_route_check_drc.rpt
 
 $(R131_ROUTE)/9_r131.gds: $(R131_ROUTE)/metal_route.key flow/gds_merge.py | $(R131_ROUTE)/9_r131.odb
