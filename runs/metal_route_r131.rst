@@ -71,8 +71,8 @@ sink.
      - 45
 
 Stage time includes the GDS merge. In MR2 the scratch session
-took 6.7 s, of which 5.4 s was detailed routing, and the router's check of
-the whole spliced layout 1.3 s. Both runs gave the same ``9_r131.def`` when
+took 6.4 s, of which 4.9 s was detailed routing, and the router's rule
+check of the whole spliced layout about 1 s. Both runs gave the same ``9_r131.def`` when
 repeated, and MR1 gave it with two threads too. The changed nets' wire of
 MR2 by layer:
 
@@ -127,7 +127,7 @@ Planted faults
 - A net left off the list whose pins changed stops it too (``3 nets differ
   from the base but are not in`` the list).
 - An M3 segment of another net copied into a changed net of the spliced DEF
-  gave 6 markers in the whole-layout check and a wiring fault on that net.
+  gave 5 markers in the whole-layout check and a wiring fault on that net.
 - One unchanged net's M6 segment moved by a track fails the comparison as a
   changed NETS entry and as one held shape lost and one added.
 - One M7 box added to the 1.3.1 GDS fails the mask list (``70/0 (M7
