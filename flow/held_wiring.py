@@ -3,6 +3,7 @@
 #   scratch --edit DEF --tech-lef LEF --out DEF
 #   splice  --edit DEF --routed DEF --out DEF
 #   compare --base DEF --edit DEF --spliced DEF --final DEF --tech-lef LEF --report FILE --figures FILE...
+#           [--markers RPT...]
 import argparse
 import re
 import sys
@@ -448,22 +449,6 @@ def special_entry(text, tech, rules):
     return "\n".join(lines)
 
 
-def rule_shapes(layout, names, tech):
-    """Wire boxes of the nets with a spacing rule: (layer, box, net, spacing)."""
-    rules = layout.nondefault_rules()
-    spacing = layout.rule_spacing()
-    found = []
-    for name in names:
-        header, wiring = split_entry(layout.entries[name])
-        rule = net_rule(header)
-        if rule is None:
-            continue
-        for shape in shapes(wiring, tech, rules[rule]):
-            if shape[0] == "wire" and shape[1] in spacing[rule]:
-                found.append((shape[1], wire_box(shape), name, spacing[rule][shape[1]]))
-    return found
-
-
 def step_scratch(arguments):
     tech, (edit,) = load(arguments, "edit")
     changed = read_changed(arguments.changed, edit.entries)
@@ -513,11 +498,12 @@ def step_splice(arguments):
         routed_header, routed_wiring = split_entry(routed.entries[name])
         if Counter(connections(edit_header)) != Counter(connections(routed_header)):
             faults.append(f"{name} has other connections in the scratch result")
+        # An unrouted net goes in without wiring, so that the comparison
+        # reports it with the router's figures.
         if not routed_wiring:
-            if len(connections(edit_header)) < 2:
-                out.append(header_text(text) + " ;")
-            else:
-                faults.append(f"{name} has no wiring in the scratch result")
+            out.append(header_text(text) + " ;")
+            if len(connections(edit_header)) >= 2:
+                print(f"splice: {name} has no wiring in the scratch result")
             continue
         out.append(header_text(text) + "\n" + "\n".join(wiring_lines(routed.entries[name])))
     out.extend(edit.tail)
@@ -544,6 +530,22 @@ def connections(header):
 
 
 # COMPARISON
+def rule_shapes(layout, names, tech):
+    """Wire boxes of the nets with a spacing rule: (layer, box, net, spacing)."""
+    rules = layout.nondefault_rules()
+    spacing = layout.rule_spacing()
+    found = []
+    for name in names:
+        header, wiring = split_entry(layout.entries[name])
+        rule = net_rule(header)
+        if rule is None:
+            continue
+        for shape in shapes(wiring, tech, rules[rule]):
+            if shape[0] == "wire" and shape[1] in spacing[rule]:
+                found.append((shape[1], wire_box(shape), name, spacing[rule][shape[1]]))
+    return found
+
+
 def step_compare(arguments):
     tech, (base, edit, spliced, final) = load(arguments, "base", "edit", "spliced", "final")
     changed = read_changed(arguments.changed, edit.entries)
@@ -688,6 +690,18 @@ def step_compare(arguments):
     routed = int(figures.get("nets_routed", "0")) + int(figures.get("nets_one_pin", "0"))
     if routed != len(changed):
         faults.append(f"{routed} changed nets routed or with one pin, of {len(changed)}")
+    for path in arguments.markers or []:
+        nets = Counter()
+        try:
+            text = open(path).read()
+        except FileNotFoundError:
+            continue
+        for sources in re.findall(r"srcs: (.*)", text):
+            nets.update(re.findall(r"net:(\S+)", sources))
+        if nets:
+            report.append(f"Nets of the markers in {path}:")
+            report.extend(f"  {name:<44} {count}{' (changed)' if name in changed else ''}"
+                          for name, count in nets.most_common(30))
     report.append("")
     report.append("FAIL: " + "; ".join(faults) if faults else "PASS")
 
@@ -705,6 +719,7 @@ def main():
     for option in ("base", "edit", "routed", "spliced", "final", "tech-lef", "out", "report"):
         parser.add_argument(f"--{option}")
     parser.add_argument("--figures", nargs="+")
+    parser.add_argument("--markers", nargs="*")
     arguments = parser.parse_args()
     {"layers": step_layers, "scratch": step_scratch, "splice": step_splice, "compare": step_compare}[arguments.step](arguments)
 
