@@ -1525,6 +1525,84 @@ they are, so a CLEAR of bit 1 still sets a saturated counter to 0. REVISION
 bit 0 moves from its TIELO cell to its TIEHI twin, and no other function of
 the netlist changes.
 
+The 1.3 netlist builds the counters in two ways, which the edit follows
+(``scripts/plan_counter_edit.py``, which finds each net's function by
+simulating the counter's next-state logic):
+
+- REQ_STALLS selects between hold and increment with two enables made from
+  the registered stall, and its incrementer is a ripple of OR gates on the
+  inverted bits, whose carry into bit 31 arrives at about 1,000 ps at SS.
+  Added up from that path's stage delays in the 1.3 timing, a detect on
+  that carry would leave about 100 ps of slack, below the +156.2 ps goal.
+- BANK, STORE and LOAD_STALLS take the stall as the incrementer's carry-in,
+  so no enable exists to gate, and the stall must be gated where it enters.
+
+A detect on the slow carry is therefore not used. Each counter gets an
+AND4 tree over true-polarity nets that arrive early: the inverters that the
+incrementer already has on each flop's QN, and one short prefix of the
+incrementer (bits 0 to 9 for REQ_STALLS, 0 to 6 for the others). REQ_STALLS
+bit 16 has no such inverter, so a spare INVx1 makes one. A NAND2 of the two
+partial ANDs gives "not saturated", and an AND2 of it with the stall
+replaces the stall at the counter's own inputs. Every cut was checked to
+feed only its counter's next-state logic.
+
+Two cuts had to move because a net on the natural cut carries wiring on M6
+or M7. The REQ_STALLS stall net behind its last inverter runs on M6, so the
+gate sits in front of that inverter. The inverted stall of BANK and
+STORE_STALLS (the stall flop's QN) runs on M6 and M7 and feeds an AND2 that
+makes the hold enable, so that AND2 is copied from a spare with the gated
+stall, and its 24 loads move to the copy. The held nets are read from the
+1.3 DEF, and the plan stops if any net that it touches has wiring on V5 or
+above.
+
+The spares are chosen by ``scripts/assign_spares.py`` from the 1.3 database
+for all four counters together. It minimizes the added wire (half
+perimeter), counting the detect's own nets three times, so that a long hop
+falls on the stall net, which has time to spare, and a stronger driver
+carries it. The edit uses 49 of the 3,634 spares.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 14 14 14 22
+
+   * - Counter
+     - AND4x1
+     - AND2x2
+     - NAND2x1
+     - INVx1
+     - Islands
+   * - REQ_STALLS
+     - 8
+     - 1
+     - 1
+     - 1
+     - 17, 28, 40
+   * - BANK_STALLS
+     - 9
+     - 2
+     - 1
+     - 1
+     - 17, 29
+   * - STORE_STALLS
+     - 9
+     - 2
+     - 1
+     - 1
+     - 18, 19, 30
+   * - LOAD_STALLS
+     - 9
+     - 1
+     - 1
+     - 1
+     - 18, 29, 30
+
+The edit reconnects 275 pins (213 spare pins, 61 moved pins and REVISION
+bit 0), creates 49 nets and changes 171. The added wire is 901 um by half
+perimeter, and the longest hop is 49.8 um, on the REQ_STALLS stall net from
+the request port to the gate beside the counter. ``flow/metal_edit.tcl``
+applies the connections to the 1.3 database and clears dont_touch on the 61
+spares, tie nets and REVISION nets that it connects.
+
 Method
 ~~~~~~
 
@@ -1537,8 +1615,8 @@ release 1.3's sources and bench stay as they are.
   that netlist. Release 1.1's patch derivation copies whole cones with the
   synthesizer's cells, and every counter bit's next state changes, so it
   would add and remove cells. It also stops on the spare flops, which only
-  the released netlist has. The derivation is used only to list the changed
-  registers.
+  the released netlist has. It is not used for release 1.3.1: the changed
+  registers are the 128 counter flops, which the RTL change names.
 - The counter flops are SDFHx1 with QN only, so a detect built on their
   outputs directly would find zero, not all ones. The edit uses nets of true
   polarity that the 1.3 netlist already has, and reads the enable structure
