@@ -354,7 +354,7 @@ needs = ["build/r131/pnr/9_r131.def", "build/r131/pnr/spare_assignment.csv", "bu
 # Release 1.3's netlist in place of the 1.3.1 one: its counters wrap from
 # all ones to zero
 [[fault]]
-name = "counters_wrap"
+name = "scan_counters_wrap"
 build = "cp build/r13/pnr/7_eco.v build/r131/pnr/9_r131.v.fault && mv build/r131/pnr/9_r131.v.fault build/r131/pnr/9_r131.v"
 command = "make scan-counters-r131"
 says = "wrapped to 0x00000000"
