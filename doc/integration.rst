@@ -791,6 +791,64 @@ Release 1.3's views are made by ``make views-r13`` into ``build/r13/views``
 after ``make signoff-r13``, checked by the same views check and held to
 release 1.0's layout views.
 
+Release 1.3.1
+=============
+
+Release 1.3.1 is a metal-only change on release 1.3: the stall counters
+saturate at all ones, and REVISION reads 0x00010301. Its base layers and
+its masks V5 to M9 are release 1.3's, so a wafer lot of release 1.3 held
+before V1 can be finished as release 1.3.1. Figures are from its release
+run (see the run table).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 34 40
+
+   * - View or property
+     - Release 1.3 against 1.3.1
+     - Note for the node
+   * - Masks
+     - M2, M3, M4, M5 and V1 to V4 differ; M1, V0 and everything from V5
+       up, the base layers and the fill are release 1.3's
+     - The mask list (``make mask-list-r131``) gives each changed layer
+       with its XOR area.
+   * - Ports, pin shapes, pin order, outline, LEF
+     - Unchanged; LEF PIN sections equal to release 1.0's
+     - The slot and the top's routing stay as for release 1.3.
+   * - Register map
+     - REVISION reads 0x00010301 (METAL 1). The stall counters saturate at
+       0xFFFFFFFF and hold there while their stall condition is true; a
+       CLEAR of bit 1 or the clk-domain reset still sets them to 0
+     - Software reads all ones as "at least that many stall cycles".
+       Earlier releases wrap to 0.
+   * - Function, throughput and latency
+     - Those of release 1.3 otherwise
+     - The bench gives release 1.3's figures.
+   * - Netlist
+     - The same cells in the same places; 49 spares are connected, 275 pins
+       moved, 171 nets changed, 49 of them new
+     - The remaining 3,585 spares keep their inputs tied and their outputs
+       open for a later change.
+   * - GDS, SPEF, Liberty and constraints
+     - New views of the changed layout, at 900 MHz with release 1.0's
+       constraints
+     - Setup at SS 1.4 ps below release 1.3's, hold unchanged.
+   * - Clock arrival
+     - The clock tree is release 1.3's; mean clk arrival 320.3 ps at SS and
+       189.2 ps at FF
+     - Within 10 ps of release 1.0's, as for release 1.3.
+   * - Scan
+     - Release 1.3's 26 chains
+     - The counters' capture values change, so test patterns must be
+       generated again for release 1.3.1.
+   * - Power, IR drop
+     - 55.1 mW on the workload run, IR drop VDD 1.44%
+     - Estimates, as for release 1.3.
+
+The views are made by ``make views-r131`` into ``build/r131/views`` after
+``make signoff-r131``, checked by the same views check, and held to
+release 1.0's layout views.
+
 Estimates
 =========
 
