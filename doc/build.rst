@@ -21,7 +21,12 @@ bump checks. The grade and release 1.3 then go through global placement in
 ``build/1ghz`` and ``build/r13`` (release 1.3 with its spare cells), each
 with equivalence of its placed netlist with its RTL, the early sign-off of
 its placed design and the floorplan and threshold checks on it, and the
-REVISION check on release 1.3's placed design.
+REVISION check on release 1.3's placed design. For release 1.3.1 the
+sources' lane adds the sign-off command's source checks on its sources,
+its bench, digests and four-state check and the white-box counter
+simulation, and the layout lane plans the counter edit on release 1.3's
+placed layout, applies it and proves it equal to the resynthesised 1.3.1
+netlist.
 It ends with a line ``N passed, N failed``. ``.ci/run`` installs what it
 needs and calls it.
 
@@ -125,3 +130,26 @@ Release 1.3 has the same targets with ``-r13``, by the same rules
 - ``make trial-top`` and ``trial-top-r11``, ``-1ghz`` and ``-r13`` run the
   trial top on each release's LEF (orne-vmu integration notes, section
   Views).
+
+Release 1.3.1
+=============
+
+Release 1.3.1 is built from the rebuilt release 1.3 layout in
+``build/r131``, and its own checks run by the same rules with ``-r131``:
+
+- ``make plan-r131`` reads release 1.3's final netlist and DEF, plans the
+  counter edit and chooses the spares; ``make edit-r131`` applies it
+  (``8_edit``), ``make equiv-edit-r131`` proves it equal to the
+  resynthesised 1.3.1 netlist, and ``make layout-r131`` routes the changed
+  nets (``metal-route-r131``) to ``9_r131`` with its GDS and SPEF.
+- ``make signoff-r131`` builds release 1.0 and the 1.3 base side by side,
+  then the change, runs sign-off with ``signoff/orne_vmu_r131.toml`` and the
+  project's checks on its layout: release 1.3's list without the hold
+  reports, with ``check-revision-r131`` (0x00010301), ``check-spares-r131``
+  against the assignment, ``equiv-edit-r131``, ``counters-sim-r131``,
+  ``scan-counters-r131``, ``paths-r131`` and ``mask-list-r131``.
+- ``make bench-r131``, ``bench-verilator-r131``, ``bench-digests-r131``,
+  ``xcheck-r131`` and ``xcheck-netlist-r131`` run the 1.3.1 bench and
+  four-state checks, and ``make counters-sim-r131`` the white-box counter
+  simulation.
+- ``make views-r131`` and ``trial-top-r131`` make and try its views.

@@ -1713,4 +1713,6 @@ The hand-off adds a mask list (make mask-list-r131). It compares the GDS of
 releases 1.3 and 1.3.1 layer by layer with an XOR and gives each layer that
 differs with the area of its difference. Only M1 to M5 and V0 to V4 are
 expected in it, since the frozen check holds V5 to M9 to release 1.3's
-shapes. The list tells the integrator which masks release 1.3.1 needs.
+shapes. The list tells the integrator which masks release 1.3.1 needs. In its
+release run eight differ: M2 to M5 and V1 to V4. M1 and V0 stay as
+released, since the route reaches M1 only at the cells' pins.
