@@ -35,7 +35,9 @@ check.
    * - S18
      - 40d4dc2
      - --record
-     - RECORD_S18
+     - SIGNOFF PASS: 30 checks passed (lock, frozen 13 of 13, goals 14 of
+       14, faults 21 of 21; record wrote the 19 orne_vmu_r131 rows), and
+       every own check passed in the same run. 56 min 2 s.
    * - S19
      - RELEASE_COMMIT
      - --release
