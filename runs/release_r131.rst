@@ -385,7 +385,70 @@ M1 and V0 do not, because the route enters M1 only at the pins.
 Figures
 -------
 
-FIGURES
+Figures of the record run S18 against release 1.3's release run S16.
+Power, IR drop and SRAM timing are estimates, as for release 1.3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - 1.3 (S16)
+     - 1.3.1 (S18)
+   * - Setup, func SS / TT / FF (ps)
+     - +161.2 / +271.5 / +332.1
+     - +159.8 / +271.1 / +332.2
+   * - Hold, func SS / TT / FF (ps)
+     - +27.1 / +15.1 / +6.1
+     - +27.7 / +15.2 / +6.1
+   * - Setup, shift SS (ps)
+     - +470.8
+     - +462.9
+   * - Mean clk arrival, SS / FF (ps)
+     - 320.2 / 189.2
+     - 320.3 / 189.2 (1.0: 321.1 / 185.1)
+   * - Cells added, removed, moved, resized
+     - (new layout)
+     - 0, 0, 0, 0
+   * - Nets rerouted
+     - (new layout)
+     - 171 (goal: at most 171)
+   * - Wire length (um)
+     - 359,271
+     - 360,189
+   * - Power on the workload (mW)
+     - 55.1
+     - 55.1
+   * - IR drop VDD / VSS
+     - 1.44% / 1.11%
+     - 1.44% / 1.11%
+   * - Leakage SS / TT / FF (uW)
+     - 1,611.6 / 1,436.6 / 1,429.4
+     - 1,611.5 / 1,436.6 / 1,429.4
+   * - Bump currents (mA)
+     - 9.2 to 19.0, 78.7 a rail
+     - 9.2 to 19.0, 78.7 a rail
+   * - SLVT share
+     - 1.4%
+     - 1.4%
+   * - Coverage, lines / branches
+     - 99.6% / 99.1%
+     - 99.6% / 99.1% (2 points excluded)
+   * - Mutants, all / control
+     - 29 of 30 / 18 of 20
+     - 29 of 30 / 17 of 20
+   * - Planted faults
+     - 12 of 12
+     - 21 of 21
+   * - Trial top on the LEF
+     - 691 pins, 104 buses, 0 DRC
+     - 691 pins, 795 of 795 nets, 104 buses, 0 DRC
+
+The control mutant that survives in 1.3.1 and not in 1.3 is number 107,
+``&count`` stuck at 0 in the excluded saturated branch, which the port
+bench cannot reach (``bench_r131.rst``). The leakage, bump currents and
+trial top come from make power-report-r131 and make trial-top-r131 on
+S18's build.
 
 Sign-off read the setup slack at SS 1.4 ps lower than release 1.3's. The
 worst end is the same (ld_ready into the skid entry's clock gate), with the
@@ -396,6 +459,13 @@ on the first branch), and the register nearest the mean became
 ``bank[0].u_queue.g_entry[12].value[5]``, clocked 1.4 ps later than the
 skid's write flop that release 1.3 used. The other nine worst ends keep
 their slack within 0.1 ps.
+
+The worst shift end fell from +470.8 to +462.9 ps. It is the
+snapshot_select[0] decode into ``u_counters.snapshot_data[4]``, timed by
+its 1.111 ns maximum delay, which is also the worst of that group in func.
+Its first net (``rebuffer1593``'s) runs through the counters and carries
+1.06 fF more beside the new M4 and M5 wires (10.44 against 9.39 fF), which
+costs 7.8 ps along the path.
 
 Through the change itself, ``make paths-r131`` on sign-off's extraction
 gives the worst setup of +249.5 ps at SS (REQ_STALLS, through
