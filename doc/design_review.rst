@@ -10,9 +10,9 @@ pin placer's choice after the block was first signed off, got a review of
 its own (P1 to P3), as did the plan of the 1.0 GHz grade (G1 to G3) and the
 plan of one abstract for the slot and a base with spare cells (A1 to A4,
 the review's findings S1 to S4) and the plan of the first metal-only change
-on that base, release 1.3.1 (M1 to M5). Every
-case below held for the plan as it then stood, and the specification now carries each fix. The last column names
-the bench run, assertion or flow run that covers the case.
+on that base, release 1.3.1 (M1 to M5). Every case below held for the plan
+as it then stood, and the specification now carries each fix. The last
+column names the bench run, assertion or flow run that covers the case.
 
 .. list-table::
    :header-rows: 1
@@ -337,9 +337,12 @@ the bench run, assertion or flow run that covers the case.
        counting again are tested by a white-box RTL simulation with
        deposits, and the branch that the ports cannot reach gets a coverage
        exclusion with its reason.
-     - open: make counters-sim-r131 with its three planted faults (no
-       saturation, saturation one early, CLEAR losing to saturation), and
-       sign-off's bench, coverage and mutants on the 1.3.1 sources
+     - make counters-sim-r131 with its three planted faults (no
+       saturation, saturation one early, CLEAR losing to saturation), each
+       caught in runs S18 and S19; sign-off's port bench, coverage (99.6%
+       lines, 2 points excluded with their reason) and mutants (29 of 30,
+       17 of 20, survivor 107 in the excluded branch) on the 1.3.1 sources;
+       CI runs both
    * - M2
      - Metal-only change: every counter flop is SDFHx1 with QN only, so an
        AND4 tree on the flop outputs stops the counter at 0, not at all
@@ -350,8 +353,11 @@ the bench run, assertion or flow run that covers the case.
        polarity that it already has (the incrementer's), after reading its
        enable structure, and the cell types it needs are counted against the
        spares in reach before layout.
-     - open: equivalence of the edited netlist with the resynthesized 1.3.1
-       netlist before routing (make edit-r131, make equiv-edit-r131)
+     - make equiv-edit-r131: EQUIVALENT before routing, in runs S17 to
+       S19, and NOT-EQUIVALENT on release 1.3's netlist (planted fault
+       edit_not_made); the detect uses the incrementer's inverters and a
+       short carry prefix (plan, section Release 1.3.1); CI proves the same
+       edit on release 1.3's placed layout
    * - M3
      - Metal-only change: release 1.1's patch derivation copies each changed
        register's cone with the synthesizer's cells. Every counter bit's
@@ -360,9 +366,10 @@ the bench run, assertion or flow run that covers the case.
        leaf of REVISION bit 0.
      - high
      - An explicit netlist edit on spare cells, proved by equivalence. The
-       derivation only lists the changed registers.
-     - open: the frozen check with cells_added, cells_removed, cells_moved
-       and cells_resized at 0 (make signoff-r131)
+       derivation is not used.
+     - sign-off's frozen check and goals in runs S18 and S19:
+       cells_added, cells_removed, cells_moved and cells_resized 0, and
+       base_layers unchanged
    * - M4
      - Metal-only change: the flow's patch route destroys each touched net's
        whole wire and routes on M2 to M7, and the router also moves
@@ -374,9 +381,11 @@ the bench run, assertion or flow run that covers the case.
        that lie on M2 to M5, and the change is routed in a scratch session
        with every other net held as special wiring and spliced back.
        nets_rerouted is held to the changed nets.
-     - open: the frozen check holding V5 to M9 with nets_rerouted at most
-       the changed nets, the routing stage's report, and the mask list
-       (make mask-list-r131)
+     - sign-off's frozen check holding V5 to M9 (0 changes) with
+       nets_rerouted 171 of at most 171, in runs S18 and S19; the routing
+       stage's report (every unchanged NETS entry and V5 to M9 shape kept)
+       and its planted fault metal_route_held_net; make mask-list-r131
+       (M2 to M5 and V1 to V4) and its planted fault mask_list_m7_shape
    * - M5
      - Metal-only change: the spare check of release 1.3 fails on any spare
        whose output drives a net or whose input is off its tie, so it fails
@@ -385,8 +394,10 @@ the bench run, assertion or flow run that covers the case.
      - The check reads the assignment file, holds used spares to it and free
        ones to their ties, reports free spares by type for each region, and
        judges the sizing case on the base only.
-     - open: make check-spares-r131 with two planted faults (a used spare
-       left on its tie, a free spare rewired)
+     - make check-spares-r131 in runs S17 to S19 (49 used spares on their
+       213 assigned pins, 3,585 free ones tied and open), with its planted
+       faults spare_used_on_tie and spare_free_rewired caught in S18 and
+       S19
 
 At 1.0 ns against 5.0 ns the two clocks keep one phase to each other in each
 bench run, where 1,111 ps swept every phase. The crossings' coverage of

@@ -9,7 +9,8 @@ Runs F1 to F5, S13 and S14 are of the 1.0 GHz grade, at a 1.0 ns clk.
 Run V1 rebuilt releases 1.0, 1.1 and 1.2 for the views of release 1.2.1.
 Runs SP1 to SP5 are release 1.0's netlist with spare cells, and runs B1
 to B6, S15 and S16 are release 1.3 (the 1.1 sources with REVISION), whose
-cells and area leave the spares out.
+cells and area leave the spares out. Runs MR1 to MR3 and S17 to S19 are
+release 1.3.1, the metal-only change on release 1.3.
 
 Bench runs are not flow runs and have no row here. ``bench_simulator.rst``
 records the move of make bench into the team's simulator, and
@@ -546,3 +547,37 @@ records the move of make bench into the team's simulator, and
      - as S8, S10, S14
      - as S8, S10, S14
      - `slot_abstract.rst`
+   * - MR1 to MR3
+     - 1.3 layout with two test edits and the release 1.3.1 edit
+     - metal route of the changed nets on M2 to M5 (7, 317 and 171 nets)
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 0
+     - as S16
+     - as S16
+     - `metal_route_r131.rst`
+   * - S17
+     - 1.3.1 at 544fb75
+     - whole 1.3.1 sign-off with --record, SIGNOFF FAIL (two faults of one
+       name; faults check not run), every own check passed
+     - 0 (+159.8)
+     - 0
+     - +6.1 (FF)
+     - 0
+     - 0
+     - 43,388 and 49 spares used
+     - 8,875.6
+     - `release_r131.rst`
+   * - S18
+     - 1.3.1 at 40d4dc2
+     - whole 1.3.1 sign-off with --record, SIGNOFF PASS
+     - 0 (+159.8)
+     - 0
+     - +6.1 (FF)
+     - 0
+     - 0
+     - 43,388 and 49 spares used
+     - 8,875.6
+     - `release_r131.rst`
