@@ -39,9 +39,13 @@ check.
        14, faults 21 of 21; record wrote the 19 orne_vmu_r131 rows), and
        every own check passed in the same run. 56 min 2 s.
    * - S19
-     - RELEASE_COMMIT
+     - b407d7b
      - --release
-     - RELEASE_S19
+     - SIGNOFF PASS: 31 checks passed (lock 2 of 2, frozen 13 of 13, goals
+       14 of 14, faults 21 of 21, record 21 of 21), and every own check
+       passed in the same run. 54 min 59 s. Release 1.3.1. Every figure
+       equals S18's; make trial-top-r131 on its build passed (691 pins,
+       795 of 795 nets, 104 buses, 0 DRC markers).
 
 The edit
 --------
@@ -385,7 +389,8 @@ M1 and V0 do not, because the route enters M1 only at the pins.
 Figures
 -------
 
-Figures of the record run S18 against release 1.3's release run S16.
+Figures of the record run S18, which the release run S19 repeated exactly,
+against release 1.3's release run S16.
 Power, IR drop and SRAM timing are estimates, as for release 1.3.
 
 .. list-table::
@@ -394,7 +399,7 @@ Power, IR drop and SRAM timing are estimates, as for release 1.3.
 
    * - Figure
      - 1.3 (S16)
-     - 1.3.1 (S18)
+     - 1.3.1 (S18, S19)
    * - Setup, func SS / TT / FF (ps)
      - +161.2 / +271.5 / +332.1
      - +159.8 / +271.1 / +332.2

@@ -581,3 +581,14 @@ records the move of make bench into the team's simulator, and
      - 43,388 and 49 spares used
      - 8,875.6
      - `release_r131.rst`
+   * - S19
+     - 1.3.1, release 1.3.1 at b407d7b
+     - whole 1.3.1 sign-off with --release, SIGNOFF PASS
+     - 0 (+159.8)
+     - 0
+     - +6.1 (FF)
+     - 0
+     - 0
+     - 43,388 and 49 spares used
+     - 8,875.6
+     - `release_r131.rst`
