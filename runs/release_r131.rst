@@ -644,6 +644,16 @@ Hashes
      - fbe4711c3a94, aeb1e5a5a3f6
      - not rebuilt here; last rebuilt in run V1
 
+CI
+--
+
+CI (``.ci/run`` with an empty HOME) on a clean clone of 5c78ca0, on an idle
+machine: 36 passed, 0 failed, 18 min 36 s. Its release 1.3.1 steps are the
+sources' sign-off checks, bench, digests, four-state check and counter
+simulation, and the edit with its proof on release 1.3's placed layout (95
+s). An earlier run with three jobs beside run S18 passed the same 36 steps
+in 30 min 36 s.
+
 Not checked or weak
 -------------------
 
