@@ -642,7 +642,7 @@ Hashes
      - S17, S18, S19; GDS 17199307eaa8
    * - Releases 1.1 and 1.2
      - fbe4711c3a94, aeb1e5a5a3f6
-     - not rebuilt here; last rebuilt in run V1
+     - V2
 
 CI
 --
@@ -654,6 +654,10 @@ simulation, and the edit with its proof on release 1.3's placed layout (95
 s). An earlier run with three jobs beside run S18 passed the same 36 steps
 in 30 min 36 s.
 
+Run V2 rebuilt releases 1.1 and 1.2 (``make -j 2 eco-r11 eco-1ghz``) from
+a clean clone of 4dbe93c in 14 min 34 s, with release 1.0 again under
+them, and each DEF kept its release hash.
+
 Not checked or weak
 -------------------
 
@@ -661,8 +665,6 @@ Not checked or weak
   rule. The routing stage counts new wires closer to a trunk than that rule
   instead: none of 255.
 - The route uses M2 to M5, with M1 only at the pins.
-- Releases 1.1 and 1.2 were not rebuilt. No script that their flows run
-  changed in this release: the new stages are files of their own.
 - The counter simulation forces the bank stall, since no port traffic gives
   one alone, and runs on the RTL only. The netlist is covered by the
   equivalence proof and the scan test.

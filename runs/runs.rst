@@ -592,3 +592,14 @@ records the move of make bench into the team's simulator, and
      - 43,388 and 49 spares used
      - 8,875.6
      - `release_r131.rst`
+   * - V2
+     - releases 1.0, 1.1 and 1.2 at 4dbe93c
+     - ECO stage of each (release 1.1's repair stage)
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 0
+     - as S8, S10, S14
+     - as S8, S10, S14
+     - `release_r131.rst`
