@@ -23,7 +23,14 @@ export FLOW_NETLIST = $(SYN)/orne_vmu.synth.v
 export FLOW_SYNCHRONIZERS = $(SYN)/synchronizers.txt
 export ECO_PARASITICS = $(ECO_INPUT)/parasitics
 export VIEWS_DIR = $(VIEWS)
-FLOW_OPTIONS := CLOCK_BUFFERS CLOCK_ROOT_BUFFER CLOCK_MAX_SKEW CLOCK_ROOT_DELAY VT_SWAP_SLACK VT_SWAP_MAX_SLVT SPARE_CELLS
+# The element buffer's SRAM master, the floorplan and pin plan scripts and
+# the supply sources for sign-off, each release 1.0's unless a build sets it
+BUFFER_SRAM ?= fakeregfile_64x64
+FLOORPLAN_SCRIPT ?= flow/floorplan.tcl
+PIN_PLAN_SCRIPT ?= flow/pin_plan.tcl
+POWER_SOURCES ?= signoff/orne_vmu.power.toml
+export BUFFER_SRAM FLOORPLAN_SCRIPT PIN_PLAN_SCRIPT POWER_SOURCES
+FLOW_OPTIONS := CLOCK_BUFFERS CLOCK_ROOT_BUFFER CLOCK_MAX_SKEW CLOCK_ROOT_DELAY VT_SWAP_SLACK VT_SWAP_MAX_SLVT SPARE_CELLS SPARE_MARGIN BUFFER_ORIENTATIONS IR_PEAK_MW
 export $(FLOW_OPTIONS)
 FLOW_OPTION_VALUES = $(foreach option,$(FLOW_OPTIONS),$(if $($(option)),$(option)=$($(option))))
 
@@ -47,7 +54,7 @@ cts: $(PNR)/4_cts.odb
 route: $(PNR)/5_route.odb
 final: $(PNR)/6_final.odb
 eco: $(PNR)/7_eco.gds
-power-sources: signoff/orne_vmu.power.toml
+power-sources: $(POWER_SOURCES)
 
 # STAGE KEYS
 # A stage runs again only when the content of one of its inputs changes.
@@ -63,7 +70,8 @@ endef
 $(SYN)/synth.key: $(DESIGN_JSON) $(RTL_FILES) $(MACRO_MODELS) $(FUNC_SDC) tools/synth.tcl tools/synchronizers.tcl FORCE
 	$(call write_key,$(SYNTH_VERSION))
 
-$(PNR)/floorplan.key: $(SYN)/synth.key $(FUNC_SDC) flow/settings.tcl flow/floorplan.tcl flow/pin_plan.tcl flow/scan_insert.tcl FORCE
+$(PNR)/floorplan.key: $(SYN)/synth.key $(FUNC_SDC) flow/settings.tcl $(FLOORPLAN_SCRIPT) flow/pin_plan.tcl \
+  $(filter-out flow/pin_plan.tcl,$(PIN_PLAN_SCRIPT)) flow/scan_insert.tcl FORCE
 	$(call write_key,$(PNR_VERSION)$(FLOW_OPTION_VALUES:%= %))
 
 $(PNR)/pdn.key: $(PNR)/floorplan.key flow/settings.tcl flow/pdn.tcl FORCE
@@ -110,7 +118,7 @@ $(PNR)/decap_capacitance.txt: scripts/decap_capacitance.py
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 CELL_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 GDS_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
-  $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
+  $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/$(BUFFER_SRAM).lef
 
 $(PNR)/7_eco.gds: $(PNR)/eco.key flow/gds_merge.py | $(PNR)/7_eco.odb
 	klayout -zz -r flow/gds_merge.py -rd def_file=$(PNR)/7_eco.def -rd out=$@ -rd top=orne_vmu \
@@ -181,7 +189,7 @@ check-spares:
 	@rm -f $(SPARE_ACCESS)
 	$(call logged,SPARE_DEF=$(FINAL).def SPARE_ACCESS=$(SPARE_ACCESS) $(LAYPNR_VIEWS) scripts/spare_pin_access.tcl,$(PNR)/spare_pin_access.log)
 	python3 scripts/check_spare_reach.py --def $(FINAL).def --access $(SPARE_ACCESS) --islands $(PNR)/spare_islands.txt \
-	  $(addprefix --lef ,$(GDS_LEFS)) $(addprefix --liberty ,$(SPARE_LIBERTY))
+	  $(addprefix --lef ,$(GDS_LEFS)) $(addprefix --liberty ,$(SPARE_LIBERTY)) $(if $(SPARE_MARGIN),--margin $(SPARE_MARGIN))
 
 # The final layout's base name, for scripts outside make
 final-name:
@@ -235,7 +243,7 @@ ci:
 BUMP_DEF ?= $(wildcard $(FINAL).def)
 
 check-bumps:
-	python3 scripts/check_bumps.py $(if $(BUMP_DEF),--def $(BUMP_DEF))
+	python3 scripts/check_bumps.py $(if $(BUMP_DEF),--def $(BUMP_DEF)) --sources $(POWER_SOURCES)
 
 # POWER FOR THE INTEGRATOR
 # Leakage at each corner of the final layout, and the current of each bump
@@ -314,7 +322,7 @@ $(VIEWS)/orne_vmu_pins.csv: $(FINAL_KEY) scripts/pin_order.py | $(FINAL).odb
 
 # The pin plan worked out on the final layout, which the pin order view
 # must equal
-$(PIN_PLAN): $(FINAL_KEY) flow/pin_plan.tcl scripts/pin_plan_table.tcl | $(FINAL).odb
+$(PIN_PLAN): $(FINAL_KEY) flow/pin_plan.tcl $(filter-out flow/pin_plan.tcl,$(PIN_PLAN_SCRIPT)) scripts/pin_plan_table.tcl | $(FINAL).odb
 	@mkdir -p $(@D)
 	$(call logged,PLAN_DEF=$(FINAL).def PLAN_TABLE=$@ openroad -no_init -no_splash -exit scripts/pin_plan_table.tcl,$(VIEWS)/work/pin_plan.log)
 

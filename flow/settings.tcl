@@ -30,7 +30,8 @@ set decap_cells [concat {*}[lmap vt {R L SL} {lmap size {10 6 4 2 1} {string cat
 
 # MACROS
 set bank_sram fakeram_256x64
-set buffer_sram fakeregfile_64x64
+set buffer_sram [flow_setting BUFFER_SRAM fakeregfile_64x64]
+set buffer_orientations [flow_setting BUFFER_ORIENTATIONS R0]  ;# column by column from the west
 set macro_lefs [list $platform/lef/$bank_sram.lef $platform/lef/$buffer_sram.lef]
 set macro_libs [list $lib_dir/$bank_sram.lib $lib_dir/$buffer_sram.lib]
 set macro_halo 2.16                    ;# eight rows, so no short row piece is left beside a macro
@@ -67,6 +68,7 @@ set spare_prefix spare_
 set spare_pitch 10.0                   ;# um, staggered grid of island centres
 set spare_reach 20.0                   ;# um from a change to the spares it uses
 set spare_spread 3.0                   ;# um that legalization may move an island's cells
+set spare_margin [flow_setting SPARE_MARGIN 0]  ;# spares of each type in reach beyond the case, none in release 1.3
 
 # Sizing case: the four 32-bit stall counters made to saturate at all
 # ones. Each counter takes eight AND4 on its bits and two on those eight,

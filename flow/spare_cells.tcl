@@ -180,7 +180,8 @@ proc fewest_in_reach {points candidates} {
 }
 
 proc per_island {count islands} {
-  return [expr {int(ceil(double($count) / $islands))}]
+  global spare_margin
+  return [expr {int(ceil(double($count + $spare_margin) / $islands))}]
 }
 
 set counter_points [samples_in [dict get $regions u_counters]]

@@ -7,7 +7,7 @@ set placed_def [input PLACED_DEF build/pnr/3_place.def]
 set synth_netlist [input SYNTH_NETLIST build/syn/orne_vmu.synth.v]
 set synchronizer_list [input SYNCHRONIZERS build/syn/synchronizers.txt]
 set settings_file [input FLOW_SETTINGS flow/settings.tcl]
-set pin_plan_file [input PIN_PLAN flow/pin_plan.tcl]
+set pin_plan_file [input PIN_PLAN [input PIN_PLAN_SCRIPT flow/pin_plan.tcl]]
 
 # TARGETS
 set target_utilization 53.0
@@ -19,12 +19,6 @@ set top_signal_layer 7
 set chain_count 26
 set cfg_chain 25
 set longest_chain 700
-# Bank SRAMs face each other in pairs, MY then R0 from the west, so that
-# both pin edges meet on their queue column. Buffer SRAMs face west at R0.
-set macro_plan {
-  fakeram_256x64    {MY R0}
-  fakeregfile_64x64 {R0}
-}
 set pin_sides {
   west  {req_* st_* clk rst_n}
   east  {ld_*}
@@ -45,7 +39,12 @@ proc layer_number {name} {
 }
 
 # FLOW SETTINGS
-read_settings $settings_file {tech_lef cell_lefs macro_lefs bank_sram buffer_sram macro_halo signal_layers clock_layers reserved_m7_pitch scan_chains cfg_chain spare_prefix}
+read_settings $settings_file {tech_lef cell_lefs macro_lefs bank_sram buffer_sram buffer_orientations macro_halo signal_layers clock_layers reserved_m7_pitch scan_chains cfg_chain spare_prefix}
+
+# Bank SRAMs face each other in pairs, MY then R0 from the west, so that
+# both pin edges meet on their queue column. Buffer SRAMs take the
+# orientations of the settings, column by column from the west.
+set macro_plan [dict create $flow::bank_sram {MY R0} $flow::buffer_sram $flow::buffer_orientations]
 read_layout $placed_def
 
 set block [ord::get_db_block]
@@ -181,7 +180,7 @@ check macros/orientation {
   }
   set ok [expr {[llength $macros] > 0 && ![llength $wrong]}]
   judge macros/orientation $ok \
-    [expr {[llength $wrong] ? "[llength $wrong] of [llength $macros] off the plan: [some $wrong]" : "[llength $macros] macros as planned, banks MY and R0 in facing pairs, buffers R0"}]
+    [expr {[llength $wrong] ? "[llength $wrong] of [llength $macros] off the plan: [some $wrong]" : "[llength $macros] macros as planned, banks MY and R0 in facing pairs, buffers [join $flow::buffer_orientations " and "]"}]
 }
 
 # Nothing may overlap a macro's halo, other macros and taps included.

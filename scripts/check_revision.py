@@ -278,7 +278,8 @@ def main():
         lef_dir = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7/lef")
         args.lef = [os.path.join(lef_dir, name) for name in (
             "asap7sc7p5t_28_R_1x_220121a.lef", "asap7sc7p5t_28_L_1x_220121a.lef",
-            "asap7sc7p5t_28_SL_1x_220121a.lef", "fakeram_256x64.lef", "fakeregfile_64x64.lef")]
+            "asap7sc7p5t_28_SL_1x_220121a.lef", "fakeram_256x64.lef",
+            os.environ.get("BUFFER_SRAM", "fakeregfile_64x64") + ".lef")]
 
     try:
         value = revision_value(args.rtl)

@@ -483,6 +483,8 @@ def main():
     parser.add_argument("--assignment", help="the spares that a metal-only change uses, with each pin's net")
     parser.add_argument("--base", help="the DEF of the release that the change starts from, for the sizing case")
     parser.add_argument("--pending", default="signoff/pending")
+    parser.add_argument("--margin", type=int, default=0,
+                        help="spares of every type of the case that must be left over in reach")
     arguments = parser.parse_args()
     judge = Judge(arguments.pending)
     if bool(arguments.assignment) != bool(arguments.base):
@@ -704,16 +706,18 @@ def main():
     # SIZING CASE
     # Every type of the case, and the case's own delay cells, within reach
     # of the worst point of the stall counters' region
-    need = dict(CASE)
-    need[DELAY_CELL] = need.get(DELAY_CELL, 0) + case_buffers
+    need = {kind: count + arguments.margin for kind, count in CASE.items()}
+    need[DELAY_CELL] = need.get(DELAY_CELL, arguments.margin) + case_buffers
     short = [f"{kind} {have.get(kind, 0)} of {count}" for kind, count in need.items() if have.get(kind, 0) < count]
     base_note = f" on the base {case_source}" if arguments.base else ""
     judge("case", bool(have) and not short,
           f"short near {CASE_UNIT}{base_note}: {', '.join(short)}" if short else
           f"{CASE_UNIT} worst point{base_note} reaches " + ", ".join(f"{kind} {have[kind]} of {count}" for kind, count in need.items()))
-    judge("hold/case", have.get(DELAY_CELL, 0) >= case_buffers,
+    judge("hold/case", have.get(DELAY_CELL, 0) >= case_buffers + arguments.margin,
           f"estimate: a spare {FLOP} through one {CASE_GATE} into a counter flop arrives at {case_arrival:.1f} ps "
-          f"against {case_required:.1f} ps, so {case_buffers} {DELAY_CELL}; {have.get(DELAY_CELL, 0)} in reach{base_note}")
+          f"against {case_required:.1f} ps, so {case_buffers} {DELAY_CELL}"
+          + (f" and {arguments.margin} over" if arguments.margin else "")
+          + f"; {have.get(DELAY_CELL, 0)} in reach{base_note}")
 
     # One rewired bank SRAM input: the fewest free delay cells in reach of
     # any input pin of any bank SRAM
@@ -732,9 +736,10 @@ def main():
     if fewest is None:
         judge("hold/sram", False, f"no {SRAM_MASTER} in {arguments.layout}")
     else:
-        judge("hold/sram", fewest[0] >= sram_buffers,
+        judge("hold/sram", fewest[0] >= sram_buffers + arguments.margin,
               f"estimate: a flop straight into a bank SRAM input arrives at {sram_clock_to_output:.1f} ps against "
-              f"{sram_required:.1f} ps, so {sram_buffers} {DELAY_CELL} ({sram_buffers * buffer_delay:.1f} ps); "
+              f"{sram_required:.1f} ps, so {sram_buffers} {DELAY_CELL} ({sram_buffers * buffer_delay:.1f} ps)"
+              + (f" and {arguments.margin} over" if arguments.margin else "") + "; "
               f"{fewest[0]} in reach of the worst input, {fewest[1]}")
 
     # PIN ACCESS

@@ -12,11 +12,11 @@ foreach layer {M8 M9} {
 }
 
 # POWER
-# Expected peak: 40 mW, the top of the 35 to 40 mW estimate, of which the
-# SRAM allowance is 2.0 mW a bank and 1.5 mW a buffer (20 mW). The other
-# 20 mW is spread over the standard cells by area, since the placed
-# database has no activity yet.
-set peak_mw 40.0
+# Expected peak: 40 mW, the top of the 35 to 40 mW estimate, unless a
+# build sets another, of which the SRAM allowance is 2.0 mW a bank and
+# 1.5 mW a buffer (20 mW). The rest is spread over the standard cells by
+# area, since the placed database has no activity yet.
+set peak_mw [flow_setting IR_PEAK_MW 40.0]
 set sram_mw [dict create $bank_sram 2.0 $buffer_sram 1.5]
 set block [ord::get_db_block]
 set cells {}

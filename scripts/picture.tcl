@@ -1,6 +1,10 @@
 set platform $::env(FLOW_HOME)/platforms/asap7
 read_lef $platform/lef/asap7_tech_1x_201209.lef
-foreach lef {asap7sc7p5t_28_R_1x_220121a asap7sc7p5t_28_L_1x_220121a asap7sc7p5t_28_SL_1x_220121a fakeram_256x64 fakeregfile_64x64} {
+set buffer_sram fakeregfile_64x64
+if {[info exists ::env(BUFFER_SRAM)]} {
+  set buffer_sram $::env(BUFFER_SRAM)
+}
+foreach lef [list asap7sc7p5t_28_R_1x_220121a asap7sc7p5t_28_L_1x_220121a asap7sc7p5t_28_SL_1x_220121a fakeram_256x64 $buffer_sram] {
   read_lef $platform/lef/$lef.lef
 }
 set def build/pnr/3_place.def

@@ -4,7 +4,7 @@
 source [file join [file dirname [info script]] check_common.tcl]
 set def [input PLAN_DEF build/pnr/7_eco.def]
 set out [input PLAN_TABLE build/views/work/pin_plan.csv]
-set pin_plan_file [input PIN_PLAN flow/pin_plan.tcl]
+set pin_plan_file [input PIN_PLAN [input PIN_PLAN_SCRIPT flow/pin_plan.tcl]]
 
 read_settings [input FLOW_SETTINGS flow/settings.tcl] {tech_lef cell_lefs macro_lefs bank_sram buffer_sram scan_chains}
 read_layout $def

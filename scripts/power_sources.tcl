@@ -48,7 +48,7 @@ foreach net {VDD VSS} {
   lappend lines "sources.$net = \[\n  [join $points ",\n  "]\n\]"
 }
 
-set channel [open signoff/orne_vmu.power.toml w]
+set channel [open [flow_setting POWER_SOURCES signoff/orne_vmu.power.toml] w]
 puts $channel "# Written by scripts/power_sources.tcl from the power grid; do not edit."
 puts $channel "\[power\]"
 puts $channel [join $lines "\n"]

@@ -26,7 +26,7 @@ expect=${SCAN_COUNTERS_EXPECT:-saturate}
 work=${SCAN_DIR:-build/scan}/counters_$expect
 bench=tests/cases/scan_counters_tb.sv
 cell_dir=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
-sram_models=(models/fakeram_256x64.v models/fakeregfile_64x64.v)
+sram_models=(models/fakeram_256x64.v "models/${BUFFER_SRAM:-fakeregfile_64x64}.v")
 cell_models=("$cell_dir"/asap7sc7p5t_*.v "$cell_dir/empty.v")
 
 [[ -n ${SCAN_SIM:-} ]] || fail "SCAN_SIM names no simulator command"
