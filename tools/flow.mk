@@ -18,9 +18,9 @@ EQUIV_VERSION := $(shell eqcheck --version)
 STAGE_TIME = /usr/bin/time -f '%e s wall, %M KB peak' -o $(basename $@).time
 
 ASAP7_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM
-MACROS := fakeram_256x64 fakeregfile_64x64
+MACROS := fakeram_256x64 $(BUFFER_SRAM)
 MACRO_MODELS := $(addprefix models/,$(addsuffix .v,$(MACROS)))
-MACRO_LIBS := $(ASAP7_LIB)/fakeram_256x64.lib $(ASAP7_LIB)/fakeregfile_64x64.lib
+MACRO_LIBS := $(addprefix $(ASAP7_LIB)/,$(addsuffix .lib,$(MACROS)))
 GATE_LIBS := $(foreach vt,RVT LVT SLVT,\
   $(ASAP7_LIB)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
   $(ASAP7_LIB)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
@@ -53,7 +53,7 @@ $(SYN)/orne_vmu.synth.v: $(SYN)/synth.key
 
 # LAYOUT
 $(PNR)/1_floorplan.odb: $(PNR)/floorplan.key | $(SYN)/orne_vmu.synth.v
-	$(call logged,$(STAGE_TIME) $(LAYPNR) flow/floorplan.tcl,$(PNR)/floorplan.log)
+	$(call logged,$(STAGE_TIME) $(LAYPNR) $(FLOORPLAN_SCRIPT),$(PNR)/floorplan.log)
 
 $(PNR)/2_pdn.odb: $(PNR)/pdn.key | $(PNR)/1_floorplan.odb
 	$(call logged,$(STAGE_TIME) $(LAYPNR) flow/pdn.tcl,$(PNR)/pdn.log)
@@ -85,7 +85,7 @@ ir: $(PNR)/reports/ir_estimate.txt
 $(PNR)/reports/ir_estimate.txt: $(PNR)/place.key scripts/ir_estimate.tcl | $(PNR)/3_place.odb
 	$(call logged,$(LAYPNR) scripts/ir_estimate.tcl,$(PNR)/ir_estimate.log)
 
-signoff/orne_vmu.power.toml: $(PNR)/pdn.key scripts/power_sources.tcl | $(PNR)/2_pdn.odb
+$(POWER_SOURCES): $(PNR)/pdn.key scripts/power_sources.tcl | $(PNR)/2_pdn.odb
 	$(call logged,$(LAYPNR) scripts/power_sources.tcl,$(PNR)/power_sources.log)
 
 # EQUIVALENCE

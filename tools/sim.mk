@@ -13,7 +13,7 @@ DESIGN_JSON     ?= design.json
 SIM_DIR         ?= build/tb
 SIM_THREADS     ?= 4
 SIM_CELLS       := $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*_RVT_*.v)
-SIM_MODELS      := models/fakeram_256x64.v models/fakeregfile_64x64.v
+SIM_MODELS      := models/fakeram_256x64.v models/$(BUFFER_SRAM).v
 SIM_RTL         := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 SIM_BENCH       := $(shell python3 -c 'import json; b = json.load(open("$(DESIGN_JSON)"))["bench"] or {}; print(" ".join(b.get("files", [])))')
 SIM_BENCH_TOP   := $(shell python3 -c 'import json; b = json.load(open("$(DESIGN_JSON)"))["bench"] or {}; print(b.get("top", ""))')

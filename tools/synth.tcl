@@ -3,6 +3,10 @@ lassign $argv out_dir sdc
 set rtl_files [lrange $argv 2 end]
 set platform $::env(FLOW_HOME)/platforms/asap7
 set lib_dir $platform/lib/NLDM
+set buffer_sram fakeregfile_64x64
+if {[info exists ::env(BUFFER_SRAM)] && $::env(BUFFER_SRAM) ne ""} {
+  set buffer_sram $::env(BUFFER_SRAM)
+}
 
 set_thread_count 8
 
@@ -16,13 +20,13 @@ foreach vt {R L SL} tag {RVT LVT SLVT} {
     $lib_dir/asap7sc7p5t_AO_${tag}_SS_nldm_211120.lib.gz \
     $lib_dir/asap7sc7p5t_OA_${tag}_SS_nldm_211120.lib.gz]
 }
-read_liberty [list $lib_dir/fakeram_256x64.lib $lib_dir/fakeregfile_64x64.lib]
+read_liberty [list $lib_dir/fakeram_256x64.lib $lib_dir/$buffer_sram.lib]
 
 read_lef [list $platform/lef/asap7_tech_1x_201209.lef \
   $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef \
   $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef \
   $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
-  $platform/lef/fakeram_256x64.lef $platform/lef/fakeregfile_64x64.lef]
+  $platform/lef/fakeram_256x64.lef $platform/lef/$buffer_sram.lef]
 flow_source $platform/setRC.tcl
 
 # CELL CHOICE
