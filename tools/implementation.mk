@@ -1,9 +1,10 @@
 # IMPLEMENTATIONS OF THE SLOT
-# A design implemented afresh by the release 1.0 rules in build/IMPL, for
-# the slot of release 1.0: the 1.0 GHz grade (IMPL=1ghz) and release 1.3
-# (IMPL=r13). Every difference from release 1.0 is a variable of those
-# rules, set by a nested make from the IMPL_ names below, which each
-# implementation's include fills:
+# A design implemented afresh by the release 1.0 rules in build/IMPL: the
+# 1.0 GHz grade (IMPL=1ghz) and release 1.3 (IMPL=r13) for the slot of
+# release 1.0, and release 2.0 (IMPL=r20) for a slot of its own. Every
+# difference from release 1.0 is a variable of those rules, set by a
+# nested make from the IMPL_ names below, which each implementation's
+# include fills:
 #   IMPL_DESIGN_tag, IMPL_FUNC_SDC_tag, IMPL_SHIFT_SDC_tag  sources and constraints
 #   IMPL_FLOW_OPTIONS_tag                                  tree, threshold and spare settings
 #   IMPL_XCHECK_tag                                        the four-state target and its variables
@@ -55,6 +56,14 @@ impl-eco:
 # The final layout alone, as the start of a later change
 impl-base:
 	$(IMPL_MAKE) eco
+
+# The grid's supply sources for sign-off, and the static drop on the
+# placed layout
+impl-power-sources:
+	$(IMPL_MAKE) power-sources
+
+impl-ir:
+	$(IMPL_MAKE) ir
 
 # HOLD AFTER THE THRESHOLD SWAPS
 # Hold repair follows each swap round in the tree and routing stages. The
@@ -153,8 +162,14 @@ impl-signoff: $(FINAL).gds signoff/orne_vmu.power.toml
 	cat $(IMPL_PNR)/reports/clock_report_final_SS.txt $(IMPL_PNR)/reports/clock_report_final_FF.txt; \
 	if [ -n "$$failed" ]; then echo "signoff-$(IMPL): failed:$$failed"; exit 1; fi
 
-# PICTURE
+# PICTURES
+# The placed layout in the build folder
+impl-picture-place: $(IMPL_PNR)/place.key scripts/picture.tcl | $(IMPL_PNR)/3_place.odb
+	$(IMPL_FLOW_OPTIONS_$(IMPL)) PICTURE_DEF=$(IMPL_PNR)/3_place.def PICTURE_IMAGE=$(IMPL_PNR)/reports/place.png \
+	  PICTURE_RESOLUTION=0.15 QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -exit scripts/picture.tcl > $(IMPL_PNR)/picture.log 2>&1
+
 # The routed layout for the documents, generated here and committed
 impl-picture: $(IMPL_PNR)/eco.key scripts/picture.tcl | $(IMPL_FINAL).odb
-	PICTURE_DEF=$(IMPL_FINAL).def PICTURE_IMAGE=doc/orne_vmu_$(IMPL)_layout.png QT_QPA_PLATFORM=offscreen \
+	$(IMPL_FLOW_OPTIONS_$(IMPL)) PICTURE_DEF=$(IMPL_FINAL).def PICTURE_IMAGE=doc/orne_vmu_$(IMPL)_layout.png QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -exit scripts/picture.tcl > $(IMPL_PNR)/picture_final.log 2>&1
