@@ -386,6 +386,7 @@ trial-top: $(TRIAL_TOP_LEF)
 -include tools/implementation.mk
 -include tools/speed_grade.mk
 -include tools/r13.mk
+-include tools/r20.mk
 -include tools/r131.mk
 -include tools/r131_route.mk
 

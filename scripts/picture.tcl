@@ -15,6 +15,11 @@ if {[info exists ::env(PICTURE_DEF)]} {
 if {[info exists ::env(PICTURE_IMAGE)]} {
   set image $::env(PICTURE_IMAGE)
 }
+# um a pixel; standard cells show only below about 0.2
+set resolution 0.42
+if {[info exists ::env(PICTURE_RESOLUTION)]} {
+  set resolution $::env(PICTURE_RESOLUTION)
+}
 read_def $def
 
 # Cells and macros with the signal wires of M4 and M7 where the layout is
@@ -34,5 +39,5 @@ set view {
   gui::set_display_controls {Shape Types/Routing/*} visible true
   gui::set_display_controls {Misc/Instances/Blockages} visible true
 }
-append view "save_image -resolution 0.42 [file normalize $image]"
+append view "save_image -resolution $resolution [file normalize $image]"
 gui::show $view false
