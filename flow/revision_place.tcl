@@ -1,7 +1,9 @@
 # REVISION BITS
 # Each REVISION bit is a tie-high and a tie-low cell. The one that the RTL
-# chose drives one pin of the read multiplexer, and its twin drives nothing
-# until a metal change moves the bit to it. Both cells and the live net are
+# chose drives one gate of the read multiplexer, and its twin drives nothing
+# until a metal change moves the bit to it. Synthesis may join two inputs
+# of that gate to the bit (an AO32 used as an AO22), which a metal change
+# moves with the net, so the gate counts once. Both cells and the live net are
 # kept from repair, and each pair goes beside its gate, the live cell next
 # to it, so that both stay within a few um of the gate. Detailed placement
 # legalizes them with the rest.
@@ -12,6 +14,10 @@ foreach cell [get_cells -quiet *.u_revision*.u_bit.u_tie_*] {
     error "REVISION cell [get_full_name $cell] has no bit number"
   }
   dict set revision_pairs $bit $level [sta::sta_to_db_inst $cell]
+}
+
+proc load_gates {loads} {
+  return [lsort -unique [lmap iterm $loads {$iterm getInst}]]
 }
 
 proc tie_loads {inst} {
@@ -42,19 +48,19 @@ foreach bit [lsort -integer [dict keys $revision_pairs]] {
   lassign [tie_loads $high] high_net high_loads
   lassign [tie_loads $low] low_net low_loads
 
-  # The live cell drives exactly one pin and its twin none
-  if {[llength $high_loads] == 1 && [llength $low_loads] == 0} {
+  # The live cell drives exactly one gate and its twin nothing
+  if {[llength [load_gates $high_loads]] == 1 && [llength $low_loads] == 0} {
     set live $high
     set twin $low
     set live_net $high_net
     set load [lindex $high_loads 0]
-  } elseif {[llength $low_loads] == 1 && [llength $high_loads] == 0} {
+  } elseif {[llength [load_gates $low_loads]] == 1 && [llength $high_loads] == 0} {
     set live $low
     set twin $high
     set live_net $low_net
     set load [lindex $low_loads 0]
   } else {
-    error "REVISION bit $bit: the tie-high cell drives [llength $high_loads] pins and the tie-low cell [llength $low_loads], where one must drive exactly one and the other none"
+    error "REVISION bit $bit: the tie-high cell drives [llength $high_loads] pins and the tie-low cell [llength $low_loads], where one must drive pins of exactly one gate and the other none"
   }
   set_dont_touch [list $high $low $live_net]
 

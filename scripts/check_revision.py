@@ -320,31 +320,37 @@ def main():
         if twin is None:
             problems.append(f"no twin u_regs.u_revision[{bit}].u_bit.u_tie_{other} in the netlist")
 
-        # Netlist: one load, in the cone of its reg_rdata bit
+        # Netlist: one load, in the cone of its reg_rdata bit. Synthesis may
+        # join two inputs of the one gate to the bit (an AO32 used as an
+        # AO22), which a metal change moves with the net, so the gate counts
+        # once.
         if live is not None:
             live_net = instances[live][1].get(TIE_PIN[level], [None])[0]
-            live_loads = loads.get(live_net, []) if live_net else []
+            live_loads = sorted(loads.get(live_net, [])) if live_net else []
+            gates = sorted({gate for gate, _ in live_loads})
             on_port = live_net in ports
-            if len(live_loads) != 1 or on_port:
-                problems.append(f"{live} {TIE_PIN[level]} drives {len(live_loads)} pins in the netlist"
+            if len(gates) != 1 or on_port:
+                problems.append(f"{live} {TIE_PIN[level]} drives {len(live_loads)} pins"
+                                f"{f' of {len(gates)} gates' if len(gates) > 1 else ''} in the netlist"
                                 f"{' and a port' if on_port else ''}, exactly 1 expected")
-            if len(live_loads) == 1:
-                gate, pin = live_loads[0]
-                load_text = f"{gate}/{pin}"
+            if len(gates) == 1:
+                gate = gates[0]
+                load_text = f"{gate}/{'+'.join(pin for _, pin in live_loads)}"
                 cone = fan_in(f"reg_rdata[{bit}]", instances, cells, drivers)
-                if (gate, pin) in cone:
+                outside = [pin for load_gate, pin in live_loads if (load_gate, pin) not in cone]
+                if not outside:
                     cone_text = f"reg_rdata[{bit}]"
                 else:
                     cone_text = "outside"
-                    problems.append(f"{gate}/{pin}, the load of {live}, is outside the fan-in cone of reg_rdata[{bit}]")
+                    problems.append(f"{gate}/{'+'.join(outside)}, the load of {live}, is outside the fan-in cone of reg_rdata[{bit}]")
 
             # DEF: the same one load on the same net
             if live_net is None or live_net not in def_pins:
                 problems.append(f"the net on {live} {TIE_PIN[level]} is not in the DEF")
             else:
                 others = sorted(entry for entry in def_pins[live_net] if entry != (live, TIE_PIN[level]))
-                if len(others) != 1 or (len(live_loads) == 1 and others != live_loads):
-                    expected_text = load_text if len(live_loads) == 1 else "exactly one pin"
+                if len(others) != len(live_loads) or not others or (len(gates) == 1 and others != live_loads):
+                    expected_text = load_text if len(gates) == 1 else "exactly one pin"
                     problems.append(f"net {live_net} joins {len(others)} pins besides {live} in the DEF"
                                     f" ({', '.join('/'.join(entry) for entry in others[:3]) or 'none'}),"
                                     f" {expected_text} expected")
