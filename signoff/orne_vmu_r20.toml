@@ -1,0 +1,124 @@
+include = ["signoff/orne_vmu_r20.limits.toml", "signoff/orne_vmu_r20.power.toml"]
+design = "design_r20.json"
+
+# Release 2.0: eight loads in flight with 128x64 buffer SRAMs, on an outline
+# of its own, built in build/r20. The signed-off layout is the ECO stage's,
+# which reads sign-off's parasitics of the final stage (-D layout=6_final).
+[vars]
+layout = "7_eco"
+
+[files]
+synth = "build/r20/syn/orne_vmu.synth.v"
+def = "build/r20/pnr/$layout.def"
+gds = "build/r20/pnr/$layout.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/orne_vmu_r20_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/orne_vmu_r20_shift.sdc"]
+
+# MACROS
+[[macro]]
+name = "fakeram_256x64"
+model = ["models/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.v"]
+
+# PORTS THE SPECIFICATION GIVES NO BUDGET
+# Clock and reset inputs come from the same buffers as the data ports.
+[[timing.port]]
+name = ["clk", "cfg_clk", "rst_n", "cfg_rst_n"]
+driver = "BUFx2_ASAP7_75t_R"
+
+# In shift the tester drives and reads the functional ports with a quarter of the period, as it does the chains.
+[[timing.port]]
+name = ["req_*", "st_*", "reg_*"]
+modes = ["shift"]
+input_ns = [0.0, 2.5]
+output_ns = [0.0, 2.5]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = ["ld_*"]
+modes = ["shift"]
+input_ns = [0.0, 2.5]
+output_ns = [0.0, 2.5]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+# In func the scan inputs are held low and the scan outputs, read only in shift, get half a clk period.
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func"]
+output_ns = [0.0, 0.555]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "The flops are swapped for scan flops after the floorplan and stitched after global placement, so the RTL has only the scan ports. scan_mode is in the RTL and needs no hold."
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.enable*"]
+to = ["u_req_port.u_enable_sync.stage_q[0]"]
+reason = "CTRL.ENABLE is a level held for many cycles, taken into clk by u_enable_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.request_q*"]
+to = ["u_counters.u_req_sync.stage_q[0]"]
+reason = "Snapshot request of the four-phase handshake, taken into clk by u_req_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_counters.snapshot_ack*"]
+to = ["u_regs.u_ack_sync.stage_q[0]"]
+reason = "Snapshot acknowledge of the four-phase handshake, taken into cfg_clk by u_ack_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_clk_reset_sync.stage_q[1]"]
+to = ["u_regs.u_clk_reset_sync.stage_q[0]"]
+reason = "The clk domain's internal reset, shown as STATUS.CLK_RESET through u_clk_reset_sync in cfg_clk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.snapshot_select*", "u_regs.snapshot_clear*"]
+reason = "Held stable by the cfg side while snapshot_req is high, and used in clk only after u_req_sync has passed the request on"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_counters.snapshot_data*"]
+reason = "Holding register, written before snapshot_ack rises and copied into reg_rdata only after u_ack_sync has passed the acknowledge on"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_clk_reset_sync.stage_q[0]"]
+modes = ["func"]
+reason = "The clk reset input, sampled as data by the two flops of its reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["cfg_rst_n"]
+to = ["u_cfg_reset_sync.stage_q[0]"]
+modes = ["func"]
+reason = "The cfg_clk reset input, sampled as data by the two flops of its reset synchronizer"
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata"]
+reason = "Bits 31:2 of a register write carry no field: CTRL has one bit and CLEAR two, and the register map keeps the rest reserved. Bits 1:0 are read."
