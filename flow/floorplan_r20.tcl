@@ -87,38 +87,48 @@ set bank_field_east [expr {[lindex $column_x end] + $bank_width}]
 # The return buses end in the receive FIFOs at the east end of the
 # channel. Their arbiters write the four buffer SRAMs, and the drain reads
 # them into the output register at the east pins. The buffers stand in two
-# facing columns of two at mid-height, the west one at MY and the east one
-# at R0, so that all their pins meet on one column between them, as a bank
-# pair's do on its queue column: write data comes over the west column
-# from the FIFOs and read data goes over the east column to the output
-# register. Lanes 1 and 2 leave the edge beside the east column, so its
-# buffers are 1 (top) and 2; buffers 0 and 3 take the west column, and
-# their lanes pass above and below the pair.
-# The pair keeps two halos from the banks, since it reaches into the bank
-# rows' height. The width left over (twice the central column's and the
-# east strip's share) is split evenly between the pin column and the
-# east strip; the strip holds lanes 1 and 2 of the three-beat output
-# buffer, 384 flops and their muxes, about 240 um2 of cells.
+# columns of two at mid-height, back to back, so that each pin edge has a
+# field of its own: the west column at R0 with its pins facing the FIFOs
+# and arbiters, the east one at MY with its pins facing the output
+# register. Lanes 1 and 2 leave the east edge beside the east column, so
+# its buffers are 1 (top) and 2, and their read data goes straight into
+# the output register. Buffers 0 and 3 take the west column, their write
+# data comes straight from the arbiters, and their lanes pass above and
+# below the pair.
+# The columns stand two halos apart. The width left over is split evenly
+# between the field in front of the west column's pins, beside the last
+# banks, and the east strip, which holds lanes 1 and 2 of the three-beat
+# output buffer (384 flops and their muxes, about 240 um2) and the hold
+# buffers of the east column's inputs.
 set buffer_width 8.36
 set buffer_height 33.6
 set buffers [macro_instances $buffer_sram]
 require {[llength $buffers] == 4} "expected 4 buffer SRAMs, found [llength $buffers]"
-set west_column [expr {$bank_field_east + 2 * $macro_halo}]
-set share [expr {($x1 - $west_column - 2 * $buffer_width - 3 * $macro_halo) / 2}]
-require {$share >= 4.0} "the east end leaves [format %.2f $share] um for the pin column and the east strip"
-set east_column [expr {$west_column + $buffer_width + 2 * $macro_halo + $share}]
+set share [expr {($x1 - $bank_field_east - 2 * $buffer_width - 2 * $macro_halo) / 2}]
+require {$share >= 3 * $macro_halo} "the east end leaves [format %.2f $share] um in front of each buffer column"
+
+# The 128x64's signal pins are 0.024 um squares every 0.144 um, with its
+# M4 supply rails 0.024 um from them. At R0 on the common grid an M5 track
+# runs through every pin square, and the router's vias there broke M4
+# spacing to the rails: the first routes left 673 markers at the R0
+# column's pins, and none at the MY column's, whose pins lie between two
+# M5 tracks. The R0 column therefore stands half a grid step (0.216 um, a
+# whole number of sites) off the grid, which puts its pins between
+# tracks too.
+set west_column [expr {[snap [expr {$bank_field_east + $share}] 0.432] + 0.216}]
+set east_column [snap [expr {$west_column + $buffer_width + 2 * $macro_halo}] 0.432 ceil]
 set middle [expr {($y0 + $y1) / 2}]
 set upper [expr {$middle + $macro_halo}]
 set lower [expr {$middle - $macro_halo - $buffer_height}]
 set places [list \
-  [list $west_column $upper MY ceil] \
-  [list $east_column $upper R0 floor] \
-  [list $east_column $lower R0 floor] \
-  [list $west_column $lower MY ceil]]
+  [list $west_column $upper R0] \
+  [list $east_column $upper MY] \
+  [list $east_column $lower MY] \
+  [list $west_column $lower R0]]
 foreach inst $buffers place $places {
-  lassign $place x y orient mode
+  lassign $place x y orient
   place_macro -macro_name [$inst getName] -orientation $orient \
-    -location [list [snap $x 0.432 $mode] [snap $y 0.048 [expr {$y > $middle ? "ceil" : "floor"}]]]
+    -location [list $x [snap $y 0.048 [expr {$y > $middle ? "ceil" : "floor"}]]]
 }
 foreach inst [concat $banks $buffers] {
   $inst setPlacementStatus FIRM
