@@ -72,10 +72,10 @@ impl-ir:
 impl-hold-reports:
 	@status=0; \
 	for corner in SS TT FF; do \
-	  HOLD_DEF=$(IMPL_PNR)/4_cts.def HOLD_CORNER=$$corner HOLD_REPORT=$(IMPL_PNR)/reports/hold_cts_$$corner.txt \
+	  $(IMPL_FLOW_OPTIONS_$(IMPL)) HOLD_DEF=$(IMPL_PNR)/4_cts.def HOLD_CORNER=$$corner HOLD_REPORT=$(IMPL_PNR)/reports/hold_cts_$$corner.txt \
 	    FUNC_SDC=$(IMPL_FUNC_SDC) openroad -no_init -no_splash -exit scripts/hold_report.tcl \
 	    > $(IMPL_PNR)/hold_cts_$$corner.log 2>&1 || { tail -n 20 $(IMPL_PNR)/hold_cts_$$corner.log; status=1; }; \
-	  HOLD_DEF=$(IMPL_PNR)/6_final.def HOLD_SPEF=$(IMPL_PNR)/6_final.spef HOLD_CORNER=$$corner \
+	  $(IMPL_FLOW_OPTIONS_$(IMPL)) HOLD_DEF=$(IMPL_PNR)/6_final.def HOLD_SPEF=$(IMPL_PNR)/6_final.spef HOLD_CORNER=$$corner \
 	    HOLD_REPORT=$(IMPL_PNR)/reports/hold_final_$$corner.txt FUNC_SDC=$(IMPL_FUNC_SDC) \
 	    openroad -no_init -no_splash -exit scripts/hold_report.tcl \
 	    > $(IMPL_PNR)/hold_final_$$corner.log 2>&1 || { tail -n 20 $(IMPL_PNR)/hold_final_$$corner.log; status=1; }; \
@@ -107,14 +107,16 @@ impl-xcheck-netlist:
 impl-check-bumps:
 	$(IMPL_OWN) check-bumps BUMP_DEF=$(IMPL_FINAL).def
 
-# Insertion and skew of the implementation's tree, and its mean clk arrival
-# against that of the rebuilt release 1.0 layout at the same corners
+# Insertion and skew of the implementation's tree, and for the slot of
+# release 1.0 its mean clk arrival against that of the rebuilt release 1.0
+# layout at the same corners. An implementation with a slot of its own
+# (IMPL_NEW_SLOT_tag set) holds no arrival to release 1.0's.
 impl-clock-report:
-	$(MAKE) --no-print-directory clock-report-final FINAL_CLOCK_CORNERS="$(FINAL_CLOCK_CORNERS)" > $(IMPL_PNR)/clock_report_release_1.0.log 2>&1 \
-	  || { tail -n 20 $(IMPL_PNR)/clock_report_release_1.0.log; exit 1; }
+	$(if $(IMPL_NEW_SLOT_$(IMPL)),,$(MAKE) --no-print-directory clock-report-final FINAL_CLOCK_CORNERS="$(FINAL_CLOCK_CORNERS)" \
+	  > $(IMPL_PNR)/clock_report_release_1.0.log 2>&1 || { tail -n 20 $(IMPL_PNR)/clock_report_release_1.0.log; exit 1; })
 	$(IMPL_OWN) clock-report-final FINAL_CLOCK_CORNERS="$(FINAL_CLOCK_CORNERS)"
-	python3 scripts/compare_clock_arrival.py --reference $(PNR)/reports/clock_report_final \
-	  --layout $(IMPL_PNR)/reports/clock_report_final --corners $(FINAL_CLOCK_CORNERS)
+	$(if $(IMPL_NEW_SLOT_$(IMPL)),,python3 scripts/compare_clock_arrival.py --reference $(PNR)/reports/clock_report_final \
+	  --layout $(IMPL_PNR)/reports/clock_report_final --corners $(FINAL_CLOCK_CORNERS))
 
 impl-power-report:
 	$(IMPL_OWN) power-report
