@@ -122,3 +122,34 @@ reason = "The cfg_clk reset input, sampled as data by the two flops of its reset
 what = "unread_input"
 names = ["reg_wdata"]
 reason = "Bits 31:2 of a register write carry no field: CTRL has one bit and CLEAR two, and the register map keeps the rest reserved. Bits 1:0 are read."
+
+# FAULTS
+# Each is planted in a copy of the project and its build, and the own check
+# that runs on release 2.0's layout must fail on it with the given message.
+
+# One load lane pin moved four tracks along the east edge, off the east rule
+# of release 2.0, which rests on the core height and not on the buffers
+[[fault]]
+name = "east_pin_off_plan"
+build = '''awk '/^PINS / {pins = 1} /^END PINS/ {pins = 0} pins && /^ *- ld_data\[100\] / {moved = 1} moved && $2 ~ /^(FIXED|PLACED)$/ {$5 += 192; moved = 0} {print}' build/r20/pnr/7_eco.def > build/r20/pnr/7_eco.moved.def && mv build/r20/pnr/7_eco.moved.def build/r20/pnr/7_eco.def'''
+command = "make check-floorplan-r20"
+says = "pin ld_data[100] off its plan"
+needs = ["build/r20/pnr/7_eco.def", "build/r20/syn/orne_vmu.synth.v", "build/r20/syn/synchronizers.txt"]
+
+# Buffer 1 of the east column turned from MY to R0, its pins away from the
+# output register
+[[fault]]
+name = "turned_buffer"
+build = '''sed 's/^\( *- buffer\\\[1\\\]\.u_sram\.u_sram fakeregfile_128x64 + FIXED ( [0-9]* [0-9]* )\) FN ;/\1 N ;/' build/r20/pnr/7_eco.def > build/r20/pnr/7_eco.turned.def && mv build/r20/pnr/7_eco.turned.def build/r20/pnr/7_eco.def'''
+command = "make check-floorplan-r20"
+says = "orientation R0, plan MY"
+needs = ["build/r20/pnr/7_eco.def", "build/r20/syn/orne_vmu.synth.v", "build/r20/syn/synchronizers.txt"]
+
+# One spare island taken out of the final DEF, which the spare-reach check
+# must find missing from the plan of the islands
+[[fault]]
+name = "spare_island_removed"
+build = "FINAL=build/r20/pnr/7_eco python3 tests/faults/spare_island_removed.py"
+command = "make check-spares-r20"
+says = "planned islands off"
+needs = ["build/r20/pnr/7_eco.def", "build/r20/pnr/spare_islands.txt"]
