@@ -9,6 +9,15 @@ the east edge in request order, four elements a beat. A register port on the
 south edge, on its own clock, enables the slice and reads its error status
 and stall counters.
 
+Release 2.0 is a derivative of the slice with larger element buffer SRAMs
+(four 128x64), so that eight loads can be in flight where releases 1.0 to
+1.3.1 hold four. It departs on purpose from the statement of work's element
+buffer (four 64x64 SRAMs, up to four vectors in flight), which releases 1.0
+to 1.3.1 meet and which stays the released design of the slot. Everything
+else at the ports and registers is release 1.3.1's. What is new in release
+2.0 is marked as such where it appears: the number of loads in flight and
+its bound, the rate for short loads, and REVISION.
+
 This document gives what the testbench may observe at the ports and
 registers. The plan (orne-vmu specification and plan) gives the design behind
 it. Unless a section says otherwise, every port in the tables below is sampled
@@ -347,6 +356,11 @@ order.
        request behind it waits too (stores included), and req_ready falls once
        the skid's two entries are full. At most six loads are therefore
        accepted and not finished (last beat not yet taken) at any time.
+   * - A load waiting for a slot, release 2.0 (new)
+     - Eight slots in place of four, with the same rules, so a ninth load
+       waits at the head of the request skid. At most ten loads (eight slots
+       and the two skid entries) are accepted and not finished at any time.
+       Erroneous loads take a slot like any other.
    * - Two banks returning to one buffer SRAM in one cycle
      - The buffer's arbiter writes one, and the other waits in its receive
        FIFO. The order of the writes is free. It is not visible at the ports,
@@ -406,6 +420,26 @@ goals hold.
        request to the edge that takes its first beat.
      - at most 12
 
+Release 2.0 adds a fourth figure, printed by the short-load run
+(test=short_loads), which its sign-off goals hold.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 60 16
+
+   * - Figure
+     - Definition
+     - Bound
+   * - short_load_rate (new in release 2.0)
+     - 1000 x 8m divided by the number of cycles between the acceptance of
+       load k and of load k+m, over a stream of at least 32 back-to-back
+       loads of length 8 whose strides are not multiples of 7, with ld_ready
+       held high. The window starts at k >= 4, holds m >= 16 loads and ends
+       at least four loads before the stream does. It is also measured over
+       the first beats of loads k and k+m at the load port, and the lower of
+       the two is printed. A slice with no bubble gives exactly 4000.
+     - at least 4000 in release 2.0
+
 The pipeline gives first_element_cycles = 10. A load whose stride is a
 multiple of 7 needs its first four elements from one bank, one a cycle, so its
 first beat comes three cycles later and is not counted.
@@ -431,6 +465,13 @@ least 16. Both bounds follow from the pipeline.
 A length of 64 (B = 16) meets this with 38 cycles to spare. Shorter loads
 still run at four elements a cycle when L >= 16, but only length 64 is
 measured.
+
+In release 2.0 (new) the ring holds eight slots, and the load that reuses a
+slot is the eighth after it, so the condition becomes G+B+9 <= G+8B-1, that is
+7B >= 10, so B >= 2, or L >= 8. Length-8 loads thus run at four elements a
+cycle (short_load_rate). On releases 1.0 to 1.3.1 they are held by the ring:
+each slot turns over in 12 cycles, so four loads of 8 elements leave every 12
+cycles, about 2,670 elements per 1,000 cycles.
 
 Registers
 =========
@@ -495,9 +536,10 @@ not named below read 0 and ignore writes.
      - RO
      - Bits 23:16 MAJOR, bits 15:8 MINOR, bits 7:0 METAL. Release 1.3 reads
        0x00010300 (MAJOR 1, MINOR 3, METAL 0). Release 1.3.1 reads
-       0x00010301 (METAL 1, new in release 1.3.1). The register is new in
-       release 1.3, and earlier releases read 0 here, as at any unmapped
-       address.
+       0x00010301 (METAL 1, new in release 1.3.1). Release 2.0 reads
+       0x00020000 (MAJOR 2, MINOR 0, METAL 0, new in release 2.0). The
+       register is new in release 1.3, and earlier releases read 0 here, as
+       at any unmapped address.
 
 CTRL, STATUS and REVISION live in the cfg_clk domain. The error capture and the
 counters live in the clk domain, and a read of them returns a snapshot taken
