@@ -35,6 +35,7 @@ include tools/flow.mk
 -include tools/r11_sim.mk
 -include tools/r13_sim.mk
 -include tools/r131_sim.mk
+-include tools/r20_sim.mk
 include tools/scan.mk
 -include formal/model.mk
 
