@@ -60,3 +60,15 @@ short-loads-r131:
 	  if [ -z "$$last" ]; then tail -n 20 $(R20_BEFORE_LOG); fi; \
 	  echo "FAIL: +test=$(R20_BEFORE_TESTS) on release 1.3.1, exit $$status, log $(R20_BEFORE_LOG)"; exit 1; \
 	fi
+
+# SATURATING COUNTERS
+# The 1.3.1 white-box counter run on the 2.0 RTL. The 2.0 top keeps the
+# counter block as u_counters with release 1.3.1's signal names, so the
+# bench's deposits and forces hold unchanged.
+R20_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(R20_DESIGN)"))["files"]))')
+
+.PHONY: counters-sim-r20
+
+counters-sim-r20:
+	$(MAKE) --no-print-directory counters-sim-r131 R131_SIM_DIR=$(R20_SIM_DIR) R131_MODEL=$(R20_MODEL) \
+	  R131_COUNTERS_TB=r20/tb/orne_vmu_counters_tb.sv R131_COUNTERS_RTL="$(R20_RTL)" SIM_MODELS="$(R20_SIM_MODELS)"
