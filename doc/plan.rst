@@ -1716,3 +1716,107 @@ expected in it, since the frozen check holds V5 to M9 to release 1.3's
 shapes. The list tells the integrator which masks release 1.3.1 needs. In its
 release run eight differ: M2 to M5 and V1 to V4. M1 and V0 stay as
 released, since the route reaches M1 only at the cells' pins.
+
+Release 2.0: eight loads in flight
+==================================
+
+Release 2.0 is a derivative of the slice in which the element buffer SRAMs
+become fakeregfile_128x64 (one write and one read port, 7-bit addresses,
+8.36 x 33.6 um, write mask tied on as before), the buffer holds eight slots
+of 16 rows, and eight loads can be in flight. Back-to-back loads of length 8
+then run at four elements a cycle. The statement of work gives four 64x64
+buffers and up to four vectors in flight (Function, element buffer).
+Releases 1.0 to 1.3.1 meet that line and stay the slot's released design.
+Release 2.0 departs from it on purpose, as a derivative, and the interface
+document marks what is new.
+
+The function is release 1.3.1's (ERROR.OVERRUN, REVISION, saturating stall
+counters) with eight slots. Ports, their names and widths, the register map
+and every port's cycle behavior for one load are unchanged. REVISION reads
+0x00020000 (MAJOR 2, MINOR 0, METAL 0).
+
+Why four slots cap short loads
+------------------------------
+
+A slot is held from the generator's decode to the free count that follows
+the taking of the load's last beat. For a conflict-free load of length 8
+(two beats, two generator cycles), with edges counted from its acceptance
+as in Pipeline:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Edge
+     - Slot
+   * - 1
+     - Decode register. The slot is taken and the free count falls.
+   * - 2, 3
+     - The load's two groups leave the generator.
+   * - 10
+     - The consumer takes the first beat.
+   * - 11
+     - The consumer takes the last beat (ld_last). The slot-free pulse is
+       registered at the same edge.
+   * - 12
+     - The generator counts the slot free.
+   * - 13
+     - The first edge at which a decode can take the slot again.
+
+The turnover is therefore 12 cycles. Back-to-back length-8 loads are
+accepted two cycles apart and decoded at edges 1, 3, 5 and so on. With four
+slots the fifth load, decoded at edge 9 if nothing held it, must wait for
+slot 0 until edge 13, so decode waits 4 cycles in every 12. Four loads of 8
+elements leave every 12 cycles, about 2,670 elements per 1,000 cycles where
+the slice could give 4,000. The request port, generator, credits, receive
+FIFOs and drain add no other cap. With eight slots the ninth load decodes at
+edge 17, four cycles after slot 0 is free, so no decode waits. That margin
+would also cover two added pipeline stages.
+
+Slot state
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - Releases 1.0 to 1.3.1
+     - Release 2.0
+   * - Slots, descriptors
+     - 4
+     - 8
+   * - Slot field on request buses, queue entries, return buses
+     - 2 bits
+     - 3 bits
+   * - Request bus, generator to bank queue
+     - 82 bits
+     - 83 bits
+   * - Return bus, bank to receive FIFO
+     - 73 bits
+     - 74 bits
+   * - Buffer row {slot, element index bits 5:2}
+     - 6 bits
+     - 7 bits
+   * - Completion-mask bits
+     - 256
+     - 512
+   * - Free-slot count
+     - 0 to 4
+     - 0 to 8
+   * - Loads accepted and not finished
+     - at most 6
+     - at most 10
+
+Slots are allocated at decode in ring order and freed when the beat with
+ld_last is taken, as before. Element i of the load in slot s goes to buffer
+i mod 4 at row {s, i[5:2]}. ld_tag stays the requester's 2-bit tag, since the
+slice allocates slots itself whatever the tags. Each slot has a descriptor
+and a 64-bit completion mask. The drain moves from one slot's last beat to
+the next slot's first beat with no idle cycle, so length-8 loads leave as
+back-to-back beats. Stores hold no slot and are unchanged.
+
+The ring logic does not depend on the slot count. The protocol models stay
+at two slots and three requests (Protocol models), and the 3-bit wrap is
+covered by a bench run of nine loads or more with ld_ready low and by the
+RTL's slot assertions.
