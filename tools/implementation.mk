@@ -8,6 +8,9 @@
 #   IMPL_FLOW_OPTIONS_tag                                  tree, threshold and spare settings
 #   IMPL_XCHECK_tag                                        the four-state target and its variables
 #   IMPL_CHECKS_tag                                        own checks beyond release 1.0's
+#   IMPL_OWN_SLOT_tag                                      "no" for a derivative with a slot of
+#                                                          its own (release 2.0): its clock arrival
+#                                                          and views are not held to release 1.0's
 # make TARGET-tag runs impl-TARGET with IMPL=tag.
 IMPL_DIR = build/$(IMPL)
 IMPL_SYN = $(IMPL_DIR)/syn
@@ -100,12 +103,17 @@ impl-check-bumps:
 
 # Insertion and skew of the implementation's tree, and its mean clk arrival
 # against that of the rebuilt release 1.0 layout at the same corners
+ifeq ($(IMPL_OWN_SLOT_$(IMPL)),no)
+impl-clock-report:
+	$(IMPL_OWN) clock-report-final FINAL_CLOCK_CORNERS="$(FINAL_CLOCK_CORNERS)"
+else
 impl-clock-report:
 	$(MAKE) --no-print-directory clock-report-final FINAL_CLOCK_CORNERS="$(FINAL_CLOCK_CORNERS)" > $(IMPL_PNR)/clock_report_release_1.0.log 2>&1 \
 	  || { tail -n 20 $(IMPL_PNR)/clock_report_release_1.0.log; exit 1; }
 	$(IMPL_OWN) clock-report-final FINAL_CLOCK_CORNERS="$(FINAL_CLOCK_CORNERS)"
 	python3 scripts/compare_clock_arrival.py --reference $(PNR)/reports/clock_report_final \
 	  --layout $(IMPL_PNR)/reports/clock_report_final --corners $(FINAL_CLOCK_CORNERS)
+endif
 
 impl-power-report:
 	$(IMPL_OWN) power-report
@@ -120,6 +128,13 @@ IMPL_VIEWS_MAKE = $(IMPL_OWN) VIEWS_SIGNOFF=$(IMPL_SIGNOFF_DIR)
 RELEASE_LAYOUT_VIEWS = $(MAKE) --no-print-directory $(LAYOUT_VIEW_FILES) > $(IMPL_PNR)/views_release_1.0.log 2>&1 \
 	  || { tail -n 20 $(IMPL_PNR)/views_release_1.0.log; exit 1; }
 
+ifeq ($(IMPL_OWN_SLOT_$(IMPL)),no)
+impl-views:
+	$(IMPL_VIEWS_MAKE) views
+
+impl-check-layout-views:
+	$(IMPL_VIEWS_MAKE) check-layout-views
+else
 impl-views:
 	$(RELEASE_LAYOUT_VIEWS)
 	$(IMPL_VIEWS_MAKE) views
@@ -129,6 +144,7 @@ impl-check-layout-views:
 	$(RELEASE_LAYOUT_VIEWS)
 	$(IMPL_VIEWS_MAKE) check-layout-views
 	python3 scripts/compare_slot_views.py $(VIEWS) $(IMPL_VIEWS)
+endif
 
 # The trial top on the implementation's LEF
 impl-trial-top:
@@ -136,13 +152,14 @@ impl-trial-top:
 
 # SIGN-OFF
 # Release 1.0 is built first, since the frozen items and the clock arrival
-# are held to its layout. Then the implementation from its sources to GDS,
+# are held to its layout (not for a derivative with a slot of its own, whose
+# power sources come from IMPL_POWER_tag). Then the implementation from its sources to GDS,
 # the sign-off command with its configuration, and the project's checks on
 # its layout. Every step runs whatever the others gave.
 IMPL_OWN_CHECKS = check-floorplan check-slvt scan-sim xcheck-netlist check-bumps clock-report views \
   $(IMPL_CHECKS_$(IMPL)) $(if $(IMPL_NO_HOLD_REPORTS_$(IMPL)),,hold-reports)
 
-impl-signoff: $(FINAL).gds signoff/orne_vmu.power.toml
+impl-signoff: $(if $(filter no,$(IMPL_OWN_SLOT_$(IMPL))),,$(FINAL).gds) $(or $(IMPL_POWER_$(IMPL)),signoff/orne_vmu.power.toml)
 	$(IMPL_MAKE) $(IMPL_FINAL).gds
 	@mkdir -p $(IMPL_PNR)/reports; failed=""; \
 	signoff run $(IMPL_SIGNOFF_CONFIG) $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(IMPL_SIGNOFF_DIR) || failed="$$failed sign-off"; \
