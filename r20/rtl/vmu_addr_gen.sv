@@ -260,24 +260,30 @@ module vmu_addr_gen
   // A load is taken only with a free slot, and error loads too, because
   // they return zero beats in order.
   logic [SLOT_WIDTH-1:0] free_slots_q;
+  logic                  slot_available_q;  // free_slots_q is not zero
   logic [2:0]            slot_pointer_q;
 
-  assign request_ready = (~decode_valid_q | decode_taken) & (request.store | (free_slots_q != '0));
+  assign request_ready = (~decode_valid_q | decode_taken) & (request.store | slot_available_q);
   assign take          = request_valid & request_ready;
   assign take_load     = take & ~request.store;
 
   // Error loads end at the slot descriptor, and stores of length 0 have no beat
   assign decode_load = take & (request.store ? (request.len != 7'd0) : ~(length_error | range_error));
 
+  // The free test at decode reads a flop. Its next value is chosen by the
+  // late take_load among values known early in the cycle.
   always_ff @(posedge clk) begin
     if (rst) begin
-      free_slots_q   <= SLOT_RESET;
-      slot_pointer_q <= 3'd0;
+      free_slots_q     <= SLOT_RESET;
+      slot_available_q <= 1'b1;
+      slot_pointer_q   <= 3'd0;
     end else begin
       if (take_load & ~slot_free) begin
-        free_slots_q <= free_slots_q - 1'b1;
+        free_slots_q     <= free_slots_q - 1'b1;
+        slot_available_q <= free_slots_q > SLOT_WIDTH'(1);
       end else if (~take_load & slot_free) begin
-        free_slots_q <= free_slots_q + 1'b1;
+        free_slots_q     <= free_slots_q + 1'b1;
+        slot_available_q <= 1'b1;
       end
       if (take_load) begin
         slot_pointer_q <= slot_pointer_q + 3'd1;
@@ -480,6 +486,8 @@ module vmu_addr_gen
         else $error("free slot count below zero");
       assert (!(slot_free && !take_load && free_slots_q == SLOT_RESET))
         else $error("slot freed beyond the slot count");
+      assert (slot_available_q == (free_slots_q != '0))
+        else $error("slot flag %b with %0d free slots", slot_available_q, free_slots_q);
     end
   end
 

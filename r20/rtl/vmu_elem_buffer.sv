@@ -42,9 +42,25 @@ module vmu_elem_buffer
     logic         error;
   } beat_t;
 
+  // Buffer write as seen by the masks and the drain, slot and row one-hot
+  typedef struct packed {
+    logic             valid;
+    logic [SLOTS-1:0] slot_select;
+    logic [BEATS-1:0] row_select;
+  } completion_t;
+
+  // State of one drain position, kept for the current beat
+  typedef struct packed {
+    logic       occupied;
+    logic [3:0] done;                       // completion bits of the beat
+    logic       last;                       // last beat of its load
+  } position_t;
+
   // SLOTS
   slot_desc_t            new_load;
   logic [SLOT_WIDTH-1:0] fill_slot;
+  logic [SLOTS-1:0]      fill_slot_select;    // one-hot copy of fill_slot
+  logic [SLOTS-1:0]      fill;                // slot that takes the new load in this cycle
   logic [SLOTS-1:0]      occupied;
   descriptor_t           descriptor [SLOTS];
   logic [63:0]           done_mask [SLOTS];   // elements written, or not part of the load
@@ -52,19 +68,31 @@ module vmu_elem_buffer
   logic [63:0]           done_fill;
   logic [BEATS-1:0]      fill_last;           // one-hot last beat of the new load
   logic [BEATS-1:0]      fill_beyond;         // beats past its last
+  completion_t           completion [LANES];
 
   // DRAIN
   logic [SLOT_WIDTH-1:0] read_slot;
   logic [SLOTS-1:0]      read_slot_select;    // one-hot copy of read_slot
   logic [3:0]            read_beat;
   logic [BEATS-1:0]      read_beat_select;    // one-hot copy of read_beat
-  logic [BEATS-1:0]      beat_ready [SLOTS];
-  descriptor_t           current;
+  position_t             current;
+  descriptor_t           current_load;        // descriptor of the read slot
+  logic [LANES-1:0]      current_hit;
   logic                  current_ready;
-  logic                  final_beat;
   logic [3:0]            beat_need;
   logic                  room;
   logic                  issue;
+
+  // LOOK-AHEAD
+  logic [SLOTS-1:0]      next_slot_select;
+  logic [BEATS-1:0]      next_beat_select;
+  logic [LANES-1:0]      next_hit;
+  logic                  next_occupied;
+  logic [BEATS-1:0]      next_last_select;
+  logic [3:0]            next_done;
+  position_t             next_position;       // beat after the current one
+  position_t             held_position;       // current beat, one cycle on
+  position_t             filled_position;     // first beat of the new load
 
   // IN FLIGHT
   logic                  inflight_valid;
@@ -111,14 +139,18 @@ module vmu_elem_buffer
   always_ff @(posedge clk) begin
     if (rst) begin
       fill_slot <= '0;
+      fill_slot_select <= SLOTS'(1);
     end else if (new_load.valid) begin
       fill_slot <= fill_slot + 1'b1;
+      fill_slot_select <= {fill_slot_select[SLOTS-2:0], fill_slot_select[SLOTS-1]};
     end
   end
 
+  assign fill = fill_slot_select & {SLOTS{new_load.valid}};
+
   always_ff @(posedge clk) begin
     for (int s = 0; s < SLOTS; s++) begin
-      if (new_load.valid && fill_slot == SLOT_WIDTH'(s)) begin
+      if (fill[s]) begin
         descriptor[s].tag <= new_load.tag;
         descriptor[s].last_select <= fill_last;
         descriptor[s].last_mask <= new_load.last_mask;
@@ -132,12 +164,35 @@ module vmu_elem_buffer
       occupied <= '0;
     end else begin
       for (int s = 0; s < SLOTS; s++) begin
-        if (new_load.valid && fill_slot == SLOT_WIDTH'(s)) begin
+        if (fill[s]) begin
           occupied[s] <= 1'b1;
-        end else if (issue && final_beat && read_slot_select[s]) begin
+        end else if (issue && current.last && read_slot_select[s]) begin
           occupied[s] <= 1'b0;
         end
       end
+    end
+  end
+
+  // COMPLETIONS
+  // Each buffer write is registered here with its slot and row decoded, so that the 512 mask bits
+  // and the drain load from flops rather than from the four arbiters. The drain still sees the
+  // write in the next cycle, because it adds these registers to the mask itself.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      for (int j = 0; j < LANES; j++) begin
+        completion[j].valid <= 1'b0;
+      end
+    end else begin
+      for (int j = 0; j < LANES; j++) begin
+        completion[j].valid <= element_done[j].valid;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int j = 0; j < LANES; j++) begin
+      completion[j].slot_select <= SLOTS'(1) << element_done[j].slot;
+      completion[j].row_select <= BEATS'(1) << element_done[j].index[5:2];
     end
   end
 
@@ -145,10 +200,9 @@ module vmu_elem_buffer
   // Lane j only ever writes elements 4k+j, so the lane number is the low index bits.
   always_comb begin
     for (int s = 0; s < SLOTS; s++) begin
-      done_set[s] = '0;
-      for (int j = 0; j < LANES; j++) begin
-        if (element_done[j].valid && element_done[j].slot == SLOT_WIDTH'(s)) begin
-          done_set[s][{element_done[j].index[5:2], 2'(j)}] = 1'b1;
+      for (int b = 0; b < BEATS; b++) begin
+        for (int j = 0; j < LANES; j++) begin
+          done_set[s][4*b + j] = completion[j].valid & completion[j].slot_select[s] & completion[j].row_select[b];
         end
       end
     end
@@ -173,7 +227,7 @@ module vmu_elem_buffer
       end
     end else begin
       for (int s = 0; s < SLOTS; s++) begin
-        if (new_load.valid && fill_slot == SLOT_WIDTH'(s)) begin
+        if (fill[s]) begin
           done_mask[s] <= done_fill;
         end else begin
           done_mask[s] <= done_mask[s] | done_set[s];
@@ -182,35 +236,34 @@ module vmu_elem_buffer
     end
   end
 
-  // BEAT READY
-  // Every beat of every slot is judged at once, so the pick is one AND-OR on the one-hot pointers.
-  always_comb begin
-    for (int s = 0; s < SLOTS; s++) begin
-      for (int b = 0; b < BEATS; b++) begin
-        beat_ready[s][b] = occupied[s] & (done_mask[s][4*b +: 4] == 4'b1111);
-      end
-    end
-  end
-
   // DRAIN
+  // The current beat's state is held in registers, so that the read decision needs only these
+  // and the registered writes of the last cycle, never the 8 x 16 beats of the buffer.
   always_comb begin
-    current = '0;
-    current_ready = 1'b0;
-    for (int s = 0; s < SLOTS; s++) begin
-      current = current | (descriptor[s] & {$bits(descriptor_t){read_slot_select[s]}});
-      current_ready = current_ready | (read_slot_select[s] & ((beat_ready[s] & read_beat_select) != '0));
+    for (int j = 0; j < LANES; j++) begin
+      current_hit[j] = completion[j].valid
+                     & ((completion[j].slot_select & read_slot_select) != '0)
+                     & ((completion[j].row_select & read_beat_select) != '0);
     end
   end
 
-  assign final_beat = ((current.last_select & read_beat_select) != '0);
-  assign beat_need = final_beat ? current.last_mask : 4'b1111;
+  // The read slot's descriptor does not change while the slot is in use.
+  always_comb begin
+    current_load = '0;
+    for (int s = 0; s < SLOTS; s++) begin
+      current_load = current_load | (descriptor[s] & {$bits(descriptor_t){read_slot_select[s]}});
+    end
+  end
+
+  assign current_ready = current.occupied & (&(current.done | current_hit));
+  assign beat_need = current.last ? current_load.last_mask : 4'b1111;
 
   // Read only while the output buffer can hold every beat already on its way.
   assign room = ((3'(output_valid) + 3'(skid_count) + 3'(inflight_valid)) <= 3'd2);
   assign issue = current_ready & room;
 
   // Error loads make up their beats and leave the SRAMs idle.
-  assign buf_ren = issue & ~current.error;
+  assign buf_ren = issue & ~current_load.error;
   assign buf_raddr = {read_slot, read_beat};
 
   always_ff @(posedge clk) begin
@@ -220,7 +273,7 @@ module vmu_elem_buffer
       read_beat <= '0;
       read_beat_select <= BEATS'(1);
     end else if (issue) begin
-      if (final_beat) begin
+      if (current.last) begin
         read_slot <= read_slot + 1'b1;
         read_slot_select <= {read_slot_select[SLOTS-2:0], read_slot_select[SLOTS-1]};
         read_beat <= '0;
@@ -229,6 +282,68 @@ module vmu_elem_buffer
         read_beat <= read_beat + 1'b1;
         read_beat_select <= read_beat_select << 1;
       end
+    end
+  end
+
+  // LOOK-AHEAD
+  // The beat after the current one is the next beat of its slot, or the first beat of the next
+  // slot after a last beat. Its state is gathered in this cycle from registers only, and loaded
+  // into the current registers when the current beat is read.
+  assign next_slot_select = current.last ? {read_slot_select[SLOTS-2:0], read_slot_select[SLOTS-1]} : read_slot_select;
+  assign next_beat_select = current.last ? BEATS'(1) : (read_beat_select << 1);
+
+  always_comb begin
+    for (int j = 0; j < LANES; j++) begin
+      next_hit[j] = completion[j].valid
+                  & ((completion[j].slot_select & next_slot_select) != '0)
+                  & ((completion[j].row_select & next_beat_select) != '0);
+    end
+  end
+
+  always_comb begin
+    next_occupied = 1'b0;
+    next_last_select = '0;
+    next_done = '0;
+    for (int s = 0; s < SLOTS; s++) begin
+      next_occupied = next_occupied | (occupied[s] & next_slot_select[s]);
+      next_last_select = next_last_select | (descriptor[s].last_select & {BEATS{next_slot_select[s]}});
+      for (int b = 0; b < BEATS; b++) begin
+        next_done = next_done | (done_mask[s][4*b +: 4] & {4{next_slot_select[s] & next_beat_select[b]}});
+      end
+    end
+  end
+
+  // A slot filled in this cycle is empty under the pointer, so the pointer is at its first beat.
+  assign filled_position.occupied = 1'b1;
+  assign filled_position.done = done_fill[3:0];
+  assign filled_position.last = fill_last[0];
+
+  always_comb begin
+    if ((fill & next_slot_select) != '0) begin
+      next_position = filled_position;
+    end else begin
+      next_position.occupied = next_occupied;
+      next_position.done = next_done | next_hit;
+      next_position.last = ((next_last_select & next_beat_select) != '0);
+    end
+  end
+
+  always_comb begin
+    if ((fill & read_slot_select) != '0) begin
+      held_position = filled_position;
+    end else begin
+      held_position = current;
+      held_position.done = current.done | current_hit;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      current <= '0;
+    end else if (issue) begin
+      current <= next_position;
+    end else begin
+      current <= held_position;
     end
   end
 
@@ -242,11 +357,11 @@ module vmu_elem_buffer
 
   always_ff @(posedge clk) begin
     if (issue) begin
-      inflight_tag <= current.tag;
+      inflight_tag <= current_load.tag;
       inflight_mask <= beat_need;
-      inflight_last <= final_beat;
-      inflight_error <= current.error;
-      inflight_lanes <= current.error ? 4'b0000 : beat_need;
+      inflight_last <= current.last;
+      inflight_error <= current_load.error;
+      inflight_lanes <= current_load.error ? 4'b0000 : beat_need;
     end
   end
 
@@ -361,12 +476,47 @@ module vmu_elem_buffer
   end
 
   // ASSERTIONS
+  // Slots in use run in ring order from the read slot to the slot before the fill slot.
+  function automatic logic [SLOTS-1:0] ring_run(input logic [SLOT_WIDTH-1:0] first, input int count);
+    logic [SLOTS-1:0]      run;
+    logic [SLOT_WIDTH-1:0] distance;
+    for (int s = 0; s < SLOTS; s++) begin
+      distance = SLOT_WIDTH'(s) - first;
+      run[s] = int'(distance) < count;
+    end
+    return run;
+  endfunction
+
   always_ff @(posedge clk) begin
     if (!rst) begin
       assert (!(new_load.valid && occupied[fill_slot]))
         else $error("descriptor for slot %0d, which is still in use", fill_slot);
+      assert (occupied == ring_run(read_slot, $countones(occupied)))
+        else $error("slots in use %b do not run in ring order from read slot %0d", occupied, read_slot);
+      assert (fill_slot == SLOT_WIDTH'(int'(read_slot) + $countones(occupied)))
+        else $error("fill slot %0d is not the slot after the %0d in use from read slot %0d", fill_slot, $countones(occupied), read_slot);
+      assert (fill_slot_select == SLOTS'(1) << fill_slot)
+        else $error("fill slot pointers disagree: %b and %0d", fill_slot_select, fill_slot);
+      assert (read_slot_select == SLOTS'(1) << read_slot)
+        else $error("read slot pointers disagree: %b and %0d", read_slot_select, read_slot);
+      assert (read_beat_select == BEATS'(1) << read_beat)
+        else $error("read beat pointers disagree: %b and %0d", read_beat_select, read_beat);
+      assert (!((fill & read_slot_select) != '0 && read_beat != '0))
+        else $error("slot %0d filled with the read pointer at beat %0d", read_slot, read_beat);
+      assert (current.occupied == occupied[read_slot])
+        else $error("current beat occupancy %b, slot %0d has %b", current.occupied, read_slot, occupied[read_slot]);
+      if (current.occupied) begin
+        assert (current.done == done_mask[read_slot][4*read_beat +: 4])
+          else $error("current beat %0d of slot %0d has completions %b, the mask %b", read_beat, read_slot, current.done, done_mask[read_slot][4*read_beat +: 4]);
+        assert (current.last == descriptor[read_slot].last_select[read_beat])
+          else $error("current beat %0d of slot %0d disagrees with its descriptor on the last beat", read_beat, read_slot);
+      end
       assert (!(skid_push && !skid_pop && skid_count == 2'd2))
         else $error("output buffer overflow");
+      for (int s = 0; s < SLOTS; s++) begin
+        assert ((done_set[s] & done_mask[s]) == '0 && !(fill[s] && done_set[s] != '0))
+          else $error("slot %0d: element written twice, past the length or ahead of its descriptor", s);
+      end
       for (int j = 0; j < LANES; j++) begin
         if (element_done[j].valid) begin
           assert (occupied[element_done[j].slot])
