@@ -101,6 +101,7 @@ module vmu_addr_gen
   logic               length_error;
   logic               range_error;
   logic [5:0]         length_minus_one;
+  logic signed [17:0] base_less_stride;
   logic signed [17:0] last_address;
   logic               base_outside;
   logic               last_outside;
@@ -122,8 +123,11 @@ module vmu_addr_gen
   // A 64-element request has 63 in the low six bits of its length minus one
   assign length_minus_one = request.len[5:0] - 6'd1;
 
-  assign last_address = $signed({7'b0000000, request.base})
-                      + $signed({1'b0, length_minus_one}) * $signed(request.stride);
+  // The last address is taken as (base - stride) + len x stride, which keeps
+  // the length's decrement off the multiplier's inputs. A length of 64 uses
+  // bit 6 of the length here.
+  assign base_less_stride = $signed({7'b0000000, request.base}) - $signed(request.stride);
+  assign last_address     = base_less_stride + $signed({1'b0, request.len}) * $signed(request.stride);
 
   assign base_outside = request.base > 11'(WORDS - 1);
   assign last_outside = (last_address < 18'sd0) | (last_address > LAST_WORD);
