@@ -100,7 +100,10 @@ module vmu_addr_gen
   logic               decode_load;
   logic               length_error;
   logic               range_error;
+  // Only its beat number, bits 5:2, goes on to the slot descriptor.
+  /* verilator lint_off UNUSEDSIGNAL */
   logic [5:0]         length_minus_one;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic signed [17:0] base_less_stride;
   logic signed [17:0] last_address;
   logic               base_outside;
@@ -126,7 +129,7 @@ module vmu_addr_gen
   // The last address is taken as (base - stride) + len x stride, which keeps
   // the length's decrement off the multiplier's inputs. A length of 64 uses
   // bit 6 of the length here.
-  assign base_less_stride = $signed({7'b0000000, request.base}) - $signed(request.stride);
+  assign base_less_stride = $signed({7'b0000000, request.base}) - 18'($signed(request.stride));
   assign last_address     = base_less_stride + $signed({1'b0, request.len}) * $signed(request.stride);
 
   assign base_outside = request.base > 11'(WORDS - 1);
