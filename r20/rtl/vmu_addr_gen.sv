@@ -100,7 +100,11 @@ module vmu_addr_gen
   logic               decode_load;
   logic               length_error;
   logic               range_error;
+  // Only its beat number, bits 5:2, goes on to the slot descriptor.
+  /* verilator lint_off UNUSEDSIGNAL */
   logic [5:0]         length_minus_one;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic signed [17:0] base_less_stride;
   logic signed [17:0] last_address;
   logic               base_outside;
   logic               last_outside;
@@ -122,8 +126,11 @@ module vmu_addr_gen
   // A 64-element request has 63 in the low six bits of its length minus one
   assign length_minus_one = request.len[5:0] - 6'd1;
 
-  assign last_address = $signed({7'b0000000, request.base})
-                      + $signed({1'b0, length_minus_one}) * $signed(request.stride);
+  // The last address is taken as (base - stride) + len x stride, which keeps
+  // the length's decrement off the multiplier's inputs. A length of 64 uses
+  // bit 6 of the length here.
+  assign base_less_stride = $signed({7'b0000000, request.base}) - 18'($signed(request.stride));
+  assign last_address     = base_less_stride + $signed({1'b0, request.len}) * $signed(request.stride);
 
   assign base_outside = request.base > 11'(WORDS - 1);
   assign last_outside = (last_address < 18'sd0) | (last_address > LAST_WORD);
@@ -260,24 +267,30 @@ module vmu_addr_gen
   // A load is taken only with a free slot, and error loads too, because
   // they return zero beats in order.
   logic [SLOT_WIDTH-1:0] free_slots_q;
+  logic                  slot_available_q;  // free_slots_q is not zero
   logic [2:0]            slot_pointer_q;
 
-  assign request_ready = (~decode_valid_q | decode_taken) & (request.store | (free_slots_q != '0));
+  assign request_ready = (~decode_valid_q | decode_taken) & (request.store | slot_available_q);
   assign take          = request_valid & request_ready;
   assign take_load     = take & ~request.store;
 
   // Error loads end at the slot descriptor, and stores of length 0 have no beat
   assign decode_load = take & (request.store ? (request.len != 7'd0) : ~(length_error | range_error));
 
+  // The free test at decode reads a flop. Its next value is chosen by the
+  // late take_load among values known early in the cycle.
   always_ff @(posedge clk) begin
     if (rst) begin
-      free_slots_q   <= SLOT_RESET;
-      slot_pointer_q <= 3'd0;
+      free_slots_q     <= SLOT_RESET;
+      slot_available_q <= 1'b1;
+      slot_pointer_q   <= 3'd0;
     end else begin
       if (take_load & ~slot_free) begin
-        free_slots_q <= free_slots_q - 1'b1;
+        free_slots_q     <= free_slots_q - 1'b1;
+        slot_available_q <= free_slots_q > SLOT_WIDTH'(1);
       end else if (~take_load & slot_free) begin
-        free_slots_q <= free_slots_q + 1'b1;
+        free_slots_q     <= free_slots_q + 1'b1;
+        slot_available_q <= 1'b1;
       end
       if (take_load) begin
         slot_pointer_q <= slot_pointer_q + 3'd1;
@@ -480,6 +493,8 @@ module vmu_addr_gen
         else $error("free slot count below zero");
       assert (!(slot_free && !take_load && free_slots_q == SLOT_RESET))
         else $error("slot freed beyond the slot count");
+      assert (slot_available_q == (free_slots_q != '0))
+        else $error("slot flag %b with %0d free slots", slot_available_q, free_slots_q);
     end
   end
 
