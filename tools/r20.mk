@@ -6,16 +6,20 @@ IMPL_DESIGN_r20 := design_r20.json
 IMPL_FUNC_SDC_r20 := constraints/orne_vmu_r20_func.sdc
 IMPL_SHIFT_SDC_r20 := constraints/orne_vmu_r20_shift.sdc
 
-# Buffer SRAMs in back-to-back columns on the release 2.0 floorplan and pin plan,
-# supply sources of the new bump array, spare islands with one spare of
-# every type over the sizing case, and release 1.3's threshold swap. No
-# root delay: the slot is new, so no arrival is held to release 1.0's.
-# The IR estimate takes release 1.3.1's signed-off peak power.
+# Buffer SRAMs in back-to-back columns on the release 2.0 floorplan and
+# pin plan, supply sources of the new bump array, spare islands with one
+# spare of every type over the sizing case, and release 1.3's threshold
+# swap. No root delay, since no arrival is held to release 1.0's. The IR
+# estimate takes release 1.3.1's signed-off peak power.
 IMPL_FLOW_OPTIONS_r20 := BUFFER_SRAM=fakeregfile_128x64 BUFFER_ORIENTATIONS="R0 MY" \
   FLOORPLAN_SCRIPT=flow/floorplan_r20.tcl PIN_PLAN_SCRIPT=flow/pin_plan_r20.tcl \
   POWER_SOURCES=signoff/orne_vmu_r20.power.toml SPARE_CELLS=1 SPARE_MARGIN=1 VT_SWAP_SLACK=150 IR_PEAK_MW=55.1
 
-IMPL_NEW_SLOT_r20 := 1
+# The slot is new: no clock arrival or views are held to release 1.0's,
+# and sign-off takes the supply sources of the 2.0 grid.
+IMPL_OWN_SLOT_r20 := no
+IMPL_POWER_r20 := signoff/orne_vmu_r20.power.toml
+
 IMPL_CHECKS_r20 := check-revision check-spares
 
 %-r20:
