@@ -384,10 +384,12 @@ trial-top: $(TRIAL_TOP_LEF)
 	  if [ $$status -ne 0 ]; then echo "trial top: failed, see $(TRIAL_TOP_DIR)/trial_top.log"; exit 1; fi
 
 -include tools/r11.mk
+# Release 2.0 comes before the implementation rules, which choose some of
+# their rules by its slot setting as they are read.
+-include tools/r20.mk
 -include tools/implementation.mk
 -include tools/speed_grade.mk
 -include tools/r13.mk
--include tools/r20.mk
 -include tools/r131.mk
 -include tools/r131_route.mk
 
