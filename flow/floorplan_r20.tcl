@@ -111,12 +111,14 @@ require {$share >= 3 * $macro_halo} "the east end leaves [format %.2f $share] um
 # M4 supply rails 0.024 um from them. At R0 on the common grid an M5 track
 # runs through every pin square, and the router's vias there broke M4
 # spacing to the rails: the first routes left 673 markers at the R0
-# column's pins, and none at the MY column's, whose pins lie between two
-# M5 tracks. The R0 column therefore stands half a grid step (0.216 um, a
-# whole number of sites) off the grid, which puts its pins between
-# tracks too.
-set west_column [expr {[snap [expr {$bank_field_east + $share}] 0.432] + 0.216}]
+# column's pins, and none at the MY column's, whose pins have an M5 track
+# 0.004 um outside their outer edge and the next one inside the macro.
+# The R0 column therefore stands 0.162 um (three sites) off the grid, the
+# nearest that the sites allow to the same relation: a track 0.006 um
+# outside each pin. Half a step (0.216 um) still left 6 markers there.
+set west_column [expr {[snap [expr {$bank_field_east + $share}] 0.432] + 0.162}]
 set east_column [snap [expr {$west_column + $buffer_width + 2 * $macro_halo}] 0.432 ceil]
+
 set middle [expr {($y0 + $y1) / 2}]
 set upper [expr {$middle + $macro_halo}]
 set lower [expr {$middle - $macro_halo - $buffer_height}]
