@@ -1820,3 +1820,85 @@ The ring logic does not depend on the slot count. The protocol models stay
 at two slots and three requests (Protocol models), and the 3-bit wrap is
 covered by a bench run of nine loads or more with ld_ready low and by the
 RTL's slot assertions.
+
+Floorplan of release 2.0
+------------------------
+
+The outline follows release 1.0's rule, from the first synthesis of the 2.0
+sources (1ec38da), with utilization defined as in Outline and spare cells
+left out.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 16 32
+
+   * - Item
+     - Area (um2)
+     - Source
+   * - 7 bank SRAMs, 16.72 x 42.00 um
+     - 4,915.7
+     - LEF
+   * - 4 buffer SRAMs, 8.36 x 33.60 um
+     - 1,123.6
+     - LEF
+   * - Standard cells, 35,713
+     - 6,978.8
+     - first synthesis of the 2.0 sources
+   * - Scan flops, 16,989 x 0.0729
+     - 1,238.5
+     - LEF (SDFHx1 less DFFHQNx1)
+   * - Total
+     - 14,256.6
+     -
+   * - Core at 53%
+     - 26,899
+     -
+
+At 1.3:1 the core is 187.0 x 143.8 um. On the site grid that is 3,463 sites
+by 533 rows, 187.002 x 143.910 um (26,911.5 um2, 52.98%, aspect 1.299), and
+release 1.0's margin of 1.08 um gives a die of 189.162 x 146.070 um
+(27,630.9 um2).
+
+The bank rows, the channel, the west zone and the register block's place in
+the south row keep release 1.0's positions and widths, so the extra 3.6 um
+of width goes to the east end, 42.2 um wide from the last bank to the core
+edge. Four 128x64 buffers stacked with their halos need 150.4 um, more than
+the core height, so they stand at mid-height in two columns of two, back to
+back and two halos apart:
+
+- The west column is at R0. Its pins face the receive FIFOs and arbiters at
+  the east end of the channel, which write buffers 0 and 3 directly.
+- The east column is at MY. Its pins face the east strip, where lanes 1 and
+  2 of the three-beat output buffer (384 flops) take the read data of
+  buffers 1 and 2 directly. Lanes 0 and 3 leave above and below the pair.
+- The width left over, 21.2 um, is split evenly between the field in front
+  of the west column and the east strip.
+
+The 128x64's signal pins are 0.024 um squares every 0.144 um, 0.024 um from
+its M4 supply rails. At R0 on the common 0.432 um grid an M5 track runs
+through every square, and the first routes left 673 markers there, none at
+MY. The R0 column therefore stands three sites (0.162 um) off that grid,
+which gives it the MY column's relation to the M5 tracks. The runs are in
+the run record of the release 2.0 floorplan.
+
+The east pins no longer face one buffer each. The four ld_data lanes are
+centred in four equal bands of the core height, lane 0 at the top, at
+y = 127.0, 91.0, 55.1 and 19.1 um, each 24.2 um long. The ten control pins
+sit at the middle of the edge, between lanes 1 and 2. The west, south and
+north edges keep release 1.0's rules, and the floorplan check works the
+plan out again from ``flow/pin_plan_r20.tcl``.
+
+The bump array stays four by three at 50 um, centred on the new die, with
+centres at x = 19.6, 69.6, 119.6 and 169.6 um and y = 23.0, 73.0 and 123.0
+um. The grid's straps are placed from the core edge at release 1.0's widths
+and pitches, so no setting of the grid changes, and every pad still covers
+two or three M9 straps of its own net. The IR estimate on the placed
+database, at release 1.3.1's signed-off peak of 55.1 mW, reads 0.96% on VDD
+and 1.14% on VSS against the 2.4% budget (release 1.0's layout reads 1.38%
+and 0.90% at the same power).
+
+Spare islands keep release 1.3's rule with one more spare of every type of
+the sizing case in reach (SPARE_MARGIN=1), so that the case leaves at least
+one of each over. The worst bank SRAM input has one island within the
+reach less spread, so every island holds five BUFx2, and the spares take
+2.1% of the rows.

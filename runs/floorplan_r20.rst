@@ -1,14 +1,16 @@
-Release 2.0 floorplan and first full pass (R20-1 to R20-4)
+Release 2.0 floorplan and first full pass (R20-1 to R20-6)
 ===========================================================
 
-The 2.0 sources of 1ec38da were built with ``make eco-r20 PNR_THREADS=7``
-on the release 2.0 floorplan (``flow/floorplan_r20.tcl``, pin plan
+The 2.0 sources were built with ``make eco-r20 PNR_THREADS=7`` on the
+release 2.0 floorplan (``flow/floorplan_r20.tcl``, pin plan
 ``flow/pin_plan_r20.tcl``), with spare islands and one spare of every type
-over the sizing case. The outline comes from the first synthesis of these
-sources: 35,713 cells, 8,217.3 um2 with scan flops, 6,039.3 um2 of macros,
-a core of 187.002 x 143.910 um (52.98%, 1.299:1) and a die of 189.162 x
-146.070 um. Slack is func setup at SS and hold at FF as the flow reports
-them, before the clock tree with ideal clocks.
+over the sizing case. The outline comes from the first synthesis of the
+2.0 sources (1ec38da): 35,713 cells, 8,217.3 um2 with scan flops, 6,039.3
+um2 of macros, a core of 187.002 x 143.910 um (52.98%, 1.299:1) and a die
+of 189.162 x 146.070 um. Runs R20-1 to R20-4 are of that RTL, and R20-5 and
+R20-6 of the merged RTL of 943de42 (registered drain state, completions and
+free-slot flag), whose synthesis gives 36,199 cells. Slack is func setup at
+SS as the flow reports it, before the clock tree with ideal clocks.
 
 Buffer pin access
 -----------------
@@ -27,52 +29,90 @@ was the cause. The 128x64's signal pins are 0.024 um squares every 0.144
 um, and its M4 supply rails start 0.024 um from them (the 64x64's start
 0.072 um away). On the common 0.432 um grid an R0 macro has an M5 track
 through the centre of every pin square, and the router's vias there broke
-M4 spacing to the rails and shorted to them. At MY the same squares lie
-between two M5 tracks. In R20-4 the R0 column stands 0.216 um (four sites)
-off the grid, which puts its pins between tracks as well, and detailed
-routing ends with no marker.
+M4 spacing to the rails and shorted to them. At MY the squares have an M5
+track 0.004 um outside their outer edge. Half a grid step off (0.216 um,
+R20-4) routed clean on the first RTL but left 6 markers at two pins with
+the merged one (R20-5). Three sites off (0.162 um, R20-6), the nearest that
+the sites allow to the MY column's relation, routes clean.
 
 .. list-table::
    :header-rows: 1
 
    * - Run
-     - Buffer columns
+     - RTL
+     - Buffer columns (x of origin, um)
      - Placed (ps)
      - Routed (ps)
-     - Hold (ps)
      - Markers
    * - R20-1
-     - MY at 150.336, R0 at 169.776 (facing)
+     - 1ec38da
+     - MY 150.336, R0 169.776, facing
      - +94.4
-     - not extracted
      - not extracted
      - 674
    * - R20-2
-     - MY at 150.336, R0 at 168.480 (facing)
+     - 1ec38da
+     - MY 150.336, R0 168.480, facing
      - +105.6
-     - not extracted
      - not extracted
      - 673
    * - R20-3
-     - R0 at 156.384, MY at 169.344 (back to back)
+     - 1ec38da
+     - R0 156.384, MY 169.344, back to back
      - +66.2
-     - not extracted
      - not extracted
      - 673
    * - R20-4
-     - R0 at 156.600, MY at 169.344 (back to back)
+     - 1ec38da
+     - R0 156.600, MY 169.344
      - +45.1
      - +161.6
-     - +5.9
+     - 0
+   * - R20-5
+     - 943de42
+     - R0 156.600, MY 169.344
+     - +106.2
+     - +146.8
+     - 6
+   * - R20-6
+     - 943de42
+     - R0 156.546, MY 169.344
+     - +77.9
+     - +143.1
      - 0
 
-R20-4 went on through the final and ECO stages. The ECO stage found no end
-under its margins on sign-off's parasitics and changed nothing (+168.1 ps
-setup, +5.3 ps hold). A sign-off run of the layout, timing and deck checks
-alone (placement, size, structure, grid, LVS, equivalence, parasitics,
-electrical, slack, corners, macros, routing, clocks, DRC) passed all 14:
-+175.6 ps setup at SS, +5.35 ps hold at FF, mean clk arrival 255.5 ps at SS
-with 14.7 ps of skew.
+R20-4 and R20-6 went on through the final and ECO stages. In both the ECO
+stage found no end under its margins on sign-off's parasitics and changed
+nothing (R20-6: +152.6 ps setup, +4.7 ps hold).
+
+Sign-off of R20-6
+-----------------
+
+A sign-off run of the layout, timing, power and deck checks (placement,
+size, structure, grid, equivalence, crossings, LVS, parasitics,
+electrical, slack, corners, routing, macros, power, IR drop, clocks and
+DRC) passed all 17:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - R20-6
+   * - Setup, func at SS
+     - +154.5 ps
+   * - Hold, func at FF
+     - +4.7 ps
+   * - Mean clk arrival at SS, skew
+     - 260.7 ps, 19.0 ps
+   * - Power (workload, SRAM allowance in)
+     - 55.8 mW
+   * - Static IR drop
+     - 8.6 mV, 1.23% (limit 2.4%)
+
+The lock, design, bench, coverage, mutants, gate simulation, RTL, sdc,
+constrained, exceptions, goals, faults and record checks were not part of
+this run; the early run on the placed DEF passes lock, placement,
+exceptions, sdc and constrained.
 
 Placed design
 -------------
@@ -81,38 +121,37 @@ Placed design
    :header-rows: 1
 
    * - Item
-     - R20-4
+     - R20-6
    * - Starting utilization (floorplan check)
-     - 53.0%
+     - 53.4%
    * - Placed cells, spares apart
-     - 39,292 cells, 8,508.5 um2 (54.1% with the macros)
+     - 39,343 cells, 8,609.9 um2 (54.4% with the macros)
    * - Spares
-     - 4,036 in 201 islands, 395.6 um2, 2.15% of the rows
+     - 4,031 in 201 islands, 393.8 um2, 2.14% of the rows
    * - Longest scan chain
-     - 686 flops
+     - 691 flops
    * - SLVT share after the ECO stage
-     - 1.4%
+     - 1.5%
    * - Static drop estimate at 55.1 mW
-     - VDD 0.87%, VSS 1.10% (limit 2.4%)
+     - VDD 0.96%, VSS 1.14%
 
-The worst placed end is the decode register's valid bit, +45.1 ps, 25
-cells deep from ``u_req_port.request_head_q[0]`` through the range check's
-last-address sum. The completion-mask update (``u_return`` FIFO read
-pointer to ``u_elem_buffer.done_mask``, 14 cells) has +74.4 ps, and the
-drain's slot select (``u_elem_buffer.occupied`` to ``read_slot``, 16 cells)
-+145.7 ps. No end misses, so none is handed to the RTL.
+The worst placed end of R20-6 is a bank queue's credit count, +77.9 ps, 13
+cells from ``bank[1].u_queue.head[9]``. The decode register's valid bit has
++83.2 ps, 25 cells deep from ``u_req_port.request_head_q[1]`` through the
+range check's last-address sum. The completion-mask update has +312.8 ps
+and the drain's slot select +217.8 ps, where the first RTL placed them at
++74.4 and +145.7 ps. No end misses, so none goes back to the RTL.
 
 Checks
 ------
 
-The floorplan and scan check, the SLVT check, the bump check, the REVISION
-check (0x020000, 24 of 24 bits), the spare-reach check with a margin of one
-spare of every type, the scan shift simulation (26 chains, 17,206 flops)
-and equivalence of the placed netlist all pass on R20-4, and the early
-sign-off run on the placed DEF passes lock, placement, exceptions, sdc and
-constrained. Three planted faults fail as they must: ld_data[100] moved four
-tracks (``pins/plan``), buffer 1 turned to R0 (``macros/orientation``) and a
-spare island removed (``islands``).
+On R20-6 the floorplan and scan check, the SLVT check, the bump check, the
+REVISION check (0x020000, 24 of 24 bits), the spare-reach check with a
+margin of one spare of every type, the scan shift simulation (26 chains,
+17,313 flops) and equivalence of the placed netlist all pass. Three planted
+faults fail as they must on the same layout: ld_data[100] moved
+four tracks (``pins/plan``), buffer 1 turned to R0 (``macros/orientation``)
+and a spare island removed (``islands``).
 
-Not run: the bench, coverage, mutants, gate simulation, power and IR drop
-on the routed layout, whose workload needs the 2.0 bench, and the views.
+Not run: the bench-driven checks of sign-off, the four-state check of the
+netlist (no rule for the 2.0 netlist yet) and the views.
