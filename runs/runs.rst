@@ -10,7 +10,9 @@ Run V1 rebuilt releases 1.0, 1.1 and 1.2 for the views of release 1.2.1.
 Runs SP1 to SP5 are release 1.0's netlist with spare cells, and runs B1
 to B6, S15 and S16 are release 1.3 (the 1.1 sources with REVISION), whose
 cells and area leave the spares out. Runs MR1 to MR3 and S17 to S19 are
-release 1.3.1, the metal-only change on release 1.3.
+release 1.3.1, the metal-only change on release 1.3. Runs R20-1 to R20-6
+are release 2.0 on its own outline, whose cells and area leave the spares
+out as well.
 
 Bench runs are not flow runs and have no row here. ``bench_simulator.rst``
 records the move of make bench into the team's simulator, and
@@ -603,3 +605,69 @@ records the move of make bench into the team's simulator, and
      - as S8, S10, S14
      - as S8, S10, S14
      - `release_r131.rst`
+   * - R20-1
+     - 2.0 at 1ec38da, buffer columns facing
+     - routing, 674 markers at the R0 column's pins
+     - 0 (+94.4, placed)
+     - 0
+     - not extracted
+     - 0
+     - 674
+     - 38,712 (placed)
+     - 8,474.6 (placed)
+     - `floorplan_r20.rst`
+   * - R20-2
+     - as R20-1, R0 column 1.3 um west
+     - routing, 673 markers at the R0 column's pins
+     - 0 (+105.6, placed)
+     - 0
+     - not extracted
+     - 0
+     - 673
+     - not kept
+     - not kept
+     - `floorplan_r20.rst`
+   * - R20-3
+     - as R20-1, columns back to back
+     - routing, 673 markers at the R0 column's pins
+     - 0 (+66.2, placed)
+     - 0
+     - not extracted
+     - 0
+     - 673
+     - not kept
+     - not kept
+     - `floorplan_r20.rst`
+   * - R20-4
+     - as R20-3, R0 column 0.216 um off the grid
+     - ECO stage and GDS; sign-off of layout, timing and decks
+     - 0 (+175.6)
+     - 0
+     - +5.4 (FF)
+     - 0
+     - 0
+     - 45,194
+     - 9,186.9
+     - `floorplan_r20.rst`
+   * - R20-5
+     - 2.0 at 943de42, as R20-4
+     - routing, 6 markers at two R0 pins
+     - 0 (+146.8)
+     - 0
+     - +7.2 (FF)
+     - 0
+     - 6
+     - 45,625
+     - 9,288.1
+     - `floorplan_r20.rst`
+   * - R20-6
+     - 2.0 at 943de42, R0 column 0.162 um off the grid
+     - ECO stage and GDS; sign-off of layout, timing, power and decks
+     - 0 (+154.5)
+     - 0
+     - +4.7 (FF)
+     - 0
+     - 0
+     - 45,388
+     - 9,281.7
+     - `floorplan_r20.rst`
