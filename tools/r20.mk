@@ -24,3 +24,5 @@ IMPL_CHECKS_r20 := check-revision check-spares
 
 %-r20:
 	@$(MAKE) --no-print-directory IMPL=r20 impl-$*
+
+IMPL_XCHECK_r20 = xcheck-netlist-r20 R20_XCHECK_NETLIST=$(IMPL_FINAL).v R20_XCHECK_ORDER=$(IMPL_PNR)/scan_order.txt

@@ -72,3 +72,23 @@ R20_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(R20_
 counters-sim-r20:
 	$(MAKE) --no-print-directory counters-sim-r131 R131_SIM_DIR=$(R20_SIM_DIR) R131_MODEL=$(R20_MODEL) \
 	  R131_COUNTERS_TB=r20/tb/orne_vmu_counters_tb.sv R131_COUNTERS_RTL="$(R20_RTL)" SIM_MODELS="$(R20_SIM_MODELS)"
+
+# FOUR-STATE CHECK ON THE 2.0 NETLIST
+# The 1.1 rule with the 2.0 package, SRAM models and four-state bench, on a
+# 2.0 netlist, by default the layout's final netlist. The bench holds the
+# read of REVISION to 0x00020000.
+R20_XCHECK_NETLIST ?= build/r20/pnr/7_eco.v
+R20_XCHECK_ORDER   ?= build/r20/pnr/scan_order.txt
+
+.PHONY: xcheck-netlist-r20
+
+xcheck-netlist-r20:
+	@mkdir -p $(R20_SIM_DIR)/netlist
+	python3 scripts/scan_chains.py --netlist $(R20_XCHECK_NETLIST) --order $(R20_XCHECK_ORDER) \
+	  --table $(R20_SIM_DIR)/netlist/chains.txt --views $(R20_SIM_DIR)/netlist/cell_views.v \
+	  $(R11_CELL_MODELS) $(R20_SIM_MODELS) > $(R20_SIM_DIR)/netlist/views.log 2>&1 \
+	  || { tail -n 20 $(R20_SIM_DIR)/netlist/views.log; exit 1; }
+	scripts/check_no_x_after_reset.sh $(R20_SIM_DIR)/netlist/xcheck.log \
+	  poppy sim --threads 4 --build-threads 4 --timescale 1ns/1ps -nospecify --top orne_vmu_xcheck_tb \
+	  r20/rtl/vmu_pkg.sv $(R20_SIM_MODELS) $(R20_XCHECK_NETLIST) $(R20_XCHECK) \
+	  $(R11_CELL_MODELS) $(R20_SIM_DIR)/netlist/cell_views.v +netlist
