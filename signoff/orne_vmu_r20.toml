@@ -162,3 +162,50 @@ build = "FINAL=build/r20/pnr/7_eco python3 tests/faults/spare_island_removed.py"
 command = "make check-spares-r20"
 says = "planned islands off"
 needs = ["build/r20/pnr/7_eco.def", "build/r20/pnr/spare_islands.txt"]
+
+# Checks shared with release 1.3, on release 2.0's layout
+[[fault]]
+name = "netlist_ld_error_unknown"
+build = "FINAL=build/r20/pnr/7_eco python3 tests/faults/netlist_ld_error_unknown.py"
+command = "make xcheck-netlist-r20"
+says = "ld_error unknown after reset"
+needs = ["build/r20/pnr/7_eco.v", "build/r20/pnr/scan_order.txt"]
+
+[[fault]]
+name = "slvt_share"
+build = "FINAL=build/r20/pnr/7_eco python3 tests/faults/slvt_swap.py"
+command = "make check-slvt-r20"
+says = "over the limit of 25%"
+needs = ["build/r20/pnr/7_eco.def"]
+
+[[fault]]
+name = "scan_chain_cut"
+build = "FINAL=build/r20/pnr/7_eco SCAN_ORDER=build/r20/pnr/scan_order.txt python3 tests/faults/scan_chain_cut.py"
+command = "make scan-sim-r20"
+says = "chain 3 position 300: SI of"
+needs = ["build/r20/pnr/7_eco.v", "build/r20/pnr/scan_order.txt"]
+
+# The feed points of one VDD strap under its bump dropped from release 2.0's
+# supply sources
+[[fault]]
+name = "unfed_strap"
+build = "python3 tests/faults/unfed_strap.py signoff/orne_vmu_r20.power.toml"
+command = "make check-bumps-r20"
+says = "1 of 3 straps under the pad unfed"
+needs = ["build/r20/pnr/7_eco.def"]
+
+[[fault]]
+name = "weak_clock_leaf"
+build = "FINAL=build/r20/pnr/7_eco python3 tests/faults/weak_clock_leaf.py"
+command = "make clock-report-r20 FINAL_CLOCK_CORNERS=SS"
+says = "clk skew"
+needs = ["build/r20/pnr/7_eco.def", "build/r20/pnr/7_eco.spef"]
+
+# REVISION bit 17, the one bit that reads 1 in 0x00020000, folded: its tie
+# cell loses the read multiplexer pin
+[[fault]]
+name = "revision_bit_folded"
+build = "FINAL=build/r20/pnr/7_eco python3 tests/faults/revision_bit_folded.py 17"
+command = "make check-revision-r20"
+says = "u_tie_high H drives 0 pins"
+needs = ["build/r20/pnr/7_eco.v", "build/r20/pnr/7_eco.def"]

@@ -1,10 +1,10 @@
-# Deliberate test fault: REVISION bit 16 folded, its multiplexer pin tied to 1 and its tie-high cell left driving nothing.
+# Deliberate test fault: a REVISION bit that reads 1 (16, or the bit given) folded, its multiplexer pin tied to 1 and its tie-high cell left driving nothing.
 import os
 import re
 import subprocess
 import sys
 
-BIT = 16
+BIT = int(sys.argv[1]) if len(sys.argv) > 1 else 16
 NET = f"u_regs.u_revision[{BIT}].u_bit.value"
 
 final = subprocess.run(["make", "--no-print-directory", "-s", "final-name"],

@@ -1,9 +1,9 @@
-# Deliberate test fault: the feed points of one VDD strap under its bump are dropped from the sources.
+# Deliberate test fault: the feed points of one VDD strap under its bump are dropped from the sources (release 1.0's, or the file given).
 import os
 import re
 import sys
 
-SOURCES = "signoff/orne_vmu.power.toml"
+SOURCES = sys.argv[1] if len(sys.argv) > 1 else "signoff/orne_vmu.power.toml"
 PAD = 16.0                           # um, as the bump check reads it
 
 with open(SOURCES) as handle:
