@@ -40,8 +40,8 @@ openroad_check() {
   openroad -no_init -no_splash -exit "$1"
 }
 
-# Two lanes run side by side, the sources' checks and the flows through
-# global placement, each with its steps in order. Each lane's own output is
+# Three lanes run side by side, the sources' checks, the flows through
+# global placement, and release 2.0, each with its steps in order. Each lane's own output is
 # printed when both have ended.
 sources_lane() {
   # SOURCES
@@ -132,6 +132,28 @@ layout_lane() {
   step equiv-edit-placed-r131 make equiv-edit-placed-r131
 }
 
+# RELEASE 2.0
+# The eight-slot derivative: its sources' sign-off checks with coverage and
+# mutants, its bench in the simulator with the RTL's assertions, then its
+# own outline through global placement with the same checks as above.
+r20_lane() {
+  step signoff-sources-r20 signoff run signoff/orne_vmu_r20.toml "${jobs[@]}" --only lock,design,bench,coverage,mutants
+  step bench-r20 make bench-r20
+  step bench-digests-r20 make bench-digests-r20
+  step xcheck-r20 make xcheck-r20
+  step counters-sim-r20 make counters-sim-r20
+
+  step place-r20 make place-r20
+  step equiv-r20 make equiv-r20
+  step signoff-early-r20 signoff run signoff/orne_vmu_r20.toml "${jobs[@]}" --early build/r20/pnr/3_place.def \
+    --out build/signoff/orne_vmu_r20.early
+  step floorplan-r20 make check-floorplan-r20 IMPL_LAYOUT_r20=3_place IMPL_LAYOUT_KEY_r20=place.key
+  step slvt-r20 make check-slvt-r20 IMPL_LAYOUT_r20=3_place IMPL_LAYOUT_KEY_r20=place.key
+  step scan-sim-r20 make scan-sim-r20 IMPL_LAYOUT_r20=3_place IMPL_LAYOUT_KEY_r20=place.key
+  step bumps-r20 make check-bumps-r20 IMPL_LAYOUT_r20=3_place IMPL_LAYOUT_KEY_r20=place.key
+  step revision-r20 make check-revision-r20 IMPL_LAYOUT_r20=3_place IMPL_LAYOUT_KEY_r20=place.key
+}
+
 placed_check() {
   PLACED_DEF=build/$1/pnr/3_place.def SYNTH_NETLIST=build/$1/syn/orne_vmu.synth.v \
     SYNCHRONIZERS=build/$1/syn/synchronizers.txt openroad_check "$2"
@@ -141,8 +163,10 @@ sources_lane > "$logs/lane_sources.txt" 2>&1 &
 sources=$!
 layout_lane > "$logs/lane_layout.txt" 2>&1 &
 layout=$!
-wait "$sources" "$layout"
-cat "$logs/lane_sources.txt" "$logs/lane_layout.txt"
+r20_lane > "$logs/lane_r20.txt" 2>&1 &
+r20=$!
+wait "$sources" "$layout" "$r20"
+cat "$logs/lane_sources.txt" "$logs/lane_layout.txt" "$logs/lane_r20.txt"
 
 echo "CI took $((SECONDS - started)) s"
 passed=$(grep -c '^PASS' "$results")
