@@ -148,10 +148,10 @@ Checks
 On R20-6 the floorplan and scan check, the SLVT check, the bump check, the
 REVISION check (0x020000, 24 of 24 bits), the spare-reach check with a
 margin of one spare of every type, the scan shift simulation (26 chains,
-17,313 flops) and equivalence of the placed netlist all pass. Three planted
+17,313 flops), the four-state check of the final netlist (956 clk edges)
+and equivalence of the placed netlist all pass. Three planted
 faults fail as they must on the same layout: ld_data[100] moved
 four tracks (``pins/plan``), buffer 1 turned to R0 (``macros/orientation``)
 and a spare island removed (``islands``).
 
-Not run: the bench-driven checks of sign-off, the four-state check of the
-netlist (no rule for the 2.0 netlist yet) and the views.
+Not run: the bench-driven checks of sign-off and the views.
