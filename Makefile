@@ -279,7 +279,7 @@ LAYOUT_VIEW_FILES := $(addprefix $(VIEWS)/orne_vmu,.gds .v .lef _pins.csv _bumps
 TIMING_VIEW_FILES := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/orne_vmu_$(corner).spef \
   $(foreach mode,$(VIEW_MODES),$(VIEWS)/orne_vmu_$(mode)_$(corner).sdc $(VIEWS)/orne_vmu_$(mode)_$(corner).lib))
 CHECK_VIEWS = python3 scripts/check_views.py --views $(VIEWS) --def $(FINAL).def --signoff $(VIEWS_SIGNOFF) \
-  --pin-plan $(PIN_PLAN) $(addprefix --lef ,$(TECH_LEF) $(SRAM_LEFS))
+  --pin-plan $(PIN_PLAN) --sources $(POWER_SOURCES) $(addprefix --lef ,$(TECH_LEF) $(SRAM_LEFS))
 
 .PHONY: views check-views check-layout-views
 views: $(LAYOUT_VIEW_FILES) $(TIMING_VIEW_FILES) $(PIN_PLAN)

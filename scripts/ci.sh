@@ -65,10 +65,10 @@ sources_lane() {
   # BENCH WITH THE RTL'S ASSERTIONS
   # Sign-off's build leaves assertions out. These check the FIFO, queue,
   # credit and slot bounds in every run, in four states in the team's
-  # simulator and again in Verilator, since the 1.0 bench draws other
-  # stimulus there for the same seed.
+  # simulator and again in Verilator (at the end of the release 2.0 lane,
+  # which is the shorter), since the 1.0 bench draws other stimulus there
+  # for the same seed.
   step bench make bench
-  step bench-verilator make bench-verilator
 
   # RELEASE 1.1 AND 1.3 BENCHES
   # The same runs and the overrun runs on the 1.1 RTL, and the REVISION
@@ -152,6 +152,8 @@ r20_lane() {
   step scan-sim-r20 make scan-sim-r20 IMPL_LAYOUT_r20=3_place IMPL_LAYOUT_KEY_r20=place.key
   step bumps-r20 make check-bumps-r20 IMPL_LAYOUT_r20=3_place IMPL_LAYOUT_KEY_r20=place.key
   step revision-r20 make check-revision-r20 IMPL_LAYOUT_r20=3_place IMPL_LAYOUT_KEY_r20=place.key
+
+  step bench-verilator make bench-verilator
 }
 
 placed_check() {
