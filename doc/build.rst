@@ -5,7 +5,7 @@ orne-vmu build and test
 CI
 ==
 
-The test command is ``make ci``. It runs two lanes side by side. The
+The test command is ``make ci``. It runs three lanes side by side. The
 sources' lane runs the sign-off command on the sources of release 1.0,
 release 1.1 and release 1.3 (lock, design, bench, coverage, mutants) and
 of the 1.0 GHz grade (lock, design, bench). The bench of releases 1.0, 1.1
@@ -26,7 +26,14 @@ sources' lane adds the sign-off command's source checks on its sources,
 its bench, digests and four-state check and the white-box counter
 simulation, and the layout lane plans the counter edit on release 1.3's
 placed layout, applies it and proves it equal to the resynthesised 1.3.1
-netlist.
+netlist. The third lane is release 2.0's: the sign-off command's source
+checks on its sources (lock, design, bench, coverage, mutants), its bench
+with the RTL's assertions, digests, four-state check and counter
+simulation, then its own outline through global placement in
+``build/r20`` with equivalence of the placed netlist, the early sign-off
+and the floorplan, threshold, scan shift, bump and REVISION checks on the
+placed design. The 1.0 bench in Verilator runs at the end of this lane,
+which is the shortest.
 It ends with a line ``N passed, N failed``. ``.ci/run`` installs what it
 needs and calls it.
 
@@ -153,3 +160,28 @@ Release 1.3.1 is built from the rebuilt release 1.3 layout in
   four-state checks, and ``make counters-sim-r131`` the white-box counter
   simulation.
 - ``make views-r131`` and ``trial-top-r131`` make and try its views.
+
+Release 2.0
+===========
+
+Release 2.0, the eight-slot derivative, is built from its own sources
+(``design_r20.json``), constraints (``constraints/orne_vmu_r20_*.sdc``),
+floorplan and pin plan (``flow/floorplan_r20.tcl``,
+``flow/pin_plan_r20.tcl``) and supply sources
+(``signoff/orne_vmu_r20.power.toml``) in ``build/r20``, by the release 1.0
+stages with ``-r20``:
+
+- ``make place-r20``, ``eco-r20`` and the other stage targets build the
+  layout, ``make equiv-r20`` proves the placed netlist equal to the RTL.
+- ``make signoff-r20`` builds the layout to GDS alone (no release 1.0 build
+  is needed, since nothing of 2.0 is held to release 1.0), runs sign-off
+  with ``signoff/orne_vmu_r20.toml`` and the project's checks on its
+  layout: floorplan and scan, SLVT, scan shift, four-state check of the
+  netlist (``xcheck-netlist-r20``), bumps, clock report, views, REVISION
+  (0x00020000), spare reach and the hold reports.
+- ``make bench-r20``, ``bench-verilator-r20``, ``bench-digests-r20``,
+  ``xcheck-r20`` and ``counters-sim-r20`` run the 2.0 bench and its
+  checks, and ``make short-loads-r131`` runs the 2.0 bench's short-load run
+  on the 1.3.1 sources for the figure before the change.
+- ``make views-r20``, ``trial-top-r20`` and ``picture-r20`` make and try its
+  views and draw ``doc/orne_vmu_r20_layout.png``.

@@ -10,7 +10,8 @@ pin placer's choice after the block was first signed off, got a review of
 its own (P1 to P3), as did the plan of the 1.0 GHz grade (G1 to G3) and the
 plan of one abstract for the slot and a base with spare cells (A1 to A4,
 the review's findings S1 to S4) and the plan of the first metal-only change
-on that base, release 1.3.1 (M1 to M5). Every case below held for the plan
+on that base, release 1.3.1 (M1 to M5), and the plan of release 2.0, the
+eight-load derivative with 128x64 buffer SRAMs (D1 to D6). Every case below held for the plan
 as it then stood, and the specification now carries each fix. The last
 column names the bench run, assertion or flow run that covers the case.
 
@@ -398,6 +399,75 @@ column names the bench run, assertion or flow run that covers the case.
        213 assigned pins, 3,585 free ones tied and open), with its planted
        faults spare_used_on_tie and spare_free_rewired caught in S18 and
        S19
+   * - D1
+     - Release 2.0: the released east pin rule centres ld_data lane j on
+       buffer SRAM j. Two columns of two 33.6 um buffers give two
+       mid-heights for four lanes, so two lanes land on one set of M4
+       positions, and four lanes with the control pins need about 100 um of
+       edge against a stack of about 75 um.
+     - medium
+     - Release 2.0's east rule does not depend on buffer positions: the four
+       lanes evenly spaced over the core height, lane 0 at the top, the
+       control group at mid-edge. The floorplan check follows it.
+     - the floorplan check on release 2.0's placed layout (CI step
+       floorplan-r20) and routed layout (R20-6, S20), with the planted
+       fault east_pin_off_plan (ld_data[100] moved four tracks) caught in
+       S20
+   * - D2
+     - Release 2.0: both constraint files derate fakeram_256x64 and
+       fakeregfile_64x64 by 10% for their typical-only models. Release 2.0
+       reads no 64x64 library, so the lookup stops the flow, and dropping
+       the name would time the buffers at the cells' 5% (229 instead of
+       240 ps on the buffer read).
+     - low
+     - Release 2.0's own constraints name fakeregfile_128x64 in both modes.
+     - the constraint checks of the early sign-off run in CI
+       (signoff-early-r20) and of S20 (sdc, constrained), and the buffer
+       read path at SS on S20's layout, 239.8 ps with the derate (run
+       record of release 2.0's first full pass)
+   * - D3
+     - Release 2.0: with ld_ready low, eight loads take slots and two more
+       wait in the request skid before req_ready falls. The 1.3.1 bench's
+       limit of six fails at the seventh, and a limit of eight would fail at
+       the ninth.
+     - low
+     - The interface document states the bound of ten once, and the 2.0
+       bench checks it at every edge.
+     - bench test bound (twelve loads offered with ld_ready low, in seven
+       shapes, exactly ten accepted, every beat checked), in make bench-r20
+       and sign-off's bench check (CI signoff-sources-r20, S20)
+   * - D4
+     - Release 2.0 plan: the slot turnover was given as 11 cycles. Decode
+       at edge 1, beats taken at 10 and 11, the slot-free register at 11
+       and the free count at 12 give 12, so a fifth load takes slot 0 at
+       edge 13 and release 1.3.1 gives about 2,670 elements per 1,000
+       cycles on length-8 loads, not 2,900.
+     - low
+     - Plan corrected (Release 2.0, Why four slots cap short loads).
+     - make short-loads-r131: the 2.0 bench's short-load run on the 1.3.1
+       sources prints short_load_rate 2666; the 2.0 RTL prints 4000 (make
+       bench-r20, S20)
+   * - D5
+     - Release 2.0: at three requests a run and eight slots the protocol
+       models never run out of free slots, so waiting for a slot and
+       reusing one are never reached.
+     - low
+     - The models stay at two slots, and their notes say why. The 3-bit
+       wrap is covered by the bench and the RTL's slot assertions.
+     - bench test wrap (nine to eighteen loads with ld_ready low, the ring
+       taken round three times, every slot with a stride-7 load of each
+       length) with the RTL's slot-ring assertions in make bench-r20 (CI)
+   * - D6
+     - Release 2.0 departs from the statement's element buffer line (four
+       64x64 buffers, up to four vectors in flight).
+     - low
+     - Releases 1.0 to 1.3.1 stay the statement's design. Release 2.0's
+       plan section and the interface document say that it departs from
+       that line as a derivative. The plan's reason is the measured cap
+       alone.
+     - plan section Release 2.0, interface document introduction, and the
+       before and after figures of short_load_rate (2666 on 1.3.1, 4000
+       on 2.0)
 
 At 1.0 ns against 5.0 ns the two clocks keep one phase to each other in each
 bench run, where 1,111 ps swept every phase. The crossings' coverage of

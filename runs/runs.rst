@@ -11,8 +11,9 @@ Runs SP1 to SP5 are release 1.0's netlist with spare cells, and runs B1
 to B6, S15 and S16 are release 1.3 (the 1.1 sources with REVISION), whose
 cells and area leave the spares out. Runs MR1 to MR3 and S17 to S19 are
 release 1.3.1, the metal-only change on release 1.3. Runs R20-1 to R20-6
-are release 2.0 on its own outline, whose cells and area leave the spares
-out as well.
+and S20 are release 2.0 on its own outline, whose cells and area leave the
+spares out as well. Run V3 rebuilt releases 1.0 to 1.3.1 after release 2.0
+changed the scripts that they share.
 
 Bench runs are not flow runs and have no row here. ``bench_simulator.rst``
 records the move of make bench into the team's simulator, and
@@ -671,3 +672,25 @@ records the move of make bench into the team's simulator, and
      - 45,388
      - 9,281.7
      - `floorplan_r20.rst`
+   * - S20
+     - 2.0 at d2861ab (RTL 943de42)
+     - routed, whole sign-off (SIGNOFF FAIL on the record alone, 29 passed)
+     - 0 (+154.5)
+     - 0
+     - +4.7 (FF)
+     - 0
+     - 0
+     - 45,388
+     - 9,281.7
+     - `first_pass_r20.rst`
+   * - V3
+     - releases 1.0 to 1.3.1 at 8f68f53
+     - ECO stage of 1.0, 1.2 and 1.3, 1.1's repair stage, 1.3.1's metal route
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 0
+     - as S8, S10, S14, S16, S19
+     - as S8, S10, S14, S16, S19
+     - `first_pass_r20.rst`

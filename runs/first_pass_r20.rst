@@ -1,0 +1,172 @@
+Release 2.0 first full pass and RTL freeze (S20, V3)
+====================================================
+
+Run S20 took release 2.0 from a clean checkout of d2861ab to GDS and ran
+the whole sign-off command and the project's own checks on it, with
+``make signoff-r20 PNR_THREADS=7`` in an empty build folder beside the
+lock. It is the first full pass of the eight-slot derivative, on the
+outline that the first synthesis of the 2.0 sources gave (Release 2.0
+floorplan and first full pass). Sign-off ended with SIGNOFF FAIL, 29
+passed, and the one check that failed is the record::
+
+  PASS  goals        5 of 5 items passed, 0 s
+  PASS  faults       9 of 9 items passed, 183 s
+  ERROR record       0 of 1 items passed, 0 s
+          error run: runs/signoff.csv has no row for orne_vmu_r20: run once with --record, and commit it
+  SIGNOFF FAIL orne_vmu_r20 (not signed off): 29 passed; failed: record; not applicable: frozen, antenna, rebuilt, levels
+
+The record run and the release run belong to closure at the frozen
+outline, so no row was recorded here. Every other check of the command
+passed, lock to faults, in both modes. The routed DEF is the one that run
+R20-6 built in another folder (sha256 53930cde00af), so the layout repeats
+exactly at seven threads.
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - Limit or goal
+     - S20
+   * - Setup func SS / TT / FF
+     - >= 0
+     - +154.5 / +260.6 / +321.0 ps
+   * - Hold func SS / TT / FF
+     - >= 0
+     - +26.7 / +16.2 / +4.7 ps
+   * - Setup shift SS, hold shift FF
+     - >= 0
+     - +553.8 ps, +4.7 ps
+   * - Mean clk arrival SS / FF, skew at SS
+     - tree under 400 ps and 40 ps of skew at SS
+     - 260.7 / 154.6 ps, 19.0 ps (own clock report: 283.6 ps mean at
+       the sinks, 295.8 ps latest, 22.5 ps skew)
+   * - Power at the workload, static IR drop
+     - 2.4%
+     - 55.8 mW, 8.6 mV (1.23%, estimate)
+   * - DRC, LVS, router markers
+     - none beyond a stock block's
+     - 0 judged (33,141 stock markers in 12 rules), clean, 0
+   * - Cells, synthesized and placed
+     - at most 96,000
+     - 36,199 synthesized, 49,419 placed instances with fill and spares
+   * - Macro area
+     - at least 6,039 um2
+     - 6,039.3 um2
+   * - short_load_rate, fast and slow stride rate, first element
+     - >= 4000, >= 4000, >= 1000, <= 12
+     - 4000, 4000, 1000, 10 cycles
+   * - Coverage
+     - 90% lines and branches
+     - 99.7% lines, 99.1% branches
+   * - Mutants, all and control
+     - 85% and 70%
+     - 28 of 30 (93.3%), 17 of 20 (85%)
+   * - Planted faults
+     - each caught
+     - 9 of 9
+
+The worst setup end at SS is the decode register's valid bit
+(``u_addr_gen.decode_valid_q``), reached from the request skid through the
+range check's adders (+154.5 ps), followed by the entry clock gates of the
+output skid (+154.7 ps). The buffer read path carries the 10% derate on
+the 128x64 SRAM, as the 2.0 constraints state (review D2)::
+
+  277.1758 ^ buffer[0].u_sram.u_sram/rclk (fakeregfile_128x64)
+  516.9758 ^ buffer[0].u_sram.u_sram/rdata_out[0] (fakeregfile_128x64)   239.8 ps = 218 ps x 1.10
+  693.0241 ^ u_elem_buffer.output_beat[8]$_DFF_P_/D
+             601.0258   slack (MET)
+
+That path was read in a session of our own on S20's layout and sign-off's
+SS parasitics, with the 2.0 functional constraints.
+
+Own checks
+----------
+
+``make signoff-r20`` took 3,561 s, with a CI run on four cores beside it,
+and ended with ``signoff-r20: failed: sign-off views``. Every own check of
+the implementation rules ran on S20's layout: floorplan
+and scan (17 of 17, longest chain 691 flops), SLVT (1.5%), bumps (4 x 3 at
+50 um, 272 feed points), clock report (insertion and skew within 400 and
+40 ps at SS), four-state check of the final netlist (956 clk edges), scan
+shift (26 chains, 17,313 flops), REVISION (0x00020000, 24 of 24 bits),
+spare reach, and the hold reports at SS, TT and FF (final stage, the
+flow's extraction: +27.9, +16.7 and +5.1 ps).
+
+The views check failed in S20. It read release 1.0's supply sources by
+default, so 39 of 2.0's bump positions had no feed point of that file::
+
+  Bump view and sign-off feed points: 39 differences
+    VDD feed point (11.680, 14.685) of signoff/orne_vmu.power.toml lies under no pad
+  check_views: FAIL, 39 differences
+
+The views rule now passes the build's own supply sources (0ec3c08), and
+``make views-r20`` on S20's build then passed (691 LEF pins, the bump view
+against 2.0's 272 feed points, every timing view against sign-off's
+parasitics). ``make trial-top-r20`` on the 2.0 LEF passed: 691 pins with
+an access point, 794 of 794 nets routed on M2 to M7, 0 DRC markers, 103 of
+103 buses within their band.
+
+The mutant survivors are those of the bench's record (Release 2.0 bench):
+the buffer write enable's scan term, the row match of the drain's current
+beat, a return arbiter's priority mask and a receive-FIFO entry gate, none
+of which port traffic can reach, since each bank takes and issues at most
+one element a cycle and the returns of one cycle reach four different
+buffers, and the saturated counter branch, which is excluded.
+
+Earlier releases rebuilt (V3)
+-----------------------------
+
+Release 2.0 changed scripts that earlier builds share (the settings, the
+Makefile, the synthesis and simulation rules, the REVISION placement and
+check, the spare and IR scripts). Run V3 rebuilt releases 1.0, 1.1, 1.2,
+1.3 and 1.3.1 from a clean clone of 8f68f53, the last commit that changed a
+script they read (later commits change release 2.0's own floorplan script
+and the CI script only), with ``make -j 2 eco-r11 eco-1ghz layout-r131
+PNR_THREADS=7`` in 1,025 s. Every DEF keeps its released hash:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - DEF
+     - sha256
+   * - 1.0
+     - build/pnr/7_eco.def
+     - f393870530e2
+   * - 1.1
+     - build/r11/pnr/9_r11.def
+     - fbe4711c3a94
+   * - 1.2
+     - build/1ghz/pnr/7_eco.def
+     - aeb1e5a5a3f6
+   * - 1.3
+     - build/r13/pnr/7_eco.def
+     - b5bd3bd2abf3
+   * - 1.3.1
+     - build/r131/pnr/9_r131.def
+     - 6742b0606e7c
+
+RTL freeze
+----------
+
+The 2.0 RTL is frozen at the sources of 943de42, which S20 built. The
+outline comes from the first synthesis of the 2.0 sources (1ec38da):
+
+- 35,713 cells, 6,978.8 um2; 16,989 flops as scan flops add 1,238.5 um2,
+  so 8,217.3 um2 of cells, plus 6,039.3 um2 of macros, 14,256.6 um2.
+- At 53% that asks for a core of 26,899 um2. On the site grid: 3,463 sites
+  by 533 rows, 187.002 x 143.910 um (26,911.5 um2, 52.98%, 1.299:1).
+- Die 189.162 x 146.070 um, 27,630.9 um2, with release 1.0's 1.08 um core
+  margin.
+
+The frozen RTL synthesizes to 36,199 cells, 1.4% more than the first
+synthesis, after the drain, completion and free-slot registers and the
+range check rewrite. These die dimensions and this area are the outline
+that joins the 2.0 limits at this freeze.
+
+Not run in S20: a --record or --release run, test pattern generation, and
+a 2.0 section of the integration notes.
