@@ -1902,3 +1902,13 @@ the sizing case in reach (SPARE_MARGIN=1), so that the case leaves at least
 one of each over. The worst bank SRAM input has one island within the
 reach less spread, so every island holds five BUFx2, and the spares take
 2.1% of the rows.
+
+RTL freeze of release 2.0
+-------------------------
+
+The 2.0 RTL is frozen at the sources of 943de42 after the first full pass
+(run S20), on the outline above: die 189.162 x 146.070 um (27,630.9 um2),
+core 187.002 x 143.910 um. The frozen sources synthesize to 36,199 cells,
+1.4% more than the first synthesis that sized the outline. Later changes
+to the 2.0 sources are ECOs on this outline, and closure works on the
+layout alone.
