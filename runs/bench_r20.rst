@@ -252,8 +252,12 @@ same draw on the first 2.0 RTL.
 Misses and what was not run
 ---------------------------
 
-- The design check fails until the 2.0 constraints exist.
+- The design check failed in these runs, because the 2.0 constraints did
+  not exist yet. With them it passes (14 of 14 in S20 and in CI).
 - The second mutant draw is one mutant short of the bar. Every survivor is
-  logic that no port can observe, so no test is added for it.
-- Gate simulation and the four-state run on a netlist were not run, since
-  no 2.0 netlist has been built.
+  logic that no port can observe, so no test is added for it, and the
+  survivors stay listed here.
+- Gate simulation and the four-state run on a netlist came later, on the
+  layout of the first full pass S20: gatesim 24 of 24, and the four-state
+  check of the final netlist with 956 clk edges (Release 2.0 first full
+  pass).
