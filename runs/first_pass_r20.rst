@@ -150,6 +150,15 @@ PNR_THREADS=7`` in 1,025 s. Every DEF keeps its released hash:
      - build/r131/pnr/9_r131.def
      - 6742b0606e7c
 
+CI
+--
+
+CI on a clean clone of 445f7fd on an idle machine, with an empty HOME:
+49 passed, 0 failed, 1,183 s. The release 2.0 lane's steps took 987 s
+(its sources' sign-off checks 349 s, the early sign-off 227 s, the 1.0
+bench in Verilator at its end 187 s), beside 1,165 s for the sources'
+lane and 1,183 s for the layout lane, which set the total.
+
 RTL freeze
 ----------
 
