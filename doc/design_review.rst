@@ -410,9 +410,9 @@ column names the bench run, assertion or flow run that covers the case.
        lanes evenly spaced over the core height, lane 0 at the top, the
        control group at mid-edge. The floorplan check follows it.
      - the floorplan check on release 2.0's placed layout (CI step
-       floorplan-r20) and routed layout (R20-6, S20), with the planted
-       fault east_pin_off_plan (ld_data[100] moved four tracks) caught in
-       S20
+       floorplan-r20) and routed layout (R20-6, S20, S21), with the
+       planted fault east_pin_off_plan (ld_data[100] moved four tracks)
+       caught in S20 and S21
    * - D2
      - Release 2.0: both constraint files derate fakeram_256x64 and
        fakeregfile_64x64 by 10% for their typical-only models. Release 2.0

@@ -1,5 +1,5 @@
-Release 2.0 first full pass and RTL freeze (S20, V3)
-====================================================
+Release 2.0 first full pass and RTL freeze (S20, S21, V3)
+=========================================================
 
 Run S20 took release 2.0 from a clean checkout of d2861ab to GDS and ran
 the whole sign-off command and the project's own checks on it, with
@@ -117,6 +117,24 @@ of which port traffic can reach, since each bank takes and issues at most
 one element a cycle and the returns of one cycle reach four different
 buffers, and the saturated counter branch, which is excluded.
 
+Second whole run (S21)
+----------------------
+
+Run S21 repeated the whole ``make signoff-r20 PNR_THREADS=7`` from a clean
+checkout of 32e401b, with the views fix in, on an idle machine (3,175 s),
+then ``make trial-top-r20``. The layout repeated exactly (DEF
+53930cde00af, GDS 8233edf460f8) and so did every figure above. Sign-off
+again failed on the record alone (29 passed, goals 5 of 5, faults 9 of
+9), and every own check passed in the same run::
+
+  check_views: PASS
+  SCAN PASS: 26 chains, 17313 flops of build/r20/pnr/7_eco.v shifted, cycles 947 period 10.0 ns, 4 s
+  XCHECK PASS: 956 clk edges judged, 17 requests, 22 store beats, 44 load beats, 14 register accesses
+  REVISION check: pass, 24 of 24 bits
+  signoff-r20: failed: sign-off
+
+The trial top on the 2.0 LEF passed (4 passed, 0 open, 0 failed).
+
 Earlier releases rebuilt (V3)
 -----------------------------
 
@@ -177,5 +195,5 @@ synthesis, after the drain, completion and free-slot registers and the
 range check rewrite. These die dimensions and this area are the outline
 that joins the 2.0 limits at this freeze.
 
-Not run in S20: a --record or --release run, test pattern generation, and
-a 2.0 section of the integration notes.
+Not run in S20 or S21: a --record or --release run, test pattern
+generation, and a 2.0 section of the integration notes.

@@ -10,8 +10,8 @@ Run V1 rebuilt releases 1.0, 1.1 and 1.2 for the views of release 1.2.1.
 Runs SP1 to SP5 are release 1.0's netlist with spare cells, and runs B1
 to B6, S15 and S16 are release 1.3 (the 1.1 sources with REVISION), whose
 cells and area leave the spares out. Runs MR1 to MR3 and S17 to S19 are
-release 1.3.1, the metal-only change on release 1.3. Runs R20-1 to R20-6
-and S20 are release 2.0 on its own outline, whose cells and area leave the
+release 1.3.1, the metal-only change on release 1.3. Runs R20-1 to R20-6,
+S20 and S21 are release 2.0 on its own outline, whose cells and area leave the
 spares out as well. Run V3 rebuilt releases 1.0 to 1.3.1 after release 2.0
 changed the scripts that they share.
 
@@ -675,6 +675,17 @@ records the move of make bench into the team's simulator, and
    * - S20
      - 2.0 at d2861ab (RTL 943de42)
      - routed, whole sign-off (SIGNOFF FAIL on the record alone, 29 passed)
+     - 0 (+154.5)
+     - 0
+     - +4.7 (FF)
+     - 0
+     - 0
+     - 45,388
+     - 9,281.7
+     - `first_pass_r20.rst`
+   * - S21
+     - 2.0 at 32e401b (RTL 943de42)
+     - routed, whole sign-off (SIGNOFF FAIL on the record alone, 29 passed); every own check passed
      - 0 (+154.5)
      - 0
      - +4.7 (FF)
