@@ -408,4 +408,23 @@ mask-list-r131:
 	  -rd layer_names=$(PLATFORM_DIR)/KLayout/asap7.lyp -rd allowed="M1 M2 M3 M4 M5 V0 V1 V2 V3 V4" \
 	  -rd out=$(R131_MASK_LIST)
 
+# BUFFER READ OF RELEASE 2.0
+# The worst path from each buffer SRAM's rclk through rdata_out at SS, on
+# the final netlist with sign-off's parasitics and the 2.0 functional
+# constraints. It fails where a path or its parasitics are missing, or
+# where the SRAM arc does not carry the constraints' 10% derate over its
+# Liberty delay. It reads the netlist and the parasitics as they stand.
+R20_BUFFER_READ := build/r20/pnr/reports/buffer_read_SS.txt
+BUFFER_READ_SDC ?= constraints/orne_vmu_r20_func.sdc
+BUFFER_READ_SPEF ?= build/signoff/orne_vmu_r20/parasitics/SS.spef
+
+.PHONY: buffer-read-r20
+buffer-read-r20:
+	@mkdir -p $(dir $(R20_BUFFER_READ))
+	@$(IMPL_FLOW_OPTIONS_r20) FLOW_RESULTS=build/r20/pnr READ_NETLIST=build/r20/pnr/7_eco.v READ_SPEF=$(BUFFER_READ_SPEF) \
+	  FUNC_SDC=$(BUFFER_READ_SDC) READ_REPORT=$(R20_BUFFER_READ) \
+	  openroad -threads 2 -no_init -no_splash -exit scripts/buffer_read.tcl > build/r20/pnr/buffer_read.log 2>&1; \
+	  status=$$?; grep -E '^BUFFER READ|^derate:|^Error' build/r20/pnr/buffer_read.log || tail -n 20 build/r20/pnr/buffer_read.log; \
+	  if [ $$status -ne 0 ]; then echo "buffer-read-r20: failed, see build/r20/pnr/buffer_read.log"; exit 1; fi
+
 -include tools/r131_checks.mk
