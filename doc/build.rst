@@ -185,3 +185,7 @@ stages with ``-r20``:
   on the 1.3.1 sources for the figure before the change.
 - ``make views-r20``, ``trial-top-r20`` and ``picture-r20`` make and try its
   views and draw ``doc/orne_vmu_r20_layout.png``.
+- ``make buffer-read-r20`` times the read path of each buffer SRAM at SS on
+  the final netlist with the last sign-off run's parasitics, and fails
+  unless the SRAM arc carries the 10% derate of the 2.0 constraints
+  (``build/r20/pnr/reports/buffer_read_SS.txt``).

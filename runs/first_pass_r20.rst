@@ -72,16 +72,29 @@ Figures
 The worst setup end at SS is the decode register's valid bit
 (``u_addr_gen.decode_valid_q``), reached from the request skid through the
 range check's adders (+154.5 ps), followed by the entry clock gates of the
-output skid (+154.7 ps). The buffer read path carries the 10% derate on
-the 128x64 SRAM, as the 2.0 constraints state (review D2)::
+output skid (+154.7 ps).
 
-  277.1758 ^ buffer[0].u_sram.u_sram/rclk (fakeregfile_128x64)
-  516.9758 ^ buffer[0].u_sram.u_sram/rdata_out[0] (fakeregfile_128x64)   239.8 ps = 218 ps x 1.10
-  693.0241 ^ u_elem_buffer.output_beat[8]$_DFF_P_/D
-             601.0258   slack (MET)
+The buffer read path carries the 10% derate on the 128x64 SRAM, as the 2.0
+constraints state (review D2). ``make buffer-read-r20`` times the worst
+path from each buffer SRAM's rclk through rdata_out at SS on the final
+netlist, with sign-off's SS parasitics and the 2.0 functional constraints,
+and fails unless each SRAM arc is its Liberty delay times 1.10. On S21's
+layout, which is S20's, it passed with every arc at 239.8 ps (218 ps x
+1.10)::
 
-That path was read in a session of our own on S20's layout and sign-off's
-SS parasitics, with the 2.0 functional constraints.
+  buffer                     data             endpoint                                    rclk_ps   arc_ps   lib_ps  derate slack_ps
+  buffer[0].u_sram.u_sram    rdata_out[3]     u_elem_buffer.output_beat[11]$_DFF_P_/D       277.2    239.8    218.0   1.100    584.2
+  buffer[3].u_sram.u_sram    rdata_out[33]    u_elem_buffer.output_beat[233]$_DFF_P_/D      288.0    239.8    218.0   1.100    623.8
+  BUFFER READ PASS: 4 buffer SRAMs, every read arc at 1.10 x Liberty, worst slack 584.2 ps
+
+With a copy of the constraints that lacks the two SRAM derate lines, the
+same target failed, since the arcs then take the cells' 5%::
+
+  derate: buffer[0].u_sram.u_sram: arc 228.9 ps is 1.0500 x the Liberty 218.0 ps, not 1.10
+  BUFFER READ FAIL: 4 of 4 SRAM arcs without the 1.10 derate
+
+It also stops when sign-off's parasitics are missing
+(``BUFFER READ FAIL: ... SS.spef is missing``).
 
 Own checks
 ----------
@@ -195,5 +208,5 @@ synthesis, after the drain, completion and free-slot registers and the
 range check rewrite. These die dimensions and this area are the outline
 that joins the 2.0 limits at this freeze.
 
-Not run in S20 or S21: a --record or --release run, test pattern
-generation, and a 2.0 section of the integration notes.
+Not run in S20 or S21: a --record or --release run and test pattern
+generation.
