@@ -849,6 +849,115 @@ The views are made by ``make views-r131`` into ``build/r131/views`` after
 ``make signoff-r131``, checked by the same views check, and held to
 release 1.0's layout views.
 
+Release 2.0
+===========
+
+Release 2.0 is a derivative with eight loads in flight, whose element
+buffer is four fakeregfile_128x64 SRAMs, on a slot of its own. It is not
+a drop-in for releases 1.0 to 1.3.1: the outline, the east pins, the bumps
+and the clock arrival all differ, so the node needs a slot drawn for it.
+The function is release 1.3.1's with eight slots, and every port's cycle
+behavior for one load is unchanged. Figures below are from run S21, the
+second whole run of the frozen RTL, unless a row names another run or
+target.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 40 36
+
+   * - View or property
+     - Release 2.0
+     - Note for the node
+   * - Outline
+     - Die 189.162 x 146.070 um (27,630.9 um2), core 187.002 x 143.910 um
+       inside release 1.0's margin of 1.08 um
+     - A slot of its own (1.x: die 185.598 x 143.370 um). The slice pitch
+       rule of Outline and pins applies with the new die height.
+   * - Ports, layers, west, south and north pins
+     - The 691 signal pins of release 1.0, with their names, widths, edges
+       and layers, 8 tracks apart. West, south and north follow release
+       1.0's rules on the larger die.
+     - The pin order view gives every position. The node's routing to the
+       pins must follow the 2.0 view, not the 1.x one.
+   * - East pins
+     - Lane j of ld_data (bits 64j to 64j+63) is centred in the j-th of four
+       equal bands of the core height, at y = 127.0, 91.0, 55.1 and 19.1 um,
+       lane 0 at the top. The ten control pins (ld_valid, ld_ready, ld_tag,
+       ld_mask, ld_last, ld_error) sit at mid-edge between lanes 1 and 2.
+     - The lanes no longer face a buffer SRAM each (review D1). The rule
+       holds for any later 2.0 netlist, and the floorplan check applies it
+       to every 2.0 layout.
+   * - LEF
+     - New, by release 1.2.1's rules: each pin its own shape at the die
+       edge with a notch of two pitches, every third M7 track free, VDD and
+       VSS as 32 M9 straps each
+     - The trial top on the 2.0 LEF found an access point on all 691 pins,
+       routed 794 of 794 nets and kept 103 of 103 buses in their band with
+       no DRC marker (S20, S21).
+   * - Bumps
+     - Four by three at 50 um, centred on the new die, in release 1.0's
+       checkerboard with 16 um pads. Columns at x = 19.581 + 50 c um, rows at
+       y = 23.035 + 50 r um.
+     - Every bump stands 1.782 um east and 1.350 um north of its 1.x
+       position. The bump view gives the table.
+   * - Power grid
+     - Release 1.0's layers, widths and pitches, placed from the new core
+       edge
+     - The grid view gives every pattern. The node joins the block through
+       its bumps onto the M9 straps, as for 1.x.
+   * - Clock arrival
+     - Mean clk arrival at the registers 260.7 ps at SS and 154.6 ps at FF,
+       19.0 ps of skew at SS (1.0: 321.1 and 185.1 ps)
+     - Not held to release 1.0's, so no root delay buffers are added. A
+       node top that balances its clock for 1.x slices must balance a 2.0
+       slice by its own arrival.
+   * - Loads accepted with ld_ready low
+     - Up to ten (eight slots and the two request skid entries), against six
+       in 1.x, before req_ready falls
+     - A node that counts loads in flight must allow ten (review D3). The
+       bound is given in orne-vmu ports and registers, section Where
+       requests meet.
+   * - Short loads
+     - short_load_rate 4000 (release 1.3.1: 2666, make short-loads-r131);
+       fast and slow stride rates 4000 and 1000, first element in 10 cycles
+     - Back-to-back loads of eight elements run at four elements a cycle.
+       The figure is defined in orne-vmu ports and registers, section
+       Throughput and latency.
+   * - Register map
+     - REVISION reads 0x00020000 (MAJOR 2, MINOR 0, METAL 0). ERROR bit 25
+       and the saturating stall counters as in release 1.3.1
+     - Software tells 2.0 from 1.x by MAJOR.
+   * - Element buffer
+     - Four 128x64 SRAMs and eight loads in flight, where the statement of
+       work gives four 64x64 SRAMs and up to four vectors
+     - A deliberate departure (review D6). Release 1.3.1 is the latest
+       release that meets that line as written.
+   * - GDS, netlist, SPEF
+     - New: 36,199 cells synthesized, 49,419 placed instances with fill and
+       4,031 spare cells in 201 islands, 1.5% SLVT
+     - A new implementation on the new floorplan.
+   * - Liberty and constraints
+     - New, at 900 MHz, from release 2.0's own constraints. Setup at SS
+       +154.5 ps, hold at FF +4.7 ps. The buffer read arc is 239.8 ps
+       (218 ps x 1.10), with +584.2 ps of slack at worst (make
+       buffer-read-r20 on S21's layout).
+     - SRAM timing is an estimate. The 2.0 constraints derate
+       fakeregfile_128x64 by 10% (review D2).
+   * - Scan
+     - 26 chains of 17,313 flops: 25 on clk of 690 or 691 flops, one on
+       cfg_clk of 51. The longest is 691 of the plan's 700.
+     - The chains are stitched anew by location. Test patterns must be
+       generated for release 2.0 and were not made.
+   * - Power, IR drop
+     - 55.8 mW on the workload run, static drop 8.6 mV (1.23%)
+     - Estimates, as for release 1.0. Leakage by corner and bump currents
+       were not measured for release 2.0.
+
+The views are made by ``make views-r20`` into ``build/r20/views`` after
+``make signoff-r20``, and checked there by the same views check against
+release 2.0's own supply sources. They are not held to release 1.0's
+layout views, since the slot is new.
+
 Estimates
 =========
 
