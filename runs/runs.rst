@@ -18,6 +18,8 @@ changed the scripts that they share.
 Bench runs are not flow runs and have no row here. ``bench_simulator.rst``
 records the move of make bench into the team's simulator, and
 ``bench_r11.rst`` the release 1.1 bench.
+``releases.rst`` lists the record of each release, with release 1.3.1's
+signed-off figures, the closure of release 2.0 and what stays open.
 
 .. list-table::
    :header-rows: 1

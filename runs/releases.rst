@@ -1,0 +1,162 @@
+Releases
+========
+
+Releases 1.0 to 1.3.1 are one design for release 1.0's slot, and release
+2.0 is a derivative on a slot of its own. Each release is built from a
+clean checkout by its own ``make signoff`` target and judged by the
+sign-off command with its own configuration. The README gives the release
+list and the figures of the latest release. This record keeps those of
+release 1.3.1, the closure of release 2.0 and what stays open.
+
+Records
+-------
+
+- Release records: ``release.rst`` (1.0, with its RTL freeze),
+  ``release_r11.rst`` (1.1), ``release_1ghz.rst`` (1.2),
+  ``slot_abstract.rst`` (1.2.1), ``release_r13.rst`` (1.3),
+  ``release_r131.rst`` (1.3.1) and ``first_pass_r20.rst`` (2.0, with its
+  RTL freeze).
+- Records of release 1.0's runs: ``queue_depth.rst``,
+  ``first_signoff.rst``, ``final_signoff.rst``, ``scan_out_budget.rst``,
+  ``pin_plan.rst``, ``clock_insertion.rst``, ``eco_stage.rst``,
+  ``bench_simulator.rst`` and ``views.rst``.
+- Records of later runs: ``eco_r11.rst`` and ``bench_r11.rst`` (1.1),
+  ``speed_grade.rst`` (1.2), ``spare_cells.rst`` and ``bench_r13.rst``
+  (1.3), ``bench_r131.rst`` and ``metal_route_r131.rst`` (1.3.1),
+  ``bench_r20.rst`` and ``floorplan_r20.rst`` (2.0).
+- ``runs.rst``: the table of runs, and ``signoff.csv``, the recorded
+  sign-off figures.
+
+Release 1.3.1 as signed off
+---------------------------
+
+Release 1.3.1 is a metal-only change on release 1.3. Its figures come from
+run S19, a whole ``make signoff-r131 SIGNOFF_ARGS=--release`` from a clean
+checkout of commit b407d7b, which gave SIGNOFF PASS with every one of the
+project's own checks passing. SRAM timing, power and IR drop rest on the
+kit's typical-only SRAM models and are estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 28 38
+
+   * - Target
+     - Limit
+     - Measured (S19)
+   * - clk at 900 MHz, SS 0.63 V 100 C, 5% OCV, 33 ps setup uncertainty
+     - setup slack >= 0, goal +156.2 ps at SS (release 1.3 less 5 ps)
+     - +159.8 ps (SS), +271.1 (TT), +332.2 (FF)
+   * - Hold, 8 ps uncertainty
+     - slack >= 0 at SS, TT and FF
+     - +27.7, +15.2, +6.1 ps
+   * - Scan shift at 100 MHz
+     - slack >= 0
+     - setup +462.9 ps (SS), hold +6.1 ps (FF)
+   * - Metal-only change on release 1.3
+     - no cell added, removed, moved or resized; V5 to M9 and the base
+       layers held; at most the 171 changed nets rerouted
+     - 0, 0, 0, 0; no change on V5 to M9 or the base layers; 171 nets;
+       masks M2 to M5 and V1 to V4
+   * - Function of the change
+     - counters saturate at all ones, REVISION 0x00010301
+     - edit proved equal to the resynthesised 1.3.1 netlist; counter
+       simulation, scan test and REVISION check pass
+   * - Port budgets: west 445 ps in, east 555 ps out, south 2.5 ns
+     - no easier than the specification
+     - as locked, from the mean clock arrival
+   * - Mean clk arrival at the registers
+     - within 10 ps of release 1.0's at SS and FF
+     - 320.3 ps at SS, 189.2 ps at FF (1.0: 321.1, 185.1)
+   * - Ports, pins, pin order, outline
+     - as release 1.0 (die 185.598 x 143.370 um)
+     - unchanged; LEF PIN sections equal to release 1.0's
+   * - Cells, SLVT share
+     - at most 86,000; at most 25% SLVT
+     - release 1.3's 43,388 placed for the function and 3,634 spares, 49 of
+       them now used; 1.4%
+   * - Static IR drop, supply from the bumps only
+     - 2.4% at peak
+     - VDD 1.44%, VSS 1.11% at 55.1 mW (estimates)
+   * - Throughput and latency
+     - 4000 and 1000 elements per 1000 cycles, first element within 12
+     - 4000, 1000, 10 cycles
+   * - Full scan
+     - chains balanced, at most 700 flops
+     - release 1.3's 26 chains, 664 to 665 flops on clk, 56 on cfg_clk
+   * - DRC, LVS, routing
+     - no error beyond a stock block's
+     - 0 judged DRC violations, LVS clean, 0 router violations
+   * - Coverage, mutants, planted faults
+     - 90%, 85% and 70%, each caught
+     - 99.6% lines, 99.1% branches, 29 of 30 and 17 of 20, 21 of 21
+
+Release 2.0 closure
+-------------------
+
+Release 2.0 is a derivative of the slice in which the element buffer
+SRAMs become four fakeregfile_128x64 and eight loads can be in flight, so
+that back-to-back loads of eight elements run at four elements a cycle.
+It departs on purpose from the statement of work's element buffer (four
+64x64 SRAMs, up to four vectors in flight), which releases 1.0 to 1.3.1
+meet. Its RTL is frozen at 943de42 on an outline of 189.162 x 146.070 um
+(27,630.9 um2), sized from the first synthesis of the 2.0 sources (run
+record Release 2.0 first full pass and RTL freeze).
+
+Closed so far:
+
+- Specification (interface document and plan section Release 2.0) with
+  the 12-cycle slot turnover, the bound of ten loads accepted and not
+  finished, short_load_rate and REVISION 0x00020000, and review rows D1 to
+  D6.
+- Sources, model and bench of their own (r20/). short_load_rate is 4000 on
+  the 2.0 RTL and 2666 on release 1.3.1's (make short-loads-r131, both at
+  eaee51f).
+- First full pass S20 at d2861ab: every sign-off check passed but the
+  record, which belongs to the release runs; setup +154.5 ps at SS, hold
+  +4.7 ps at FF, 1.23% static drop at 55.8 mW (estimate), coverage 99.7%
+  lines and 99.1% branches, mutants 28 of 30 and 17 of 20, planted faults
+  9 of 9, every own check passed (the views after a fix, 0ec3c08), trial
+  top on the 2.0 LEF passed. Run S21 at 32e401b repeated it with the same
+  layout and figures, every own check passing in the same run.
+- Releases 1.0 to 1.3.1 rebuilt after the shared script changes keep their
+  DEF hashes (run V3 at 8f68f53).
+- The integration notes' section Release 2.0, with the slot's figures
+  from S21.
+- ``make buffer-read-r20``, which times each buffer SRAM's read path with
+  the 10% derate and fails without it, passed on S21's layout with every
+  arc at 239.8 ps and +584.2 ps of slack at worst.
+
+Open for closure and release: the outline in the locked limits, a
+--record and a --release run, hold at FF (+4.7 ps) with margin, and the
+longest scan chain at 691 flops of 700.
+
+Open
+----
+
+None of these fails a target.
+
+- One set of RC rules serves every corner.
+- Three mutants survive because no port traffic reaches their logic
+  (orne-vmu specification and plan, section Verification notes).
+- The bench cannot tell an error at the CLEAR edge that is captured from one
+  that is lost, and the 1.0 bench still gives other stimulus in the two
+  simulators for one seed.
+- The ECO stage and the patch's repair stage have not yet met a miss.
+- In the 1.0 GHz grade the worst end is ld_ready into the skid entry's clock
+  gate at +44.4 ps, and the crossings' coverage of clock phases rests on
+  the 1.1 configuration's runs at 1,111 ps.
+- A node top routed to release 1.0's former LEF must be checked against the
+  new one (orne-vmu integration notes, section The slot's abstract (release
+  1.2.1)).
+- The spare check's hold estimates are lower bounds, and the SRAM case has
+  exactly the four buffers it needs in reach. Test patterns must be
+  generated for release 1.3, whose spare flops are in the chains.
+- Release 1.1's patch derivation stops on the spare flops, so release 1.3.1
+  is an explicit netlist edit (orne-vmu specification and plan, section
+  Release 1.3.1: a metal-only change on the base).
+- The metal route of release 1.3.1 does not see the clock trunks'
+  non-default spacing; its report counts new wires closer than that rule
+  instead (none). Test patterns must be generated again for release 1.3.1.
+- The 1.3.1 counter simulation forces the bank stall, and one control
+  mutant survives in the saturated branch, which the ports cannot reach.
+
