@@ -1,6 +1,3 @@
-# Usage: openroad -no_init -exit scripts/buffer_read.tcl
-# READ_NETLIST names the final netlist, READ_SPEF sign-off's SS parasitics,
-# FUNC_SDC the functional constraints, READ_REPORT the report file.
 proc setting {name default} {
   if {[info exists ::env($name)] && $::env($name) ne ""} {
     return $::env($name)
