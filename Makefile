@@ -30,7 +30,7 @@ FLOORPLAN_SCRIPT ?= flow/floorplan.tcl
 PIN_PLAN_SCRIPT ?= flow/pin_plan.tcl
 POWER_SOURCES ?= signoff/orne_vmu.power.toml
 export BUFFER_SRAM FLOORPLAN_SCRIPT PIN_PLAN_SCRIPT POWER_SOURCES
-FLOW_OPTIONS := CLOCK_BUFFERS CLOCK_ROOT_BUFFER CLOCK_MAX_SKEW CLOCK_ROOT_DELAY VT_SWAP_SLACK VT_SWAP_MAX_SLVT SPARE_CELLS SPARE_MARGIN BUFFER_ORIENTATIONS IR_PEAK_MW
+FLOW_OPTIONS := CLOCK_BUFFERS CLOCK_ROOT_BUFFER CLOCK_MAX_SKEW CLOCK_ROOT_DELAY VT_SWAP_SLACK VT_SWAP_MAX_SLVT SPARE_CELLS SPARE_MARGIN BUFFER_ORIENTATIONS IR_PEAK_MW ECO_HOLD_MARGIN HOLD_SETUP_MARGIN CHAIN_ORDER SETUP_MARGIN PLACE_DENSITY
 export $(FLOW_OPTIONS)
 FLOW_OPTION_VALUES = $(foreach option,$(FLOW_OPTIONS),$(if $($(option)),$(option)=$($(option))))
 
@@ -409,3 +409,11 @@ mask-list-r131:
 	  -rd out=$(R131_MASK_LIST)
 
 -include tools/r131_checks.mk
+
+# SCAN STEPS OF RELEASE 2.0
+# Chain steps from one clock gate's branch to another's and the cells on
+# them, on the final netlist. A step across branches has no logic to hide
+# their skew, so it carries most of the scan hold buffers.
+.PHONY: scan-steps-r20
+scan-steps-r20:
+	python3 scripts/scan_steps.py build/r20/pnr/7_eco.v build/r20/pnr/scan_order.txt

@@ -160,9 +160,9 @@ set_propagated_clock [all_clocks]
 # for 50 ps of hold at every corner, and every end gets the margin on top.
 estimate_parasitics -placement
 repair_design
-repair_timing -setup
+repair_timing -setup {*}$setup_repair_options
 set swapped [threshold_swap cts placement]
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
 detailed_placement
 check_placement -report_file_name $reports/cts_legality.txt
 global_connect

@@ -75,7 +75,7 @@ if {$changed} {
   global_route -start_incremental
   repair_design -case_ports
   repair_timing -setup -setup_margin $eco_setup_margin
-  repair_timing -hold -hold_margin $eco_hold_margin
+  repair_timing -hold -hold_margin $eco_hold_margin {*}$hold_repair_options
 
   set held {}
   foreach inst [$block getInsts] {

@@ -8,7 +8,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # GLOBAL PLACEMENT
 # The density target leaves room around the SRAM pins and in the channel.
-global_placement -timing_driven -routability_driven -density 0.60
+global_placement -timing_driven -routability_driven -density $place_density
 source flow/revision_place.tcl
 
 # SPARE CELLS
@@ -41,7 +41,7 @@ detailed_placement
 # TIMING
 # Setup only; hold waits for the clock tree.
 estimate_parasitics -placement
-repair_timing -setup
+repair_timing -setup {*}$setup_repair_options
 detailed_placement
 check_placement -report_file_name $reports/place_legality.txt
 add_global_connection -net VDD -pin_pattern {^VDD$} -power

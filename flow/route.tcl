@@ -36,11 +36,11 @@ global_route -start_incremental
 unset_case_analysis [get_ports {scan_en scan_mode}]
 repair_design -case_ports -slew_margin 10 -cap_margin 10
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
-repair_timing -setup
+repair_timing -setup {*}$setup_repair_options
 set swapped [threshold_swap route global_routing]
 add_shift_mode
 estimate_parasitics -global_routing
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
 detailed_placement
 global_route -end_incremental
 global_connect

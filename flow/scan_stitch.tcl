@@ -55,7 +55,9 @@ foreach inst [$block getInsts] {
   set port [clock_port [[$inst findITerm CLK] getNet]]
   require {[dict exists $domains $port]} "[$inst getName] is clocked from $port"
   set box [$inst getBBox]
-  dict lappend domains $port [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  lassign [driver_of [[$inst findITerm CLK] getNet]] kind driver
+  set branch [expr {$kind eq "port" ? $driver : [[$driver getInst] getName]}]
+  dict lappend domains $port [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $branch]
 }
 
 # CHAIN ORDER
@@ -63,12 +65,40 @@ foreach inst [$block getInsts] {
 # west to east as the scan pins stand on the north edge. Each chain runs
 # down the west half of its stripe and back up the east half, so that it
 # starts and ends near its pins. The cfg_clk flops form the last chain alike.
+#
+# With CHAIN_ORDER gate, the flops behind one clock gate follow each other,
+# groups in the order of their mean place along that path. A step between
+# two gated branches has no logic to hide their skew and took most of the
+# hold buffers of location order.
 proc stripe_order {flops} {
+  global chain_order
   set flops [lsort -integer -index 1 $flops]
   set half [expr {[llength $flops] / 2}]
   set down [lsort -integer -decreasing -index 2 [lrange $flops 0 [expr {$half - 1}]]]
   set up [lsort -integer -increasing -index 2 [lrange $flops $half end]]
-  return [concat $down $up]
+  set path [concat $down $up]
+  if {$chain_order ne "gate"} {
+    return $path
+  }
+
+  set groups [dict create]
+  set rank 0
+  foreach flop $path {
+    dict lappend groups [lindex $flop 3] [list $rank $flop]
+    incr rank
+  }
+  set placed {}
+  dict for {branch members} $groups {
+    set ranks [lmap member $members {lindex $member 0}]
+    lappend placed [list [expr {double([tcl::mathop::+ {*}$ranks]) / [llength $ranks]}] $members]
+  }
+  set ordered {}
+  foreach group [lsort -real -index 0 $placed] {
+    foreach member [lindex $group 1] {
+      lappend ordered [lindex $member 1]
+    }
+  }
+  return $ordered
 }
 
 set clk_flops [lsort -integer -index 1 [dict get $domains clk]]

@@ -52,6 +52,7 @@ file mkdir $reports
 set plain_flop DFFHQNx1_ASAP7_75t_R
 set scan_flop SDFHx1_ASAP7_75t_R
 set scan_chains 26
+set chain_order [flow_setting CHAIN_ORDER location]  ;# location, or gate to keep each clock gate's flops together
 set cfg_chain 25
 set unscanned_modules {u_clk_reset_sync u_cfg_reset_sync *u_enable_sync *u_clk_reset_sync *u_ack_sync *u_req_sync}
 
@@ -94,6 +95,9 @@ set spare_long_buffer BUFx4_ASAP7_75t_R  ;# for one long rewired net an island
 set spare_tie_low TIELOx1_ASAP7_75t_R
 set spare_tie_high TIEHIx1_ASAP7_75t_R
 
+# PLACEMENT
+set place_density [flow_setting PLACE_DENSITY 0.60]
+
 # CLOCK TREE
 # LVT buffers on RVT flops keep the insertion under 400 ps at SS.
 set clock_buffers [flow_setting CLOCK_BUFFERS {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L}]
@@ -102,6 +106,10 @@ set clock_wire_layer M5
 set clock_max_skew [flow_setting CLOCK_MAX_SKEW 30]   ;# ps, the tree's own and a reserve for routing, under the 40 ps target
 set clock_root_delay [flow_setting CLOCK_ROOT_DELAY ""]  ;# buffers ahead of the tree's root, none in release 1.0
 set hold_margin 5                      ;# ps at every corner, for the step from estimated to extracted wires
+set setup_margin [flow_setting SETUP_MARGIN ""]  ;# ps that setup repair aims past 0, none in release 1.0
+set setup_repair_options [expr {$setup_margin eq "" ? {} : [list -setup_margin $setup_margin]}]
+set hold_setup_margin [flow_setting HOLD_SETUP_MARGIN ""]  ;# ps of setup that hold repair keeps, none in release 1.0
+set hold_repair_options [expr {$hold_setup_margin eq "" ? {} : [list -setup_margin $hold_setup_margin]}]
 
 # THRESHOLDS
 # Release 1.0 takes the thresholds that synthesis and repair chose. A build
@@ -119,8 +127,10 @@ set reserved_m7_pitch 0.192            ;# three M7 tracks; the third is left to 
 # ECO
 # Most nets keep sign-off's own parasitics, and only those that the ECO
 # touches are estimated, so its margins are below the routing stage's.
+# A build can raise the hold margin to the routing stage's plus that
+# estimate, where ends sit between the two after extraction.
 set eco_setup_margin 2                 ;# ps
-set eco_hold_margin 2                  ;# ps
+set eco_hold_margin [flow_setting ECO_HOLD_MARGIN 2]   ;# ps
 set eco_parasitics [flow_setting ECO_PARASITICS build/signoff/eco_input/parasitics]
 
 # BUMPS
