@@ -13,7 +13,8 @@ IMPL_SHIFT_SDC_r20 := constraints/orne_vmu_r20_shift.sdc
 # estimate takes release 1.3.1's signed-off peak power.
 IMPL_FLOW_OPTIONS_r20 := BUFFER_SRAM=fakeregfile_128x64 BUFFER_ORIENTATIONS="R0 MY" \
   FLOORPLAN_SCRIPT=flow/floorplan_r20.tcl PIN_PLAN_SCRIPT=flow/pin_plan_r20.tcl \
-  POWER_SOURCES=signoff/orne_vmu_r20.power.toml SPARE_CELLS=1 SPARE_MARGIN=1 VT_SWAP_SLACK=150 IR_PEAK_MW=55.1
+  POWER_SOURCES=signoff/orne_vmu_r20.power.toml SPARE_CELLS=1 SPARE_MARGIN=1 VT_SWAP_SLACK=150 IR_PEAK_MW=55.1 \
+  CHAIN_ORDER=gate SETUP_MARGIN=150 HOLD_SETUP_MARGIN=150 ECO_HOLD_MARGIN=7
 
 # The slot is new: no clock arrival or views are held to release 1.0's,
 # and sign-off takes the supply sources of the 2.0 grid.
