@@ -641,6 +641,8 @@ stitched by location after the first global placement. There are 26 chains
 cfg_clk flops. Each chain stays in one clock domain, so no lockup latch is
 needed, and the chains of clk are balanced in length. The synchronizer flops
 are kept out of the chains, so no chain ends on a synchronizer's first stage.
+Release 2.0 keeps the flops of each clock gate together within a chain's
+stripe (Closure of release 2.0).
 
 No chain may pass 700 flops. The plan sized 23 clk chains from an estimate of
 13,000 clk flops at a queue depth of 12. At depth 16 the layout has 16,444
@@ -1912,3 +1914,36 @@ core 187.002 x 143.910 um. The frozen sources synthesize to 36,199 cells,
 1.4% more than the first synthesis that sized the outline. Later changes
 to the 2.0 sources are ECOs on this outline, and closure works on the
 layout alone.
+
+Closure of release 2.0
+----------------------
+
+Closure keeps the frozen RTL and outline and changes four flow settings of
+the 2.0 build. Each default stays release 1.0's, so the earlier releases
+build as released.
+
+- Chain order by clock gate (CHAIN_ORDER=gate). The chains keep their
+  stripes, lengths and pins, but inside a stripe the flops behind one clock
+  gate follow each other, the groups in the order of their mean place along
+  the stripe's path. A chain step from one gated branch to another has no
+  logic between QN and SI, so the skew between the branches at FF (up to
+  33 ps) must be bought back with hold buffers. Location order made 12,492
+  of the 17,287 steps cross branches, and those steps held 3,270 of the
+  scan hold buffers. Gate order leaves about 1,100 crossing steps.
+- Setup repair aims 150 ps past zero (SETUP_MARGIN=150) at placement, after
+  the tree and on global routes. Repair that stops at zero leaves every
+  path that already meets where placement put it, so the worst slack
+  followed placement's draw.
+- Hold repair keeps 150 ps of setup (HOLD_SETUP_MARGIN=150). The hold
+  buffers of the ld_ready flops otherwise sit on the shared input net, in
+  the setup path of the output skid's entry gates.
+- The ECO stage repairs hold to 7 ps on sign-off's parasitics
+  (ECO_HOLD_MARGIN=7), the routing stage's 5 ps and 2 ps for the wires that
+  the ECO itself estimates, so that sign-off keeps the flow's margin.
+
+The 25 clk chains hold 690 or 691 flops and the cfg_clk chain 51. That
+leaves 9 or 10 flops a chain, 238 clk flops in all, before a chain passes
+700. Spares are already stitched, so a metal-only change adds no flop to
+a chain. A 27th chain would take two more scan ports on the north edge, a
+pin pair in the pin plan and a tester channel, and would bring the clk
+chains to 664 or 665 flops.

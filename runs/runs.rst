@@ -12,8 +12,10 @@ to B6, S15 and S16 are release 1.3 (the 1.1 sources with REVISION), whose
 cells and area leave the spares out. Runs MR1 to MR3 and S17 to S19 are
 release 1.3.1, the metal-only change on release 1.3. Runs R20-1 to R20-6,
 S20 and S21 are release 2.0 on its own outline, whose cells and area leave the
-spares out as well. Run V3 rebuilt releases 1.0 to 1.3.1 after release 2.0
-changed the scripts that they share.
+spares out as well. Runs T1 to T9 and R20-7 trace release 2.0's hold and
+setup spread before closure, on the frozen netlist and outline. Run V3
+rebuilt releases 1.0 to 1.3.1 after release 2.0 changed the scripts that
+they share.
 
 Bench runs are not flow runs and have no row here. ``bench_simulator.rst``
 records the move of make bench into the team's simulator, and
@@ -696,6 +698,116 @@ signed-off figures, the closure of release 2.0 and what stays open.
      - 45,388
      - 9,281.7
      - `first_pass_r20.rst`
+   * - T1
+     - 2.0 at 6d6d2bf (RTL 943de42), density 0.58
+     - routing
+     - 0 (+134.6)
+     - 0
+     - +4.5 (FF)
+     - 0
+     - 0
+     - 45,925
+     - 9,310.1
+     - `closure_r20.rst`
+   * - T2
+     - 2.0 at 6d6d2bf, density 0.62
+     - routing
+     - 0 (+142.1)
+     - 0
+     - +5.9 (FF)
+     - 0
+     - 0
+     - 46,336
+     - 9,309.6
+     - `closure_r20.rst`
+   * - T3
+     - 2.0, chain order by clock gate
+     - routing
+     - 0 (+99.9)
+     - 0
+     - +10.6 (FF)
+     - 0
+     - 0
+     - 43,446
+     - not kept
+     - `closure_r20.rst`
+   * - T4
+     - T3 with 150 ps of setup kept by hold repair
+     - routing
+     - 0 (+140.6)
+     - 0
+     - +10.7 (FF)
+     - 0
+     - 0
+     - 43,438
+     - not kept
+     - `closure_r20.rst`
+   * - T5
+     - T4 at density 0.58
+     - routing
+     - 0 (+159.8)
+     - 0
+     - +11.2 (FF)
+     - 0
+     - 0
+     - 42,905
+     - not kept
+     - `closure_r20.rst`
+   * - T6
+     - T4 at density 0.62
+     - routing
+     - 0 (+116.5)
+     - 0
+     - +11.4 (FF)
+     - 0
+     - 0
+     - 43,396
+     - not kept
+     - `closure_r20.rst`
+   * - R20-7
+     - 2.0 at 95cc501, closure settings
+     - ECO stage and GDS; sign-off of layout, timing, power and decks
+     - 0 (+175.3)
+     - 0
+     - +10.8 (FF)
+     - 0
+     - 0
+     - 43,348
+     - 9,134.6
+     - `closure_r20.rst`
+   * - T7
+     - R20-7 at density 0.58
+     - routing
+     - 0 (+174.3)
+     - 0
+     - +8.8 (FF)
+     - 0
+     - 0
+     - 42,813
+     - 9,075.4
+     - `closure_r20.rst`
+   * - T8
+     - R20-7 at density 0.61
+     - routing
+     - 0 (+186.6)
+     - 0
+     - +11.5 (FF)
+     - 0
+     - 0
+     - 43,253
+     - 9,110.2
+     - `closure_r20.rst`
+   * - T9
+     - R20-7 at density 0.62
+     - routing
+     - 0 (+166.9)
+     - 0
+     - +12.1 (FF)
+     - 0
+     - 0
+     - 43,418
+     - 9,119.9
+     - `closure_r20.rst`
    * - V3
      - releases 1.0 to 1.3.1 at 8f68f53
      - ECO stage of 1.0, 1.2 and 1.3, 1.1's repair stage, 1.3.1's metal route
