@@ -72,13 +72,17 @@ impl-ir:
 # Hold repair follows each swap round in the tree and routing stages. The
 # worst hold ends of the tree stage (placement estimates) and of the final
 # stage (the flow's own extraction) at SS, TT and FF, one corner a session.
+# The final stage must meet hold at every corner. The tree stage is only
+# reported, since hold repair on global routes follows it.
+HOLD_CORNERS ?= SS TT FF
+
 impl-hold-reports:
 	@status=0; \
-	for corner in SS TT FF; do \
+	for corner in $(HOLD_CORNERS); do \
 	  $(IMPL_FLOW_OPTIONS_$(IMPL)) HOLD_DEF=$(IMPL_PNR)/4_cts.def HOLD_CORNER=$$corner HOLD_REPORT=$(IMPL_PNR)/reports/hold_cts_$$corner.txt \
 	    FUNC_SDC=$(IMPL_FUNC_SDC) openroad -no_init -no_splash -exit scripts/hold_report.tcl \
 	    > $(IMPL_PNR)/hold_cts_$$corner.log 2>&1 || { tail -n 20 $(IMPL_PNR)/hold_cts_$$corner.log; status=1; }; \
-	  $(IMPL_FLOW_OPTIONS_$(IMPL)) HOLD_DEF=$(IMPL_PNR)/6_final.def HOLD_SPEF=$(IMPL_PNR)/6_final.spef HOLD_CORNER=$$corner \
+	  $(IMPL_FLOW_OPTIONS_$(IMPL)) HOLD_DEF=$(IMPL_PNR)/6_final.def HOLD_SPEF=$(IMPL_PNR)/6_final.spef HOLD_CORNER=$$corner HOLD_MIN_SLACK=0 \
 	    HOLD_REPORT=$(IMPL_PNR)/reports/hold_final_$$corner.txt FUNC_SDC=$(IMPL_FUNC_SDC) \
 	    openroad -no_init -no_splash -exit scripts/hold_report.tcl \
 	    > $(IMPL_PNR)/hold_final_$$corner.log 2>&1 || { tail -n 20 $(IMPL_PNR)/hold_final_$$corner.log; status=1; }; \
@@ -158,6 +162,12 @@ endif
 # The trial top on the implementation's LEF
 impl-trial-top:
 	$(IMPL_VIEWS_MAKE) trial-top TRIAL_TOP_DIR=$(IMPL_DIR)/trial_top
+
+# The white-box run of the saturating stall counters on the
+# implementation's sources (release 1.3.1 and later)
+.PHONY: impl-counters-sim
+impl-counters-sim:
+	$(MAKE) --no-print-directory counters-sim-$(IMPL)
 
 # SIGN-OFF
 # Release 1.0 is built first, since the frozen items and the clock arrival

@@ -17,7 +17,7 @@ R131_EDIT_BASE ?= $(R13_PNR)/7_eco
 R131_EDIT_KEY ?= $(R13_PNR)/eco.key
 R131_LEFS := $(GDS_LEFS)
 
-.PHONY: synth-r131 r13-base plan-r131 edit-r131 equiv-edit-r131 equiv-edit-placed-r131 check-edit-equiv-r131 impl-equiv-edit impl-counters-sim \
+.PHONY: synth-r131 r13-base plan-r131 edit-r131 equiv-edit-r131 equiv-edit-placed-r131 check-edit-equiv-r131 impl-equiv-edit \
   impl-check-spares-assigned impl-scan-counters impl-paths impl-mask-list
 
 synth-r131:
@@ -145,9 +145,6 @@ signoff-r131: signoff/orne_vmu.power.toml
 # OWN CHECKS OF RELEASE 1.3.1
 impl-equiv-edit:
 	$(MAKE) --no-print-directory check-edit-equiv-r131
-
-impl-counters-sim:
-	$(MAKE) --no-print-directory counters-sim-r131
 
 impl-check-spares-assigned:
 	$(MAKE) --no-print-directory check-spares-r131

@@ -20,7 +20,9 @@ IMPL_FLOW_OPTIONS_r20 := BUFFER_SRAM=fakeregfile_128x64 BUFFER_ORIENTATIONS="R0 
 IMPL_OWN_SLOT_r20 := no
 IMPL_POWER_r20 := signoff/orne_vmu_r20.power.toml
 
-IMPL_CHECKS_r20 := check-revision check-spares
+# The counters' saturated branch is covered by the white-box run alone, so
+# the release runs it with its own checks.
+IMPL_CHECKS_r20 := check-revision check-spares counters-sim
 
 %-r20:
 	@$(MAKE) --no-print-directory IMPL=r20 impl-$*
