@@ -1390,6 +1390,14 @@ global placement each pair is placed beside the multiplexer gate that its
 live cell drives, and make check-revision holds the final netlist and DEF
 to that (one load, in the cone of its reg_rdata bit, twin within 5 um).
 
+Synthesis may join two inputs of one gate to a bit (an AO32 used as an
+AO22). The placement and the check count that gate as the bit's one load,
+because a metal change moves the net with both pins on it. A change that
+moves only one of the two pins leaves the other on the old tie, and for a
+bit moved from 0 to 1 the gate then still reads 0. The check therefore
+fails a bit whose gate takes any other input from a tie cell, its twin
+included, or from a constant.
+
 Spare cells are the one kind of cell here that serves no function of the
 release. They are counted and reported apart from the function's cells
 (count, area and share of the standard-cell rows), and never used to reach a

@@ -10,6 +10,7 @@ BITS = 24
 SEQUENTIAL = re.compile(r"^(ASYNC_)?(DFF|SDF|DHL|DLL|ICG)")
 BIT_CELL = re.compile(r"^u_regs\.u_revision\[(\d+)\]\.u_bit\.u_tie_(high|low)$")
 TIE_PIN = {"high": "H", "low": "L"}
+TIE_CELL = re.compile(r"^TIE(HI|LO)")
 
 
 class ParseError(Exception):
@@ -343,6 +344,24 @@ def main():
                 else:
                     cone_text = "outside"
                     problems.append(f"{gate}/{'+'.join(outside)}, the load of {live}, is outside the fan-in cone of reg_rdata[{bit}]")
+
+                # Gate: no other input on a tie. A metal change that moves
+                # only one of two inputs on the bit leaves the other on the
+                # old value, and the gate still counts as one load.
+                master, connections = instances[gate]
+                for pin in sorted(connections):
+                    if (gate, pin) in live_loads or direction(cells, master, pin) != "INPUT":
+                        continue
+                    net = connections[pin][0] if connections[pin] else None
+                    source = drivers.get(net, (None, None))[0] if net is not None else None
+                    if net is None:
+                        tied = "a constant" if connections[pin] else "no net"
+                    elif source is not None and TIE_CELL.match(instances[source][0]):
+                        tied = f"the twin {source}" if source == twin else f"the tie cell {source}"
+                    else:
+                        continue
+                    problems.append(f"{gate}/{pin} stays on {tied} while {load_text} takes the bit,"
+                                    f" so the bit reaches only part of its gate")
 
             # DEF: the same one load on the same net
             if live_net is None or live_net not in def_pins:
