@@ -209,3 +209,68 @@ build = "FINAL=build/r20/pnr/7_eco python3 tests/faults/revision_bit_folded.py 1
 command = "make check-revision-r20"
 says = "u_tie_high H drives 0 pins"
 needs = ["build/r20/pnr/7_eco.v", "build/r20/pnr/7_eco.def"]
+
+# Every clk trunk buffer above the clock gates and leaves turned into a
+# BUFx2, which takes the tree past the insertion target at SS
+[[fault]]
+name = "weak_clock_trunk"
+build = "FINAL=build/r20/pnr/7_eco python3 tests/faults/weak_clock_trunk.py"
+command = "make clock-report-r20 FINAL_CLOCK_CORNERS=SS"
+says = "clk insertion"
+needs = ["build/r20/pnr/7_eco.def", "build/r20/pnr/7_eco.spef"]
+
+# The bump view with its row c1_r1 moved off the DEF's array. The layout
+# views' check stands in for make views-r20, whose timing views need the
+# very sign-off run that plants this fault.
+[[fault]]
+name = "views_bump_moved"
+build = "bash tests/faults/views_bump_moved_slot.sh r20"
+command = "make check-layout-views-r20"
+says = "c1_r1 is VDD (70.581, 73.035) pad 16.000 in the bump view"
+needs = ["build/r20/syn/orne_vmu.synth.v", "build/r20/pnr/1_floorplan.odb", "build/r20/pnr/2_pdn.odb",
+  "build/r20/pnr/3_place.odb", "build/r20/pnr/4_cts.odb", "build/r20/pnr/5_route.odb", "build/r20/pnr/6_final.odb",
+  "build/r20/pnr/7_eco.odb", "build/r20/pnr/7_eco.def", "build/r20/pnr/7_eco.v", "build/r20/pnr/7_eco.gds",
+  "build/r20/signoff/eco_input/parasitics/SS.spef", "build/r20/signoff/eco_input/parasitics/FF.spef"]
+
+# Every logic cell off the clock tree of the final stage turned SLVT, as a
+# threshold swap with no hold repair after it would leave it. The final
+# stage must meet hold at every corner, and FF is the one that fails.
+[[fault]]
+name = "hold_swap_unrepaired"
+build = "python3 tests/faults/hold_swap_unrepaired.py build/r20/pnr/6_final.def"
+command = "make hold-reports-r20 HOLD_CORNERS=FF"
+says = "FAIL hold at FF on build/r20/pnr/6_final.def"
+needs = ["build/r20/pnr/4_cts.def", "build/r20/pnr/6_final.def", "build/r20/pnr/6_final.spef"]
+
+# REVISION moved to METAL 4 by metal, in which bit 2's gate (an AO32 used
+# as an AO22) gets A2 from the tie-high cell while A3 stays on the old
+# tie-low
+[[fault]]
+name = "revision_input_on_old_tie"
+patch = "tests/faults/revision_metal_4.patch"
+build = "FINAL=build/r20/pnr/7_eco python3 tests/faults/revision_input_on_old_tie.py 2"
+command = "make check-revision-r20"
+says = "stays on the twin u_regs.u_revision[2].u_bit.u_tie_low"
+needs = ["build/r20/pnr/7_eco.v", "build/r20/pnr/7_eco.def"]
+
+# FAULTS OF THE 2.0 SOURCES
+# Release 2.0 keeps release 1.3.1's counter block, so the 1.3.1 patches
+# apply as they are, and the white-box counter simulation on the 2.0 RTL
+# must fail on each with its own message.
+[[fault]]
+name = "counters_wrap"
+patch = "tests/faults/counters_wrap.patch"
+command = "make counters-sim-r20"
+says = "wrapped from ffffffff to 00000000 instead of holding at all ones"
+
+[[fault]]
+name = "counters_saturate_early"
+patch = "tests/faults/counters_saturate_early.patch"
+command = "make counters-sim-r20"
+says = "held at fffffffe, one count short of all ones"
+
+[[fault]]
+name = "counters_clear_loses"
+patch = "tests/faults/counters_clear_loses.patch"
+command = "make counters-sim-r20"
+says = "CLEAR at all ones lost"

@@ -1,6 +1,7 @@
 # Deliberate test fault: bump c1_r1 of an implementation's bump view (build/$1) sits 1 um east of where its DEF puts it.
 set -euo pipefail
 build=$1
+view=build/$build/views/orne_vmu_bumps.csv
 make --no-print-directory check-layout-views-$build > /dev/null
-sed -i 's/^c1_r1,VDD,67\.799,/c1_r1,VDD,68.799,/' build/$build/views/orne_vmu_bumps.csv
-grep -q '^c1_r1,VDD,68\.799,' build/$build/views/orne_vmu_bumps.csv
+awk -F, -v OFS=, '$1 == "c1_r1" {$3 = sprintf("%.3f", $3 + 1); moved = 1} {print} END {exit !moved}' $view > $view.fault
+mv $view.fault $view
