@@ -108,7 +108,8 @@ of the 1.0 rules and leave releases 1.0 and 1.1 as they were:
 - ``make eco-1ghz`` builds the grade from the 1.1 sources at a 1.0 ns clk
   into ``build/1ghz`` (synthesis to the ECO stage and GDS) and reports hold
   at SS, TT and FF after the tree stage and on the final layout
-  (``make hold-reports-1ghz``). ``make place-1ghz`` and
+  (``make hold-reports-1ghz``), where the final layout must meet hold at
+  every corner. ``make place-1ghz`` and
   ``make equiv-1ghz`` stop at global placement and prove that netlist.
 - ``make signoff-1ghz`` builds release 1.0 and the grade, runs sign-off with
   ``signoff/orne_vmu_1ghz.toml`` on the grade's layout and then the
@@ -178,7 +179,8 @@ stages with ``-r20``:
   with ``signoff/orne_vmu_r20.toml`` and the project's checks on its
   layout: floorplan and scan, SLVT, scan shift, four-state check of the
   netlist (``xcheck-netlist-r20``), bumps, clock report, views, REVISION
-  (0x00020000), spare reach and the hold reports.
+  (0x00020000), spare reach, the white-box counter simulation
+  (``counters-sim-r20``) and the hold reports.
 - ``make bench-r20``, ``bench-verilator-r20``, ``bench-digests-r20``,
   ``xcheck-r20`` and ``counters-sim-r20`` run the 2.0 bench and its
   checks, and ``make short-loads-r131`` runs the 2.0 bench's short-load run
