@@ -281,7 +281,7 @@ TIMING_VIEW_FILES := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/orne_vmu_$(corner
 CHECK_VIEWS = python3 scripts/check_views.py --views $(VIEWS) --def $(FINAL).def --signoff $(VIEWS_SIGNOFF) \
   --pin-plan $(PIN_PLAN) --sources $(POWER_SOURCES) $(addprefix --lef ,$(TECH_LEF) $(SRAM_LEFS))
 
-.PHONY: views check-views check-layout-views
+.PHONY: views check-views check-layout-views layout-views check-layout-views-as-built
 views: $(LAYOUT_VIEW_FILES) $(TIMING_VIEW_FILES) $(PIN_PLAN)
 	$(CHECK_VIEWS)
 
@@ -293,7 +293,16 @@ check-views:
 # that are missing or out of date are made first, from the final layout as
 # it is, so sign-off's planted fault can run this in its copy of the build
 # before make views has run on that layout.
-check-layout-views: $(LAYOUT_VIEW_FILES) $(PIN_PLAN)
+check-layout-views: layout-views
+	$(CHECK_VIEWS) --layout-only
+
+layout-views: $(LAYOUT_VIEW_FILES) $(PIN_PLAN)
+
+# The layout views' check on the views as they stand, which makes nothing.
+# Sign-off's copy of the build leaves out sign-off's own runs, among them
+# the extraction that the ECO stage's key lists, so make must not reach the
+# stage keys there. The views are made before sign-off instead.
+check-layout-views-as-built:
 	$(CHECK_VIEWS) --layout-only
 
 $(VIEWS)/work/abstract.key: $(FINAL_KEY) flow/settings.tcl flow/abstract.tcl FORCE
