@@ -96,7 +96,7 @@ impl-hold-reports:
 IMPL_OWN = $(IMPL_MAKE) FINAL=$(IMPL_FINAL) FINAL_KEY=$(IMPL_FINAL_KEY)
 
 .PHONY: impl-check-floorplan impl-check-slvt impl-scan-sim impl-xcheck-netlist impl-check-bumps impl-clock-report \
-  impl-views impl-check-layout-views impl-trial-top impl-power-report impl-signoff impl-picture
+  impl-views impl-check-layout-views impl-check-layout-views-as-built impl-trial-top impl-power-report impl-signoff impl-picture
 
 impl-check-floorplan:
 	SYNTH_NETLIST=$(IMPL_SYN)/orne_vmu.synth.v SYNCHRONIZERS=$(IMPL_SYN)/synchronizers.txt $(IMPL_OWN) check-floorplan
@@ -159,6 +159,11 @@ impl-check-layout-views:
 	python3 scripts/compare_slot_views.py $(VIEWS) $(IMPL_VIEWS)
 endif
 
+# The layout views' check alone on the views as they stand, for a copy of
+# the build
+impl-check-layout-views-as-built:
+	$(IMPL_VIEWS_MAKE) check-layout-views-as-built
+
 # The trial top on the implementation's LEF
 impl-trial-top:
 	$(IMPL_VIEWS_MAKE) trial-top TRIAL_TOP_DIR=$(IMPL_DIR)/trial_top
@@ -174,12 +179,15 @@ impl-counters-sim:
 # are held to its layout (not for a derivative with a slot of its own, whose
 # power sources come from IMPL_POWER_tag). Then the implementation from its sources to GDS,
 # the sign-off command with its configuration, and the project's checks on
-# its layout. Every step runs whatever the others gave.
+# its layout. Every step runs whatever the others gave. The layout views
+# are made before sign-off, so that its copies of the build hold them for
+# a planted fault of the views.
 IMPL_OWN_CHECKS = check-floorplan check-slvt scan-sim xcheck-netlist check-bumps clock-report views \
   $(IMPL_CHECKS_$(IMPL)) $(if $(IMPL_NO_HOLD_REPORTS_$(IMPL)),,hold-reports)
 
 impl-signoff: $(if $(filter no,$(IMPL_OWN_SLOT_$(IMPL))),,$(FINAL).gds) $(or $(IMPL_POWER_$(IMPL)),signoff/orne_vmu.power.toml)
 	$(IMPL_MAKE) $(IMPL_FINAL).gds
+	-$(IMPL_VIEWS_MAKE) layout-views
 	@mkdir -p $(IMPL_PNR)/reports; failed=""; \
 	signoff run $(IMPL_SIGNOFF_CONFIG) $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(IMPL_SIGNOFF_DIR) || failed="$$failed sign-off"; \
 	for check in $(IMPL_OWN_CHECKS); do \
