@@ -219,18 +219,19 @@ command = "make clock-report-r20 FINAL_CLOCK_CORNERS=SS"
 says = "clk insertion"
 needs = ["build/r20/pnr/7_eco.def", "build/r20/pnr/7_eco.spef"]
 
-# The bump view with its row c1_r1 moved off the DEF's array. The layout
-# views' check stands in for make views-r20, whose timing views need the
-# very sign-off run that plants this fault.
+# The bump view with its row c1_r1 moved off the DEF's array. The check
+# reads the layout views that make signoff-r20 made before sign-off, as
+# they stand: make views-r20 needs the very sign-off run that plants this
+# fault, and make check-layout-views-r20 would reach the stage keys, whose
+# ECO extraction the copy of the build leaves out.
 [[fault]]
 name = "views_bump_moved"
 build = "bash tests/faults/views_bump_moved_slot.sh r20"
-command = "make check-layout-views-r20"
+command = "make check-layout-views-as-built-r20"
 says = "c1_r1 is VDD (70.581, 73.035) pad 16.000 in the bump view"
-needs = ["build/r20/syn/orne_vmu.synth.v", "build/r20/pnr/1_floorplan.odb", "build/r20/pnr/2_pdn.odb",
-  "build/r20/pnr/3_place.odb", "build/r20/pnr/4_cts.odb", "build/r20/pnr/5_route.odb", "build/r20/pnr/6_final.odb",
-  "build/r20/pnr/7_eco.odb", "build/r20/pnr/7_eco.def", "build/r20/pnr/7_eco.v", "build/r20/pnr/7_eco.gds",
-  "build/r20/signoff/eco_input/parasitics/SS.spef", "build/r20/signoff/eco_input/parasitics/FF.spef"]
+needs = ["build/r20/pnr/7_eco.def", "build/r20/views/orne_vmu.v", "build/r20/views/orne_vmu.lef",
+  "build/r20/views/orne_vmu_pins.csv", "build/r20/views/orne_vmu_bumps.csv", "build/r20/views/orne_vmu_grid.csv",
+  "build/r20/views/work/pin_plan.csv"]
 
 # Every logic cell off the clock tree of the final stage turned SLVT, as a
 # threshold swap with no hold repair after it would leave it. The final
