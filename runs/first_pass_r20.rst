@@ -197,3 +197,155 @@ that joins the 2.0 limits at this freeze.
 
 Not run in S20 or S21: a --record or --release run, test pattern
 generation, and a 2.0 section of the integration notes.
+
+Planted faults of release 2.0
+-----------------------------
+
+Release 2.0's configuration planted nine faults in S20 and S21, against
+21 for release 1.3.1, and three of the own checks that ``make
+signoff-r20`` runs had none: views, the hold reports and the counter run,
+which was not yet among those checks. Seven faults were added, and the
+counter run (``counters-sim-r20``) is now one of the release's own checks.
+We ran::
+
+  signoff run signoff/orne_vmu_r20.toml --only faults -j 4 --out build/so_faults
+
+on S20's layout (DEF 53930cde00af) with sign-off's parasitics of that
+layout, at 977f20c. It passed every clean copy and caught every fault::
+
+  PASS  faults       16 of 16 items passed, 691 s
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 40 16
+
+   * - Fault
+     - Check
+     - Message
+     - Result
+   * - east_pin_off_plan
+     - check-floorplan-r20
+     - pin ld_data[100] off its plan: east M4 at 89.484 um, planned east
+       M4 at 89.292 um
+     - caught
+   * - turned_buffer
+     - check-floorplan-r20
+     - macro buffer[1].u_sram.u_sram orientation R0, plan MY
+     - caught
+   * - spare_island_removed
+     - check-spares-r20
+     - 1 of 201 planned islands off: island 163 at (11.0, 116.0) has 0 of
+       its 20 cells
+     - caught
+   * - netlist_ld_error_unknown
+     - xcheck-netlist-r20
+     - ld_error unknown after reset, first at 4.999 ns
+     - caught
+   * - slvt_share
+     - check-slvt-r20
+     - 32.8% SLVT (16230 of 49419 instances), over the limit of 25%
+     - caught
+   * - scan_chain_cut
+     - scan-sim-r20
+     - chain 3 position 300: SI of
+       bank[4].u_queue.g_entry[12].value[38]$_DFF_P_: unconnected
+     - caught
+   * - unfed_strap
+     - check-bumps-r20
+     - bump c0 r0 VDD, 1 of 3 straps under the pad unfed
+     - caught
+   * - weak_clock_leaf
+     - clock-report-r20 at SS
+     - clk skew 73.1 ps over 40 ps
+     - caught
+   * - weak_clock_trunk (new)
+     - clock-report-r20 at SS
+     - clk insertion 477.4 ps over 400 ps
+     - caught
+   * - revision_bit_folded
+     - check-revision-r20
+     - u_regs.u_revision[17].u_bit.u_tie_high H drives 0 pins in the
+       netlist, exactly 1 expected
+     - caught
+   * - revision_input_on_old_tie (new)
+     - check-revision-r20
+     - _51213_/A3 stays on the twin u_regs.u_revision[2].u_bit.u_tie_low
+       while _51213_/A2 takes the bit
+     - caught
+   * - views_bump_moved (new)
+     - check-layout-views-as-built-r20
+     - c1_r1 is VDD (70.581, 73.035) pad 16.000 in the bump view, VDD
+       (69.581, 73.035) pad 16.000 in the DEF
+     - caught
+   * - hold_swap_unrepaired (new)
+     - hold-reports-r20 at FF
+     - hold at FF on build/r20/pnr/6_final.def: worst slack -13.7 ps,
+       under 0 ps
+     - caught
+   * - counters_wrap (new)
+     - counters-sim-r20
+     - REQ_STALLS wrapped from ffffffff to 00000000 instead of holding at
+       all ones
+     - caught
+   * - counters_saturate_early (new)
+     - counters-sim-r20
+     - REQ_STALLS held at fffffffe, one count short of all ones
+     - caught
+   * - counters_clear_loses (new)
+     - counters-sim-r20
+     - CLEAR at all ones lost: REQ_STALLS ffffffff after the edge,
+       expected 0
+     - caught
+
+The new faults are these:
+
+- The six clk trunk buffers above the clock gates and leaves as BUFx2.
+  The leaf fault already fails the skew, and this one takes the latest
+  sink past the insertion target (a BUFx2 root alone only added 43 ps,
+  to 338.5 ps).
+- REVISION moved to 0x00020004 (METAL 4) by a patch of the 2.0 register
+  file, with only A2 of bit 2's AO32 moved to the tie-high net and A3 left
+  on the old tie-low.
+- Bump c1_r1 of the bump view 1 um east of the DEF's.
+- Every logic cell off the clock tree of the final stage turned SLVT, as
+  a threshold swap with no hold repair after it would leave it. Only the
+  hold buffers turned SLVT still met hold at FF (+3.4 ps), so that was
+  not kept as a fault.
+- Release 1.3.1's three counter patches, which apply unchanged to the
+  counter block that release 2.0 shares.
+
+The clock tree's SLVT fault and the slot pin depth of release 1.3.1 do not
+apply here: both are found only by the comparison with release 1.0, which
+the 2.0 slot does not make.
+
+Checks changed
+--------------
+
+- Hold reports. They failed only when a session could not run. The final
+  stage must now meet hold at every corner (a floor of 0 ps), while the
+  tree stage, on placement estimates, is still only reported (-0.1 ps at
+  FF on S20's tree). On the unmodified layout ``make hold-reports-r20``
+  passed at +27.9, +16.7 and +5.1 ps (SS, TT, FF).
+- REVISION. A bit whose net reaches two inputs of one gate counts as one
+  load, and the check counted a gate with one input on the bit and the
+  other on a tie as a pass. The old check failed the planted fault only
+  through the twin's load. With A3 left on a constant instead of the
+  twin, the old check passed all 24 bits and the new one fails bit 2
+  (``_51213_/A3 stays on a constant``). The unmodified layout passes
+  (24 of 24 bits).
+- Views. The first faults run, at 61cc0f9, ran ``make
+  check-layout-views-r20`` in the clean copy. That copy held no ECO
+  extraction (``build/r20/signoff/eco_input``, an out folder of sign-off),
+  so make ran the extraction again and then started the ECO stage from
+  the changed key. We stopped it, and that one fault was reported as
+  failing without the fault (15 of 16). The fault now reads the layout
+  views that ``make signoff-r20``
+  makes before the sign-off run, with a check that makes nothing (``make
+  check-layout-views-as-built-r20``). It passed on the unmodified views,
+  and so did ``make check-layout-views-r20``.
+- Counter run. ``make counters-sim-r20`` passed on the 2.0 sources, and
+  ``signoff-r20`` now runs it among its own checks.
+
+Not run: a whole ``make signoff-r20`` with the changed rules, and the
+REVISION and hold checks on the layouts of releases 1.0 GHz, 1.3 and
+1.3.1, whose builds were not at hand.
