@@ -187,3 +187,7 @@ stages with ``-r20``:
   on the 1.3.1 sources for the figure before the change.
 - ``make views-r20``, ``trial-top-r20`` and ``picture-r20`` make and try its
   views and draw ``doc/orne_vmu_r20_layout.png``.
+- ``make signoff-r20`` makes the layout views before the sign-off run, and
+  ``make check-layout-views-as-built-r20`` checks them as they stand and
+  makes nothing, which is how sign-off's planted fault of the views runs
+  in its copy of the build.
