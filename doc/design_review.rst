@@ -322,9 +322,12 @@ column names the bench run, assertion or flow run that covers the case.
      - dont_touch on both cells and on the wrapper's output net, each pair
        placed beside its multiplexer gate after global placement, and make
        check-revision on the final netlist and DEF (one load in the cone of
-       the bit's reg_rdata, twin within 5 um).
+       the bit's reg_rdata, twin within 5 um). A bit whose net reaches two
+       inputs of one gate counts as one load, and no other input of that
+       gate may sit on a tie or a constant.
      - make check-revision in S15 and S16, with the planted fault
-       revision_bit_folded
+       revision_bit_folded; for release 2.0 also revision_input_on_old_tie
+       (one of the two inputs left on the old tie)
    * - M1
      - Metal-only change: sign-off's bench may not reach inside the design,
        and gate simulation runs the same bench on flat netlists, where the
