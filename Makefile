@@ -45,6 +45,7 @@ include tools/flow.mk
 -include tools/r20_sim.mk
 include tools/scan.mk
 -include formal/model.mk
+-include formal/proofs.mk
 
 # STAGES
 synth: $(SYN)/orne_vmu.synth.v
