@@ -261,3 +261,167 @@ Misses and what was not run
   layout of the first full pass S20: gatesim 24 of 24, and the four-state
   check of the final netlist with 956 clk edges (Release 2.0 first full
   pass).
+
+Mutant survivors of release 2.0
+-------------------------------
+
+Both mutant draws were run again on the RTL of 6d6d2bf with sign-off 1.6d,
+to get each survivor's exact change:
+
+- ``signoff run signoff/orne_vmu_r20.toml --only lock,design,bench,coverage,mutants -j 4 --out build/so_mut``
+- ``signoff run signoff/orne_vmu_r20.toml --only mutants --seed 2 -j 4 --out build/so_mut_seed2``
+
+The first draw caught 28 of 30 and 17 of 20 in control, as above. The
+second caught 26 of 30 (2 more proved equivalent) and 17 of 20, so it now
+meets its bar of 26. This sign-off version sets aside the bank SRAM's
+``ce_in`` mutant by rule and redraws it, which the run above did not.
+
+A survivor is either killed by a port-level test or shown to change nothing
+at the ports by a proof on the unmodified RTL. No port-level scenario
+exists for most of them, because the slice passes every element through its
+queues and receive FIFOs in fixed time, so the logic for a waiting entry is
+never used. The proofs run with ``make proofs-r20`` (sby, in
+``formal/r20``), and each task is seen to fail on an edited copy of the RTL
+with ``make proofs-r20-faults``.
+
+The one new test, ``scan_shift``, runs two shift sessions with both clocks
+at 10 ns, scan_en and scan_mode high and the resets held high, then both
+resets, and reads the whole memory back (orne-vmu ports and registers,
+section Scan: while scan_mode is 1 the SRAMs are neither read nor written,
+and a reset never clears memory). In RTL the functional logic keeps running
+with every clock gate open, so the bank queue entries take the generator's
+idle outputs at every edge. A bank SRAM whose chip enable pin is held high
+is then written, and the read-back finds it. The test runs with the
+registers test (``+test=registers,scan_shift``), since the bench already has
+its twelve runs. It was checked by hand on a copy with ``ce_in`` tied high in
+every bank, where the read-back failed at a word of each of the seven banks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 37 25
+
+   * - Survivor
+     - Draw
+     - Covered by
+     - Result
+   * - ``'~scan_mode'`` stuck at 1 in ``buffer[3].u_sram.write_enable``
+     - 1
+     - none
+     - unproven, see below
+   * - ``(completion[j].row_select & read_beat_select) != '0`` stuck at 1
+       in ``current_hit``
+     - 1
+     - none
+     - unproven, see below
+   * - ``request[j] != '0`` stuck at 0 in ``g_lane[1].priority_mask``
+     - 1
+     - proof queue_return, ``one_request``: each buffer arbiter sees at most
+       one request a cycle, so its grant does not depend on the mask
+     - proved, 26 s
+   * - ``g_fifo[5].entry_write[6]`` stuck at 1 in a receive FIFO entry's
+       gate enable
+     - 1
+     - proof queue_return, ``fifo_pops``, ``fifo_count``, ``fifo_write``: a
+       FIFO holds at most the return of the last cycle and pops it at once,
+       so an entry is read only in the cycle after its write
+     - proved
+   * - ``&count`` stuck at 0 in ``bank_stalls_q``
+     - 1
+     - proof queue_credits, ``no_bank_stall``: bank_stall is never high
+       after a reset, so BANK_STALLS stays 0 and never saturates
+     - proved, 10 s
+   * - ``bank[1].u_queue.g_entry[10]`` gate enable stuck at 1
+     - 2
+     - proof queue_return, ``queue_issues``, ``queue_count``, ``queue_tail``,
+       ``queue_head_entry``: a queue holds at most the request of the last
+       cycle and issues it at once, so an entry is read only in the cycle
+       after its write
+     - proved
+   * - ``ren`` stuck at 1 in ``buffer[1].u_sram.read_enable``
+     - 2
+     - proof elem_read, ``data_taken_after_issue``, ``lanes_after_read``:
+       SRAM read data are taken only in the cycle after an issued read, and
+       carry lanes only after a read of the SRAMs, which both designs make
+     - proved, 25 s
+   * - ``ce_in`` stuck at 1 in ``bank[5].u_sram`` (set aside before)
+     - 2
+     - test ``scan_shift``
+     - caught by ``+test=registers,scan_shift``
+   * - ``done_mask[s] <= '0`` inverted (reset value all ones)
+     - 2
+     - proof elem_read, ``occupied_after_fill``, ``current_after_fill``: the
+       drain uses a slot's mask only while the slot or the current beat is
+       occupied, and that needs a fill since the reset, which rewrites the
+       mask
+     - proved
+   * - reset value of ``decode_slot_q`` bit 0 inverted
+     - 2
+     - proof group_lanes, ``decode_slot_after_take``: the generator sends
+       from the decode register only after a request was taken since the
+       reset, which loads the register
+     - proved, 5 s
+   * - ``free_count_q[bank] <= FREE_RESET`` stuck at 1 (held at the reset
+       value)
+     - 2, control
+     - proof queue_credits, ``credits_conserved``, ``queue_credit_left``:
+       free count, request, queue entry and returning credit add up to the
+       queue depth, so the count never falls below 13 and a credit is always
+       there
+     - proved
+   * - ``buf_ren`` stuck at 1
+     - 2, control
+     - proof elem_read, as for ``ren`` above
+     - proved
+   * - ``rst`` inverted in ``bank[3].u_queue.g_entry[6]``'s gate enable
+     - 2, control
+     - proof queue_return, as for the entry gate above (entries have no
+       reset, and after a reset the gate is open in every cycle)
+     - proved
+
+The queue_return task assumes that the bank requests of one cycle go to
+different buffer lanes, and group_lanes proves that for the generator with
+every input free. The queue_credits task assumes that a queue with an entry
+issues it, which queue_return proves. Each assumption is proved in a task
+that does not rely on the one that uses it. The proofs cover functional
+mode, with scan_en and scan_mode at 0 and every other port free, from the
+first clk edge with the internal reset asserted, and resets at any time
+after. The SRAM read data are free, and the kit's clock gate is modelled as
+a latch and an AND gate.
+
+Figures after the test, with ``scan_shift`` in the bench:
+
+- ``signoff run signoff/orne_vmu_r20.toml --only lock,design,bench,coverage,mutants -j 2 --out build/so_mut_after``:
+  bench 16 of 16 items, coverage 99.7% of lines (576 of 578) and 99.1% of
+  branches (228 of 230), mutants 28 of 30 and 17 of 20 in control (2 more
+  proved equivalent).
+- ``signoff run signoff/orne_vmu_r20.toml --only mutants --seed 2 -j 2 --out build/so_mut_seed2_after``:
+  26 of 30 (2 more proved equivalent, none set aside) and 17 of 20. The
+  ``ce_in`` mutant is now caught by ``+test=registers,scan_shift``.
+
+The lock check failed in both first-draw runs, because
+``signoff/orne_vmu_r20.limits.toml`` differs from its locked copy, which has
+a die-area goal that this branch does not.
+
+``make proofs-r20`` took 80 s on one solver thread at a time (group_lanes
+5 s, queue_return 26 to 35 s, queue_credits 10 s, elem_read 25 s). The
+mutant draws themselves do not change with the proofs, so both draws keep
+their surviving counts of 2 and 3 (first) and 3 and 3 (second, with
+``ce_in`` caught in place of the one set aside).
+
+Two survivors stay unproven:
+
+- ``'~scan_mode'`` stuck at 1 in a buffer SRAM's write enable. It is the
+  same design whenever scan_mode is 0, which functional mode requires, so it
+  can differ only in shift mode, with the slice idle or its state about to be
+  replaced. A buffer write made then is harmless if every drained lane is
+  written after its slot's fill. That property, for one symbolic slot, row
+  and lane, was tried with PDR and did not finish in 900 s, so it is not in
+  ``make proofs-r20``. The scan_shift test does not reach it, because an idle
+  slice asks for no buffer write.
+- The row match in ``current_hit`` stuck at 1. It would matter only if a
+  completion for a later row of the read slot arrived in a lane whose
+  element of the current beat was still missing. The proofs show that every
+  element takes the same time from generator to buffer, and the generator
+  sends each load's elements in order, so this does not happen. The last
+  link, from the generator's element order to the order of completions at
+  the drain, is argued here and not proved.
