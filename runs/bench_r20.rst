@@ -317,7 +317,7 @@ every bank, where the read-back failed at a word of each of the seven banks.
      - 1
      - proof queue_return, ``one_request``: each buffer arbiter sees at most
        one request a cycle, so its grant does not depend on the mask
-     - proved, 26 s
+     - proved, 25 s
    * - ``g_fifo[5].entry_write[6]`` stuck at 1 in a receive FIFO entry's
        gate enable
      - 1
@@ -402,8 +402,20 @@ The lock check failed in both first-draw runs, because
 ``signoff/orne_vmu_r20.limits.toml`` differs from its locked copy, which has
 a die-area goal that this branch does not.
 
-``make proofs-r20`` took 80 s on one solver thread at a time (group_lanes
-5 s, queue_return 26 to 35 s, queue_credits 10 s, elem_read 25 s). The
+``make proofs-r20`` took 68 to 80 s on one solver thread at a time
+(group_lanes 5 s, queue_return 25 to 35 s, queue_credits 10 s, elem_read
+25 s). ``make proofs-r20-faults`` took 112 s, and every fault failed its
+task in the base case::
+
+  proofs: fault lane_twice caught: generator_props: g_first[5].g_second[6].group_lanes_differ
+  proofs: fault decode_before_take caught: generator_props: decode_slot_after_take
+  proofs: fault short_credit_loop caught: queue_return_top.u_props: g_bank[0].queue_receive_credits
+  proofs: fault lost_queue_credit caught: generator_top.u_props: g_credit[2].credits_conserved
+  proofs: fault inflight_without_issue caught: elem_buffer_top.u_props: lanes_after_read
+  proofs: fault output_without_beat caught: elem_buffer_top.u_props: data_taken_after_issue
+  proofs: fault slot_busy_at_reset caught: elem_buffer_top.u_props: occupied_after_fill
+
+The
 mutant draws themselves do not change with the proofs, so both draws keep
 their surviving counts of 2 and 3 (first) and 3 and 3 (second, with
 ``ce_in`` caught in place of the one set aside).
