@@ -134,7 +134,8 @@ layout_lane() {
 
 # RELEASE 2.0
 # The eight-slot derivative: its sources' sign-off checks with coverage and
-# mutants, its bench in the simulator with the RTL's assertions, then its
+# mutants, its bench in the simulator with the RTL's assertions, the proofs
+# of its mutant survivors, then its
 # own outline through global placement with the same checks as above.
 r20_lane() {
   step signoff-sources-r20 signoff run signoff/orne_vmu_r20.toml "${jobs[@]}" --only lock,design,bench,coverage,mutants
@@ -142,6 +143,7 @@ r20_lane() {
   step bench-digests-r20 make bench-digests-r20
   step xcheck-r20 make xcheck-r20
   step counters-sim-r20 make counters-sim-r20
+  step proofs-r20 make proofs-r20
 
   step place-r20 make place-r20
   step equiv-r20 make equiv-r20
