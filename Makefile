@@ -445,4 +445,4 @@ buffer-read-r20:
 # their skew, so it carries most of the scan hold buffers.
 .PHONY: scan-steps-r20
 scan-steps-r20:
-	python3 scripts/scan_steps.py build/r20/pnr/7_eco.v build/r20/pnr/scan_order.txt
+	python3 scripts/scan_steps.py build/r20/pnr/7_eco.v build/r20/pnr/scan_order.txt --def build/r20/pnr/7_eco.def

@@ -23,10 +23,10 @@ step has no logic, so hold repair puts buffers on it:
 
 .. code-block:: text
 
-   make scan-steps-r20, S21's final netlist
-   steps              count  with cells   cells
-   same branch         4795          33      33
-   across branches    12492        3096    3270
+   make scan-steps-r20, S21's final netlist and DEF
+   steps              count  with cells   cells  length_um
+   same branch         4795          33      33       9674
+   across branches    12492        3096    3270      18761
 
 Stitching by location alone crosses from one gated branch to another in 72%
 of the steps, and 3,096 of the 3,129 steps with hold cells are those. The
@@ -43,13 +43,22 @@ gate follow each other within a chain's stripe (plan, Closure of release
 
 .. code-block:: text
 
-   make scan-steps-r20, R20-7's final netlist
-   steps              count  with cells   cells
-   same branch        16180         290     369
-   across branches     1107         508     618
+   make scan-steps-r20, R20-7's final netlist and DEF
+   steps              count  with cells   cells  length_um
+   same branch        16180         290     369      58959
+   across branches     1107         508     618      26815
 
 The scan hold buffers fall from 3,303 to 987, the function's cells from
-45,388 to 43,348 and the cell area from 9,281.7 to 9,134.6 um2. The ECO
+45,388 to 43,348 and the cell area from 9,281.7 to 9,134.6 um2. The price
+is wire. The flops of one gate are spread over the whole height of a
+stripe, since placement lines up the same bit of every queue entry, so the
+chains' length between flop origins grows from 28.4 to 85.8 mm, and sign-off
+reads 435.7 mm of signal wire against 379.7 mm (M3 and M5 most), 65.0 pF of
+wire against 55.0 pF, 56.2 mW against 55.8 mW on the workload and 1.36%
+static drop against 1.23%. Running every other group backwards shortened
+the chains by 6% only (80.6 mm after placement), so it was not kept. A
+bounded window for the grouping would trade some of the crossings back for
+wire and was not tried. The ECO
 stage keeps a 7 ps hold margin on sign-off's parasitics and found no end
 under it in R20-7.
 

@@ -7,6 +7,7 @@ import sys
 parser = argparse.ArgumentParser()
 parser.add_argument("netlist")
 parser.add_argument("order")
+parser.add_argument("--def", dest="def_file", help="placed DEF, for the steps' length")
 args = parser.parse_args()
 
 # NETLIST
@@ -60,7 +61,26 @@ for line in open(args.order):
 if not chains:
     sys.exit(f"no scan order read from {args.order}")
 
+# PLACES
+places = {}
+if args.def_file:
+    in_components = False
+    for line in open(args.def_file):
+        if line.startswith("UNITS DISTANCE MICRONS"):
+            units = int(line.split()[3])
+        elif line.startswith("COMPONENTS"):
+            in_components = True
+        elif line.startswith("END COMPONENTS"):
+            break
+        elif in_components:
+            match = re.match(r"\s*- (\S+) \S+ .*?\( (-?\d+) (-?\d+) \)", line)
+            if match:
+                places[match.group(1).replace("\\", "")] = (int(match.group(2)) / units, int(match.group(3)) / units)
+    if not places:
+        sys.exit(f"no placed components read from {args.def_file}")
+
 steps = {"same branch": [], "across branches": []}
+length = {"same branch": 0.0, "across branches": 0.0}
 for flops in chains.values():
     for launch, capture in zip(flops, flops[1:]):
         for name in (launch, capture):
@@ -68,7 +88,13 @@ for flops in chains.values():
                 sys.exit(f"{name} of the scan order is not in the netlist")
         kind = "same branch" if branch(cells[launch][1]["CLK"]) == branch(cells[capture][1]["CLK"]) else "across branches"
         steps[kind].append(cells_between(launch, capture))
+        if places:
+            for name in (launch, capture):
+                if name not in places:
+                    sys.exit(f"{name} of the scan order is not placed in {args.def_file}")
+            length[kind] += abs(places[launch][0] - places[capture][0]) + abs(places[launch][1] - places[capture][1])
 
-print(f"{'steps':16} {'count':>7} {'with cells':>11} {'cells':>7}")
+print(f"{'steps':16} {'count':>7} {'with cells':>11} {'cells':>7} {'length_um':>10}")
 for kind, counts in steps.items():
-    print(f"{kind:16} {len(counts):7} {sum(1 for c in counts if c):11} {sum(counts):7}")
+    span = f"{length[kind]:10.0f}" if places else f"{'-':>10}"
+    print(f"{kind:16} {len(counts):7} {sum(1 for c in counts if c):11} {sum(counts):7} {span}")
