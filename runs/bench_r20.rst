@@ -254,9 +254,9 @@ Misses and what was not run
 
 - The design check failed in these runs, because the 2.0 constraints did
   not exist yet. With them it passes (14 of 14 in S20 and in CI).
-- The second mutant draw is one mutant short of the bar. Every survivor is
-  logic that no port can observe, so no test is added for it, and the
-  survivors stay listed here.
+- The second mutant draw was one mutant short of the bar in these runs.
+  Sign-off 1.6d's draw and the scan_shift test later brought it to 26 of
+  30 (Mutant survivors of release 2.0, below).
 - Gate simulation and the four-state run on a netlist came later, on the
   layout of the first full pass S20: gatesim 24 of 24, and the four-state
   check of the final netlist with 956 clk edges (Release 2.0 first full
@@ -437,3 +437,27 @@ Two survivors stay unproven:
   sends each load's elements in order, so this does not happen. The last
   link, from the generator's element order to the order of completions at
   the drain, is argued here and not proved.
+
+The scan_shift test on the stitched netlist
+-------------------------------------------
+
+The record run S22 (9f74373) failed gate simulation on one run of 24: the
+final netlist's ``+test=registers,scan_shift`` with every start state::
+
+  fail final/test=registers,scan_shift: fails from seed1, seed2, seed3, ones: BENCH FAIL,
+    after: ERROR 18194.293 ns (clk 16368): load beat with no load outstanding
+
+In the final netlist scan_en shifts the chains, so the session leaves
+arbitrary values in every flop, and the test then dropped scan_mode and ran
+four clk edges before the resets. The output register offered a beat from
+that state, and the bench judged it. The RTL has no chains, so the RTL runs
+and the synthesized netlist passed. A tester ends a session with a reset, so
+the test now does the same: ld_ready is held low, the ports are not judged
+from the first shift edge until the closing reset is released, both resets
+fall while scan_mode still holds the SRAMs off and takes the synchronizers
+out, and scan_mode falls only while the resets are held (9cba3da). On S22's
+layout (``--only design,bench,gatesim -j 4 --out build/so_gs``) the final
+netlist's run then passed from all four start states, and the second draw
+(``--only mutants --seed 2 -j 3 --out build/so_mut2``) still catches the
+bank ``ce_in`` mutant: 26 of 30 (2 more proved equivalent) and 17 of 20.
+
