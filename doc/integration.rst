@@ -857,9 +857,9 @@ buffer is four fakeregfile_128x64 SRAMs, on a slot of its own. It is not
 a drop-in for releases 1.0 to 1.3.1: the outline, the east pins, the bumps
 and the clock arrival all differ, so the node needs a slot drawn for it.
 The function is release 1.3.1's with eight slots, and every port's cycle
-behavior for one load is unchanged. Figures below are from run S21, the
-second whole run of the frozen RTL, unless a row names another run or
-target.
+behavior for one load is unchanged. Figures below are from the release
+runs S22 (record) and S23 (release), which gave the same layout, unless a
+row names another run or target.
 
 .. list-table::
    :header-rows: 1
@@ -893,7 +893,7 @@ target.
        VSS as 32 M9 straps each
      - The trial top on the 2.0 LEF found an access point on all 691 pins,
        routed 794 of 794 nets and kept 103 of 103 buses in their band with
-       no DRC marker (S20, S21).
+       no DRC marker (S20, S21; make trial-top-r20 after S23).
    * - Bumps
      - Four by three at 50 um, centred on the new die, in release 1.0's
        checkerboard with 16 um pads. Columns at x = 19.581 + 50 c um, rows at
@@ -906,8 +906,8 @@ target.
      - The grid view gives every pattern. The node joins the block through
        its bumps onto the M9 straps, as for 1.x.
    * - Clock arrival
-     - Mean clk arrival at the registers 260.7 ps at SS and 154.6 ps at FF,
-       19.0 ps of skew at SS (1.0: 321.1 and 185.1 ps)
+     - Mean clk arrival at the registers 271.5 ps at SS and 161.6 ps at FF,
+       17.9 ps of skew at SS (1.0: 321.1 and 185.1 ps)
      - Not held to release 1.0's, so no root delay buffers are added. A
        node top that balances its clock for 1.x slices must balance a 2.0
        slice by its own arrival.
@@ -933,23 +933,24 @@ target.
      - A deliberate departure (review D6). Release 1.3.1 is the latest
        release that meets that line as written.
    * - GDS, netlist, SPEF
-     - New: 36,199 cells synthesized, 49,419 placed instances with fill and
-       4,031 spare cells in 201 islands, 1.5% SLVT
+     - New: 36,199 cells synthesized, 47,379 placed instances with fill and
+       4,031 spare cells in 201 islands, 1.2% SLVT
      - A new implementation on the new floorplan.
    * - Liberty and constraints
      - New, at 900 MHz, from release 2.0's own constraints. Setup at SS
-       +154.5 ps, hold at FF +4.7 ps. The buffer read arc is 239.8 ps
-       (218 ps x 1.10), with +584.2 ps of slack at worst (make
-       buffer-read-r20 on S21's layout).
+       +175.3 ps, hold at FF +10.8 ps. The buffer read arc is 239.8 ps
+       (218 ps x 1.10), with +582.2 ps of slack at worst (make
+       buffer-read-r20 after S23).
      - SRAM timing is an estimate. The 2.0 constraints derate
        fakeregfile_128x64 by 10% (review D2).
    * - Scan
      - 26 chains of 17,313 flops: 25 on clk of 690 or 691 flops, one on
        cfg_clk of 51. The longest is 691 of the plan's 700.
-     - The chains are stitched anew by location. Test patterns must be
-       generated for release 2.0 and were not made.
+     - The chains are stitched anew by location, with the flops of each
+       clock gate kept together within a chain's stripe. Test patterns must
+       be generated for release 2.0 and were not made.
    * - Power, IR drop
-     - 55.8 mW on the workload run, static drop 8.6 mV (1.23%)
+     - 56.2 mW on the workload run, static drop 9.5 mV (1.36%)
      - Estimates, as for release 1.0. Leakage by corner and bump currents
        were not measured for release 2.0.
 

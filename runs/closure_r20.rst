@@ -270,3 +270,42 @@ Not run
 
 - T1 to T9 stopped at routing, so they have no sign-off figures.
 - The runs moved the density only. Other draws of placement were not tried.
+
+Earlier releases rebuilt (V4)
+-----------------------------
+
+The closure settings change scripts that every release reads (the
+settings, the placement, tree, routing and ECO stages, the stitch and the
+Makefile), with release 1.0's defaults. Run V4 rebuilt releases 1.0, 1.1,
+1.2, 1.3 and 1.3.1 from a clean clone of 6a081c7 with ``make eco-r11
+eco-1ghz layout-r131 PNR_THREADS=7`` in 2,724 s, beside other runs. Every
+DEF keeps its released hash:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - DEF
+     - sha256
+   * - 1.0
+     - build/pnr/7_eco.def
+     - f393870530e2
+   * - 1.1
+     - build/r11/pnr/9_r11.def
+     - fbe4711c3a94
+   * - 1.2
+     - build/1ghz/pnr/7_eco.def
+     - aeb1e5a5a3f6
+   * - 1.3
+     - build/r13/pnr/7_eco.def
+     - b5bd3bd2abf3
+   * - 1.3.1
+     - build/r131/pnr/9_r131.def
+     - 6742b0606e7c
+
+Later commits change check rules, run records and release 2.0's bench,
+and no input of a layout stage (``git diff 6a081c7`` over flow/, the
+synthesis and stage rules, the constraints, the sources and eco/ shows
+only the counter run's rule moving out of ``tools/r131.mk``). On V4's
+build at ba5c73f the REVISION check with its new gate rule passes on
+releases 1.3 and 1.3.1 (24 of 24 bits each).
