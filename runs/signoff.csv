@@ -94,3 +94,23 @@ orne_vmu_r131,setup_slack_ns,0.159824
 orne_vmu_r131,synth_cells,34047
 orne_vmu_r131,timed_endpoints,67598
 orne_vmu_r131,wire_length_um,360189
+orne_vmu_r20,bench_cycles,3541
+orne_vmu_r20,bench_fast_stride_rate,4000
+orne_vmu_r20,bench_first_element_cycles,10
+orne_vmu_r20,bench_short_load_rate,4000
+orne_vmu_r20,bench_slow_stride_rate,1000
+orne_vmu_r20,bench_workload_end_ns,4552
+orne_vmu_r20,bench_workload_start_ns,618
+orne_vmu_r20,cell_area_um2,9528.41
+orne_vmu_r20,core_area_um2,26911.5
+orne_vmu_r20,die_area_um2,27630.9
+orne_vmu_r20,excepted_endpoints,934
+orne_vmu_r20,exceptions,16
+orne_vmu_r20,hold_slack_ns,0.010752
+orne_vmu_r20,max_delays_ns,1.111
+orne_vmu_r20,period_ns,1.111
+orne_vmu_r20,power_mw,56.2354
+orne_vmu_r20,setup_slack_ns,0.175255
+orne_vmu_r20,synth_cells,36199
+orne_vmu_r20,timed_endpoints,70220
+orne_vmu_r20,wire_length_um,435682
