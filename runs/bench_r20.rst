@@ -293,8 +293,10 @@ with every clock gate open, so the bank queue entries take the generator's
 idle outputs at every edge. A bank SRAM whose chip enable pin is held high
 is then written, and the read-back finds it. The test runs with the
 registers test (``+test=registers,scan_shift``), since the bench already has
-its twelve runs. It was checked by hand on a copy with ``ce_in`` tied high in
-every bank, where the read-back failed at a word of each of the seven banks.
+its twelve runs. Run on a copy of the sources with ``ce_in`` tied high in
+every bank (an edit in the build folder, not kept), its read-back failed at
+a word of each of the seven banks, and sign-off's second draw catches the
+``ce_in`` mutant with it.
 
 .. list-table::
    :header-rows: 1
