@@ -29,7 +29,8 @@ placed layout, applies it and proves it equal to the resynthesised 1.3.1
 netlist. The third lane is release 2.0's: the sign-off command's source
 checks on its sources (lock, design, bench, coverage, mutants), its bench
 with the RTL's assertions, digests, four-state check and counter
-simulation, then its own outline through global placement in
+simulation, the proofs of its mutant survivors (``make proofs-r20``), then
+its own outline through global placement in
 ``build/r20`` with equivalence of the placed netlist, the early sign-off
 and the floorplan, threshold, scan shift, bump and REVISION checks on the
 placed design. The 1.0 bench in Verilator runs at the end of this lane,

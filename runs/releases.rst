@@ -5,8 +5,9 @@ Releases 1.0 to 1.3.1 are one design for release 1.0's slot, and release
 2.0 is a derivative on a slot of its own. Each release is built from a
 clean checkout by its own ``make signoff`` target and judged by the
 sign-off command with its own configuration. The README gives the release
-list and the figures of the latest release. This record keeps those of
-release 1.3.1, the closure of release 2.0 and what stays open.
+list and the figures of the latest release, 2.0. This record keeps those of
+release 1.3.1, the latest release that meets the statement's element
+buffer line as written, and what stays open.
 
 Records
 -------
@@ -14,8 +15,8 @@ Records
 - Release records: ``release.rst`` (1.0, with its RTL freeze),
   ``release_r11.rst`` (1.1), ``release_1ghz.rst`` (1.2),
   ``slot_abstract.rst`` (1.2.1), ``release_r13.rst`` (1.3),
-  ``release_r131.rst`` (1.3.1) and ``first_pass_r20.rst`` (2.0, with its
-  RTL freeze).
+  ``release_r131.rst`` (1.3.1), ``first_pass_r20.rst`` (2.0, with its
+  RTL freeze) and ``release_r20.rst`` (2.0).
 - Records of release 1.0's runs: ``queue_depth.rst``,
   ``first_signoff.rst``, ``final_signoff.rst``, ``scan_out_budget.rst``,
   ``pin_plan.rst``, ``clock_insertion.rst``, ``eco_stage.rst``,
@@ -23,7 +24,7 @@ Records
 - Records of later runs: ``eco_r11.rst`` and ``bench_r11.rst`` (1.1),
   ``speed_grade.rst`` (1.2), ``spare_cells.rst`` and ``bench_r13.rst``
   (1.3), ``bench_r131.rst`` and ``metal_route_r131.rst`` (1.3.1),
-  ``bench_r20.rst`` and ``floorplan_r20.rst`` (2.0).
+  ``bench_r20.rst``, ``floorplan_r20.rst`` and ``closure_r20.rst`` (2.0).
 - ``runs.rst``: the table of runs, and ``signoff.csv``, the recorded
   sign-off figures.
 
@@ -90,8 +91,8 @@ kit's typical-only SRAM models and are estimates.
      - 90%, 85% and 70%, each caught
      - 99.6% lines, 99.1% branches, 29 of 30 and 17 of 20, 21 of 21
 
-Release 2.0 closure
--------------------
+Release 2.0 as signed off
+-------------------------
 
 Release 2.0 is a derivative of the slice in which the element buffer
 SRAMs become four fakeregfile_128x64 and eight loads can be in flight, so
@@ -99,36 +100,20 @@ that back-to-back loads of eight elements run at four elements a cycle.
 It departs on purpose from the statement of work's element buffer (four
 64x64 SRAMs, up to four vectors in flight), which releases 1.0 to 1.3.1
 meet. Its RTL is frozen at 943de42 on an outline of 189.162 x 146.070 um
-(27,630.9 um2), sized from the first synthesis of the 2.0 sources (run
-record Release 2.0 first full pass and RTL freeze).
+(27,630.9 um2), which joined the locked limits at the freeze.
 
-Closed so far:
-
-- Specification (interface document and plan section Release 2.0) with
-  the 12-cycle slot turnover, the bound of ten loads accepted and not
-  finished, short_load_rate and REVISION 0x00020000, and review rows D1 to
-  D6.
-- Sources, model and bench of their own (r20/). short_load_rate is 4000 on
-  the 2.0 RTL and 2666 on release 1.3.1's (make short-loads-r131, both at
-  eaee51f).
-- First full pass S20 at d2861ab: every sign-off check passed but the
-  record, which belongs to the release runs; setup +154.5 ps at SS, hold
-  +4.7 ps at FF, 1.23% static drop at 55.8 mW (estimate), coverage 99.7%
-  lines and 99.1% branches, mutants 28 of 30 and 17 of 20, planted faults
-  9 of 9, every own check passed (the views after a fix, 0ec3c08), trial
-  top on the 2.0 LEF passed. Run S21 at 32e401b repeated it with the same
-  layout and figures, every own check passing in the same run.
-- Releases 1.0 to 1.3.1 rebuilt after the shared script changes keep their
-  DEF hashes (run V3 at 8f68f53).
-- The integration notes' section Release 2.0, with the slot's figures
-  from S21.
-- ``make buffer-read-r20``, which times each buffer SRAM's read path with
-  the 10% derate and fails without it, passed on S21's layout with every
-  arc at 239.8 ps and +584.2 ps of slack at worst.
-
-Open for closure and release: the outline in the locked limits, a
---record and a --release run, hold at FF (+4.7 ps) with margin, and the
-longest scan chain at 691 flops of 700.
+Its figures come from run S24, a whole ``make signoff-r20
+SIGNOFF_ARGS=--release`` from a clean checkout of d4ece69, which gave
+SIGNOFF PASS with every one of the project's own checks passing, after the
+record run S23. The README gives them, and the release record
+(``release_r20.rst``) holds the report excerpts. Closure changed four flow
+settings of the 2.0 build (run record Release 2.0 closure): chain order by
+clock gate, setup repair aiming 150 ps past zero, 150 ps of setup kept by
+hold repair and a 7 ps ECO hold margin. Setup at SS went from +154.5 to
++175.3 ps and hold at FF from +4.7 to +10.8 ps, for three times the
+scan chains' wire (15% more signal wire in all).
+Releases 1.0 to 1.3.1 rebuilt after those changes keep their DEF hashes
+(run V4).
 
 Open
 ----
@@ -159,4 +144,17 @@ None of these fails a target.
   instead (none). Test patterns must be generated again for release 1.3.1.
 - The 1.3.1 counter simulation forces the bank stall, and one control
   mutant survives in the saturated branch, which the ports cannot reach.
+- Release 2.0: two mutant survivors stay unproven, scan_mode's term in a
+  buffer SRAM's write enable and the row match of the drain's current_hit
+  (run record Release 2.0 bench, Mutant survivors of release 2.0). Ten
+  others are proved unobservable by make proofs-r20, in functional mode.
+- Release 2.0: test patterns are not generated, leakage by corner and bump
+  currents were not measured, and the chain order by clock gate costs
+  three times the chains' wire of location order. A bounded window for the
+  grouping was not tried.
+- Release 2.0: the ten traced placements moved the density only. Setup
+  after routing still spans 20 ps over them (+166.9 to +186.6 ps).
+- The ECO stage of release 2.0 has not met an end under its 7 ps hold
+  margin on the final settings. On the first-pass layout that margin
+  padded 1,294 ends for ten that missed it.
 

@@ -13,7 +13,8 @@ cells and area leave the spares out. Runs MR1 to MR3 and S17 to S19 are
 release 1.3.1, the metal-only change on release 1.3. Runs R20-1 to R20-6,
 S20 and S21 are release 2.0 on its own outline, whose cells and area leave the
 spares out as well. Runs T1 to T9 and R20-7 trace release 2.0's hold and
-setup spread before closure, on the frozen netlist and outline. Run V3
+setup spread before closure, on the frozen netlist and outline, and S22 to
+S24 are its record and release runs. Runs V3 and V4
 rebuilt releases 1.0 to 1.3.1 after release 2.0 changed the scripts that
 they share.
 
@@ -819,3 +820,47 @@ signed-off figures, the closure of release 2.0 and what stays open.
      - as S8, S10, S14, S16, S19
      - as S8, S10, S14, S16, S19
      - `first_pass_r20.rst`
+   * - S22
+     - 2.0 at 9f74373 (RTL 943de42), closure settings
+     - routed, whole sign-off with --record (SIGNOFF FAIL on gate simulation alone, 28 passed); every own check passed
+     - 0 (+175.3)
+     - 0
+     - +10.8 (FF)
+     - 0
+     - 0
+     - 43,348
+     - 9,134.6
+     - `bench_r20.rst`
+   * - S23
+     - 2.0 at 9cba3da (RTL 943de42)
+     - routed, whole sign-off with --record (SIGNOFF PASS, 29 passed); every own check passed
+     - 0 (+175.3)
+     - 0
+     - +10.8 (FF)
+     - 0
+     - 0
+     - 43,348
+     - 9,134.6
+     - `release_r20.rst`
+   * - S24
+     - 2.0 at d4ece69 (RTL 943de42)
+     - routed, whole sign-off with --release (SIGNOFF PASS, 30 passed); every own check passed
+     - 0 (+175.3)
+     - 0
+     - +10.8 (FF)
+     - 0
+     - 0
+     - 43,348
+     - 9,134.6
+     - `release_r20.rst`
+   * - V4
+     - releases 1.0 to 1.3.1 at 6a081c7
+     - ECO stage of 1.0, 1.2 and 1.3, 1.1's repair stage, 1.3.1's metal route
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 0
+     - as S8, S10, S14, S16, S19
+     - as S8, S10, S14, S16, S19
+     - `closure_r20.rst`
