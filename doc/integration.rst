@@ -858,7 +858,7 @@ a drop-in for releases 1.0 to 1.3.1: the outline, the east pins, the bumps
 and the clock arrival all differ, so the node needs a slot drawn for it.
 The function is release 1.3.1's with eight slots, and every port's cycle
 behavior for one load is unchanged. Figures below are from the release
-runs S22 (record) and S23 (release), which gave the same layout, unless a
+runs S23 (record) and S24 (release), which gave the same layout, unless a
 row names another run or target.
 
 .. list-table::
@@ -893,7 +893,7 @@ row names another run or target.
        VSS as 32 M9 straps each
      - The trial top on the 2.0 LEF found an access point on all 691 pins,
        routed 794 of 794 nets and kept 103 of 103 buses in their band with
-       no DRC marker (S20, S21; make trial-top-r20 after S23).
+       no DRC marker (S20, S21; make trial-top-r20 after S24).
    * - Bumps
      - Four by three at 50 um, centred on the new die, in release 1.0's
        checkerboard with 16 um pads. Columns at x = 19.581 + 50 c um, rows at
@@ -940,7 +940,7 @@ row names another run or target.
      - New, at 900 MHz, from release 2.0's own constraints. Setup at SS
        +175.3 ps, hold at FF +10.8 ps. The buffer read arc is 239.8 ps
        (218 ps x 1.10), with +582.2 ps of slack at worst (make
-       buffer-read-r20 after S23).
+       buffer-read-r20 after S24).
      - SRAM timing is an estimate. The 2.0 constraints derate
        fakeregfile_128x64 by 10% (review D2).
    * - Scan

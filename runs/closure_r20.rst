@@ -309,3 +309,11 @@ synthesis and stage rules, the constraints, the sources and eco/ shows
 only the counter run's rule moving out of ``tools/r131.mk``). On V4's
 build at ba5c73f the REVISION check with its new gate rule passes on
 releases 1.3 and 1.3.1 (24 of 24 bits each).
+
+Release runs
+------------
+
+The record run S23 and the release run S24 (release record) built this
+layout again from clean checkouts: DEF d2b4d61b0f9b and GDS 6ecadba8a485,
+the same as R20-7 and S22, with setup +175.3 ps at SS and hold +10.8 ps at
+FF on sign-off's timing, and the ten worst hold ends of the table above.
