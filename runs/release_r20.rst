@@ -204,6 +204,16 @@ The buffer read arc is 239.8 ps (218.0 ps in Liberty times the 10% derate)
 for each of the four buffers, worst from buffer[0] rdata_out[15] into
 u_elem_buffer.output_beat[23].
 
+CI
+--
+
+CI on a clean clone of 465bd56, run as CI runs it (``.ci/run`` with an
+empty HOME, every core) on an otherwise idle machine: 50 passed, 0 failed
+in 1,176 s (19 min 36 s). The lanes took 1,142 s (sources), 1,176 s
+(layout) and 1,122 s (release 2.0, now with ``make proofs-r20`` in 67 s and
+the closure settings' placement in 52 s). A run beside S23 with
+``CI_JOBS=4`` passed the same 50 steps in 1,808 s.
+
 Not run
 -------
 
