@@ -397,6 +397,7 @@ trial-top: $(TRIAL_TOP_LEF)
 # Release 2.0 comes before the implementation rules, which choose some of
 # their rules by its slot setting as they are read.
 -include tools/r20.mk
+-include tools/r21.mk
 -include tools/implementation.mk
 -include tools/speed_grade.mk
 -include tools/r13.mk
