@@ -79,6 +79,7 @@ counters-sim-r20:
 # read of REVISION to 0x00020000.
 R20_XCHECK_NETLIST ?= build/r20/pnr/7_eco.v
 R20_XCHECK_ORDER   ?= build/r20/pnr/scan_order.txt
+R20_XCHECK_PLUSARGS ?=
 
 .PHONY: xcheck-netlist-r20
 
@@ -91,4 +92,4 @@ xcheck-netlist-r20:
 	scripts/check_no_x_after_reset.sh $(R20_SIM_DIR)/netlist/xcheck.log \
 	  poppy sim --threads 4 --build-threads 4 --timescale 1ns/1ps -nospecify --top orne_vmu_xcheck_tb \
 	  r20/rtl/vmu_pkg.sv $(R20_SIM_MODELS) $(R20_XCHECK_NETLIST) $(R20_XCHECK) \
-	  $(R11_CELL_MODELS) $(R20_SIM_DIR)/netlist/cell_views.v +netlist
+	  $(R11_CELL_MODELS) $(R20_SIM_DIR)/netlist/cell_views.v +netlist $(R20_XCHECK_PLUSARGS)

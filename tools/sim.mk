@@ -93,8 +93,9 @@ bench-verilator: $(SIM_BINARY)
 # another copy of the RTL, to see the check fail on a broken one.
 XCHECK_RTL   ?= $(SIM_RTL)
 XCHECK_BENCH ?= tb/vmu_ref_model.sv tb/orne_vmu_xcheck_tb.sv
+XCHECK_PLUSARGS ?=
 
 xcheck:
 	scripts/check_no_x_after_reset.sh $(SIM_DIR)/xcheck.log \
 	  poppy sim --timescale 1ns/1ps -nospecify --top orne_vmu_xcheck_tb \
-	  $(SIM_MODELS) $(XCHECK_RTL) $(XCHECK_BENCH) $(SIM_CELLS)
+	  $(SIM_MODELS) $(XCHECK_RTL) $(XCHECK_BENCH) $(SIM_CELLS) $(XCHECK_PLUSARGS)

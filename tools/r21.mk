@@ -1,0 +1,50 @@
+# RELEASE 2.1
+# Release 2.0's function and slot at less power, REVISION 0x00020100,
+# implemented in build/r21 by the rules of tools/implementation.mk on
+# release 2.0's floorplan, pin plan, bumps and grid.
+IMPL_DESIGN_r21 := design_r21.json
+IMPL_FUNC_SDC_r21 := constraints/orne_vmu_r20_func.sdc
+IMPL_SHIFT_SDC_r21 := constraints/orne_vmu_r20_shift.sdc
+
+# Release 2.0's settings, but for the sizing of release 2.1: setup repair
+# before the tree aims 140 ps past zero (the 100 ps floor and the 40 ps
+# that the tree took in release 2.0) and hold repair keeps the 100 ps
+# floor. The supply sources are written from the 2.1 grid into a file of
+# their own, which the slot check holds to release 2.0's. The IR estimate
+# takes release 2.0's signed-off power. R21_OPTIONS adds the settings of a
+# trial on the command line.
+R21_OPTIONS ?=
+IMPL_FLOW_OPTIONS_r21 := BUFFER_SRAM=fakeregfile_128x64 BUFFER_ORIENTATIONS="R0 MY" \
+  FLOORPLAN_SCRIPT=flow/floorplan_r20.tcl PIN_PLAN_SCRIPT=flow/pin_plan_r20.tcl \
+  POWER_SOURCES=signoff/orne_vmu_r21.power.toml SPARE_CELLS=1 SPARE_MARGIN=1 VT_SWAP_SLACK=150 IR_PEAK_MW=56.2 \
+  CHAIN_ORDER=gate SETUP_MARGIN=140 HOLD_SETUP_MARGIN=100 ECO_HOLD_MARGIN=7 $(R21_OPTIONS)
+
+IMPL_OWN_SLOT_r21 := no
+IMPL_POWER_r21 := signoff/orne_vmu_r21.power.toml
+IMPL_CHECKS_r21 := check-revision check-spares counters-sim
+
+%-r21:
+	@$(MAKE) --no-print-directory IMPL=r21 impl-$*
+
+IMPL_XCHECK_r21 = xcheck-netlist-r20 R20_SIM_DIR=build/r21/tb R20_XCHECK_NETLIST=$(IMPL_FINAL).v \
+  R20_XCHECK_ORDER=$(IMPL_PNR)/scan_order.txt R20_XCHECK_PLUSARGS=+release=2.1
+
+# RELEASE 2.1 SIMULATION
+# The 2.0 rules on the 2.1 design description, whose bench runs carry the
+# 2.1 selection (+release=2.1), in a build folder of their own.
+R21_SIM = $(MAKE) --no-print-directory DESIGN_JSON=design_r21.json SIM_DIR=build/r21/tb \
+  SIM_MODELS="$(R20_SIM_MODELS)"
+
+.PHONY: bench-r21 bench-verilator-r21 xcheck-r21 counters-sim-r21
+
+bench-r21:
+	$(R21_SIM) bench
+
+bench-verilator-r21:
+	$(R21_SIM) bench-verilator
+
+xcheck-r21:
+	$(R21_SIM) xcheck XCHECK_BENCH="$(R20_XCHECK)" XCHECK_PLUSARGS=+release=2.1
+
+counters-sim-r21:
+	$(MAKE) --no-print-directory counters-sim-r20 R20_DESIGN=design_r21.json R20_SIM_DIR=build/r21/tb
