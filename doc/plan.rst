@@ -1955,3 +1955,108 @@ leaves 9 or 10 flops a chain, 238 clk flops in all, before a chain passes
 a chain. A 27th chain would take two more scan ports on the north edge, a
 pin pair in the pin plan and a tester channel, and would bring the clk
 chains to 664 or 665 flops.
+
+Release 2.1: power recovery on release 2.0
+------------------------------------------
+
+Release 2.1 is release 2.0's function in release 2.0's slot at less power.
+Release 2.0 bought its hold and its setup spread with settings that cost
+power and wire: chain order by clock gate spread each gate's flops over a
+chain's stripe (chain wire 28.4 to 85.8 mm between flop origins, signal
+wire 379.7 to 435.7 mm), and setup repair aims 150 ps past zero while
+hold repair keeps 150 ps of setup. The first full pass without these
+settings read 55.8 mW on the workload, and the release reads 56.24 mW
+(run S24). We aim at 55.0 mW.
+
+About 40 mW of that is fixed by the workload's accesses: the SRAM
+allowances of the specification and the SRAM models' clock-pin energy. The
+aim is therefore about 8% of the logic's power, and undoing 2.0's closure
+settings returns about a third of it. The rest has to come from the clock
+tree and from clock or data gating in the RTL, and only a measured split
+can show how much each gives.
+
+Measure first
+~~~~~~~~~~~~~
+
+The workload's power on release 2.0's final layout is split at TT, with
+sign-off's parasitics and the workload's activity, by group (clock
+network, registers, combinational logic, macros with the SRAMs' clock-pin
+energy apart from their allowance) and by net class (clock tree nets,
+gated clock nets, scan input branches, hold buffers with their nets, the
+rest). A scan input loads its flop's functional output net, so the share
+of a scan input branch is that branch's capacitance times the toggle rate
+of the net that drives it. Leakage is given at SS, TT and FF, because
+threshold moves change it there and release 2.0 measured only TT.
+
+Each lever below gets an estimated saving from the split. The bound on
+power_mw is 56.24 mW less the sum of those estimates, and at most 55.0 mW.
+It is set from the split, before any trial, and the aim of 55.0 mW stands
+until the split says otherwise.
+
+Levers
+~~~~~~
+
+Each lever is judged on the split at placement or global route before a
+routed run.
+
+- Clock tree and gating. Buffer sizes and levels follow each branch's load
+  and activity, and each clock gate is placed by its flops. Registers that
+  the split names as toggling while their value is unused are gated in the
+  RTL.
+- Chain order. Each gate's flops are kept together within a bounded window
+  of the stripe, or ordered by location as groups that are joined nearest
+  first. An order is judged by the scan steps report (at most 1,500 steps
+  across gated branches, against 2.0's 1,107, and the steps that took hold
+  cells) and by the split, not by wire alone. The ECO's hold margin stays
+  7 ps.
+- Sizing. Setup at SS in the functional mode keeps a floor of +100 ps on
+  sign-off's timing (release 1.0 had +151 ps). Setup repair before the tree
+  aims at the floor plus the 40 ps that the tree took in release 2.0, hold
+  repair keeps the floor, and downsizing and threshold moves come last,
+  followed by hold repair at SS, TT and FF. The ECO repairs setup to the
+  floor. The ld_ready net and the skid gates' enables stay out of
+  downsizing, because hold buffers there cost those gates 40 ps in 2.0's
+  closure.
+
+Function and bench
+~~~~~~~~~~~~~~~~~~
+
+The RTL is release 2.0's with REVISION reading 0x00020100 (MAJOR 2, MINOR
+1, METAL 0), because every base layer is new. The 2.0 bench gains a
+selection for release 2.1 (+release=2.1) that changes the expected REVISION
+word and keeps every check of release 2.0, the short-load rate of at least
+4000 included. A planted drain bubble must fail that rate under the 2.1
+selection. The workload run, its seed and every other run stay as they
+are, and the bench is locked for release 2.1 once the selection has
+landed. Release 2.0's power is measured again on the changed bench before
+any comparison, since the workload's data order once moved power_mw by
+0.55 mW (release 1.1).
+
+Gating in the RTL is allowed only where the split names a register group or
+net that toggles while its value is unused, each change with its figure
+before and after. The 2.0 proofs, both mutant draws and coverage then run
+again on the changed RTL, and the chains keep 26 of at most 700 flops.
+Without such a change, equivalence is proved as for release 2.0.
+
+Slot and limits
+~~~~~~~~~~~~~~~
+
+Die, the LEF's SIZE and PIN text, bumps and grid are release 2.0's, so the
+supply sources and the IR limit carry over. The obstructions follow the
+block's own metal in the pin notches and may differ, so the trial top runs
+on the 2.1 LEF, and a top routed to 2.0's LEF is checked against 2.1's
+obstructions, as for release 1.2.1. Spare islands keep 2.0's mix and
+reach, since later metal-only changes rest on them.
+
+The tree aims at a mean clk arrival of 255 to 265 ps at SS on sign-off's
+parasitics and is padded with root delay, because the arrival moved by
+10.8 ps between two of 2.0's runs on one setting. The arrival must end
+within 10 ps of release 2.0's at SS (271.5 ps) and at FF (161.6 ps), and
+each tree trial is judged by a sign-off clocks run. Arrival, LEF text,
+bumps and grid are held to release 2.0's by the project's own checks.
+
+The level is orne_vmu_r21, built in build/r21. Its configuration includes
+release 2.0's limits (die area at most 27,631 um2) and adds goals: setup
+at SS in the functional mode of at least +0.100 ns, hold of at least
++0.005 ns at every corner in both modes, and power_mw at most the bound
+once it is set. Releases 1.0 to 2.0 keep their DEF hashes.

@@ -217,5 +217,9 @@ the closure settings' placement in 52 s). A run beside S23 with
 Not run
 -------
 
-- Test patterns for release 2.0.
+- Test patterns for release 2.0. No test pattern generator on machines of
+  this kind serves this size: the ATPG of fault-dft had not finished a
+  2,700-cell design after 4 minutes (the machine's notes), and the quaigh
+  crate does not build here, since its SAT solver crate fetches its
+  sources during the build.
 - Leakage by corner and bump currents of release 2.0.

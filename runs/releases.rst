@@ -148,10 +148,15 @@ None of these fails a target.
   buffer SRAM's write enable and the row match of the drain's current_hit
   (run record Release 2.0 bench, Mutant survivors of release 2.0). Ten
   others are proved unobservable by make proofs-r20, in functional mode.
-- Release 2.0: test patterns are not generated, leakage by corner and bump
-  currents were not measured, and the chain order by clock gate costs
-  three times the chains' wire of location order. A bounded window for the
-  grouping was not tried.
+- Test patterns are not generated for releases 1.3, 1.3.1 and 2.0, because
+  no test pattern generator on machines of this kind serves a design of
+  this size. The ATPG of fault-dft, which installs from PyPI, had not
+  finished a 2,700-cell design after 4 minutes, by the machine's notes, and
+  the quaigh crate does not build here, since its SAT solver crate fetches
+  its sources during the build.
+- Release 2.0: leakage by corner and bump currents were not measured, and
+  the chain order by clock gate costs three times the chains' wire of
+  location order. A bounded window for the grouping was not tried.
 - Release 2.0: the ten traced placements moved the density only. Setup
   after routing still spans 20 ps over them (+166.9 to +186.6 ps).
 - The ECO stage of release 2.0 has not met an end under its 7 ps hold
