@@ -104,3 +104,56 @@ $(PROOF_BUILD)/faults/$(1).caught: $(PROOF_SOURCES) formal/proofs.mk
 	@touch $$@
 endef
 $(foreach f,$(PROOF_FAULTS),$(eval $(call PROOF_FAULT,$(f))))
+
+# RELEASE 2.1 PROOFS
+# The same tasks and faults on the 2.1 RTL, from formal/r21/mutants.sby,
+# which reads the 2.0 property modules. The address generator's payload
+# has a gated clock in 2.1, so group_lanes runs on the formal clock as the
+# other tasks do; without it every flop would load at each step and the
+# gate would go unchecked.
+R21_PROOF_DIR   := formal/r21
+R21_PROOF_BUILD := build/formal_r21
+
+.PHONY: proofs-r21 proofs-r21-faults
+
+proofs-r21: $(PROOF_TASKS:%=$(R21_PROOF_BUILD)/%.proved)
+
+.NOTPARALLEL: proofs-r21 proofs-r21-faults
+
+R21_PROOF_SOURCES := $(R21_PROOF_DIR)/mutants.sby $(wildcard $(PROOF_DIR)/*.sv $(PROOF_DIR)/*.v) \
+  r20/rtl/vmu_pkg.sv rtl/vmu_clock_gate.sv r21/rtl/vmu_addr_gen.sv r21/rtl/vmu_bank_queue.sv \
+  r21/rtl/vmu_return.sv r21/rtl/vmu_elem_buffer.sv
+
+$(R21_PROOF_BUILD)/%.proved: $(R21_PROOF_SOURCES) formal/proofs.mk
+	@mkdir -p $(@D)
+	@rm -f $@
+	@log=$(abspath $(R21_PROOF_BUILD))/$*.log; status=0; start=$$(date +%s); \
+	(cd $(R21_PROOF_DIR) && timeout $(PROOF_SECONDS) sby -f -d $(abspath $(R21_PROOF_BUILD))/$* mutants.sby $*) > $$log 2>&1 || status=$$?; \
+	seconds=$$(( $$(date +%s) - start )); \
+	if [ $$status -eq 124 ]; then echo "proofs: $* ran past $(PROOF_SECONDS) s" >&2; exit 1; fi; \
+	if [ $$status -ne 0 ] || ! grep -q 'DONE (PASS, rc=0)' $$log; then \
+	  grep -E 'Assert failed|failed assertion|ERROR' $$log | head -n 5 >&2; \
+	  echo "proofs: $* not proved (status $$status), see $$log" >&2; exit 1; fi; \
+	echo "proofs: $* proved in $$seconds s"
+	@touch $@
+
+# The 2.0 faults, each edit applied to the 2.1 copy of its file
+proofs-r21-faults: $(PROOF_FAULTS:%=$(R21_PROOF_BUILD)/faults/%.caught)
+
+define R21_PROOF_FAULT
+$(R21_PROOF_BUILD)/faults/$(1).caught: $(R21_PROOF_SOURCES) formal/proofs.mk
+	@rm -rf $(R21_PROOF_BUILD)/faults/$(1) && mkdir -p $(R21_PROOF_BUILD)/faults/$(1)
+	@cp --parents $(R21_PROOF_SOURCES) $(R21_PROOF_BUILD)/faults/$(1)/
+	@sed -i "$($(1)_EDIT)" $(R21_PROOF_BUILD)/faults/$(1)/$(subst r20/rtl/,r21/rtl/,$($(1)_FILE))
+	@sed -i -e 's/abc pdr/smtbmc yices/' -e 's/depth [0-9]*/depth $(or $($(1)_DEPTH),24)/' $(R21_PROOF_BUILD)/faults/$(1)/$(R21_PROOF_DIR)/mutants.sby
+	@grep -q '^$($(1)_TASK): depth' $(R21_PROOF_BUILD)/faults/$(1)/$(R21_PROOF_DIR)/mutants.sby || sed -i 's/^mode prove$$$$/mode prove\n$($(1)_TASK): depth $(or $($(1)_DEPTH),24)/' $(R21_PROOF_BUILD)/faults/$(1)/$(R21_PROOF_DIR)/mutants.sby
+	@! cmp -s $(subst r20/rtl/,r21/rtl/,$($(1)_FILE)) $(R21_PROOF_BUILD)/faults/$(1)/$(subst r20/rtl/,r21/rtl/,$($(1)_FILE)) || { echo "proofs: fault $(1) edits nothing in $(subst r20/rtl/,r21/rtl/,$($(1)_FILE))" >&2; exit 1; }
+	@log=$(abspath $(R21_PROOF_BUILD))/faults/$(1).log; status=0; \
+	(cd $(R21_PROOF_BUILD)/faults/$(1)/$(R21_PROOF_DIR) && timeout $(PROOF_SECONDS) sby -f -d $(abspath $(R21_PROOF_BUILD))/faults/$(1)/work mutants.sby $($(1)_TASK)) > $$$$log 2>&1 || status=$$$$?; \
+	check="$$$$(grep -E 'basecase: .*Assert failed in' $$$$log | grep -E '$($(1)_CATCH)' | head -n 1 | sed 's/^.*Assert failed in //')"; \
+	if [ $$$$status -ne 2 ] || [ -z "$$$$check" ]; then \
+	  echo "proofs: fault $(1) not caught by '$($(1)_CATCH)' (status $$$$status), see $$$$log" >&2; exit 1; fi; \
+	echo "proofs: fault $(1) caught: $$$$check"
+	@touch $$@
+endef
+$(foreach f,$(PROOF_FAULTS),$(eval $(call R21_PROOF_FAULT,$(f))))
