@@ -62,13 +62,13 @@ module vmu_elem_buffer
   logic [SLOTS-1:0]      fill_slot_select;    // one-hot copy of fill_slot
   logic [SLOTS-1:0]      fill;                // slot that takes the new load in this cycle
   logic [SLOTS-1:0]      occupied;
-  descriptor_t           descriptor [SLOTS];
-  logic [63:0]           done_mask [SLOTS];   // elements written, or not part of the load
+  descriptor_t [SLOTS-1:0] descriptor;     // packed, as each slot has a clock of its own
+  logic [SLOTS-1:0][63:0] done_mask;      // elements written, or not part of the load
   logic [63:0]           done_set [SLOTS];
   logic [63:0]           done_fill;
   logic [BEATS-1:0]      fill_last;           // one-hot last beat of the new load
   logic [BEATS-1:0]      fill_beyond;         // beats past its last
-  completion_t           completion [LANES];
+  completion_t [LANES-1:0] completion;
 
   // DRAIN
   logic [SLOT_WIDTH-1:0] read_slot;
