@@ -75,6 +75,20 @@ def main():
     total_w = sum(row[4] for row in rows)
 
     print(f"total {total_w * 1e3:.3f} mW over {len(rows)} instances")
+    classes = {"flops": [], "clock gates": [], "spare cells": [], "macros": [], "other cells": []}
+    for row in rows:
+        if row[0].startswith("spare_"):
+            classes["spare cells"].append(row)
+        elif is_flop(row[1]):
+            classes["flops"].append(row)
+        elif row[1].startswith("ICG"):
+            classes["clock gates"].append(row)
+        elif row[1].startswith("fake"):
+            classes["macros"].append(row)
+        else:
+            classes["other cells"].append(row)
+    for name, members in classes.items():
+        print(f"{name}: {len(members)} instances, {sum(row[4] for row in members) * 1e3:.3f} mW")
     print("group | flops | gates | internal uW | switching uW | total uW | D toggles/cycle | enable high")
     for name, members, gate_names, enables in GROUPS:
         member = re.compile(members)
