@@ -16,7 +16,8 @@ spares out as well. Runs T1 to T9 and R20-7 trace release 2.0's hold and
 setup spread before closure, on the frozen netlist and outline, and S22 to
 S24 are its record and release runs. Runs V3 and V4
 rebuilt releases 1.0 to 1.3.1 after release 2.0 changed the scripts that
-they share.
+they share. Runs G0 to G2 are release 2.1 before and after the clock
+gating of its register groups.
 
 Bench runs are not flow runs and have no row here. ``bench_simulator.rst``
 records the move of make bench into the team's simulator, and
@@ -864,3 +865,36 @@ signed-off figures, the closure of release 2.0 and what stays open.
      - as S8, S10, S14, S16, S19
      - as S8, S10, S14, S16, S19
      - `closure_r20.rst`
+   * - G0
+     - 2.1 at 9bb9d19
+     - ECO stage, sign-off power only (55.703 mW)
+     - 0 (+161.9)
+     - 0
+     - +9.9
+     - 0
+     - 0
+     - 43,037
+     - 9,022.7
+     - `gating_r21.rst`
+   * - G1
+     - 2.1 at c6f37c7
+     - ECO stage, sign-off power only (52.851 mW)
+     - 0 (+201.2)
+     - 0
+     - +11.3
+     - 0
+     - 0
+     - 43,037
+     - 9,124.0
+     - `gating_r21.rst`
+   * - G2
+     - 2.1 at 3bede3f
+     - ECO stage, sign-off power only (52.577 mW)
+     - 0 (+180.4)
+     - 0
+     - +10.9
+     - 0
+     - 0
+     - 43,145
+     - 9,136.6
+     - `gating_r21.rst`
