@@ -76,7 +76,8 @@ counters-sim-r20:
 # FOUR-STATE CHECK ON THE 2.0 NETLIST
 # The 1.1 rule with the 2.0 package, SRAM models and four-state bench, on a
 # 2.0 netlist, by default the layout's final netlist. The bench holds the
-# read of REVISION to 0x00020000.
+# read of REVISION to 0x00020000, or to 2.1's 0x00020100 with
+# XCHECK_ARGS=+release=2.1.
 R20_XCHECK_NETLIST ?= build/r20/pnr/7_eco.v
 R20_XCHECK_ORDER   ?= build/r20/pnr/scan_order.txt
 
@@ -91,4 +92,35 @@ xcheck-netlist-r20:
 	scripts/check_no_x_after_reset.sh $(R20_SIM_DIR)/netlist/xcheck.log \
 	  poppy sim --threads 4 --build-threads 4 --timescale 1ns/1ps -nospecify --top orne_vmu_xcheck_tb \
 	  r20/rtl/vmu_pkg.sv $(R20_SIM_MODELS) $(R20_XCHECK_NETLIST) $(R20_XCHECK) \
-	  $(R11_CELL_MODELS) $(R20_SIM_DIR)/netlist/cell_views.v +netlist
+	  $(R11_CELL_MODELS) $(R20_SIM_DIR)/netlist/cell_views.v +netlist $(XCHECK_ARGS)
+
+# SHORT LOADS ON RELEASE 2.1
+# The 2.0 bench's short-load run with +release=2.1, which expects 2.1's
+# REVISION and holds the short-load rate to the same 4000 elements per 1000
+# cycles as 2.0. R21_SHORT_DESIGN names the design description whose RTL is
+# run. A run passes as for short-loads-r131, and a missing or unreadable
+# design description fails.
+R21_SHORT_DESIGN ?= design_r21.json
+R21_SHORT_DIR    := build/r20/tb_r21
+R21_SHORT_LOG    := $(R21_SHORT_DIR)/short_loads.log
+
+.PHONY: short-loads-r21
+
+short-loads-r21:
+	@mkdir -p $(R21_SHORT_DIR)
+	@rtl=$$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(R21_SHORT_DESIGN)) \
+	  || { echo "FAIL: no file list in $(R21_SHORT_DESIGN)"; exit 1; }; \
+	timeout $(R20_RUN_SECONDS) poppy sim --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) --cache $(R21_SHORT_DIR)/cache \
+	  --timescale 1ns/1ps -nospecify --top orne_vmu_tb \
+	  $(R20_SIM_MODELS) $$rtl $(R20_BENCH) $(SIM_CELLS) \
+	  +test=short_loads +release=2.1 +period_ns=1.111 > $(R21_SHORT_LOG) 2>&1 < /dev/null; \
+	status=$$?; \
+	last=$$(grep -E "^BENCH (PASS|FAIL)" $(R21_SHORT_LOG) | tail -n 1); \
+	grep -E "^ERROR|^FIGURE|short loads" $(R21_SHORT_LOG) | head -n 20; \
+	if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q -E "BENCH FAIL|$(POPPY_ERRORS)" $(R21_SHORT_LOG); then \
+	  echo "PASS: +test=short_loads +release=2.1 on $(R21_SHORT_DESIGN), log $(R21_SHORT_LOG)"; \
+	else \
+	  if [ $$status -eq 124 ]; then echo "stopped after $(R20_RUN_SECONDS) s"; fi; \
+	  if [ -z "$$last" ]; then tail -n 20 $(R21_SHORT_LOG); fi; \
+	  echo "FAIL: +test=short_loads +release=2.1 on $(R21_SHORT_DESIGN), exit $$status, log $(R21_SHORT_LOG)"; exit 1; \
+	fi

@@ -90,11 +90,13 @@ bench-verilator: $(SIM_BINARY)
 
 # FOUR-STATE CHECK
 # No control output may be unknown after reset. XCHECK_RTL can point at
-# another copy of the RTL, to see the check fail on a broken one.
+# another copy of the RTL, to see the check fail on a broken one, and
+# XCHECK_ARGS adds plusargs (+release=2.1 for the 2.0 bench).
 XCHECK_RTL   ?= $(SIM_RTL)
 XCHECK_BENCH ?= tb/vmu_ref_model.sv tb/orne_vmu_xcheck_tb.sv
+XCHECK_ARGS  ?=
 
 xcheck:
 	scripts/check_no_x_after_reset.sh $(SIM_DIR)/xcheck.log \
 	  poppy sim --timescale 1ns/1ps -nospecify --top orne_vmu_xcheck_tb \
-	  $(SIM_MODELS) $(XCHECK_RTL) $(XCHECK_BENCH) $(SIM_CELLS)
+	  $(SIM_MODELS) $(XCHECK_RTL) $(XCHECK_BENCH) $(SIM_CELLS) $(XCHECK_ARGS)
