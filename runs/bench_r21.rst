@@ -82,6 +82,9 @@ with ``+release=2.1`` added to each run line. Neither is committed.
    * - make bench-verilator-r20
      - 2.0
      - 12 of 12 pass (build 14 min 21 s on four threads, runs 14.0 s), same digests
+   * - signoff run signoff/orne_vmu_r20.toml --only design,bench -j 4
+     - 2.0
+     - design and bench pass (16 of 16 items in 137 s), same digests in all 12 runs
    * - make xcheck-r20
      - 2.0
      - pass, 956 clk edges judged, 14 register accesses
@@ -91,6 +94,9 @@ with ``+release=2.1`` added to each run line. Neither is committed.
    * - make bench on the 2.1 design description
      - 2.1 copy
      - 12 of 12 pass in 16.6 s, 11 digests equal to 2.0's (all but registers)
+   * - make bench-verilator on the 2.1 design description
+     - 2.1 copy
+     - 12 of 12 pass (build 13 min 53 s on four threads, runs 14.0 s), digests equal to the simulator's
    * - make short-loads-r21
      - 2.1 copy
      - pass, short_load_rate 4000
@@ -117,7 +123,6 @@ Not run
 - The 2.1 runs were made on the copy described above, not on a committed
   2.1 RTL. With no ``design_r21.json`` in the tree, ``make
   short-loads-r21`` fails with ``no file list in design_r21.json``.
-- Sign-off's bench, coverage and mutant checks were not run on the changed
-  bench, and neither was the four-state check on a netlist
+- Sign-off's coverage and mutant checks were not run on the changed bench,
+  and neither was the four-state check on a netlist
   (``make xcheck-netlist-r20``).
-- The Verilator bench was not run under the 2.1 selection.
