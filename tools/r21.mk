@@ -27,7 +27,7 @@ IMPL_CHECKS_r21 := check-revision check-spares counters-sim
 	@$(MAKE) --no-print-directory IMPL=r21 impl-$*
 
 IMPL_XCHECK_r21 = xcheck-netlist-r20 R20_SIM_DIR=build/r21/tb R20_XCHECK_NETLIST=$(IMPL_FINAL).v \
-  R20_XCHECK_ORDER=$(IMPL_PNR)/scan_order.txt R20_XCHECK_PLUSARGS=+release=2.1
+  R20_XCHECK_ORDER=$(IMPL_PNR)/scan_order.txt XCHECK_ARGS=+release=2.1
 
 # RELEASE 2.1 SIMULATION
 # The 2.0 rules on the 2.1 design description, whose bench runs carry the
@@ -44,7 +44,7 @@ bench-verilator-r21:
 	$(R21_SIM) bench-verilator
 
 xcheck-r21:
-	$(R21_SIM) xcheck XCHECK_BENCH="$(R20_XCHECK)" XCHECK_PLUSARGS=+release=2.1
+	$(R21_SIM) xcheck XCHECK_BENCH="$(R20_XCHECK)" XCHECK_ARGS=+release=2.1
 
 counters-sim-r21:
 	$(MAKE) --no-print-directory counters-sim-r20 R20_DESIGN=design_r21.json R20_SIM_DIR=build/r21/tb
