@@ -308,3 +308,11 @@ name = "counters_clear_loses"
 patch = "tests/faults/counters_clear_loses.patch"
 command = "make counters-sim-r21"
 says = "CLEAR at all ones lost"
+
+# The drain waits one cycle after each load's last beat. The short-load
+# run under the 2.1 selection must fail on the rate.
+[[fault]]
+name = "drain_bubble"
+patch = "tests/faults/drain_bubble.patch"
+command = "make short-loads-r21"
+says = "short loads at 2666 elements per 1000 cycles, at least 4000 expected"
