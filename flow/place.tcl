@@ -19,6 +19,11 @@ if {$spare_cells} {
 }
 
 # SCAN CHAINS
+# The nearest orders go from flop to neighbouring flop, so they are taken
+# on legal places rather than on global placement's overlapping ones.
+if {$chain_order in {nearest window}} {
+  detailed_placement
+}
 source flow/scan_stitch.tcl
 check_constraints $reports/place_check_setup.txt
 

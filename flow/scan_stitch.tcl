@@ -70,13 +70,29 @@ foreach inst [$block getInsts] {
 # groups in the order of their mean place along that path. A step between
 # two gated branches has no logic to hide their skew and took most of the
 # hold buffers of location order.
+#
+# Placement lines up the same bit of every queue entry, so one gate's flops
+# stand in a band of the stripe among those of its neighbours, and the gate
+# order's path down and back up each band tripled the chains' wire. With
+# CHAIN_ORDER nearest, each gate's flops are still kept together, but each
+# group is entered at its end nearest the chain so far and walked from
+# flop to nearest flop, and the next group is the one with the nearest end.
+# CHAIN_ORDER window does the same in windows of CHAIN_WINDOW um of the
+# stripe's height, north to south, and a gate whose flops reach over two
+# windows is cut there.
 proc stripe_order {flops} {
-  global chain_order
+  global chain_order chain_window
   set flops [lsort -integer -index 1 $flops]
   set half [expr {[llength $flops] / 2}]
   set down [lsort -integer -decreasing -index 2 [lrange $flops 0 [expr {$half - 1}]]]
   set up [lsort -integer -increasing -index 2 [lrange $flops $half end]]
   set path [concat $down $up]
+  if {$chain_order eq "nearest"} {
+    return [nearest_order $path [lindex $path 0]]
+  }
+  if {$chain_order eq "window"} {
+    return [window_order $path]
+  }
   if {$chain_order ne "gate"} {
     return $path
   }
@@ -101,6 +117,82 @@ proc stripe_order {flops} {
   return $ordered
 }
 
+proc distance {from to} {
+  expr {abs([lindex $from 1] - [lindex $to 1]) + abs([lindex $from 2] - [lindex $to 2])}
+}
+
+proc nearest_order {flops start} {
+  set groups [dict create]
+  foreach flop $flops {
+    dict lappend groups [lindex $flop 3] $flop
+  }
+  set pending {}
+  dict for {branch members} $groups {
+    lappend pending [lsort -integer -index 2 $members]
+  }
+  set ordered {}
+  set last $start
+  while {[llength $pending] > 0} {
+    set best -1
+    set index 0
+    foreach members $pending {
+      foreach end [list [lindex $members 0] [lindex $members end]] {
+        set length [distance $last $end]
+        if {$best < 0 || $length < $best} {
+          set best $length
+          set chosen $index
+          set entry $end
+        }
+      }
+      incr index
+    }
+    set members [lindex $pending $chosen]
+    set pending [lreplace $pending $chosen $chosen]
+    set members [lsearch -all -inline -not -exact $members $entry]
+    set last $entry
+    lappend ordered $last
+    while {[llength $members] > 0} {
+      set best -1
+      set index 0
+      foreach flop $members {
+        set length [distance $last $flop]
+        if {$best < 0 || $length < $best} {
+          set best $length
+          set chosen $index
+        }
+        incr index
+      }
+      set last [lindex $members $chosen]
+      set members [lreplace $members $chosen $chosen]
+      lappend ordered $last
+    }
+  }
+  return $ordered
+}
+
+proc window_order {path} {
+  global chain_window block
+  set ys [lmap flop $path {lindex $flop 2}]
+  set north [tcl::mathfunc::max {*}$ys]
+  set south [tcl::mathfunc::min {*}$ys]
+  set height [expr {$chain_window * [$block getDbUnitsPerMicron]}]
+  set count [expr {max(1, round(double($north - $south) / $height))}]
+  set windows [lrepeat $count {}]
+  foreach flop $path {
+    set window [expr {min($count - 1, (($north - [lindex $flop 2]) * $count) / ($north - $south + 1))}]
+    lset windows $window [concat [lindex $windows $window] [list $flop]]
+  }
+  set ordered {}
+  set last [lindex $path 0]
+  foreach flops $windows {
+    if {[llength $flops] == 0} continue
+    set ordered [concat $ordered [nearest_order $flops $last]]
+    set last [lindex $ordered end]
+  }
+  return $ordered
+}
+
+require {$chain_order in {location gate nearest window}} "CHAIN_ORDER is $chain_order, none of location, gate, nearest and window"
 set clk_flops [lsort -integer -index 1 [dict get $domains clk]]
 set clk_chains [expr {$scan_chains - 1}]
 set chains {}

@@ -52,7 +52,8 @@ file mkdir $reports
 set plain_flop DFFHQNx1_ASAP7_75t_R
 set scan_flop SDFHx1_ASAP7_75t_R
 set scan_chains 26
-set chain_order [flow_setting CHAIN_ORDER location]  ;# location, or gate to keep each clock gate's flops together
+set chain_order [flow_setting CHAIN_ORDER location]  ;# location, gate, nearest or window (see flow/scan_stitch.tcl)
+set chain_window [flow_setting CHAIN_WINDOW 40]      ;# um of a stripe's height, for CHAIN_ORDER window
 set cfg_chain 25
 set unscanned_modules {u_clk_reset_sync u_cfg_reset_sync *u_enable_sync *u_clk_reset_sync *u_ack_sync *u_req_sync}
 
