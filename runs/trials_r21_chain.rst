@@ -297,6 +297,36 @@ and of the final stage (the flow's extraction), from ``make eco-r21``:
      - +4.9
      - +10.9
 
+Sign-off's timing on that ECO layout (``signoff run
+signoff/orne_vmu_r21.toml --only slack -j 3 --out build/so_slack_C4``,
+PASS, 33 of 33 items) reads, in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Setup SS
+     - Hold SS
+     - Hold TT
+     - Hold FF
+   * - func
+     - +175.9
+     - +36.6
+     - +15.5
+     - +8.8
+   * - shift
+     - +505.8
+     - +38.8
+     - +19.9
+     - +10.5
+
+Release 2.0 read +175.3 ps setup and +10.8 ps hold at FF. The five worst
+hold ends at FF in func are the register port's inputs on cfg_clk
+(``reg_req`` to ``u_regs.ack_q`` and ``reg_wdata[0]`` to ``u_regs.enable``
+at +8.8 ps), which the chain order does not touch. The worst scan steps
+follow at +10.5 ps (bank 4, entry 11 to entry 13, bit 53) and +10.7 ps
+(a spare flop into ``bank[5].u_queue.bank_return[69]``).
+
 The scan steps of the chosen order on its ECO netlist:
 
 .. code-block:: text
@@ -334,8 +364,9 @@ Not run
   chain wire is a load on the flops' functional outputs, and the queue
   entries that hold most of it are written rarely, so the power effect is
   expected to be small and must be read from the split.
-- Sign-off's own timing (``--only slack``) and clock runs on the C4
-  layout, and any trial through the ECO other than C4.
+- Sign-off's clock run on the C4 layout, and any trial through the ECO
+  or sign-off other than C4, so the table compares the orders on the
+  flow's own timing.
 - Repeat runs of one order, so the spread of the hold buffer counts is not
   known.
 - The DEF hashes of releases 1.0 to 2.0: only the placement stage was
