@@ -172,6 +172,7 @@ proc nearest_order {flops start} {
 
 proc window_order {path} {
   global chain_window block
+  require {$chain_window > 0} "CHAIN_WINDOW is $chain_window um"
   set ys [lmap flop $path {lindex $flop 2}]
   set north [tcl::mathfunc::max {*}$ys]
   set south [tcl::mathfunc::min {*}$ys]
