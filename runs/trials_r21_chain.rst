@@ -297,35 +297,52 @@ and of the final stage (the flow's extraction), from ``make eco-r21``:
      - +4.9
      - +10.9
 
-Sign-off's timing on that ECO layout (``signoff run
-signoff/orne_vmu_r21.toml --only slack -j 3 --out build/so_slack_C4``,
-PASS, 33 of 33 items) reads, in ps:
+For comparison the gate order (C1, the 2.1 build as it stands) was taken
+through the same ECO stage in ``build/r21`` afterwards (``make base-r21
+PNR_THREADS=3 SIGNOFF_JOBS=-j3``, ``6_final.def`` equal to C1's). Its ECO
+also added no cell, at 9.9 ps worst hold on sign-off's extraction.
+Sign-off's timing on each ECO layout (``signoff run
+signoff/orne_vmu_r21.toml --only slack -j 3 --out build/so_slack_CN``, PASS
+with 33 of 33 items each time) reads, in ps:
 
 .. list-table::
    :header-rows: 1
 
-   * - Mode
-     - Setup SS
-     - Hold SS
-     - Hold TT
-     - Hold FF
-   * - func
+   * - Layout
+     - Setup SS func
+     - Hold SS func
+     - Hold TT func
+     - Hold FF func
+     - Hold FF shift
+   * - 2.0 (S24)
+     - +175.3
+     - not recorded here
+     - not recorded here
+     - +10.8
+     - +11.3
+   * - C1, gate
+     - +161.9
+     - +35.9
+     - +19.1
+     - +9.9
+     - +9.9
+   * - C4, nearest
      - +175.9
      - +36.6
      - +15.5
      - +8.8
-   * - shift
-     - +505.8
-     - +38.8
-     - +19.9
      - +10.5
 
-Release 2.0 read +175.3 ps setup and +10.8 ps hold at FF. The five worst
-hold ends at FF in func are the register port's inputs on cfg_clk
-(``reg_req`` to ``u_regs.ack_q`` and ``reg_wdata[0]`` to ``u_regs.enable``
-at +8.8 ps), which the chain order does not touch. The worst scan steps
-follow at +10.5 ps (bank 4, entry 11 to entry 13, bit 53) and +10.7 ps
-(a spare flop into ``bank[5].u_queue.bank_return[69]``).
+In C4 the five worst hold ends at FF in func are the register port's inputs
+on cfg_clk (``reg_req`` to ``u_regs.ack_q`` and ``reg_wdata[0]`` to
+``u_regs.enable`` at +8.8 ps), which the chain order does not touch, and
+the worst scan steps follow at +10.5 ps (bank 4, entry 11 to entry 13, bit
+53) and +10.7 ps (a spare flop into ``bank[5].u_queue.bank_return[69]``).
+In C1 the worst register port input is at +10.5 ps and the worst end is a
+scan step at +9.9 ps (``bank[4].u_queue.head[8]`` to ``head[1]``). The
+port inputs move by about 2 ps between the two layouts with the tree and
+the repairs, as release 2.0's did, and both layouts meet the level's 5 ps
+hold goal and the ECO's 7 ps margin.
 
 The scan steps of the chosen order on its ECO netlist:
 
@@ -371,6 +388,19 @@ Not run
   known.
 - The DEF hashes of releases 1.0 to 2.0: only the placement stage was
   compared (below), not their ECO DEFs.
+
+Checks
+------
+
+The stitch stops on an unknown ``CHAIN_ORDER`` and on a ``CHAIN_WINDOW``
+that is not positive. Both checks were seen to fail on the stitch's own
+procedures and the flow's ``require``, run in ``tclsh`` on C1's placed
+flops, with a bad value:
+
+.. code-block:: text
+
+   check failed: CHAIN_ORDER is bogus, none of location, gate, nearest and window
+   check failed: CHAIN_WINDOW is 0 um
 
 Earlier orders unchanged
 ------------------------
