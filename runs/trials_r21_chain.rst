@@ -1,20 +1,20 @@
-Release 2.1 trials: scan chain order (C1 to C6)
-===============================================
+Release 2.1 trials: scan chain order (C1 to C6, L1)
+====================================================
 
 Release 2.0 stitches its chains by clock gate (``CHAIN_ORDER=gate``). Inside
 each stripe the flops behind one gate follow each other, so the chains
 cross from one gated branch to another about 1,100 times instead of 12,492,
 and the scan hold buffers fell from 3,303 to 987. The chains' wire between
-flop origins grew from 28.4 to 85.8 mm for it. Release 2.1 asks for an order that gives back
-most of that wire, keeps the steps across gated branches at 1,500 or fewer
-and meets hold with the ECO's 7 ps margin.
+flop origins grew from 28.4 to 85.8 mm for it. For release 2.1 we want an
+order that gives back most of that wire, keeps the steps across gated
+branches at 1,500 or fewer and meets hold with the ECO's 7 ps margin.
 
 Cause
 -----
 
 Placement lines up the same bit of every entry of a queue, so the flops of
 one entry gate stand in a narrow band of the stripe, about 5 um wide and
-15 to 35 um high, among the flops of the other entries of that queue. In
+13 to 35 um high, among the flops of the other entries of that queue. In
 stripe 12 of C1, for example, the 16 entries of bank 2 share the band from
 y = 74 to 100 um, 23 or 24 flops each. The gate order keeps the stripe's
 path (down the west half, back up the east half) inside each group, so the
@@ -30,8 +30,8 @@ take them by their places (``flow/scan_stitch.tcl``):
 - ``CHAIN_ORDER=nearest``: the group with the end nearest to the chain so
   far comes next. It is entered at that end and walked from flop to
   nearest flop. The chain starts at the first flop of the stripe's path,
-  at its north-west corner. The number of steps across branches stays the
-  gate order's.
+  at its north-west corner. The chain crosses branches once for each
+  group in its stripe, as in the gate order.
 - ``CHAIN_ORDER=window``: the stripe is cut into bands of ``CHAIN_WINDOW``
   um (default 40) from north to south, and each band is ordered as above,
   starting where the band before it ended. A gate whose flops reach over two
@@ -235,10 +235,11 @@ Findings
 - At placement the gate order costs 54.9 mm of chain wire and 60.5 mm of
   global route over location order (C1 against L1). The nearest order
   gives back 33.1 mm of the chains and 33.0 mm of the global route (C4),
-  with the gate order's count of steps across branches. After the tree
-  its global route is 32.5 mm (6.1%) shorter than C1's. The window order gives 3.9 mm more of the chains and 2.4 mm
-  more of the global route, but cuts groups at the band edges, which adds
-  472 steps across branches and 296 scan hold cells.
+  with about the gate order's count of steps across branches (955 against
+  949). After the tree its global route is 32.5 mm (6.1%) shorter than
+  C1's. The window order gives 3.9 mm more of the chains and 2.4 mm more
+  of the global route, but cuts groups at the band edges, which adds 472
+  steps across branches and 296 scan hold cells.
 - Hold decides between them, not wire. The nearest order ends each group
   on the flop beside the next group (4.3 um a step on average, against
   24.8 um in C1), so more of its crossing steps take a hold cell: 479 of
@@ -297,6 +298,24 @@ and of the final stage (the flow's extraction), from ``make eco-r21``:
      - +4.9
      - +10.9
 
+The scan steps of the chosen order on its ECO netlist:
+
+.. code-block:: text
+
+   python3 scripts/scan_steps.py build/r21/pnr/7_eco.v build/r21/pnr/scan_order.txt --def build/r21/pnr/7_eco.def
+   steps              count  with cells   cells  length_um
+   same branch        16335         122     168      45768
+   across branches      955         479     520       4135
+
+The scan shift simulation passes every chain of that netlist
+(``make scan-sim-r21``):
+
+.. code-block:: text
+
+   chain 24  clk       691 flops   691 inverting stages, inverted      links pass  shift pass
+   chain 25  cfg_clk    53 flops    53 inverting stages, inverted      links pass  shift pass
+   SCAN PASS: 26 chains, 17316 flops of build/r21/pnr/7_eco.v shifted, cycles 947 period 10.0 ns, 4 s
+
 For comparison the gate order (C1, the 2.1 build as it stands) was taken
 through the same ECO stage in ``build/r21`` afterwards (``make base-r21
 PNR_THREADS=3 SIGNOFF_JOBS=-j3``, ``6_final.def`` equal to C1's). Its ECO
@@ -333,34 +352,16 @@ with 33 of 33 items each time) reads, in ps:
      - +8.8
      - +10.5
 
-In C4 the five worst hold ends at FF in func are the register port's inputs
+In C4 the two worst hold ends at FF in func are the register port's inputs
 on cfg_clk (``reg_req`` to ``u_regs.ack_q`` and ``reg_wdata[0]`` to
 ``u_regs.enable`` at +8.8 ps), which the chain order does not touch, and
 the worst scan steps follow at +10.5 ps (bank 4, entry 11 to entry 13, bit
 53) and +10.7 ps (a spare flop into ``bank[5].u_queue.bank_return[69]``).
 In C1 the worst register port input is at +10.5 ps and the worst end is a
 scan step at +9.9 ps (``bank[4].u_queue.head[8]`` to ``head[1]``). The
-port inputs move by about 2 ps between the two layouts with the tree and
-the repairs, as release 2.0's did, and both layouts meet the level's 5 ps
-hold goal and the ECO's 7 ps margin.
-
-The scan steps of the chosen order on its ECO netlist:
-
-.. code-block:: text
-
-   python3 scripts/scan_steps.py build/r21/pnr/7_eco.v build/r21/pnr/scan_order.txt --def build/r21/pnr/7_eco.def
-   steps              count  with cells   cells  length_um
-   same branch        16335         122     168      45768
-   across branches      955         479     520       4135
-
-The scan shift simulation passes every chain of that netlist
-(``make scan-sim-r21``):
-
-.. code-block:: text
-
-   chain 24  clk       691 flops   691 inverting stages, inverted      links pass  shift pass
-   chain 25  cfg_clk    53 flops    53 inverting stages, inverted      links pass  shift pass
-   SCAN PASS: 26 chains, 17316 flops of build/r21/pnr/7_eco.v shifted, cycles 947 period 10.0 ns, 4 s
+port inputs moved by about 2 ps between the two layouts with the tree and
+the repairs. Both layouts meet the level's 5 ps hold goal and the ECO's
+7 ps margin.
 
 Recommendation
 --------------
@@ -381,9 +382,9 @@ Not run
   chain wire is a load on the flops' functional outputs, and the queue
   entries that hold most of it are written rarely, so the power effect is
   expected to be small and must be read from the split.
-- Sign-off's clock run on the C4 layout, and any trial through the ECO
-  or sign-off other than C4, so the table compares the orders on the
-  flow's own timing.
+- Sign-off's clock run on any layout, and the ECO and sign-off's timing
+  on C2, C3 and C5, which are compared on the flow's own timing only.
+- The scan shift simulation on any netlist but C4's ECO netlist.
 - Repeat runs of one order, so the spread of the hold buffer counts is not
   known.
 - The DEF hashes of releases 1.0 to 2.0: only the placement stage was
