@@ -208,3 +208,76 @@ impl-picture-place: $(IMPL_PNR)/place.key scripts/picture.tcl | $(IMPL_PNR)/3_pl
 impl-picture: $(IMPL_PNR)/eco.key scripts/picture.tcl | $(IMPL_FINAL).odb
 	$(IMPL_FLOW_OPTIONS_$(IMPL)) PICTURE_DEF=$(IMPL_FINAL).def PICTURE_IMAGE=doc/orne_vmu_$(IMPL)_layout.png QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -exit scripts/picture.tcl > $(IMPL_PNR)/picture_final.log 2>&1
+
+# POWER SPLIT
+# Sign-off's power check on the final layout in a folder of its own (its
+# extraction and workload run come with it), then the split of that power
+# by group and net class at TT on sign-off's parasitics and activity, with
+# leakage at every corner. Each corner is a session of its own with one
+# thread, so the three run side by side.
+# POWER_SPLIT_DIR and POWER_SPLIT_WORKLOAD take the split alone elsewhere
+# and onto another activity file, for a planted fault.
+IMPL_POWER_SIGNOFF = $(IMPL_DIR)/power_split/signoff
+POWER_SPLIT_DIR ?= $(IMPL_DIR)/power_split
+POWER_SPLIT_WORKLOAD ?= $(IMPL_POWER_SIGNOFF)/activity/activity.tcl
+POWER_SPLIT_CORNERS = SS TT FF
+POWER_SPLIT_TOLERANCE_PCT ?= 0.5
+IMPL_POWER_SPLIT_ENV = $(IMPL_FLOW_OPTIONS_$(IMPL)) FLOW_RESULTS=$(IMPL_PNR) \
+  POWER_SPLIT_ACTIVITY=$(POWER_SPLIT_WORKLOAD) POWER_SPLIT_PORTS=$(IMPL_POWER_SIGNOFF)/power/ports.sdc
+
+.PHONY: impl-power-split impl-power-split-signoff impl-power-split-only
+impl-power-split:
+	$(IMPL_MAKE) eco
+	$(MAKE) --no-print-directory IMPL=$(IMPL) impl-power-split-signoff
+	$(MAKE) --no-print-directory IMPL=$(IMPL) impl-power-split-only
+
+impl-power-split-signoff:
+	@rm -rf $(IMPL_DIR)/power_split && mkdir -p $(IMPL_DIR)/power_split
+	signoff run $(IMPL_SIGNOFF_CONFIG) -j $(PNR_THREADS) --only power --out $(IMPL_POWER_SIGNOFF) \
+	  > $(IMPL_DIR)/power_split/signoff.log 2>&1 || { tail -n 20 $(IMPL_DIR)/power_split/signoff.log; exit 1; }
+	@tail -n 3 $(IMPL_DIR)/power_split/signoff.log
+
+# The split alone, on the sign-off folder as it stands
+impl-power-split-only:
+	@rm -rf $(POWER_SPLIT_DIR)/work $(POWER_SPLIT_DIR)/split.txt $(POWER_SPLIT_DIR)/split.json && mkdir -p $(POWER_SPLIT_DIR)/work
+	@pids=""; \
+	for corner in $(POWER_SPLIT_CORNERS); do \
+	  parts=$$( [ $$corner = TT ] && echo all || echo leakage ); \
+	  $(IMPL_POWER_SPLIT_ENV) POWER_SPLIT_CORNER=$$corner POWER_SPLIT_PARTS=$$parts POWER_SPLIT_LAYOUT=$(IMPL_FINAL).def \
+	    POWER_SPLIT_PARASITICS=$(IMPL_POWER_SIGNOFF)/parasitics/TT.spef POWER_SPLIT_WORK=$(POWER_SPLIT_DIR)/work \
+	    openroad -no_init -no_splash -threads 1 -exit scripts/power_split.tcl > $(POWER_SPLIT_DIR)/split_$$corner.log 2>&1 & \
+	  pids="$$pids $$!"; \
+	done; \
+	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	for corner in $(POWER_SPLIT_CORNERS); do grep -h "^power split" $(POWER_SPLIT_DIR)/split_$$corner.log || tail -n 5 $(POWER_SPLIT_DIR)/split_$$corner.log; done; \
+	[ $$status = 0 ] || { echo "power-split-$(IMPL): a corner's session failed"; exit 1; }
+	python3 scripts/power_split.py --work $(POWER_SPLIT_DIR)/work --config $(IMPL_SIGNOFF_CONFIG) \
+	  --signoff $(IMPL_POWER_SIGNOFF)/report.json --spef $(IMPL_POWER_SIGNOFF)/parasitics/TT.spef \
+	  --corners $(POWER_SPLIT_CORNERS) --tolerance-pct $(POWER_SPLIT_TOLERANCE_PCT) --max-unannotated-pct 5 \
+	  --text $(POWER_SPLIT_DIR)/split.txt --json $(POWER_SPLIT_DIR)/split.json
+
+# POWER ESTIMATE BEFORE ROUTING
+# The same split on a stage's database with the placer's wire estimate and
+# the workload activity of release 2.0's final netlist from its power
+# split's sign-off run, matched by pin name, so that trials are judged
+# before any routed run. The routed stages give the estimate's bias against
+# the split.
+STAGE ?= 3_place
+POWER_ESTIMATE_WIRES ?= placement
+POWER_ESTIMATE_SIGNOFF ?= build/r20/power_split/signoff
+IMPL_POWER_ESTIMATE = $(IMPL_DIR)/power_estimate/$(STAGE)
+
+.PHONY: impl-power-estimate
+impl-power-estimate:
+	$(IMPL_MAKE) $(IMPL_PNR)/$(STAGE).odb
+	@test -f $(IMPL_PNR)/$(STAGE).def || { echo "power-estimate-$(IMPL): the flow writes no DEF for $(STAGE) (3_place, 4_cts, 6_final and 7_eco have one)"; exit 1; }
+	@test -f $(POWER_ESTIMATE_SIGNOFF)/activity/activity.tcl || { echo "power-estimate-$(IMPL): no workload activity in $(POWER_ESTIMATE_SIGNOFF); run make power-split-r20 first"; exit 1; }
+	@rm -rf $(IMPL_POWER_ESTIMATE) && mkdir -p $(IMPL_POWER_ESTIMATE)/work
+	$(IMPL_FLOW_OPTIONS_$(IMPL)) FLOW_RESULTS=$(IMPL_PNR) POWER_SPLIT_ACTIVITY=$(POWER_ESTIMATE_SIGNOFF)/activity/activity.tcl \
+	  POWER_SPLIT_PORTS=$(POWER_ESTIMATE_SIGNOFF)/power/ports.sdc POWER_SPLIT_CORNER=TT POWER_SPLIT_LAYOUT=$(IMPL_PNR)/$(STAGE).def \
+	  POWER_SPLIT_PARASITICS=$(POWER_ESTIMATE_WIRES) POWER_SPLIT_WORK=$(IMPL_POWER_ESTIMATE)/work \
+	  openroad -no_init -no_splash -threads 1 -exit scripts/power_split.tcl > $(IMPL_POWER_ESTIMATE)/estimate.log 2>&1 \
+	  || { tail -n 20 $(IMPL_POWER_ESTIMATE)/estimate.log; exit 1; }
+	python3 scripts/power_split.py --work $(IMPL_POWER_ESTIMATE)/work --config $(IMPL_SIGNOFF_CONFIG) \
+	  $(if $(wildcard $(IMPL_DIR)/power_split/split.json),--reference $(IMPL_DIR)/power_split/split.json) \
+	  --text $(IMPL_POWER_ESTIMATE)/estimate.txt --json $(IMPL_POWER_ESTIMATE)/estimate.json
