@@ -1,7 +1,7 @@
 source scripts/check_common.tcl
 set corner [input POWER_SPLIT_CORNER TT]
 set layout [input POWER_SPLIT_LAYOUT build/r20/pnr/7_eco.def]
-set parasitics [input POWER_SPLIT_PARASITICS ""]   ;# a SPEF file, or placement or global_routing to estimate
+set parasitics [input POWER_SPLIT_PARASITICS ""]   ;# a SPEF file, or placement to estimate
 set activity_file [input POWER_SPLIT_ACTIVITY ""]
 set port_sdc [input POWER_SPLIT_PORTS ""]
 set work [input POWER_SPLIT_WORK build/r20/power_split/work]
@@ -52,16 +52,14 @@ if {[file extension $layout] eq ".odb"} {
 set block [ord::get_db_block]
 
 # PARASITICS
-# Sign-off's extraction of the final layout, or the placer's estimate
-# from the stage's own wires. Leakage alone needs neither.
+# Sign-off's extraction of the final layout, or the placer's estimate.
+# The stage DEFs hold no global routes, so placement is the estimate for
+# every stage. Leakage alone needs neither.
 if {$parts eq "all"} {
-  if {$parasitics eq "placement" || $parasitics eq "global_routing"} {
+  if {$parasitics eq "placement"} {
     source $platform/setRC.tcl
     set_wire_rc -clock -layer $clock_wire_layer
-    if {$parasitics eq "global_routing"} {
-      read_guides [input POWER_SPLIT_GUIDES ""]
-    }
-    estimate_parasitics -$parasitics
+    estimate_parasitics -placement
   } else {
     if {$parasitics eq "" || ![file readable $parasitics]} {
       fail "no parasitics file ($parasitics)"
@@ -116,7 +114,7 @@ if {!$tail} {
 # net driven by a port an activity of its own unless a clock is defined
 # there. In an estimate each clock port gets a clock at the workload's
 # rate, which annotated pins behind clock gates keep their own against.
-set estimated [expr {$parasitics eq "placement" || $parasitics eq "global_routing"}]
+set estimated [expr {$parasitics eq "placement"}]
 if {$estimated} {
   foreach port {clk cfg_clk} {
     if {![dict exists $activity $port]} {
