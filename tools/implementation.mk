@@ -263,7 +263,6 @@ impl-power-split-only:
 # before any routed run. The routed stages give the estimate's bias against
 # the split.
 STAGE ?= 3_place
-POWER_ESTIMATE_WIRES ?= placement
 POWER_ESTIMATE_SIGNOFF ?= build/r20/power_split/signoff
 IMPL_POWER_ESTIMATE = $(IMPL_DIR)/power_estimate/$(STAGE)
 
@@ -275,7 +274,7 @@ impl-power-estimate:
 	@rm -rf $(IMPL_POWER_ESTIMATE) && mkdir -p $(IMPL_POWER_ESTIMATE)/work
 	$(IMPL_FLOW_OPTIONS_$(IMPL)) FLOW_RESULTS=$(IMPL_PNR) POWER_SPLIT_ACTIVITY=$(POWER_ESTIMATE_SIGNOFF)/activity/activity.tcl \
 	  POWER_SPLIT_PORTS=$(POWER_ESTIMATE_SIGNOFF)/power/ports.sdc POWER_SPLIT_CORNER=TT POWER_SPLIT_LAYOUT=$(IMPL_PNR)/$(STAGE).def \
-	  POWER_SPLIT_PARASITICS=$(POWER_ESTIMATE_WIRES) POWER_SPLIT_WORK=$(IMPL_POWER_ESTIMATE)/work \
+	  POWER_SPLIT_PARASITICS=placement POWER_SPLIT_WORK=$(IMPL_POWER_ESTIMATE)/work \
 	  openroad -no_init -no_splash -threads 1 -exit scripts/power_split.tcl > $(IMPL_POWER_ESTIMATE)/estimate.log 2>&1 \
 	  || { tail -n 20 $(IMPL_POWER_ESTIMATE)/estimate.log; exit 1; }
 	python3 scripts/power_split.py --work $(IMPL_POWER_ESTIMATE)/work --config $(IMPL_SIGNOFF_CONFIG) \
