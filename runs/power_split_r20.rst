@@ -421,6 +421,91 @@ bytes, in the middle of a line.
    power-split-r20: a corner's session failed
    make[1]: *** [tools/implementation.mk:243: impl-power-split-only] Error 1
 
+Estimate before routing
+-----------------------
+
+Trials of the clock tree, the chain order and sizing are judged at
+placement or on the tree stage, before any routed run. ``make
+power-estimate-r20 STAGE=3_place`` (or ``4_cts``, ``7_eco``, and the same
+with ``-r21``) reads the stage's DEF, estimates the wires with
+``estimate_parasitics -placement`` and takes the workload activity that
+run P1's sign-off run wrote for release 2.0's final netlist. Pins are
+matched by name, and the rest take the timer's activity propagated from
+the matched ones. The clock ports get clocks at the workload's rate,
+because on a placed stage the flop clock pins hang on the port's net, and
+there the timer keeps no annotated activity without a clock (the ungated
+flops read 60 to 100 MHz instead of 1,800). Scan branches are estimated
+as the SI pin and the distance from it to the nearest other pin of its
+net, at the estimate's wire capacitance. The same tables follow, beside
+run P1's.
+
+All three ran on run P1's activity, side by side with one thread each, in about 8 min:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - mW at TT
+     - 3_place
+     - 4_cts
+     - 7_eco
+     - P1 (SPEF)
+   * - Pins matched
+     - 99.28%
+     - 99.79%
+     - 100%
+     - 100%
+   * - Clock network
+     - 0.442
+     - 3.459
+     - 3.460
+     - 3.282
+   * - Registers
+     - 7.748
+     - 7.774
+     - 7.774
+     - 7.582
+   * - Combinational logic
+     - 4.902
+     - 5.108
+     - 5.196
+     - 4.986
+   * - of which hold buffers
+     - 0
+     - 0.265
+     - 0.359
+     - 0.356
+   * - Scan input branches
+     - 0.196
+     - 0.195
+     - 0.195
+     - 0.159
+   * - Macros
+     - 40.395
+     - 40.395
+     - 40.395
+     - 40.384
+   * - Total
+     - 53.487
+     - 56.736
+     - 56.824
+     - 56.235
+
+On 7_eco, the layout of run P1, the estimate reads 0.589 mW (1.0%) above
+the SPEF-based split, or 3.7% of the 15.85 mW outside the SRAMs: the clock
+network 0.177 mW (5.4%) high, the registers 0.191 mW (2.5%), the
+combinational logic 0.210 mW (4.2%) and the scan branches 0.035 mW (22%,
+14.7 pF of estimated branch wire against 9.9 pF extracted). The SRAMs'
+own figures do not depend on the wires. A trial's estimate is to be
+compared with another estimate of the same stage, or corrected by this
+bias.
+
+The placed stage has no tree and no hold buffers. Its clock network holds
+only the clock gates, which drive their flops directly, and the ungated
+clock net hangs on the port, whose switching no cell carries, so about
+2.8 mW of clock network is missing there. A tree trial is judged on
+``4_cts``, which reads within 0.09 mW of 7_eco's estimate.
+
 Not run or not covered
 ----------------------
 
@@ -430,3 +515,6 @@ Not run or not covered
 - Leakage at SS and FF uses the TT workload's duties.
 - The register groups give the flops' own power. Their clock gates and the
   buffers behind them are in the clock network's rows.
+- The flow writes no DEF for ``5_route``, so the estimate refuses that
+  stage. No stage DEF holds global routes, so every estimate uses
+  placement wires and ``-global_routing`` is not offered.
