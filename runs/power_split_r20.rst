@@ -17,7 +17,7 @@ layout of S23 and S24. The rule:
   build/r20/power_split/signoff``. ``--only power`` brings the final
   netlist, sign-off's extraction at TT and the workload simulation with
   it, and the run fails if the check does. It passed with power_mw =
-  56.235 in 13 min 50 s with ``-j 3``;
+  56.235 in 11 min with ``-j 4``;
 - runs ``scripts/power_split.tcl`` in openroad, once at each of SS, TT and
   FF with that corner's Liberty, on the final DEF, sign-off's TT SPEF, its
   port drivers and loads and its per-pin workload activity;
@@ -25,11 +25,9 @@ layout of S23 and S24. The rule:
   branches, adds the specification's SRAM allowance and writes
   ``build/r20/power_split/split.txt`` and ``split.json``.
 
-The sign-off step ran with ``PNR_THREADS=3`` beside a one-thread session.
-The split itself was then rerun on the same sign-off folder with ``make
-power-split-only-r20``, after the clock gates had been found filed under
-logic (the database escapes brackets in their names and the timer does
-not).
+Run P1 is ``make power-split-r20 PNR_THREADS=4`` at commit 0d578a3. An
+earlier pass at ``PNR_THREADS=3``, with the split rerun alone by ``make
+power-split-only-r20``, gave the same figures.
 
 Method
 ------
@@ -48,9 +46,10 @@ Groups:
 - Clock network: every buffer and inverter reached from ``clk`` and
   ``cfg_clk`` before a clock gate (tree), the 184 clock gates, the buffers
   behind them, root delay cells (``clock_root_delay_*``) and SRAM clock
-  buffers (``sram_clock_buffer_*``). Release 2.0 has none of the last two,
-  since every SRAM clock pin is behind a gate.
-- Registers: every flop. Macros are split into the clock-pin energy of
+  buffers (``sram_clock_buffer_*``). Release 2.0 has neither: its build
+  sets no root delay, and every SRAM clock pin is behind a gate.
+- Registers: every flop.
+- Macros: the 11 SRAMs, split into the clock-pin energy of
   their Liberty views (taken as the difference when the timer is run again
   with the 15 SRAM clock pins stopped), the rest of their Liberty power,
   and the specification's allowance of 2.0 mW for each bank SRAM and
