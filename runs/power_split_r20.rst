@@ -1,4 +1,4 @@
-Release 2.0 power split (run P1)
+Release 2.0 power split (run W1)
 ================================
 
 Release 2.0 reads 56.24 mW on the workload (run S24). Before any lever for
@@ -6,7 +6,7 @@ a lower-power release is estimated, we split that power on the same layout
 by group and by net class, with sign-off's own parasitics and activity, so
 that every share below adds up to sign-off's figure.
 
-Run P1 is ``make power-split-r20`` on release 2.0's final layout, rebuilt
+Run W1 is ``make power-split-r20`` on release 2.0's final layout, rebuilt
 from the committed sources with ``make eco-r20 PNR_THREADS=4``. The DEF
 hashes to d2b4d61b0f9b (``sha256sum build/r20/pnr/7_eco.def``), the
 layout of S23 and S24. The rule:
@@ -25,7 +25,7 @@ layout of S23 and S24. The rule:
   branches, adds the specification's SRAM allowance and writes
   ``build/r20/power_split/split.txt`` and ``split.json``.
 
-Run P1 is ``make power-split-r20 PNR_THREADS=4`` at commit 0d578a3. An
+Run W1 is ``make power-split-r20 PNR_THREADS=4`` at commit 0d578a3. An
 earlier pass at ``PNR_THREADS=3``, with the split rerun alone by ``make
 power-split-only-r20``, gave the same figures.
 
@@ -78,7 +78,7 @@ class of the net's driver, so the classes add up to the same total.
 Groups
 ------
 
-Run P1, TT, mW:
+Run W1, TT, mW:
 
 .. list-table::
    :header-rows: 1
@@ -172,7 +172,7 @@ and each buffer SRAM's two clock pins 2.38 mW.
 Net classes
 -----------
 
-Run P1, TT, mW:
+Run W1, TT, mW:
 
 .. list-table::
    :header-rows: 1
@@ -428,7 +428,7 @@ placement or on the tree stage, before any routed run. ``make
 power-estimate-r20 STAGE=3_place`` (or ``4_cts``, ``7_eco``, and the same
 with ``-r21``) reads the stage's DEF, estimates the wires with
 ``estimate_parasitics -placement`` and takes the workload activity that
-run P1's sign-off run wrote for release 2.0's final netlist. Pins are
+run W1's sign-off run wrote for release 2.0's final netlist. Pins are
 matched by name, and the rest take the timer's activity propagated from
 the matched ones. The clock ports get clocks at the workload's rate,
 because on a placed stage the flop clock pins hang on the port's net, and
@@ -436,9 +436,9 @@ there the timer keeps no annotated activity without a clock (the ungated
 flops read 60 to 100 MHz instead of 1,800). Scan branches are estimated
 as the SI pin and the distance from it to the nearest other pin of its
 net, at the estimate's wire capacitance. The same tables follow, beside
-run P1's.
+run W1's.
 
-All three ran on run P1's activity, side by side with one thread each, in about 8 min:
+All three ran on run W1's activity, side by side with one thread each, in about 8 min:
 
 .. list-table::
    :header-rows: 1
@@ -448,7 +448,7 @@ All three ran on run P1's activity, side by side with one thread each, in about 
      - 3_place
      - 4_cts
      - 7_eco
-     - P1 (SPEF)
+     - W1 (SPEF)
    * - Pins matched
      - 99.28%
      - 99.79%
@@ -490,7 +490,7 @@ All three ran on run P1's activity, side by side with one thread each, in about 
      - 56.824
      - 56.235
 
-On 7_eco, the layout of run P1, the estimate reads 0.589 mW (1.0%) above
+On 7_eco, the layout of run W1, the estimate reads 0.589 mW (1.0%) above
 the SPEF-based split, or 3.7% of the 15.85 mW outside the SRAMs: the clock
 network 0.177 mW (5.4%) high, the registers 0.191 mW (2.5%), the
 combinational logic 0.210 mW (4.2%) and the scan branches 0.035 mW (22%,
