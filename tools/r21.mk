@@ -48,3 +48,12 @@ xcheck-r21:
 
 counters-sim-r21:
 	$(MAKE) --no-print-directory counters-sim-r20 R20_DESIGN=design_r21.json R20_SIM_DIR=build/r21/tb
+
+# The stimulus digest of each run against the one that Verilator printed
+# for it in sign-off's bench check of the 2.1 configuration
+R21_DIGEST_LOGS ?= build/signoff/orne_vmu_r21/bench
+
+.PHONY: bench-digests-r21
+
+bench-digests-r21:
+	scripts/compare_digests.sh build/r21/tb/logs $(R21_DIGEST_LOGS)
