@@ -41,6 +41,7 @@ set swapped [threshold_swap route global_routing]
 add_shift_mode
 estimate_parasitics -global_routing
 repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
+set recovered [power_recovery global_routing]
 detailed_placement
 global_route -end_incremental
 global_connect
@@ -89,4 +90,5 @@ stage_summary route [list \
   antennas $antennas \
   drc $violations \
   {*}$swapped \
+  {*}$recovered \
   {*}$figures]

@@ -124,12 +124,19 @@ set signal_layers M2-M7
 set clock_layers M4-M7
 set reserved_m7_pitch 0.192            ;# three M7 tracks; the third is left to the node top's buses
 
+# POWER RECOVERY
+# A build that sets RECOVER_POWER sizes cells down and moves them up a
+# threshold on global routes once setup and hold are repaired, while
+# setup at SS keeps recover_power_slack (power_recovery below).
+set recover_power [flow_setting RECOVER_POWER ""]             ;# percent of the cells with slack, none in release 1.0
+set recover_power_slack [flow_setting RECOVER_POWER_SLACK 0]  ;# ps at SS
+
 # ECO
 # Most nets keep sign-off's own parasitics, and only those that the ECO
 # touches are estimated, so its margins are below the routing stage's.
 # A build can raise the hold margin to the routing stage's plus that
 # estimate, where ends sit between the two after extraction.
-set eco_setup_margin 2                 ;# ps
+set eco_setup_margin [flow_setting ECO_SETUP_MARGIN 2]  ;# ps
 set eco_hold_margin [flow_setting ECO_HOLD_MARGIN 2]   ;# ps
 set eco_parasitics [flow_setting ECO_PARASITICS build/signoff/eco_input/parasitics]
 
@@ -303,6 +310,138 @@ proc threshold_swap {stage wires} {
     $stage [llength $paths] $vt_swap_slack $to_lvt $to_slvt $before $after]
   close $report
   return [list swap_ends [llength $paths] swap_to_lvt $to_lvt swap_to_slvt $to_slvt]
+}
+
+# POWER RECOVERY
+# Cells with setup slack to spare at SS are sized down or moved up a
+# threshold until recover_power_slack is left, and a setup repair follows
+# wherever the recovery took more. Hold is then repaired again in every
+# scene of the session. The cells between ld_ready and the clock gate
+# enables that it reaches (the output skid's) keep their sizes and nets
+# during the recovery: ld_ready arrives late, and hold buffers on that net
+# cost those gates 40 ps in release 2.0's closure.
+proc power_recovery {wires} {
+  global recover_power recover_power_slack hold_margin hold_repair_options reports
+  if {$recover_power eq ""} {
+    return {}
+  }
+
+  # KEPT CELLS
+  set ready [get_ports ld_ready]
+  set enables {}
+  foreach pin [get_fanout -from $ready -endpoints_only -flat] {
+    set cell [get_cells -quiet -of_objects $pin]
+    if {$cell ne "" && [string match ICG* [get_property $cell ref_name]]} {
+      lappend enables $pin
+    }
+  }
+  require {[llength $enables] > 0} "ld_ready reaches no clock gate enable"
+  set passed {}
+  foreach cell [all_registers -cells] {
+    dict set passed [get_full_name $cell] 1
+  }
+  set feeding {}
+  foreach cell [get_fanin -to $enables -only_cells -flat] {
+    dict set feeding [get_full_name $cell] 1
+  }
+  set kept {}
+  foreach cell [get_fanout -from $ready -only_cells -flat] {
+    set name [get_full_name $cell]
+    if {$name ne "" && [dict exists $feeding $name] && ![dict exists $passed $name] \
+        && ![string match ICG* [get_property $cell ref_name]]} {
+      lappend kept $cell
+    }
+  }
+  require {[llength $kept] > 0} "no cell lies between ld_ready and the clock gate enables"
+  set kept_nets [get_nets -of_objects [get_pins -of_objects $kept]]
+  set_dont_touch $kept
+  set_dont_touch $kept_nets
+  set list [open $reports/route_recovery_kept.txt w]
+  foreach cell $kept {
+    puts $list "[get_full_name $cell] [get_property $cell ref_name]"
+  }
+  close $list
+
+  # BEFORE
+  set block [ord::get_db_block]
+  foreach inst [$block getInsts] {
+    set master_before([$inst getName]) [[$inst getMaster] getName]
+  }
+  set before [recovery_figures before]
+
+  # RECOVERY
+  repair_timing -recover_power $recover_power -setup_margin $recover_power_slack
+  set recovered_setup [worst_slack -max -scene slow]
+  if {$recovered_setup < min($recover_power_slack, [dict get $before before_setup_ps])} {
+    repair_timing -setup -setup_margin $recover_power_slack
+  }
+  unset_dont_touch $kept
+  unset_dont_touch $kept_nets
+  estimate_parasitics -$wires
+  repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
+
+  # CELLS CHANGED
+  # Sizes are compared by width, since every size of a cell has the height
+  # of a row. A cell that keeps its width moves by threshold alone.
+  set db [ord::get_db]
+  set changes {down 0 up 0 same 0 threshold_up 0 threshold_down 0 added 0}
+  set list [open $reports/route_recovery_cells.txt w]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set master [$inst getMaster]
+    if {![info exists master_before($name)]} {
+      dict incr changes added
+      puts $list "added $name [$master getName]"
+      continue
+    }
+    if {[$master getName] eq $master_before($name)} continue
+    regexp {^(.*)_([A-Z]+)$} $master_before($name) -> old_base old_vt
+    regexp {^(.*)_([A-Z]+)$} [$master getName] -> new_base new_vt
+    if {$old_base eq $new_base} {
+      set kind [expr {[string length $new_vt] < [string length $old_vt] || ($old_vt eq "L" && $new_vt eq "R") ? "threshold_up" : "threshold_down"}]
+    } else {
+      set width_before [[$db findMaster $master_before($name)] getWidth]
+      set kind [expr {[$master getWidth] < $width_before ? "down" : ([$master getWidth] > $width_before ? "up" : "same")}]
+    }
+    dict incr changes $kind
+    puts $list "$kind $name $master_before($name) [$master getName]"
+  }
+  close $list
+  set after [recovery_figures after]
+  set figures [list recovery_kept_cells [llength $kept] recovery_setup_ps [format %.1f $recovered_setup]]
+  dict for {kind count} $changes {
+    lappend figures recovery_${kind} $count
+  }
+  return [concat $figures $before $after]
+}
+
+# Worst setup at SS and hold in every scene, the ten worst ends at SS and
+# FF, the cell area and the logic's leakage at SS and FF
+proc recovery_figures {label} {
+  global reports
+  report_checks -path_delay max -scenes slow -group_path_count 10 -endpoint_path_count 1 -sort_by_slack \
+    -format end -digits 1 > $reports/route_recovery_setup_$label.txt
+  report_checks -path_delay min -scenes fast -group_path_count 10 -endpoint_path_count 1 -sort_by_slack \
+    -format end -digits 1 > $reports/route_recovery_hold_$label.txt
+  set figures [list \
+    ${label}_setup_ps [format %.1f [worst_slack -max -scene slow]] \
+    ${label}_hold_ps [format %.1f [worst_slack -min]] \
+    ${label}_cell_area_um2 [dict get [place_figures] cell_area_um2]]
+  foreach scene {slow fast} corner {SS FF} {
+    set file $reports/route_recovery_power_${corner}_$label.txt
+    report_power -scene $scene -digits 6 > $file
+    set channel [open $file]
+    set rows {}
+    foreach line [split [read $channel] "\n"] {
+      if {[regexp {^(Macro|Total)\s+\S+\s+\S+\s+(\S+)\s+\S+} $line -> group leakage]} {
+        dict set rows $group $leakage
+      }
+    }
+    close $channel
+    require {[dict exists $rows Total] && [dict exists $rows Macro]} "no leakage in $file"
+    lappend figures ${label}_leakage_${corner}_uw [format %.2f [expr {([dict get $rows Total] - [dict get $rows Macro]) * 1e6}]]
+  }
+  return $figures
 }
 
 # Global routing overflow, from the totals line of its log.
