@@ -1,5 +1,5 @@
 source flow/settings.tcl
-read_views
+read_views [expr {$recover_power ne ""}]
 set final_db $results/6_final.odb
 read_db $final_db
 set ::clock_tree_built 1
@@ -16,7 +16,11 @@ source_tool_hook eco
 # SIGN-OFF PARASITICS
 # Sign-off's own extraction of the final layout, one file a corner, which
 # both modes read at that corner.
-foreach {scene corner} {slow SS fast FF shift_slow SS shift_fast FF} {
+set spef_corners {slow SS fast FF shift_slow SS shift_fast FF}
+if {$typical_timed} {
+  lappend spef_corners typical TT shift_typical TT
+}
+foreach {scene corner} $spef_corners {
   require {[file exists $eco_parasitics/$corner.spef]} "no sign-off parasitics $eco_parasitics/$corner.spef"
   read_spef -corner $scene $eco_parasitics/$corner.spef
 }
@@ -24,6 +28,10 @@ foreach {scene corner} {slow SS fast FF shift_slow SS shift_fast FF} {
 # VIOLATIONS
 # Ends under the margins and pins over their limits, by scene
 set scenes {slow {func SS} fast {func FF} shift_slow {shift SS} shift_fast {shift FF}}
+if {$typical_timed} {
+  dict set scenes typical {func TT}
+  dict set scenes shift_typical {shift TT}
+}
 proc eco_violations {} {
   global scenes eco_setup_margin eco_hold_margin reports
   set counts {}

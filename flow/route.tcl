@@ -1,5 +1,5 @@
 source flow/settings.tcl
-read_views
+read_views [expr {$recover_power ne ""}]
 read_db $results/4_cts.odb
 set ::clock_tree_built 1
 set_mode func

@@ -163,14 +163,23 @@ proc corner_libraries {pvt} {
   return $files
 }
 
-proc read_views {} {
-  global tech_lef cell_lefs macro_lefs macro_libs
+# The routing and ECO stages of a build with power recovery also time TT,
+# so that hold is repaired at every corner after the recovery. The timer
+# takes a corner only before its first library is read.
+set typical_timed 0
+proc read_views {{typical 0}} {
+  global tech_lef cell_lefs macro_lefs macro_libs typical_timed
   read_lef $tech_lef
   foreach lef [concat $cell_lefs $macro_lefs] {
     read_lef $lef
   }
-  define_corners slow fast
-  foreach corner {slow fast} pvt {SS FF} {
+  set corners {slow SS fast FF}
+  if {$typical} {
+    lappend corners typical TT
+  }
+  set typical_timed $typical
+  define_corners {*}[dict keys $corners]
+  dict for {corner pvt} $corners {
     foreach lib [concat [corner_libraries $pvt] $macro_libs] {
       read_liberty -corner $corner $lib
     }
@@ -315,8 +324,8 @@ proc threshold_swap {stage wires} {
 # POWER RECOVERY
 # Cells with setup slack to spare at SS are sized down or moved up a
 # threshold until recover_power_slack is left, and a setup repair follows
-# wherever the recovery took more. Hold is then repaired again in every
-# scene of the session. The cells between ld_ready and the clock gate
+# wherever the recovery took more. Hold is then repaired again at SS, TT
+# and FF in both modes. The cells between ld_ready and the clock gate
 # enables that it reaches (the output skid's) keep their sizes and nets
 # during the recovery: ld_ready arrives late, and hold buffers on that net
 # cost those gates 40 ps in release 2.0's closure.
@@ -416,9 +425,9 @@ proc power_recovery {wires} {
 }
 
 # Worst setup at SS and hold in every scene, the ten worst ends at SS and
-# FF, the cell area and the logic's leakage at SS and FF
+# FF, the cell area and the logic's leakage at each corner timed
 proc recovery_figures {label} {
-  global reports
+  global reports typical_timed
   report_checks -path_delay max -scenes slow -group_path_count 10 -endpoint_path_count 1 -sort_by_slack \
     -format end -digits 1 > $reports/route_recovery_setup_$label.txt
   report_checks -path_delay min -scenes fast -group_path_count 10 -endpoint_path_count 1 -sort_by_slack \
@@ -427,7 +436,11 @@ proc recovery_figures {label} {
     ${label}_setup_ps [format %.1f [worst_slack -max -scene slow]] \
     ${label}_hold_ps [format %.1f [worst_slack -min]] \
     ${label}_cell_area_um2 [dict get [place_figures] cell_area_um2]]
-  foreach scene {slow fast} corner {SS FF} {
+  set corners {slow SS fast FF}
+  if {$typical_timed} {
+    lappend corners typical TT
+  }
+  foreach {scene corner} $corners {
     set file $reports/route_recovery_power_${corner}_$label.txt
     report_power -scene $scene -digits 6 > $file
     set channel [open $file]
@@ -642,10 +655,13 @@ proc read_constraints {sdc log} {
 # constraints are read, since the first named mode replaces the default.
 set shift_sdc [flow_setting SHIFT_SDC constraints/orne_vmu_shift.sdc]
 proc add_shift_mode {} {
-  global shift_sdc macro_libs reports
+  global shift_sdc macro_libs reports typical_timed
   read_sdc -mode shift $shift_sdc
   define_scene shift_slow -mode shift -liberty [concat [corner_libraries SS] $macro_libs]
   define_scene shift_fast -mode shift -liberty [concat [corner_libraries FF] $macro_libs]
+  if {$typical_timed} {
+    define_scene shift_typical -mode shift -liberty [concat [corner_libraries TT] $macro_libs]
+  }
   set_propagated_clock [all_clocks]
 }
 
