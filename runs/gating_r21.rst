@@ -336,15 +336,14 @@ much.
 Checks
 ------
 
-- Bench: ``make bench-r21`` (the simulator) and ``make bench-verilator-r21``
-  could not use the 2.1 selection, which the bench did not yet have. With
-  the 2.0 selection on the 2.1 RTL (``+release=2.0``, the same runs), ten
-  runs of twelve passed in both simulators, and the other two
-  (``registers,scan_shift`` and ``reset_cfg``) failed on REVISION alone
-  (25 and 7 errors, every one a read of 0x24 giving 00020100). Every RTL
-  assertion held. With a working copy of the reference model that takes
-  ``+release=2.1`` as release 2.0 with REVISION 0x00020100 (not committed),
-  ``make bench-r21`` passed twelve of twelve on 3bede3f in 12.7 s.
+- Bench: until the bench's 2.1 selection reached main, the committed bench
+  could not judge the 2.1 RTL. With the 2.0 selection (``+release=2.0``,
+  the same runs), ten runs of twelve passed in both simulators on c6f37c7,
+  and the other two (``registers,scan_shift`` and ``reset_cfg``) failed on
+  REVISION alone (25 and 7 errors, every one a read of 0x24 giving
+  00020100). Every RTL assertion held. After the merge of main (a44aad2),
+  ``make bench-r21`` passed twelve of twelve in 13.2 s with a short-load
+  rate of 4000, and ``make bench-verilator-r21`` passed twelve of twelve in 12.1 s.
 - Proofs: ``make proofs-r21`` runs release 2.0's four tasks with 2.0's
   property modules on the 2.1 files (``formal/r21/mutants.sby``). The task
   group_lanes runs on the formal clock, because the request payload now
@@ -377,11 +376,17 @@ Checks
   the plan allows.
 - Counters: ``make counters-sim-r21`` passed (COUNTERS PASS, each counter
   saturated, held, cleared and reset at all ones behind its new gate).
-- Four states: ``make xcheck-r21`` found no unknown control output after
-  either reset, and then failed on REVISION alone, because the four-state
-  bench compares with release 2.0's word.
-- Coverage and mutants, with the working copy of the model above. On
-  c6f37c7, ``signoff run signoff/orne_vmu_r21.toml --only coverage,mutants -j 1 --out build/so_mutants_s1``
+- Four states: before the merge, ``make xcheck-r21`` found no unknown
+  control output after either reset and then failed on REVISION alone,
+  since the four-state bench compared with release 2.0's word. After the
+  merge it passed::
+
+    XCHECK PASS: 956 clk edges judged, 17 requests, 22 store beats, 44 load beats, 14 register accesses
+
+- Coverage and mutants. Before the merge these ran with an uncommitted
+  copy of the reference model that took ``+release=2.1`` as release 2.0
+  with REVISION 0x00020100. On c6f37c7,
+  ``signoff run signoff/orne_vmu_r21.toml --only coverage,mutants -j 1 --out build/so_mutants_s1``
   passed coverage (100% of lines, 99.6% of branches) and both mutant bars
   (28 of 30, 15 of 20 in control). The second draw,
   ``signoff run signoff/orne_vmu_r21.toml --only mutants --seed 2 -j 2 --out build/so_mutants_s2``,
@@ -394,7 +399,8 @@ Checks
   were read as memories with several write clocks
   (``Cannot find the model for subcircuit $mem_v2``). 3bede3f declares the
   three arrays packed, which keeps them as flops and leaves the logic as it
-  was (synthesis gives the same cells and area). On 3bede3f:
+  was (synthesis gives the same cells and area). The runs on 3bede3f (with
+  the copy of the model) and on a44aad2 (with the merged bench):
 
   .. list-table::
      :header-rows: 1
@@ -403,14 +409,20 @@ Checks
      * - Run
        - Result
        - Survivors
-     * - ``--only coverage,mutants -j 1 --out build/so_mutants_s1b``
+     * - 3bede3f, ``--only coverage,mutants -j 1 --out build/so_mutants_s1b``
        - coverage 100% of lines (584 of 584), 99.6% of branches (222 of 223); mutants 28 of 30, 17 of 20 (2 more proved equivalent)
        - 11, 14, 100, 104, 106
-     * - ``--only mutants --seed 2 -j 1 --out build/so_mutants_s2b``
+     * - 3bede3f, ``--only mutants --seed 2 -j 1 --out build/so_mutants_s2b``
        - 28 of 30 (4 more proved equivalent, 1 set aside), 17 of 20
        - 4, 5, 92, 94, 104
+     * - a44aad2, ``--only coverage,mutants -j 2 --out build/so_mutants_s1c``
+       - as on 3bede3f
+       - 11, 14, 100, 104, 106
+     * - a44aad2, ``--only mutants --seed 2 -j 1 --out build/so_mutants_s2c``
+       - as on 3bede3f
+       - 4, 5, 92, 94, 104
 
-  Every survivor on 3bede3f is one of release 2.0's, and the proofs of
+  Every survivor on 3bede3f and a44aad2 is one of release 2.0's, and the proofs of
   release 2.0, which ``make proofs-r21`` runs on the 2.1 files, cover it as
   in release 2.0 (Release 2.0 bench, Mutant survivors of release 2.0):
   in the first draw, the round-robin mask (100) and the receive FIFO entry
@@ -427,17 +439,21 @@ Checks
 Misses and what was not run
 ---------------------------
 
-- The bench has no 2.1 selection yet, so no run of the committed bench
-  passes on the 2.1 RTL: with ``+release=2.1`` every run stops on an unknown
-  release, and with ``+release=2.0`` two runs fail on REVISION. Sign-off's
-  power check runs the workload without a release, and the coverage and
-  mutant runs above used an uncommitted copy of the model. All of them
-  must be run again once the bench's 2.1 selection is on main.
+- The power figures, the layouts and the equivalence runs are of 3bede3f
+  and earlier, before the merge of the bench's 2.1 selection. Sign-off's
+  power check runs the workload with ``+release=2.1``, so G0 to G2 ran it
+  with the uncommitted copy of the model (the first G0 check, without it,
+  stopped on the unknown release). Its stimulus is the merged bench's and
+  S24's: the workload's digest in G2's power check and in the merged
+  bench's workload run is clk d8c054a19aa70fa4 over 4617 edges, cfg_clk
+  2ed4d96042335a7d over 1026 edges, as in S24.
+- Two survivors of the first draw (11 and 14) stay unproven, as in
+  release 2.0.
 - Sign-off's timing, clocks, IR drop, gate simulation and the other layout
   checks were not run on G1 or G2, and the power figures are at TT only.
   Setup and hold above are the flow's.
 - The first G2 power run and the SS hold report of G2 stopped when the
-  shared disk filled up, and both were run again. The scan shift simulation
+  build disk filled up, and both were run again. The scan shift simulation
   ran on four threads for 3 s.
 - The head pointer, read_slot and read_index and REQ_STALLS stay ungated
   (Activity, above). They draw 0.29 mW in G2, and gates would return about
