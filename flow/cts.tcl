@@ -12,6 +12,49 @@ source_tool_hook cts
 # takes, and the platform's default estimate is far more resistive.
 set_wire_rc -clock -layer $clock_wire_layer
 
+# CLOCK GATES BY THEIR SINKS
+# With CLOCK_GATE_PLACEMENT median each clock gate moves to the median of
+# the flops and SRAM pins that it clocks, so that its gated branch stays
+# short. The move lengthens the enable path, which binds at the skid gates
+# behind ld_ready.
+set block [ord::get_db_block]
+if {$clock_gate_placement eq "median"} {
+  set gate_report [open $reports/cts_gate_moves.txt w]
+  set moved_total 0.0
+  set gates 0
+  set dbu [$block getDbUnitsPerMicron]
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set output [[$inst findITerm GCLK] getNet]
+    require {$output ne "NULL"} "[$inst getName] drives no clock"
+    set xs {}
+    set ys {}
+    foreach iterm [$output getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set box [$iterm getBBox]
+      lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+      lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    require {[llength $xs] > 0} "[$inst getName] clocks nothing"
+    set middle [expr {[llength $xs] / 2}]
+    set x [lindex [lsort -integer $xs] $middle]
+    set y [lindex [lsort -integer $ys] $middle]
+    set box [$inst getBBox]
+    set old_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set old_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    $inst setLocation [expr {$x - [$box dx] / 2}] [expr {$y - [$box dy] / 2}]
+    $inst setPlacementStatus PLACED
+    set moved [expr {double(abs($x - $old_x) + abs($y - $old_y)) / $dbu}]
+    set moved_total [expr {$moved_total + $moved}]
+    incr gates
+    puts $gate_report [format "%-48s %4d sinks %7.1f um" [$inst getName] [llength $xs] $moved]
+  }
+  close $gate_report
+  require {$gates > 0} "no clock gate found"
+  detailed_placement
+  puts [format "clock gates: %d moved to their sinks' median, %.0f um in all" $gates $moved_total]
+}
+
 # SRAM CLOCK PINS
 # The tree builder puts macro clock pins on a tree of their own, balanced
 # apart from the registers. Pins on the clock net itself leave it for the
@@ -20,7 +63,6 @@ set_wire_rc -clock -layer $clock_wire_layer
 # that the SRAMs are clocked with the registers that feed and read them and
 # no leaf carries an SRAM's load. A pin behind a clock gate of its own
 # stays, since the gate is balanced as a branch of the register tree.
-set block [ord::get_db_block]
 set sram_pins {}
 set gated_sram_pins 0
 foreach inst [concat [macro_instances $bank_sram] [macro_instances $buffer_sram]] {
@@ -40,7 +82,7 @@ foreach inst [concat [macro_instances $bank_sram] [macro_instances $buffer_sram]
 require {[llength $sram_pins] + $gated_sram_pins == 15} "expected 15 SRAM clock pins, found [expr {[llength $sram_pins] + $gated_sram_pins}]"
 
 # TREE
-clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew {*}$clock_tree_options
 
 # The clock port behind a net, or an empty string where a clock gate or
 # any other cell lies between, and the leaf buffers: tree buffers that

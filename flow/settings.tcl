@@ -105,6 +105,9 @@ set clock_root_buffer [flow_setting CLOCK_ROOT_BUFFER BUFx16f_ASAP7_75t_L]
 set clock_wire_layer M5
 set clock_max_skew [flow_setting CLOCK_MAX_SKEW 30]   ;# ps, the tree's own and a reserve for routing, under the 40 ps target
 set clock_root_delay [flow_setting CLOCK_ROOT_DELAY ""]  ;# buffers ahead of the tree's root, none in release 1.0
+set clock_gate_placement [flow_setting CLOCK_GATE_PLACEMENT ""]  ;# median to move each clock gate to its sinks, none in release 1.0
+set clock_tree_options [flow_setting CLOCK_TREE_OPTIONS ""]  ;# further options of the tree builder
+set clock_leaf_slew [flow_setting CLOCK_LEAF_SLEW ""]  ;# ps at SS that the leaves aim at, the libraries' pace in release 1.0
 set hold_margin 5                      ;# ps at every corner, for the step from estimated to extracted wires
 set setup_margin [flow_setting SETUP_MARGIN ""]  ;# ps that setup repair aims past 0, none in release 1.0
 set setup_repair_options [expr {$setup_margin eq "" ? {} : [list -setup_margin $setup_margin]}]
