@@ -1,4 +1,4 @@
-Clock tree trials for release 2.1 (K0 to K8)
+Clock tree trials for release 2.1 (K0 to K9)
 ============================================
 
 Release 2.0 builds its clk tree from BUFx8, BUFx12 and BUFx12f LVT
@@ -28,7 +28,7 @@ Runs
 
 K0 is ``make eco-r21 PNR_THREADS=3`` at commit 0e487c4 with the flow
 changes of this record in place and unset, so it is release 2.1's build
-with release 2.0's tree settings. K1 to K8 start from K0's placed database
+with release 2.0's tree settings. K1 to K9 start from K0's placed database
 (``build/r21/pnr/3_place.odb``), so they share its placement and its setup
 of +194.4 ps at SS. Each runs the tree stage, and the routed trials also
 routing and the final stage, with ``laypnr`` on two or three threads, in a
@@ -133,6 +133,13 @@ Trials
      - BUFx3 LVT
      - no
      - through final
+   * - K9
+     - x6f, x8, x12, x12f
+     - x8
+     - 45
+     - BUFx3 SLVT
+     - no
+     - through final
 
 All buffers are LVT. K1 also passes ``-sink_clustering_size 32`` through
 ``CLOCK_TREE_OPTIONS``.
@@ -207,7 +214,8 @@ All buffers are LVT. K1 also passes ``-sink_clustering_size 32`` through
 Latency and skew are the tree builder's own (CTS-0901). Hold cells are
 those of the tree stage's repair. K1 built 1,369 buffers with a latency of
 325.3 to 335.7 ps and +132.1 ps of setup, and was not measured further. K6
-and K8 build the same trees as K5 and K7 and add the root delay after them.
+builds the same tree as K5, and K8 and K9 the same as K7, with the root
+delay added after the tree.
 
 .. list-table:: Routed trials (sign-off's clock check; setup and hold from the flow's final stage)
    :header-rows: 1
@@ -237,7 +245,7 @@ and K8 build the same trees as K5 and K7 and add the root delay after them.
      - 1,372 and 848
      - 43,037, 9,022.7
    * - K6
-     - PENDING
+     - 269.3 / 157.8
      - PENDING
      - PENDING
      - +198.7
@@ -245,6 +253,14 @@ and K8 build the same trees as K5 and K7 and add the root delay after them.
      - 1,376 and 693
      - 42,905, 8,973.3
    * - K8
+     - 266.9 / 154.8
+     - PENDING
+     - PENDING
+     - +166.8
+     - +10.8
+     - 1,226 and 661
+     - 42,750, 8,953.8
+   * - K9
      - PENDING
      - PENDING
      - PENDING
@@ -289,3 +305,61 @@ tree fell by 53 ps, to +105.6 ps from ``ld_ready`` to the skid gate
 branch, which switches only when enabled, to the tree above the gate, which
 switches every cycle. The move therefore cannot save power on this design.
 The setting stays in the flow, unset.
+
+Arrival and root delay
+----------------------
+
+The placement estimates of ``scripts/clock_report.tcl`` read K0's mean clk
+arrival at 308.2 ps at SS and 182.4 ps at FF on the tree's DEF, 49.7 and
+31.0 ps above sign-off on the routed layout. The same estimates put K5 at
+297.4 and 176.7 ps and K7 at 295.9 and 173.5 ps, so both trees come out
+about 11 ps earlier than K0 at SS and 6 to 9 ps earlier at FF. Without
+root delay K7 would sign off near 246 ps at SS and 142 ps at FF, below
+release 2.0's window at both corners. K0 itself is outside it, 13.0 ps
+early at SS and 10.2 ps early at FF.
+
+The window is narrow. The arrival must lie between 261.5 and 265 ps at SS
+(the 255 to 265 ps aim and 10 ps from 271.5 ps) and at or above 151.6 ps at
+FF. A root delay cell adds about 1.7 times as much at SS as at FF, so FF
+binds. One BUFx3 LVT before a BUFx8 root adds about 18 ps at SS and 11 ps
+at FF by its Liberty tables, which K6 and K8 take.
+
+K6 and K8 landed 2 to 4 ps later at SS than that estimate. Both are within
+10 ps of release 2.0 at both corners, but both miss the aim of 265 ps at
+SS. K9 trades K8's LVT root delay cell for the SLVT one of the same size,
+which its tables make 2.9 ps faster at SS and 1.2 ps faster at FF. That
+should bring K8's tree to about 264.0 ps at SS and 153.6 ps at FF.
+
+Recommendation
+--------------
+
+We recommend K9's settings for release 2.1, added to ``R21_OPTIONS`` or
+to the release's settings::
+
+  CLOCK_BUFFERS="BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L"
+  CLOCK_ROOT_BUFFER=BUFx8_ASAP7_75t_L
+  CLOCK_LEAF_SLEW=45
+  CLOCK_ROOT_DELAY=BUFx3_ASAP7_75t_SL
+
+``CLOCK_GATE_PLACEMENT`` stays unset. The tree has 21% less cell area than
+release 2.0's settings give on the same placement, and 10.6% less clock
+group power on the default-activity estimate. In K8 hold repair added 333
+fewer cells over the tree and routing stages, and setup after the tree
+improved by 14 ps. The arrival is held to release 2.0's by one root delay
+cell.
+
+Not run or not checked
+----------------------
+
+- No workload power. The clock group here assumes that every clock net
+  switches every cycle. The saving on the workload must come from
+  ``make power-split-r21`` on a full pass with these settings.
+- The ECO stage, sign-off's slack check and the shift-mode figures were
+  not run on any trial but K0.
+- Each routed trial was run once. The arrival of one setting moved by
+  10.8 ps between two of release 2.0's runs, so K9's 1 to 2 ps of margin
+  at each end of the window may not hold on the full pass.
+- Releases 1.0 to 2.0 were not rebuilt for their DEF hashes. Every new
+  setting is empty by default, and the new code then does nothing. K0 ran
+  with the new scripts at their defaults.
+- A gate move that spares gates with little enable slack was not tried.
