@@ -246,16 +246,16 @@ delay added after the tree.
      - 43,037, 9,022.7
    * - K6
      - 269.3 / 157.8
-     - PENDING
-     - PENDING
+     - 25.2
+     - 30.6
      - +198.7
      - +10.5
      - 1,376 and 693
      - 42,905, 8,973.3
    * - K8
      - 266.9 / 154.8
-     - PENDING
-     - PENDING
+     - 18.7
+     - 32.8
      - +166.8
      - +10.8
      - 1,226 and 661
@@ -264,10 +264,10 @@ delay added after the tree.
      - PENDING
      - PENDING
      - PENDING
-     - PENDING
-     - PENDING
-     - PENDING
-     - PENDING
+     - +182.5
+     - +9.0
+     - 1,223 and 392
+     - 42,311, 8,914.0
 
 Release 2.0's setup and hold are sign-off's on its ECO layout. The trials'
 are the flow's own on its extraction, before the ECO stage. K0's ECO stage
@@ -305,6 +305,37 @@ tree fell by 53 ps, to +105.6 ps from ``ld_ready`` to the skid gate
 branch, which switches only when enabled, to the tree above the gate, which
 switches every cycle. The move therefore cannot save power on this design.
 The setting stays in the flow, unset.
+
+On the routed layouts with sign-off's TT parasitics the estimate gives
+the same picture as at the tree stage:
+
+.. list-table:: Final layout, sign-off's TT parasitics, default activities
+   :header-rows: 1
+
+   * - Run
+     - Tree cells, area (um2)
+     - Ungated / gated net capacitance (pF)
+     - Clock group (mW)
+     - Register group (mW)
+     - Total (mW)
+   * - K0
+     - 1,303, 280.0
+     - 3.110 / 13.285
+     - 8.87
+     - 30.76
+     - 83.12
+   * - K8
+     - 1,245, 222.0
+     - 3.133 / 13.085
+     - 7.87
+     - 30.69
+     - 82.28
+
+The clock group falls by 1.00 mW (11.3%) and the total by 0.85 mW. Most
+of the saving is the buffers' internal power, since the nets' capacitance
+barely changes: the flops' clock pins and the wire to them stay. The
+register group, which holds the flops' clock-pin power, is unchanged
+within 0.1 mW at the slower leaf slew.
 
 Arrival and root delay
 ----------------------
