@@ -261,13 +261,18 @@ delay added after the tree.
      - 1,226 and 661
      - 42,750, 8,953.8
    * - K9
-     - PENDING
-     - PENDING
-     - PENDING
+     - 264.8 / 154.4
+     - not read
+     - not read
      - +182.5
      - +9.0
      - 1,223 and 392
      - 42,311, 8,914.0
+
+K9's sign-off run had not ended when this record was written. Its
+arrivals are the mean of the clk sink arrivals in that run's timing tables
+(``timing/func/SS/sta.tsv`` and ``FF``), which gave exactly the reported
+figure for K0, K6 and K8. Its skew and slew were not read.
 
 Release 2.0's setup and hold are sign-off's on its ECO layout. The trials'
 are the flow's own on its extraction, before the ECO stage. K0's ECO stage
@@ -331,7 +336,7 @@ the same picture as at the tree stage:
      - 30.69
      - 82.28
 
-The clock group falls by 1.00 mW (11.3%) and the total by 0.85 mW. Most
+The clock group falls by 1.00 mW (11.2%) and the total by 0.85 mW. Most
 of the saving is the buffers' internal power, since the nets' capacitance
 barely changes: the flops' clock pins and the wire to them stay. The
 register group, which holds the flops' clock-pin power, is unchanged
@@ -358,8 +363,9 @@ at FF by its Liberty tables, which K6 and K8 take.
 K6 and K8 landed 2 to 4 ps later at SS than that estimate. Both are within
 10 ps of release 2.0 at both corners, but both miss the aim of 265 ps at
 SS. K9 trades K8's LVT root delay cell for the SLVT one of the same size,
-which its tables make 2.9 ps faster at SS and 1.2 ps faster at FF. That
-should bring K8's tree to about 264.0 ps at SS and 153.6 ps at FF.
+which its tables make 2.9 ps faster at SS and 1.2 ps faster at FF, and
+predict 264.0 ps at SS and 153.6 ps at FF. K9 came out at 264.8 and
+154.4 ps, inside the aim at SS and 6.7 and 7.2 ps from release 2.0.
 
 Recommendation
 --------------
@@ -374,9 +380,10 @@ to the release's settings::
 
 ``CLOCK_GATE_PLACEMENT`` stays unset. The tree has 21% less cell area than
 release 2.0's settings give on the same placement, and 10.6% less clock
-group power on the default-activity estimate. In K8 hold repair added 333
-fewer cells over the tree and routing stages, and setup after the tree
-improved by 14 ps. The arrival is held to release 2.0's by one root delay
+group power on the default-activity estimate at the tree stage (11.2% on
+K8's routed layout). In K9 hold repair added 605
+fewer cells over the tree and routing stages than in K0, setup after the
+tree improved by 13 ps and the final stage's setup by 27 ps. The arrival is held to release 2.0's by one root delay
 cell.
 
 Not run or not checked
@@ -388,8 +395,10 @@ Not run or not checked
 - The ECO stage, sign-off's slack check and the shift-mode figures were
   not run on any trial but K0.
 - Each routed trial was run once. The arrival of one setting moved by
-  10.8 ps between two of release 2.0's runs, so K9's 1 to 2 ps of margin
-  at each end of the window may not hold on the full pass.
+  10.8 ps between two of release 2.0's runs, so K9's margins, 0.2 ps
+  under the aim at SS and 2.8 ps over the bound at FF, may not hold on the
+  full pass. A second root delay cell or a smaller one would then be
+  picked by the same sum.
 - Releases 1.0 to 2.0 were not rebuilt for their DEF hashes. Every new
   setting is empty by default, and the new code then does nothing. K0 ran
   with the new scripts at their defaults.
