@@ -31,11 +31,11 @@ changes of this record in place and unset, so it is release 2.1's build
 with release 2.0's tree settings. K1 to K9 start from K0's placed database
 (``build/r21/pnr/3_place.odb``), so they share its placement and its setup
 of +194.4 ps at SS. Each runs the tree stage, and the routed trials also
-routing and the final stage, with ``laypnr`` on two or three threads, in a
-folder of its own under ``build/r21/pnr``. The settings are those of
-``tools/r21.mk`` plus the trial's own. A later build gets the same result
-from ``make place-r21 R21_OPTIONS="..."`` and the stages after it. The ECO
-stage was run for K0 alone.
+routing and the final stage, with the stage scripts run directly on one to
+three threads in a folder of its own under ``build/r21/pnr``. The settings
+are those of ``tools/r21.mk`` plus the trial's own. Through make the same
+settings go in ``R21_OPTIONS``, which no trial used. The ECO stage was run
+for K0 alone.
 
 The routed trials were judged by sign-off's clock check on the final
 layout::
@@ -211,7 +211,7 @@ All buffers are LVT. K1 also passes ``-sink_clustering_size 32`` through
      - +6.4
      - 1,214
 
-Latency and skew are the tree builder's own (CTS-0901). Hold cells are
+Latency and skew are the tree builder's own report at SS. Hold cells are
 those of the tree stage's repair. K1 built 1,369 buffers with a latency of
 325.3 to 335.7 ps and +132.1 ps of setup, and was not measured further. K6
 builds the same tree as K5, and K8 and K9 the same as K7, with the root
@@ -397,8 +397,8 @@ Not run or not checked
 - Each routed trial was run once. The arrival of one setting moved by
   10.8 ps between two of release 2.0's runs, so K9's margins, 0.2 ps
   under the aim at SS and 2.8 ps over the bound at FF, may not hold on the
-  full pass. A second root delay cell or a smaller one would then be
-  picked by the same sum.
+  full pass. The root delay would then be picked again from the
+  measured arrival in the same way.
 - Releases 1.0 to 2.0 were not rebuilt for their DEF hashes. Every new
   setting is empty by default, and the new code then does nothing. K0 ran
   with the new scripts at their defaults.
