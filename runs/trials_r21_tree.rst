@@ -281,8 +281,8 @@ changed no cell and read +161.9 ps of setup and +9.9 ps of hold at FF.
 What each change did
 --------------------
 
-Root buffer (K3). With a BUFx8 root the 150 BUFx16f behind the clock gates
-become BUFx8, and the tree gets 52 more buffers. The tree's area falls by
+Root buffer (K3). With a BUFx8 root the 150 BUFx16f (the main root and the
+149 behind clock gates) become BUFx8, and the tree gets 52 more buffers. The tree's area falls by
 6% and the clock group by 3%. The tree stage's hold repair added 218 fewer
 cells, and setup after the tree rose by 8 ps.
 
@@ -298,16 +298,16 @@ Smaller buffers (K1, K7). BUFx4f and BUFx6f at the libraries' slew pace
 setup. BUFx6f alone with the 45 ps aim (K7) drives 742 of the 865 leaves.
 Its tree has the least area (221.9 um2) and the tree builder's skew falls
 back to 16.2 ps. It also adds the fewest hold cells of the 45 ps trees and
-gives the best setup after the tree of the trials without root delay. Its clock group is 8.39 mW, 10.6%
-below K0 on the same estimate.
+gives the best setup after the tree of the trials without root delay.
+Its clock group is 8.39 mW, 10.6% below K0 on the same estimate.
 
 Gates at their sinks (K2). The move took each gate 18.5 um on median and
 46.4 um at most. The gated branches did not get shorter. The tree builder
 chose BUFx12f for 862 leaves, the tree's wire grew by 478 um, and the clock
 group rose by 14%. The enable paths grew as well. The worst setup after the
 tree fell by 53 ps, to +105.6 ps from ``ld_ready`` to the skid gate
-``u_elem_buffer.g_skid[1].u_entry_gate``. Moving a gate also shifts wire from the gated
-branch, which switches only when enabled, to the tree above the gate, which
+``u_elem_buffer.g_skid[1].u_entry_gate``. Moving a gate also shifts wire
+from the gated branch, which switches only when enabled, to the tree above the gate, which
 switches every cycle. The move therefore cannot save power on this design.
 The setting stays in the flow, unset.
 
@@ -360,7 +360,7 @@ FF. A root delay cell adds about 1.7 times as much at SS as at FF, so FF
 binds. One BUFx3 LVT before a BUFx8 root adds about 18 ps at SS and 11 ps
 at FF by its Liberty tables, which K6 and K8 take.
 
-K6 and K8 landed 2 to 4 ps later at SS than that estimate. Both are within
+K6 and K8 landed 3 to 5 ps later at SS than that estimate. Both are within
 10 ps of release 2.0 at both corners, but both miss the aim of 265 ps at
 SS. K9 trades K8's LVT root delay cell for the SLVT one of the same size,
 which its tables make 2.9 ps faster at SS and 1.2 ps faster at FF, and
@@ -381,10 +381,10 @@ to the release's settings::
 ``CLOCK_GATE_PLACEMENT`` stays unset. The tree has 21% less cell area than
 release 2.0's settings give on the same placement, and 10.6% less clock
 group power on the default-activity estimate at the tree stage (11.2% on
-K8's routed layout). In K9 hold repair added 605
-fewer cells over the tree and routing stages than in K0, setup after the
-tree improved by 13 ps and the final stage's setup by 27 ps. The arrival is held to release 2.0's by one root delay
-cell.
+K8's routed layout). In K9 hold repair added 605 fewer cells over the
+tree and routing stages than in K0, setup after the tree improved by 13 ps
+and the final stage's setup by 27 ps. The arrival is held to release 2.0's
+by one root delay cell.
 
 Not run or not checked
 ----------------------
