@@ -6,18 +6,29 @@ IMPL_DESIGN_r21 := design_r21.json
 IMPL_FUNC_SDC_r21 := constraints/orne_vmu_r20_func.sdc
 IMPL_SHIFT_SDC_r21 := constraints/orne_vmu_r20_shift.sdc
 
-# Release 2.0's settings, but for the sizing of release 2.1: setup repair
-# before the tree aims 140 ps past zero (the 100 ps floor and the 40 ps
-# that the tree took in release 2.0) and hold repair keeps the 100 ps
-# floor. The supply sources are written from the 2.1 grid into a file of
-# their own, which the slot check holds to release 2.0's. The IR estimate
-# takes release 2.0's signed-off power. R21_OPTIONS adds the settings of a
-# trial on the command line.
+# Release 2.0's floorplan, pins, grid, spares and port budgets, with the
+# settings of release 2.1's trials (run records of the chain order, clock
+# tree and sizing trials of release 2.1):
+# - chains ordered by clock gate, each gate's flops walked nearest first
+#   and the groups joined nearest first (CHAIN_ORDER=nearest);
+# - setup repair before the tree aims 140 ps past zero, the 100 ps floor
+#   and the 40 ps that the tree took in release 2.0, hold repair keeps the
+#   floor, the ECO repairs setup to it, and threshold moves act only
+#   below it;
+# - a tree of BUFx6f to BUFx12f leaves under a BUFx8 root with a 45 ps leaf
+#   slew aim, and one SLVT BUFx3 of root delay to keep the mean clk
+#   arrival within 10 ps of release 2.0's.
+# The supply sources are written from the 2.1 grid into a file of their
+# own, which the slot check holds to release 2.0's. The IR estimate takes
+# release 2.0's signed-off power. R21_OPTIONS adds the settings of a trial
+# on the command line.
 R21_OPTIONS ?=
 IMPL_FLOW_OPTIONS_r21 := BUFFER_SRAM=fakeregfile_128x64 BUFFER_ORIENTATIONS="R0 MY" \
   FLOORPLAN_SCRIPT=flow/floorplan_r20.tcl PIN_PLAN_SCRIPT=flow/pin_plan_r20.tcl \
-  POWER_SOURCES=signoff/orne_vmu_r21.power.toml SPARE_CELLS=1 SPARE_MARGIN=1 VT_SWAP_SLACK=150 IR_PEAK_MW=56.2 \
-  CHAIN_ORDER=gate SETUP_MARGIN=140 HOLD_SETUP_MARGIN=100 ECO_HOLD_MARGIN=7 $(R21_OPTIONS)
+  POWER_SOURCES=signoff/orne_vmu_r21.power.toml SPARE_CELLS=1 SPARE_MARGIN=1 IR_PEAK_MW=56.2 \
+  CHAIN_ORDER=nearest SETUP_MARGIN=140 HOLD_SETUP_MARGIN=100 ECO_SETUP_MARGIN=100 ECO_HOLD_MARGIN=7 VT_SWAP_SLACK=100 \
+  CLOCK_BUFFERS="BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L" \
+  CLOCK_ROOT_BUFFER=BUFx8_ASAP7_75t_L CLOCK_LEAF_SLEW=45 CLOCK_ROOT_DELAY=BUFx3_ASAP7_75t_SL $(R21_OPTIONS)
 
 IMPL_OWN_SLOT_r21 := no
 IMPL_POWER_r21 := signoff/orne_vmu_r21.power.toml
