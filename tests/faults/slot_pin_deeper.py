@@ -1,4 +1,4 @@
-# Deliberate test fault: pin req_valid of an implementation's LEF view (build/BUILD) reaches twice as deep into the block as release 1.0's, its centre along the west edge kept.
+# Deliberate test fault: pin req_valid of an implementation's LEF view (build/BUILD) reaches twice as deep into the block as before, its centre along the west edge kept.
 import os
 import re
 import subprocess
@@ -8,7 +8,10 @@ PIN = "req_valid"
 BUILD = sys.argv[1]
 LEF = f"build/{BUILD}/views/orne_vmu.lef"
 
-subprocess.run(["make", "--no-print-directory", f"check-layout-views-{BUILD}"], check=True, stdout=subprocess.DEVNULL)
+# With --as-built the LEF that make signoff made before sign-off is used as
+# it is, since make would reach the stage keys in a copy of the build.
+if sys.argv[2:] != ["--as-built"]:
+    subprocess.run(["make", "--no-print-directory", f"check-layout-views-{BUILD}"], check=True, stdout=subprocess.DEVNULL)
 with open(LEF) as handle:
     text = handle.read()
 
