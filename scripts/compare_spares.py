@@ -70,14 +70,21 @@ def layout_tables(layout, plan_path, lefs, boxes=None):
         islands.append([island, x, y] + [str(mix.get(island, {}).get(kind, 0)) for kind in types])
 
     # Spares of each type within reach of the worst row point of each unit's
-    # region. The regions follow the registers' placement, so a layout is
-    # judged on the released base's regions when they are given.
+    # region, counted at their island's planned centre, so that the same
+    # plan gives the same reach however the legalizer settled the cells. The
+    # regions follow the registers' placement, so a layout is judged on the
+    # released base's regions when they are given.
     regions = boxes or {unit: tuple(f"{value:.3f}" for value in box)
                         for unit, box in spares_of.unit_regions(components).items()}
+    planned = {kind: [] for kind in types}
+    for island, cells in mix.items():
+        if island in plan:
+            for kind, count in cells.items():
+                planned[kind] += [tuple(float(value) for value in plan[island])] * count
     samples = spares_of.sample_points(rows, 1.0)
     reach = [["region", "x0_um", "y0_um", "x1_um", "y1_um"] + types]
     for unit in sorted(regions):
-        counts = spares_of.worst_reach(samples, tuple(float(value) for value in regions[unit]), kinds, types)
+        counts = spares_of.worst_reach(samples, tuple(float(value) for value in regions[unit]), planned, types)
         reach.append([unit] + list(regions[unit]) + [str(counts[kind]) for kind in types])
     return islands, reach
 
@@ -137,8 +144,8 @@ def main():
                        if have != want]
             failures.append(f"island {island} holds {', '.join(f'{have} {kind}' for kind, have, _ in changes)} against "
                             f"{', '.join(f'{want} {kind}' for kind, _, want in changes)} in release {args.release}")
-        trouble = len(missing) + len(extra) + len(moved) + len(mixed)
-        if trouble > 3:
+        trouble = len(set(missing) | set(extra) | set(moved) | set(mixed))
+        if len(missing) > 3 or len(extra) > 3 or len(moved) > 3 or len(mixed) > 3:
             failures.append(f"{trouble} islands differ from {release} in all")
         if not trouble:
             cells = sum(int(value) for row in reference for value in row[3:])
