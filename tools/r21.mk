@@ -115,7 +115,7 @@ impl-check-arrival:
 RECHECK_LEF ?= build/r21/views/orne_vmu.lef
 RECHECK_DIR ?= build/r21/trial_top_recheck
 
-.PHONY: trial-top-recheck-r21
+.PHONY: trial-top-recheck-r21 impl-trial-top-lef
 trial-top-recheck-r21:
 	$(MAKE) --no-print-directory trial-top-r20
 	$(MAKE) --no-print-directory IMPL=r21 impl-trial-top-lef
