@@ -308,3 +308,44 @@ name = "counters_clear_loses"
 patch = "tests/faults/counters_clear_loses.patch"
 command = "make counters-sim-r21"
 says = "CLEAR at all ones lost"
+
+# SLOT OF RELEASE 2.0
+# Release 2.1 is held to extracts of release 2.0's layout in
+# tests/cases/slot_r20. The views are the ones that make signoff-r21 made
+# before sign-off, used as they stand.
+
+# One pin of the 2.1 LEF reaching twice as deep as release 2.0's
+[[fault]]
+name = "slot_pin_deeper"
+build = "python3 tests/faults/slot_pin_deeper.py r21 --as-built"
+command = "make check-slot-as-built-r21"
+says = "LEF pin req_valid differs from release 2.0's"
+needs = ["build/r21/views/orne_vmu.lef", "build/r21/views/orne_vmu_pins.csv", "build/r21/views/orne_vmu_bumps.csv",
+  "build/r21/views/orne_vmu_grid.csv"]
+
+# The feed points of one VDD strap dropped from the sources written from
+# the 2.1 grid
+[[fault]]
+name = "slot_sources_changed"
+build = "python3 tests/faults/unfed_strap.py signoff/orne_vmu_r21.power.toml"
+command = "make check-slot-as-built-r21"
+says = "signoff/orne_vmu_r21.power.toml differs from release 2.0's"
+needs = ["build/r21/views/orne_vmu.lef", "build/r21/views/orne_vmu_pins.csv", "build/r21/views/orne_vmu_bumps.csv",
+  "build/r21/views/orne_vmu_grid.csv"]
+
+# One AND4x1 of spare island 5 turned into an AND2x2
+[[fault]]
+name = "spare_type_swapped"
+build = "FINAL=build/r21/pnr/7_eco python3 tests/faults/spare_type_swapped.py"
+command = "make check-slot-spares-r21"
+says = "island 5 holds"
+needs = ["build/r21/pnr/7_eco.def", "build/r21/pnr/spare_islands.txt"]
+
+# Three BUFx2 between the clk port and the root of the tree, timed by a
+# sign-off clocks run of the fault's own in the copy
+[[fault]]
+name = "clock_root_delay_added"
+build = "FINAL=build/r21/pnr/7_eco python3 tests/faults/clock_root_delay_added.py"
+command = "make check-arrival-r21 ARRIVAL_RUN=clocks"
+says = "beyond 10 ps"
+needs = ["build/r21/pnr/7_eco.def", "build/r21/syn/orne_vmu.synth.v"]
