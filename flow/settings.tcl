@@ -71,6 +71,7 @@ set spare_pitch 10.0                   ;# um, staggered grid of island centres
 set spare_reach 20.0                   ;# um from a change to the spares it uses
 set spare_spread 3.0                   ;# um that legalization may move an island's cells
 set spare_margin [flow_setting SPARE_MARGIN 0]  ;# spares of each type in reach beyond the case, none in release 1.3
+set spare_plan [flow_setting SPARE_PLAN ""]     ;# islands of a released slot (centres and mix), none before release 2.1
 
 # Sizing case: the four 32-bit stall counters made to saturate at all
 # ones. Each counter takes eight AND4 on its bits and two on those eight,

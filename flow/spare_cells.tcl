@@ -222,6 +222,36 @@ dict incr gates $spare_long_buffer 1
 set clk_flops [per_island $spare_case_flops $counter_islands]
 set cfg_flops [per_island $spare_case_flops $cfg_reach]
 
+# RELEASED PLAN
+# A release that keeps an earlier release's slot takes that release's
+# islands as planned, each with its own mix, in place of the ones derived
+# above from its own placement, so that a later metal-only change finds
+# the same spares at the same places.
+set island_mix {}
+if {$spare_plan ne ""} {
+  set channel [open $spare_plan]
+  set header {}
+  set islands {}
+  foreach line [split [read $channel] \n] {
+    if {$line eq "" || [string match #* $line]} continue
+    set fields [split $line ,]
+    if {$header eq ""} {
+      set header $fields
+      continue
+    }
+    require {[llength $fields] == [llength $header]} "$spare_plan: unparsed line $line"
+    lappend islands [list [expr {round([lindex $fields 1] * $dbu)}] [expr {round([lindex $fields 2] * $dbu)}]]
+    set mix [dict create]
+    foreach name [lrange $header 3 end] value [lrange $fields 3 end] {
+      dict set mix $name $value
+    }
+    require {[dict get $mix TIEHIx1] == 1 && [dict get $mix TIELOx1] == 1} "$spare_plan: island [lindex $fields 0] has other than one tie of each kind"
+    lappend island_mix $mix
+  }
+  close $channel
+  require {[llength $islands] > 0} "$spare_plan holds no island"
+}
+
 # INSERTION
 # Gates have every input on the island's TIELO and their outputs open;
 # the TIEHI is there for the constant inputs of a later change. Gates,
@@ -292,7 +322,22 @@ foreach island $islands {
     set tie [add_cell $cell "${prefix}_[lindex [split $cell _] 0]"]
     [$tie findITerm $pin] connect $net
   }
-  dict for {cell count} $gates {
+  set island_gates $gates
+  set flops [list clk $clk_flops]
+  if {$island in $cfg_islands} {
+    lappend flops cfg_clk $cfg_flops
+  }
+  if {[llength $island_mix] > 0} {
+    set mix [lindex $island_mix $index]
+    set island_gates [dict create]
+    set flops [list clk [dict get $mix "SDFHx1 clk"] cfg_clk [dict get $mix "SDFHx1 cfg_clk"]]
+    dict for {name count} $mix {
+      if {![string match SDFH* $name] && ![string match TIE* $name] && $count > 0} {
+        dict set island_gates ${name}_ASAP7_75t_R $count
+      }
+    }
+  }
+  dict for {cell count} $island_gates {
     for {set n 0} {$n < $count} {incr n} {
       set gate [add_cell $cell "${prefix}_[lindex [split $cell _] 0]_$n"]
       foreach iterm [$gate getITerms] {
@@ -301,10 +346,6 @@ foreach island $islands {
         }
       }
     }
-  }
-  set flops [list clk $clk_flops]
-  if {$island in $cfg_islands} {
-    lappend flops cfg_clk $cfg_flops
   }
   foreach {clock count} $flops {
     for {set n 0} {$n < $count} {incr n} {
@@ -348,6 +389,9 @@ puts $report [format "farthest row point from an island centre %.1f um" $farthes
 puts $report "fewest islands in reach: u_counters $counter_islands, bank SRAM inputs $sram_islands, cfg_clk region $cfg_reach of [llength $cfg_islands]"
 puts $report "per island: [join [lmap {cell count} $gates {format "%s %d" $cell $count}] {, }], $spare_tie_low 1, $spare_tie_high 1, $scan_flop $clk_flops on clk"
 puts $report "in the [llength $cfg_islands] islands that reach the cfg_clk region: $scan_flop $cfg_flops on cfg_clk"
+if {$spare_plan ne ""} {
+  puts $report "islands and their cells as planned in $spare_plan, in place of the two lines above"
+}
 puts $report [format "%-30s %6s %9s" cell count area_um2]
 set count 0
 set total 0.0
