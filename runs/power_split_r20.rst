@@ -505,6 +505,16 @@ clock net hangs on the port, whose switching no cell carries, so about
 2.8 mW of clock network is missing there. A tree trial is judged on
 ``4_cts``, which reads within 0.09 mW of 7_eco's estimate.
 
+Release 2.0 on the changed bench (W2)
+-------------------------------------
+
+The bench gained a selection for release 2.1 after W1, which leaves the
+2.0 selection's stimulus as it was. Run W2 is ``make power-split-r20
+PNR_THREADS=4 SIGNOFF_JOBS="-j 4"`` at commit e79b350, with that bench,
+in 1,638 s on the rebuilt layout (DEF d2b4d61b0f9b). Sign-off's power
+check passed with power_mw = 56.235 mW, and every line of the split equals
+W1's, so release 2.0's figure did not move with the bench.
+
 Not run or not covered
 ----------------------
 
