@@ -313,7 +313,7 @@ says = "CLEAR at all ones lost"
 # run under the 2.1 selection must fail on the rate.
 [[fault]]
 name = "drain_bubble"
-patch = "tests/faults/drain_bubble.patch"
+patch = "tests/faults/drain_bubble_r21.patch"
 command = "make short-loads-r21"
 says = "short loads at 2666 elements per 1000 cycles, at least 4000 expected"
 
