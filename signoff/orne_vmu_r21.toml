@@ -288,24 +288,24 @@ says = "stays on the twin u_regs.u_revision[2].u_bit.u_tie_low"
 needs = ["build/r21/pnr/7_eco.v", "build/r21/pnr/7_eco.def"]
 
 # FAULTS OF THE 2.1 SOURCES
-# Release 2.1 keeps release 1.3.1's counter block, so the 1.3.1 patches
-# apply as they are, and the white-box counter simulation on the 2.1 RTL
-# must fail on each with its own message.
+# Release 2.1 gates three of release 1.3.1's stall counters, so the 1.3.1
+# patches are carried over to its own counter block, and the white-box
+# counter simulation on the 2.1 RTL must fail on each with its own message.
 [[fault]]
 name = "counters_wrap"
-patch = "tests/faults/counters_wrap.patch"
+patch = "tests/faults/counters_wrap_r21.patch"
 command = "make counters-sim-r21"
 says = "wrapped from ffffffff to 00000000 instead of holding at all ones"
 
 [[fault]]
 name = "counters_saturate_early"
-patch = "tests/faults/counters_saturate_early.patch"
+patch = "tests/faults/counters_saturate_early_r21.patch"
 command = "make counters-sim-r21"
 says = "held at fffffffe, one count short of all ones"
 
 [[fault]]
 name = "counters_clear_loses"
-patch = "tests/faults/counters_clear_loses.patch"
+patch = "tests/faults/counters_clear_loses_r21.patch"
 command = "make counters-sim-r21"
 says = "CLEAR at all ones lost"
 
