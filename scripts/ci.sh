@@ -40,8 +40,9 @@ openroad_check() {
   openroad -no_init -no_splash -exit "$1"
 }
 
-# Three lanes run side by side, the sources' checks, the flows through
-# global placement, and release 2.0, each with its steps in order. Each lane's own output is
+# Four lanes run side by side, the sources' checks, the flows through
+# global placement, release 2.0's sources and release 2.1, each with its
+# steps in order. Each lane's own output is
 # printed when both have ended.
 sources_lane() {
   # SOURCES
@@ -133,10 +134,10 @@ layout_lane() {
 }
 
 # RELEASE 2.0
-# The eight-slot derivative: its sources' sign-off checks with coverage and
-# mutants, its bench in the simulator with the RTL's assertions, the proofs
-# of its mutant survivors, then its
-# own outline through global placement with the same checks as above.
+# The eight-slot derivative's sources: sign-off's checks with coverage and
+# mutants, its bench in the simulator with the RTL's assertions and the
+# proofs of its mutant survivors. Its layout is held by its DEF hash in
+# make signoff-r20, so the placement lane is release 2.1's.
 r20_lane() {
   step signoff-sources-r20 signoff run signoff/orne_vmu_r20.toml "${jobs[@]}" --only lock,design,bench,coverage,mutants
   step bench-r20 make bench-r20
@@ -145,17 +146,31 @@ r20_lane() {
   step counters-sim-r20 make counters-sim-r20
   step proofs-r20 make proofs-r20
 
-  step place-r20 make place-r20
-  step equiv-r20 make equiv-r20
-  step signoff-early-r20 signoff run signoff/orne_vmu_r20.toml "${jobs[@]}" --early build/r20/pnr/3_place.def \
-    --out build/signoff/orne_vmu_r20.early
-  step floorplan-r20 make check-floorplan-r20 IMPL_LAYOUT_r20=3_place IMPL_LAYOUT_KEY_r20=place.key
-  step slvt-r20 make check-slvt-r20 IMPL_LAYOUT_r20=3_place IMPL_LAYOUT_KEY_r20=place.key
-  step scan-sim-r20 make scan-sim-r20 IMPL_LAYOUT_r20=3_place IMPL_LAYOUT_KEY_r20=place.key
-  step bumps-r20 make check-bumps-r20 IMPL_LAYOUT_r20=3_place IMPL_LAYOUT_KEY_r20=place.key
-  step revision-r20 make check-revision-r20 IMPL_LAYOUT_r20=3_place IMPL_LAYOUT_KEY_r20=place.key
-
   step bench-verilator make bench-verilator
+}
+
+# RELEASE 2.1
+# Release 2.0's function at less power: its sources' checks, its bench under
+# the 2.1 selection, the proofs on its RTL, then release 2.0's outline
+# through global placement with the same checks as above.
+r21_lane() {
+  step signoff-sources-r21 signoff run signoff/orne_vmu_r21.toml "${jobs[@]}" --only lock,design,bench,coverage,mutants
+  step bench-r21 make bench-r21
+  step bench-digests-r21 make bench-digests-r21
+  step xcheck-r21 make xcheck-r21
+  step counters-sim-r21 make counters-sim-r21
+  step short-loads-r21 make short-loads-r21
+  step proofs-r21 make proofs-r21
+
+  step place-r21 make place-r21
+  step equiv-r21 make equiv-r21
+  step signoff-early-r21 signoff run signoff/orne_vmu_r21.toml "${jobs[@]}" --early build/r21/pnr/3_place.def \
+    --out build/signoff/orne_vmu_r21.early
+  step floorplan-r21 make check-floorplan-r21 IMPL_LAYOUT_r21=3_place IMPL_LAYOUT_KEY_r21=place.key
+  step slvt-r21 make check-slvt-r21 IMPL_LAYOUT_r21=3_place IMPL_LAYOUT_KEY_r21=place.key
+  step scan-sim-r21 make scan-sim-r21 IMPL_LAYOUT_r21=3_place IMPL_LAYOUT_KEY_r21=place.key
+  step bumps-r21 make check-bumps-r21 IMPL_LAYOUT_r21=3_place IMPL_LAYOUT_KEY_r21=place.key
+  step revision-r21 make check-revision-r21 IMPL_LAYOUT_r21=3_place IMPL_LAYOUT_KEY_r21=place.key
 }
 
 placed_check() {
@@ -169,8 +184,10 @@ layout_lane > "$logs/lane_layout.txt" 2>&1 &
 layout=$!
 r20_lane > "$logs/lane_r20.txt" 2>&1 &
 r20=$!
-wait "$sources" "$layout" "$r20"
-cat "$logs/lane_sources.txt" "$logs/lane_layout.txt" "$logs/lane_r20.txt"
+r21_lane > "$logs/lane_r21.txt" 2>&1 &
+r21=$!
+wait "$sources" "$layout" "$r20" "$r21"
+cat "$logs/lane_sources.txt" "$logs/lane_layout.txt" "$logs/lane_r20.txt" "$logs/lane_r21.txt"
 
 echo "CI took $((SECONDS - started)) s"
 passed=$(grep -c '^PASS' "$results")
