@@ -2060,3 +2060,40 @@ release 2.0's limits (die area at most 27,631 um2) and adds goals: setup
 at SS in the functional mode of at least +0.100 ns, hold of at least
 +0.005 ns at every corner in both modes, and power_mw at most the bound
 once it is set. Releases 1.0 to 2.0 keep their DEF hashes.
+
+Power split, bound and settings of release 2.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The split of release 2.0 (run W1) puts 40.38 mW in the SRAMs (18.80 mW of
+their models' clock-pin energy and the 20.00 mW allowance), 7.58 mW in the
+registers, 4.99 mW in the logic and 3.28 mW in the clock network. About
+2,900 flops sit on ungated clk branches and load every cycle while their
+value is used in a fraction of them, and the request payload that they
+send to the bank queues toggles the D pins of all 9,184 queue entries.
+From the split the levers were estimated at 3.05 mW together, so the
+proposed bound on power_mw is 53.2 mW (run record Release 2.1 power:
+estimates and the bound). The goal is set with the next step.
+
+The trials settled these settings of the 2.1 build, each default
+unchanged for the earlier releases:
+
+- Clock gates on the register groups that the split named: the bank
+  request and return payloads, the queue tails, the receive FIFO
+  pointers, the completion masks, descriptors and completion registers of
+  each slot and lane, three of the four stall counters and the error
+  capture (runs G0 to G2).
+- Chains ordered by gate, each gate's flops walked nearest first and the
+  groups joined nearest first (CHAIN_ORDER=nearest, runs C1 to C5). It
+  keeps 955 steps across gated branches and returns 33 mm of the 55 mm
+  of chain wire that gate order added.
+- A tree of BUFx6f to BUFx12f leaves under a BUFx8 root, with a 45 ps leaf
+  slew aim and one SLVT BUFx3 of root delay (runs K0 to K9). Placing each
+  clock gate by its flops made the tree above the gates longer, which
+  switches every cycle, and was left out.
+- Setup repair aims 140 ps past zero, hold repair keeps 100 ps, the ECO
+  repairs setup to 100 ps and threshold moves act only below it. The power
+  recovery step on global routes (RECOVER_POWER) cut logic leakage but
+  upsized as many cells as it downsized and saved nothing on the workload,
+  so it stays off (runs Z0 to Z2).
+- The spare islands are release 2.0's as planned there, with their cells
+  (SPARE_PLAN), since a 2.1 placement derives a different plan.

@@ -16,8 +16,12 @@ spares out as well. Runs T1 to T9 and R20-7 trace release 2.0's hold and
 setup spread before closure, on the frozen netlist and outline, and S22 to
 S24 are its record and release runs. Runs V3 and V4
 rebuilt releases 1.0 to 1.3.1 after release 2.0 changed the scripts that
-they share. Runs G0 to G2 are release 2.1 before and after the clock
-gating of its register groups.
+they share. Runs W1 and W2 rebuilt release 2.0 for the split of its
+power. Runs C1 to C5 (chain order), K0 to K9 (clock tree), Z0 to Z2
+(sizing) and G0 to G2 (clock gating of the register groups) are the
+trials of release 2.1, and S25 is its first full pass; their cells and
+area leave the spares out. Run V5 rebuilt releases 1.0 to 2.0 after the
+trials changed the scripts that they share.
 
 Bench runs are not flow runs and have no row here. ``bench_simulator.rst``
 records the move of make bench into the team's simulator, and
@@ -865,6 +869,127 @@ signed-off figures, the closure of release 2.0 and what stays open.
      - as S8, S10, S14, S16, S19
      - as S8, S10, S14, S16, S19
      - `closure_r20.rst`
+   * - W1
+     - 2.0 at 0d578a3 (RTL 943de42)
+     - ECO stage rebuilt (DEF d2b4d61b0f9b), sign-off power and the split (56.235 mW)
+     - as S24
+     - as S24
+     - as S24
+     - 0
+     - 0
+     - as S24
+     - as S24
+     - `power_split_r20.rst`
+   * - W2
+     - 2.0 at e79b350, bench with the 2.1 selection
+     - as W1 (56.235 mW)
+     - as S24
+     - as S24
+     - as S24
+     - 0
+     - 0
+     - as S24
+     - as S24
+     - `power_split_r20.rst`
+   * - C1
+     - 2.1 at 0e487c4 (RTL before gating)
+     - ECO stage, gate order
+     - 0 (+155.2)
+     - 0
+     - +9.7 (FF)
+     - 0
+     - not read
+     - 43,037
+     - 9,022.7
+     - `trials_r21_chain.rst`
+   * - C4
+     - 2.1 at 0e487c4 (RTL before gating)
+     - ECO stage, nearest order
+     - 0 (+171.7)
+     - 0
+     - +10.9 (FF)
+     - 0
+     - not read
+     - 43,192
+     - 9,049.4
+     - `trials_r21_chain.rst`
+   * - C5
+     - 2.1 at 0e487c4 (RTL before gating)
+     - routed, window order (40 um)
+     - 0 (+175.3)
+     - 0
+     - +9.6 (FF)
+     - 0
+     - not read
+     - 43,106
+     - 9,103.0
+     - `trials_r21_chain.rst`
+   * - K0
+     - 2.1 at 0e487c4 (RTL before gating)
+     - ECO stage, release 2.0 tree settings
+     - 0 (+155.2)
+     - 0
+     - +9.7 (FF)
+     - 0
+     - not read
+     - 43,037
+     - 9,022.7
+     - `trials_r21_tree.rst`
+   * - K8
+     - 2.1 at 0e487c4 (RTL before gating)
+     - routed, BUFx8 root, 45 ps leaf slew, BUFx6f leaves, root delay
+     - 0 (+166.8)
+     - 0
+     - +10.8 (FF)
+     - 0
+     - not read
+     - 42,750
+     - 8,953.8
+     - `trials_r21_tree.rst`
+   * - K9
+     - 2.1 at 0e487c4 (RTL before gating)
+     - routed, K8 with an SLVT BUFx3 root delay
+     - 0 (+182.5)
+     - 0
+     - +9.0 (FF)
+     - 0
+     - not read
+     - 42,311
+     - 8,914.0
+     - `trials_r21_tree.rst`
+   * - Z0
+     - 2.1 at 0e487c4 (RTL before gating)
+     - ECO stage, no power recovery (55.703 mW)
+     - 0 (+161.9, sign-off)
+     - 0
+     - +9.9 (FF)
+     - 0
+     - not read
+     - 43,037
+     - 9,022.7
+     - `trials_r21_sizing.rst`
+   * - Z1
+     - 2.1 at 0e487c4 (RTL before gating)
+     - ECO stage, recovery to 110 ps, ECO setup margin 100
+     - 0 (+140.2, sign-off)
+     - 0
+     - +9.8 (FF)
+     - 0
+     - not read
+     - 43,025
+     - 9,035.1
+     - `trials_r21_sizing.rst`
+   * - Z2
+     - 2.1 at 0e487c4 (RTL before gating)
+     - ECO stage, recovery to 100 ps with TT timed (55.725 mW)
+     - 0 (+123.8, sign-off)
+     - 0
+     - +10.2 (FF)
+     - 0
+     - not read
+     - 43,083
+     - 9,046.5
+     - `trials_r21_sizing.rst`
    * - G0
      - 2.1 at 9bb9d19
      - ECO stage, sign-off power only (55.703 mW)
