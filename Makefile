@@ -31,7 +31,7 @@ PIN_PLAN_SCRIPT ?= flow/pin_plan.tcl
 POWER_SOURCES ?= signoff/orne_vmu.power.toml
 export BUFFER_SRAM FLOORPLAN_SCRIPT PIN_PLAN_SCRIPT POWER_SOURCES
 FLOW_OPTIONS := CLOCK_BUFFERS CLOCK_ROOT_BUFFER CLOCK_MAX_SKEW CLOCK_ROOT_DELAY VT_SWAP_SLACK VT_SWAP_MAX_SLVT SPARE_CELLS SPARE_MARGIN BUFFER_ORIENTATIONS IR_PEAK_MW ECO_HOLD_MARGIN HOLD_SETUP_MARGIN CHAIN_ORDER CHAIN_WINDOW SETUP_MARGIN PLACE_DENSITY \
-  RECOVER_POWER RECOVER_POWER_SLACK ECO_SETUP_MARGIN
+  RECOVER_POWER RECOVER_POWER_SLACK ECO_SETUP_MARGIN CLOCK_GATE_PLACEMENT CLOCK_TREE_OPTIONS CLOCK_LEAF_SLEW SPARE_PLAN
 export $(FLOW_OPTIONS)
 FLOW_OPTION_VALUES = $(foreach option,$(FLOW_OPTIONS),$(if $($(option)),$(option)=$($(option))))
 
@@ -81,7 +81,7 @@ $(PNR)/pdn.key: $(PNR)/floorplan.key flow/settings.tcl flow/pdn.tcl FORCE
 	$(call write_key,$(PNR_VERSION)$(FLOW_OPTION_VALUES:%= %))
 
 $(PNR)/place.key: $(PNR)/pdn.key $(FUNC_SDC) flow/settings.tcl flow/place.tcl flow/revision_place.tcl flow/spare_cells.tcl \
-  flow/scan_stitch.tcl $(PNR_HOOK_FILES) FORCE
+  flow/scan_stitch.tcl $(SPARE_PLAN) $(PNR_HOOK_FILES) FORCE
 	$(call write_key,$(PNR_VERSION)$(FLOW_OPTION_VALUES:%= %))
 
 $(PNR)/cts.key: $(PNR)/place.key $(FUNC_SDC) flow/settings.tcl flow/cts.tcl $(PNR_HOOK_FILES) FORCE
