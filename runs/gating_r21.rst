@@ -329,9 +329,9 @@ spare flops are on the clk tree and in the chains, so G1 paid 0.22 mW and
 198 chain places for them, and its chains reached 698 and 699 of the 700
 allowed. G2, with the same netlist under other names, placed the counters
 elsewhere and got 3,833 spares with G0's 215 flops. The reach holds in all
-three runs. The island mix follows the placement of about 200 flops, so
-any netlist change can move the spare count and the chain length by this
-much.
+three runs. Since 6471c78, which came after these runs, release 2.1 places
+release 2.0's islands with their cells, so the spare count no longer
+follows the counters' placement. G0 to G2 were built before it.
 
 Checks
 ------
@@ -458,7 +458,7 @@ Misses and what was not run
 - The head pointer, read_slot and read_index and REQ_STALLS stay ungated
   (Activity, above). They draw 0.29 mW in G2, and gates would return about
   0.1 mW of it.
-- The spare islands' mix follows the counters' placement (Spare cells,
-  above), so the chains' headroom under 700 can vanish with a netlist
-  change. The 25 clk chains had room for 237 more flops in G0, 37 in G1
-  and 238 in G2.
+- No run was made with release 2.0's spare plan (Spare cells, above), so
+  the power and chain figures of a 2.1 build on today's main will differ
+  by the spares. The 25 clk chains had room for 237 more flops in G0, 37
+  in G1 and 238 in G2.
