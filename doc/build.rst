@@ -5,7 +5,7 @@ orne-vmu build and test
 CI
 ==
 
-The test command is ``make ci``. It runs three lanes side by side. The
+The test command is ``make ci``. It runs four lanes side by side. The
 sources' lane runs the sign-off command on the sources of release 1.0,
 release 1.1 and release 1.3 (lock, design, bench, coverage, mutants) and
 of the 1.0 GHz grade (lock, design, bench). The bench of releases 1.0, 1.1
@@ -26,15 +26,20 @@ sources' lane adds the sign-off command's source checks on its sources,
 its bench, digests and four-state check and the white-box counter
 simulation, and the layout lane plans the counter edit on release 1.3's
 placed layout, applies it and proves it equal to the resynthesised 1.3.1
-netlist. The third lane is release 2.0's: the sign-off command's source
-checks on its sources (lock, design, bench, coverage, mutants), its bench
-with the RTL's assertions, digests, four-state check and counter
-simulation, the proofs of its mutant survivors (``make proofs-r20``), then
-its own outline through global placement in
-``build/r20`` with equivalence of the placed netlist, the early sign-off
-and the floorplan, threshold, scan shift, bump and REVISION checks on the
-placed design. The 1.0 bench in Verilator runs at the end of this lane,
-which is the shortest.
+netlist. The third lane is release 2.0's sources: the sign-off command's
+source checks (lock, design, bench, coverage, mutants), its bench with the
+RTL's assertions, digests, four-state check and counter simulation, and
+the proofs of its mutant survivors (``make proofs-r20``). Its layout is
+held by its DEF hash in ``make signoff-r20``, so its placement left CI
+when release 2.1's took its place. The 1.0 bench in Verilator runs at the
+end of this lane, which is the shortest. The fourth lane is release 2.1:
+the same source checks, bench, digests, four-state check and counter
+simulation on its sources under the 2.1 selection, the short-load run
+(``make short-loads-r21``), the proofs on its RTL (``make proofs-r21``),
+then release 2.0's outline through global placement in ``build/r21``
+with equivalence of the placed netlist, the early sign-off and the
+floorplan, threshold, scan shift, bump and REVISION checks on the placed
+design.
 It ends with a line ``N passed, N failed``. ``.ci/run`` installs what it
 needs and calls it.
 
@@ -196,3 +201,35 @@ stages with ``-r20``:
   ``make check-layout-views-as-built-r20`` checks them as they stand and
   makes nothing, which is how sign-off's planted fault of the views runs
   in its copy of the build.
+
+Release 2.1
+===========
+
+Release 2.1 is release 2.0's function in release 2.0's slot at less power,
+built from ``design_r21.json`` (release 2.0's files with the 2.1 units of
+``r21/rtl``) in ``build/r21`` on release 2.0's constraints, floorplan and
+pin plan, with the settings of ``tools/r21.mk``:
+
+- ``make place-r21``, ``eco-r21`` and the other stage targets build the
+  layout, ``make equiv-r21`` proves the placed netlist equal to the RTL,
+  and ``R21_OPTIONS`` adds a trial's settings.
+- ``make signoff-r21`` builds the layout to GDS, runs the sign-off command
+  with ``signoff/orne_vmu_r21.toml`` and the project's checks, the 2.0
+  ones and the slot checks: ``check-slot-r21`` (LEF size and PIN sections,
+  pin order, bump and grid views and supply sources against release 2.0's
+  extracts in ``tests/cases/slot_r20``), ``check-slot-spares-r21`` (the
+  spare islands with their cells and reach) and ``check-arrival-r21``
+  (sign-off's mean clk arrival at SS and FF within 10 ps of release
+  2.0's).
+- ``make slot-reference-r20`` writes those extracts from a release 2.0
+  build, and ``make trial-top-recheck-r21`` checks a top routed to
+  release 2.0's LEF against release 2.1's obstructions.
+- ``make bench-r21``, ``bench-verilator-r21``, ``bench-digests-r21``,
+  ``xcheck-r21``, ``counters-sim-r21`` and ``short-loads-r21`` run the
+  2.0 bench under the 2.1 selection (``+release=2.1``), and ``make
+  proofs-r21`` the proofs of release 2.0's mutant survivors on the 2.1 RTL.
+- ``make power-split-r20`` (or ``-r21``) runs sign-off's power check on the
+  final layout and splits the power by group and net class at TT, with
+  leakage at SS, TT and FF, and ``make power-estimate-r21 STAGE=4_cts``
+  gives the same split on a stage with estimated wires and release 2.0's
+  workload activity.
