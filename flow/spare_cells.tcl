@@ -250,6 +250,29 @@ if {$spare_plan ne ""} {
   }
   close $channel
   require {[llength $islands] > 0} "$spare_plan holds no island"
+
+  # A unit region of this placement that no planned island lies over gets
+  # one more island at its centre, after the planned ones, with the mix
+  # derived above, so that the released islands keep their numbers.
+  set derived_mix [dict create TIEHIx1 1 TIELOx1 1 "SDFHx1 clk" $clk_flops "SDFHx1 cfg_clk" 0]
+  dict for {cell count} $gates {
+    dict set derived_mix [lindex [split $cell _] 0] $count
+  }
+  foreach box [concat [dict values $regions] [list $cfg_region]] {
+    lassign $box x0 y0 x1 y1
+    set inside 0
+    foreach island $islands {
+      lassign $island x y
+      if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+        set inside 1
+      }
+    }
+    if {!$inside} {
+      lassign [nearest_row_point [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]] distance px py
+      lappend islands [list $px $py]
+      lappend island_mix $derived_mix
+    }
+  }
 }
 
 # INSERTION

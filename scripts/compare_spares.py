@@ -129,7 +129,13 @@ def main():
         placed = {row[0]: row for row in islands[1:]}
         wanted = {row[0]: row for row in reference}
         missing = sorted(set(wanted) - set(placed), key=int)
-        extra = sorted(set(placed) - set(wanted), key=int)
+        # Islands numbered after the reference's are added over unit regions
+        # of the new placement that no released island lies over. They are
+        # reported and leave the released islands as they were.
+        added = sorted((island for island in set(placed) - set(wanted) if int(island) >= len(reference)), key=int)
+        extra = sorted(set(placed) - set(wanted) - set(added), key=int)
+        for island in added:
+            print(f"NOTE island {island} at ({placed[island][1]}, {placed[island][2]}) is added after {release} islands")
         moved = [island for island in sorted(set(wanted) & set(placed), key=int) if placed[island][1:3] != wanted[island][1:3]]
         mixed = [island for island in sorted(set(wanted) & set(placed), key=int) if placed[island][3:] != wanted[island][3:]]
         for island in missing[:3]:

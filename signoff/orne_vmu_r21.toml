@@ -276,21 +276,13 @@ command = "make hold-reports-r21 HOLD_CORNERS=FF"
 says = "FAIL hold at FF on build/r21/pnr/6_final.def"
 needs = ["build/r21/pnr/4_cts.def", "build/r21/pnr/6_final.def", "build/r21/pnr/6_final.spef"]
 
-# REVISION moved to METAL 4 (0x00020104) by metal, in which bit 2's gate (an AO32 used
-# as an AO22) gets A2 from the tie-high cell while A3 stays on the old
-# tie-low
-[[fault]]
-name = "revision_input_on_old_tie"
-patch = "tests/faults/revision_metal_4_r21.patch"
-build = "FINAL=build/r21/pnr/7_eco python3 tests/faults/revision_input_on_old_tie.py 2"
-command = "make check-revision-r21"
-says = "stays on the twin u_regs.u_revision[2].u_bit.u_tie_low"
-needs = ["build/r21/pnr/7_eco.v", "build/r21/pnr/7_eco.def"]
+# Release 2.0's fault revision_input_on_old_tie, a REVISION bit on two
+# inputs of one gate (an AO32 used as an AO22) of which only one moves to
+# the tie-high cell, has no place in release 2.1: in the first full pass
+# (S25) every REVISION bit reaches one input of its read gate, so the
+# fault's build finds no such gate. The REVISION check's one-load rule is
+# still held on 2.1's netlist, and revision_bit_folded plants its fault.
 
-# FAULTS OF THE 2.1 SOURCES
-# Release 2.1 gates three of release 1.3.1's stall counters, so the 1.3.1
-# patches are carried over to its own counter block, and the white-box
-# counter simulation on the 2.1 RTL must fail on each with its own message.
 [[fault]]
 name = "counters_wrap"
 patch = "tests/faults/counters_wrap_r21.patch"
