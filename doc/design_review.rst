@@ -11,8 +11,10 @@ its own (P1 to P3), as did the plan of the 1.0 GHz grade (G1 to G3) and the
 plan of one abstract for the slot and a base with spare cells (A1 to A4,
 the review's findings S1 to S4) and the plan of the first metal-only change
 on that base, release 1.3.1 (M1 to M5), and the plan of release 2.0, the
-eight-load derivative with 128x64 buffer SRAMs (D1 to D6). Every case below held for the plan
-as it then stood, and the specification now carries each fix. The last
+eight-load derivative with 128x64 buffer SRAMs (D1 to D6). The plan of
+release 2.1, power recovery on release 2.0, has a table of its own at the
+end (P1 to P5 there, apart from the pin plan's P1 to P3). Every case below
+held for the plan as it then stood, and the specification now carries each fix. The last
 column names the bench run, assertion or flow run that covers the case.
 
 .. list-table::
@@ -476,3 +478,105 @@ At 1.0 ns against 5.0 ns the two clocks keep one phase to each other in each
 bench run, where 1,111 ps swept every phase. The crossings' coverage of
 phases therefore rests on the 1.1 configuration's bench runs at 1,111 ps on
 the same RTL, which CI runs on every landing.
+
+Power recovery of release 2.1
+-----------------------------
+
+The plan of release 2.1 (release 2.0's function in 2.0's slot at less
+power, REVISION 0x00020100) was reviewed against the requirements, the 2.0
+closure and release records, the integration notes' power figures, the
+flow's settings, stitch, tree and ECO scripts, the 2.0 bench and the
+sign-off command's help.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 9 28 21
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - P1
+     - The abstract closes every used layer and keeps the block's own metal
+       in each pin notch, so its obstructions follow the routing (201 of
+       693 pins differed between 1.0 and 1.2). A rerouted 2.1 fails an
+       equality of obstructions, and shipping 2.0's LEF would hide 2.1's
+       notch metal.
+     - high
+     - SIZE and PIN text equal to 2.0's, obstructions free to differ. The
+       trial top runs on the 2.1 LEF, and a top routed to 2.0's LEF is
+       checked against 2.1's obstructions.
+     - make check-slot-r21 (LEF size and PIN sections, pin order, bumps,
+       grid and supply sources against release 2.0's extracts), the trial
+       top on the 2.1 LEF and the recheck of a top routed to 2.0's LEF
+       against 2.1's obstructions, with the planted faults slot_pin_deeper
+       and slot_sources_changed (run record Release 2.1 in release 2.0's slot), in
+       the first full pass S25
+   * - P2
+     - No recorded lever reaches 55.0 mW. The first pass without 2.0's
+       closure settings read 55.8 mW, so undoing them returns about 0.4 of
+       the 1.24 mW. Queue entries are written about once in 28 cycles, so
+       the added chain wire costs about 0.04 mW, the 150 ps repair aim
+       bought about 20 um2 of upsizing, and logic leakage at TT was 16 uW.
+     - high
+     - The power split is a gate. Each lever gets an estimated share from
+       it, the bound on power_mw is 56.24 mW less their sum (at most 55.0
+       mW), set before any trial, and the tree and RTL gating are the main
+       levers.
+     - run W1, the split of release 2.0's power (make power-split-r20),
+       equal to sign-off's 56.235 mW, and the estimates and proposed bound
+       in the run record Release 2.1 power: estimates and the bound; release 2.0 measured again on
+       the changed bench (W2)
+   * - P3
+     - A bounded chain window fights the hold goal. Returning most of the
+       57 mm means cutting gate groups, and each cut adds a step across
+       gated branches. At location order's rate 3,096 of 12,492 such steps
+       took hold cells, and S21 ended at +4.7 ps at sign-off.
+     - medium
+     - Each order is judged by the scan steps report (at most 1,500
+       crossing steps, and the steps with cells) and by the split, not by
+       wire. The ECO's hold margin stays 7 ps.
+     - trials C1 to C5 with the scan steps report and hold at FF for each
+       order (run record Release 2.1 trials: scan chain order): nearest order 955
+       crossing steps, ECO with 7 ps margin adding no cell
+   * - P4
+     - The setup floor, downsizing and hold repair collide at ld_ready.
+       Hold repair keeps 150 ps of setup, so paths downsized to between 100
+       and 150 ps cannot take hold buffers. Lowering the keep below the
+       floor put buffers on the shared ld_ready net and cost the skid gates
+       40 ps (T3). The ECO repairs setup to 2 ps only, and the tree took
+       about 40 ps in 2.0.
+     - medium
+     - Setup repair to the floor plus 40 ps before the tree, hold repair
+       keeps the floor, downsizing last and then hold repair at SS, TT and
+       FF, the ECO's setup margin at the floor, and ld_ready's net and the
+       skid gates' enables left out of downsizing.
+     - trials Z0 to Z2 with the ten worst setup and hold ends before and
+       after downsizing, leakage at SS, TT and FF and sign-off's setup
+       (run record Release 2.1 sizing: power recovery on global routes)
+   * - P5
+     - The 10 ps arrival window is the tree's own spread. On one setting
+       sign-off's mean arrival moved from 260.7 ps (S20) to 271.5 ps
+       (R20-7). Smaller tree buffers make it later, root delay only adds,
+       and the flow's clock report reads about 23 ps above sign-off. FF was
+       not held.
+     - medium
+     - The tree aims at 255 to 265 ps at SS on sign-off's parasitics and
+       pads with root delay. SS (271.5 ps) and FF (161.6 ps) are both held
+       within 10 ps, and each tree trial is judged by a sign-off clocks
+       run.
+     - tree trials K0 to K9, each judged by a sign-off clocks run (run
+       record Clock tree trials for release 2.1), and make check-arrival-r21
+       with its planted fault clock_root_delay_added (three root delay
+       buffers)
+
+Minor points were taken into the plan:
+
+- The short-load rate was judged only under the 2.0 selection, so the 2.1
+  selection keeps it, and a planted drain bubble must fail it.
+- CI's 2.1 placement lane can take the place of 2.0's, since make
+  signoff-r20 holds release 2.0 by its DEF hash.
+- RTL gating must keep 26 chains of at most 700 flops.
+- power_mw averages the whole workload run, so release 2.0 is measured
+  again on the changed bench.

@@ -25,6 +25,11 @@ Records
   ``speed_grade.rst`` (1.2), ``spare_cells.rst`` and ``bench_r13.rst``
   (1.3), ``bench_r131.rst`` and ``metal_route_r131.rst`` (1.3.1),
   ``bench_r20.rst``, ``floorplan_r20.rst`` and ``closure_r20.rst`` (2.0).
+- Records of release 2.1, in work: ``power_split_r20.rst`` (the split of
+  release 2.0's power), ``power_r21.rst`` (estimates and the proposed
+  bound), ``bench_r21.rst``, ``trials_r21_chain.rst``,
+  ``trials_r21_tree.rst``, ``trials_r21_sizing.rst``, ``gating_r21.rst``,
+  ``slot_r21.rst`` and ``first_pass_r21.rst``.
 - ``runs.rst``: the table of runs, and ``signoff.csv``, the recorded
   sign-off figures.
 
@@ -115,10 +120,29 @@ scan chains' wire (15% more signal wire in all).
 Releases 1.0 to 1.3.1 rebuilt after those changes keep their DEF hashes
 (run V4).
 
+Release 2.1 in work
+-------------------
+
+Release 2.1 is release 2.0's function in release 2.0's slot at less
+power, with REVISION 0x00020100. Its first full pass S25 (run record
+Release 2.1 first full pass) read 52.17 mW against release 2.0's 56.24 mW,
+with setup +180.1 ps at SS and hold +10.8 ps at FF, and gave SIGNOFF FAIL
+on the fault and record checks, with the clock arrival 12.0 ps after
+release 2.0's at SS. It is not signed off. The proposed bound on power_mw
+is 53.2 mW.
+
 Open
 ----
 
-None of these fails a target.
+None of these fails a target of a signed-off release.
+
+- Release 2.1: the clock arrival at SS is 12.0 ps after release 2.0's
+  (the root delay is to be picked again), the spare stage's island for
+  an uncovered region and the faults that failed in S25 have not run in a
+  full pass, no --record or --release run, and the power goal is not set.
+  The trials judged power by sign-off's check or by tree estimates, not
+  each by the placement estimate by group, and the chain order's power
+  was not measured on its own.
 
 - One set of RC rules serves every corner.
 - Three mutants survive because no port traffic reaches their logic

@@ -1023,3 +1023,25 @@ signed-off figures, the closure of release 2.0 and what stays open.
      - 43,145
      - 9,136.6
      - `gating_r21.rst`
+   * - S25
+     - 2.1 at 23c1d5d (gated RTL)
+     - routed, whole sign-off (SIGNOFF FAIL, 28 passed; faults and record failed); own checks failed: check-spares, check-arrival
+     - 0 (+180.1)
+     - 0
+     - +10.8 (FF)
+     - 0
+     - 0
+     - 36,370 synthesized, 47,445 placed
+     - 9,450.9 (with spares)
+     - `first_pass_r21.rst`
+   * - V5
+     - releases 1.0 to 2.0 at 6471c78
+     - ECO stage of 1.0, 1.2, 1.3 and 2.0, 1.1's repair stage, 1.3.1's metal route
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 0
+     - as S8, S10, S14, S16, S19, S24
+     - as S8, S10, S14, S16, S19, S24
+     - `first_pass_r21.rst`
