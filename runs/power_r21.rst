@@ -88,3 +88,15 @@ Bound
 56.24 mW less 3.05 mW is 53.19 mW, under the 55.0 mW ceiling, so the
 proposed bound on power_mw for release 2.1 is 53.2 mW. The aim of 55.0 mW
 stays.
+
+After the trials
+----------------
+
+The figures below came after the bound was proposed and do not change it.
+Release 2.1's settings on the ungated RTL read 55.703 mW (run G0, 0.53 mW
+under release 2.0), the clock gating of the register groups took that to
+52.577 mW (run G2, 3.13 mW against the 2.30 mW estimated for it), and the
+first full pass S25, with the tree settings of K9 and the nearest chain
+order, read 52.168 mW. Its split against release 2.0's is in the run
+record Release 2.1 first full pass. The sizing step (runs Z0 to Z2) saved
+nothing on the workload and stays off, against the 0.25 mW estimated.
