@@ -163,7 +163,7 @@ What failed
   branches' sinks deeper. The SLVT root delay buffer of K9 adds about 15
   ps at SS and 10 ps at FF, so without it the arrival should lie near
   269 ps at SS and 156 ps at FF, inside release 2.0's window at both
-  corners but above the 255 to 265 ps aim. Run A1 tries that.
+  corners but above the 255 to 265 ps aim. Run A1 tried that.
 - Spare regions. With release 2.0's islands placed as planned, the clk
   reset synchronizer of u_clk_reset_sync lies under none of them, and
   ``check-spares-r21`` fails its rule of an island over every unit region
@@ -199,6 +199,28 @@ within the band.
 
 The layout picture ``doc/orne_vmu_r21_layout.png`` is drawn from S25's
 final DEF by ``make picture-r21``.
+
+Arrival without root delay (A1)
+-------------------------------
+
+Run A1 is ``make eco-r21 PNR_THREADS=7 R21_OPTIONS="CLOCK_ROOT_DELAY="``
+from a clean clone of 3bc7a97 (the spare stage's region island in), then
+``signoff run signoff/orne_vmu_r21.toml --only clocks`` on its layout (DEF
+183e182d3409) and the arrival check on that run's figures::
+
+   figure                              2.0 ps        ps   diff_ps
+   clock_arrival_clk_func_SS_ns         271.5     262.1      -9.4
+   clock_arrival_clk_func_FF_ns         161.6     151.2     -10.4
+   FAIL clock_arrival_clk_func_FF_ns 151.2 ps, -10.4 ps from release 2.0's 161.6 ps, beyond 10 ps
+
+Without the root delay cell the arrival fell by 21.5 ps at SS and 14.9 ps
+at FF, more than the cell's own 15 and 10 ps, since the layout moved too.
+SS is now inside the 255 to 265 ps aim, and FF is 0.4 ps short of release
+2.0's window, with skew at 34.4 ps. A root delay cell of about 8 ps at SS
+and 5 ps at FF would put both corners inside, which the closure of release
+2.1 has to pick and judge by a sign-off clocks run. The sign-off clocks
+check itself passed (16 of 16 items), and hold at FF on the final stage
+read +9.8 ps.
 
 Earlier releases rebuilt (V5)
 -----------------------------

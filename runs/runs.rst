@@ -1045,3 +1045,14 @@ signed-off figures, the closure of release 2.0 and what stays open.
      - as S8, S10, S14, S16, S19, S24
      - as S8, S10, S14, S16, S19, S24
      - `first_pass_r21.rst`
+   * - A1
+     - 2.1 at 3bc7a97, no root delay
+     - ECO stage, sign-off clocks run (arrival 262.1 ps SS, 151.2 ps FF)
+     - not timed
+     - not timed
+     - +9.8 (FF, flow)
+     - 0
+     - not read
+     - not read
+     - not read
+     - `first_pass_r21.rst`
