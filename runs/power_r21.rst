@@ -100,3 +100,76 @@ first full pass S25, with the tree settings of K9 and the nearest chain
 order, read 52.168 mW. Its split against release 2.0's is in the run
 record Release 2.1 first full pass. The sizing step (runs Z0 to Z2) saved
 nothing on the workload and stays off, against the 0.25 mW estimated.
+
+Trials on the placement estimate
+--------------------------------
+
+After the trials, the power estimate of ``scripts/power_split.tcl`` with
+placement wires and release 2.0's workload activity (the rule of ``make
+power-estimate-r21``, run by hand on the trials' saved databases) gave the
+group split of each trial at the tree stage (4_cts) or, for the sizing
+trials, which saved no tree stage, on the final layout (7_eco). These
+trials are all on the RTL before gating. On release 2.0's layout the
+estimate reads 0.59 mW high at 7_eco and 0.50 mW high at 4_cts (run W1),
+so only differences between trials of one stage count. TT, mW:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 14 14 14 14
+
+   * - Trial, stage
+     - Clock network
+     - Registers
+     - Logic
+     - Scan branches
+     - Total
+   * - K0 = C1, 4_cts (gate order, 2.0's tree)
+     - 2.902
+     - 7.776
+     - 4.447
+     - 0.204
+     - 55.526
+   * - K8, 4_cts
+     - 2.797
+     - 7.753
+     - 4.541
+     - 0.204
+     - 55.493
+   * - K9, 4_cts (2.1's tree)
+     - 2.797
+     - 7.775
+     - 4.450
+     - 0.204
+     - 55.424
+   * - C4, 4_cts (nearest order)
+     - 3.066
+     - 7.733
+     - 4.601
+     - 0.170
+     - 55.802
+   * - C5, 4_cts (window order)
+     - 3.002
+     - 7.751
+     - 4.700
+     - 0.166
+     - 55.854
+   * - Z0, 7_eco (no recovery)
+     - 2.902
+     - 7.776
+     - 4.543
+     - 0.204
+     - 55.622
+   * - Z2, 7_eco (recovery to 100 ps)
+     - 2.902
+     - 7.774
+     - 4.573
+     - 0.204
+     - 55.650
+
+The tree settings of K9 return 0.10 mW of the clock network at the tree
+stage, against the 0.45 mW estimated. The nearest chain order returns
+0.034 mW of the scan branches, near the 0.05 mW estimated, but C4's and
+C5's placements, which legalize before the stitch, came out with 0.10 to
+0.16 mW more clock network and logic than C1's, so on one placement each
+the chain order's own share is below the spread of placement. The sizing
+trials agree with sign-off's figures (Z2 0.03 mW above Z0).
