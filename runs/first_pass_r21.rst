@@ -264,6 +264,18 @@ The second invocation built the rest. The later commit 3bc7a97 changes
 only the spare stage's branch for a released plan, which no earlier
 release sets, and was not rebuilt for them.
 
+CI
+--
+
+CI on a clean clone of e8079a3, run as CI runs it (``.ci/run`` with an
+empty HOME, every core): 57 passed, 0 failed in 1,265 s (21 min 5 s),
+beside one to eight single-thread power estimate sessions. The lanes took
+1,261 s (sources), 1,265 s (layout), 717 s (release 2.0's sources) and
+940 s (release 2.1, with its sign-off source checks in 394 s and its early
+sign-off in 267 s). An earlier run on a clean clone of a6f7b8a beside S25
+and V5 passed the same 57 steps in 1,721 s. Later commits change documents
+only.
+
 Not run
 -------
 
