@@ -15,6 +15,13 @@ def = "build/r21/pnr/$layout.def"
 gds = "build/r21/pnr/$layout.gds"
 
 # GOALS
+# Power at TT on the workload stays under the bound of 53.2 mW, release
+# 2.0's 56.24 mW less the 3.05 mW estimated from its power split before any
+# trial (run record "Release 2.1 power: estimates and the bound").
+[[goal]]
+figure = "power_mw"
+max = 53.2
+
 # Setup at SS keeps a floor of 100 ps for the sizing of release 2.1, and
 # hold keeps the flow's 5 ps margin at every corner in both modes.
 [[goal]]
