@@ -166,6 +166,22 @@ foreach pin $sram_pins {
 }
 close $sram_report
 
+# ROOT CELL
+# Where a build sets CLOCK_ROOT_CELL, the root of the clk tree takes that
+# cell once the tree is built. The tree below it stays as built, and only
+# the root's drive into the trunk changes. Swapping the root ahead of the
+# build instead gives the builder a new start and a different tree.
+if {$clock_root_cell ne ""} {
+  set port_net [[$block findBTerm clk] getNet]
+  set roots [lmap iterm [$port_net getITerms] {$iterm getInst}]
+  require {[llength $roots] == 1} "clk drives [llength $roots] cells, not a single root"
+  set root_master [[ord::get_db] findMaster $clock_root_cell]
+  require {$root_master ne "NULL"} "no cell $clock_root_cell in the libraries"
+  set root [lindex $roots 0]
+  puts "clock root [$root getName]: [[$root getMaster] getName] replaced by $clock_root_cell"
+  $root swapMaster $root_master
+}
+
 # ROOT DELAY
 # Buffers in series between the clk port and the tree's root, where a build
 # sets them. The node top balances the block's neighbours against release

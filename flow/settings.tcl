@@ -107,6 +107,7 @@ set clock_root_buffer [flow_setting CLOCK_ROOT_BUFFER BUFx16f_ASAP7_75t_L]
 set clock_wire_layer M5
 set clock_max_skew [flow_setting CLOCK_MAX_SKEW 30]   ;# ps, the tree's own and a reserve for routing, under the 40 ps target
 set clock_root_delay [flow_setting CLOCK_ROOT_DELAY ""]  ;# buffers ahead of the tree's root, none in release 1.0
+set clock_root_cell [flow_setting CLOCK_ROOT_CELL ""]  ;# cell given to the clk root once the tree is built, the builder's own in release 1.0
 set clock_gate_placement [flow_setting CLOCK_GATE_PLACEMENT ""]  ;# median to move each clock gate to its sinks, none in release 1.0
 set clock_tree_options [flow_setting CLOCK_TREE_OPTIONS ""]  ;# further options of the tree builder
 set clock_leaf_slew [flow_setting CLOCK_LEAF_SLEW ""]  ;# ps at SS that the leaves aim at, the libraries' pace in release 1.0
