@@ -203,6 +203,15 @@ command = "make check-spares-r21"
 says = "planned islands off"
 needs = ["build/r21/pnr/7_eco.def", "build/r21/pnr/spare_islands.txt"]
 
+# The island that the layout adds after the planned ones, over the region
+# of the clk reset synchronizer, removed
+[[fault]]
+name = "spare_region_island_removed"
+build = "FINAL=build/r21/pnr/7_eco python3 tests/faults/spare_island_removed.py --added tests/cases/slot_r20/spare_islands.csv"
+command = "make check-spares-r21"
+says = "unit regions have no island over them"
+needs = ["build/r21/pnr/7_eco.def", "build/r21/pnr/spare_islands.txt"]
+
 # Checks shared with release 1.3, on release 2.1's layout
 [[fault]]
 name = "netlist_ld_error_unknown"
