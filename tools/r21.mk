@@ -16,8 +16,9 @@ IMPL_SHIFT_SDC_r21 := constraints/orne_vmu_r20_shift.sdc
 #   floor, the ECO repairs setup to it, and threshold moves act only
 #   below it;
 # - a tree of BUFx6f to BUFx12f leaves under a BUFx8 root with a 45 ps leaf
-#   slew aim, and one SLVT BUFx3 of root delay to keep the mean clk
-#   arrival within 10 ps of release 2.0's.
+#   slew aim; once it is built, one SLVT BUFx2 of root delay and the root
+#   taken to BUFx12, which put the mean clk arrival within 5 ps of release
+#   2.0's at SS and FF (run record Release 2.1 closure).
 # The spare islands are release 2.0's as planned there, with their cells.
 # The supply sources are written from the 2.1 grid into a file of their
 # own, which the slot check holds to release 2.0's. The IR estimate takes
@@ -29,7 +30,8 @@ IMPL_FLOW_OPTIONS_r21 := BUFFER_SRAM=fakeregfile_128x64 BUFFER_ORIENTATIONS="R0 
   POWER_SOURCES=signoff/orne_vmu_r21.power.toml SPARE_CELLS=1 SPARE_MARGIN=1 SPARE_PLAN=tests/cases/slot_r20/spare_islands.csv IR_PEAK_MW=56.2 \
   CHAIN_ORDER=nearest SETUP_MARGIN=140 HOLD_SETUP_MARGIN=100 ECO_SETUP_MARGIN=100 ECO_HOLD_MARGIN=7 VT_SWAP_SLACK=100 \
   CLOCK_BUFFERS="BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L" \
-  CLOCK_ROOT_BUFFER=BUFx8_ASAP7_75t_L CLOCK_LEAF_SLEW=45 CLOCK_ROOT_DELAY=BUFx3_ASAP7_75t_SL $(R21_OPTIONS)
+  CLOCK_ROOT_BUFFER=BUFx8_ASAP7_75t_L CLOCK_LEAF_SLEW=45 CLOCK_ROOT_DELAY=BUFx2_ASAP7_75t_SL \
+  CLOCK_ROOT_CELL=BUFx12_ASAP7_75t_L $(R21_OPTIONS)
 
 IMPL_OWN_SLOT_r21 := no
 IMPL_POWER_r21 := signoff/orne_vmu_r21.power.toml
