@@ -110,17 +110,21 @@ $(foreach f,$(PROOF_FAULTS),$(eval $(call PROOF_FAULT,$(f))))
 # which reads the 2.0 property modules. The address generator's payload
 # has a gated clock in 2.1, so group_lanes runs on the formal clock as the
 # other tasks do; without it every flop would load at each step and the
-# gate would go unchecked.
+# gate would go unchecked. The tasks after release 2.0's four cover the
+# mutant survivors of release 2.1, with property modules of their own in
+# formal/r21.
 R21_PROOF_DIR   := formal/r21
 R21_PROOF_BUILD := build/formal_r21
+R21_PROOF_TASKS := $(PROOF_TASKS) drain_written slot_count
 
 .PHONY: proofs-r21 proofs-r21-faults
 
-proofs-r21: $(PROOF_TASKS:%=$(R21_PROOF_BUILD)/%.proved)
+proofs-r21: $(R21_PROOF_TASKS:%=$(R21_PROOF_BUILD)/%.proved)
 
 .NOTPARALLEL: proofs-r21 proofs-r21-faults
 
-R21_PROOF_SOURCES := $(R21_PROOF_DIR)/mutants.sby $(wildcard $(PROOF_DIR)/*.sv $(PROOF_DIR)/*.v) \
+R21_PROOF_SOURCES := $(wildcard $(R21_PROOF_DIR)/*.sby $(R21_PROOF_DIR)/*.sv $(R21_PROOF_DIR)/*.v) \
+  $(wildcard $(PROOF_DIR)/*.sv $(PROOF_DIR)/*.v) \
   r20/rtl/vmu_pkg.sv rtl/vmu_clock_gate.sv r21/rtl/vmu_addr_gen.sv r21/rtl/vmu_bank_queue.sv \
   r21/rtl/vmu_return.sv r21/rtl/vmu_elem_buffer.sv
 
@@ -137,8 +141,23 @@ $(R21_PROOF_BUILD)/%.proved: $(R21_PROOF_SOURCES) formal/proofs.mk
 	echo "proofs: $* proved in $$seconds s"
 	@touch $@
 
-# The 2.0 faults, each edit applied to the 2.1 copy of its file
-proofs-r21-faults: $(PROOF_FAULTS:%=$(R21_PROOF_BUILD)/faults/%.caught)
+# The 2.0 faults, each edit applied to the 2.1 copy of its file, and the
+# faults of the 2.1 tasks
+R21_PROOF_FAULTS := $(PROOF_FAULTS) beat_done_at_fill slots_from_nine
+
+beat_done_at_fill_TASK := drain_written
+beat_done_at_fill_FILE := r21/rtl/vmu_elem_buffer.sv
+beat_done_at_fill_EDIT := s/assign filled_position.done = done_fill\[3:0\];/assign filled_position.done = 4'b1111;/
+beat_done_at_fill_CATCH := read_after_write|current_written
+beat_done_at_fill_DEPTH := 12
+
+slots_from_nine_TASK := slot_count
+slots_from_nine_FILE := r21/rtl/vmu_addr_gen.sv
+slots_from_nine_EDIT := s/SLOT_RESET = SLOT_WIDTH'(SLOTS);/SLOT_RESET = SLOT_WIDTH'(SLOTS + 1);/
+slots_from_nine_CATCH := slots_conserved|fill_slot_free
+slots_from_nine_DEPTH := 12
+
+proofs-r21-faults: $(R21_PROOF_FAULTS:%=$(R21_PROOF_BUILD)/faults/%.caught)
 
 define R21_PROOF_FAULT
 $(R21_PROOF_BUILD)/faults/$(1).caught: $(R21_PROOF_SOURCES) formal/proofs.mk
@@ -156,4 +175,4 @@ $(R21_PROOF_BUILD)/faults/$(1).caught: $(R21_PROOF_SOURCES) formal/proofs.mk
 	echo "proofs: fault $(1) caught: $$$$check"
 	@touch $$@
 endef
-$(foreach f,$(PROOF_FAULTS),$(eval $(call R21_PROOF_FAULT,$(f))))
+$(foreach f,$(R21_PROOF_FAULTS),$(eval $(call R21_PROOF_FAULT,$(f))))
