@@ -117,11 +117,20 @@ R21_PROOF_DIR   := formal/r21
 R21_PROOF_BUILD := build/formal_r21
 R21_PROOF_TASKS := $(PROOF_TASKS) drain_written slot_count
 
-.PHONY: proofs-r21 proofs-r21-faults
+.PHONY: proofs-r21 proofs-r21-faults proofs-r21-survivors
 
 proofs-r21: $(R21_PROOF_TASKS:%=$(R21_PROOF_BUILD)/%.proved)
 
-.NOTPARALLEL: proofs-r21 proofs-r21-faults
+# The row order of the drain's completions (current_hit) is not proved:
+# row_order's induction step did not finish, so these tasks stay out of
+# proofs-r21 and run on their own, with more time for row_order.
+R21_SURVIVOR_TASKS := return_payload row_order
+
+proofs-r21-survivors: $(R21_SURVIVOR_TASKS:%=$(R21_PROOF_BUILD)/%.proved)
+
+$(R21_PROOF_BUILD)/row_order.proved: PROOF_SECONDS := 900
+
+.NOTPARALLEL: proofs-r21 proofs-r21-faults proofs-r21-survivors
 
 R21_PROOF_SOURCES := $(wildcard $(R21_PROOF_DIR)/*.sby $(R21_PROOF_DIR)/*.sv $(R21_PROOF_DIR)/*.v) \
   $(wildcard $(PROOF_DIR)/*.sv $(PROOF_DIR)/*.v) \

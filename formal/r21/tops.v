@@ -14,3 +14,18 @@ module slot_count_top;
   formal_clock u_clock (.clk(clk));
   slot_count_props u_props (.clk(clk));
 endmodule
+
+module return_payload_top;
+  wire clk;
+
+  formal_clock u_clock (.clk(clk));
+  return_payload_props u_props (.clk(clk));
+endmodule
+
+module row_order_top;
+  wire       clk;
+  wire [2:0] slot = $anyconst;
+
+  formal_clock u_clock (.clk(clk));
+  row_order_props u_props (.clk(clk), .slot(slot));
+endmodule
