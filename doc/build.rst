@@ -227,7 +227,10 @@ pin plan, with the settings of ``tools/r21.mk``:
 - ``make bench-r21``, ``bench-verilator-r21``, ``bench-digests-r21``,
   ``xcheck-r21``, ``counters-sim-r21`` and ``short-loads-r21`` run the
   2.0 bench under the 2.1 selection (``+release=2.1``), and ``make
-  proofs-r21`` the proofs of release 2.0's mutant survivors on the 2.1 RTL.
+  proofs-r21`` the proofs of release 2.0's mutant survivors on the 2.1 RTL
+  with the proof of the scan-mode buffer write survivor. ``make
+  proofs-r21-survivors`` runs the unfinished proof of the current_hit row
+  match survivor, and fails until it closes.
 - ``make power-split-r20`` (or ``-r21``) runs sign-off's power check on the
   final layout and splits the power by group and net class at TT, with
   leakage at SS, TT and FF, and ``make power-estimate-r21 STAGE=4_cts``
