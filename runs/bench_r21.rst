@@ -264,7 +264,7 @@ Weaknesses for the next bench
   for in shift mode and it cannot reach the survivor even outside the
   specification.
 
-Final runs on this branch, one after another: ``make proofs-r20`` passed
+Final runs, one after another: ``make proofs-r20`` passed
 in 55 s with release 2.0's four tasks unchanged, ``make proofs-r21`` passed
 in 61 s with its six tasks (group_lanes about 20 s, queue_return 21 s,
 queue_credits 8 s, elem_read 2 s, drain_written 4 s, slot_count 4 s), and
