@@ -114,3 +114,23 @@ orne_vmu_r20,setup_slack_ns,0.175255
 orne_vmu_r20,synth_cells,36199
 orne_vmu_r20,timed_endpoints,70220
 orne_vmu_r20,wire_length_um,435682
+orne_vmu_r21,bench_cycles,3541
+orne_vmu_r21,bench_fast_stride_rate,4000
+orne_vmu_r21,bench_first_element_cycles,10
+orne_vmu_r21,bench_short_load_rate,4000
+orne_vmu_r21,bench_slow_stride_rate,1000
+orne_vmu_r21,bench_workload_end_ns,4552
+orne_vmu_r21,bench_workload_start_ns,618
+orne_vmu_r21,cell_area_um2,9410.3
+orne_vmu_r21,core_area_um2,26911.5
+orne_vmu_r21,die_area_um2,27630.9
+orne_vmu_r21,excepted_endpoints,950
+orne_vmu_r21,exceptions,16
+orne_vmu_r21,hold_slack_ns,0.008337
+orne_vmu_r21,max_delays_ns,1.111
+orne_vmu_r21,period_ns,1.111
+orne_vmu_r21,power_mw,51.9973
+orne_vmu_r21,setup_slack_ns,0.168102
+orne_vmu_r21,synth_cells,36370
+orne_vmu_r21,timed_endpoints,70344
+orne_vmu_r21,wire_length_um,396497
