@@ -566,10 +566,27 @@ sign-off command's help.
        pads with root delay. SS (271.5 ps) and FF (161.6 ps) are both held
        within 10 ps, and each tree trial is judged by a sign-off clocks
        run.
-     - tree trials K0 to K9, each judged by a sign-off clocks run (run
-       record Clock tree trials for release 2.1), and make check-arrival-r21
-       with its planted fault clock_root_delay_added (three root delay
-       buffers)
+     - tree trials K0 to K9 and root candidates R21-1 to R21-6, each
+       judged by a sign-off clocks run (run records Clock tree trials for
+       release 2.1 and Release 2.1 closure: clock arrival, skew and
+       faults), and make check-arrival-r21 with its planted fault
+       clock_root_delay_added (three root delay buffers), in the record
+       and release runs S26 and S27
+   * - P6
+     - Skew at SS rose from 17.9 ps (2.0, S24) to 27.8 ps (S25) and 34.4
+       ps (A1). The small new gated branches (queue tails, FIFO pointers)
+       come 13 to 17 ps after the mean, and the 891 flops left ungated 8 ps
+       before it, because the tree builder balances gated branches only to
+       its 30 ps limit.
+     - low
+     - None. A tree built to a 15 ps limit read 13.4 ps of skew and needed
+       453 fewer hold buffers, but cost 0.38 mW of clock network for 0.05
+       mW of hold buffers at the tree stage. The skew stays under the
+       project's 40 ps bound and hold closes at every corner.
+     - sink groups by scripts/clock_sink_groups.py on S24, S25, A1 and
+       R21-7, and trial R21-7 (CLOCK_MAX_SKEW=15) judged by a sign-off
+       clocks run, its hold buffers and the tree-stage power estimate (run
+       record Release 2.1 closure: clock arrival, skew and faults)
 
 Minor points were taken into the plan:
 

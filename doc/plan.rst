@@ -2071,8 +2071,8 @@ registers, 4.99 mW in the logic and 3.28 mW in the clock network. About
 value is used in a fraction of them, and the request payload that they
 send to the bank queues toggles the D pins of all 9,184 queue entries.
 From the split the levers were estimated at 3.05 mW together, so the
-proposed bound on power_mw is 53.2 mW (run record Release 2.1 power:
-estimates and the bound). The goal is set with the next step.
+bound on power_mw is 53.2 mW (run record Release 2.1 power: estimates
+and the bound), a goal of the 2.1 level.
 
 The trials settled these settings of the 2.1 build, each default
 unchanged for the earlier releases:
@@ -2087,9 +2087,15 @@ unchanged for the earlier releases:
   keeps 955 steps across gated branches and returns 33 mm of the 55 mm
   of chain wire that gate order added.
 - A tree of BUFx6f to BUFx12f leaves under a BUFx8 root, with a 45 ps leaf
-  slew aim and one SLVT BUFx3 of root delay (runs K0 to K9). Placing each
-  clock gate by its flops made the tree above the gates longer, which
-  switches every cycle, and was left out.
+  slew aim (runs K0 to K9). Placing each clock gate by its flops made the
+  tree above the gates longer, which switches every cycle, and was left
+  out.
+- Once the tree is built, one SLVT BUFx2 of root delay, and the root
+  taken to BUFx12 (CLOCK_ROOT_CELL). A root cell given to the tree builder
+  changes the whole tree, while these two cells move every sink alike, so
+  the mean clk arrival was set with them (runs R21-1 to R21-6). The tree
+  keeps the builder's 30 ps skew limit, because a tree balanced to 15 ps
+  cost 0.38 mW of clock network for 0.05 mW of hold buffers (R21-7).
 - Setup repair aims 140 ps past zero, hold repair keeps 100 ps, the ECO
   repairs setup to 100 ps and threshold moves act only below it. The power
   recovery step on global routes (RECOVER_POWER) cut logic leakage but

@@ -21,7 +21,10 @@ power. Runs C1 to C5 (chain order), K0 to K9 (clock tree), Z0 to Z2
 (sizing) and G0 to G2 (clock gating of the register groups) are the
 trials of release 2.1, and S25 is its first full pass; their cells and
 area leave the spares out. Run V5 rebuilt releases 1.0 to 2.0 after the
-trials changed the scripts that they share.
+trials changed the scripts that they share. Runs R21-1 to R21-7 set the
+clock arrival of release 2.1 and tried a balanced tree, S26 and S27 are
+its record and release runs, and V6 rebuilt releases 1.0 to 2.0 on the
+closed scripts.
 
 Bench runs are not flow runs and have no row here. ``bench_simulator.rst``
 records the move of make bench into the team's simulator, and
@@ -1056,3 +1059,80 @@ signed-off figures, the closure of release 2.0 and what stays open.
      - not read
      - not read
      - `first_pass_r21.rst`
+   * - R21-1
+     - 2.1 at 3dcd9c8, root BUFx8 SLVT, SLVT BUFx3 delay
+     - ECO stage, sign-off clocks run (arrival 291.0 ps SS, 171.6 ps FF, skew 31.9 ps)
+     - 0 (+195.9, flow)
+     - 0
+     - +10.8 (FF, flow)
+     - 0
+     - 0
+     - 43,089 (flow, with spares)
+     - 8,996.9 (flow, with spares)
+     - `closure_r21.rst`
+   * - R21-2
+     - 2.1 at 3dcd9c8, root BUFx8 SLVT, SLVT BUFx2 delay
+     - ECO stage, sign-off clocks run (arrival 291.4 ps SS, 171.6 ps FF, skew 30.5 ps)
+     - not kept
+     - not kept
+     - not kept
+     - 0
+     - not kept
+     - not kept
+     - not kept
+     - `closure_r21.rst`
+   * - R21-3
+     - 2.1 at 3dcd9c8, root BUFx6f SLVT, SLVT BUFx3 delay
+     - ECO stage, sign-off clocks run (arrival 276.6 ps SS, 163.1 ps FF, skew 24.6 ps); same DEF at 4 and 7 threads
+     - 0 (+173.7, flow)
+     - 0
+     - +9.0 (FF, flow)
+     - 0
+     - 0
+     - 42,582 (flow, with spares)
+     - 8,953.4 (flow, with spares)
+     - `closure_r21.rst`
+   * - R21-4
+     - 2.1 at 6b1e2ca, SLVT BUFx3 delay, root to BUFx12f SLVT after the tree
+     - ECO stage, sign-off clocks run (arrival 263.0 ps SS, 154.7 ps FF, skew 34.4 ps)
+     - 0 (+170.8, flow)
+     - 0
+     - +9.9 (FF, flow)
+     - 0
+     - 0
+     - 43,367 (flow, with spares)
+     - 9,030.4 (flow, with spares)
+     - `closure_r21.rst`
+   * - R21-5
+     - 2.1 at 6b1e2ca, SLVT BUFx3 delay, root to BUFx10 SLVT after the tree
+     - ECO stage, sign-off clocks run (arrival 266.4 ps SS, 156.4 ps FF, skew 34.2 ps)
+     - 0 (+171.5, flow)
+     - 0
+     - +9.3 (FF, flow)
+     - 0
+     - 0
+     - 43,030 (flow, with spares)
+     - 8,982.8 (flow, with spares)
+     - `closure_r21.rst`
+   * - R21-6
+     - 2.1 at 9afe68a, SLVT BUFx2 delay, root to BUFx12 LVT after the tree
+     - ECO stage, sign-off clocks run (arrival 273.6 ps SS, 159.3 ps FF, skew 34.5 ps)
+     - 0 (+170.7, flow)
+     - 0
+     - +8.3 (FF, flow)
+     - 0
+     - 0
+     - 43,285 (flow, with spares)
+     - 9,012.8 (flow, with spares)
+     - `closure_r21.rst`
+   * - R21-7
+     - as R21-1 with CLOCK_MAX_SKEW=15
+     - ECO stage, sign-off clocks run (arrival 289.0 ps SS, 171.2 ps FF, skew 13.4 ps)
+     - 0 (+202.1, flow)
+     - 0
+     - +9.4 (FF, flow)
+     - 0
+     - 0
+     - 43,135 (flow, with spares)
+     - 9,059.8 (flow, with spares)
+     - `closure_r21.rst`
