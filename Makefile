@@ -261,7 +261,7 @@ power-report:
 	    || { tail -n 20 $(PNR)/leakage_$$corner.log; exit 1; }; \
 	  cat $(PNR)/reports/leakage_$$corner.txt; \
 	done
-	python3 scripts/bump_currents.py --def $(FINAL).def --ir $(SIGNOFF_DIR)/ir \
+	python3 scripts/bump_currents.py --def $(FINAL).def --ir $(SIGNOFF_DIR)/ir --sources $(POWER_SOURCES) \
 	  --report $(SIGNOFF_DIR)/report.json --out $(PNR)/reports/bump_currents.csv
 
 # VIEWS
