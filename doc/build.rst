@@ -235,4 +235,17 @@ pin plan, with the settings of ``tools/r21.mk``:
   final layout and splits the power by group and net class at TT, with
   leakage at SS, TT and FF, and ``make power-estimate-r21 STAGE=4_cts``
   gives the same split on a stage with estimated wires and release 2.0's
-  workload activity.
+  workload activity. ``make power-split-only-r21`` splits the power of a
+  sign-off folder as it stands.
+- ``make power-report-r21`` gives the leakage at SS, TT and FF and the
+  current of each bump, ``make trial-top-r21`` routes the trial top on
+  the 2.1 LEF, and ``make picture-r21`` draws the layout picture.
+- ``scripts/clock_sink_groups.py`` splits sign-off's clk arrivals by sink
+  group (ungated, behind release 2.0's gates, behind new gates), and
+  ``scripts/sram_clock_arrival.tcl`` gives each SRAM clock pin's arrival
+  against the registers' mean on sign-off's parasitics (run record
+  Release 2.1 closure).
+- Release 2.1 is signed off by ``make signoff-r21 PNR_THREADS=7
+  SIGNOFF_ARGS=--record`` and then ``SIGNOFF_ARGS=--release``, each from
+  a clean checkout (run record Release 2.1, record run S26 and release
+  run S27).
