@@ -512,7 +512,7 @@ sign-off command's help.
        top on the 2.1 LEF and the recheck of a top routed to 2.0's LEF
        against 2.1's obstructions, with the planted faults slot_pin_deeper
        and slot_sources_changed (run record Release 2.1 in release 2.0's slot), in
-       the first full pass S25
+       the first full pass S25 and the record and release runs S26 and S27
    * - P2
      - No recorded lever reaches 55.0 mW. The first pass without 2.0's
        closure settings read 55.8 mW, so undoing them returns about 0.4 of

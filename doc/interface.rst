@@ -537,7 +537,8 @@ not named below read 0 and ignore writes.
      - Bits 23:16 MAJOR, bits 15:8 MINOR, bits 7:0 METAL. Release 1.3 reads
        0x00010300 (MAJOR 1, MINOR 3, METAL 0). Release 1.3.1 reads
        0x00010301 (METAL 1, new in release 1.3.1). Release 2.0 reads
-       0x00020000 (MAJOR 2, MINOR 0, METAL 0, new in release 2.0). The
+       0x00020000 (MAJOR 2, MINOR 0, METAL 0, new in release 2.0), and
+       release 2.1 reads 0x00020100 (MINOR 1, new in release 2.1). The
        register is new in release 1.3, and earlier releases read 0 here, as
        at any unmapped address.
 
