@@ -959,6 +959,164 @@ The views are made by ``make views-r20`` into ``build/r20/views`` after
 release 2.0's own supply sources. They are not held to release 1.0's
 layout views, since the slot is new.
 
+Release 2.1
+===========
+
+Release 2.1 is a drop-in for release 2.0 in the same slot: the function,
+ports, pin order, outline, LEF size and pins, bumps and grid are release
+2.0's, and only the power and the figures below change. A node built for
+2.0 takes a 2.1 slice without any change to its routing or supply. The
+figures come from the release runs S26 (record) and S27 (release), which
+built the same layout (DEF f73622a685e2), unless a row names another run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 40 36
+
+   * - View or property
+     - Release 2.1
+     - Note for the node
+   * - Register map
+     - REVISION reads 0x00020100 (MAJOR 2, MINOR 1, METAL 0). Every other
+       register as in release 2.0
+     - Software tells 2.1 from 2.0 by MINOR.
+   * - Power on the workload at TT
+     - 52.00 mW (2.0: 56.24 mW): clock network 2.24 (3.28), registers
+       4.85 (7.58), combinational logic 4.51 (4.99), macros 40.40 (40.38)
+     - Estimates, as for release 2.0 (split by make power-split-only-r21
+       on the record run's sign-off folder, W1 for 2.0)
+   * - Leakage
+     - 1.624 mW at SS, 1.438 mW at TT, 1.431 mW at FF (2.0: 1.656, 1.440
+       and 1.431 mW)
+     - The SRAM models' leakage (1.418 mW) is the same at every corner.
+   * - Bump currents at 1.25 times peak power
+     - At 1.25 times the workload's power, 92.9 mA a rail: VDD
+       bumps 11.8 to 28.8 mA, VSS bumps 11.7 to 18.6 mA (table below)
+     - From sign-off's static drop analysis (make power-report-r21).
+       Release 2.0's were not measured.
+   * - Clock arrival and skew
+     - Mean clk arrival at the registers 273.6 ps at SS and 159.3 ps at FF
+       (2.0: 271.5 and 161.6 ps). Skew 34.5 ps at SS and 22.6 ps at FF
+       (2.0: 17.9 and 14.3 ps)
+     - The node's balance for 2.0 holds within 2.3 ps. The SRAM clock pins
+       arrive 2.2 ps before to 14.8 ps after the registers' mean at SS.
+   * - Liberty clock figures
+     - min and max clock tree path at clk (at 0 input slew, rise) 241.0 and
+       294.4 ps at SS, 142.9 and 173.4 ps at FF; minimum period 935.2 ps
+       at SS
+     - 2.0: 238.9 and 275.4 ps at SS, 143.4 and 167.1 ps at FF, 935.8 ps.
+       The later max follows the skew.
+   * - Timing
+     - Setup at SS +168.1 ps (2.0: +175.3), hold at FF +8.3 ps (2.0:
+       +10.8), both modes
+     - The Liberty views are new, one corner a session, from the 2.0
+       constraints.
+   * - LEF
+     - SIZE and the 693 PIN sections as release 2.0's. The obstructions
+       follow 2.1's own metal in the pin notches and differ
+     - The trial top on the 2.1 LEF found an access point on all 691 pins,
+       routed 794 of 794 nets and kept 103 of 103 buses in their band with
+       no DRC marker (make trial-top-r21). A top routed to release 2.0's
+       LEF keeps all 794 nets' wires with no DRC marker against 2.1's
+       obstructions (make trial-top-recheck-r21), so a node routed for 2.0
+       needs no new routing.
+   * - GDS, netlist, SPEF
+     - New: 36,370 cells synthesized, 47,354 placed with fill and 4,069
+       spare cells in 203 islands (release 2.0's 201 with their cells,
+       and two more over the clk reset synchronizer's region), 1.5% SLVT
+     - A new implementation on release 2.0's floorplan. Later metal-only
+       changes rest on release 2.0's spare plan.
+   * - Scan
+     - 26 chains of 17,315 flops, 690 or 691 on clk and 51 on cfg_clk,
+       ordered by clock gate and nearest first
+     - Test patterns must be generated for release 2.1 and were not made.
+
+The bump currents of release 2.1 from the record run's static drop
+analysis, at the workload's 52.0 mW (74.3 mA a rail at 0.7 V) and scaled to
+1.25 times that power, since the grid is linear:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bump
+     - Net
+     - x, y (um)
+     - At 52.0 mW (mA)
+     - At 1.25 times (mA)
+   * - c0_r0
+     - VDD
+     - 19.581, 23.035
+     - 9.6
+     - 12.0
+   * - c0_r2
+     - VDD
+     - 19.581, 123.035
+     - 9.4
+     - 11.8
+   * - c1_r1
+     - VDD
+     - 69.581, 73.035
+     - 10.4
+     - 13.0
+   * - c2_r0
+     - VDD
+     - 119.581, 23.035
+     - 9.7
+     - 12.2
+   * - c2_r2
+     - VDD
+     - 119.581, 123.035
+     - 12.1
+     - 15.2
+   * - c3_r1
+     - VDD
+     - 169.581, 73.035
+     - 23.0
+     - 28.8
+   * - c0_r1
+     - VSS
+     - 19.581, 73.035
+     - 9.4
+     - 11.7
+   * - c1_r0
+     - VSS
+     - 69.581, 23.035
+     - 14.8
+     - 18.4
+   * - c1_r2
+     - VSS
+     - 69.581, 123.035
+     - 14.8
+     - 18.6
+   * - c2_r1
+     - VSS
+     - 119.581, 73.035
+     - 11.2
+     - 13.9
+   * - c3_r0
+     - VSS
+     - 169.581, 23.035
+     - 11.7
+     - 14.6
+   * - c3_r2
+     - VSS
+     - 169.581, 123.035
+     - 12.5
+     - 15.6
+
+VDD bump c3_r1 carries the most, because it is the only VDD bump of the
+east column, which lies over the buffer SRAMs and the load port's
+registers.
+
+Unchanged from release 2.0: the function and every port's cycle behavior,
+the bound of ten loads accepted with ld_ready low, the short-load and
+stride rates, the element buffer's departure from the statement of work,
+the outline, pins, bumps, grid and supply sources, the spare islands of
+release 2.0, and the constraints. The views are made by ``make
+views-r21`` into ``build/r21/views`` in the release run and checked there
+against release 2.0's LEF text, pin order, bumps, grid and supply sources
+(make check-slot-r21).
+
 Estimates
 =========
 

@@ -20,16 +20,20 @@ Root delay
 
 The first candidates gave the tree builder a faster root and kept the
 SLVT BUFx3 of root delay. Each root cell changed the whole tree, not only
-its first stage: R21-1 and R21-2 came out 29 ps later than A1 at SS, with two
-more buffer levels to the registers, and R21-3 15 ps later with one more.
-Three more roots (BUFx6f LVT, BUFx4f SLVT, BUFx12f LVT) read 288 to 312 ps
-of latency at the tree stage, later than R21-3, and were stopped there.
+its first stage. R21-1 and R21-2, with a BUFx8 SLVT root, came out 15 ps
+later at SS than A1's tree under the same delay (275.6 ps, below), with one
+more buffer level to the registers, and R21-3, with a BUFx6f SLVT root,
+built another tree of A1's depth that read 1.0 ps later at SS and 3.6 ps
+later at FF. Three more roots (BUFx6f LVT, BUFx4f SLVT, BUFx12f LVT) read
+288 to 312 ps of latency at the tree stage, later than R21-3's 270 to 293
+ps, and were stopped there.
 
 The root delay itself, inserted after the tree, adds far less than S25
 suggested. S25 and A1 differ by more than the delay buffer: the spare
 island fix of 3bc7a97 moved cells, and S25's tree was another tree. On
-A1's tree the SLVT BUFx3 adds 13.5 ps at SS and 8.3 ps at FF, which put
-the arrival at 275.6 ps (1 ps inside the aim at SS).
+A1's tree the SLVT BUFx3 adds 13.5 ps at SS and 8.3 ps at FF (the timing
+session below), which puts the arrival at 275.6 ps, 0.9 ps inside the aim
+at SS.
 
 So the tree is kept as the builder makes it with the BUFx8 root, and the
 two cells above it are chosen once it is built. The flow's new setting

@@ -1,13 +1,14 @@
 Releases
 ========
 
-Releases 1.0 to 1.3.1 are one design for release 1.0's slot, and release
-2.0 is a derivative on a slot of its own. Each release is built from a
+Releases 1.0 to 1.3.1 are one design for release 1.0's slot, release 2.0
+is a derivative on a slot of its own, and release 2.1 is release 2.0's
+function in release 2.0's slot at less power. Each release is built from a
 clean checkout by its own ``make signoff`` target and judged by the
 sign-off command with its own configuration. The README gives the release
-list and the figures of the latest release, 2.0. This record keeps those of
+list and the figures of the latest release, 2.1. This record keeps those of
 release 1.3.1, the latest release that meets the statement's element
-buffer line as written, and what stays open.
+buffer line as written, and of release 2.0, and what stays open.
 
 Records
 -------
@@ -25,11 +26,11 @@ Records
   ``speed_grade.rst`` (1.2), ``spare_cells.rst`` and ``bench_r13.rst``
   (1.3), ``bench_r131.rst`` and ``metal_route_r131.rst`` (1.3.1),
   ``bench_r20.rst``, ``floorplan_r20.rst`` and ``closure_r20.rst`` (2.0).
-- Records of release 2.1, in work: ``power_split_r20.rst`` (the split of
-  release 2.0's power), ``power_r21.rst`` (estimates and the proposed
-  bound), ``bench_r21.rst``, ``trials_r21_chain.rst``,
-  ``trials_r21_tree.rst``, ``trials_r21_sizing.rst``, ``gating_r21.rst``,
-  ``slot_r21.rst`` and ``first_pass_r21.rst``.
+- Records of release 2.1: ``power_split_r20.rst`` (the split of release
+  2.0's power), ``power_r21.rst`` (estimates and the bound),
+  ``bench_r21.rst``, ``trials_r21_chain.rst``, ``trials_r21_tree.rst``,
+  ``trials_r21_sizing.rst``, ``gating_r21.rst``, ``slot_r21.rst``,
+  ``first_pass_r21.rst``, ``closure_r21.rst`` and ``release_r21.rst``.
 - ``runs.rst``: the table of runs, and ``signoff.csv``, the recorded
   sign-off figures.
 
@@ -110,8 +111,70 @@ meet. Its RTL is frozen at 943de42 on an outline of 189.162 x 146.070 um
 Its figures come from run S24, a whole ``make signoff-r20
 SIGNOFF_ARGS=--release`` from a clean checkout of d4ece69, which gave
 SIGNOFF PASS with every one of the project's own checks passing, after the
-record run S23. The README gives them, and the release record
-(``release_r20.rst``) holds the report excerpts. Closure changed four flow
+record run S23. The release record (``release_r20.rst``) holds the report
+excerpts. SRAM timing, power and IR drop are estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 28 34 8
+
+   * - Target
+     - Limit
+     - Measured
+     - Run
+   * - clk at 900 MHz, SS 0.63 V 100 C, 5% OCV, 33 ps setup uncertainty
+     - setup slack >= 0
+     - +175.3 ps (SS), +293.7 (TT), +348.1 (FF)
+     - S24
+   * - Hold, 8 ps uncertainty
+     - slack >= 0 at SS, TT and FF
+     - +40.5, +18.0, +10.8 ps
+     - S24
+   * - Scan shift at 100 MHz
+     - slack >= 0
+     - setup +548.9 ps (SS), hold +11.3 ps (FF)
+     - S24
+   * - Port budgets: west 445 ps in, east 555 ps out, south 2.5 ns
+     - no easier than the specification
+     - as locked, from the mean clock arrival
+     - S24
+   * - Clock tree
+     - insertion under 400 ps, skew under 40 ps at SS
+     - mean clk arrival 271.5 ps at SS, 161.6 ps at FF, 17.9 ps skew
+     - S24
+   * - Outline, near 1.3:1 at 53% starting utilization
+     - die area at most 27,631 um2, as frozen with the RTL
+     - die 189.162 x 146.070 um (27,630.9 um2), core 187.002 x 143.910
+       um (1.299:1, 52.98%)
+     - S24
+   * - Cells, SLVT share
+     - at most 96,000; at most 25% SLVT
+     - 36,199 synthesized, 47,379 placed with fill and spares; 1.2%
+     - S24
+   * - Static IR drop, supply from the bumps only
+     - 2.4% at peak
+     - VDD 0.78%, VSS 1.36% (9.5 mV) at 56.2 mW (estimates)
+     - S24
+   * - Throughput and latency
+     - short loads 4000, strides 4000 and 1000 elements per 1000 cycles,
+       first element within 12
+     - 4000, 4000, 1000, 10 cycles
+     - S24
+   * - Full scan
+     - chains balanced, at most 700 flops
+     - 26 chains, 690 or 691 flops on clk, 51 on cfg_clk
+     - S24
+   * - DRC, LVS, routing
+     - no error beyond a stock block's
+     - 0 judged DRC violations, LVS clean, 0 router violations
+     - S24
+   * - Coverage, mutants, planted faults
+     - 90%, 85% and 70%, each caught
+     - 99.7% lines, 99.1% branches, 28 of 30 and 17 of 20, 16 of 16
+     - S24
+
+
+Closure changed four flow
 settings of the 2.0 build (run record Release 2.0 closure): chain order by
 clock gate, setup repair aiming 150 ps past zero, 150 ps of setup kept by
 hold repair and a 7 ps ECO hold margin. Setup at SS went from +154.5 to
@@ -120,29 +183,45 @@ scan chains' wire (15% more signal wire in all).
 Releases 1.0 to 1.3.1 rebuilt after those changes keep their DEF hashes
 (run V4).
 
-Release 2.1 in work
--------------------
+Release 2.1 as signed off
+-------------------------
 
 Release 2.1 is release 2.0's function in release 2.0's slot at less
-power, with REVISION 0x00020100. Its first full pass S25 (run record
-Release 2.1 first full pass) read 52.17 mW against release 2.0's 56.24 mW,
-with setup +180.1 ps at SS and hold +10.8 ps at FF, and gave SIGNOFF FAIL
-on the fault and record checks, with the clock arrival 12.0 ps after
-release 2.0's at SS. It is not signed off. The proposed bound on power_mw
-is 53.2 mW.
+power, with REVISION 0x00020100. Its RTL is frozen at 3bede3f. Its figures
+come from run S27, a whole ``make signoff-r21 SIGNOFF_ARGS=--release``
+from a clean checkout of 3fd76e1, which gave SIGNOFF PASS with every one
+of the project's own checks passing, after the record run S26. The README
+gives them, and the release record (``release_r21.rst``) holds the report
+excerpts and the table against release 2.0. Power on the workload is 52.00
+mW against 56.24 mW, under the bound of 53.2 mW that the power split set
+before any trial. The clock arrival lies within 2.3 ps of release 2.0's
+at SS and FF, and the skew rose to 34.5 ps at SS (run record Release 2.1
+closure). Releases 1.0 to 2.0 rebuilt after its changes keep their DEF
+hashes (run V6).
 
 Open
 ----
 
 None of these fails a target of a signed-off release.
 
-- Release 2.1: the clock arrival at SS is 12.0 ps after release 2.0's
-  (the root delay is to be picked again), the spare stage's island for
-  an uncovered region and the faults that failed in S25 have not run in a
-  full pass, no --record or --release run, and the power goal is not set.
-  The trials judged power by sign-off's check or by tree estimates, not
-  each by the placement estimate by group, and the chain order's power
-  was not measured on its own.
+- Release 2.1: skew at SS is 34.5 ps against release 2.0's 17.9 ps,
+  under the project's 40 ps bound, and the flow's own clock report reads
+  36.4 ps. A tree balanced to 15 ps cost 0.38 mW and was left out (run
+  record Release 2.1 closure). The trials judged power by sign-off's
+  check or by tree estimates, not each by the placement estimate by
+  group, and the chain order's power was not measured on its own.
+- Release 2.1: the spare plan is a committed extract of release 2.0's
+  layout, the short-load rate sits exactly at its bound of 4000, the 2.0
+  bench's throughput run has no bound of its own, and the decap table's
+  circuit simulation can time out on a loaded machine (the stage then
+  fails). One tools-only commit message (ba38b6e) names a tree option.
+- Release 2.1: the power estimate before routing uses placement wires
+  only, and the power split reads sign-off's folder layout and activity
+  format, so a change of either stops it. The gating runs G0 to G2 were
+  judged before the bench's 2.1 selection landed, with a copy of the
+  model that accepted it. 3bede3f declared three element-buffer arrays
+  packed so that sign-off's mutant prover could model the per-slot gated
+  clocks (same cells and area).
 
 - One set of RC rules serves every corner.
 - Three mutants survive because no port traffic reaches their logic
@@ -168,19 +247,21 @@ None of these fails a target of a signed-off release.
   instead (none). Test patterns must be generated again for release 1.3.1.
 - The 1.3.1 counter simulation forces the bank stall, and one control
   mutant survives in the saturated branch, which the ports cannot reach.
-- Release 2.0: two mutant survivors stay unproven, scan_mode's term in a
-  buffer SRAM's write enable and the row match of the drain's current_hit
-  (run record Release 2.0 bench, Mutant survivors of release 2.0). Ten
-  others are proved unobservable by make proofs-r20, in functional mode.
-- Test patterns are not generated for releases 1.3, 1.3.1 and 2.0, because
+- Releases 2.0 and 2.1: the row match of the drain's current_hit stays
+  an unproven mutant survivor (its proof ran out of its hour). scan_mode's
+  term in a buffer SRAM's write enable is proved unobservable by make
+  proofs-r21 from a reset on, and the specification does not yet say that
+  a shift session ends with a reset. The scan_shift test runs on an idle
+  slice (run record Release 2.1 bench, Mutant survivors of release 2.1).
+- Test patterns are not generated for releases 1.3, 1.3.1, 2.0 and 2.1, because
   no test pattern generator on machines of this kind serves a design of
   this size. The ATPG of fault-dft, which installs from PyPI, had not
   finished a 2,700-cell design after 4 minutes, by the machine's notes, and
   the quaigh crate does not build here, since its SAT solver crate fetches
   its sources during the build.
-- Release 2.0: leakage by corner and bump currents were not measured, and
-  the chain order by clock gate costs three times the chains' wire of
-  location order. A bounded window for the grouping was not tried.
+- Release 2.0: leakage by corner and bump currents were not measured
+  (release 2.1's are in its integration notes), and the chain order by
+  clock gate costs three times the chains' wire of location order. A bounded window for the grouping was not tried.
 - Release 2.0: the ten traced placements moved the density only. Setup
   after routing still spans 20 ps over them (+166.9 to +186.6 ps).
 - The ECO stage of release 2.0 has not met an end under its 7 ps hold

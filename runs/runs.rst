@@ -1136,3 +1136,36 @@ signed-off figures, the closure of release 2.0 and what stays open.
      - 43,135 (flow, with spares)
      - 9,059.8 (flow, with spares)
      - `closure_r21.rst`
+   * - S26
+     - 2.1 at 9afe68a (record run)
+     - routed, whole sign-off with --record (SIGNOFF PASS, 29 passed, faults 21 of 21); every own check passed; 4,952 s
+     - 0 (+168.1)
+     - 0
+     - +8.3 (FF)
+     - 0
+     - 0
+     - 36,370 synthesized, 47,354 placed
+     - 9,410.3 (with spares)
+     - `release_r21.rst`
+   * - S27
+     - 2.1 at 3fd76e1 (release run)
+     - routed, whole sign-off with --release (SIGNOFF PASS, 30 passed, record 22 of 22); every own check passed; DEF f73622a685e2, GDS 08eba0abd8a8; 4,776 s
+     - 0 (+168.1)
+     - 0
+     - +8.3 (FF)
+     - 0
+     - 0
+     - 36,370 synthesized, 47,354 placed
+     - 9,410.3 (with spares)
+     - `release_r21.rst`
+   * - V6
+     - releases 1.0 to 2.0 at 124bde6
+     - ECO stage of 1.0, 1.2, 1.3 and 2.0, 1.1's repair stage, 1.3.1's metal route; every DEF as released; 3,462 s
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 0
+     - as S8, S10, S14, S16, S19, S24
+     - as S8, S10, S14, S16, S19, S24
+     - `release_r21.rst`
