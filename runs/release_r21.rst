@@ -296,8 +296,8 @@ The slot checks against release 2.0 passed in both runs
   PASS reach: each of release 2.0's 15 unit regions has at least release 2.0's count of spares of each type within 20 um
   PASS mean clk arrival within 10 ps of release 2.0's at SS and FF
 
-After S26, on its build (the same DEF, LEF and GDS as S27's), ``make
-trial-top-r21`` routed the trial top on the 2.1 LEF::
+On the build of S27, ``make trial-top-r21`` routed the trial top on the
+2.1 LEF, as it did on S26's::
 
   PASS access               every one of 691 signal pins has an access point
   PASS wires                794 of 794 nets routed to every terminal on M2-M7
@@ -306,7 +306,7 @@ trial-top-r21`` routed the trial top on the 2.1 LEF::
 
 and ``make trial-top-recheck-r21``, with release 2.0's layout from run V6
 (DEF d2b4d61b0f9b), read the top routed to release 2.0's LEF against 2.1's
-obstructions::
+obstructions, on the builds of S26 and S27 alike::
 
   PASS wiring               794 of 794 nets of the routed top hold their wire
   PASS drc                  0 DRC markers of the top routed to another LEF against build/r21/views/orne_vmu.lef
