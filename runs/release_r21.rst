@@ -74,8 +74,8 @@ S27, the release run:
    SIGNOFF PASS orne_vmu_r21: 30 passed; not applicable: frozen, antenna, rebuilt, levels
 
 The record check held every recorded figure of S26 within its tolerance,
-and every other figure of S27 equals S26's but the bench's run time
-(25.2 s). The full hashes are f73622a685e2ec6eb58bea7db43292a989b8077e0d5b57c74195a0cef857cffa
+and every other figure of S27 equals S26's except the RTL simulation's
+run time (25.21 and 25.22 s). The full hashes are f73622a685e2ec6eb58bea7db43292a989b8077e0d5b57c74195a0cef857cffa
 (DEF) and 08eba0abd8a836b85e4bc10f3ee4a68bde6a832c26a4d8aec0daca35978518da
 (GDS). S26 gave the same lines without the record check, which a record run does
 not judge (``N/A record 20 figures were written to runs/signoff.csv, not
@@ -350,6 +350,14 @@ PNR_THREADS=4`` (3,462 s). Every DEF keeps its released hash:
    * - 2.0
      - build/r20/pnr/7_eco.def
      - d2b4d61b0f9b
+
+CI
+--
+
+A clean clone of f889f7c ran ``.ci/run`` with an empty HOME: 57 passed,
+0 failed in 828 s, on an otherwise idle machine. An earlier clone of
+1f5dfd1 passed the same 57 steps in 1,458 s beside the release run. Later
+commits change documents only.
 
 Not run or not checked
 ----------------------
