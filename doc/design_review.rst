@@ -446,12 +446,13 @@ column names the bench run, assertion or flow run that covers the case.
        at edge 1, beats taken at 10 and 11, the slot-free register at 11
        and the free count at 12 give 12, so a fifth load takes slot 0 at
        edge 13 and release 1.3.1 gives about 2,670 elements per 1,000
-       cycles on length-8 loads, not 2,900.
+       cycles on length-8 loads in steady state, not 2,900.
      - low
      - Plan corrected (Release 2.0, Why four slots cap short loads).
      - make short-loads-r131: the 2.0 bench's short-load run on the 1.3.1
-       sources prints short_load_rate 2666; the 2.0 RTL prints 4000 (make
-       bench-r20, S20)
+       sources prints short_load_rate 2666, the steady state over the
+       bench's window of 32 loads from the eighth; the 2.0 RTL prints 4000
+       (make bench-r20, S20)
    * - D5
      - Release 2.0: at three requests a run and eight slots the protocol
        models never run out of free slots, so waiting for a slot and
@@ -471,8 +472,8 @@ column names the bench run, assertion or flow run that covers the case.
        that line as a derivative. The plan's reason is the measured cap
        alone.
      - plan section Release 2.0, interface document introduction, and the
-       before and after figures of short_load_rate (2666 on 1.3.1, 4000
-       on 2.0)
+       before and after figures of short_load_rate (2666 on 1.3.1 in
+       steady state, 4000 on 2.0)
 
 At 1.0 ns against 5.0 ns the two clocks keep one phase to each other in each
 bench run, where 1,111 ps swept every phase. The crossings' coverage of

@@ -238,8 +238,9 @@ Clocks and resets
        edges.
 
 Each reset must stay low for at least 8 clk periods and 4 cfg_clk periods,
-whichever is longer, with both clocks running. Either reset may be applied
-alone. A change of a reset input that reaches its pin at least 300 ps before
+whichever is longer. Both clocks run continuously, in and out of reset, at
+the rates of the mode in use; stopping either clock is not supported. Either
+reset may be applied alone. A change of a reset input that reaches its pin at least 300 ps before
 an edge of its clock is taken at that edge, and a later one at that edge or
 the next. The block's clock trees start at the clk and cfg_clk pins. The
 insertion delay at SS is planned under 400 ps, and the timing views carry the
@@ -348,6 +349,11 @@ Scan
 - scan_en also opens every clock gate. scan_mode holds the SRAM enables off
   and takes the reset synchronizers out of the reset path, so the reset pins
   act directly.
+- A shift session ends with a reset of both domains: rst_n and cfg_rst_n
+  fall while scan_mode is still 1, scan_mode returns to 0 no earlier than
+  two edges of each clock later, with scan_en at 0 by then, and both resets
+  then stay low for the minimum length. Until that reset the registers and
+  every output but scan_out carry no meaning; memory keeps its contents.
 
 Power
 =====
@@ -918,7 +924,9 @@ row names another run or target.
        bound is given in orne-vmu ports and registers, section Where
        requests meet.
    * - Short loads
-     - short_load_rate 4000 (release 1.3.1: 2666, make short-loads-r131);
+     - short_load_rate 4000 (release 1.3.1: 2666 in steady state, over
+       the bench's window of 32 loads from the eighth, make
+       short-loads-r131; the least over all windows is lower);
        fast and slow stride rates 4000 and 1000, first element in 10 cycles
      - Back-to-back loads of eight elements run at four elements a cycle.
        The figure is defined in orne-vmu ports and registers, section

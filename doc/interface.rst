@@ -403,9 +403,10 @@ goals hold.
        request k and of request k+m, over a stream of back-to-back 64-element
        requests whose strides are not multiples of 7, with store beats always
        offered and ld_ready held high. The window starts at k >= 4 and holds
-       m >= 16 requests. It is measured at the request port over a stream of
-       loads and stores, and at the load port over the first beats of a stream
-       of loads (the same formula, with the edges that take the first beats of
+       m >= 16 requests. The figure is the least over all such windows. It
+       is measured at the request port over a stream of loads and stores,
+       and at the load port over the first beats of a stream of loads (the
+       same formula, with the edges that take the first beats of
        loads k and k+m). The lower of the two is printed. A slice with no
        bubble gives exactly 4000.
      - at least 4000
@@ -435,9 +436,10 @@ Release 2.0 adds a fourth figure, printed by the short-load run
        load k and of load k+m, over a stream of at least 32 back-to-back
        loads of length 8 whose strides are not multiples of 7, with ld_ready
        held high. The window starts at k >= 4, holds m >= 16 loads and ends
-       at least four loads before the stream does. It is also measured over
-       the first beats of loads k and k+m at the load port, and the lower of
-       the two is printed. A slice with no bubble gives exactly 4000.
+       at least four loads before the stream does. The figure is the least
+       over all such windows. It is also measured over the first beats of
+       loads k and k+m at the load port, and the lower of the two is
+       printed. A slice with no bubble gives exactly 4000.
      - at least 4000 in release 2.0
 
 The pipeline gives first_element_cycles = 10. A load whose stride is a
@@ -447,8 +449,8 @@ first beat comes three cycles later and is not counted.
 Load length for four elements a cycle
 -------------------------------------
 
-Loads sustain four elements a cycle when the length is a multiple of 4 and at
-least 16. Both bounds follow from the pipeline.
+Loads sustain four elements a cycle in steady state when the length is a
+multiple of 4 and at least 16. Both bounds follow from the pipeline.
 
 - A group never spans two requests, so a length that is not a multiple of 4
   leaves a partly filled last group, and the rate falls by that fraction.
@@ -471,7 +473,9 @@ slot is the eighth after it, so the condition becomes G+B+9 <= G+8B-1, that is
 7B >= 10, so B >= 2, or L >= 8. Length-8 loads thus run at four elements a
 cycle (short_load_rate). On releases 1.0 to 1.3.1 they are held by the ring:
 each slot turns over in 12 cycles, so four loads of 8 elements leave every 12
-cycles, about 2,670 elements per 1,000 cycles.
+cycles, about 2,670 elements per 1,000 cycles in steady state; the least over
+the windows of short_load_rate is lower, because the request skid is still
+filling.
 
 Registers
 =========
@@ -697,9 +701,10 @@ counter reaches it after about 4.8 s of stalls. Saturation is new in release
        fault of the queue or return path.
    * - STORE_STALLS
      - The generator holds a store group because its beat has not arrived.
-     - 0 when every beat is offered no later than its store's request and
-       st_valid stays high while beats remain. Nonzero when the sender holds
-       back beats of the store at the generator.
+     - 0 when every beat is offered no later than the edge that takes its
+       store's request, and st_valid stays high while beats remain.
+       Nonzero when the sender holds back beats of the store at the
+       generator.
    * - LOAD_STALLS
      - ld_valid is high and ld_ready is low.
      - The exact count, from the port.
@@ -808,8 +813,9 @@ the clk domain sees ENABLE at 1, through a two-flop synchronizer.
 - After a write that clears ENABLE, requests can still be accepted up to the
   fourth clk edge after the cfg_clk edge that raises reg_ack, and none after
   it.
-- After a write that sets ENABLE, req_ready rises by the fourth clk edge after
-  the cfg_clk edge that raises reg_ack, if the request skid has room.
+- After a write that sets ENABLE, req_ready rises at the third or fourth clk
+  edge after the cfg_clk edge that raises reg_ack, if the request skid has
+  room.
 - Clearing ENABLE stops nothing that was accepted. A request already taken
   (one waiting in the request skid included) completes in full. A store takes
   all its beats and writes all its elements, and a load returns all its beats.
@@ -822,7 +828,8 @@ Each domain has one reset input. It passes through a two-flop synchronizer of
 its domain, which synchronizes both edges. The output, the domain's internal
 reset, drives every register of the domain synchronously and also gates the
 domain's handshake outputs (req_ready, st_ready and ld_valid on clk, reg_ack
-on cfg_clk). Both clocks must run during a reset.
+on cfg_clk). Both clocks run continuously, in and out of reset, at the rates
+of the mode in use. Stopping either clock is not supported.
 
 Edges
 -----
@@ -932,3 +939,10 @@ polarity follows from its length. The lengths come from the stitched netlist
 
 While scan_mode is 1, the SRAMs are neither read nor written, and the internal
 resets follow rst_n and cfg_rst_n directly, without their synchronizers.
+
+A shift session ends with a reset of both domains: rst_n and cfg_rst_n fall
+while scan_mode is still 1, scan_mode returns to 0 no earlier than two edges
+of each clock later, with scan_en at 0 by then, and both resets then stay low
+for the minimum length. From the first shift edge until that reset, the
+registers and every output but scan_out carry no meaning. Memory keeps its
+contents across the session.

@@ -582,7 +582,8 @@ seven edges of internal clk reset, twice the four that the clk side of the
 handshake needs, and bind only if cfg_clk runs faster than half the clk
 rate.
 
-At the nominal clocks the minimum is 20 ns. Both clocks must run during reset.
+At the nominal clocks the minimum is 20 ns. Both clocks run continuously, in
+and out of reset; stopping either is not supported.
 The edges at which each internal reset takes and leaves effect, and what each
 reset alone does, are given in orne-vmu ports and registers, section Resets.
 
@@ -1777,8 +1778,9 @@ The turnover is therefore 12 cycles. Back-to-back length-8 loads are
 accepted two cycles apart and decoded at edges 1, 3, 5 and so on. With four
 slots the fifth load, decoded at edge 9 if nothing held it, must wait for
 slot 0 until edge 13, so decode waits 4 cycles in every 12. Four loads of 8
-elements leave every 12 cycles, about 2,670 elements per 1,000 cycles where
-the slice could give 4,000. The request port, generator, credits, receive
+elements leave every 12 cycles, about 2,670 elements per 1,000 cycles in
+steady state where the slice could give 4,000; the least over the windows of
+short_load_rate is lower, because the request skid is still filling. The request port, generator, credits, receive
 FIFOs and drain add no other cap. With eight slots the ninth load decodes at
 edge 17, four cycles after slot 0 is free, so no decode waits. That margin
 would also cover two added pipeline stages.

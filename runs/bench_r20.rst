@@ -132,7 +132,7 @@ on the 1.3.1 sources with ``+release=1.3.1``::
      - Release 2.0
      - Bound
    * - short_load_rate
-     - 2666
+     - 2666 (steady state)
      - 4000
      - at least 4000
    * - fast_stride_rate
@@ -152,10 +152,14 @@ on the 1.3.1 sources with ``+release=1.3.1``::
      - 3541
      -
 
-The 1.3.1 figure is the slot turnover of 12 cycles for four loads of eight
-elements, 32 elements in 12 cycles. A window that starts at load 4 or ends
-part way through a turn gives 2610 to 2640 instead, which is why the
-window starts at load 8 and spans whole turns.
+The 1.3.1 figure is the steady state: the slot turnover of 12 cycles for
+four loads of eight elements, 32 elements in 12 cycles. The figure that
+orne-vmu ports and registers defines is the least over all windows, and on
+1.3.1 that is lower: a window that starts at load 4 or ends part way through
+a turn gives 2610 to 2640. The bench measures one window, which starts at
+load 8 and spans whole turns, so on 1.3.1 it prints the steady state. On
+2.0 that window gives 4000; the other windows, those that start at loads 4
+to 7 among them, are not measured.
 
 With ``+release=1.3.1`` every test of the 2.0 bench also passes on the 1.3.1
 sources, the bound at six. Without it the bench fails there, as it should::

@@ -252,14 +252,14 @@ and the generator sends each lane's elements of a load in row order.
 Weaknesses for the next bench
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-- orne-vmu ports and registers does not say that a shift session must end
-  with a reset before functional traffic. The scan_shift test does it, as
-  a tester does. In the RTL, where shift mode leaves the flops alone, a
+- orne-vmu ports and registers (Scan) states that a shift session ends
+  with a reset of both domains, and that until that reset the registers
+  and outputs carry no meaning. The scan_shift test ends its sessions so,
+  as a tester does. In the RTL, where shift mode leaves the flops alone, a
   shift session entered in mid-traffic and left without a reset tells the
   ``~scan_mode`` mutant apart: the design drops the buffer write while the
   completion still counts it, and the drain then returns the stale word.
-  We did not run this trace, since the specification gives no outcome for
-  it. The specification should state the closing reset.
+  That trace is outside what the specification allows and was not run.
 - The scan_shift test runs on an idle slice, so no buffer write is asked
   for in shift mode and it cannot reach the survivor even outside the
   specification.

@@ -247,11 +247,17 @@ None of these fails a target of a signed-off release.
   instead (none). Test patterns must be generated again for release 1.3.1.
 - The 1.3.1 counter simulation forces the bank stall, and one control
   mutant survives in the saturated branch, which the ports cannot reach.
+- The rate figures (orne-vmu ports and registers, Throughput and latency)
+  are the least over all windows that start at request or load 4 or later.
+  The bench measures one window of each: for the stride rates from request
+  4 to near the end of the stream, and for short_load_rate 32 loads from
+  load 8. The other windows are not measured (run record Release 2.0
+  bench, Figures).
 - Releases 2.0 and 2.1: the row match of the drain's current_hit stays
   an unproven mutant survivor (its proof ran out of its hour). scan_mode's
   term in a buffer SRAM's write enable is proved unobservable by make
-  proofs-r21 from a reset on, and the specification does not yet say that
-  a shift session ends with a reset. The scan_shift test runs on an idle
+  proofs-r21 from a reset on, which orne-vmu ports and registers (Scan)
+  makes the end of every shift session. The scan_shift test runs on an idle
   slice (run record Release 2.1 bench, Mutant survivors of release 2.1).
 - Test patterns are not generated for releases 1.3, 1.3.1, 2.0 and 2.1, because
   no test pattern generator on machines of this kind serves a design of
