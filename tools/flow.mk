@@ -76,6 +76,14 @@ $(PNR)/6_final.odb: $(PNR)/final.key | $(PNR)/5_route.odb
 
 $(PNR)/7_eco.odb: $(PNR)/eco.key | $(PNR)/6_final.odb
 	$(call logged,$(STAGE_TIME) $(LAYPNR) flow/eco.tcl,$(PNR)/eco.log)
+
+# PLANTED FAULT
+# The reset input's path lengthened on FINAL's routed layout, which the
+# script writes over; sign-off runs it only on the copy of a fault.
+.PHONY: reset-path-fault
+reset-path-fault:
+	$(call logged,FINAL=$(FINAL) $(LAYPNR) tests/faults/reset_path_delayed.tcl,$(PNR)/reset_fault.log)
+	@tail -n 1 $(PNR)/reset_fault.log
 	$(join_summary)
 
 # Static drop of the placed grid at the expected peak power, and the bump

@@ -56,6 +56,9 @@ impl-eco:
 	$(IMPL_MAKE) eco
 	$(MAKE) --no-print-directory IMPL=$(IMPL) impl-hold-reports
 
+impl-reset-path-fault:
+	$(IMPL_MAKE) reset-path-fault FINAL=$(IMPL_FINAL)
+
 # The final layout alone, as the start of a later change
 impl-base:
 	$(IMPL_MAKE) eco
