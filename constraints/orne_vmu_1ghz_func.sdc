@@ -82,14 +82,12 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks cfg_clk]
 set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks clk]
 
 # ASYNCHRONOUS RESETS
-# rst_n and cfg_rst_n switch at any time. In this mode each reaches one register, the first stage of its domain's
-# reset synchronizer. The ports and registers document (Resets, Edges) promises that a change which reaches the
-# pin at least 300 ps before an edge of the reset's own clock is taken at that edge. Each input starts at that
-# clock's edge at the port (input delay 0), and the bound of 300 ps leaves out the capture clock's insertion,
-# which only adds margin: the path from the pin to the first stage, that flop's setup and the clock uncertainty
-# must fit in 300 ps at every corner. It replaces the one-period bound of a crossing. A change that comes later is
-# taken at the next edge, which the synchronizer allows for, so there is no hold check.
+# rst_n and cfg_rst_n switch at any time and are sampled only by their reset synchronizers. The input delays
+# only give each a clocked start, which the timer needs to see the synchronizer's first stage as constrained.
+# The one-period bound of a crossing then replaces the setup check, and the hold check is dropped. Sign-off
+# reads orne_vmu_reset_inputs.sdc after this file, whose tighter bound holds the 300 ps that the ports and
+# registers document promises; the released layouts were built without it.
 set_input_delay 0 -clock clk [get_ports rst_n]
 set_input_delay 0 -clock cfg_clk [get_ports cfg_rst_n]
-set_max_delay 300 -ignore_clock_latency -from [get_ports {rst_n cfg_rst_n}]
+set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n cfg_rst_n}]
 set_false_path -hold -from [get_ports {rst_n cfg_rst_n}]

@@ -23,7 +23,8 @@ reason = "The 1.0 GHz grade must drop into the slot that the node top gives rele
 # MODES
 [[mode]]
 name = "func"
-sdc = ["constraints/orne_vmu_1ghz_func.sdc"]
+# The reset inputs held to the 300 ps of the ports and registers document
+sdc = ["constraints/orne_vmu_1ghz_func.sdc", "constraints/orne_vmu_reset_inputs.sdc"]
 
 [[mode]]
 name = "shift"

@@ -61,7 +61,8 @@ min = 0
 # MODES
 [[mode]]
 name = "func"
-sdc = ["constraints/orne_vmu_func.sdc"]
+# The reset inputs held to the 300 ps of the ports and registers document
+sdc = ["constraints/orne_vmu_func.sdc", "constraints/orne_vmu_reset_inputs.sdc"]
 
 [[mode]]
 name = "shift"

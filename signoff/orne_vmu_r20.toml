@@ -15,7 +15,8 @@ gds = "build/r20/pnr/$layout.gds"
 # MODES
 [[mode]]
 name = "func"
-sdc = ["constraints/orne_vmu_r20_func.sdc"]
+# The reset inputs held to the 300 ps of the ports and registers document
+sdc = ["constraints/orne_vmu_r20_func.sdc", "constraints/orne_vmu_reset_inputs.sdc"]
 
 [[mode]]
 name = "shift"

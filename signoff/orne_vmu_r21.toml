@@ -55,7 +55,8 @@ min = 0.005
 # MODES
 [[mode]]
 name = "func"
-sdc = ["constraints/orne_vmu_r20_func.sdc"]
+# The reset inputs held to the 300 ps of the ports and registers document
+sdc = ["constraints/orne_vmu_r20_func.sdc", "constraints/orne_vmu_reset_inputs.sdc"]
 
 [[mode]]
 name = "shift"
@@ -175,6 +176,16 @@ reason = "Bits 31:2 of a register write carry no field: CTRL has one bit and CLE
 # FAULTS
 # Each is planted in a copy of the project and its build, and the own check
 # that runs on release 2.1's layout must fail on it with the given message.
+
+# The path from rst_n to the first stage of the clk reset synchronizer
+# lengthened by a chain of 16 RVT buffers beside that flop, placed and
+# routed as an ECO is: sign-off's slack check must meet the reset input past
+# the 300 ps bound of the functional constraints.
+[[fault]]
+name = "reset_path_delayed"
+build = "make reset-path-fault-r21 PNR_THREADS=4"
+fails = "slack"
+needs = ["build/r21/pnr/7_eco.odb", "build/r21/pnr/7_eco.def", "build/r21/pnr/decap_capacitance.txt"]
 
 # One load lane pin moved four tracks along the east edge, off the east rule
 # of release 2.0, which rests on the core height and not on the buffers
