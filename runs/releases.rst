@@ -213,8 +213,8 @@ None of these fails a target of a signed-off release.
 - Release 2.1: the spare plan is a committed extract of release 2.0's
   layout, the short-load rate sits exactly at its bound of 4000, the 2.0
   bench's throughput run has no bound of its own, and the decap table's
-  circuit simulation can time out on a loaded machine (the stage then
-  fails). One tools-only commit message (ba38b6e) names a tree option.
+  circuit simulation takes minutes a deck on a loaded machine (a deck is
+  stopped, and the stage fails, after 900 s). One tools-only commit message (ba38b6e) names a tree option.
 - Release 2.1: the power estimate before routing uses placement wires
   only, and the power split reads sign-off's folder layout and activity
   format, so a change of either stops it. The gating runs G0 to G2 were

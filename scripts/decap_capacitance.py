@@ -8,6 +8,7 @@ import tempfile
 
 SIZES = ("1", "2", "4", "6", "10")
 FLAVORS = ("R", "L", "SL")
+SIMULATION_SECONDS = 900             # one deck; on a loaded machine one took over 120 s
 SUPPLY = 0.7                         # V, the typical corner at which sign-off reads the drop
 FREQUENCY = 1e6                      # Hz, far below any corner of the cells' own RC
 
@@ -53,7 +54,7 @@ print imag(-i(V1))
 .endc
 .end
 """)
-    run = subprocess.run(["ngspice", "-b", deck_file], capture_output=True, text=True, cwd=work, timeout=120)
+    run = subprocess.run(["ngspice", "-b", deck_file], capture_output=True, text=True, cwd=work, timeout=SIMULATION_SECONDS)
     leakage = re.search(r"^-i\(v1\) = (\S+)$", run.stdout, re.M)
     current = re.search(r"^imag\(-i\(v1\)\) = (\S+)$", run.stdout, re.M)
     if run.returncode != 0 or not leakage or not current:
