@@ -168,6 +168,21 @@ check-slvt:
 check-revision:
 	python3 scripts/check_revision.py --netlist $(FINAL).v --def $(FINAL).def --rtl $(filter %/vmu_regs.sv,$(RTL_FILES))
 
+# The reset inputs' paths to the first stages of their synchronizers at SS,
+# TT and FF on sign-off's parasitics, under the functional constraints and
+# the reset inputs' bound that sign-off reads after them. A report: it
+# judges nothing, and fails only when a path or a figure is missing.
+RESET_INPUTS_SDC := constraints/orne_vmu_reset_inputs.sdc
+.PHONY: reset-paths
+reset-paths:
+	@mkdir -p $(PNR)/reports; \
+	for corner in SS TT FF; do \
+	  PATHS_DEF=$(FINAL).def PATHS_CORNER=$$corner PATHS_SPEF=$(SIGNOFF_DIR)/parasitics/$$corner.spef \
+	  PATHS_SDC="$(FUNC_SDC) $(RESET_INPUTS_SDC)" openroad -no_init -no_splash -exit scripts/reset_input_paths.tcl \
+	    > $(PNR)/reports/reset_paths_$$corner.log 2>&1 || { tail -n 3 $(PNR)/reports/reset_paths_$$corner.log; exit 1; }; \
+	  grep -E '^(SS|TT|FF) ' $(PNR)/reports/reset_paths_$$corner.log; \
+	done
+
 clock-report-final:
 	@status=0; \
 	for corner in $(FINAL_CLOCK_CORNERS); do \
