@@ -56,6 +56,9 @@ impl-eco:
 	$(IMPL_MAKE) eco
 	$(MAKE) --no-print-directory IMPL=$(IMPL) impl-hold-reports
 
+impl-reset-paths:
+	$(IMPL_MAKE) reset-paths FINAL=$(IMPL_FINAL)
+
 impl-reset-path-fault:
 	$(IMPL_MAKE) reset-path-fault FINAL=$(IMPL_FINAL)
 

@@ -202,3 +202,8 @@ signoff-r11: $(FINAL_R11).gds signoff/orne_vmu.power.toml
 doc/orne_vmu_r11_layout.png: $(FINAL_R11_KEY) scripts/picture.tcl | $(FINAL_R11).odb
 	PICTURE_DEF=$(FINAL_R11).def PICTURE_IMAGE=$@ QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -exit scripts/picture.tcl > $(R11_PNR)/picture_final.log 2>&1
+
+# The reset inputs' paths on release 1.1's layout and sign-off parasitics
+.PHONY: reset-paths-r11
+reset-paths-r11:
+	$(MAKE) --no-print-directory reset-paths FINAL=$(FINAL_R11) SIGNOFF_DIR=$(R11_SIGNOFF_DIR) PNR=$(R11_PNR)
