@@ -8,10 +8,10 @@ orne_vmu,bench_workload_start_ns,616
 orne_vmu,cell_area_um2,8788.46
 orne_vmu,core_area_um2,25903.3
 orne_vmu,die_area_um2,26609.2
-orne_vmu,excepted_endpoints,930
-orne_vmu,exceptions,16
+orne_vmu,excepted_endpoints,934
+orne_vmu,exceptions,17
 orne_vmu,hold_slack_ns,0.005127
-orne_vmu,max_delays_ns,1.111
+orne_vmu,max_delays_ns,1.378
 orne_vmu,period_ns,1.111
 orne_vmu,power_mw,55.092
 orne_vmu,setup_slack_ns,0.151441
@@ -104,13 +104,13 @@ orne_vmu_r20,bench_workload_start_ns,618
 orne_vmu_r20,cell_area_um2,9528.41
 orne_vmu_r20,core_area_um2,26911.5
 orne_vmu_r20,die_area_um2,27630.9
-orne_vmu_r20,excepted_endpoints,934
-orne_vmu_r20,exceptions,16
+orne_vmu_r20,excepted_endpoints,938
+orne_vmu_r20,exceptions,17
 orne_vmu_r20,hold_slack_ns,0.010752
-orne_vmu_r20,max_delays_ns,1.111
+orne_vmu_r20,max_delays_ns,1.378
 orne_vmu_r20,period_ns,1.111
 orne_vmu_r20,power_mw,56.2354
-orne_vmu_r20,setup_slack_ns,0.175255
+orne_vmu_r20,setup_slack_ns,0.040864
 orne_vmu_r20,synth_cells,36199
 orne_vmu_r20,timed_endpoints,70220
 orne_vmu_r20,wire_length_um,435682
