@@ -124,10 +124,10 @@ orne_vmu_r21,bench_workload_start_ns,618
 orne_vmu_r21,cell_area_um2,9410.3
 orne_vmu_r21,core_area_um2,26911.5
 orne_vmu_r21,die_area_um2,27630.9
-orne_vmu_r21,excepted_endpoints,950
-orne_vmu_r21,exceptions,16
+orne_vmu_r21,excepted_endpoints,954
+orne_vmu_r21,exceptions,17
 orne_vmu_r21,hold_slack_ns,0.008337
-orne_vmu_r21,max_delays_ns,1.111
+orne_vmu_r21,max_delays_ns,1.378
 orne_vmu_r21,period_ns,1.111
 orne_vmu_r21,power_mw,51.9973
 orne_vmu_r21,setup_slack_ns,0.168102
