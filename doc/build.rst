@@ -77,11 +77,22 @@ Main targets
   ``build/pnr/7_eco``), and like the scan, bump and four-state checks they
   build nothing first. ``make model`` runs the two Murphi protocol models
   (outside CI, about six minutes).
+- ``make reset-paths`` prints the path from rst_n and from cfg_rst_n to
+  the first stage of its reset synchronizer at SS, TT and FF on the last
+  sign-off run's parasitics, under the functional constraints and the
+  reset inputs' bound (``constraints/orne_vmu_reset_inputs.sdc``), which
+  sign-off reads after them and the flow does not. It judges nothing.
+  ``make reset-paths-r11``, ``-1ghz``, ``-r13``, ``-r131``, ``-r20`` and
+  ``-r21`` do the same for the later releases.
 
 Each of the project's own checks in ``make signoff`` has a fault of its
 own in ``tests/faults/``, which sign-off's faults check plants in a copy of
 the project and its build. The check must fail on it with a given message
 (``signoff/orne_vmu.toml``).
+Release 2.1's configuration also plants reset_path_delayed: ``make
+reset-path-fault-r21`` puts 16 RVT buffers ahead of the first stage of the
+clk reset synchronizer on the copy's routed layout and routes them, and
+sign-off's own slack check must fail on the reset input's bound.
 
 Release 1.1
 ===========
@@ -248,4 +259,5 @@ pin plan, with the settings of ``tools/r21.mk``:
 - Release 2.1 is signed off by ``make signoff-r21 PNR_THREADS=7
   SIGNOFF_ARGS=--record`` and then ``SIGNOFF_ARGS=--release``, each from
   a clean checkout (run record Release 2.1, record run S26 and release
-  run S27).
+  run S27), and again under the reset inputs' bound by the record run S28
+  (run record Reset inputs).

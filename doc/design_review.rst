@@ -13,7 +13,8 @@ the review's findings S1 to S4) and the plan of the first metal-only change
 on that base, release 1.3.1 (M1 to M5), and the plan of release 2.0, the
 eight-load derivative with 128x64 buffer SRAMs (D1 to D6). The plan of
 release 2.1, power recovery on release 2.0, has a table of its own at the
-end (P1 to P5 there, apart from the pin plan's P1 to P3). Every case below
+end (P1 to P6 there, apart from the pin plan's P1 to P3), and a reading of
+the reset inputs' constraints added RI1 after it. Every case below
 held for the plan as it then stood, and the specification now carries each fix. The last
 column names the bench run, assertion or flow run that covers the case.
 
@@ -598,3 +599,35 @@ Minor points were taken into the plan:
 - RTL gating must keep 26 chains of at most 700 flops.
 - power_mw averages the whole workload run, so release 2.0 is measured
   again on the changed bench.
+
+Reset inputs (every release)
+----------------------------
+
+A reading of the constraints against the interface's reset edges, after
+release 2.1 was signed off, found one case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 9 28 21
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - RI1
+     - The promise that a reset change 300 ps before an edge is taken at
+       that edge had no signed-off bound: the functional constraints gave
+       rst_n and cfg_rst_n only a crossing's bound of one period, so a
+       layout whose path to the first stage took up to a period would pass
+       sign-off, and a transfer could then complete at e3 after a fall
+       350 ps before e1.
+     - medium
+     - Sign-off reads constraints/orne_vmu_reset_inputs.sdc after the
+       functional constraints of every release: 267 ps from each reset pin
+       with the first stage's setup (300 ps less the setup uncertainty).
+       The flow that built the released layouts does not read it, so they
+       rebuild as released; each meets it.
+     - sign-off's slack check with the bound on every release (runs S28
+       to S34) and make reset-paths on each, and the planted fault
+       reset_path_delayed of release 2.1 (run record Reset inputs)

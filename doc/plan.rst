@@ -543,13 +543,28 @@ The first stage samples the reset input as data, so a change is taken at a
 clock edge like any other input. The interface promises that a change that
 reaches the pin at least 300 ps before an edge of the domain's clock is taken
 at that edge, and that a later one is taken at that edge or the next. The
-300 ps must cover the path from the pin to the first stage and that flop's
-setup at SS. On the routed depth-16 layout (24 chains), a timing report at SS
-reads 60.5 ps from rst_n to the D pin of the first stage with 27.1 ps of setup,
-and 32.3 ps with 19.4 ps for cfg_rst_n. The clock's insertion delay at the flop
-only adds margin. The constraints bound this path to one clk period, as they
-do every asynchronous input, so the 300 ps holds by that layout's figures and
-not yet by a signed-off bound.
+300 ps must cover the path from the pin to the first stage, that flop's setup
+and the clock's setup uncertainty. Sign-off holds every release to it: after
+the functional constraints it reads ``constraints/orne_vmu_reset_inputs.sdc``,
+which bounds the path from rst_n and from cfg_rst_n to any register, with the
+register's setup, to 267 ps (300 ps less 33 ps of uncertainty) at every
+corner. The bound leaves out the first stage's clock insertion, which only
+adds margin. On release 2.1's signed-off layout rst_n reaches the first stage
+in 63.9 ps with 29.3 ps of setup at SS (173.8 ps to spare), and cfg_rst_n in
+31.3 ps with 17.6 ps (218.1 ps); the run record Reset inputs gives every
+release's figures. The flow that built the released layouts reads the
+functional constraints without that file, so that they rebuild as released;
+its own repair does not see the bound, and only sign-off holds a new layout
+to it.
+
+The edges of the reset tables are counted at the pins, while the first stage
+samples one clock insertion later (299 ps at SS and 175 ps at FF on release
+2.1's rst_n stage). A change that reaches the pin less than that insertion,
+less the path and the setup, after an edge is therefore still taken at that
+edge, one edge before the e1 of the interface's table, so an internal reset
+can rise or fall one edge early and a reset of the minimum length can be
+seen at one edge fewer than counted below. This has not been analysed
+further.
 
 The minimum reset length, 8 clk periods and 4 cfg_clk periods, whichever is
 longer, follows from what each reset must clear on both sides. A reset input

@@ -31,6 +31,8 @@ Records
   ``bench_r21.rst``, ``trials_r21_chain.rst``, ``trials_r21_tree.rst``,
   ``trials_r21_sizing.rst``, ``gating_r21.rst``, ``slot_r21.rst``,
   ``first_pass_r21.rst``, ``closure_r21.rst`` and ``release_r21.rst``.
+- ``reset_inputs.rst``: every release signed off again under the reset
+  inputs' bound.
 - ``runs.rst``: the table of runs, and ``signoff.csv``, the recorded
   sign-off figures.
 
@@ -199,6 +201,23 @@ at SS and FF, and the skew rose to 34.5 ps at SS (run record Release 2.1
 closure). Releases 1.0 to 2.0 rebuilt after its changes keep their DEF
 hashes (run V6).
 
+Every release under the reset inputs' bound
+-------------------------------------------
+
+Sign-off reads ``constraints/orne_vmu_reset_inputs.sdc`` after the
+functional constraints of every release. Each release was rebuilt from a
+clean checkout to its released DEF and judged with it (run record Reset
+inputs): whole record runs of 1.0 (S30), 1.1 (S32), 2.0 (S29) and 2.1
+(S28) gave SIGNOFF PASS with every own check passing; release 1.3's whole
+run S31 failed one planted fault of its views check, undone in sign-off's
+copy of the build, with every other check passing; releases 1.2 (S34) and
+1.3.1 (S33) had sign-off's timing checks alone, which passed. 2.1's release
+run S35 was stopped before its end. The tables above keep the figures of
+the first sign-off; under the bound rst_n becomes the worst setup end at
+FF on every release, at TT on every release but 1.2, and at SS on releases
+1.3 and 1.3.1 (+142.2 ps) and 2.0 (+40.9 ps where S24 read +175.3 ps), and
+the exceptions count 17.
+
 Open
 ----
 
@@ -223,6 +242,13 @@ None of these fails a target of a signed-off release.
   packed so that sign-off's mutant prover could model the per-slot gated
   clocks (same cells and area).
 
+- The reset inputs' bound is sign-off's alone: the flow that built the
+  released layouts does not read it, so its repair would not mend a new
+  layout that misses it. Release 2.0 meets it by 40.9 ps at SS.
+- The reset edges of orne-vmu ports and registers are counted at the pins,
+  and the first stage samples one clock insertion later, so a change that
+  reaches the pin shortly after an edge can be taken at that edge, one edge
+  before the table's (plan, section Resets). Not analysed further.
 - One set of RC rules serves every corner.
 - Three mutants survive because no port traffic reaches their logic
   (orne-vmu specification and plan, section Verification notes).

@@ -24,7 +24,8 @@ area leave the spares out. Run V5 rebuilt releases 1.0 to 2.0 after the
 trials changed the scripts that they share. Runs R21-1 to R21-7 set the
 clock arrival of release 2.1 and tried a balanced tree, S26 and S27 are
 its record and release runs, and V6 rebuilt releases 1.0 to 2.0 on the
-closed scripts.
+closed scripts. Runs RI-1 to RI-4 trace the reset inputs' bound, and S28
+to S35 sign every release off again under it.
 
 Bench runs are not flow runs and have no row here. ``bench_simulator.rst``
 records the move of make bench into the team's simulator, and
@@ -1169,3 +1170,135 @@ signed-off figures, the closure of release 2.0 and what stays open.
      - as S8, S10, S14, S16, S19, S24
      - as S8, S10, S14, S16, S19, S24
      - `release_r21.rst`
+   * - RI-1
+     - releases 2.1, 2.0, 1.3 and 1.0 at 5543cdb (bound in the functional constraints)
+     - ECO stage of each; every DEF changed (the flow's setup repair took the reset path); stopped before sign-off
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 0
+     - not counted
+     - not counted
+     - `reset_inputs.rst`
+   * - RI-2
+     - 2.1 at 7c6c8d8
+     - ECO stage, make eco-r21 PNR_THREADS=6; DEF f73622a685e2 as released
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 0
+     - as S27
+     - as S27
+     - `reset_inputs.rst`
+   * - RI-3
+     - RI-1's 2.1 layout, bound in its own file (817e97d's configuration)
+     - sign-off parasitics, slack, exceptions, constrained and sdc only: all passed
+     - 0 (+163.8)
+     - 0
+     - +13.8 (FF)
+     - 0
+     - not run
+     - not counted
+     - not counted
+     - `reset_inputs.rst`
+   * - RI-4
+     - RI-1's 2.1 layout with the planted fault reset_path_delayed
+     - sign-off parasitics and slack only: slack failed on rst_n, as planted
+     - -274.3
+     - -274.3
+     - not judged
+     - 0
+     - 0 (router)
+     - not counted
+     - not counted
+     - `reset_inputs.rst`
+   * - S28
+     - 2.1 at 817e97d (record run under the reset bound)
+     - routed, whole sign-off with --record (SIGNOFF PASS, 29 passed, faults 22 of 22); every own check passed; DEF f73622a685e2, GDS 08eba0abd8a8; 10,614 s with the build, beside four other runs
+     - 0 (+168.1)
+     - 0
+     - +8.3 (FF)
+     - 0
+     - 0
+     - 36,370 synthesized, 47,354 placed
+     - 9,410.3 (with spares)
+     - `reset_inputs.rst`
+   * - S29
+     - 2.0 at 817e97d, sign-off at a56a1ab (record run under the reset bound)
+     - routed, whole sign-off with --record (SIGNOFF PASS, 29 passed); every own check passed; DEF d2b4d61b0f9b; 6,272 s for the sign-off and own checks
+     - 0 (+40.9, rst_n)
+     - 0
+     - +10.8 (FF)
+     - 0
+     - 0
+     - as S24
+     - as S24
+     - `reset_inputs.rst`
+   * - S30
+     - 1.0 at a56a1ab (record run under the reset bound)
+     - routed, whole sign-off with --record (SIGNOFF PASS, 29 passed); every own check passed; DEF f393870530e2; 6,113 s with the build
+     - 0 (+151.4)
+     - 0
+     - +5.1 (FF)
+     - 0
+     - 0
+     - as S8
+     - as S8
+     - `reset_inputs.rst`
+   * - S31
+     - 1.3 at a56a1ab (record run under the reset bound)
+     - routed, whole sign-off with --record: SIGNOFF FAIL, 29 passed, faults 11 of 12 (views_bump_moved undone in sign-off's copy); DEF b5bd3bd2abf3; figures not committed
+     - 0 (+142.2, rst_n)
+     - 0
+     - +6.1 (FF)
+     - 0
+     - 0
+     - as S16
+     - as S16
+     - `reset_inputs.rst`
+   * - S32
+     - 1.1 at a56a1ab, in S30's clone (record run under the reset bound)
+     - patched and repaired 1.0 layout, whole sign-off with --record (SIGNOFF PASS, 29 passed); every own check passed; DEF fbe4711c3a94
+     - 0 (+152.8)
+     - 0
+     - +5.1 (FF)
+     - 0
+     - 0
+     - as S10
+     - as S10
+     - `reset_inputs.rst`
+   * - S33
+     - 1.3.1 at a56a1ab
+     - metal route; sign-off parasitics, slack, exceptions, constrained and sdc only (SIGNOFF PARTIAL), all passed; DEF 6742b0606e7c
+     - 0 (+142.2, rst_n)
+     - 0
+     - +6.1 (FF)
+     - 0
+     - not run
+     - as S19
+     - as S19
+     - `reset_inputs.rst`
+   * - S34
+     - 1.2 at d2e6ea0
+     - ECO stage; sign-off parasitics, slack, exceptions, constrained and sdc only (SIGNOFF PARTIAL), all passed; DEF aeb1e5a5a3f6
+     - 0 (+44.4)
+     - 0
+     - +6.1 (FF)
+     - 0
+     - not run
+     - as S14
+     - as S14
+     - `reset_inputs.rst`
+   * - S35
+     - 2.1 at d2e6ea0 (release run under the reset bound)
+     - routed, whole sign-off with --release, stopped after 2,759 s with 25 checks passed and none failed (drc, mutants, goals, faults and record not run)
+     - 0 (+168.1)
+     - 0
+     - +8.3 (FF)
+     - 0
+     - not run
+     - as S28
+     - as S28
+     - `reset_inputs.rst`
