@@ -121,8 +121,8 @@ exceptions (16 before) and four more excepted ends on every release.
      - 82.6 + 31.0, 153.4
      - 33.2 + 18.8, 215.0
      - 191.3, 211.5
-     - +152.8 (S10's end)
-     - SIGNOFF PASS, 29 passed
+     - +152.8 (request_head)
+     - SIGNOFF PASS, 30 passed
    * - 1.2
      - S34
      - aeb1e5a5a3f6

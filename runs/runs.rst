@@ -1260,7 +1260,7 @@ signed-off figures, the closure of release 2.0 and what stays open.
      - `reset_inputs.rst`
    * - S32
      - 1.1 at a56a1ab, in S30's clone (record run under the reset bound)
-     - patched and repaired 1.0 layout, whole sign-off with --record (SIGNOFF PASS, 29 passed); every own check passed; DEF fbe4711c3a94
+     - patched and repaired 1.0 layout, whole sign-off with --record (SIGNOFF PASS, 30 passed); every own check passed; DEF fbe4711c3a94
      - 0 (+152.8)
      - 0
      - +5.1 (FF)

@@ -46,10 +46,10 @@ orne_vmu_r11,bench_workload_start_ns,618
 orne_vmu_r11,cell_area_um2,8790.41
 orne_vmu_r11,core_area_um2,25903.3
 orne_vmu_r11,die_area_um2,26609.2
-orne_vmu_r11,excepted_endpoints,934
-orne_vmu_r11,exceptions,16
+orne_vmu_r11,excepted_endpoints,938
+orne_vmu_r11,exceptions,17
 orne_vmu_r11,hold_slack_ns,0.005128
-orne_vmu_r11,max_delays_ns,1.111
+orne_vmu_r11,max_delays_ns,1.378
 orne_vmu_r11,period_ns,1.111
 orne_vmu_r11,power_mw,54.5409
 orne_vmu_r11,setup_slack_ns,0.152808
