@@ -208,8 +208,8 @@ Release run
 
 The release run S35 (``make signoff-r21 SIGNOFF_ARGS=--release`` from a
 clean clone of d2e6ea0, which holds S28's record) was stopped after its
-gatesim check had passed at 2,759 s, so that the record run of release 1.1 could end within the
-session. By then 25 checks had passed, the slack check with the bound
+gatesim check had passed at 2,759 s, to leave the machine to the record
+run of release 1.1. By then 25 checks had passed, the slack check with the bound
 among them, and none had failed; drc, mutants, goals, faults and record
 had not run. No release run of 2.1 under the bound has completed, and S27
 stays its last release run, on the earlier constraints.
