@@ -191,7 +191,7 @@ needs = ["build/1ghz/pnr/7_eco.def", "build/1ghz/pnr/7_eco.spef", "build/pnr/7_e
 # the views check finds before the comparison with release 1.0
 [[fault]]
 name = "views_bump_moved"
-build = "bash tests/faults/views_bump_moved_slot.sh 1ghz"
+build = "bash tests/faults/views_bump_moved_slot.sh 1ghz check-layout-views-1ghz"
 command = "make check-layout-views-1ghz"
 says = "c1_r1 is VDD (68.799, 71.685) pad 16.000 in the bump view"
 needs = ["build/1ghz/pnr/7_eco.def", "build/1ghz/pnr/7_eco.odb", "build/1ghz/pnr/7_eco.v", "build/1ghz/pnr/7_eco.gds",

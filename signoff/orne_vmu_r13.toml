@@ -197,7 +197,7 @@ needs = ["build/r13/pnr/7_eco.def", "build/r13/pnr/7_eco.spef", "build/pnr/7_eco
 # views check finds before the comparison with release 1.0
 [[fault]]
 name = "views_bump_moved"
-build = "bash tests/faults/views_bump_moved_slot.sh r13"
+build = "bash tests/faults/views_bump_moved_slot.sh r13 check-layout-views-r13"
 command = "make check-layout-views-r13"
 says = "c1_r1 is VDD (68.799, 71.685) pad 16.000 in the bump view"
 needs = ["build/r13/pnr/7_eco.def", "build/r13/pnr/7_eco.odb", "build/r13/pnr/7_eco.v", "build/r13/pnr/7_eco.gds",

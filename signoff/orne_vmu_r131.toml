@@ -238,7 +238,7 @@ needs = ["build/r131/pnr/9_r131.def", "build/r131/pnr/9_r131.spef", "build/pnr/7
 # views check finds before the comparison with release 1.0
 [[fault]]
 name = "views_bump_moved"
-build = "bash tests/faults/views_bump_moved_slot.sh r131"
+build = "bash tests/faults/views_bump_moved_slot.sh r131 check-layout-views-r131"
 command = "make check-layout-views-r131"
 says = "c1_r1 is VDD (68.799, 71.685) pad 16.000 in the bump view"
 needs = ["build/r131/pnr/9_r131.def", "build/r131/pnr/9_r131.odb", "build/r131/pnr/9_r131.v", "build/r131/pnr/9_r131.gds",
