@@ -43,8 +43,11 @@ figure = "nets_rerouted"
 max = 171
 
 [[goal]]
-figure = "setup_slack_func_SS_ns"    # release 1.3 less 5 ps
-min = 0.1562
+# Release 1.3 less 5 ps. Under the reset inputs' bound release 1.3's worst
+# setup end at SS is the rst_n path at +142.2 ps, which the metal change
+# leaves as it is; its worst data path end was +161.2 ps.
+figure = "setup_slack_func_SS_ns"
+min = 0.1372
 
 [[goal]]
 figure = "hold_slack_func_SS_ns"
