@@ -65,13 +65,13 @@ orne_vmu_r13,bench_workload_start_ns,618
 orne_vmu_r13,cell_area_um2,9247.79
 orne_vmu_r13,core_area_um2,25903.3
 orne_vmu_r13,die_area_um2,26609.2
-orne_vmu_r13,excepted_endpoints,934
-orne_vmu_r13,exceptions,16
+orne_vmu_r13,excepted_endpoints,938
+orne_vmu_r13,exceptions,17
 orne_vmu_r13,hold_slack_ns,0.006098
-orne_vmu_r13,max_delays_ns,1.111
+orne_vmu_r13,max_delays_ns,1.378
 orne_vmu_r13,period_ns,1.111
 orne_vmu_r13,power_mw,55.0645
-orne_vmu_r13,setup_slack_ns,0.161247
+orne_vmu_r13,setup_slack_ns,0.142181
 orne_vmu_r13,synth_cells,34199
 orne_vmu_r13,timed_endpoints,67598
 orne_vmu_r13,wire_length_um,359271
