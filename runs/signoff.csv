@@ -27,10 +27,10 @@ orne_vmu_1ghz,bench_workload_start_ns,564
 orne_vmu_1ghz,cell_area_um2,8877.5
 orne_vmu_1ghz,core_area_um2,25903.3
 orne_vmu_1ghz,die_area_um2,26609.2
-orne_vmu_1ghz,excepted_endpoints,934
-orne_vmu_1ghz,exceptions,16
+orne_vmu_1ghz,excepted_endpoints,938
+orne_vmu_1ghz,exceptions,17
 orne_vmu_1ghz,hold_slack_ns,0.006085
-orne_vmu_1ghz,max_delays_ns,1
+orne_vmu_1ghz,max_delays_ns,1.267
 orne_vmu_1ghz,period_ns,1
 orne_vmu_1ghz,power_mw,60.7277
 orne_vmu_1ghz,setup_slack_ns,0.044409
