@@ -84,13 +84,13 @@ orne_vmu_r131,bench_workload_start_ns,618
 orne_vmu_r131,cell_area_um2,9247.79
 orne_vmu_r131,core_area_um2,25903.3
 orne_vmu_r131,die_area_um2,26609.2
-orne_vmu_r131,excepted_endpoints,934
-orne_vmu_r131,exceptions,16
+orne_vmu_r131,excepted_endpoints,938
+orne_vmu_r131,exceptions,17
 orne_vmu_r131,hold_slack_ns,0.006098
-orne_vmu_r131,max_delays_ns,1.111
+orne_vmu_r131,max_delays_ns,1.378
 orne_vmu_r131,period_ns,1.111
 orne_vmu_r131,power_mw,55.0674
-orne_vmu_r131,setup_slack_ns,0.159824
+orne_vmu_r131,setup_slack_ns,0.142181
 orne_vmu_r131,synth_cells,34047
 orne_vmu_r131,timed_endpoints,67598
 orne_vmu_r131,wire_length_um,360189
