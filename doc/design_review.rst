@@ -628,6 +628,7 @@ release 2.1 was signed off, found one case.
        with the first stage's setup (300 ps less the setup uncertainty).
        The flow that built the released layouts does not read it, so they
        rebuild as released; each meets it.
-     - sign-off's slack check with the bound on every release (runs S28
-       to S34) and make reset-paths on each, and the planted fault
-       reset_path_delayed of release 2.1 (run record Reset inputs)
+     - sign-off's slack check with the bound in a whole run of every
+       release (runs S28 to S30, S32, S36, S38 and S40) and make
+       reset-paths on each, and the planted fault reset_path_delayed of
+       release 2.1 (run record Reset inputs)

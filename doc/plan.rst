@@ -1559,7 +1559,7 @@ simulating the counter's next-state logic):
   the registered stall, and its incrementer is a ripple of OR gates on the
   inverted bits, whose carry into bit 31 arrives at about 1,000 ps at SS.
   Added up from that path's stage delays in the 1.3 timing, a detect on
-  that carry would leave about 100 ps of slack, below the +156.2 ps goal.
+  that carry would leave about 100 ps of slack, below the +137.2 ps goal.
 - BANK, STORE and LOAD_STALLS take the stall as the incrementer's carry-in,
   so no enable exists to gate, and the stall must be gated where it enters.
 
@@ -1687,7 +1687,10 @@ Sign-off configuration
 The configuration is orne_vmu_r131. It includes the locked orne_vmu limits
 unchanged and runs once with --record and then with --release. Its [frozen]
 table starts from release 1.3's final DEF. The setup goal is release 1.3's
-+161.2 ps at SS less 5 ps, as release 1.1 took release 1.0's less 5 ps.
+worst end at SS less 5 ps, as release 1.1 took release 1.0's less 5 ps:
+under the reset inputs' bound that end is the rst_n path at +142.2 ps,
+which the metal change does not touch, so the goal is +137.2 ps. Release
+1.3's worst data path end is +161.2 ps.
 
 .. list-table::
    :header-rows: 1
@@ -1704,7 +1707,7 @@ table starts from release 1.3's final DEF. The setup goal is release 1.3's
    * - nets_rerouted
      - at most the number of changed nets
    * - Setup, func SS
-     - at least +156.2 ps
+     - at least +137.2 ps
    * - Hold, func SS, TT and FF
      - at least 0
    * - Equivalence

@@ -25,7 +25,7 @@ trials changed the scripts that they share. Runs R21-1 to R21-7 set the
 clock arrival of release 2.1 and tried a balanced tree, S26 and S27 are
 its record and release runs, and V6 rebuilt releases 1.0 to 2.0 on the
 closed scripts. Runs RI-1 to RI-4 trace the reset inputs' bound, and S28
-to S35 sign every release off again under it.
+to S42 sign every release off again under it.
 
 Bench runs are not flow runs and have no row here. ``bench_simulator.rst``
 records the move of make bench into the team's simulator, and
@@ -1301,4 +1301,81 @@ signed-off figures, the closure of release 2.0 and what stays open.
      - not run
      - as S28
      - as S28
+     - `reset_inputs.rst`
+   * - S36
+     - 1.3 at 06700da (record run under the reset bound)
+     - routed, whole sign-off with --record (SIGNOFF PASS, 30 passed, faults 12 of 12); every own check passed; DEF b5bd3bd2abf3; 7,492 s for the make target, beside two other runs
+     - 0 (+142.2, rst_n)
+     - 0
+     - +6.1 (FF)
+     - 0
+     - 0
+     - as S16
+     - as S16
+     - `reset_inputs.rst`
+   * - S37
+     - 1.3.1 at 06700da, in S36's clone (record run under the reset bound)
+     - metal route, whole sign-off with --record: SIGNOFF FAIL, 29 passed, goals 13 of 14 (setup +142.2 ps against the goal +156.2 ps); DEF 6742b0606e7c; figures not committed
+     - 0 (+142.2, rst_n)
+     - 0
+     - +6.1 (FF)
+     - 0
+     - 0
+     - as S19
+     - as S19
+     - `reset_inputs.rst`
+   * - S38
+     - 1.2 at 06700da (record run under the reset bound)
+     - ECO stage, whole sign-off with --record (SIGNOFF PASS, 30 passed, faults 10 of 10); every own check passed; DEF aeb1e5a5a3f6; 6,947 s for the make target, beside two other runs
+     - 0 (+44.4)
+     - 0
+     - +6.1 (FF)
+     - 0
+     - 0
+     - as S14
+     - as S14
+     - `reset_inputs.rst`
+   * - S39
+     - 2.1 at 06700da (release run under the reset bound)
+     - routed, whole sign-off with --release (SIGNOFF PASS, 30 passed, record 22 of 22, faults 22 of 22); every own check passed; DEF f73622a685e2, GDS 08eba0abd8a8; 7,385 s for the make target, beside two other runs
+     - 0 (+168.1)
+     - 0
+     - +8.3 (FF)
+     - 0
+     - 0
+     - as S28
+     - as S28
+     - `reset_inputs.rst`
+   * - S40
+     - 1.3.1 at a549bc9 (record run under the reset bound)
+     - metal route, whole sign-off with --record (SIGNOFF PASS, 30 passed, goals 14 of 14, faults 21 of 21); every own check passed; DEF 6742b0606e7c, GDS 17199307eaa8; 7,541 s for the make target, alone but for S41, S42 and a CI run
+     - 0 (+142.2, rst_n)
+     - 0
+     - +6.1 (FF)
+     - 0
+     - 0
+     - as S19
+     - as S19
+     - `reset_inputs.rst`
+   * - S41
+     - 1.3 at a549bc9, on S36's build
+     - sign-off parasitics, slack, constrained, exceptions and sdc only with --record (SIGNOFF PARTIAL, 5 passed); rows equal to S36's figures
+     - 0 (+142.2, rst_n)
+     - 0
+     - +6.1 (FF)
+     - 0
+     - not run
+     - as S16
+     - as S16
+     - `reset_inputs.rst`
+   * - S42
+     - 1.2 at a549bc9, on S38's build
+     - sign-off parasitics, slack, constrained, exceptions and sdc only with --record (SIGNOFF PARTIAL, 5 passed); rows equal to S38's figures
+     - 0 (+44.4)
+     - 0
+     - +6.1 (FF)
+     - 0
+     - not run
+     - as S14
+     - as S14
      - `reset_inputs.rst`
