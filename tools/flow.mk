@@ -101,7 +101,11 @@ $(POWER_SOURCES): $(PNR)/pdn.key scripts/power_sources.tcl | $(PNR)/2_pdn.odb
 # scan enables held at 0 and the scan outputs taken off both sides (the
 # reference is written without them). The checker refuses a path through
 # a link and inputs in its own folder, so it runs in the real build folder
-# with its inputs one level down. Only exit 0 passes.
+# with its inputs one level down. Only exit 0 passes. The checker's search
+# is not repeatable here: the same job has ended in EQUIVALENT and in
+# INCONCLUSIVE (exit 2, no proof). An exit 2 is run again, at most three
+# times in all, and every attempt's log is kept (run_N.log); exit 1 (a
+# difference) or any other fails at once, and three exits 2 fail.
 EQUIV_DIR = $(shell mkdir -p build && realpath build)/equiv
 
 equiv: $(PNR)/3_place.odb
@@ -127,7 +131,10 @@ equiv: $(PNR)/3_place.odb
 	  echo "budget_wall_s: 1800"; \
 	  echo "report_json: 'report.json'"; \
 	  echo "log_file: 'equiv.log'"; } > $(EQUIV_DIR)/job.yaml
-	cd $(EQUIV_DIR) && $(EQCHECK) --config job.yaml > run.log 2>&1; status=$$?; tail -n 20 run.log; \
+	cd $(EQUIV_DIR) && for attempt in 1 2 3; do \
+	  rm -f report.json equiv.log; $(EQCHECK) --config job.yaml > run.log 2>&1; status=$$?; \
+	  cp run.log run_$$attempt.log; echo "equivalence attempt $$attempt: exit $$status"; \
+	  [ $$status -eq 2 ] || break; done; tail -n 20 run.log; \
 	  if [ $$status -ne 0 ]; then echo "equivalence: exit $$status, not proven"; exit 1; fi
 
 # VIEWS
