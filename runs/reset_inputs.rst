@@ -215,7 +215,7 @@ The release run S35 (``make signoff-r21 SIGNOFF_ARGS=--release`` from a
 clean clone of d2e6ea0, which holds S28's record) was stopped after its
 gatesim check had passed at 2,759 s, to leave the machine to the record
 run of release 1.1; 25 checks had passed and none had failed. The release
-run S39 (the same command from a clone at 06700da with no local change)
+run S39 (the same command in S35's clone, moved to 06700da)
 gave SIGNOFF PASS with 30 checks passed, record 22 of 22, faults 22 of 22
 and goals 14 of 14, and every one of the project's own checks passed, in
 7,385 s beside two other sign-off runs; DEF f73622a685e2, GDS
@@ -237,9 +237,11 @@ S35 (2.1) from clean clones of d2e6ea0. The record figures of 1.0, 2.0 and
 2.1 were committed after their runs (140e76c, d2e6ea0), and those of 1.1
 after S32.
 
-S36 (1.3, then S37 for 1.3.1 in the same clone), S38 (1.2) and S39 (2.1)
-ran from clones at 06700da with no local change, three at a time, each
-sign-off with five jobs. S40 (1.3.1) ran from a clean clone of a549bc9 on S36's
+S36 (1.3, then S37 for 1.3.1), S38 (1.2) and S39 (2.1) ran in the clones
+of S31 and S33, of S34 and of S35, moved to 06700da with no local change,
+on the builds made there, three at a time, each sign-off with five jobs;
+06700da changed no input of a flow stage, and every DEF and GDS kept its
+released hash. S40 (1.3.1) ran from a clean clone of a549bc9 on S36's
 build folder, in which the flow ran no placement, routing or ECO stage:
 it wrote again the decap tables, the GDS merges, 1.3.1's extraction and
 layout views, all from the released DEFs, and the DEFs and GDS files kept
