@@ -245,9 +245,12 @@ an edge of its clock is taken at that edge, and a later one at that edge or
 the next. Sign-off holds the path from each reset pin to the first stage of
 its synchronizer, with that flop's setup, to 267 ps (the 300 ps less the
 33 ps of setup uncertainty) on every release. The first stage samples one
-clock insertion after the edge at the pin, so a change that comes shortly
-after an edge (up to the insertion less the path and setup, about 200 ps at
-SS on release 2.1) may still be taken at that edge. The block's clock trees start at the clk and cfg_clk pins. The
+clock insertion (under 400 ps at SS) after the edge at the pin, so a change
+that reaches the pin less than 400 ps after an edge may instead be taken at
+that edge, and the edges counted from it then come one earlier (orne-vmu
+ports and registers, section Resets, Edges).
+
+The block's clock trees start at the clk and cfg_clk pins. The
 insertion delay at SS is planned under 400 ps, and the timing views carry the
 measured value. The release layout reads 311 to 329 ps at SS on clk, 37 ps
 more than the layout of S6, because the tree built on the placement of the

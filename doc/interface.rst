@@ -840,7 +840,12 @@ cfg_clk edges after cfg_rst_n changes.
 - Each reset input is sampled at the edges of its own clock. A change that
   reaches the pin at least 300 ps before e1 (or c1) is taken at that edge. A
   later change falls within the sampling flop's setup window and is taken at
-  e1 or e2 (c1 or c2).
+  e1 or e2 (c1 or c2). The first stage samples an edge one clock insertion
+  after the edge reaches the pin, and that insertion is under 400 ps on both
+  clocks of every release (at SS, the slowest corner). So a change that
+  reaches the pin less than 400 ps after an edge may instead be taken at that
+  edge, and every edge that this section counts from it then comes one
+  earlier.
 - The internal clk reset rises after the edge that follows the one that takes
   the fall of rst_n: after e2 for a fall at least 300 ps before e1, after e2
   or e3 for a later one. req_ready, st_ready and ld_valid fall with it.

@@ -557,14 +557,14 @@ functional constraints without that file, so that they rebuild as released;
 its own repair does not see the bound, and only sign-off holds a new layout
 to it.
 
-The edges of the reset tables are counted at the pins, while the first stage
-samples one clock insertion later (299 ps at SS and 175 ps at FF on release
-2.1's rst_n stage). A change that reaches the pin less than that insertion,
-less the path and the setup, after an edge is therefore still taken at that
-edge, one edge before the e1 of the interface's table, so an internal reset
-can rise or fall one edge early and a reset of the minimum length can be
-seen at one edge fewer than counted below. This has not been analysed
-further.
+The edges of the interface's reset tables are counted at the pins, while the
+first stage samples one clock insertion later, which the targets of section
+Clock tree hold under 400 ps at SS on both clocks. The interface states the
+effect in one place (Resets, Edges): a change that reaches the pin less than
+400 ps after an edge may be taken at that edge, and every edge counted from
+it then comes one earlier. The insertion delays every sampling instant of a
+clock by the same amount, so the number of edges at which a pulse is seen,
+which the minimum length below counts, does not change.
 
 The minimum reset length, 8 clk periods and 4 cfg_clk periods, whichever is
 longer, follows from what each reset must clear on both sides. A reset input

@@ -246,10 +246,6 @@ None of these fails a target of a signed-off release.
 - Release 1.3.1's setup goal reads the rst_n path under the reset inputs'
   bound, so it no longer holds the data paths that the metal change
   touched to 5 ps of release 1.3's +161.2 ps.
-- The reset edges of orne-vmu ports and registers are counted at the pins,
-  and the first stage samples one clock insertion later, so a change that
-  reaches the pin shortly after an edge can be taken at that edge, one edge
-  before the table's (plan, section Resets). Not analysed further.
 - One set of RC rules serves every corner.
 - Three mutants survive because no port traffic reaches their logic
   (orne-vmu specification and plan, section Verification notes).
